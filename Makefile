@@ -9,7 +9,7 @@ include flow/back.mk
 SIGNOFF_CONFIG := signoff/phb_buffer.toml
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
 
-.PHONY: bench early check-floorplan gating macro-slew four-state scan-shift clock-report ci signoff own-checks
+.PHONY: bench early check-floorplan gating macro-slew four-state power-sources scan-shift clock-report utilization ci signoff own-checks
 
 # Bench, mutants and coverage through signoff
 bench:
@@ -37,21 +37,35 @@ macro-slew: $(FLOW_DIR)/3_place.odb
 four-state: $(FLOW_DIR)/synth.v
 	scripts/four_state_reset.sh $(FLOW_DIR)/synth.v
 
+power-sources: $(FLOW_DIR)/2_pdn.odb
+	POWER_TOML=$(SIGNOFF_CONFIG) POWER_ODB=$(FLOW_DIR)/2_pdn.odb $(CHECK_OPENROAD) scripts/power_sources.tcl
+	tests/cases/power_sources_bad.sh $(FLOW_DIR)/2_pdn.odb
+
 # Continuous integration: bench and flow side by side
 ci:
 	scripts/ci.sh
 
 # Layout checks of the project's own
-scan-shift: $(FLOW_DIR)/4_scan.odb
-	scripts/scan_shift.sh $(FLOW_DIR)/4_scan.odb
+# They read the database after the ECO round, with sign-off's extracted parasitics where a
+# sign-off run has written them.
+SIGNOFF_SPEF := build/signoff/phb_buffer/parasitics
 
-clock-report: $(FLOW_DIR)/5_cts.odb
-	CLOCK_ODB=$(FLOW_DIR)/5_cts.odb $(CHECK_OPENROAD) scripts/clock_report.tcl
+scan-shift: $(BACK_ECO)/final.odb
+	scripts/scan_shift.sh $(BACK_ECO)/final.odb $(FLOW_DIR)/scan_chains.txt
+
+clock-report: $(BACK_ECO)/final.odb
+	CLOCK_ODB=$(BACK_ECO)/final.odb \
+	    CLOCK_SPEF_SS=$(SIGNOFF_SPEF)/ss_100C_1v60.spef CLOCK_SPEF_FF=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl
+
+utilization: $(BACK_ECO)/final.odb
+	FLOORPLAN_ODB=$(FLOW_DIR)/1_scan.odb PLACED_ODB=$(FLOW_DIR)/3_place.odb FINAL_ODB=$(BACK_ECO)/final.odb \
+	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # Full sign-off from a clean checkout: every stage to GDS and the ECO round, then the command
 # and the project's own checks. Each part runs even when an earlier one fails, and the target
 # fails if any did.
-own-checks: check-floorplan gating macro-slew four-state scan-shift clock-report
+own-checks: check-floorplan gating macro-slew four-state power-sources scan-shift clock-report utilization
 
 signoff: eco views
 	status=0; \

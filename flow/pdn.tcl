@@ -40,6 +40,40 @@ add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen
 
+# Supply pins at the met5 strap ends only
+# pdngen makes each met5 strap a pin along its whole length, besides a square at each end on
+# the die edge. A block fed at its edges has pins only where the feed joins it, so the
+# full-length shapes go and the squares on the east and west edges stay.
+set die [[ord::get_db_block] getDieArea]
+foreach name {VPWR VGND} {
+    set net [[ord::get_db_block] findNet $name]
+    set ends {west 0 east 0}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set keep {}
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getName] ne "met5"} { error "$name: a supply pin off met5" }
+                if {[$box getDX] > 4 * $strap_width * $dbu} continue
+                lappend keep [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            odb::dbBPin_destroy $bpin
+            foreach shape $keep {
+                lassign $shape layer x0 y0 x1 y1
+                set end_pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $end_pin $layer $x0 $y0 $x1 $y1
+                $end_pin setPlacementStatus FIRM
+                if {$x0 == [$die xMin]} { dict incr ends west }
+                if {$x1 == [$die xMax]} { dict incr ends east }
+            }
+        }
+    }
+    if {[dict get $ends west] == 0 || [dict get $ends east] != [dict get $ends west]} {
+        error "$name: supply pins at strap ends west [dict get $ends west], east [dict get $ends east]"
+    }
+    puts "$name: [dict get $ends west] pins on the west edge, [dict get $ends east] on the east edge"
+}
+
 # Every SRAM must reach both nets of the grid
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -19,6 +19,7 @@ flow_steps=(
     "early:make early"
     "floorplan:make check-floorplan"
     "gating:make gating"
+    "power_sources:make power-sources"
     "four_state:make four-state"
 )
 (

@@ -52,3 +52,79 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["*.sram/addr0*", "*.sram/addr1*", "*.sram/wmask0*"]
 reason = "a 0.04 ns limit that no sky130 cell meets at ss; held to 0.06 ns by the flow and the macro-pin slew check"
+
+# Supply feed points
+# The block is fed only at its met5 pins on the east and west ends of the straps. Written by
+# scripts/power_sources.tcl from the grid of build/flow/2_pdn.odb; make power-sources fails
+# when the two differ.
+[power]
+sources.VPWR = [
+    ["met5", 0.80, 92.48],
+    ["met5", 0.80, 201.28],
+    ["met5", 0.80, 310.08],
+    ["met5", 0.80, 418.88],
+    ["met5", 0.80, 527.68],
+    ["met5", 0.80, 636.48],
+    ["met5", 0.80, 745.28],
+    ["met5", 0.80, 854.08],
+    ["met5", 0.80, 962.88],
+    ["met5", 0.80, 1071.68],
+    ["met5", 0.80, 1180.48],
+    ["met5", 0.80, 1289.28],
+    ["met5", 0.80, 1398.08],
+    ["met5", 0.80, 1506.88],
+    ["met5", 0.80, 1615.68],
+    ["met5", 0.80, 1724.48],
+    ["met5", 2330.48, 92.48],
+    ["met5", 2330.48, 201.28],
+    ["met5", 2330.48, 310.08],
+    ["met5", 2330.48, 418.88],
+    ["met5", 2330.48, 527.68],
+    ["met5", 2330.48, 636.48],
+    ["met5", 2330.48, 745.28],
+    ["met5", 2330.48, 854.08],
+    ["met5", 2330.48, 962.88],
+    ["met5", 2330.48, 1071.68],
+    ["met5", 2330.48, 1180.48],
+    ["met5", 2330.48, 1289.28],
+    ["met5", 2330.48, 1398.08],
+    ["met5", 2330.48, 1506.88],
+    ["met5", 2330.48, 1615.68],
+    ["met5", 2330.48, 1724.48],
+]
+sources.VGND = [
+    ["met5", 0.80, 38.08],
+    ["met5", 0.80, 146.88],
+    ["met5", 0.80, 255.68],
+    ["met5", 0.80, 364.48],
+    ["met5", 0.80, 473.28],
+    ["met5", 0.80, 582.08],
+    ["met5", 0.80, 690.88],
+    ["met5", 0.80, 799.68],
+    ["met5", 0.80, 908.48],
+    ["met5", 0.80, 1017.28],
+    ["met5", 0.80, 1126.08],
+    ["met5", 0.80, 1234.88],
+    ["met5", 0.80, 1343.68],
+    ["met5", 0.80, 1452.48],
+    ["met5", 0.80, 1561.28],
+    ["met5", 0.80, 1670.08],
+    ["met5", 0.80, 1778.88],
+    ["met5", 2330.48, 38.08],
+    ["met5", 2330.48, 146.88],
+    ["met5", 2330.48, 255.68],
+    ["met5", 2330.48, 364.48],
+    ["met5", 2330.48, 473.28],
+    ["met5", 2330.48, 582.08],
+    ["met5", 2330.48, 690.88],
+    ["met5", 2330.48, 799.68],
+    ["met5", 2330.48, 908.48],
+    ["met5", 2330.48, 1017.28],
+    ["met5", 2330.48, 1126.08],
+    ["met5", 2330.48, 1234.88],
+    ["met5", 2330.48, 1343.68],
+    ["met5", 2330.48, 1452.48],
+    ["met5", 2330.48, 1561.28],
+    ["met5", 2330.48, 1670.08],
+    ["met5", 2330.48, 1778.88],
+]
