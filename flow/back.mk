@@ -1,17 +1,17 @@
 # Routing, finishing, GDS, hand-off views and ECO of phb_buffer, included by the top Makefile
 # after flow/flow.mk
 
-BACK_OPENROAD := openroad -exit -no_init -threads 6
+BACK_OPENROAD := openroad -exit -no_init -threads 8
 BACK_VIEWS := $(FLOW_DIR)/views_out
 BACK_ECO := $(FLOW_DIR)/eco
 
 .PHONY: route final gds views eco
 
 route: $(FLOW_DIR)/6_route.odb
-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.png
+final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 views: $(BACK_VIEWS)/phb_buffer.lef
-eco: $(BACK_ECO)/final.gds
+eco: $(BACK_ECO)/final.gds $(BACK_ECO)/route.png
 
 # Stamps
 $(FLOW_DIR)/route.sha: flow_force $(FLOW_DIR)/5_cts.odb
@@ -24,8 +24,8 @@ $(FLOW_DIR)/finish.sha: flow_force $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/gds.sha: flow_force $(FLOW_DIR)/final.def
 	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/final.def flow/gds.py $(FLOW_DIR)/views.sha
 
-$(FLOW_DIR)/views_out.sha: flow_force $(FLOW_DIR)/final.odb
-	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha \
+$(FLOW_DIR)/views_out.sha: flow_force $(BACK_ECO)/final.odb
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha \
 	    constraints/phb_buffer_func.sdc constraints/phb_buffer_shift.sdc
 
 $(FLOW_DIR)/eco.sha: flow_force $(FLOW_DIR)/final.odb
@@ -44,8 +44,6 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.sha
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
 
-$(FLOW_DIR)/route.png: $(FLOW_DIR)/final.odb flow/route_picture.tcl
-	QT_QPA_PLATFORM=offscreen $(BACK_OPENROAD) -gui flow/route_picture.tcl > $(FLOW_DIR)/route_picture.log 2>&1
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/gds.log
@@ -63,6 +61,9 @@ $(BACK_ECO)/final.odb: $(FLOW_DIR)/eco.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
 
 $(BACK_ECO)/final.def: $(BACK_ECO)/final.odb ;
+
+$(BACK_ECO)/route.png: $(BACK_ECO)/final.odb flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(BACK_OPENROAD) -gui flow/route_picture.tcl > $(BACK_ECO)/route_picture.log 2>&1
 
 $(BACK_ECO)/final.gds: $(BACK_ECO)/gds.sha
 	$(PYTHON_EXE) flow/gds.py $(BACK_ECO)/final.def $@ > $(BACK_ECO)/gds.log

@@ -1,6 +1,6 @@
 # Routing of phb_buffer: global route, antennas, decap, detailed route on met1 to met5
 source flow/settings.tcl
-set_thread_count 6
+set_thread_count 8
 read_db $out_dir/5_cts.odb
 
 # Corners and constraints
@@ -39,9 +39,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Antennas on the guides
-# The ratio margin leaves room for the detailed router's own detours.
+# The ratio margin leaves room for the detailed router's own detours. At 30% the routing
+# trial still had 153 nets over the limit on its wires, and each round of diodes after
+# detailed routing costs another 15 to 20 minutes of routing, so the margin is 50%.
 set diode_master sky130_fd_sc_hd__diode_2
-repair_antennas $diode_master -iterations 5 -ratio_margin 30
+repair_antennas $diode_master -iterations 5 -ratio_margin 50
 check_placement
 
 # Decap where the static drop is highest

@@ -1,5 +1,5 @@
 # Floorplan and scan targets, held against a floorplanned or placed database
-#   openroad -exit -no_init scripts/check_floorplan.tcl  (env: FLOORPLAN_ODB, PLACED_ODB)
+#   openroad -exit -no_init scripts/check_floorplan.tcl  (env: FLOORPLAN_ODB, PLACED_ODB, FINAL_ODB)
 
 set failures 0
 set passes 0
@@ -237,6 +237,32 @@ if {$placed_odb eq ""} {
     set placed_utilization [expr {100.0 * $area / ($core_w * $core_h)}]
     result [expr {$placed_utilization <= 60.0}] placed_utilization [format "%.2f%% after placement and repair (60%% at most)" $placed_utilization]
     result [expr {$flops > 0 && $flops == $scan_flops}] scan_flops "$scan_flops of $flops flops are scan flops"
+}
+
+# Final database: utilization after the clock tree, routing repair and ECO
+# Filler and decap cells fill what is left of the rows, so they stay out of the figure.
+if {[info exists ::env(FINAL_ODB)]} {
+    need_file $::env(FINAL_ODB)
+    set final_db [odb::dbDatabase_create]
+    odb::read_db $final_db $::env(FINAL_ODB)
+    set block [[$final_db getChip] getBlock]
+    set area 0.0
+    set decap_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set cell [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        if {[regexp {__fill_} $name]} continue
+        if {[regexp {__decap_} $name]} {
+            set decap_area [expr {$decap_area + $cell}]
+            continue
+        }
+        set area [expr {$area + $cell}]
+    }
+    set final_utilization [expr {100.0 * $area / ($core_w * $core_h)}]
+    result [expr {$area > 0 && $final_utilization <= 60.0}] final_utilization [format \
+        "%.2f%% after the clock tree, routing and ECO, from %.2f%% at the start (60%% at most), decap a further %.2f%%" \
+        $final_utilization $utilization [expr {100.0 * $decap_area / ($core_w * $core_h)}]]
 }
 
 puts "$passes passed, $failures failed"
