@@ -56,7 +56,6 @@ opt_clean -purge
 
 # Ties and netlist clean-up
 hilomap -singleton -hicell $tie_master HI -locell $tie_master LO
-splitnets -ports
 insbuf -buf sky130_fd_sc_hd__buf_2 A X
 opt_clean -purge
 check -assert

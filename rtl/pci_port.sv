@@ -130,6 +130,7 @@ module pci_port (
 
     logic       pclk_blocked;
     logic       pclk_linked;
+    logic       pclk_linked_flop;
 
     // The echo synchronizers keep sampling while their own domain is in reset, so the far side's
     // blocked phase is never missed by a side that is just coming out of reset.
@@ -143,7 +144,7 @@ module pci_port (
     sync_cell #(.STAGES(2)) pclk_linked_sync (
         .clock    (hclk_free),
         .reset_n  (hreset_sync_n),
-        .data_in  (pclk_linked),
+        .data_in  (pclk_linked_flop),
         .data_out (pclk_linked_synced)
     );
 
@@ -201,6 +202,16 @@ module pci_port (
 
     assign pclk_up = !pclk_blocked && pclk_echo_done;
     assign pclk_linked = pclk_up && !hreset_seen_p;
+
+    // The link state crosses to HCLK from a flop of its own, because the gate above can
+    // glitch when two of its inputs change on the same PCLK edge.
+    always_ff @(posedge pclk_free or negedge preset_sync_n) begin
+        if (!preset_sync_n) begin
+            pclk_linked_flop <= 1'b0;
+        end else begin
+            pclk_linked_flop <= pclk_linked;
+        end
+    end
 
     // ordered FIFO, PCLK to HCLK
     logic        ord_push;

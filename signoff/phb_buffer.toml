@@ -53,6 +53,64 @@ output_ns = [0.0, 10.0]
 name = ["*.sram/addr0*", "*.sram/addr1*", "*.sram/wmask0*"]
 reason = "a 0.04 ns limit that no sky130 cell meets at ss; held to 0.06 ns by the flow and the macro-pin slew check"
 
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["pci_ob_cmd[3]"]
+reason = "bit 3 of every command that the block issues (memory write 7, memory read 6, I/O write 3, I/O read 2) is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]"]
+reason = "no register has a writable field in bits 11 to 8, so writes there are ignored as the register table states"
+
+[[allow]]
+what = "unread_input"
+names = ["sb_taddr[0]", "sb_taddr[1]", "sb_taddr[2]"]
+reason = "target addresses are 64-bit aligned on the system bus, so bits 2 to 0 are zero by protocol and not read"
+
+# Clock-domain crossings
+# HCLK and PCLK come from separate sources with no fixed phase. Each raw reset clears its
+# own domain and reaches the other only through a catcher flop and a synchronizer there.
+[[crossing]]
+scheme = "reset"
+from = ["hreset_n", "preset_n"]
+modes = ["func"]
+reason = "each raw reset is released into its own domain by a two-flop reset synchronizer, and into the other domain by a catcher flop that it sets, followed by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_req"]
+reason = "register-port request of a four-phase handshake from an unrelated clock, synchronized by two HCLK flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "held stable by the requester from before reg_req rises until after reg_ack rises, and sampled only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "u_pci_port.ordered_fifo.write_gray", "u_pci_port.ordered_fifo.write_binary[4]",
+    "u_pci_port.ordered_fifo.read_gray", "u_pci_port.ordered_fifo.read_binary[4]",
+    "u_pci_port.outbound_fifo.write_gray", "u_pci_port.outbound_fifo.write_binary[4]",
+    "u_pci_port.outbound_fifo.read_gray", "u_pci_port.outbound_fifo.read_binary[4]",
+    "u_pci_port.response_fifo.write_gray", "u_pci_port.response_fifo.write_binary[4]",
+    "u_pci_port.response_fifo.read_gray", "u_pci_port.response_fifo.g_skip.read_sent[4]",
+    "u_pci_port.marks_gray", "u_pci_port.marks_binary[4]",
+]
+reason = "Gray-coded pointers of the three dual-clock FIFOs and the ordering marks, one bit changing per count; the top bit of each binary count equals the Gray count's top bit, and synthesis keeps one flop for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pci_port.hclk_blocked", "u_pci_port.pclk_blocked", "u_pci_port.pclk_linked_flop"]
+reason = "level signals of the link handshake, each from one flop and held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pci_port.ordered_fifo.words", "u_pci_port.outbound_fifo.words", "u_pci_port.response_fifo.words"]
+reason = "FIFO words are written before the write pointer moves and are read only at entries that the synchronized write pointer shows as full"
+
 # Supply feed points
 # The block is fed only at its met5 pins on the east and west ends of the straps. Written by
 # scripts/power_sources.tcl from the grid of build/flow/2_pdn.odb; make power-sources fails
