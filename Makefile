@@ -67,8 +67,11 @@ utilization: $(BACK_ECO)/final.odb
 # fails if any did.
 own-checks: check-floorplan gating macro-slew four-state power-sources scan-shift clock-report utilization
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the check 'record' holds to.
+SIGNOFF_FLAGS ?=
+
 signoff: eco views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
