@@ -41,7 +41,7 @@ The block relies on the fabric for one ordering rule that it cannot enforce itse
 Supply
 ------
 
-VPWR and VGND are met5 horizontal straps whose ends on the east and west edges are the supply pins. The plan is one 1.6 um strap of each rail every 200 um, nine per rail, on both edges (count and positions to be measured from the LEF). The SoC grid must join every strap end on both edges, since the IR analysis feeds the block there alone. The block keeps its static drop within 3% per rail (48 mV at 1.60 V) from those pins, with 6 mW assumed for each macro. The drop of the SoC grid up to the pins is outside that budget. The block uses met1 to met5 and leaves no routing resource above met5.
+VPWR and VGND are met5 horizontal straps whose ends on the east and west edges are the supply pins. There is one 1.6 um strap of each rail every 108.8 um, 16 of VPWR and 17 of VGND, and each strap end is a 1.6 x 1.6 um met5 pin on the die edge. The hand-off LEF gives their positions, and signoff/phb_buffer.toml lists them as the IR analysis's feed points. The SoC grid must join every strap end on both edges, since the IR analysis feeds the block there alone. The block keeps its static drop within 3% per rail (48 mV at 1.60 V) from those pins, with 6 mW assumed for each macro. The drop of the SoC grid up to the pins is outside that budget. The block uses met1 to met5 and leaves no routing resource above met5.
 
 Modes and constraints
 ---------------------

@@ -336,11 +336,11 @@ met1 rails, met4 vertical straps and met5 horizontal straps carry VPWR and VGND.
 
 The limit is 3% per rail, 48 mV at 1.60 V, with 6 mW per macro. The current is estimated as 7 x 6 = 42 mW of macros plus about 38 mW of logic (an estimate, to be replaced by the power from the workload run's activity), so 80 mW / 1.60 V = 50 mA on each rail. Fed from both ends, a uniformly loaded met5 layer of total strap width w drops I x Rs x W / (8 x w) at its middle, where Rs is the sheet resistance. With Rs of about 0.0285 ohm/sq for met5 and W = 2,320 um, that is 0.05 x 0.0285 x 2,320 / (8 x w) = 0.41 / w volts for w in um.
 
-* met5: 1.6 um straps, one VPWR and one VGND every 200 um, nine per rail, w = 14.4 um, about 29 mV.
-* met4: 1.6 um straps every 150 um outside the macros. Each carries about 0.4 mA over 200 um between met5 straps, well under 1 mV.
+* met5: 1.6 um straps, one VPWR and one VGND every 108.8 um, 16 VPWR and 17 VGND straps, w = 25.6 um, about 16 mV.
+* met4: 1.6 um straps every 54.4 um outside the macros. Each carries well under 1 mA over the 108.8 um between met5 straps, under 1 mV.
 * met1 rails between met4 straps carry microamps, under 1 mV.
 
-That leaves about 18 mV of the 48 mV for vias, the macro rings and uneven load. The figures rest on estimated power and will be checked by the sign-off IR analysis.
+That leaves about 30 mV of the 48 mV for vias, the macro rings and uneven load. The figures rest on estimated power and will be checked by the sign-off IR analysis.
 
 Scan
 ----
