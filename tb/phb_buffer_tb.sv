@@ -9,14 +9,20 @@ module phb_buffer_tb;
     real hclk_period = 12.5;
     real pclk_period = 15.0;
     real sclk_period = 40.0;
-    logic hclk = 0;
-    logic pclk = 0;
+    logic hclk_source = 0;
+    logic pclk_source = 0;
     logic sclk = 0;
     logic hreset_n = 1;
     logic preset_n = 1;
     logic scan_mode = 0;
     logic scan_en = 0;
     logic [7:0] scan_in = 0;
+
+    // The models and the tests run on these. With scan_clocks set they follow
+    // sclk, as the block's own trees do under scan_mode.
+    bit scan_clocks = 0;
+    wire hclk = scan_clocks ? sclk : hclk_source;
+    wire pclk = scan_clocks ? sclk : pclk_source;
 
     // design outputs and bench-driven inputs
     wire [7:0] scan_out;
@@ -75,7 +81,7 @@ module phb_buffer_tb;
                          {reg_req, reg_write, reg_addr, reg_wdata};
 
     phb_buffer dut (
-        .hclk(hclk), .hreset_n(hreset_n), .pclk(pclk), .preset_n(preset_n), .sclk(sclk),
+        .hclk(hclk_source), .hreset_n(hreset_n), .pclk(pclk_source), .preset_n(preset_n), .sclk(sclk),
         .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
         .sb_mreq(sb_mreq), .sb_mwrite(sb_mwrite), .sb_maddr(sb_maddr), .sb_mid(sb_mid),
         .sb_mgnt(sb_mgnt_skewed), .sb_mack(sb_mack_skewed), .sb_mretry(sb_mretry_skewed),
@@ -136,11 +142,11 @@ module phb_buffer_tb;
     localparam logic [31:0] IB_LIMIT = 32'h0FFF_F000;
     localparam logic [31:0] OUTSIDE = 32'h2000_0000;
 
-    always #(hclk_period / 2.0) hclk = ~hclk;
+    always #(hclk_period / 2.0) hclk_source = ~hclk_source;
     always #(sclk_period / 2.0) sclk = ~sclk;
     initial begin
         #3.7;
-        forever #(pclk_period / 2.0) pclk = ~pclk;
+        forever #(pclk_period / 2.0) pclk_source = ~pclk_source;
     end
 
     // Test helpers
@@ -326,6 +332,26 @@ module phb_buffer_tb;
         bus.wgnt_delay_max = 3;
         bus.return_delay_max = 4;
         bus.snoop_delay_max = 2;
+    endtask
+
+    // Scan clock selection. scan_mode and the models' clocks change only while
+    // hclk, pclk and sclk are all low, so neither the block's root muxes nor
+    // the models see an extra edge.
+    task automatic all_clocks_low();
+        while (hclk_source || pclk_source || sclk)
+            #0.1;
+    endtask
+
+    task automatic run_on_sclk();
+        all_clocks_low();
+        scan_mode = 1;
+        scan_clocks = 1;
+    endtask
+
+    task automatic run_on_functional_clocks();
+        all_clocks_low();
+        scan_mode = 0;
+        scan_clocks = 0;
     endtask
 
     `include "phb_buffer_tests.svh"

@@ -1019,6 +1019,19 @@
         end
         registers.write_register(REG_AGE_LIMIT, 32'h0F);
         drain();
+
+        case_start("G9", "scan_mode high and scan_en low: both domains run from sclk");
+        run_on_sclk();
+        write_lines(32'h0098_0000, 2);
+        allocate(32'h0098_0000);
+        stream_words(32'h0098_0000, 16);
+        core_line(OB_PF + 32'hF000, 4);
+        bus.core_read(OB_NP + 32'hF000, 8'hFF, 1, data, error);
+        check(!error, "outbound read on sclk failed");
+        registers.read_register(REG_ID, value);
+        check(value == ID_VALUE, $sformatf("ID reads %h on sclk", value));
+        drain();
+        run_on_functional_clocks();
     endtask
 
     // ordering: rules 1 to 4 and 10
