@@ -35,6 +35,18 @@
         pci.write_words(address, words, enables);
     endtask
 
+    // The read request is queued behind the write, so the unit presents the
+    // RADDR in the cycle after the write's last phase.
+    task automatic write_then_allocate(logic [31:0] write_address, logic [31:0] data, logic [31:0] read_address);
+        fork
+            write_word(write_address, data);
+            begin
+                #(0.1);
+                allocate(read_address);
+            end
+        join
+    endtask
+
     task automatic core_line(logic [31:0] address, int words, logic [1:0] source = 0);
         for (int k = 0; k < words; k++)
             bus.core_write(address + 8 * k, {$urandom(), $urandom()}, 8'hFF, source, 0);
@@ -1114,6 +1126,57 @@
             check(result.words > 8 + k && result.data[8 + k] == 32'h0707_0000 + k,
                   $sformatf("device did not read its own write at %h (rule 10)", base + 32'h20 + 4 * k));
         end
+
+        case_start("O8", "six entries at v0 = 4, each repeated after the device writes a different line of its window");
+        set_control(1, 1, 1, 4);
+        for (int k = 0; k < pci.entries; k++)
+            allocate(32'h00A8_0000 + 32'h1000 * k);
+        hclk_cycles(400);
+        for (int k = 0; k < pci.entries; k++) begin
+            logic [31:0] base;
+            int line;
+            base = 32'h00A8_0000 + 32'h1000 * k;
+            line = (k + 3) % 8;
+
+            // Grants are held, so the posted line cannot be snooped on the bus
+            // before the stream reaches it, and only the merge can drop the
+            // old copy.
+            bus.hold_grants = 1;
+            write_word(base + 32 * line + 4 * k, 32'h0808_0000 + k);
+            fork
+                stream(base, 80, result);
+                begin
+                    hclk_cycles(150);
+                    bus.hold_grants = 0;
+                end
+            join
+            check(result.words > 8 * line + k && result.data[8 * line + k] == 32'h0808_0000 + k,
+                  $sformatf("device did not read its own write at %h (rule 10)", base + 32 * line + 4 * k));
+        end
+        set_control(1, 1, 1, 2);
+
+        // The RADDR follows the write's last phase at once, so it allocates
+        // the entry while the merge is still on its way to the entries, and
+        // only that entry may act on the merge.
+        case_start("O9", "a write and a read allocating one entry leave the other entries' lines alone");
+        for (int k = 0; k < pci.entries; k++)
+            allocate(32'h00A9_0000 + 32'h1000 * k);
+        hclk_cycles(300);
+        stream_words(32'h00A9_0000 + 32'h1000 * (pci.entries - 2), 8);
+        for (int k = 0; k < 4; k++) begin
+            logic [31:0] base;
+            base = 32'h00AA_0000 + 32'h1000 * k;
+            write_then_allocate(base + 32'h20 + 4 * k, 32'h0909_0000 + k, base);
+            stream(base, 16, result);
+            check(result.words > 8 + k && result.data[8 + k] == 32'h0909_0000 + k,
+                  $sformatf("device did not read its own write at %h (rule 10)", base + 32'h20 + 4 * k));
+        end
+        hclk_cycles(200);
+        for (int k = 0; k < pci.entries; k++)
+            if (k != pci.entries - 2) begin
+                check_reads_once(32'h00A9_0000 + 32'h1000 * k, 4, 12, $sformatf("O9, entry of read %0d", k));
+                stream_words(32'h00A9_0000 + 32'h1000 * k, 8);
+            end
 
         case_start("O5", "status write then read at the maximum age limit");
         drain();
