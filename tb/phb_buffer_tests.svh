@@ -47,6 +47,23 @@
         join
     endtask
 
+    // Waits until STATUS shows no delayed-read entry in use, so the next
+    // allocations take the entries in order.
+    task automatic wait_entries_free();
+        int entries_used;
+        int lines_held;
+        bit ready;
+        int waited;
+        waited = 0;
+        read_status(entries_used, lines_held, ready);
+        while (!entries_are(entries_used, 0) && waited < 30) begin
+            hclk_cycles(100);
+            waited++;
+            read_status(entries_used, lines_held, ready);
+        end
+        check(entries_are(entries_used, 0), "delayed-read entries still in use after their discard time");
+    endtask
+
     task automatic core_line(logic [31:0] address, int words, logic [1:0] source = 0);
         for (int k = 0; k < words; k++)
             bus.core_write(address + 8 * k, {$urandom(), $urandom()}, 8'hFF, source, 0);
@@ -717,6 +734,79 @@
             join
             check(result.words == 128, $sformatf("stream gave %0d of 128 words", result.words));
             check_reads_once(base, 16, 16, "N8");
+        end
+
+        case_start("N9", "a core write to every line of six entries after its data has arrived; each is fetched again");
+        relaxed_bus();
+        wait_entries_free();
+        for (int k = 0; k < pci.entries; k++)
+            allocate(32'h006C_0000 + k * 32'h1000);
+        hclk_cycles(400);
+        for (int k = 0; k < pci.entries; k++)
+            check_reads_once(32'h006C_0000 + k * 32'h1000, 8, 9, $sformatf("N9, read %0d before the core writes", k));
+
+        bus.core_snoop_pct = 100;
+        for (int line = 0; line < 8; line++)
+            for (int k = 0; k < pci.entries; k++)
+                bus.core_bus(1, 27'((32'h006C_0000 + k * 32'h1000) >> 5) + line, 1, bus.random_line());
+        while (bus.core_waiting.size() > 0)
+            @(posedge hclk);
+        bus.core_snoop_pct = 60;
+        begin
+            int reads_before;
+            reads_before = -1;
+            while (bus.own_reads != reads_before) begin
+                reads_before = bus.own_reads;
+                hclk_cycles(200);
+            end
+        end
+        for (int k = 0; k < pci.entries; k++)
+            for (int line = 0; line < 8; line++)
+                check(reads_of(32'h006C_0000 + k * 32'h1000 + 32 * line) >= 2,
+                      $sformatf("line %h written by a core after its fill was not fetched again",
+                                32'h006C_0000 + k * 32'h1000 + 32 * line));
+
+        for (int k = 0; k < pci.entries; k++) begin
+            logic [31:0] base;
+            base = 32'h006C_0000 + k * 32'h1000;
+            stream(base, 80, result);
+            check(result.words == 80, $sformatf("stream %0d over lines written by a core gave %0d of 80 words", k, result.words));
+        end
+
+        // The first write of each pair starts a refetch in the next entry,
+        // and the second meets that launch at one of the spacings. No head
+        // line is written, so no refetch is kept under rule 11, and the pairs
+        // end well inside the entries' 2048-cycle discard time.
+        case_start("N9b", "core writes to one line of each entry 2 to 4 cycles after a write to another entry; each is fetched again");
+        begin
+            int reads_before[6];
+            wait_entries_free();
+            for (int k = 0; k < pci.entries; k++)
+                allocate(32'h006D_0000 + k * 32'h1000);
+            hclk_cycles(300);
+            for (int k = 0; k < pci.entries; k++)
+                reads_before[k] = reads_of(32'h006D_0000 + k * 32'h1000 + 32 * (2 + k));
+            bus.core_snoop_pct = 100;
+            for (int spacing = 2; spacing <= 4; spacing++)
+                for (int k = 0; k < pci.entries; k++) begin
+                    bus.core_bus(1, 27'((32'h006D_0000 + ((k + 1) % pci.entries) * 32'h1000) >> 5) + 1, 1, bus.random_line());
+                    hclk_cycles(spacing);
+                    bus.core_bus(1, 27'((32'h006D_0000 + k * 32'h1000) >> 5) + 2 + k, 1, bus.random_line());
+                    hclk_cycles(50);
+                end
+            bus.core_snoop_pct = 60;
+            hclk_cycles(100);
+            for (int k = 0; k < pci.entries; k++) begin
+                logic [31:0] address;
+                address = 32'h006D_0000 + k * 32'h1000 + 32 * (2 + k);
+                check(reads_of(address) == reads_before[k] + 3,
+                      $sformatf("line %h written three times by a core was fetched %0d more times", address,
+                                reads_of(address) - reads_before[k]));
+            end
+            for (int k = 0; k < pci.entries; k++) begin
+                stream(32'h006D_0000 + k * 32'h1000, 80, result);
+                check(result.words == 80, $sformatf("stream %0d over lines written by a core gave %0d of 80 words", k, result.words));
+            end
         end
         set_control(1, 1, 1, 2);
         pci.strict_stream = 0;
