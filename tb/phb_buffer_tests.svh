@@ -960,6 +960,27 @@
             check(result.words == 24, $sformatf("entry %0d gave %0d of 24 words after the outbound write reached PCI", k, result.words));
         end
         pci.strict_stream = 0;
+
+        // At v0 = 1 both lines of the window are refilled together, and a
+        // late bus often returns the second before the first. The streaming
+        // entry takes each place in turn behind fresh reads in the entries
+        // below it, so none of them reaches its discard time.
+        case_start("D8", "each entry at v0 = 1 streams 32 lines while the bus returns lines late and in any order");
+        set_control(1, 1, 1, 1);
+        bus.return_delay_max = 40;
+        for (int k = 0; k < pci.entries; k++) begin
+            logic [31:0] base;
+            base = 32'h008F_0000 + k * 32'h1000;
+            for (int below = 0; below < k; below++)
+                allocate(base + 32'h800 + 32'h40 * below);
+            allocate(base);
+            stream(base, 256, result);
+            check(result.words == 256, $sformatf("read %0d gave %0d of 256 words with late fills", k, result.words));
+            for (int below = 0; below < k; below++)
+                stream_words(base + 32'h800 + 32'h40 * below, 8);
+        end
+        relaxed_bus();
+        set_control(1, 1, 1, 2);
     endtask
 
     // registers: values, enables, windows and v0
