@@ -323,6 +323,9 @@
         allocate(32'h0046_0100);
         stream_words(32'h0046_0100, 16);
 
+        // The HCLK side forgets its write address in the reset and takes no
+        // write data before the next WADDR, so it would drop these phases too.
+        // Whether the PCLK side discards them first is not seen at the ports.
         case_start("H6", "a burst cut by hreset_n sends two more phases, which are discarded");
         pci.late_phases = 2;
         fork
@@ -922,6 +925,11 @@
         for (int k = 1; k < pci.entries; k++)
             stream_words(32'h008B_0000 + k * 32'h1000, 4);
 
+        // What an entry offers as its next line in the cycle after it launches
+        // a fill is not seen at the ports. Neither request channel can take
+        // that entry then, except when a repeated read moves the stream to
+        // another entry at that edge, and even then only the cycle and turn of
+        // one fill request can change, which the interface leaves free.
         case_start("D6", "every entry at v0 = 1 and 4 reads each line of its window once, then streams ten lines");
         pci.strict_stream = 1;
         for (int v0 = 1; v0 <= 4; v0 += 3) begin
@@ -1475,6 +1483,9 @@
         check(pci.ob_burst_lengths.size() == bursts_before + 1 && pci.ob_burst_lengths[$] == 8,
               $sformatf("one merged line went out as %0d bursts", pci.ob_burst_lengths.size() - bursts_before));
 
+        // Every memory write that the HCLK side queues has a data word after
+        // its address word, so how the PCLK side would handle an address word
+        // that ends a memory write cannot be seen at the ports.
         case_start("B2", "contiguous closed lines go out as one burst");
         pci.ob_ready_pct = 0;
         bursts_before = pci.ob_burst_lengths.size();
