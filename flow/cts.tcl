@@ -70,6 +70,7 @@ set trunk_net [output_net $root(hclk)]
 set corners [list [list $mux_x $mux_y] [list $west_x $mux_y] [list $west_x $hub_y] [list $hub_x $hub_y]]
 lassign [add_clock_chain hclk_trunk $repeater $trunk_net [net_loads $trunk_net] $corners $pitch 0] long_nets length
 set hub_net [lindex $long_nets end]
+set trunk_nets $long_nets
 puts [format "cts: trunk %.0f um, %d buffers" $length [llength $long_nets]]
 
 # Regional gates at the hub
@@ -207,9 +208,12 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Long clock wires
-# Trunk and spine nets get double width and double spacing on met4 and met5. The rule goes
-# on last, because repair with it in place has stopped in global routing (GRT-0183).
+# Trunk wires
+# The trunk nets get double width and double spacing on met4 and met5. The rule goes on
+# last, because repair with it in place has stopped in global routing (GRT-0183). The
+# spines keep the default rule: about 80 of them leave the hub, one for each cluster of
+# sinks, and with the rule on them as well the global router overflowed and spent over
+# 40 minutes dropping the rule net by net (GRT-0273).
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -220,10 +224,10 @@ foreach name {met4 met5} {
 }
 create_ndr -name clock_double -width $widths -spacing $spacings
 set rule [$block findNonDefaultRule clock_double]
-foreach net $long_nets {
+foreach net $trunk_nets {
     $net setNonDefaultRule $rule
 }
-puts "cts: clock_double on [llength $long_nets] trunk and spine nets"
+puts "cts: clock_double on [llength $trunk_nets] trunk nets"
 write_db $out_db
 
 # Reports

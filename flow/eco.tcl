@@ -1,6 +1,6 @@
 # Incremental repair of the routed phb_buffer, written to its own folder
 source flow/settings.tcl
-set_thread_count 8
+set_thread_count 10
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
 read_db $out_dir/final.odb

@@ -1,6 +1,6 @@
 # Routing of phb_buffer: global route, antennas, decap, detailed route on met1 to met5
 source flow/settings.tcl
-set_thread_count 8
+set_thread_count 10
 read_db $out_dir/5_cts.odb
 
 # Corners and constraints
