@@ -18,8 +18,9 @@ module phb_buffer_tb;
     logic scan_en = 0;
     logic [7:0] scan_in = 0;
 
-    // The models and the tests run on these. With scan_clocks set they follow
-    // sclk, as the block's own trees do under scan_mode.
+    // The block, the models and the tests run on these. With scan_clocks set
+    // they follow sclk, so a run with scan_mode high keeps every clock of the
+    // block on sclk whichever input its root muxes select.
     bit scan_clocks = 0;
     wire hclk = scan_clocks ? sclk : hclk_source;
     wire pclk = scan_clocks ? sclk : pclk_source;
@@ -81,7 +82,7 @@ module phb_buffer_tb;
                          {reg_req, reg_write, reg_addr, reg_wdata};
 
     phb_buffer dut (
-        .hclk(hclk_source), .hreset_n(hreset_n), .pclk(pclk_source), .preset_n(preset_n), .sclk(sclk),
+        .hclk(hclk), .hreset_n(hreset_n), .pclk(pclk), .preset_n(preset_n), .sclk(sclk),
         .scan_mode(scan_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
         .sb_mreq(sb_mreq), .sb_mwrite(sb_mwrite), .sb_maddr(sb_maddr), .sb_mid(sb_mid),
         .sb_mgnt(sb_mgnt_skewed), .sb_mack(sb_mack_skewed), .sb_mretry(sb_mretry_skewed),
