@@ -974,6 +974,7 @@
         // entry takes each place in turn behind fresh reads in the entries
         // below it, so none of them reaches its discard time.
         case_start("D8", "each entry at v0 = 1 streams 32 lines while the bus returns lines late and in any order");
+        wait_entries_free();
         set_control(1, 1, 1, 1);
         bus.return_delay_max = 40;
         for (int k = 0; k < pci.entries; k++) begin
@@ -1247,6 +1248,7 @@
         end
 
         case_start("O8", "six entries at v0 = 4, each repeated after the device writes a different line of its window");
+        wait_entries_free();
         set_control(1, 1, 1, 4);
         for (int k = 0; k < pci.entries; k++)
             allocate(32'h00A8_0000 + 32'h1000 * k);
