@@ -77,10 +77,12 @@ foreach net [$block getNets] {
 }
 
 # Repair
+# Buffer counts are capped, so that a routed database far from closure gets a bounded
+# round rather than a new placement.
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.02
+repair_design -max_utilization 60
+repair_timing -setup -repair_tns 20 -max_buffer_percent 5 -max_utilization 60
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -max_utilization 60
 
 # Legalize new and resized cells around the others
 set locked {}
