@@ -402,12 +402,17 @@ reset_hclk  hreset_n alone in mid-traffic, with the bus model reset alongside, p
             and full, an access in the first cycle after release
 reset_pclk  preset_n alone in mid-traffic, the same cases
 snoop       snoop collisions against posted lines, prefetched lines and fills in flight, a core storing to a polled
-            line every 10 HCLK, second fills under rule 11
+            line every 10 HCLK, second fills under rule 11, core writes to every prefetched line of six entries
+            and to a line whose fill is just launching, each requiring one refetch
 retry       address retries of line writes and reads, reissue in order
 reads8      every entry allocated within 1 us (six at LINES = 48) and one more read turned away, then a
-            256-line stream from one of them at 100% of PCLK cycles
-registers   register writes during traffic, every v0 code during a stream and between allocations
-ordering    rules 1 to 4 and 10, including the command-block and flag case and a device reading its own write
+            256-line stream from one of them at 100% of PCLK cycles, and 32-line streams from each entry at
+            v0 = 1 with lines returned late and out of order
+registers   register writes during traffic, every v0 code during a stream and between allocations, and traffic
+            of every kind with scan_mode high, every clock taken from SCLK
+ordering    rules 1 to 4 and 10, including the command-block and flag case and a device reading its own write,
+            repeated reads after writes into their own windows, and a read that allocates while a write's merge
+            notice is on its way
 streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary
 fairness    one device writing without pause while another's read waits. The read's first line must be
             granted within 17 line grants of its barrier being met (rule 13)
