@@ -77,12 +77,13 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Buffer counts are capped, so that a routed database far from closure gets a bounded
-# round rather than a new placement.
+# The round mends slew, capacitance and hold only. Setup misses of several nanoseconds are
+# for placement to close: on the routed database of the first full pass, setup repair of the
+# worst fifth of 4,381 failing endpoints had not finished its first pass after 35 minutes.
+# Hold repair may then lengthen paths that already miss setup, and its buffers are capped.
 global_route -start_incremental
 repair_design -max_utilization 60
-repair_timing -setup -repair_tns 20 -max_buffer_percent 5 -max_utilization 60
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5 -max_utilization 60
+repair_timing -hold -hold_margin 0.02 -allow_setup_violations -max_buffer_percent 5 -max_utilization 60
 
 # Legalize new and resized cells around the others
 set locked {}
