@@ -1,6 +1,6 @@
 # Incremental repair of the routed phb_buffer, written to its own folder
 source flow/settings.tcl
-set_thread_count 10
+set_thread_count 12
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
 read_db $out_dir/final.odb
@@ -125,16 +125,22 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+puts "eco: [dict size $touched] nets touched, [llength $locked] cells held"
+global_route -end_incremental
+
+# Every signal wire is routed again from the guides. With only the touched nets' wires
+# removed, the router stopped on 63 untouched nets whose kept wires it read as
+# non-orthogonal (DRT-1010).
 set rewired 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr rewired
     }
 }
-puts "eco: [dict size $touched] nets touched, $rewired wires removed, [llength $locked] cells held"
-global_route -end_incremental
+puts "eco: $rewired wires removed"
 
 # Detailed route
 set route_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
