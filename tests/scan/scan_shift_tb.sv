@@ -26,22 +26,8 @@ module scan_shift_tb;
         .preset_n      (1'b1),
         .scan_mode     (1'b1),
         .scan_en       (1'b1),
-        .\scan_in[0]   (scan_in[0]),
-        .\scan_in[1]   (scan_in[1]),
-        .\scan_in[2]   (scan_in[2]),
-        .\scan_in[3]   (scan_in[3]),
-        .\scan_in[4]   (scan_in[4]),
-        .\scan_in[5]   (scan_in[5]),
-        .\scan_in[6]   (scan_in[6]),
-        .\scan_in[7]   (scan_in[7]),
-        .\scan_out[0]  (scan_out[0]),
-        .\scan_out[1]  (scan_out[1]),
-        .\scan_out[2]  (scan_out[2]),
-        .\scan_out[3]  (scan_out[3]),
-        .\scan_out[4]  (scan_out[4]),
-        .\scan_out[5]  (scan_out[5]),
-        .\scan_out[6]  (scan_out[6]),
-        .\scan_out[7]  (scan_out[7])
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
     );
 
     localparam int CYCLES = LONGEST + WINDOW;
