@@ -18,8 +18,6 @@ foreach corner {ss ff} {
     }
     set_layer_rc_from_rules $corner $rc_rules($corner)
 }
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_dont_use $dont_use_cells
 read_sdc constraints/phb_buffer_func.sdc

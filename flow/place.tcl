@@ -12,8 +12,6 @@ foreach corner {ss ff} {
     }
     set_layer_rc_from_rules $corner $rc_rules($corner)
 }
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_dont_use $dont_use_cells
 
@@ -48,6 +46,14 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_design
+
+# A fixed pin driver that repair resized keeps its origin and can overlap a neighbour, so
+# the drivers go to the legalizer, which moves only those that overlap.
+foreach inst [$block getInsts] {
+    if {[regexp {^sram_(pin_driver|pin_predriver|output_buffer)_\d+$} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 improve_placement
 optimize_mirroring

@@ -12,8 +12,6 @@ foreach corner {ss ff} {
     }
     set_layer_rc_from_rules $corner $rc_rules($corner)
 }
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
 set ::clock_tree_built 1
 read_sdc constraints/phb_buffer_func.sdc
 unset_case_analysis [get_ports scan_en]

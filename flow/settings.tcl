@@ -92,4 +92,11 @@ proc set_layer_rc_from_rules {corner rules} {
         }
         set_layer_rc -corner $corner -layer $layer -resistance $resistance($level) -capacitance $capacitance($level)
     }
+
+    # set_wire_rc -layer takes the technology LEF's values, about half the rules' capacitance,
+    # so the estimates before routing use the rules' values: signals the mean of met2 and met3,
+    # clocks met4.
+    set_wire_rc -corner $corner -signal -resistance [expr {($resistance(3) + $resistance(4)) / 2}] \
+        -capacitance [expr {($capacitance(3) + $capacitance(4)) / 2}]
+    set_wire_rc -corner $corner -clock -resistance $resistance(5) -capacitance $capacitance(5)
 }

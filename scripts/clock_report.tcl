@@ -100,8 +100,6 @@ foreach lib $sram_libs {
     read_liberty $lib
 }
 set_layer_rc_from_rules default $rc_rules($corner)
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
 set ::clock_tree_built 1
 read_sdc constraints/phb_buffer_func.sdc
 set_clock_uncertainty 0 [all_clocks]

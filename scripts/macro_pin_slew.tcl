@@ -42,7 +42,6 @@ if {[info exists ::env(MACRO_SLEW_SPEF)]} {
     }
     set source "SPEF [file tail $::env(MACRO_SLEW_SPEF)]"
 } else {
-    set_wire_rc -signal -layer met2
     estimate_parasitics -placement
     set source "placement estimate"
 }
