@@ -73,3 +73,25 @@ The table lists the runs of the flow. A run that decided something, or failed, a
      - 0 router markers, 0 antenna violations
      - 46% with fill
      - LINES = 64 placement with a stock clock tree, to settle routing. 4.40 m of wire, about 3 hours.
+   * - full_pass_lines48
+     - 2026-12-21
+     - ba58a7d
+     - routing, filler, sign-off on the routed database (ECO stopped)
+     - -9.700 ns (sign-off, routed, before the ECO)
+     - -23,940 ns
+     - -0.341 ns at ff, -0.904 ns in shift at ss
+     - 0
+     - 0 router markers, 0 DRC markers, LVS clean
+     - 539,880 um2 of cells (47% with macros before filler)
+     - First make signoff at LINES = 48. Wires were estimated at half their capacitance before routing, so setup misses at ss.
+   * - placement_rules_rc
+     - 2026-12-21
+     - 358b950
+     - placement
+     - -1.431 ns
+     - -569.9 ns
+     - not run
+     - not run
+     - not run
+     - 46.6% with macros
+     - Same netlist placed with the extraction rules' wire RC. The outbound line match misses by about 1.4 ns.
