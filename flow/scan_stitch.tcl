@@ -323,6 +323,7 @@ dict for {index chain} $chains {
 set link_length 0
 set longest_link 0
 set removed_ties 0
+set added_buffers 0
 dict for {index chain} $chains {
     lassign $chain clock flops
 
@@ -341,6 +342,22 @@ dict for {index chain} $chains {
         if {$net eq "NULL"} { error "scan_in $index: open port buffer output" }
     }
     set from $port(scan_in,$index)
+
+    # scan_in ports had no load when buffer_ports ran, so they get their port buffer here
+    if {$net eq [$port(scan_in,$index) getNet]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] scan_in_buffer_$index]
+        lassign [pin_xy $port(scan_in,$index)] x y
+        set core [$block getCoreArea]
+        set x [expr {max([$core xMin], min($x, [$core xMax] - 5 * $micron))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - 5 * $micron))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block scan_in_buffered_$index]
+        [$buffer findITerm X] connect $net
+        set from [$buffer findITerm X]
+        incr added_buffers
+    }
 
     foreach inst $flops {
         [$inst findITerm SCD] connect $net
@@ -421,6 +438,11 @@ puts "scan: $flop_count flops in [dict size $chains] chains, longest [tcl::mathf
 puts [format "scan: links %.0f um, longest link %.0f um, added HPWL %.0f um" \
     [expr {double($link_length) / $micron}] [expr {double($longest_link) / $micron}] [expr {double($added) / $micron}]]
 
+puts "scan: $added_buffers scan_in port buffers added"
+if {$added_buffers > 0} {
+    set_placement_padding -masters $tie_master -left 1 -right 1
+    detailed_placement
+}
 check_placement -verbose
 puts "scan: placement checks passed"
 

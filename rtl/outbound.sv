@@ -99,11 +99,18 @@ module outbound (
         highest_word = words[3] ? 2'd3 : words[2] ? 2'd2 : words[1] ? 2'd1 : 2'd0;
     endfunction
 
-    // decode
+    // decode, one cycle ahead of the request's action
     logic [31:12] page;
+    logic        decode_io;
+    logic        decode_np;
+    logic        decode_pf;
+    logic        decode_slot;
+    logic        request_valid;
     logic        in_io;
     logic        in_np;
     logic        in_pf;
+    logic        same_open;
+    logic        after_open;
     logic        usable;
     logic        has_bytes;
     logic        pf_write;
@@ -253,16 +260,38 @@ module outbound (
 
     // window decode, I/O first, then non-prefetchable, then prefetchable
     assign page = target_address[31:12];
-    assign in_io = ob_io_base <= page && page <= ob_io_limit;
-    assign in_np = ob_np_base <= page && page <= ob_np_limit;
-    assign in_pf = ob_pf_base <= page && page <= ob_pf_limit;
+    assign decode_io = ob_io_base <= page && page <= ob_io_limit;
+    assign decode_np = ob_np_base <= page && page <= ob_np_limit;
+    assign decode_pf = ob_pf_base <= page && page <= ob_pf_limit;
     assign usable = ob_enable && !preset_seen_h;
     assign has_bytes = target_enables != 8'h00;
+    assign decode_slot = !target_write || (has_bytes && (decode_io || decode_np));
 
-    assign pf_write = target_valid && target_write && usable && !in_io && !in_np && in_pf && has_bytes;
-    assign np_write = target_valid && target_write && usable && !in_io && in_np && has_bytes;
-    assign io_write = target_valid && target_write && usable && in_io && has_bytes;
-    assign any_read = target_valid && !target_write;
+    // A request is decoded in the cycle that target_valid marks and acts in the next one. The
+    // fields stay loaded for both cycles, since sb_tready is low in the cycle after a take, and
+    // no request acts in a decode cycle, so the open line's address is settled when compared.
+    always_ff @(posedge hclk_outbound or negedge hreset_sync_n) begin
+        if (!hreset_sync_n) begin
+            request_valid <= 1'b0;
+            in_io <= 1'b0;
+            in_np <= 1'b0;
+            in_pf <= 1'b0;
+            same_open <= 1'b0;
+            after_open <= 1'b0;
+        end else begin
+            request_valid <= target_valid;
+            in_io <= decode_io;
+            in_np <= decode_np;
+            in_pf <= decode_pf;
+            same_open <= open_address == target_address[31:5];
+            after_open <= open_address + 27'd1 == target_address[31:5];
+        end
+    end
+
+    assign pf_write = request_valid && target_write && usable && !in_io && !in_np && in_pf && has_bytes;
+    assign np_write = request_valid && target_write && usable && !in_io && in_np && has_bytes;
+    assign io_write = request_valid && target_write && usable && in_io && has_bytes;
+    assign any_read = request_valid && !target_write;
     assign to_slot = np_write || io_write || any_read;
 
     // merge into the open line
@@ -273,13 +302,13 @@ module outbound (
     assign overlap = (old_word_be & target_enables) != 8'h00;
     assign open_expired = open_age >= {age_limit, 2'b11};
     assign open_live = open_valid && !open_expired;
-    assign merge = pf_write && open_live && open_address == request_line_address && !overlap;
+    assign merge = pf_write && open_live && same_open && !overlap;
     assign opens = pf_write && !merge;
     assign request_line = merge ? open_line : alloc_line;
     assign open_be_next = merge ? (open_be | request_mask) : request_mask;
     assign full_next = &open_be_next;
     assign closes_open = open_expired || to_slot;
-    assign follows = !run_break && open_address + 27'd1 == request_line_address;
+    assign follows = !run_break && after_open;
 
     assign held_lines = opened_lines - finished_lines;
     assign unfetched_lines = opened_lines - fetched_lines;
@@ -717,16 +746,23 @@ module outbound (
         end
     end
 
-    // A take is possible two edges after sb_tready is set, with one decode still on its way,
-    // so room keeps two lines and two byte-enable writes in hand.
-    assign target_room = !slot_valid && !(target_valid && (to_slot || !target_write))
+    // A take is possible two edges after sb_tready is set, with one request still being decoded
+    // or acting, so room keeps two lines and two byte-enable writes in hand.
+    assign target_room = !slot_valid && !(target_valid && decode_slot) && !(request_valid && (to_slot || !target_write))
                        && held_lines < 8'(Lines - 2) && run_count < 5'(Runs - 1) && be_count <= 3'd1
                        && (pclk_ready_h || preset_seen_h);
 
     // gate enable
-    assign enable_outbound = target_valid || be_count != 3'd0 || open_valid
+    assign enable_outbound = target_valid || request_valid || be_count != 3'd0 || open_valid
                            || held_lines != 8'd0 || fetch_active || read_valid || word_count != 2'd0
                            || slot_valid || completion_out_valid || completion_valid
                            || ob_marks_sent != marks_seen || preset_seen_h;
+
+    // decode and action alternate
+    always @(posedge hclk_outbound) begin
+        if (hreset_sync_n) begin
+            decode_before_action: assert (!(target_valid && request_valid));
+        end
+    end
 
 endmodule
