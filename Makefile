@@ -61,6 +61,7 @@ clock-report: $(BACK_ECO)/final.odb
 utilization: $(BACK_ECO)/final.odb
 	FLOORPLAN_ODB=$(FLOW_DIR)/1_scan.odb PLACED_ODB=$(FLOW_DIR)/3_place.odb FINAL_ODB=$(BACK_ECO)/final.odb \
 	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+	tests/cases/final_utilization_bad.sh $(FLOW_DIR)/1_scan.odb $(FLOW_DIR)/3_place.odb $(BACK_ECO)/final.odb
 
 # Full sign-off from a clean checkout: every stage to GDS and the ECO round, then the command
 # and the project's own checks. Each part runs even when an earlier one fails, and the target
