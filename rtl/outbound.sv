@@ -352,10 +352,12 @@ module outbound (
     end
 
     // A new line records whether it continues the line opened before it, which is the only
-    // line a burst can run on from, and otherwise starts a run with its own address.
+    // line a burst can run on from, and otherwise starts a run with its own address. A merge
+    // always lands on the open line, so its old words are read by open_line, a flop, rather
+    // than through the request_line select.
     always_ff @(posedge hclk_outbound) begin
         if (pf_write) begin
-            line_words[request_line] <= (merge ? line_words[request_line] : 4'h0) | (4'h1 << request_word);
+            line_words[request_line] <= (merge ? line_words[open_line] : 4'h0) | (4'h1 << request_word);
             line_full[request_line] <= full_next;
         end
         if (opens) begin

@@ -353,9 +353,11 @@ module posted_write #(
         end
     end
 
+    // A merge always lands on the young line, so its old words are read by young_line, a flop,
+    // rather than through the target_line select.
     always_ff @(posedge hclk_posted) begin
         if (merge_go) begin
-            line_words[target_line] <= (same_line ? line_words[target_line] : 4'h0) | (4'h1 << operation_word);
+            line_words[target_line] <= (same_line ? line_words[young_line] : 4'h0) | (4'h1 << operation_word);
             line_full[target_line] <= full_next;
         end
     end
