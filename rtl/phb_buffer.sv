@@ -201,6 +201,7 @@ module phb_buffer #(
     logic [1:0]       snoop_source;
     logic             snoop_retry;
     logic             posted_tag_write;
+    logic             posted_tag_load;
     logic [5:0]       posted_tag_line;
     logic [31:5]      posted_tag_address;
     logic             posted_tag_clear;
@@ -516,6 +517,7 @@ module phb_buffer #(
         .snoop_command        (snoop_command),
         .snoop_source         (snoop_source),
         .posted_tag_write     (posted_tag_write),
+        .posted_tag_load      (posted_tag_load),
         .posted_tag_line      (posted_tag_line),
         .posted_tag_address   (posted_tag_address),
         .posted_tag_clear     (posted_tag_clear),
@@ -556,6 +558,7 @@ module phb_buffer #(
         .beat_full            (beat_full),
         .beat_empty           (beat_empty),
         .posted_tag_write     (posted_tag_write),
+        .posted_tag_load      (posted_tag_load),
         .posted_tag_line      (posted_tag_line),
         .posted_tag_address   (posted_tag_address),
         .posted_tag_clear     (posted_tag_clear),

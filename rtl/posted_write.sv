@@ -33,6 +33,7 @@ module posted_write #(
 
     // tags
     output logic             posted_tag_write,
+    output logic             posted_tag_load,
     output logic [5:0]       posted_tag_line,
     output logic [31:5]      posted_tag_address,
     output logic             posted_tag_clear,
@@ -321,6 +322,12 @@ module posted_write #(
     // The tag is written at the edge that opens the line, so the line is pending, and retried
     // against snoop reads, from its first write on.
     assign posted_tag_write = opens;
+
+    // The tag of the free line at alloc_line is loaded at every merge while the ring has room,
+    // and only an opening merge sets its valid bit. The wide tag store then needs no line match
+    // in its enable. The line is free, and its tag unused, because lines are freed only after
+    // their acknowledge has cleared the valid bit.
+    assign posted_tag_load = operation_valid && operation_kind == OperationMerge && room;
     assign posted_tag_line = alloc_line;
     assign posted_tag_address = operation_line_address;
 

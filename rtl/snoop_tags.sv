@@ -18,6 +18,7 @@ module snoop_tags #(
 
     // posted tags
     input  logic             posted_tag_write,
+    input  logic             posted_tag_load,
     input  logic [5:0]       posted_tag_line,
     input  logic [31:5]      posted_tag_address,
     input  logic             posted_tag_clear,
@@ -56,12 +57,12 @@ module snoop_tags #(
     logic [LINES-1:0] prefetch_hit_next;
 
     // gate enable
-    assign enable_tags = posted_tag_write | posted_tag_clear | prefetch_tag_write | (|prefetch_valid_clear);
+    assign enable_tags = posted_tag_load | posted_tag_clear | prefetch_tag_write | (|prefetch_valid_clear);
 
     // tag store
     always_ff @(posedge hclk_tags) begin
         for (int line = 0; line < LINES; line++) begin
-            if (posted_tag_write && posted_tag_line == 6'(line)) begin
+            if (posted_tag_load && posted_tag_line == 6'(line)) begin
                 posted_tag[line] <= posted_tag_address;
             end
             if (prefetch_tag_write && prefetch_tag_slot == 6'(line)) begin
@@ -122,6 +123,14 @@ module snoop_tags #(
             posted_hit <= posted_hit_next;
             prefetch_hit <= prefetch_hit_next;
             snoop_retry <= |posted_hit_next;
+        end
+    end
+
+    // tag loads
+    always @(posedge hclk_free) begin
+        if (hreset_sync_n) begin
+            tag_write_with_load: assert (!posted_tag_write || posted_tag_load);
+            tag_load_on_free_line: assert (!posted_tag_load || !posted_valid[posted_tag_line]);
         end
     end
 
