@@ -95,3 +95,25 @@ The table lists the runs of the flow. A run that decided something, or failed, a
      - not run
      - 46.6% with macros
      - Same netlist placed with the extraction rules' wire RC. The outbound line match misses by about 1.4 ns.
+   * - placement_request_decode
+     - 2026-12-21
+     - 578404d
+     - placement
+     - -0.989 ns
+     - -339.4 ns
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - Outbound requests decoded a cycle ahead. Stopped after placement. The merge's 64-way read of the line's words and the posted tag store's enable still missed.
+   * - placement_merge_read
+     - 2026-12-21
+     - 0bb08ea
+     - placement, then the full pass
+     - -0.684 ns
+     - -15.0 ns
+     - not run
+     - not run
+     - not run
+     - see full_pass_decode
+     - Merges read the open line's words by its own register, and posted tags load on every merge with room. 197 endpoints missed before repair, against 2,300.
