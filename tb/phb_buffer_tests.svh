@@ -1198,6 +1198,12 @@
         wait_core_requests();
         drain();
 
+        // Whether a prefetch tag stays valid after its entry is freed is not
+        // seen at the ports. An entry takes a snoop hit only on a slot that
+        // holds a line or a live fill. That slot's tag was written at its
+        // launch and stays valid until the entry is freed, and hits in the two
+        // cycles after a launch, compared against the old tag, are ignored.
+        // So the snoop of our own write to B+3 here changes nothing either way.
         case_start("O4", "device reads B, stops after B+1, writes B+3, reads B+2");
         write_lines(32'h00A1_0000, 8);
         drain();
