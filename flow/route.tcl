@@ -39,11 +39,21 @@ estimate_parasitics -global_routing
 report_tns -max
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
 
 # Antennas on the guides
 # The ratio margin leaves room for the detailed router's own detours. At 30% the routing
 # trial still had 153 nets over the limit on its wires, and each round of diodes after
 # detailed routing costs another 15 to 20 minutes of routing, so the margin is 50%.
+# The short SRAM pin nets are kept from repair, but a diode on them is harmless, so their
+# dont_touch is lifted while routing and set again before the database is written.
+set kept_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 set diode_master sky130_fd_sc_hd__diode_2
 repair_antennas $diode_master -iterations 5 -ratio_margin 50
 check_placement
@@ -87,6 +97,9 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 check_antennas -report_file $out_dir/route_antennas.rpt
 
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 global_connect
 report_design_area
 write_db $out_dir/6_route.odb
