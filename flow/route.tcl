@@ -45,6 +45,8 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 # The ratio margin leaves room for the detailed router's own detours. At 30% the routing
 # trial still had 153 nets over the limit on its wires, and each round of diodes after
 # detailed routing costs another 15 to 20 minutes of routing, so the margin is 50%.
+# The guides keep some overflow, and without -allow_congestion the reroute after the first
+# jumpers was still in maze routing 45 minutes later.
 # The short SRAM pin nets are kept from repair, but a diode on them is harmless, so their
 # dont_touch is lifted while routing and set again before the database is written.
 set kept_nets {}
@@ -55,7 +57,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 set diode_master sky130_fd_sc_hd__diode_2
-repair_antennas $diode_master -iterations 5 -ratio_margin 50
+repair_antennas $diode_master -iterations 5 -ratio_margin 50 -allow_congestion
 check_placement
 
 # Decap where the static drop is highest
@@ -91,7 +93,7 @@ detailed_route {*}$route_arguments
 # A net that still breaks the rule gets diodes and is routed again, three rounds at most.
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $out_dir/route_antennas.rpt]} break
-    repair_antennas $diode_master -ratio_margin 10
+    repair_antennas $diode_master -ratio_margin 10 -allow_congestion
     check_placement
     detailed_route {*}$route_arguments
 }
