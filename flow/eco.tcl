@@ -1,6 +1,6 @@
 # Incremental repair of the routed phb_buffer, written to its own folder
 source flow/settings.tcl
-set_thread_count 12
+set_thread_count 8
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
 read_db $out_dir/final.odb
@@ -126,9 +126,10 @@ foreach net [$block getNets] {
 puts "eco: [dict size $touched] nets touched, [llength $locked] cells held"
 global_route -end_incremental
 
-# Every signal wire is routed again from the guides. With only the touched nets' wires
-# removed, the router stopped on 63 untouched nets whose kept wires it read as
-# non-orthogonal (DRT-1010).
+# Every signal wire is routed again from the guides. Kept wires would need a session
+# without extract_parasitics, which rewrites them as ordered paths that the router misreads
+# (DRT-1010 on 50 untouched nets). Even then, routing the 3,702 touched nets of the first
+# round around the kept wires took 96 minutes, against 31.5 for the whole block at routing.
 set rewired 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue

@@ -95,6 +95,17 @@ The table lists the runs of the flow. A run that decided something, or failed, a
      - not run
      - 46.6% with macros
      - Same netlist placed with the extraction rules' wire RC. The outbound line match misses by about 1.4 ns.
+   * - eco_touched_nets
+     - 2026-12-21
+     - b8b56ac
+     - ECO detailed route and first antenna round (stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 router markers after the first detailed route, 7 in the antenna round when stopped
+     - not run
+     - Only the 3,702 touched nets rerouted, extraction in a session of its own. First detailed route 96 min; the round keeps rerouting every wire.
    * - placement_request_decode
      - 2026-12-21
      - 578404d

@@ -75,7 +75,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 - Clock tree after routing: HCLK insertion 5.645 ns and skew 1.945 ns at ss, PCLK skew 0.533 ns, and HCLK port registers up to 1.41 ns from their mean. The tree has to be rebuilt with the corrected wire estimate and checked against the 3.6 ns budget again.
 - Hold: -0.75 ns at ss in the functional mode and -0.90 ns in shift before the ECO round's hold buffers, which have not been signed off.
 - Slew and capacitance: 8,966 and 904 misses at ss, on long nets sized with the low estimate. scan_in[7:0] have no port buffers, because the chains are stitched after the port buffers go in.
-- The ECO round stopped on untouched nets read as non-orthogonal (DRT-1010) when only the touched nets were rerouted. It now reroutes every net, which costs as much as the routing stage, and its cause is not found.
+- The ECO round reroutes every signal net, which costs as much as the routing stage. Rerouting only the touched nets stopped on DRT-1010 because extraction in the same session rewrites the kept wires in a form that the router misreads. With extraction in a session of its own it routed clean, but its first detailed route of 3,702 touched nets took 96 minutes and its first antenna round did not end (run record `runs/eco_touched_nets.rst`).
 - The ECO's GDS, the hand-off views and a sign-off run on the ECO database have not run at LINES = 48; `runs/signoff.csv` has no recorded figures yet.
 - The final-utilization figure of scripts/check_floorplan.tcl has not yet been seen to fail on a bad input.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
