@@ -1,6 +1,6 @@
 # Incremental repair of the routed phb_buffer, written to its own folder
 source flow/settings.tcl
-set_thread_count 8
+set_thread_count 12
 set eco_dir $out_dir/eco
 file mkdir $eco_dir
 read_db $out_dir/final.odb
@@ -79,7 +79,7 @@ foreach net [$block getNets] {
 # for placement to close: on the routed database of the first full pass, setup repair of the
 # worst fifth of 4,381 failing endpoints had not finished its first pass after 35 minutes.
 # Hold repair may then lengthen paths that already miss setup, and its buffers are capped.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -max_utilization 60
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations -max_buffer_percent 5 -max_utilization 60
 
@@ -124,7 +124,9 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $touched] nets touched, [llength $locked] cells held"
-global_route -end_incremental
+# The routing stage's guides kept some overflow over the upper macro row, so the
+# incremental route accepts it as well.
+global_route -end_incremental -allow_congestion
 
 # Every signal wire is routed again from the guides. Kept wires would need a session
 # without extract_parasitics, which rewrites them as ordered paths that the router misreads
@@ -145,12 +147,21 @@ puts "eco: $rewired wires removed"
 set route_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
 set diode_master sky130_fd_sc_hd__diode_2
+# As in the routing stage, the kept SRAM pin nets may take diodes.
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $eco_dir/antennas.rpt]} break
-    repair_antennas $diode_master -ratio_margin 10
+    repair_antennas $diode_master -ratio_margin 10 -allow_congestion
     check_placement
     detailed_route {*}$route_arguments
 }
+check_antennas -report_file $eco_dir/antennas.rpt
 
 # Fill
 filler_placement {
@@ -159,5 +170,8 @@ filler_placement {
 }
 global_connect
 check_placement
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 write_db $eco_dir/final.odb
 write_def $eco_dir/final.def
