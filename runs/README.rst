@@ -126,5 +126,16 @@ The table lists the runs of the flow. A run that decided something, or failed, a
      - not run
      - not run
      - not run
-     - see full_pass_decode
-     - Merges read the open line's words by its own register, and posted tags load on every merge with room. 197 endpoints missed before repair, against 2,300.
+     - 46% placed
+     - Merges read the open line's words by its own register, and posted tags load on every merge with room. 197 endpoints missed before repair, against 2,300. The same run went on as full_pass_decode.
+   * - full_pass_decode
+     - 2026-12-21
+     - 0bb08ea, routing 565f658
+     - clock trees, global route; detailed route not finished
+     - -3.834 ns at global route (-0.03 ns after the clock stage)
+     - -1,101 ns
+     - -0.46 ns at ss (global route)
+     - 1,172 gcells
+     - not run
+     - 47% with the clock tree
+     - Global routing overflowed over the upper macro row, where the centre channel holds the tag store and every crossing net. Routing stopped three times on script faults. No sign-off verdict.

@@ -4,20 +4,24 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/full_pass_route.png" width="480" alt="Routed phb_buffer at LINES = 48 before the ECO round: two macro rows, the upper row of posted and prefetch data, the lower row of byte enables and outbound data">
 
-The design is **not signed off**. The first full pass at LINES = 48 (run record `runs/full_pass_lines48.rst`) ran `make signoff` through placement, scan stitching, the clock trees, routing, filler and into the ECO round, which was stopped before its GDS to end the session. `signoff run` with every group, on the routed database before the ECO, gave SIGNOFF FAIL: slack, clocks and electrical fail, record had no recorded figures yet, and every other group passed or did not apply, DRC, LVS and IR drop included. The flow had estimated wires before routing with the technology LEF's capacitance, about half the real value, so placement and the clock stage sized for the wrong loads and the routed block misses HCLK setup at ss by 9.70 ns. The estimate is now taken from the extraction rules (commit 358b950), and the same netlist then places at -1.43 ns, which leaves a real miss on the outbound line match for the RTL to remove. Every miss stands in `signoff/pending` with its figure.
+The design is **not signed off**, and no `make signoff` has yet reached a verdict on the current RTL.
+
+The first full pass at LINES = 48 (run record `runs/full_pass_lines48.rst`, commit ba58a7d) went through routing, and `signoff run` with every group on its routed database gave SIGNOFF FAIL: slack, clocks and electrical failed, and DRC, LVS, IR drop, equivalence, crossings and the gate-level bench passed. Its wires had been estimated before routing at about half their real capacitance, which the flow now corrects.
+
+The second pass (run records `runs/placement_request_decode.rst` and `runs/full_pass_decode.rst`) took the corrected flow and three RTL timing changes from a clean checkout. The outbound unit now decodes a core request a cycle ahead of acting on it, merges read the open line's words through the line's own register, and posted tags load on every merge while the ring has room. Placement then reached -0.684 ns at ss (against -1.431 ns), and the clock stage's repair -0.03 ns. Global routing overflowed over the upper macro row, because the centre channel holds both the snoop tag store and every net that crosses the row, and setup there read -3.834 ns. The routing stage stopped three times on faults of its own script, which are fixed, and the pass ended in detailed routing, so the filler, the ECO round, the views and sign-off did not run on it. The floorplan's centre channel has to change before the next pass (see Open items).
 
 The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Targets and results
 
-Figures are from the full pass (run record full_pass_lines48): the sign-off run on the routed database before the ECO round, and the project's scripts on the same database with sign-off's SPEF. Timing is sign-off's, on its own extraction, in both modes at ss, tt and ff.
+Sign-off figures are from the first full pass (run record full_pass_lines48): the sign-off run on the routed database before the ECO round, and the project's scripts on the same database with sign-off's SPEF. Timing there is sign-off's, on its own extraction, in both modes at ss, tt and ff. Figures of the second pass (full_pass_decode) are the flow's own, at the stage named, and are given where they replace a first-pass figure's cause.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | worst slack -9.700 ns, 4,838 of 18,877 endpoints, TNS -23,940 ns (functional mode); shift mode +13.876 ns | full_pass_lines48, ba58a7d |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | worst slack -9.700 ns, 4,838 of 18,877 endpoints, TNS -23,940 ns (functional mode); shift mode +13.876 ns. Second pass, flow's own timing at ss: -0.684 ns placed, -0.03 ns after the clock stage, -3.834 ns (TNS -1,101 ns) at global route | full_pass_lines48, ba58a7d; full_pass_decode, 0bb08ea |
 | Setup at tt | as above | -1.533 ns at tt, +1.969 ns at ff | full_pass_lines48, ba58a7d |
 | Hold, every mode and corner | 0.05 ns uncertainty | functional -0.746 / -0.546 / -0.341 ns at ss / tt / ff, shift -0.904 / -0.570 / -0.390 ns, shift output hold -0.294 ns (before the ECO's 265 hold buffers) | full_pass_lines48, ba58a7d |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | 8,966 slew and 904 capacitance misses at ss (worst 6.8 ns and 0.94 pF), no fanout miss; scan_in ports without a buffer | full_pass_lines48, ba58a7d |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | 8,966 slew and 904 capacitance misses at ss (worst 6.8 ns and 0.94 pF), no fanout miss; scan_in ports without a buffer (the stitching now adds them, not yet signed off) | full_pass_lines48, ba58a7d |
 | HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 5.645 ns at ss and 2.062 ns at ff, skew 1.945 and 0.722 ns (routed, before the ECO) | full_pass_lines48, ba58a7d (scripts/clock_report.tcl on sign-off's SPEF) |
 | Regional gate arrivals | within 0.3 ns | spread 0.005 ns at ss, 0.003 ns at ff | as above |
 | PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.995 ns at ss and 1.079 ns at ff, skew 0.533 and 0.184 ns | as above |
@@ -28,11 +32,11 @@ Figures are from the full pass (run record full_pass_lines48): the sign-off run 
 | DRC, LVS, antennas, routing | no violation | 0 DRC markers (236 rules), LVS clean, 0 antenna violations, 0 router markers, 3.87 m of wire | full_pass_lines48, ba58a7d |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs on both netlists | full_pass_lines48, ba58a7d |
 | PCI data phases per PCLK, long bursts, a bus grant every 9 HCLK | 100% | inbound write 100%, inbound read 100%, outbound write 100% | full_pass_lines48, ba58a7d |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | 29 of 30 and 18 of 20 mutants caught (96.7% and 90%), the survivors 17, 104 and 106 argued equivalent beside their bench cases; 99.7% of lines and 98.95% of branches | full_pass_lines48, ba58a7d |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | 28 of 30 and 18 of 20 mutants caught (93.3% and 90%), the survivors 17, 22, 103 and 105 argued equivalent beside the bench cases D6, O4, B2 and H6; 99.48% of lines and 98.66% of branches | `signoff run --only lock,design,coverage,mutants`, 0bb08ea |
 | Scan | eight chains, no bit lost | eight chains of 1,360 or 1,361 HCLK flops (six) and 541 PCLK flops (two), 1,617 shift cycles, no bit lost or unknown on the routed database | full_pass_lines48, ba58a7d (scripts/scan_shift.sh) |
-| Outline | rectangle, 1.3:1, 44% start | core 2322.1 x 1787.0 um (1.299:1), die 2331.3 x 1808.8 um, 43.97% at the start, 45.53% placed, 46.58% routed before the ECO with 1.02% of decap besides | full_pass_lines48, ba58a7d |
+| Outline | rectangle, 1.3:1, 44% start | core 2321.6 x 1787.0 um (1.299:1), die 2330.8 x 1808.8 um, 43.97% at the start (476,602 um2 of cells with scan, 1,347,549 um2 of macros), 46.4% placed, 47.2% with the clock tree | full_pass_decode, 0bb08ea (floorplan, placement and clock-stage reports) |
 | Layers | met1 to met5, power on met4 and met5 | signal routing met1 to met5, straps met4 and met5, supply pins at the met5 strap ends on the east and west edges | full_pass_lines48, ba58a7d |
-| Size | about 38,000 placed cells | 54,856 synthesized cells at LINES = 48 | full_pass_lines48, ba58a7d |
+| Size | about 38,000 placed cells | 54,976 synthesized cells at LINES = 48 | full_pass_decode, 0bb08ea |
 
 ## Building and testing
 
@@ -71,12 +75,12 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Setup timing: -9.70 ns at ss and -1.53 ns at tt on the routed database, caused mostly by the low wire estimate before routing, which the flow now corrects. With the corrected estimate the outbound line match (from `u_sysbus_port.target_address` to `u_outbound.line_words`, about 31 cells) still misses by about 1.4 ns at placement, so it needs an RTL change, for example a registered match.
-- Clock tree after routing: HCLK insertion 5.645 ns and skew 1.945 ns at ss, PCLK skew 0.533 ns, and HCLK port registers up to 1.41 ns from their mean. The tree has to be rebuilt with the corrected wire estimate and checked against the 3.6 ns budget again.
-- Hold: -0.75 ns at ss in the functional mode and -0.90 ns in shift before the ECO round's hold buffers, which have not been signed off.
-- Slew and capacitance: 8,966 and 904 misses at ss, on long nets sized with the low estimate. scan_in[7:0] have no port buffers, because the chains are stitched after the port buffers go in.
+- Routing: global routing overflows by 1,172 gcells over the upper macro row (second pass). The centre channel between posted_data_hi and prefetch_data_lo (x 1,140 to 1,215 um) holds the snoop tag store under the snoop pins, the HCLK hub at its south mouth, the spines to the north band and every net that crosses the row, and met1 to met4 are blocked over the macros on both sides. Either the tag store moves below the row, so that only the snoop address crosses, or the two prefetch macros move east into the 75 um margin to widen the channel. The change should be judged at global routing.
+- Setup timing: -3.834 ns at ss at global route on the second pass, where the snoop address and the north spines detour through that channel (with placement parasitics after the clock stage it was -0.03 ns). The first pass's routed figure, -9.70 ns, came from the low wire estimate. The next worst logic after the RTL changes is a delayed-read entry's arbitration into `u_delayed_read.prefetch_tag_address` (-0.684 ns at placement).
+- Clock tree: the first pass's routed figures (HCLK insertion 5.645 ns and skew 1.945 ns at ss, PCLK skew 0.533 ns, HCLK port registers up to 1.41 ns from their mean) came from a tree sized for the low estimate. The second pass's tree, built with the corrected estimate, has spine means of 4.070 to 4.343 ns at ss with placement parasitics, above the 3.6 ns insertion budget, and its north spines part by 1.6 ns at global route. It has not been measured after routing.
+- Hold: -0.75 ns at ss in the functional mode and -0.90 ns in shift on the first pass before the ECO round; -0.46 ns at global route on the second pass. The ECO's hold repair has not been signed off.
+- Slew and capacitance: 8,966 and 904 misses at ss on the first pass. The second pass's clock stage left the scan_mode net at 1.99 ns of slew into the clock muxes' select pins, and a few SRAM address pins above 0.06 ns, for the ECO round to repair.
 - The ECO round reroutes every signal net, which costs as much as the routing stage. Rerouting only the touched nets stopped on DRT-1010 because extraction in the same session rewrites the kept wires in a form that the router misreads. With extraction in a session of its own it routed clean, but its first detailed route of 3,702 touched nets took 96 minutes and its first antenna round did not end (run record `runs/eco_touched_nets.rst`).
-- The ECO's GDS, the hand-off views and a sign-off run on the ECO database have not run at LINES = 48; `runs/signoff.csv` has no recorded figures yet.
-- The final-utilization figure of scripts/check_floorplan.tcl has not yet been seen to fail on a bad input.
+- The ECO's GDS, the hand-off views and a sign-off run on the ECO database have not run at LINES = 48; `runs/signoff.csv` has no recorded figures yet. The views script ran on the first pass's routed database (ss and func sessions) without error.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 80 spines leave the hub.
