@@ -65,8 +65,8 @@ Detailed routing
 ----------------
 
 The fourth run's detailed router went from 41,056 violations after its first iteration to
-20,631, 2,477, 624, 504, 481, 458, 393, 381 and 319 after the eleventh, about a minute for
-each later iteration, where the first pass reached none after its sixth. The run was still
+20,631, 18,172, 2,477, 624, 504, 481, 458, 393, 381 and 319 after the eleventh, about a
+minute for each later iteration, where the first pass reached none after its seventh. The run was still
 iterating when this record was written.
 
 Cause and next step
