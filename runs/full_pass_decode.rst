@@ -6,7 +6,7 @@ and the posted tag loads) from a clean checkout with ``make route``, on the extr
 wire estimate. Synthesis, floorplan, placement, scan stitching and the clock trees ran once,
 with four threads. Routing stopped three times on faults of its own script, each fixed by a
 commit before the stage was run again from the clock-tree database, and the fourth routing
-run (commit 565f658, twelve threads) was still in detailed routing when the pass ended. The
+run (commit 565f658, twelve threads) was stopped in detailed routing. The
 filler, the ECO round, the GDS, the views and sign-off did not run, so this pass has no
 sign-off verdict.
 
@@ -66,8 +66,11 @@ Detailed routing
 
 The fourth run's detailed router went from 41,056 violations after its first iteration to
 20,631, 18,172, 2,477, 624, 504, 481, 458, 393, 381 and 319 after the eleventh, about a
-minute for each later iteration, where the first pass reached none after its seventh. The run was still
-iterating when this record was written.
+minute for each later iteration, where the first pass reached none after its seventh. The
+eleventh iteration's 319 were shorts (66 on met2, 132 on met3, 52 on met4, 43 on met5) and
+26 met5 spacing faults, where the guides overflow. The run was stopped there, since the
+iterations had slowed to four or five minutes each and could run on to the limit of 64,
+with up to three antenna rounds after them.
 
 Cause and next step
 -------------------
