@@ -66,7 +66,7 @@ Detailed routing
 
 The fourth run's detailed router went from 41,056 violations after its first iteration to
 20,631, 18,172, 2,477, 624, 504, 481, 458, 393, 381 and 319 after the eleventh, where the
-first pass reached none after its seventh. The sixth to tenth iterations took about a minute
+first pass reached none after its seventh. The sixth to tenth iterations took one to two minutes
 each and the eleventh 4.6 minutes. Its 319 violations were shorts (66 on met2, 132 on met3,
 52 on met4, 43 on met5) and 26 met5 spacing faults, where the guides overflow. The run was
 stopped there, since it could run on to the limit of 64 iterations, with up to three
