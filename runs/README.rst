@@ -139,3 +139,14 @@ The table lists the runs of the flow. A run that decided something, or failed, a
      - not run
      - 47% with the clock tree
      - Global routing overflowed over the upper macro row, where the centre channel holds the tag store and every crossing net. Routing stopped three times on script faults. No sign-off verdict.
+   * - centre_channel_trial
+     - 2026-12-21
+     - e89f536 with the prefetch macros moved east (not kept)
+     - global route
+     - -6.63 ns at global route (+0.05 ns after the clock stage, -1.413 ns placed)
+     - -878 ns
+     - -1.14 ns at ss (global route)
+     - 831 gcells
+     - not run
+     - not recorded
+     - Centre channel doubled to about 136 um. The overflow moved over and beside the prefetch macros, so widening one channel does not cure it.

@@ -84,13 +84,24 @@ among them. With met1 to met4 blocked over the macros on both sides, the channel
 met2 and met4 are the only vertical tracks there, and 9% more wire than in the first pass
 was enough to fill them.
 
-The next pass needs the channel's load to change before routing is tried again, and it
-should be judged at global routing. Either the tag store moves into the middle band below the
-row and only the snoop address crosses (about 30 nets), or the centre channel is made wider
-by moving the two prefetch macros east into the margin that the eastern channel now has.
-Allowing the spines onto met2 would only trade clock for data tracks in the same channel.
-The spines that leave the hub for the north band should also be balanced with
-global-routing parasitics, since their routes lengthen most there.
+One remedy was tried and judged at global routing (run centre_channel_trial, a worktree of
+commit e89f536 with only the floorplan changed, not kept). The two prefetch macros moved east
+until the eastern margin was 15 um, which doubled the centre channel to about 136 um. From
+the same netlist, placement ended at -1.413 ns (114 endpoints short before repair) and the
+clock stage's repair at +0.05 ns. Global routing then overflowed by 831 gcells instead of
+1,172, but 359 of the 459 congested gcells again had no capacity, now over and beside the
+prefetch macros (x 1,600 to 2,000 um), and setup read -6.63 ns at ss, on a path from
+``u_snoop_tags.prefetch_valid[33]`` to ``u_snoop_tags.prefetch_hit[33]`` with 5.6 and
+4.2 ns steps. A wider centre channel moves the overflow rather than removing it.
+
+The next pass therefore has to take logic out of the macro channels rather than widen one
+of them. The tag store can move into the middle band below the row, so that only the snoop
+address and hit lines cross it, and soft blockages can cover each channel's whole length
+rather than its mouths, keeping the channels for crossing wires and repair buffers. That
+should be judged at global routing, as here. Allowing the spines onto met2 would only trade
+clock for data tracks in the same channels. The spines that leave the hub for the north band
+should also be balanced with global-routing parasitics, since their routes lengthen most
+there.
 
 Figures
 -------

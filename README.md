@@ -75,7 +75,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Routing: global routing overflows by 1,172 gcells over the upper macro row (second pass). The centre channel between posted_data_hi and prefetch_data_lo (x 1,140 to 1,215 um) holds the snoop tag store under the snoop pins, the HCLK hub at its south mouth, the spines to the north band and every net that crosses the row, and met1 to met4 are blocked over the macros on both sides. Either the tag store moves below the row, so that only the snoop address crosses, or the two prefetch macros move east into the 75 um margin to widen the channel. The change should be judged at global routing.
+- Routing: global routing overflows by 1,172 gcells over the upper macro row (second pass). The centre channel between posted_data_hi and prefetch_data_lo (x 1,140 to 1,215 um) holds the snoop tag store under the snoop pins, the HCLK hub at its south mouth, the spines to the north band and every net that crosses the row, and met1 to met4 are blocked over the macros on both sides. A trial that doubled the centre channel by moving the prefetch macros east only moved the overflow beside those macros (831 gcells, -6.63 ns at global route, run centre_channel_trial). The next floorplan should take logic out of the macro channels instead: the tag store into the middle band, and soft blockages over each channel's whole length. The change should be judged at global routing.
 - Setup timing: -3.834 ns at ss at global route on the second pass, where the snoop address and the north spines detour through that channel (with placement parasitics after the clock stage it was -0.03 ns). The first pass's routed figure, -9.70 ns, came from the low wire estimate. The next worst logic after the RTL changes is a delayed-read entry's arbitration into `u_delayed_read.prefetch_tag_address` (-0.684 ns at placement).
 - Clock tree: the first pass's routed figures (HCLK insertion 5.645 ns and skew 1.945 ns at ss, PCLK skew 0.533 ns, HCLK port registers up to 1.41 ns from their mean) came from a tree sized for the low estimate. The second pass's tree, built with the corrected estimate, has spine means of 4.070 to 4.343 ns at ss with placement parasitics, above the 3.6 ns insertion budget, and its north spines part by 1.6 ns at global route. It has not been measured after routing.
 - Hold: -0.75 ns at ss in the functional mode and -0.90 ns in shift on the first pass before the ECO round; -0.46 ns at global route on the second pass. The ECO's hold repair has not been signed off.
