@@ -141,7 +141,7 @@ The table lists the runs of the flow. A run that decided something, or failed, a
      - Global routing overflowed over the upper macro row, where the centre channel holds the tag store and every crossing net. Routing stopped three times on script faults. No sign-off verdict.
    * - centre_channel_trial
      - 2026-12-21
-     - e89f536 with the prefetch macros moved east (not kept)
+     - 736b7bd with the prefetch macros moved east (not kept)
      - global route
      - -6.63 ns at global route (+0.05 ns after the clock stage, -1.413 ns placed)
      - -878 ns

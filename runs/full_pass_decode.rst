@@ -85,7 +85,7 @@ met2 and met4 are the only vertical tracks there, and 9% more wire than in the f
 was enough to fill them.
 
 One remedy was tried and judged at global routing (run centre_channel_trial, a worktree of
-commit e89f536 with only the floorplan changed, not kept). The two prefetch macros moved east
+commit 736b7bd with only the floorplan changed, not kept). The two prefetch macros moved east
 until the eastern margin was 15 um, which doubled the centre channel to about 136 um. From
 the same netlist, placement ended at -1.413 ns (114 endpoints short before repair) and the
 clock stage's repair at +0.05 ns. Global routing then overflowed by 831 gcells instead of
