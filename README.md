@@ -8,7 +8,7 @@ The design is **not signed off**, and no `make signoff` has yet reached a verdic
 
 The first full pass at LINES = 48 (run record `runs/full_pass_lines48.rst`, commit ba58a7d) went through routing, and `signoff run` with every group on its routed database gave SIGNOFF FAIL: slack, clocks and electrical failed, and DRC, LVS, IR drop, equivalence, crossings and the gate-level bench passed. Its wires had been estimated before routing at about half their real capacitance, which the flow now corrects.
 
-The second pass (run records `runs/placement_request_decode.rst` and `runs/full_pass_decode.rst`) took the corrected flow and three RTL timing changes from a clean checkout. The outbound unit now decodes a core request a cycle ahead of acting on it, merges read the open line's words through the line's own register, and posted tags load on every merge while the ring has room. Placement then reached -0.684 ns at ss (against -1.431 ns), and the clock stage's repair -0.03 ns. Global routing overflowed over the upper macro row, because the centre channel holds both the snoop tag store and every net that crosses the row, and setup there read -3.834 ns. The routing stage stopped three times on faults of its own script, which are fixed, and the pass ended in detailed routing, so the filler, the ECO round, the views and sign-off did not run on it. The floorplan's centre channel has to change before the next pass (see Open items).
+The second pass (run records `runs/placement_request_decode.rst` and `runs/full_pass_decode.rst`) took the corrected flow and three RTL timing changes from a clean checkout. The outbound unit now decodes a core request a cycle ahead of acting on it, merges read the open line's words through the line's own register, and posted tags load on every merge while the ring has room. Placement then reached -0.684 ns at ss (against -1.431 ns), and the clock stage's repair -0.03 ns. Global routing overflowed over the upper macro row, because the centre channel holds both the snoop tag store and every net that crosses the row, and setup there read -3.834 ns. The routing stage stopped three times on faults of its own script, which are fixed, and the pass ended in detailed routing, so the filler, the ECO round, the views and sign-off did not run on it. The floorplan has to take logic out of the macro channels before the next pass (see Open items).
 
 The design is one flat level, so its sign-off timing is the flat timing.
 
