@@ -257,7 +257,7 @@ south logic     380         PCI port flops under their pins, PCLK sides of the F
 
 A west channel of 100 um between the core edge and both rows carries the HCLK trunk and the register fields, so the trunk never crosses a macro. The rest of the upper row's width is split evenly between the three gaps and the east margin, (2,320 - 100 - 4 x 479.78) / 4 = 75 um each, against a floor of 60 um. The centre gap, between the posted and prefetch pairs, carries the clock spines from the hub to the north band. The outbound pair stands under the prefetch pair, so both rows share their channels, and byte_enables sits at the west end beside the register port, leaving about 555 um between it and outbound_data_lo open to cells.
 
-No macro touches the core edge, and each gap beside a macro is 14 um or more, so the rows in it get taps. Each macro has a 5 um halo. The gaps inside a pair carry the east-side pins of one macro and the west-side pins of the other. Each channel mouth gets a 30 um soft blockage, because the placer would otherwise fill the channel and global routing would overflow where it opens into the band. The floorplan script finds macros and pins by query and places them from these rules, and the CI floorplan check holds the placed design to them.
+No macro touches the core edge, and each gap beside a macro is 14 um or more, so the rows in it get taps. Each macro has a 5 um halo. The gaps inside a pair carry the east-side pins of one macro and the west-side pins of the other. Each channel between macros of a row gets a soft blockage over its whole length, because the placer would otherwise fill the channel (it put the snoop tag store into the centre channel when only the mouths were blocked) and global routing would overflow there. Repair and clock buffers may still stand in the channels. The floorplan script finds macros and pins by query and places them from these rules, and the CI floorplan check holds the placed design to them.
 
 Pins are on met2 (north and south edges) and met3 (west edge).
 

@@ -144,7 +144,9 @@ foreach net [$block getNets] {
 puts "eco: $rewired wires removed"
 
 # Detailed route
-set route_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1]
+# As in the routing stage, 20 rounds of the router at most, and 8 for each antenna round.
+set route_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 20 -verbose 1]
+set reroute_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 8 -verbose 1]
 detailed_route {*}$route_arguments
 set diode_master sky130_fd_sc_hd__diode_2
 # As in the routing stage, the kept SRAM pin nets may take diodes.
@@ -159,7 +161,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $eco_dir/antennas.rpt]} break
     repair_antennas $diode_master -ratio_margin 10 -allow_congestion
     check_placement
-    detailed_route {*}$route_arguments
+    detailed_route {*}$reroute_arguments
 }
 check_antennas -report_file $eco_dir/antennas.rpt
 

@@ -181,11 +181,14 @@ set halo 5.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 14 -tapcell_master $tap_master -halo_width_x $halo -halo_width_y $halo
 
-# Channel mouths
+# Channels
 # The placer would fill the channels between macros of a row, and global routing then
-# overflows where they open into the logic bands. A soft blockage at each end keeps
-# cells out there and leaves room for repair buffers.
-set mouth 30.0
+# overflows in them. With blockages only at their mouths (30 um), the placer still put the
+# snoop tag store into the centre channel of the upper row, and the global route of run
+# full_pass_decode kept 1,172 gcells of overflow, 848 of them on 48 nets that it could only
+# take across posted_data_hi and prefetch_data_lo, beside that channel. A soft blockage over
+# each channel's whole length keeps the tag store in the north band under its pins, as the
+# plan has it, and leaves the channels to the nets that cross the row and to repair buffers.
 foreach row [list $upper_row $lower_row] {
     set placed {}
     foreach entry $boxes {
@@ -198,8 +201,8 @@ foreach row [list $upper_row $lower_row] {
         if {$x1 - $x0 > 2 * $channel} continue
         set bottom [expr {max([lindex $left 2], [lindex $right 2])}]
         set top [expr {min([lindex $left 4], [lindex $right 4])}]
-        create_blockage -region [list $x0 $bottom $x1 [expr {$bottom + $mouth}]] -soft
-        create_blockage -region [list $x0 [expr {$top - $mouth}] $x1 $top] -soft
+        create_blockage -region [list $x0 $bottom $x1 $top] -soft
+        puts [format "channel blockage: %.1f %.1f %.1f %.1f" $x0 $bottom $x1 $top]
     }
 }
 

@@ -85,17 +85,23 @@ check_placement
 write_db $out_dir/6_1_global.odb
 
 # Detailed route
-set route_arguments [list -output_drc $out_dir/route_drc.rpt \
-    -droute_end_iter 64 -verbose 1]
+# The router stops after 20 rounds even with violations left, so that a block whose guides
+# overflow still reaches sign-off, which counts what is left. On the overflowing guides of
+# run full_pass_decode the count fell from 41,056 to 319 in the first 11 rounds (55 minutes),
+# and the later rounds grew longer.
+set route_arguments [list -output_drc $out_dir/route_drc.rpt -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_arguments
 
 # Antennas on the wires
 # A net that still breaks the rule gets diodes and is routed again, three rounds at most.
+# Each round reroutes around the diodes with at most 8 rounds of the router, since violations
+# left by the first route would otherwise take it through all 20 again.
+set reroute_arguments [list -output_drc $out_dir/route_drc.rpt -droute_end_iter 8 -verbose 1]
 for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $out_dir/route_antennas.rpt]} break
     repair_antennas $diode_master -ratio_margin 10 -allow_congestion
     check_placement
-    detailed_route {*}$route_arguments
+    detailed_route {*}$reroute_arguments
 }
 check_antennas -report_file $out_dir/route_antennas.rpt
 

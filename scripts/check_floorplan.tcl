@@ -119,7 +119,7 @@ if {[dict exists $rows upper] && [dict exists $rows lower]} {
     }
 }
 
-# Soft blockages at channel mouths
+# Soft blockages over the channels between macros of a row
 set soft 0
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
