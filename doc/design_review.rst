@@ -3,7 +3,7 @@ phb_buffer design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and were given only the statement of work and the plan. They worked in three passes, on ordinary operation, on limits and mode changes, and on budgets, and reported only faults they could show with a concrete case worked step by step through the plan. The plan was then fixed. A second review later read the fixed plan and the statement of work for hazards, and its cases carry the ids S1 to S6. Nothing in either review was run.
 
-A bench case is named by its run and its CASE name, so ordering O1 is case O1 of the ordering run. A case marked as passing passed in the sign-off run of the full pass (run record full_pass_lines48, commit ba58a7d), where all twelve bench runs passed on the RTL and on both netlists. Model checks are those of the protocol models, in the runs messages_inbound, messages_outbound and snoop_pipeline, and model counterexamples are named as there. "owed" marks a test or run that does not exist yet. A run that exists and fails at present would be listed in signoff/pending with its cause.
+A bench case is named by its run and its CASE name, so ordering O1 is case O1 of the ordering run. A case marked as passing passed in the sign-off run of the third full pass (run record full_pass_channels, commit 3d2553b), where every bench item passed on the RTL (17 of 17, twelve runs) and the gate-level bench on both netlists (24 of 24), as it had in the first full pass (run record full_pass_lines48, commit ba58a7d). Model checks are those of the protocol models, in the runs messages_inbound, messages_outbound and snoop_pipeline, and model counterexamples are named as there. "owed" marks a test or run that does not exist yet. A run that exists and fails at present would be listed in signoff/pending with its cause.
 
 .. list-table::
    :header-rows: 1
@@ -68,17 +68,17 @@ A bench case is named by its run and its CASE name, so ordering O1 is case O1 of
      - A hub in the middle of the die gives about 4.6 ns of HCLK insertion against 3.6 ns.
      - serious
      - Hub at the north edge of the middle band, long clock wires on met4 and met5 with a double-width, double-spacing rule and clkbuf_16 every millimetre, budget 3.3 ns, enable window 9.8 ns.
-     - scripts/clock_report.tcl (make clock-report). On the 48-line clock-tree database of the full pass it gave 3.362 ns insertion and 0.273 ns skew at ss with placement parasitics, the six gates' arrivals equal. On the routed database with sign-off's extraction it gave 5.645 ns insertion and 1.945 ns skew at ss, the gates still within 0.005 ns (run record full_pass_lines48). The clock stage was sized with wire capacitance about half the real value, which the flow now corrects; the miss is listed in signoff/pending.
+     - scripts/clock_report.tcl (make clock-report). On the 48-line clock-tree database of the full pass it gave 3.362 ns insertion and 0.273 ns skew at ss with placement parasitics, the six gates' arrivals equal. On the first pass's routed database with sign-off's extraction it gave 5.645 ns insertion and 1.945 ns skew at ss (run record full_pass_lines48), from a tree sized with wire capacitance about half the real value. On the third pass's ECO database it gave 4.724 ns insertion (a miss, listed in signoff/pending) and 0.577 ns skew at ss, 1.697 and 0.208 ns at ff, the gates within 0.007 ns, and PCLK 2.910 ns and 0.431 ns at ss (run record full_pass_channels).
    * - B2
      - The SRAM address and mask pins have a 0.04 ns slew limit that no cell meets at ss, so 141 pins fail.
      - serious
      - A buf_12 with a buf_4 pre-driver within about 18 um of each pin (a buf_8 or buf_16 rises too slowly into the bare pin once the view's 10 to 90% slew is taken into account), a 0.06 ns limit held by the flow's copy of the view, and [[timing.macro_pin]] entries with that reason.
-     - scripts/macro_pin_slew.tcl at ss and tt: every one of the 130 driven pins under 0.06 ns on the placement of the full pass (worst 0.0587 ns at ss). Sign-off's electrical check on the routed database lists the pins under [[timing.macro_pin]] and holds them to the SDC's limits (run record full_pass_lines48).
+     - scripts/macro_pin_slew.tcl at ss and tt: every one of the 130 driven pins under 0.06 ns on the placement of the first full pass (worst 0.0587 ns at ss), but 102 of them over on the third pass's placement with the corrected wire estimate (worst 0.183 ns, listed in signoff/pending), where sign-off's macro pin items on the routed extraction passed (run record full_pass_channels). Sign-off's electrical check on the routed database lists the pins under [[timing.macro_pin]] and holds them to the SDC's limits (run record full_pass_lines48).
    * - B3
      - The HCLK write sides of the read-response and outbound FIFOs are free flops, which brings the gated share to 73 to 84%.
      - serious
      - Those write sides sit behind gate_prefetch and gate_outbound with the push in the enable.
-     - scripts/clock_gating_share.tcl. It passes on the first synthesis at every LINES (91.5% at 48, run record First synthesis), runs in CI on the placed database, and gave 91.4% with all 14 macro clock pins gated on the ECO database of the full pass (make clock-report).
+     - scripts/clock_gating_share.tcl. It passes on the first synthesis at every LINES (91.5% at 48, run record First synthesis), runs in CI on the placed database, and gave 91.4% with all 14 macro clock pins gated on the ECO databases of the first and third full passes (make clock-report).
    * - B4
      - With scan flops the cells are about 475,000 um2, so the planned 2,285 x 1,757 um core starts at 45.4%.
      - minor
@@ -88,7 +88,7 @@ A bench case is named by its run and its CASE name, so ordering O1 is case O1 of
      - Seven HCLK chains and one PCLK chain of 1,500 flops, so the PCLK chain sets the shift time.
      - minor
      - Six HCLK chains and two PCLK chains.
-     - scripts/scan_shift.sh, which shifts through every chain and checks its length. It passes on the routed 48-line database of the full pass: six HCLK chains of 1,360 or 1,361 flops and two PCLK chains of 541, 1,617 shift cycles, no bit lost (run record full_pass_lines48).
+     - scripts/scan_shift.sh, which shifts through every chain and checks its length. It passes on the routed 48-line database of the first full pass (six HCLK chains of 1,360 or 1,361 flops and two PCLK chains of 541, 1,617 shift cycles, run record full_pass_lines48) and on the ECO database of the third (chains of 1,361 or 1,362 and 541, 1,618 shift cycles, no bit lost, run record full_pass_channels).
    * - S1
      - preset_n clears HCLK flops that feed running HCLK logic asynchronously, and hreset_n does the same to PCLK logic.
      - serious

@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_channels) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +150,25 @@ The table lists the runs of the flow. A run that decided something, or failed, a
      - not run
      - not recorded
      - Centre channel doubled to about 136 um. The overflow moved over and beside the prefetch macros, so widening one channel does not cure it.
+   * - full_pass_channels
+     - 2026-12-21
+     - 3d2553b
+     - sign-off and own checks (``make signoff`` from a clean checkout)
+     - -3.208 ns at sign-off (-1.75 ns at global route, -1.20 ns routed before the ECO by the flow's extraction)
+     - -185.7 ns
+     - +0.017 ns functional, -0.289 ns shift
+     - 0 gcells
+     - 0 router markers; DRC, LVS and antenna groups pass
+     - 579,799 um2 (47.56% final with macros)
+     - Soft blockages over each macro channel's whole length. SIGNOFF FAIL on the stale record row alone; slack, clocks and electrical open. Figures in runs/signoff.csv.
+   * - port_buffer_trial
+     - 2026-12-21
+     - 3d2553b with the port buffers moved to their pins after global placement (not kept)
+     - global route
+     - -1.71 ns at global route (+0.07 ns after the clock stage, -1.319 ns placed)
+     - -783 ns
+     - -0.12 ns at ss (global route)
+     - 0 gcells
+     - not run
+     - not recorded
+     - The sb_maddr paths no longer start at the port, but global-route setup is no better: the byte-enable gate's enable stays worst.
