@@ -219,12 +219,24 @@ global routing at -1.71 ns (TNS -783 ns), against -1.75 ns and -729 ns here. The
 enable stayed the worst path. Holding the port buffers alone does not close setup, so the
 next step pairs it with RTL work on the gate enables and the issue path.
 
+Probe after the pass: hold repair in shift mode
+-----------------------------------------------
+
+A scratch session read the ECO database with sign-off's SPEF at ss and ff and the shift-mode
+SDC, and ran ``repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2`` (nothing
+written back). Shift-mode hold went from -0.544 ns (TNS -7.23 ns) to +0.051 ns with 72
+buffers (+0.1% area), and shift setup stayed at +15.98 ns. The buffers were timed with
+placement estimates on their new nets and were not routed, so the figure only shows that a
+shift-mode hold pass in the ECO round is cheap; the functional mode's timing was not read
+after it.
+
 Open
 ----
 
 - Setup at ss in the functional mode (port nets of sb_mack and sb_mretry) and the gate enable
   paths that global routing showed; the ECO round has no setup repair.
-- Shift-mode hold: the ECO round needs a hold pass with the shift-mode SDC.
+- Shift-mode hold: the ECO round needs a hold pass with the shift-mode SDC, in a session of
+  its own since the flow loads one mode at a time (see the probe above).
 - HCLK insertion 4.724 ns at ss against 3.6 ns. The gates sit at 1.60 ns, so the spines and
   local trees take 3.1 ns where the plan gives them 1.6 ns; the balance stages added ahead
   of the early spines raise every branch to the latest one.

@@ -78,7 +78,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 ## Open items
 
 - Setup at ss, functional mode: -3.208 ns on 73 endpoints, all in the cone of sb_mack and sb_mretry into `u_sysbus_port.sb_maddr` and `saved_address`. Their port buffers were placed beside their loads in the middle band, about 830 um below their pins, so the port net crosses the upper macro row on the external driver, and the ECO round's slew repair hung a clkbuf_1 on it (3.08 ns). A trial with the port buffers held at their pins (run full_pass_channels, last section, not kept) moved those paths off the port but left global-route setup at -1.71 ns, where the byte-enable gate's enable (launched late on a spine, captured at the gate by the hub) is the worst path. The bus port flops also spread from the north band into the middle band. The ECO round has no setup repair.
-- Hold in shift mode: -0.544 ns at ss, -0.394 ns at tt and -0.289 ns at ff on the Gray pointers into their synchronizers, and -0.053 ns of output hold at pci_in_stop. Every flop runs on SCLK in shift mode, so these become timed paths between the PCLK and HCLK sides' trees, and the ECO round repairs hold only with the functional SDC.
+- Hold in shift mode: -0.544 ns at ss, -0.394 ns at tt and -0.289 ns at ff on the Gray pointers into their synchronizers, and -0.053 ns of output hold at pci_in_stop. Every flop runs on SCLK in shift mode, so these become timed paths between the PCLK and HCLK sides' trees, and the ECO round repairs hold only with the functional SDC. A scratch probe on the ECO database with sign-off's SPEF and the shift-mode SDC closed them with 72 hold buffers (+0.051 ns, run record full_pass_channels); the ECO round does not do that yet.
 - HCLK insertion: 4.724 ns at ss against 3.6 ns. The regional gates sit at 1.60 ns, so spines and local trees take 3.1 ns against the plan's 1.6 ns; the balance stages raise every branch to the latest.
 - Clock slew: 52 clock pins of the tag store's local trees over 150 ps at tt (worst 275 ps).
 - Electrical: besides the two port nets, the read pins dout1 of posted_data_hi drive up to 43.6 fF at ff against their 27.6 fF limit, since the SRAM pin drivers cover only the address and mask pins.
