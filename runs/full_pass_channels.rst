@@ -104,6 +104,15 @@ That row stood for the missing figures, which this run wrote, so it is removed a
 figures are committed in runs/signoff.csv. The other three groups that failed are OPEN,
 each under its pending row.
 
+The command was run again on the same build folder, with that row removed and the
+committed runs/signoff.csv, and an output folder of its own (51 minutes)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN phb_buffer (not signed off): 27 passed; open: slack, clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults
+
+Its failing items and figures were those of the first run.
+
 Groups that failed, with the command's own lines (abridged):
 
 .. code-block:: text

@@ -6,11 +6,11 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 The design is **not signed off**.
 
-One `make signoff` from a clean checkout of commit 3d2553b ran every stage to the ECO's GDS and the views, then `signoff run` with every group in both modes at ss, tt and ff, then the project's own checks, in 3 h 51 min (run record `runs/full_pass_channels.rst`). The command's verdict was SIGNOFF FAIL: 26 groups passed, slack, clocks and electrical were open under their pending rows, and the record group failed only because the pending row that stood for the missing `runs/signoff.csv` had nothing left to cover once that run wrote the figures. That row is removed and the figures are committed. DRC, LVS, antennas, routing, IR drop, equivalence, crossings, the gate-level bench and the rest passed.
+One `make signoff` from a clean checkout of commit 3d2553b ran every stage to the ECO's GDS and the views, then `signoff run` with every group in both modes at ss, tt and ff, then the project's own checks, in 3 h 51 min (run record `runs/full_pass_channels.rst`). The command's verdict was SIGNOFF FAIL: 26 groups passed, slack, clocks and electrical were open under their pending rows, and the record group failed only because the pending row that stood for the missing `runs/signoff.csv` had nothing left to cover once that run wrote the figures. That row is removed and the figures are committed. The command run again on the same build with that pending list gave SIGNOFF OPEN: 27 groups passed, the record check among them (18 of 18 figures), and slack, clocks and electrical stay open. DRC, LVS, antennas, routing, IR drop, equivalence, crossings, the gate-level bench and the rest passed.
 
 What is still missed: setup at ss in the functional mode (-3.21 ns on 73 endpoints, all behind the port nets of sb_mack and sb_mretry), hold in shift mode (-0.54 ns at ss on Gray pointers into their synchronizers, which the ECO round does not repair in that mode), 22 slew and 15 capacitance pins at ss, 52 clock pins over 150 ps of slew at tt, and HCLK insertion (4.724 ns at ss against 3.6 ns). Each stands in `signoff/pending` and under Open items.
 
-The pass changed only the floorplan from the second pass (run record `runs/full_pass_decode.rst`), whose global route overflowed by 1,172 gcells: each channel between macros of a row now has a soft blockage over its whole length, so the snoop tag store left the centre channel for the north band, and global routing ended without overflow.
+The pass changed only the floorplan and the detailed router's round limits from the second pass (run record `runs/full_pass_decode.rst`), whose global route overflowed by 1,172 gcells: each channel between macros of a row now has a soft blockage over its whole length, so the snoop tag store left the centre channel for the north band, and global routing ended without overflow.
 
 The design is one flat level, so its sign-off timing is the flat timing.
 
