@@ -6,15 +6,22 @@ phb_buffer is one flat hard block, about 2,320 x 1,785 um of core at the planned
 Clocks
 ------
 
-======= ======= ============================= =============== ============ =======================
-Clock   Period  Pin                           Insertion cap   Skew limit   Measured
-======= ======= ============================= =============== ============ =======================
-HCLK    12.5 ns hclk, west edge, south end    3.6 ns          0.6 ns       to be measured
-PCLK    15.0 ns pclk, south edge, middle      3.0 ns          0.5 ns       to be measured
-SCLK    40.0 ns sclk, beside hclk             shift only      shift only   to be measured
-======= ======= ============================= =============== ============ =======================
+======= ======= ============================= =============== ============ ===============================
+Clock   Period  Pin                           Insertion cap   Skew limit   Measured at ss / ff
+======= ======= ============================= =============== ============ ===============================
+HCLK    12.5 ns hclk, west edge, south end    3.6 ns          0.6 ns       insertion 4.724 / 1.697 ns (over
+                                                                           the cap at ss), skew 0.577 /
+                                                                           0.208 ns
+PCLK    15.0 ns pclk, south edge, middle      3.0 ns          0.5 ns       insertion 2.910 / 1.058 ns, skew
+                                                                           0.431 / 0.152 ns
+SCLK    40.0 ns sclk, beside hclk             shift only      shift only   not measured
+======= ======= ============================= =============== ============ ===============================
 
-The HCLK figures cover every flop and macro clock pin, at ss (1.60 V, 100 C). The planned HCLK insertion is 3.3 ns and the planned PCLK insertion about 2.3 ns. The six regional gates sit together at one hub and their clock arrivals must be within 0.3 ns of each other (to be measured).
+Measured figures are scripts/clock_report.tcl on the ECO database of the third full pass with
+sign-off's extraction (run record full_pass_channels, commit 3d2553b). The design is not
+signed off, and the HCLK insertion at ss is still over its cap.
+
+The HCLK figures cover every flop and macro clock pin, at ss (1.60 V, 100 C). The planned HCLK insertion is 3.3 ns and the planned PCLK insertion about 2.3 ns. The six regional gates sit together at one hub and their clock arrivals must be within 0.3 ns of each other (0.007 ns at ss and 0.004 ns at ff in the same run).
 
 The port budgets count from the mean clock arrival at our port registers. The fabric's and the PCI interface unit's clock trees should therefore be balanced to that arrival, which will be given with the measured figures. HCLK and PCLK are asynchronous to each other, and no timing path between them needs balancing.
 
@@ -31,7 +38,7 @@ pci\_, pclk, preset_n (159)                south  clock and reset in the middle,
 reg\_, scan\_, hclk, hreset_n, sclk (94)   west   clock and resets at the south end, on met3
 ========================================== ====== ==================================================
 
-Every output is driven from a flop and every synchronous input goes to a flop near its pin. Input and output delays are 5.6 ns on sb\_, 6.0 ns (input) and 6.8 ns (output) on pci\_. The register port is asynchronous: reg_addr, reg_wdata and reg_write must be held from the rise of reg_req until reg_ack rises.
+Every output is driven from a flop and every synchronous input goes to a flop near its pin. In the layout of the third full pass that does not yet hold for every input: sb_mack and sb_mretry reach the bus port's address flops through logic whose port buffers stand about 830 um from their pins, which is the setup miss listed in the README. Input and output delays are 5.6 ns on sb\_, 6.0 ns (input) and 6.8 ns (output) on pci\_. The register port is asynchronous: reg_addr, reg_wdata and reg_write must be held from the rise of reg_req until reg_ack rises.
 
 System bus
 ----------
