@@ -222,6 +222,43 @@ estimate_parasitics -placement
 # lengthen them further, so setup is repaired with a margin.
 repair_design
 repair_timing -setup -setup_margin 0.3 -verbose
+
+# Rebuffer chains
+# While it fails on one endpoint, setup repair can string rebuffer cells one behind another
+# on a side branch; on the current placement it put 26 in series into a delayed-read entry's
+# slot select, 6 ns at ss. Every chain of three or more is taken out again, and setup is
+# repaired once more without new buffers.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
+                set upstream([$inst getName]) [[$driver getInst] getName]
+            }
+        }
+    }
+}
+set heads {}
+foreach name [array names upstream] {
+    set depth 1
+    set chain [list $name]
+    while {[info exists upstream([lindex $chain end])] && $depth < 1000} {
+        lappend chain $upstream([lindex $chain end])
+        incr depth
+    }
+    if {[llength $chain] >= 3} {
+        foreach member $chain { dict set heads $member 1 }
+    }
+}
+set chained [dict keys $heads]
+puts "cts: [llength $chained] rebuffer cells in chains of three or more"
+if {[llength $chained]} {
+    remove_buffers {*}[lmap name $chained { get_cells $name }]
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.3 -skip_buffering -verbose
+}
 repair_timing -hold -hold_margin 0.02 -verbose
 set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement

@@ -336,6 +336,21 @@ module delayed_read #(
         end
     end
 
+    // Whether a line lies 0 to 7 lines above a window's base, modulo the address space.
+    // It is the subtract of the two lines with only its low three bits kept, written as
+    // equality tests, since the mapped 27-bit borrow chain was the slowest path of the block.
+    // A borrow out of the low bits moves the line into the block above the base's.
+    function automatic logic within_eight_lines(input logic [31:5] line, input logic [31:5] base);
+        logic [23:0] ones_below;
+        logic [23:0] base_next;
+        for (int k = 0; k < 24; k++)
+            ones_below[k] = &(base[31:8] | ~((24'd1 << k) - 24'd1));
+        base_next = base[31:8] ^ ones_below;
+        if (line[7:5] < base[7:5])
+            return line[31:8] == base_next;
+        return line[31:8] == base[31:8];
+    endfunction
+
     // merge notices against every window, and against a RADDR about to allocate
     always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
@@ -354,17 +369,19 @@ module delayed_read #(
             merge_barrier_1 <= merge_barrier;
         end
         if (merge_valid_1) begin
-            logic [26:0] offset;
+            logic [2:0] distance;
             merge_barrier_2 <= merge_barrier_1;
             for (int e = 0; e < ENTRIES; e++) begin
-                offset = merge_line_1 - address[e][31:5];
-                merge_hit_2[e] <= busy[e] & (offset[26:3] == '0) & (prefetchable[e] | offset[2:0] == 3'd0);
-                merge_distance_2[e] <= offset[2:0];
+                distance = merge_line_1[7:5] - address[e][7:5];
+                merge_hit_2[e] <= busy[e] & within_eight_lines(merge_line_1, address[e][31:5])
+                                & (prefetchable[e] | distance == 3'd0);
+                merge_distance_2[e] <= distance;
             end
-            offset = merge_line_1 - decide_address[31:5];
+            distance = merge_line_1[7:5] - decide_address[7:5];
             merge_allocated_hit_2 <= decide_valid & ~decide_end & ~decide_hit & decide_room
-                                   & (offset[26:3] == '0) & (decide_prefetchable | offset[2:0] == 3'd0);
-            merge_allocated_distance_2 <= offset[2:0];
+                                   & within_eight_lines(merge_line_1, decide_address[31:5])
+                                   & (decide_prefetchable | distance == 3'd0);
+            merge_allocated_distance_2 <= distance;
         end
     end
 
