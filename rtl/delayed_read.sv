@@ -127,8 +127,6 @@ module delayed_read #(
     logic [ENTRIES-1:0]       start;
     logic [ENTRIES-1:0]       finish;
     logic [ENTRIES-1:0]       deliver;
-
-    logic [2:0]               launch_slot;
     logic                     phase_held;
     logic                     phase_tracker;
     logic [1:0]               tracker_pass;
@@ -222,7 +220,6 @@ module delayed_read #(
             .merge_distance        (merge_distance[e]),
             .merge_barrier         (merge_barrier_2),
             .launch                (launch[e]),
-            .launch_slot           (launch_slot),
             .phase                 (phase[e]),
             .phase_slot            (read_phase_id[2:0]),
             .phase_held            (phase_held),
@@ -444,13 +441,21 @@ module delayed_read #(
             end
         end
         pick = pick & ~preset_seen_h;
-        launch_slot = candidate_slot[pick_index];
         for (int e = 0; e < ENTRIES; e++)
             launch[e] = pick & (pick_index == 3'(e));
     end
 
-    logic [31:5] pick_line;
-    assign pick_line = pick_stream ? stream_line : address[pick_index][31:5];
+    // Line of each possible launch, added up ahead of the pick. A stream launch is always the
+    // owner's candidate.
+    logic [31:5] entry_launch_line [ENTRIES];
+    logic [31:5] stream_launch_line;
+
+    always_comb begin
+        for (int e = 0; e < ENTRIES; e++)
+            entry_launch_line[e] = address[e][31:5] + 27'(candidate_distance[e]);
+    end
+
+    assign stream_launch_line = stream_line + 27'(candidate_distance[owner]);
 
     always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
@@ -482,7 +487,7 @@ module delayed_read #(
         if (pick) begin
             launch_stream <= pick_stream;
             launch_id <= {pick_index, candidate_slot[pick_index]};
-            launch_line <= pick_line + 27'(candidate_distance[pick_index]);
+            launch_line <= pick_stream ? stream_launch_line : entry_launch_line[pick_index];
         end
         if (launch_valid && launch_stream) begin
             stream_address <= launch_line;

@@ -20,7 +20,6 @@ module delayed_read_entry (
 
     // fill progress
     input  logic        launch,
-    input  logic [2:0]  launch_slot,
     input  logic        phase,
     input  logic [2:0]  phase_slot,
     input  logic        phase_held,
@@ -118,24 +117,33 @@ module delayed_read_entry (
     assign candidate_distance = candidate_slot - head_slot;
 
     // next candidate, nearest to the head first
-    logic [15:0] need_twice;
-    logic [7:0]  need_from_head;
-    logic [2:0]  candidate_step;
+    // An entry only ever launches its own candidate. Both outcomes are searched ahead of the
+    // launch decision, which then only selects, since the decision comes late in the cycle.
+    function automatic logic [2:0] nearest_step(input logic [7:0] lines, input logic [2:0] head);
+        logic [15:0] twice;
+        logic [2:0]  step;
+        twice = {lines, lines} >> head;
+        step = '0;
+        for (int k = 7; k >= 0; k--)
+            if (twice[k])
+                step = 3'(k);
+        return step;
+    endfunction
+
+    logic [7:0] need_launched;
+    logic [2:0] step_kept;
+    logic [2:0] step_launched;
 
     always_comb begin
-        need_after_launch = need;
-        if (launch)
-            need_after_launch[launch_slot] = 1'b0;
-        need_twice = {need_after_launch, need_after_launch} >> head_slot;
-        need_from_head = need_twice[7:0];
-        candidate_step = '0;
-        for (int k = 7; k >= 0; k--)
-            if (need_from_head[k])
-                candidate_step = 3'(k);
+        need_launched = need;
+        need_launched[candidate_slot] = 1'b0;
     end
 
+    assign step_kept = nearest_step(need, head_slot);
+    assign step_launched = nearest_step(need_launched, head_slot);
+    assign need_after_launch = launch ? need_launched : need;
     assign candidate_next = |need_after_launch;
-    assign candidate_slot_next = head_slot + candidate_step;
+    assign candidate_slot_next = head_slot + (launch ? step_launched : step_kept);
 
     // slot updates
     always_comb begin
@@ -160,7 +168,7 @@ module delayed_read_entry (
             keep = refetched[i] & keepable[i];
             merged = merge_apply & ~masked & (3'(3'(i) - head_slot) >= merge_distance);
 
-            if (launch && launch_slot == 3'(i)) begin
+            if (launch && candidate_slot == 3'(i)) begin
                 flight_next[i] = 1'b1;
                 drop_next[i] = 1'b0;
                 keepable_next[i] = is_head[i];
