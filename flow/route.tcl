@@ -41,6 +41,24 @@ report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
 
+# Repair on the guides
+# The long nets of the entry table, the FIFO write decode and the port cones read about
+# 1.2 ns slower at ss on the guides than on the placement estimate, which is all the clock
+# stage's repair saw, so setup is repaired once more here and the touched nets rerouted.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.1
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner ss -to [get_pins u_clock_reset.gate_*.cell/GATE] \
+    -group_path_count 6 -endpoint_path_count 1 -format end
+
 # Antennas on the guides
 # The ratio margin leaves room for the detailed router's own detours. At 30% the routing
 # trial still had 153 nets over the limit on its wires, and each round of diodes after
