@@ -261,3 +261,56 @@ proc clock_sinks {net} {
     }
     return $sinks
 }
+
+# Spine groups of a region: one for each macro clock pin, then clusters of cell sinks
+proc sink_groups {loads} {
+    set cells {}
+    set groups {}
+    foreach iterm $loads {
+        set sink [list $iterm {*}[pin_location $iterm]]
+        if {[is_macro_pin $iterm]} {
+            lappend groups [list $sink]
+        } else {
+            lappend cells $sink
+        }
+    }
+    if {[llength $cells]} { lappend groups {*}[cluster_sinks $cells 500.0 24 180] }
+    return $groups
+}
+
+# Leaf groups of a cluster: about 20 sinks each, and a group that spans more than the given
+# half-perimeter in um is halved along its longer side until it does not, because a leaf's
+# own wire sets its clock pin slew, which sign-off holds to 150 ps at tt
+proc leaf_groups {sinks span} {
+    set groups {}
+    foreach part [cluster_sinks $sinks 50.0 4 20] {
+        lappend groups {*}[split_wide $part $span]
+    }
+    return $groups
+}
+
+proc split_wide {group span} {
+    set xs [lmap sink $group { lindex $sink 1 }]
+    set ys [lmap sink $group { lindex $sink 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] < 2 || $dx + $dy <= $span} { return [list $group] }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]] $span] [split_wide [lrange $sorted $half end] $span]]
+}
+
+# Region drivers beside a gate, one for every so many spine groups, named with a letter
+# so that the clock stage report still knows them. Returns region, net and groups of each.
+proc region_drivers {region master input_net groups most x y} {
+    set count [expr {int(ceil(double([llength $groups]) / $most))}]
+    set size [expr {int(ceil(double([llength $groups]) / $count))}]
+    set result {}
+    for {set part 0} {$part < $count} {incr part} {
+        set members [lrange $groups [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set loads [concat {*}[lmap group $members { lmap sink $group { lindex $sink 0 } }]]
+        set name hclk_${region}_[expr {$count > 1 ? "[lindex {a b c d e f} $part]_" : ""}]driver
+        lappend result $region [add_clock_buffer $name $master $input_net $loads [expr {$x + $part * 6.0}] $y] $members
+    }
+    return $result
+}

@@ -56,25 +56,27 @@ set west_x [expr {($core_x0 + [tcl::mathfunc::min {*}[lmap box $macro_boxes { $b
 puts [format "cts: hub at %.1f %.1f, trunk channel at x %.1f" $hub_x $hub_y $west_x]
 
 # HCLK trunk
-# clkbuf_16 repeaters about a millimetre apart, from the mux up the west channel and east
-# to the hub. The last step ends on the gates and the free flops' hub buffer, with no
-# buffer of its own at the hub, which saves a stage of insertion.
+# One clkbuf_16 beside the mux drives the whole trunk, up the west channel and east to the
+# hub, and its net ends on the gates and the free flops' drivers. The clock wires' resistance
+# is so low that a stage's delay follows the load it drives, so a repeater at the turn only
+# added its own delay (gates at 1.635 ns with it, 1.313 ns without, at ss on the estimate).
 set repeater sky130_fd_sc_hd__clkbuf_16
-set pitch 1000.0
+set trunk_pitch 2500.0
 lassign [$root(hclk) getLocation] x y
 set mux_x [expr {double($x) / $dbu}]
 set mux_y [expr {double($y) / $dbu}]
 set trunk_net [output_net $root(hclk)]
 set corners [list [list $mux_x $mux_y] [list $west_x $mux_y] [list $west_x $hub_y] [list $hub_x $hub_y]]
-lassign [add_clock_chain hclk_trunk $repeater $trunk_net [net_loads $trunk_net] $corners $pitch 0] long_nets length
+lassign [add_clock_chain hclk_trunk $repeater $trunk_net [net_loads $trunk_net] $corners $trunk_pitch 0] long_nets length
 set hub_net [lindex $long_nets end]
 set trunk_nets $long_nets
 puts [format "cts: trunk %.0f um, %d buffers" $length [llength $long_nets]]
 
 # Regional gates at the hub
-# Each gate drives one clkbuf_16 beside it, which fans out to the spine buffers, so the
-# gate's own load and delay stay the same however many spines its region needs. The free
-# flops hang on a clkbuf_16 of their own on the hub net.
+# A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
+# driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
+# of load against 1.1 ns/pF for a clkbuf_16. The free flops hang on drivers of their own on
+# the hub net.
 set gates [find_instance u_clock_reset.gate_*.cell *__sdlclkp_*]
 if {[llength $gates] != 6} { error "expected six regional gates, found [llength $gates]" }
 set gates [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $gates]
@@ -83,7 +85,10 @@ set free_sinks {}
 foreach iterm [net_loads $hub_net] {
     if {$iterm ni $gate_pins} { lappend free_sinks $iterm }
 }
-set region_nets [list free [add_clock_buffer hclk_free_driver $repeater $hub_net $free_sinks $hub_x [expr {$hub_y - 8.0}]]]
+set direct_spines 4
+set driver_spines 10
+set regions [region_drivers free $repeater $hub_net [sink_groups $free_sinks] $driver_spines \
+    $hub_x [expr {$hub_y - 8.0}]]
 set index 0
 foreach gate $gates {
     regexp {gate_([a-z_]+)\.cell$} [$gate getName] -> region
@@ -91,78 +96,77 @@ foreach gate $gates {
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($hub_y * $dbu)}]
     $gate setPlacementStatus PLACED
     set gated_net [output_net $gate]
-    lappend region_nets $region [add_clock_buffer hclk_${region}_driver $repeater $gated_net [net_loads $gated_net] $x [expr {$hub_y + 3.0}]]
+    set groups [sink_groups [net_loads $gated_net]]
+    if {[llength $groups] <= $direct_spines} {
+        lappend regions $region $gated_net $groups
+    } else {
+        lappend regions {*}[region_drivers $region $repeater $gated_net $groups $driver_spines $x [expr {$hub_y + 3.0}]]
+    }
     incr index
 }
 
-# Spines
-# Each region's cell sinks are split into clusters of at most 180, which the tree builder
-# serves with two levels, and each macro clock pin forms one more. A clkbuf_16 at the
-# hub starts a spine to each cluster, and the local tree is built from the spine's last
-# net. A macro pin's spine ends in a buffer beside the pin that drives it alone, since the
-# two clock pins of an SRAM stand at opposite corners and, on sign-off's extraction of run
-# full_pass_channels, the tree builder's two levels for them took 0.72 to 1.00 ns.
+# Spines and leaves
+# A clkbuf_16 at the hub starts a spine to each cluster of at most 180 cell sinks, and the
+# spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks.
+# A tree builder's root buffer at the spine's end was a whole stage (0.55 ns on the latest
+# path at ss). For the same reason as on the trunk a spine gets a repeater only every 2 mm.
+# A macro pin's spine ends in a buffer beside the pin that drives it alone, since the two
+# clock pins of an SRAM stand at opposite corners.
+set spine_pitch 2000.0
 set taps {}
-foreach {region driver_net} $region_nets {
-    set cells {}
-    set macros [dict create]
-    foreach iterm [net_loads $driver_net] {
-        set sink [list $iterm {*}[pin_location $iterm]]
-        if {[is_macro_pin $iterm]} {
-            dict lappend macros [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $sink
-        } else {
-            lappend cells $sink
-        }
-    }
-    set groups [dict values $macros]
-    if {[llength $cells]} { lappend groups {*}[cluster_sinks $cells 500.0 24 180] }
-    set index 0
+set spine_count [dict create]
+foreach {region driver_net groups} $regions {
     foreach group $groups {
+        set index [expr {[dict exists $spine_count $region] ? [dict get $spine_count $region] : 0}]
+        dict incr spine_count $region
         lassign [tap_location $group] x y
         set corners [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
         set loads [lmap sink $group { lindex $sink 0 }]
         set prefix hclk_${region}_spine_$index
         set macro [is_macro_pin [lindex $loads 0]]
-        lassign [add_clock_chain $prefix $repeater $driver_net $loads $corners $pitch $macro] nets length
+        lassign [add_clock_chain $prefix $repeater $driver_net $loads $corners $spine_pitch $macro] nets length
         lappend long_nets {*}$nets
+        set leaves 0
+        if {!$macro} {
+            foreach part [leaf_groups $group 100.0] {
+                add_clock_buffer ${prefix}_leaf_$leaves $repeater [lindex $nets end] [lmap sink $part { lindex $sink 0 }] \
+                    {*}[centroid $part]
+                incr leaves
+            }
+        }
         lappend taps [list [lindex $nets end] [$block findInst ${prefix}_0] $region $macro]
-        puts [format "cts: %-13s spine %2d to %6.1f %6.1f, %4d sinks, %5.0f um, %d buffers" \
-            $region $index $x $y [llength $loads] $length [llength $nets]]
-        incr index
+        puts [format "cts: %-13s spine %2d to %6.1f %6.1f, %4d sinks, %5.0f um, %d buffers, %2d leaves" \
+            $region $index $x $y [llength $loads] $length [llength $nets] $leaves]
     }
 }
 global_connect
 detailed_placement
 
-# The tree builder moves the driver of each listed net to the middle of its sinks, which
-# would leave the hub to drive the spines, so the hand-placed cells are held.
+# Hand-placed clock cells are held, so that later legalization leaves the hub as built.
 foreach inst [$block getInsts] {
     if {[string match hclk_* [$inst getName]] || $inst in $gates || $inst in [list $root(hclk) $root(pclk)]} {
         $inst setPlacementStatus FIRM
     }
 }
 
-# Local trees
-# Only the tap nets and the PCLK root are listed, so the trunk and spines stay as built.
+# PCLK tree
+# Only the PCLK root is listed, so the HCLK trunk, spines and leaves stay as built.
 set pclk_net [output_net $root(pclk)]
-set tree_nets {}
-foreach tap $taps {
-    if {![lindex $tap 3]} { lappend tree_nets [[lindex $tap 0] getName] }
-}
-clock_tree_synthesis -clk_nets [concat $tree_nets [$pclk_net getName]] \
+clock_tree_synthesis -clk_nets [$pclk_net getName] \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -root_buf $repeater -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance
-# The tree builder does not balance separate nets, so each spine whose latest sink sees the
-# clock early gets clkbuf_4 stages at the hub, ahead of its first buffer, until its latest
-# arrival at ss is within one stage of a fixed target, the latest arrival of any spine as
-# built. Balancing mean arrivals to the latest mean in each round instead raised that target
-# round by round: in run full_pass_channels the latest sink sat behind two balance stages,
-# and every spine had one to five. Arrivals are read for every spine before any stage goes
-# in, and the stage delay is the one sign-off measured for a clkbuf_4 there, rounded down.
+# Each spine whose latest sink sees the clock early gets clkbuf_4 stages at the hub, ahead
+# of its first buffer, until its latest arrival at ss is within one stage of a target fixed
+# once: 3.3 ns, the insertion budget, but never more than 0.1 ns below the latest spine as
+# built, which keeps the skew under its limit while that spine is over budget. Balancing
+# mean arrivals to the latest mean in each round instead raised the target round by round:
+# in run full_pass_channels the latest sink sat behind two balance stages, and every spine
+# had one to five. Arrivals are read for every spine before any stage goes in, and the stage
+# delay is the one sign-off measured for a clkbuf_4 there, rounded down.
 proc tap_arrivals {net} {
     set arrivals {}
     foreach iterm [clock_sinks $net] {
@@ -171,6 +175,8 @@ proc tap_arrivals {net} {
     return [lsort -real $arrivals]
 }
 set stage_master sky130_fd_sc_hd__clkbuf_4
+set balance_limit 3.3
+set balance_spread 0.1
 set stage_delay 0.26
 proc tap_summary {} {
     global taps
@@ -183,8 +189,9 @@ proc tap_summary {} {
     return $summary
 }
 set summary [tap_summary]
-set target [tcl::mathfunc::max {*}[lmap pair $summary { lindex $pair 1 }]]
-puts [format "cts: balance target %.3f ns" $target]
+set latest [tcl::mathfunc::max {*}[lmap pair $summary { lindex $pair 1 }]]
+set target [expr {max(min($latest, $balance_limit), $latest - $balance_spread)}]
+puts [format "cts: latest spine %.3f ns, balance target %.3f ns" $latest $target]
 for {set round 0} {$round < 3} {incr round} {
     set added 0
     foreach tap $taps pair $summary {
