@@ -1,4 +1,4 @@
-# Procedures for the HCLK trunk, hub and spines, sourced by flow/cts.tcl
+# Procedures for the HCLK trunk, hub, spines and leaves, sourced by flow/cts.tcl
 
 proc block_dbu {} {
     return [[ord::get_db_block] getDefUnits]

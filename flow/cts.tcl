@@ -67,10 +67,9 @@ set mux_x [expr {double($x) / $dbu}]
 set mux_y [expr {double($y) / $dbu}]
 set trunk_net [output_net $root(hclk)]
 set corners [list [list $mux_x $mux_y] [list $west_x $mux_y] [list $west_x $hub_y] [list $hub_x $hub_y]]
-lassign [add_clock_chain hclk_trunk $repeater $trunk_net [net_loads $trunk_net] $corners $trunk_pitch 0] long_nets length
-set hub_net [lindex $long_nets end]
-set trunk_nets $long_nets
-puts [format "cts: trunk %.0f um, %d buffers" $length [llength $long_nets]]
+lassign [add_clock_chain hclk_trunk $repeater $trunk_net [net_loads $trunk_net] $corners $trunk_pitch 0] trunk_nets length
+set hub_net [lindex $trunk_nets end]
+puts [format "cts: trunk %.0f um, %d buffers" $length [llength $trunk_nets]]
 
 # Regional gates at the hub
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
@@ -125,7 +124,6 @@ foreach {region driver_net groups} $regions {
         set prefix hclk_${region}_spine_$index
         set macro [is_macro_pin [lindex $loads 0]]
         lassign [add_clock_chain $prefix $repeater $driver_net $loads $corners $spine_pitch $macro] nets length
-        lappend long_nets {*}$nets
         set leaves 0
         if {!$macro} {
             foreach part [leaf_groups $group 100.0] {
@@ -134,7 +132,7 @@ foreach {region driver_net groups} $regions {
                 incr leaves
             }
         }
-        lappend taps [list [lindex $nets end] [$block findInst ${prefix}_0] $region $macro]
+        lappend taps [list [lindex $nets end] [$block findInst ${prefix}_0]]
         puts [format "cts: %-13s spine %2d to %6.1f %6.1f, %4d sinks, %5.0f um, %d buffers, %2d leaves" \
             $region $index $x $y [llength $loads] $length [llength $nets] $leaves]
     }
