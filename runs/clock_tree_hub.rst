@@ -129,6 +129,7 @@ Run  Tree                                                     Gates  Latest spin
 12   9 with every cluster over 180 sinks halved again (full   1.323  3.631        3.205 to 3.631
      run)
 13   9 with leaf seeds from 70 um tiles, groups up to 120 um  1.323  3.626        3.195 to 3.603
+14   9 with buf_16 spine buffers on spines over 1.2 mm        1.327  3.705        3.287 to 3.640
 ==== ======================================================== ====== ============ ==============
 
 Four drivers of eight spines put 43 fF on the gate, which then took 0.574 ns against
@@ -139,7 +140,8 @@ Run 12 went through the repair as well: setup -0.57 ns worst, hold +0.03 ns with
 buffers, 0.752 ns of worst clock net slew and 11 min 31 s. Its halves gave the prefetch
 region 20 spines and two drivers, and one of its spines (146 sinks, 17 leaves, 401 fF) set
 3.631 ns, so the cap was dropped. Larger leaves (run 13) saved no time at the latest sink
-and put 224 clock pins over 0.15 ns.
+and put 224 clock pins over 0.15 ns. With buf_16 on the long spines (run 14) the latest sink
+moved to posted_spine_8, a cluster of 211 sinks whose spine drives 26 leaves (502 fF).
 
 Not done and not checked
 ------------------------
