@@ -1046,7 +1046,7 @@
         int reads_before;
         read_result result;
 
-        watchdog_us = 400.0;
+        watchdog_us = 500.0;
         relaxed_bus();
 
         case_start("D1", "eight delayed reads, a ninth finds no free entry");
@@ -1097,11 +1097,6 @@
         for (int k = 1; k < pci.entries; k++)
             stream_words(32'h008B_0000 + k * 32'h1000, 4);
 
-        // What an entry offers as its next line in the cycle after it launches
-        // a fill is not seen at the ports. Neither request channel can take
-        // that entry then, except when a repeated read moves the stream to
-        // another entry at that edge, and even then only the cycle and turn of
-        // one fill request can change, which the interface leaves free.
         case_start("D6", "every entry at v0 = 1 and 4 reads each line of its window once, then streams ten lines");
         pci.strict_stream = 1;
         for (int v0 = 1; v0 <= 4; v0 += 3) begin
@@ -1159,6 +1154,65 @@
             check(result.words == 256, $sformatf("read %0d gave %0d of 256 words with late fills", k, result.words));
             for (int below = 0; below < k; below++)
                 stream_words(base + 32'h800 + 32'h40 * below, 8);
+        end
+        relaxed_bus();
+        set_control(1, 1, 1, 2);
+
+        // The last entry is retried with its grants held, so its window waits
+        // behind its own first line. The entry below it then repeats and takes
+        // the stream while the grants come back. At one grant time of the
+        // sweep the last entry launches a line at the edge where it loses the
+        // stream and its next line on the first-prefetch channel one cycle
+        // later. This is the only way an entry launches in two cycles running,
+        // and the second line then comes from the search made for the first.
+        // Where that search finds nothing, only the cycle and turn of one fill
+        // request can change, which the interface leaves free.
+        case_start("D9", "an entry loses the stream at the edge of a refill launch; its window is still fetched from its read address on");
+        wait_entries_free();
+        fast_bus();
+        set_control(1, 1, 1, 4);
+        for (int offset = 0; offset < 8; offset++) begin
+            logic [31:0] base;
+            logic [31:0] last_address;
+            logic [31:5] previous;
+            bit ordered;
+            base = 32'h0081_0000 + offset * 32'h8000;
+            last_address = base + (pci.entries - 1) * 32'h1000;
+            for (int k = 0; k < pci.entries - 1; k++)
+                allocate(base + k * 32'h1000);
+            hclk_cycles(300);
+            reads_before = bus.read_log.size();
+            bus.hold_grants = 1;
+            allocate(last_address);
+            pci.read(last_address, 8, result);
+            check(result.retried, $sformatf("offset %0d: read of %h streamed with its grants held", offset, last_address));
+            fork
+                stream(base + (pci.entries - 2) * 32'h1000, 16, result);
+                begin
+                    @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                    hclk_cycles(offset);
+                    bus.hold_grants = 0;
+                end
+            join
+            check(result.words == 16, $sformatf("offset %0d: the entry below gave %0d of 16 words", offset, result.words));
+            stream(last_address, 64, result);
+            check(result.words == 64, $sformatf("offset %0d: the last entry gave %0d of 64 words", offset, result.words));
+            ordered = 1;
+            previous = last_address[31:5];
+            for (int k = reads_before; k < bus.read_log.size(); k++) begin
+                logic [31:5] line;
+                line = bus.read_log[k].line;
+                if (line >= last_address[31:5] && line < last_address[31:5] + 8) begin
+                    if (line < previous)
+                        ordered = 0;
+                    previous = line;
+                end
+            end
+            check(ordered, $sformatf("offset %0d: the window of %h was not read in address order", offset, last_address));
+            check_reads_once(last_address, 8, 8, $sformatf("D9 offset %0d", offset));
+            for (int k = 0; k < pci.entries - 2; k++)
+                stream_words(base + k * 32'h1000, 8);
+            hclk_cycles(40);
         end
         relaxed_bus();
         set_control(1, 1, 1, 2);
