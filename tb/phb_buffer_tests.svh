@@ -502,6 +502,11 @@
         stream(32'h0061_0000, 32, result);
         check(result.words == 32, $sformatf("stream over snooped lines ended after %0d words", result.words));
 
+        // Whether a launch clears the dropped mark of its slot is not seen at
+        // the ports. A slot is marked dropped only while its fill is in
+        // flight, both marks clear together, and an entry offers only a slot
+        // with no fill in flight, so the mark is already clear at every
+        // launch. tests/cases/drop_clear_at_launch.sh proves this by induction.
         case_start("N3", "snoop writes against fills in flight, dropped and fetched again");
         bus.return_delay_max = 40;
         reads_before = lines_fetched(32'h0062_0000, 1) > 0 ? bus.reads_of_line[27'(32'h0062_0000 >> 5)] : 0;
