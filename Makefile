@@ -9,11 +9,15 @@ include flow/back.mk
 SIGNOFF_CONFIG := signoff/phb_buffer.toml
 CHECK_OPENROAD := openroad -exit -no_init -threads 4
 
-.PHONY: bench early check-floorplan gating macro-slew macro-slew-routed four-state power-sources scan-shift clock-report utilization views-check ci signoff own-checks
+.PHONY: bench proofs early check-floorplan gating macro-slew macro-slew-routed four-state power-sources scan-shift clock-report utilization views-check ci signoff own-checks
 
 # Bench, mutants and coverage through signoff
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out build/signoff/bench
+
+# Induction proofs that stand beside the bench for mutants it cannot see at the ports
+proofs:
+	tests/cases/drop_clear_at_launch.sh
 
 # Constraints and taps on the placed database, or with CHECK_PLACED on another one
 # (continuous integration stops at global placement)
@@ -90,7 +94,7 @@ views-check: views
 # Full sign-off from a clean checkout: every stage to GDS and the ECO round, then the command
 # and the project's own checks. Each part runs even when an earlier one fails, and the target
 # fails if any did.
-own-checks: check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report utilization views-check
+own-checks: proofs check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report utilization views-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the check 'record' holds to.
 SIGNOFF_FLAGS ?=

@@ -24,6 +24,7 @@ flow_steps=(
     "gating:make gating CHECK_PLACED=$placed"
     "power_sources:make power-sources"
     "four_state:make four-state"
+    "proofs:make proofs"
 )
 (
     status=0
