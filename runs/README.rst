@@ -227,3 +227,47 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - placed wirelength 2.83 m
      - Best placement yet, but the port logic crowded the north edge; the latest HCLK sink rose to 4.64 ns at the clock stage. Dropped.
+   * - full_pass_port_buffers
+     - 2026-12-21
+     - 51e8591
+     - ECO reroute (stopped with the machine, build folder lost)
+     - -1.60 ns at global route (-0.470 ns placed, +0.17 ns after the clock stage, +0.06 ns after the ECO's functional repair on the routed extraction)
+     - -519 ns at global route
+     - -0.07 ns at ss (global route); shift -1.33 to +0.05 ns in the ECO
+     - 0 gcells, 5.05 m
+     - 0 router violations, antenna rounds to 0
+     - placed HPWL 2.82 m
+     - Merge window as equality tests, rebuffer chains removed at the clock stage. Figures read off the logs while it ran (run record closure_guide_repair).
+   * - closure_guide_repair (repair on the guides)
+     - 2026-12-21
+     - 2fa59c1 on the clock-stage database of full_pass_port_buffers
+     - global route with repair
+     - -0.46 ns at global route after the repair (-1.60 ns before)
+     - -6.88 ns
+     - not recorded
+     - 0 gcells
+     - not run
+     - 1,036 cells resized, 170 buffers, 10 clones
+     - Every gate enable met (+0.17 ns worst, byte_enables). 34 minutes on two threads.
+   * - closure_guide_repair (entry table)
+     - 2026-12-21
+     - 45e2f15 with 2fa59c1
+     - global route (repair lost with the machine)
+     - -2.228 ns at global route before the repair (-1.271 ns placed, +0.29 ns after the clock stage)
+     - -948.8 ns
+     - not recorded
+     - not recorded
+     - not run
+     - not recorded
+     - Entry's next candidate searched ahead of the launch. New worst placed path be_read_address (30 cells).
+   * - clock_tree_hub
+     - 2026-12-21
+     - e6f8ccc to c9d30c4 on the clock-stage input of 6cc56c9
+     - clock stage
+     - -0.59 ns after repair, one endpoint (sb_tready)
+     - not recorded
+     - +0.02 ns at ss (clock stage)
+     - not run
+     - not run
+     - not recorded
+     - HCLK tree with one trunk stage and spines into their own leaves: latest sink 4.150 to 3.594 ns, gates 1.636 to 1.323 ns on the clock stage's estimate. Fourteen trials in the record.
