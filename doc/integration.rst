@@ -21,9 +21,9 @@ The clock generator stands at the southwest corner beside hclk, the PCI interfac
 HCLK tree
 ~~~~~~~~~
 
-From hclk_mux the trunk runs north up the west channel and east along the north edge of the middle band, about 1.1 mm each way, to the hub below the centre gap of the upper macro row, at about (1,177, 1,105) um. It has two clkbuf_16 repeaters, one beside the mux and one at the turn, and its two nets run on met4 and met5 under a rule of double width and double spacing (clock_double). The trunk has no buffer of its own at the hub. Its last net feeds the six regional gates and the free flops' clkbuf_16 (hclk_free_driver), which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
+One clkbuf_16 beside hclk_mux (hclk_trunk_0) drives the whole trunk, north up the west channel and east along the north edge of the middle band to the hub below the centre gap of the upper macro row, at about (1,177, 1,105) um in the floorplan of the third full pass. The trunk has no repeater, since the clock wires' resistance is low enough that one would add its own delay and save none. Its one net (2,249 um in run clock_tree_hub) runs on met4 and met5 under a rule of double width and double spacing (clock_double). It ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
 
-Each gate is a sky130_fd_sc_hd__sdlclkp_4 behind the clock_gate wrapper and drives a clkbuf_16 region driver beside it. The gate opens on its region's enable (GATE), decoded in one cycle from registered request flags. It is also held open while the HCLK domain is in reset, and by scan_en through its test enable (SCE).
+Each gate is a sky130_fd_sc_hd__sdlclkp_4 behind the clock_gate wrapper. The gate opens on its region's enable (GATE), decoded in one cycle from registered request flags. It is also held open while the HCLK domain is in reset, and by scan_en through its test enable (SCE). A gate whose region has at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines (hclk_tags_driver, for example, or hclk_tags_a_driver, hclk_tags_b_driver and on where there are several).
 
 =================== ================================================================ =====================================
 Gate                Clocks                                                           Enable
@@ -38,21 +38,37 @@ gate_byte_enables   byte_enables                                                
 gate_registers      configuration registers                                          enable_registers, from u_register_port
 =================== ================================================================ =====================================
 
-The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) hang on hclk_free_driver. 91.4% of the HCLK flops are behind a gate (scripts/clock_gating_share.tcl on the ECO database of run full_pass_channels).
+The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) hang on clkbuf_16 region drivers of their own on the trunk's net, one for every ten of their spines (hclk_free_driver, or hclk_free_a_driver and on). 91.4% of the HCLK flops are behind a gate (scripts/clock_gating_share.tcl on the ECO database of run full_pass_channels).
 
-Below each region driver and below hclk_free_driver the flops are split into clusters of at most 180. Each cluster gets a spine, which is a clkbuf_16 at the hub with repeaters about a millimetre apart toward the cluster, and a local tree of two levels built by the tree builder at the spine's end. Each SRAM clock pin gets a spine of its own that ends in a clkbuf_16 beside the pin, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines keep the default routing rule. The tree builder does not balance separate nets, so a spine whose latest sink sees the clock early gets clkbuf_4 balance stages at the hub, ahead of its first buffer, until its latest sink is within one stage (about 0.26 ns) of a fixed target, the latest sink of any spine as built.
+Below the gates and region drivers, each SRAM clock pin has a spine of its own, and the cell sinks of each region are split into clusters of about 180, each with a spine. A spine is a clkbuf_16 at the hub (hclk_tags_spine_3_0, for example) and its wire to the cluster. The flow adds a repeater only for every 2 mm of spine, rounded, so no spine on this floorplan has one. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks (hclk_tags_spine_3_leaf_0 and on), at the centre of its sinks. A macro pin's spine ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines and leaves keep the default routing rule. The tree builder builds the PCLK tree only.
 
-The tree described here, with a spine per SRAM clock pin and balance to a fixed target, is the one the flow builds now, while the figures below come from the third full pass's tree and will be replaced by those of the next full pass. That tree had one spine for both clock pins of each macro and balanced the spines' mean arrivals round by round, which left 73 spines with 157 balance stages.
+A spine whose latest sink sees the clock early gets clkbuf_4 balance stages at the hub, ahead of its first buffer, until its latest sink at ss is within one stage (about 0.26 ns) of a target fixed once. The target is 3.3 ns, the insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine, which keeps the skew under its limit while the latest spine is over budget. The stage budgets and the reasons for this structure are in phb_buffer specification, Clock trees.
+
+The stage delays, measured figures and means below are those of the third full pass's tree, which the flow no longer builds, and will be replaced by those of the next full pass. That tree had two trunk repeaters, a region driver behind every gate, a two-level local tree from the tree builder at each spine's end and one spine for both clock pins of each macro, and it balanced the spines' mean arrivals round by round, which left 73 spines with 157 balance stages. The present tree has been built only by the clock stage, on the previous flow's placement, and was not routed or signed off (run record clock_tree_hub). The clock stage's estimate at ss gave:
+
+=========================================== =====================
+Figure                                      Run clock_tree_hub,
+                                            estimate at ss
+=========================================== =====================
+HCLK latest sink                            3.594 ns
+HCLK earliest sink, skew                    3.207 ns, 0.387 ns
+Regional gate clock pins, spread            1.323 ns, 0.001 ns
+Balance target, balance stages              3.542 ns, 65
+Worst clock pin slew                        0.157 ns
+PCLK earliest and latest sink               2.349 ns, 2.594 ns
+=========================================== =====================
+
+In the third full pass sign-off read about 0.3 ns more than the clock stage's estimate. If it does so again, the HCLK insertion will come out near 3.9 ns at ss, over the 3.6 ns cap.
 
 PCLK tree
 ~~~~~~~~~
 
-PCLK has no gates. pclk_mux stands beside pclk, and a tree from the tree builder, four clkbuf_16 levels on the latest path, serves the 1,082 PCLK clock pins in the south band.
+PCLK has no gates. pclk_mux stands beside pclk, and the clock stage has the tree builder build the PCLK tree from it with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root. The rebuild of the HCLK tree left it unchanged (PCLK sinks 2.349 to 2.594 ns on the estimate at ss in run clock_tree_hub, before and after). In the third full pass it served the 1,082 PCLK clock pins in the south band with four clkbuf_16 levels on the latest path (run record clock_stages_full_pass_channels).
 
 Scan clock
 ~~~~~~~~~~
 
-In shift (scan_mode = 1, scan_en = 1) both muxes pass sclk and scan_en holds every regional gate open, so SCLK reaches every flop and macro clock pin of both trees, 9,266 in all. The sclk port buffer drives hclk_mux beside the pin, and reaches pclk_mux, about 1.2 mm east along the south edge, through a buf_4 added during placement (place15845 in the third full pass). In that pass SCLK reached the HCLK tree 0.16 ns later than HCLK at ss, and the PCLK tree 0.97 ns later than PCLK (from the figures below).
+In shift (scan_mode = 1, scan_en = 1) both muxes pass sclk and scan_en holds every regional gate open, so SCLK reaches every flop and macro clock pin of both trees, 9,266 in all in the third full pass. The sclk port buffer drives hclk_mux beside the pin, and reaches pclk_mux, about 1.2 mm east along the south edge, through a buf_4 added during placement (place15845 in the third full pass). In that pass SCLK reached the HCLK tree 0.16 ns later than HCLK at ss, and the PCLK tree 0.97 ns later than PCLK (from the figures below).
 
 Stage delays
 ~~~~~~~~~~~~

@@ -286,28 +286,61 @@ The north edge carries 393 signals (about 5.9 um apart), the south edge 159 and 
 Clock trees
 -----------
 
-HCLK enters at the southwest corner, and most of its loads (tags, macro clock pins, bus port flops) are in the north half, up to about 4 mm of Manhattan path from the root. That distance sets the insertion. The trunk runs from hclk_mux up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub beside the centre gap of the upper row, with a clkbuf_16 at the mux and one more about halfway. The six regional gates stand together at the hub on the trunk's last net, with the free flops' hub buffer, so the gates see the clock within a few picoseconds of each other. Each gate drives a clkbuf_16 region driver beside it. The region's flops are split into clusters of at most 180, and each cluster gets a spine, a clkbuf_16 at the hub with repeaters about a millimetre apart, and a local tree of two levels from the tree builder at its end. Each SRAM clock pin gets a spine of its own that ends in a clkbuf_16 beside the pin, because the two clock pins of a macro stand at opposite corners, about 820 um apart. From the hub to the northeast corner is about 1,150 + 670 = 1,820 um.
+HCLK enters at the southwest corner, and most of its loads (tags, macro clock pins, bus port flops) are in the north half, up to about 4 mm of Manhattan path from the root. The clock wires have little resistance (0.23 ohm/um against 0.175 fF/um on met4 in the clock stage's estimate, run record clock_tree_hub). A clkbuf_16 stage therefore costs about 0.2 ns of its own plus about 1.1 ns/pF of the load it drives, wire included, and its output slew adds to the next stage's delay. The sdlclkp_4 gate costs about 3.3 ns/pF. A repeater splits a load but adds its own 0.2 ns, so it pays only where slew would otherwise break a limit. The HCLK tree is therefore built with as few stages as its loads allow, and the gates are kept lightly loaded. The clock stage builds it by hand from the rules below, and the tree builder makes the PCLK tree only.
 
-The trunk runs on met4 and met5 under a double-width, double-spacing rule. The spines keep the default rule, because about 90 of them leave the hub and the global router could not keep the rule on all of them. The tree builder does not balance separate nets, so a spine whose latest sink sees the clock early gets clkbuf_4 stages at the hub until its latest sink is within one stage (about 0.26 ns) of the latest sink of any spine as built.
+============== ========= ================================================ ===========================================
+Stage          Cell      How many                                         Where
+============== ========= ================================================ ===========================================
+port buffer    buf_4     one (input1)                                     beside hclk
+root           mux2_4    one (hclk_mux)                                   beside hclk
+trunk          clkbuf_16 one (hclk_trunk_0), and a repeater every 2.5 mm  beside hclk_mux
+regional gate  sdlclkp_4 six                                              in a row at the hub, 16 um apart
+region driver  clkbuf_16 one for every ten spines of a gate with more     beside its gate, and 8 um south of the hub
+                         than four spines, and of the free flops          for the free flops
+spine          clkbuf_16 one for each cluster of cell sinks and each      at the hub
+                         SRAM clock pin, and a repeater every 2 mm
+leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
+pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
+balance        clkbuf_4  as many as an early spine needs                  at the hub, ahead of the spine's buffer
+============== ========= ================================================ ===========================================
 
-======================= ============== ============================================ ===========================
-Stage                   Budget at ss   Basis                                        Third full pass, ss
-======================= ============== ============================================ ===========================
-port buffer, hclk_mux   0.3 ns         one mux and its driver                       0.51 ns
-trunk                   1.0 ns         2.3 mm at 0.4 ns/mm, with repeaters          1.09 ns
-regional gate           0.4 ns         sdlclkp driving a clkbuf_16                  0.50 ns, and 0.30 ns for
-                                                                                    the region driver
-spine                   0.8 ns         up to 1.8 mm at 0.4 ns/mm                    0.79 ns
-local tree              0.8 ns         two levels                                   1.00 ns
-total                   3.3 ns         against the 3.6 ns cap, 0.3 ns margin        4.72 ns, with 0.54 ns of
-                                                                                    balance stages
-======================= ============== ============================================ ===========================
+One clkbuf_16 beside hclk_mux drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of the trunk or a spine by rounding its length to whole steps, at least one, of 2.5 mm on the trunk and 2 mm on a spine. The trunk therefore has no repeater, and neither has any spine, since no spine reaches 3 mm (the farthest corner is about 2.3 mm from the hub). A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
 
-The last column is the path to the latest sink in the third full pass, on sign-off's extraction (run record clock_stages_full_pass_channels). The gate arrivals stay within 0.3 ns of each other because the gates share one trunk net at one spot.
+A gate whose region needs at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines, with the spines shared evenly between the drivers, because the gate's delay grows three times as fast with its load as a clkbuf_16's. The free flops have no gate, and their region drivers, one for every ten of their spines, hang on the trunk's net. In run clock_tree_hub the registers and byte_enables gates drove their spines, and the other four gates and the free flops had region drivers.
 
-Each gate enable is decoded in one cycle from registered request flags. The leaf flops that launch it see the clock about 2.0 ns after the gate's clock pin in the budget (2.6 to 3.1 ns as built), so the enable path has 12.5 - 2.0 - 0.4 (uncertainty) - 0.3 (enable setup of the sdlclkp) = 9.8 ns. 5% OCV on the 2.0 ns of unshared launch clock and on the path itself takes about 0.6 ns, which leaves about 9.2 ns for the decode. The byte-enable gate, which clocks only the byte-enable macro, opens on the union of the posted and outbound gates' enables, since every access of that macro is made for one of those buffers in a cycle when its own gate is open. Its own selects, decoded from the merge and beat logic, missed setup into the gate by 1.7 ns at global route.
+Each region's sinks are grouped into spines. Every SRAM clock pin gets a spine of its own that ends in a clkbuf_16 beside the pin, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The cell sinks are split into clusters of about 180. Clusters are seeded from 500 um tiles that hold at least 24 sinks and settled by nearest centre, and a cluster over 180 is cut along its longer side and settled again, which can leave one somewhat larger (one of 211 sinks in run clock_tree_hub). A spine starts at a clkbuf_16 at the hub and runs north or south from it, then east or west to its cluster. From the hub to the northeast corner is about 1,150 + 670 = 1,820 um. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 at the centre of about 20 sinks. A leaf group wider than 100 um (half-perimeter) is halved along its longer side until it is not, because a leaf's own wire sets its clock pin slew, which sign-off holds to 150 ps at tt.
 
-PCLK enters at the middle of the south edge and stays in the south band, with a plain local tree and no gates. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which gives an insertion of about 2.3 ns against the 3.0 ns cap and 0.5 ns skew.
+Behind each gate this leaves the region driver where there is one, the spine buffer and the leaf. The previous tree (commit 6cc56c9) had a region driver behind every gate and a two-level local tree from the tree builder at each spine's end, and its latest sink sat five stages behind its gate, a balance stage among them. Its trunk had a second repeater at the turn. Taking those stages out, with the new balance target, moved the latest HCLK sink from 4.150 to 3.594 ns and the gates' clock pins from 1.636 to 1.323 ns, on the clock stage's estimate at ss with both trees built on the same placement (run record clock_tree_hub).
+
+The trunk's net runs under a double-width, double-spacing rule on met4 and met5. The spines keep the default rule, because with the rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net.
+
+The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages at the hub, ahead of its first buffer, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
+
+The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The last column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on the previous flow's placement. That tree was not routed or signed off.
+
+===================== ============ ================================================== ================================
+Stage                 Budget at ss Basis                                              Run clock_tree_hub, estimate
+===================== ============ ================================================== ================================
+port buffer, hclk_mux 0.5 ns       a buf_4 and a mux2_4 beside the pin (0.51 ns in    with the trunk's figure
+                                   the third full pass, on sign-off's extraction)
+trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate
+                                   at the hub                                         clock pins, with the port buffer
+                                                                                      and hclk_mux
+regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path
+region driver         0.3 ns       a clkbuf_16 into up to ten spine buffers beside it 0.361 ns (91 fF)
+spine                 0.7 ns       a clkbuf_16 at the hub into a spine up to about    0.749 ns (401 fF)
+                                   1.2 mm long and its leaves
+leaf                  0.5 ns       a clkbuf_16 into about 20 sinks within 100 um      0.545 ns, at 0.63 ns of input
+                                                                                      slew
+balance               none         only on spines earlier than the target             none on this path
+total                 3.3 ns       against the 3.6 ns cap, 0.3 ns margin              3.594 ns
+===================== ============ ================================================== ================================
+
+On the estimate the tree is still about 0.3 ns over its budget. The gates see 0.71 ns of input slew from the long trunk net (0.38 ns behind the previous tree's second trunk repeater). The spines more than about 1.2 mm from the hub (the outbound FIFO flops at the south edge, the tag store and the prefetch clusters) drive 0.2 to 0.25 pF of wire alone and are the late ones. In run clock_tree_hub the HCLK sinks ranged from 3.207 to 3.594 ns (skew 0.387 ns), the gates' clock pins were within 0.001 ns of each other, and the worst clock pin slew was 0.157 ns at ss.
+
+Each gate enable is decoded in one cycle from registered request flags. The leaf flops that launch it see the clock about 2.0 ns after the gate's clock pin in the budget (the HCLK sinks 1.88 to 2.27 ns after it in run clock_tree_hub), so the enable path has 12.5 - 2.0 - 0.4 (uncertainty) - 0.3 (enable setup of the sdlclkp) = 9.8 ns. 5% OCV on the 2.0 ns of unshared launch clock and on the path itself takes about 0.6 ns, which leaves about 9.2 ns for the decode. After the clock stage's repair in run clock_tree_hub the enables had 0.60 ns (byte_enables) to 3.69 ns of slack. The byte-enable gate, which clocks only the byte-enable macro, opens on the union of the posted and outbound gates' enables, since every access of that macro is made for one of those buffers in a cycle when its own gate is open. Its own selects, decoded from the merge and beat logic, missed setup into the gate by 1.7 ns at global route in the third full pass.
+
+PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns.
 
 Timing budgets
 --------------
