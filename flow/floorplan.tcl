@@ -40,14 +40,19 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds cells and macros at 44% and is 1.3 times as wide as it is tall.
-set utilization 0.44
-set aspect 1.3
+# The outline is frozen at the core that 44% at 1.3:1 gave for the RTL of the third full
+# pass: 5,047 sites by 657 rows (2321.6 x 1787.0 um), in a die of 2330.8 x 1808.8 um. Later
+# RTL grew the cells by about 900 um2, and sizing the core again made the die wider than
+# the outline that the limits hold, so the stage keeps this core and stops if the start
+# utilization leaves 43 to 45%.
 set site_width 0.46
 set row_height 2.72
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set core_width [expr {5047 * $site_width}]
+set core_height [expr {657 * $row_height}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$start_utilization < 0.43 || $start_utilization > 0.45} {
+    error [format "start utilization %.2f%% is outside 43 to 45%% of the frozen core" [expr {100 * $start_utilization}]]
+}
 set margin [expr {10 * $site_width}]
 set core_x0 $margin
 set core_y0 [expr {4 * $row_height}]
@@ -57,8 +62,8 @@ initialize_floorplan -site $site \
     -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $core_y0}]] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 make_tracks
-puts [format "outline: cells with scan %.0f um2 (%d flops), macros %.0f um2, core %.1f x %.1f um" \
-    $cell_area $flops $macro_area $core_width $core_height]
+puts [format "outline: cells with scan %.0f um2 (%d flops), macros %.0f um2, core %.1f x %.1f um, %.2f%% at the start" \
+    $cell_area $flops $macro_area $core_width $core_height [expr {100 * $start_utilization}]]
 
 # Macros by master and instance name
 proc find_macro {name} {

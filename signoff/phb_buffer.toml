@@ -133,22 +133,22 @@ sources.VPWR = [
     ["met5", 0.80, 1506.88],
     ["met5", 0.80, 1615.68],
     ["met5", 0.80, 1724.48],
-    ["met5", 2329.56, 92.48],
-    ["met5", 2329.56, 201.28],
-    ["met5", 2329.56, 310.08],
-    ["met5", 2329.56, 418.88],
-    ["met5", 2329.56, 527.68],
-    ["met5", 2329.56, 636.48],
-    ["met5", 2329.56, 745.28],
-    ["met5", 2329.56, 854.08],
-    ["met5", 2329.56, 962.88],
-    ["met5", 2329.56, 1071.68],
-    ["met5", 2329.56, 1180.48],
-    ["met5", 2329.56, 1289.28],
-    ["met5", 2329.56, 1398.08],
-    ["met5", 2329.56, 1506.88],
-    ["met5", 2329.56, 1615.68],
-    ["met5", 2329.56, 1724.48],
+    ["met5", 2330.02, 92.48],
+    ["met5", 2330.02, 201.28],
+    ["met5", 2330.02, 310.08],
+    ["met5", 2330.02, 418.88],
+    ["met5", 2330.02, 527.68],
+    ["met5", 2330.02, 636.48],
+    ["met5", 2330.02, 745.28],
+    ["met5", 2330.02, 854.08],
+    ["met5", 2330.02, 962.88],
+    ["met5", 2330.02, 1071.68],
+    ["met5", 2330.02, 1180.48],
+    ["met5", 2330.02, 1289.28],
+    ["met5", 2330.02, 1398.08],
+    ["met5", 2330.02, 1506.88],
+    ["met5", 2330.02, 1615.68],
+    ["met5", 2330.02, 1724.48],
 ]
 sources.VGND = [
     ["met5", 0.80, 38.08],
@@ -168,21 +168,21 @@ sources.VGND = [
     ["met5", 0.80, 1561.28],
     ["met5", 0.80, 1670.08],
     ["met5", 0.80, 1778.88],
-    ["met5", 2329.56, 38.08],
-    ["met5", 2329.56, 146.88],
-    ["met5", 2329.56, 255.68],
-    ["met5", 2329.56, 364.48],
-    ["met5", 2329.56, 473.28],
-    ["met5", 2329.56, 582.08],
-    ["met5", 2329.56, 690.88],
-    ["met5", 2329.56, 799.68],
-    ["met5", 2329.56, 908.48],
-    ["met5", 2329.56, 1017.28],
-    ["met5", 2329.56, 1126.08],
-    ["met5", 2329.56, 1234.88],
-    ["met5", 2329.56, 1343.68],
-    ["met5", 2329.56, 1452.48],
-    ["met5", 2329.56, 1561.28],
-    ["met5", 2329.56, 1670.08],
-    ["met5", 2329.56, 1778.88],
+    ["met5", 2330.02, 38.08],
+    ["met5", 2330.02, 146.88],
+    ["met5", 2330.02, 255.68],
+    ["met5", 2330.02, 364.48],
+    ["met5", 2330.02, 473.28],
+    ["met5", 2330.02, 582.08],
+    ["met5", 2330.02, 690.88],
+    ["met5", 2330.02, 799.68],
+    ["met5", 2330.02, 908.48],
+    ["met5", 2330.02, 1017.28],
+    ["met5", 2330.02, 1126.08],
+    ["met5", 2330.02, 1234.88],
+    ["met5", 2330.02, 1343.68],
+    ["met5", 2330.02, 1452.48],
+    ["met5", 2330.02, 1561.28],
+    ["met5", 2330.02, 1670.08],
+    ["met5", 2330.02, 1778.88],
 ]
