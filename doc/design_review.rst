@@ -191,3 +191,108 @@ Before the tree and the gate enable of the closure work were built, they were re
      - risk
      - The clock stage reports the slack into every gate.
      - run record closure_ports_tree: with the new enable, +0.42 ns into the byte-enable gate after the clock stage and -0.11 ns at global route, against -1.71 ns at global route before; the tags gate is now the worst at -0.42 ns. Not yet closed.
+
+Review of the HCLK tree at the hub
+----------------------------------
+
+The tree of run record clock_tree_hub (one trunk stage, gates driving their spines or a region driver for every ten, spines feeding their own leaves) was read after it had been built and merged, by a reviewer who had no part in it. The reviewer was given the statement of work, the plan, the clock stage's scripts, the clock constraints and the run record of the tree, and traced the clock path through the RTL of the muxes and gates. Nothing in the review was run except syntax checks of the scripts and a few Tcl expressions. Figures are the clock stage's estimate at ss from that run record, or the reviewer's hand estimates from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The latest sink is 3.594 ns on the estimate, and sign-off read about 0.3 ns above the estimate in the third full pass, so about 3.9 ns is expected against the 3.6 ns cap. The latest path runs through gate_outbound, a region driver (0.361 ns) and a 1,414 um spine to 160 outbound FIFO flops (0.749 ns), whose leaves see 0.63 ns of slew.
+     - fault
+     - Not fixed in the closing pass. Hanging the farthest spines on their gate, without a region driver, would save about 0.3 ns on that path at about 0.025 ns of gate delay for each spine moved. The insertion stays in signoff/pending.
+     - scripts/clock_report.tcl and scripts/clock_stages.tcl on the closing pass (run record full_pass_hub).
+   * - H2
+     - One clkbuf_16 drives the whole 2.25 mm trunk, and the six gates' clock pins see 0.71 ns of slew at ss, about 0.47 ns at tt against the 150 ps clock-pin limit, if that limit covers a gate's clock pin.
+     - risk
+     - None. In the third full pass the gates saw 0.512 ns at ss on sign-off's extraction, about 0.34 ns at tt, while the worst pin that sign-off's clock-pin slew check listed was 275 ps, so the check does not count the gates' clock pins. A buffer at the hub would cost about 0.1 ns at every sink.
+     - sign-off's clocks group on the closing pass.
+   * - H3
+     - The S nets of hclk_mux and pclk_mux read 1.74 and 1.81 ns of slew with scan_mode free, over the 1.5 ns limit. scan_mode is a constant in both modes, so repair_design never buffers its net.
+     - fault
+     - None. scan_mode is static in both modes, and sign-off times it as a constant. The net stays as placed, and the integration notes require scan_mode to change only with the clocks stopped.
+     - by reading.
+   * - H4
+     - Skew is 0.387 ns on the estimate, and the late spines are the long ones whose wire the estimate understates, so about 0.7 ns is possible after extraction.
+     - risk
+     - None before the closing pass.
+     - scripts/clock_report.tcl on the closing pass.
+   * - H5
+     - In shift, the Gray pointers and FIFO words cross from PCLK-tree to HCLK-tree flops under one clock, and the clock stage repairs hold in the functional mode only.
+     - risk
+     - The ECO round repairs hold with the shift constraints in a session of its own, at ss and ff.
+     - sign-off's slack group, shift mode, on the closing pass.
+   * - H6
+     - Scan-chain links between spines balanced by cell delay and spines loaded by wire lose hold margin at ff once extracted.
+     - risk
+     - As H5.
+     - as H5.
+   * - H7
+     - A cluster over 180 sinks is cut once and settled again without a second check (posted_spine_8 has 211 sinks and 26 leaves).
+     - remark
+     - None. The leaves are sized to their sinks, and the spine's load is what the balance reads.
+     - the clock stage's log.
+   * - H8
+     - A balance stage is counted at 0.26 ns, but the one ahead of a spine buffer takes 0.31 ns, and the third balance round still added a stage, so the loop stops on its cap.
+     - remark
+     - None. The overshoot stays below the latest spine.
+     - the clock stage's log.
+   * - H9
+     - About 80 spine buffers and 65 balance stages stand at one point at the hub, and the spines reach their clusters through the macro channels, which the estimate does not see.
+     - risk
+     - None before the closing pass.
+     - global route congestion and the routed layout of the closing pass.
+   * - H10
+     - The spine buffers switch about 3 to 4 mW at the hub, the point farthest from the supply pins.
+     - risk
+     - None. Sign-off's IR drop analysis includes the clock nets' activity.
+     - sign-off's ir group on the closing pass.
+   * - H11
+     - The byte-enable gate's enable has 0.60 ns of slack on the estimate, and extraction can take about 0.3 ns of it.
+     - risk
+     - The setup repair on the global-route guides and the ECO round repair the gate enables with the other endpoints.
+     - sign-off's slack group on the closing pass.
+   * - H12
+     - The tree script stops on inputs that the design does not have: no free flops (a division by zero), more than six region drivers in one region (a name without a letter), an upper macro row with unequal yMin.
+     - remark
+     - None. The stage stops with a Tcl error, which fails the make target.
+     - by reading.
+   * - H13
+     - The split of spines among region drivers follows the netlist's order, so a small netlist change reshuffles the drivers' loads.
+     - remark
+     - None. The tree is the same for the same input.
+     - by reading.
+   * - H14
+     - Leaf clock-pin slew was read at ss only (0.157 ns, about 0.105 ns at tt).
+     - remark
+     - None.
+     - sign-off's clocks group on the closing pass.
+   * - H15
+     - The trunk's double-width rule covers met4 and met5, while clocks may route on met3.
+     - remark
+     - None.
+     - by reading.
+   * - H16
+     - The run record's figures were taken before the rebuffer-chain pass joined the clock stage.
+     - remark
+     - None. The tree's code is the same, and the closing pass runs the committed stage.
+     - the closing pass.
+   * - H17
+     - The clock muxes are plain mux2_4 cells, so a change of scan_mode with a clock running can send a runt pulse into both trees.
+     - remark
+     - The integration notes require scan_mode to change only while hclk, pclk and sclk are held low.
+     - by reading.
+   * - H18
+     - Balance stages are placed after the other tree cells are made firm, so later legalization can move them.
+     - remark
+     - None.
+     - by reading.

@@ -162,7 +162,7 @@ PCLK    pclk   PCI interface unit                      the PCLK tree in func
 SCLK    sclk   test controller                         both trees in shift
 ======= ====== ======================================= ==============================
 
-HCLK and PCLK come from separate sources and are asynchronous to each other. The block assumes no phase relation between them, and every crossing between the two domains is inside the block. The clock muxes pass hclk and pclk while scan_mode is low, and sclk alone while it is high.
+HCLK and PCLK come from separate sources and are asynchronous to each other. The block assumes no phase relation between them, and every crossing between the two domains is inside the block. The clock muxes pass hclk and pclk while scan_mode is low, and sclk alone while it is high. They are plain mux2_4 cells, not glitch-free switches, so scan_mode may change only while hclk, pclk and sclk are all held low.
 
 The clock pins are held to the same driver as every other input (see Port budgets), and the clock figures above were measured with it.
 
