@@ -51,6 +51,11 @@ repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
+
+# Cells that the repair resized or added come without their supply pins joined, and the
+# grid check ahead of decap stops on them (PSM-0069).
+global_connect
+write_db $out_dir/6_0_repaired.odb
 estimate_parasitics -global_routing
 report_tns -max
 report_worst_slack -max
