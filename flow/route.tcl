@@ -15,6 +15,7 @@ foreach corner {ss ff} {
 set ::clock_tree_built 1
 read_sdc constraints/phb_buffer_func.sdc
 unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
 
 # conb_1 beside some cells breaks npc.2 in the GDS, so it keeps a site of padding on each
 # side through every legalization below (diodes and decap).
@@ -51,10 +52,6 @@ repair_timing -setup -setup_margin 0.1
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out_dir/route_congestion_repair.rpt
-
-# Cells that the repair resized or added come without their supply pins joined, and the
-# grid check ahead of decap stops on them (PSM-0069).
-global_connect
 write_db $out_dir/6_0_repaired.odb
 estimate_parasitics -global_routing
 report_tns -max
