@@ -2,25 +2,26 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/full_pass_channels_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the ECO round: two macro rows, the upper row of posted and prefetch data, the lower row of byte enables and outbound data, with the channels between macros clear of cells">
+<img src="runs/full_pass_hub_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the ECO round of the closing pass: two macro rows, the upper row of posted and prefetch data, the lower row of byte enables and outbound data, with the HCLK hub between them">
 
-The design is **not signed off**. The sign-off figures of record below are those of the third full pass (run full_pass_channels, commit 3d2553b), whose verdict was SIGNOFF OPEN: 27 groups passed, and slack, clocks and electrical stay open. DRC, LVS, antennas, routing, IR drop, equivalence, crossings, the gate-level bench and the rest passed.
+The design is **not signed off**. The figures of record below are those of the closing pass (run record `runs/full_pass_hub.rst`, commit ead7ac4), a `make signoff` from a clean checkout, whose verdict was SIGNOFF FAIL: 23 groups passed, drc (one npc.2 marker) and clocks (shift-mode port skew, 1.203 ns against 1.2 ns) failed, and antenna (one net), slack and electrical are open. Later commits change only documents, run records, `signoff/pending` and the figures file `runs/signoff.csv` that the run wrote.
 
-Since that pass, the first closure round (run record `runs/closure_ports_tree.rst`) changed the design and flow at the causes of its misses, and judged each change at placement, the clock stage and global route. No full pass has run on these changes yet, so they have no sign-off figures.
+Since the third full pass (run full_pass_channels, commit 3d2553b) two closure rounds worked its misses at their causes (run records `runs/closure_ports_tree.rst`, `runs/clock_tree_hub.rst` and `runs/closure_guide_repair.rst`):
 
-- Port buffers are fixed beside their pins before global placement (at most 18.6 um away). The far port buffers of sb_mack and sb_mretry gave every setup miss and most slew misses of the third pass.
-- The byte-enable gate opens on the union of the posted and outbound gates' enables. Setup into it at global route went from -1.71 to -0.11 ns.
-- Each SRAM clock pin has a spine of its own, and the spines are balanced to a fixed target. The latest HCLK sink at the clock stage went from 4.426 to 4.150 ns, still about 0.85 ns over the cap once extracted.
-- The ECO repairs setup within a bound and hold in the shift mode as well, then routes again. On the third pass's routed database every hold item passed at sign-off in both modes.
-- Continuous integration stops at global placement.
+- Port buffers are fixed beside their pins before global placement. The far port buffers of sb_mack and sb_mretry gave every setup miss and most slew misses of the third pass.
+- The byte-enable gate opens on the union of the posted and outbound gates' enables, and every regional gate enable met setup at global route in the closing pass.
+- The HCLK tree has one trunk stage to the hub, and the gates drive their spines or a region driver for every ten spines, with each spine feeding its own leaf buffers and the spines balanced toward a fixed target.
+- RTL changes with a reason from a report: the delayed-read merge window as equality tests, and the entries' next candidate searched ahead of the launch, each proved equal to the previous RTL.
+- Routing repairs setup on the global-route guides before detailed routing, and the ECO round repairs setup within a bound and hold in both modes, then routes again.
+- The outline is frozen at the die that the limits hold, and continuous integration stops at global placement.
 
-Global route on the new netlist has no overflow, and setup there is -1.39 ns at ss on internal paths of the delayed-read table and the PCI port and on sb_mretry into `sb_maddr` (run closure_ports_tree), so detailed routing was not started. What is still missed, each in `signoff/pending` and under Open items: setup at ss, clock slew at tt on the tag store's local trees, HCLK insertion, the SRAM pin slew on the routed database, and holding the port registers in their bands.
+The closing pass's misses share one main cause: the ECO round repairs on its own extraction and then routes every net again, and that reroute laid the clock spine `hclk_outbound_spine_6` on met1 and met2, which alone sets the HCLK insertion (4.874 ns at ss against 3.6 ns), the skew (1.356 ns against 0.6 ns), the worst hold (-0.457 ns at ss) and nine slew misses. Setup misses by 1.176 ns at ss on 32 endpoints from sb_mretry and sb_mack into `sb_maddr`, whose registers stand far from their pins. Each miss is in `signoff/pending` with its figure and cause, and under Open items.
 
 The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Targets and results
 
-Figures are from the third full pass (run full_pass_channels, commit 3d2553b): sign-off's own timing on its own extraction of the ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF.
+Rows not yet renewed below are from the third full pass (run full_pass_channels, commit 3d2553b). The closing pass (run full_pass_hub, commit ead7ac4) gave, on sign-off's extraction: functional setup -1.176 ns at ss (32 endpoints, TNS -11.72 ns) and +3.769 ns at ff; hold -0.457 / -0.376 / -0.216 ns at ss / tt / ff in both modes; 85 slew and 15 capacitance pins over at ss; HCLK insertion 4.874 / 1.724 ns and skew 1.356 / 0.474 ns at ss / ff, gate spread 0.004 ns, PCLK 2.418 ns and 0.288 ns; clock-pin slew at tt passed; gated share 91.4%; one antenna net, one npc.2 marker; LVS, routing, IR drop, equivalence, crossings, gate-level bench (24 of 24) passed; power 79.67 mW; 3.97 m of wire; 55,000 synthesized cells; die 4,216,000 um2; utilization 43.99% at the start, 46.37% placed, 47.65% final; scan shift through eight chains in 1,618 cycles; SRAM pin slew 31 of 130 over 0.06 ns, worst 0.0649 ns; mutants 30 of 30 and 17 of 20 control (survivor 102 proved equivalent by `make proofs`, 104 and 106 argued beside B2 and H6), coverage 99.48% of lines and 98.67% of branches. Earlier figures: sign-off's own timing on its own extraction of the ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -50,7 +51,7 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make global-place`), then the early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`). Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
+It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make global-place`), then the early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`), the supply feed points against the grid (`make power-sources`), the four-state reset check (`make four-state`) and the induction proof that stands beside the bench for mutant 102 (`make proofs`). Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
 Other targets:
 
@@ -59,6 +60,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make global-place`, `make place` | synthesis, floorplan with scan swap and power grid, global placement with the port buffers fixed at their pins, placement with repair, under `build/flow/` |
 | `make model` | the two Murphi protocol models (needs the `rumur` package) |
 | `make bench` | the testbench through signoff |
+| `make proofs` | the induction proof that no prefetch slot is launched while marked dropped (`tests/cases/drop_clear_at_launch.sh`), and its failure on a variant whose retry leaves the mark set |
 | `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold, reroute) |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, then `signoff run signoff/phb_buffer.toml` with every group and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `make clock-report`, `make utilization` | scan shift through every chain, clock insertion, skew, gate arrivals and gated share at ss and ff, and final utilization, on the ECO database |
@@ -127,4 +129,5 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 - The ECO round routes every signal net again (2 h 8 min on six threads in the trial), since its sessions add cells that have no guides. Rerouting only the touched nets stopped on DRT-1010 before (run record `runs/eco_touched_nets.rst`).
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 90 spines leave the hub.
-- Release 1.0 is not marked: `signoff run --release` cannot pass while the rows of `signoff/pending` are open, and the design changes of the closure round have not been through a full pass.
+- Release 1.0 is not marked: the closing pass's verdict is SIGNOFF FAIL, so `signoff run --release` cannot pass while the rows of `signoff/pending` are open.
+- The closing pass (run full_pass_hub) is the figure of record for every item above where it differs; the clock nets must be kept through the ECO round's reroute before the next pass.
