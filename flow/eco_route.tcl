@@ -6,6 +6,61 @@ read_db $eco_dir/shift.odb
 set block [ord::get_db_block]
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# Corners and constraints
+# The global router keeps a net on the clock layers (met3 to met5) only when the timer knows
+# it as a clock net. Without the constraints, the reroute of run full_pass_hub laid the spine
+# hclk_outbound_spine_6 on met1 and met2 (about 2,100 um), which took 1.280 ns of wire at ss,
+# set the HCLK insertion (4.874 ns) and skew (1.356 ns) and the worst hold miss. The
+# functional constraints are read as in the routing stage, so clock nets route as they did
+# there.
+define_corners ss ff
+foreach corner {ss ff} {
+    read_liberty -corner $corner $cell_liberty($corner)
+    foreach lib $sram_libs {
+        read_liberty -corner $corner $lib
+    }
+    set_layer_rc_from_rules $corner $rc_rules($corner)
+}
+set ::clock_tree_built 1
+read_sdc constraints/phb_buffer_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+
+# Clock nets
+# Every net from a clock port through buffers, inverters, gates and muxes down to the
+# register and macro clock pins, found in the database, so that their layers can be
+# reported after routing.
+proc clock_nets {block ports} {
+    set seen [dict create]
+    set queue {}
+    foreach name $ports {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "eco: no port $name" }
+        lappend queue [$bterm getNet]
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set pin [[$iterm getMTerm] getName]
+            # Registers, latches and macros end the tree; scan and reset pins are not clock
+            if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf|dlclkp|sdlclkp|mux2)} [$master getName]]} continue
+            if {[regexp {__(dlclkp|sdlclkp)} [$master getName]] && $pin ne "CLK"} continue
+            if {[regexp {__mux2} [$master getName]] && $pin eq "S"} continue
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return [dict values $seen]
+}
+
 # Old wires
 # Every signal wire is routed again. Kept wires would need a session without
 # extract_parasitics, which rewrites them as ordered paths that the router misreads (DRT-1010
@@ -32,6 +87,29 @@ set_global_routing_layer_adjustment met3-met5 0.1
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $eco_dir/route_congestion.rpt -verbose
 
+# Layers of the clock nets
+# Global-route guides on met1 and met2 beyond the single gcells at the pins mean that a clock
+# net left its layers.
+set layer_report {}
+foreach net [clock_nets $block {hclk pclk sclk}] {
+    set lower 0
+    set total 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {max([$box dx], [$box dy]) / 1000.0}]
+        set total [expr {$total + $length}]
+        if {[[$guide getLayer] getName] in {met1 met2}} {
+            set lower [expr {$lower + $length}]
+        }
+    }
+    lappend layer_report [list [$net getName] $lower $total]
+}
+set layer_report [lsort -real -decreasing -index 1 $layer_report]
+puts "eco: [llength $layer_report] clock nets; most guide length on met1 and met2 (um of um):"
+foreach row [lrange $layer_report 0 9] {
+    puts [format "eco:   %-40s %8.1f of %8.1f" {*}$row]
+}
+
 # Detailed route
 # As in the routing stage, 20 rounds of the router at most, and 8 for each antenna round.
 set route_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 20 -verbose 1]
@@ -39,7 +117,8 @@ set reroute_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 
 detailed_route {*}$route_arguments
 
 # Antennas
-# As in the routing stage, the kept SRAM pin nets may take diodes.
+# As in the routing stage, the kept SRAM pin nets may take diodes. Three rounds left one SRAM
+# read-data net over the rule in run full_pass_hub (490, 31, 3 and 1 nets), so there are five.
 set diode_master sky130_fd_sc_hd__diode_2
 set kept_nets {}
 foreach net [$block getNets] {
@@ -48,7 +127,7 @@ foreach net [$block getNets] {
         lappend kept_nets $net
     }
 }
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file $eco_dir/antennas.rpt]} break
     repair_antennas $diode_master -ratio_margin 10 -allow_congestion
     check_placement
