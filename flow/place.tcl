@@ -49,6 +49,11 @@ foreach bterm [$block getBTerms] {
     set buffer [port_buffer $bterm]
     if {$buffer ne "NULL"} { lappend pinned $buffer }
 }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential]} {
+        lappend pinned $inst
+    }
+}
 foreach inst $pinned {
     $inst setPlacementStatus PLACED
 }

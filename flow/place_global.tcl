@@ -57,6 +57,23 @@ foreach {bterm buffer} $port_buffers {
 }
 puts [format "port buffers: %d beside their pins, farthest %.1f um" [expr {[llength $port_buffers] / 2}] $farthest]
 
+# Port registers beside their buffers
+# The sb_maddr registers that take sb_mack's outcome were placed in the middle band, about
+# 700 um from their pins and 0.42 ns early on the clock, and missed setup by 1.18 ns at ss
+# (run full_pass_hub). Every register that drives an output's buffer, or whose D an input's
+# buffer drives, is fixed on the nearest free site to that buffer, so the placer pulls the
+# port logic to the edge with it.
+set port_registers 0
+set farthest 0.0
+foreach {bterm buffer} $port_buffers {
+    foreach flop [port_flops $bterm $buffer] {
+        if {[$flop getPlacementStatus] eq "FIRM"} continue
+        set farthest [expr {max($farthest, [place_near $flop {*}[cell_centre $buffer]])}]
+        incr port_registers
+    }
+}
+puts [format "port registers: %d beside their buffers, farthest %.1f um" $port_registers $farthest]
+
 # Global placement
 # conb_1 beside some cells breaks npc.2 in the GDS, so it gets a site of padding on each side.
 set_placement_padding -masters $tie_master -left 1 -right 1

@@ -116,6 +116,22 @@ proc port_buffer {bterm} {
     return [expr {[llength $found] == 1 && [llength [$net getITerms]] == 1 ? [lindex $found 0] : "NULL"}]
 }
 
+# Registers on a port buffer's inner net: the flop that drives an output's buffer, or the
+# flops whose D an input's buffer drives
+proc port_flops {bterm buffer} {
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set net [[$buffer findITerm [expr {$output ? "A" : "X"}]] getNet]
+    set flops {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $buffer || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
+        if {$output ? [$iterm isOutputSignal] : [[$iterm getMTerm] getName] eq "D"} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
 # Registers that a port's logic reaches: forward from an input through logic, backward from
 # an output
 proc register_cone {net direction} {
