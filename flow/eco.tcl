@@ -38,6 +38,13 @@ foreach corner {ss ff} {
 if {!$from_signoff} {
     define_process_corner -ext_model_index 0 X
 }
+
+# Nets that the repair makes have no extracted parasitics, and without an estimate the resizer
+# takes them as bare pins: in run full_pass_hub it drove a 700 um net with clkbuf_1
+# (load_slew16717, 3.7 ns at sign-off). Every net is estimated from the placement first and
+# the extracted parasitics then replace the estimate on every net that has them, so new nets
+# keep the estimate.
+estimate_parasitics -placement
 foreach corner {ss ff} {
     if {$from_signoff} {
         set path [dict get $signoff_spef $corner]

@@ -24,9 +24,12 @@ set ::clock_tree_built 1
 read_sdc constraints/phb_buffer_shift.sdc
 
 # Parasitics
-# The wires are those of the routing stage. Nets that the functional round added have none
-# and get the placement estimate, and a net it cut keeps its old wire, which overstates it.
+# The wires are those of the routing stage, and a net that the functional round cut keeps its
+# old wire, which overstates it. Nets that the functional round or this repair added have
+# no wire, so every net is estimated from the placement first and extraction replaces the
+# estimate where there are wires.
 define_process_corner -ext_model_index 0 X
+estimate_parasitics -placement
 foreach corner {ss ff} {
     extract_parasitics -ext_model_file $rc_rules($corner)
     write_spef $eco_dir/shift_$corner.spef
