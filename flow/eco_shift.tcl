@@ -39,13 +39,51 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -corner ss -group_path_count 3 -format end
 
+# Cells before this round
+foreach inst [$block getInsts] {
+    set placed_before([$inst getId]) 1
+}
+
+# Scan clock into the PCLK tree
+# In this mode SCLK drives both trees, and the PCLK tree is about 2 ns shorter than HCLK's,
+# so the PCI port registers are clocked well before the mean arrival of SCLK's registers,
+# from which the port budgets count. Sign-off read 1.2034 ns against its 1.2 ns (3% of the
+# 40 ns period) in run full_pass_hub. Delay cells on pclk_mux's scan input, which only this
+# mode uses, move the PCLK tree toward the mean until the earliest PCI port register is
+# within 0.6 ns of it at ss.
+proc earliest_port_register {pattern} {
+    set earliest ""
+    foreach inst [port_registers $pattern] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isClocked]} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {![dict exists $times SCLK ss]} continue
+            set arrival [sta::time_sta_ui [dict get $times SCLK ss]]
+            if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+        }
+    }
+    if {$earliest eq ""} { error "eco: no clocked register on the $pattern ports" }
+    return $earliest
+}
+set scan_input [get_pins u_clock_reset.pclk_mux.cell/A1]
+if {![llength $scan_input]} { error "eco: no scan input on pclk_mux" }
+set mux_box [[$block findInst u_clock_reset.pclk_mux.cell] getBBox]
+for {set count 0} {$count <= 4} {incr count} {
+    set mean [mean_clock_arrival SCLK ss]
+    set offset [expr {$mean - [earliest_port_register pci_*]}]
+    puts [format "eco: SCLK mean %.3f ns at ss, earliest PCI port register %.3f ns before it, %d delay cells" \
+        $mean $offset $count]
+    if {$offset <= 0.6 || $count == 4} break
+    insert_buffer -load_pins $scan_input -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 \
+        -location [list [expr {[$mux_box xMin] / 1000.0}] [expr {[$mux_box yMin] / 1000.0}]] \
+        -buffer_name pclk_scan_delay_$count -net_name pclk_scan_delay_net_$count
+}
+
 # Hold repair
 # The margin covers the gap between these wires and sign-off's extraction. A scratch run of
 # the same repair on the third full pass's ECO database closed -0.544 ns to +0.051 ns with
 # 72 buffers.
-foreach inst [$block getInsts] {
-    set placed_before([$inst getId]) 1
-}
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
 report_worst_slack -min
 report_worst_slack -max
