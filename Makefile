@@ -7,7 +7,8 @@ include flow/back.mk
 -include model/model.mk
 
 SIGNOFF_CONFIG := signoff/phb_buffer.toml
-CHECK_OPENROAD := openroad -exit -no_init -threads 4
+CHECK_THREADS ?= 4
+CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECK_THREADS)
 
 .PHONY: bench proofs early check-floorplan gating macro-slew macro-slew-routed four-state power-sources scan-shift clock-report utilization views-check ci signoff own-checks
 

@@ -1,67 +1,79 @@
 #!/bin/bash
-# Bench and flow checks of every landing; the two halves run side by side
+# Bench and flow checks of every landing; the bench runs beside global placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
 mkdir -p "$log_dir"
 bench_groups=${CI_BENCH_GROUPS:-lock,design,bench,coverage,mutants}
+placed=build/flow/3_1_global.odb
+
+# CI holds itself to six threads, two for the bench and four for the flow. Global placement
+# sets the wall time and keeps little more than one core busy at four threads or six, so the
+# bench at two jobs still ends long before it.
+bench_jobs=2
+side_threads=2
+
+run_step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        echo "FAIL $name ($((SECONDS - start)) s, tail of $log_dir/$name.log follows)"
+        tail -25 "$log_dir/$name.log"
+        return 1
+    fi
+}
+
+run_bench() {
+    signoff run signoff/phb_buffer.toml --only "$bench_groups" -j $bench_jobs --out build/signoff/ci_bench &&
+        grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log_dir/bench.log"
+}
 
 # Bench half
-(
-    signoff run signoff/phb_buffer.toml --only "$bench_groups" -j 6 --out build/signoff/ci_bench
-) > "$log_dir/bench.log" 2>&1 &
+run_step bench run_bench > "$log_dir/bench_half.log" &
 bench_pid=$!
 
-# Flow half: global placement, then the checks that read it
+# Synthesis, floorplan and power grid
+# These come first on their own, since the side checks read the netlist and the grid.
+run_step synth_floorplan make floorplan > "$log_dir/flow.log"
+prepared=$?
+
+# Global placement, then the checks that read it
 # Detailed placement with repair takes most of half an hour, so it stays in make place and
 # make signoff.
-placed=build/flow/3_1_global.odb
-flow_steps=(
-    "global_place:make global-place"
-    "early:make early CHECK_PLACED=$placed"
-    "floorplan:make check-floorplan CHECK_PLACED=$placed"
-    "gating:make gating CHECK_PLACED=$placed"
-    "power_sources:make power-sources"
-    "four_state:make four-state"
-    "proofs:make proofs"
-)
-(
-    status=0
-    for step in "${flow_steps[@]}"; do
-        name=${step%%:*}
-        command=${step#*:}
-        if $command > "$log_dir/$name.log" 2>&1; then
-            echo "PASS $name"
-        else
-            echo "FAIL $name (tail of $log_dir/$name.log follows)"
-            tail -25 "$log_dir/$name.log"
-            status=1
-            [ "$name" = global_place ] && break
-        fi
-    done
-    exit $status
-) > "$log_dir/flow.log" 2>&1 &
-flow_pid=$!
-
-passed=0
-failed=0
-
-wait $bench_pid
-bench_status=$?
-tail -40 "$log_dir/bench.log"
-if [ $bench_status -eq 0 ] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log_dir/bench.log"; then
-    echo "PASS signoff $bench_groups"
-    passed=$((passed + 1))
-else
-    echo "FAIL signoff $bench_groups"
-    failed=$((failed + 1))
+if [ $prepared -eq 0 ]; then
+    (
+        run_step global_place make global-place || exit 1
+        status=0
+        run_step early make early CHECK_PLACED=$placed || status=1
+        run_step floorplan make check-floorplan CHECK_PLACED=$placed || status=1
+        run_step gating make gating CHECK_PLACED=$placed || status=1
+        exit $status
+    ) >> "$log_dir/flow.log" &
+    flow_pid=$!
 fi
 
-wait $flow_pid
-cat "$log_dir/flow.log"
-passed=$((passed + $(grep -c '^PASS' "$log_dir/flow.log")))
-failed=$((failed + $(grep -c '^FAIL' "$log_dir/flow.log")))
+# Side checks, in the bench's threads once it is done
+wait $bench_pid
+(
+    run_step proofs make proofs
+    if [ $prepared -eq 0 ]; then
+        run_step power_sources make power-sources CHECK_THREADS=$side_threads
+        run_step four_state make four-state
+    fi
+) > "$log_dir/side.log"
 
+[ $prepared -eq 0 ] && wait $flow_pid
+
+# Summary
+tail -40 "$log_dir/bench.log"
+cat "$log_dir/bench_half.log" "$log_dir/flow.log" "$log_dir/side.log"
+# Only the step lines count, not the PASS and FAIL lines in the tail of a failed step's log.
+steps=$(cat "$log_dir/bench_half.log" "$log_dir/flow.log" "$log_dir/side.log" | grep -E '^(PASS|FAIL) [a-z_]+ \(')
+passed=$(grep -c '^PASS' <<< "$steps")
+failed=$(grep -c '^FAIL' <<< "$steps")
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $prepared -eq 0 ]
