@@ -51,7 +51,9 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement (`make global-place`), then the early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`), the supply feed points against the grid (`make power-sources`), the four-state reset check (`make four-state`) and the induction proof that stands beside the bench for mutant 102 (`make proofs`). Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
+It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
+
+From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
 Other targets:
 
@@ -125,7 +127,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 - HCLK insertion: 4.724 ns at ss against 3.6 ns in the third pass. The kept tree lowers the clock stage's estimate by 0.28 ns, but the gates sit at 1.6 ns and gate, region driver and local trees take about 1.8 ns more. The plan's structure (one spine a region on the double rule, driven by its gate) is the next attempt (design review C3).
 - Clock slew: 52 clock pins of the tag store's local trees over 150 ps at tt (worst 275 ps) in the third pass; the local trees are unchanged.
 - SRAM pin slew on the routed database with sign-off's ss extraction, the figure of record (`make macro-slew-routed`): 90 of 130 pins over 0.06 ns in the third pass, worst 0.188 ns, because improve_placement had moved the pin drivers. With the drivers fixed through that step the new placement reads 42 over, worst 0.0635 ns, on the placement estimate.
-- Continuous integration takes about 38 minutes, 33 of them synthesis and global placement, whose timing-driven repair dominates.
+- Continuous integration took 17.5 minutes at commit 82b23f5, inside the 20-minute aim, but global placement alone took 15 of them on little more than one core, so the margin is small on a busy machine.
 - The ECO round routes every signal net again (2 h 8 min on six threads in the trial), since its sessions add cells that have no guides. Rerouting only the touched nets stopped on DRT-1010 before (run record `runs/eco_touched_nets.rst`).
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 90 spines leave the hub.
