@@ -175,29 +175,6 @@ set_global_routing_layer_adjustment met3-met5 0.1
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $eco_dir/route_congestion.rpt -verbose
 
-# Layers of the clock nets
-# Global-route guides on met1 and met2 beyond the single gcells at the pins mean that a clock
-# net left its layers.
-set layer_report {}
-foreach net [clock_nets $block {hclk pclk sclk}] {
-    set lower 0
-    set total 0
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set length [expr {max([$box dx], [$box dy]) / 1000.0}]
-        set total [expr {$total + $length}]
-        if {[[$guide getLayer] getName] in {met1 met2}} {
-            set lower [expr {$lower + $length}]
-        }
-    }
-    lappend layer_report [list [$net getName] $lower $total]
-}
-set layer_report [lsort -real -decreasing -index 1 $layer_report]
-puts "eco: [llength $layer_report] clock nets; most guide length on met1 and met2 (um of um):"
-foreach row [lrange $layer_report 0 9] {
-    puts [format "eco:   %-40s %8.1f of %8.1f" {*}$row]
-}
-
 # Detailed route
 # As in the routing stage, 20 rounds of the router at most, and 8 for each antenna round.
 set route_arguments [list -output_drc $eco_dir/route_drc.rpt -droute_end_iter 20 -verbose 1]
@@ -222,6 +199,64 @@ for {set round 1} {$round <= 5} {incr round} {
     detailed_route {*}$reroute_arguments
 }
 check_antennas -report_file $eco_dir/antennas.rpt
+
+# Layers of the clock nets
+# The router keeps only the clock nets that drive no register on met3 to met5, and may still
+# detour them onto met1 and met2 where the channels are full. Their routed length on each
+# layer is reported for the run record.
+proc wire_layers {net} {
+    set lengths [dict create]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return $lengths }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer ""
+    set last ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set layer [[$decoder getLayer] getName]
+            set last ""
+        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set layer [[$decoder getLayer] getName]
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [$decoder getPoint]
+            if {$last ne ""} {
+                set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / 1000.0}]
+                if {![dict exists $lengths $layer]} { dict set lengths $layer 0.0 }
+                dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
+            }
+            set last $point
+        }
+    }
+    return $lengths
+}
+set layer_report {}
+set layer_totals [dict create]
+foreach net [clock_nets $block {hclk pclk sclk}] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} { set leaf 1 }
+    }
+    if {$leaf} continue
+    set lower 0.0
+    set total 0.0
+    dict for {layer length} [wire_layers $net] {
+        set total [expr {$total + $length}]
+        if {$layer in {met1 met2}} { set lower [expr {$lower + $length}] }
+        if {![dict exists $layer_totals $layer]} { dict set layer_totals $layer 0.0 }
+        dict set layer_totals $layer [expr {[dict get $layer_totals $layer] + $length}]
+    }
+    lappend layer_report [list [$net getName] $lower $total]
+}
+puts "eco: [llength $layer_report] clock nets that drive no register, routed length by layer (um):"
+dict for {layer length} $layer_totals {
+    puts [format "eco:   %-6s %10.0f" $layer $length]
+}
+puts "eco: most on met1 and met2 (um of um):"
+foreach row [lrange [lsort -real -decreasing -index 1 $layer_report] 0 9] {
+    puts [format "eco:   %-40s %8.1f of %8.1f" {*}$row]
+}
 
 # Fill
 filler_placement {
