@@ -58,34 +58,34 @@ ci:
 # sign-off run has written them.
 SIGNOFF_SPEF := build/signoff/phb_buffer/parasitics
 
-scan-shift: $(BACK_ECO)/final.odb
-	scripts/scan_shift.sh $(BACK_ECO)/final.odb $(FLOW_DIR)/scan_chains.txt
+scan-shift: $(BACK_ECO)/patched.odb
+	scripts/scan_shift.sh $(BACK_ECO)/patched.odb $(FLOW_DIR)/scan_chains.txt
 
 # The figure of record for the SRAM pin slew is the routed database with sign-off's ss
 # extraction, while the placement run above guards the flow.
-macro-slew-routed: $(BACK_ECO)/final.odb
-	MACRO_SLEW_ODB=$(BACK_ECO)/final.odb MACRO_SLEW_SPEF=$(SIGNOFF_SPEF)/ss_100C_1v60.spef \
+macro-slew-routed: $(BACK_ECO)/patched.odb
+	MACRO_SLEW_ODB=$(BACK_ECO)/patched.odb MACRO_SLEW_SPEF=$(SIGNOFF_SPEF)/ss_100C_1v60.spef \
 	    $(CHECK_OPENROAD) scripts/macro_pin_slew.tcl
 
-clock-report: $(BACK_ECO)/final.odb
-	CLOCK_ODB=$(BACK_ECO)/final.odb \
+clock-report: $(BACK_ECO)/patched.odb
+	CLOCK_ODB=$(BACK_ECO)/patched.odb \
 	    CLOCK_SPEF_SS=$(SIGNOFF_SPEF)/ss_100C_1v60.spef CLOCK_SPEF_FF=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef \
 	    $(CHECK_OPENROAD) scripts/clock_report.tcl
-	tests/cases/clock_report_bad.sh $(BACK_ECO)/final.odb
+	tests/cases/clock_report_bad.sh $(BACK_ECO)/patched.odb
 
 # Delay of each HCLK and PCLK stage at ss and ff, on the clock report's inputs, kept in
 # build/clock_stages.rpt
 .PHONY: clock-stages
-clock-stages: $(BACK_ECO)/final.odb
-	set -o pipefail; CLOCK_ODB=$(BACK_ECO)/final.odb \
+clock-stages: $(BACK_ECO)/patched.odb
+	set -o pipefail; CLOCK_ODB=$(BACK_ECO)/patched.odb \
 	    CLOCK_SPEF_SS=$(SIGNOFF_SPEF)/ss_100C_1v60.spef CLOCK_SPEF_FF=$(SIGNOFF_SPEF)/ff_n40C_1v95.spef \
 	    $(CHECK_OPENROAD) scripts/clock_stages.tcl | tee build/clock_stages.rpt
-	tests/cases/clock_stages_bad.sh $(BACK_ECO)/final.odb
+	tests/cases/clock_stages_bad.sh $(BACK_ECO)/patched.odb
 
-utilization: $(BACK_ECO)/final.odb
-	FLOORPLAN_ODB=$(FLOW_DIR)/1_scan.odb PLACED_ODB=$(FLOW_DIR)/3_place.odb FINAL_ODB=$(BACK_ECO)/final.odb \
+utilization: $(BACK_ECO)/patched.odb
+	FLOORPLAN_ODB=$(FLOW_DIR)/1_scan.odb PLACED_ODB=$(FLOW_DIR)/3_place.odb FINAL_ODB=$(BACK_ECO)/patched.odb \
 	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
-	tests/cases/final_utilization_bad.sh $(FLOW_DIR)/1_scan.odb $(FLOW_DIR)/3_place.odb $(BACK_ECO)/final.odb
+	tests/cases/final_utilization_bad.sh $(FLOW_DIR)/1_scan.odb $(FLOW_DIR)/3_place.odb $(BACK_ECO)/patched.odb
 
 # Hand-off views read back in OpenROAD and OpenSTA, and the model held to the flat timing
 views-check: views

@@ -11,7 +11,7 @@ route: $(FLOW_DIR)/6_route.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 views: $(BACK_VIEWS)/phb_buffer.gds
-eco: $(BACK_ECO)/final.gds $(BACK_ECO)/route.png
+eco: $(BACK_ECO)/patched.gds $(BACK_ECO)/route.png
 
 # Stamps
 $(FLOW_DIR)/route.sha: flow_force $(FLOW_DIR)/5_cts.odb
@@ -24,8 +24,8 @@ $(FLOW_DIR)/finish.sha: flow_force $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/gds.sha: flow_force $(FLOW_DIR)/final.def
 	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/final.def flow/gds.py $(FLOW_DIR)/views.sha
 
-$(FLOW_DIR)/views_out.sha: flow_force $(BACK_ECO)/final.odb
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha \
+$(FLOW_DIR)/views_out.sha: flow_force $(BACK_ECO)/patched.odb
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/patched.odb flow/views.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha \
 	    constraints/phb_buffer_func.sdc constraints/phb_buffer_shift.sdc
 
 $(FLOW_DIR)/eco.sha: flow_force $(FLOW_DIR)/final.odb
@@ -39,8 +39,12 @@ $(FLOW_DIR)/eco_shift.sha: flow_force $(BACK_ECO)/repaired.odb
 $(FLOW_DIR)/eco_route.sha: flow_force $(BACK_ECO)/shift.odb
 	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl $(FLOW_SETTINGS)
 
-$(BACK_ECO)/gds.sha: flow_force $(BACK_ECO)/final.def
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.def flow/gds.py $(FLOW_DIR)/views.sha
+$(FLOW_DIR)/eco_patch.sha: flow_force $(BACK_ECO)/final.odb
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
+	    $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
+
+$(BACK_ECO)/gds.sha: flow_force $(BACK_ECO)/patched.def
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/patched.def flow/gds.py $(FLOW_DIR)/views.sha
 
 # Stages
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/route.sha
@@ -57,14 +61,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sha
 
 # The corners come first, since each mode reads both SPEFs, and the GDS is copied last, so it
 # stands for the whole set.
-$(BACK_VIEWS)/phb_buffer.gds: $(FLOW_DIR)/views_out.sha $(BACK_ECO)/final.gds
+$(BACK_VIEWS)/phb_buffer.gds: $(FLOW_DIR)/views_out.sha $(BACK_ECO)/patched.gds
 	for corner in ff ss; do \
 	    VIEW_CORNER=$$corner $(FLOW_OPENROAD) -log $(FLOW_DIR)/views_$$corner.log flow/views.tcl > /dev/null || exit 1; \
 	done
 	for mode in func shift; do \
 	    VIEW_MODE=$$mode $(FLOW_OPENROAD) -log $(FLOW_DIR)/views_$$mode.log flow/views.tcl > /dev/null || exit 1; \
 	done
-	cp $(BACK_ECO)/final.gds $@
+	cp $(BACK_ECO)/patched.gds $@
 
 $(BACK_ECO)/repaired.odb: $(FLOW_DIR)/eco.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
@@ -75,10 +79,15 @@ $(BACK_ECO)/shift.odb: $(FLOW_DIR)/eco_shift.sha
 $(BACK_ECO)/final.odb: $(FLOW_DIR)/eco_route.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl > /dev/null
 
-$(BACK_ECO)/final.def: $(BACK_ECO)/final.odb ;
+# The last repair reads its parasitics from a session of its own
+$(BACK_ECO)/patched.odb: $(FLOW_DIR)/eco_patch.sha
+	PATCH_EXTRACT=1 $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_extract.log flow/eco_patch.tcl > /dev/null
+	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch.log flow/eco_patch.tcl > /dev/null
 
-$(BACK_ECO)/route.png: $(BACK_ECO)/final.odb flow/route_picture.tcl
+$(BACK_ECO)/patched.def: $(BACK_ECO)/patched.odb ;
+
+$(BACK_ECO)/route.png: $(BACK_ECO)/patched.odb flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen $(BACK_OPENROAD) -gui flow/route_picture.tcl > $(BACK_ECO)/route_picture.log 2>&1
 
-$(BACK_ECO)/final.gds: $(BACK_ECO)/gds.sha
-	$(PYTHON_EXE) flow/gds.py $(BACK_ECO)/final.def $@ > $(BACK_ECO)/gds.log
+$(BACK_ECO)/patched.gds: $(BACK_ECO)/gds.sha
+	$(PYTHON_EXE) flow/gds.py $(BACK_ECO)/patched.def $@ > $(BACK_ECO)/gds.log

@@ -1,6 +1,6 @@
 # Routed picture: QT_QPA_PLATFORM=offscreen openroad -gui flow/route_picture.tcl
 source flow/settings.tcl
-read_db $out_dir/eco/final.odb
+read_db $out_dir/eco/patched.odb
 set box [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
 gui::set_display_controls "Tracks/*" visible false

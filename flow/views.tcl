@@ -5,7 +5,7 @@ source flow/settings.tcl
 set_thread_count $thread_count
 set view_out $out_dir/views_out
 file mkdir $view_out
-read_db $out_dir/eco/final.odb
+read_db $out_dir/eco/patched.odb
 set ::clock_tree_built 1
 
 # Constraints of one mode

@@ -1,5 +1,5 @@
 # Delay of each clock tree stage from the clock ports to the sinks of phb_buffer at ss and ff
-#   CLOCK_ODB=build/flow/eco/final.odb CLOCK_SPEF_SS=... CLOCK_SPEF_FF=... \
+#   CLOCK_ODB=build/flow/eco/patched.odb CLOCK_SPEF_SS=... CLOCK_SPEF_FF=... \
 #       openroad -exit -no_init -threads 4 scripts/clock_stages.tcl
 
 proc give_up {message} {

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/eco/final.odb"
-gds = "build/flow/eco/final.gds"
+odb = "build/flow/eco/patched.odb"
+gds = "build/flow/eco/patched.gds"
 
 # Modes
 [[mode]]

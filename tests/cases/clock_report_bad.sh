@@ -2,7 +2,7 @@
 # Deliberate test bug: the clock report must fail when SCLK reaches no clock pin in shift
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-good=${1:-build/flow/eco/final.odb}
+good=${1:-build/flow/eco/patched.odb}
 mkdir -p build/ci
 
 # Shift constraints in which SCLK does not pass the root muxes. Holding scan_mode low in the

@@ -3,7 +3,7 @@
 # another design and on a SPEF whose nets are not this layout's
 set -euo pipefail
 cd "$(dirname "$0")/../.."
-good=${1:-build/flow/eco/final.odb}
+good=${1:-build/flow/eco/patched.odb}
 mkdir -p build/ci
 
 # A SPEF whose one net is not in the layout

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 floorplan=${1:-build/flow/1_scan.odb}
 placed=${2:-build/flow/3_place.odb}
-final=${3:-build/flow/eco/final.odb}
+final=${3:-build/flow/eco/patched.odb}
 bad=build/ci/final_utilization_bad.odb
 mkdir -p build/ci
 FINAL_ODB=$final BAD_ODB=$bad openroad -exit -no_init tests/cases/final_utilization_bad.tcl > build/ci/final_utilization_bad_build.log 2>&1

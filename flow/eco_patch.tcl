@@ -1,0 +1,224 @@
+# Last repair of phb_buffer on the rerouted database: slew, capacitance, hold and the last
+# setup misses on its own extraction, with only the touched nets routed again
+source flow/settings.tcl
+set_thread_count 12
+set eco_dir $out_dir/eco
+read_db $eco_dir/final.odb
+set block [ord::get_db_block]
+
+# Parasitics
+# Extraction rewrites the wires as ordered paths, which the router then misreads (DRT-1010
+# on untouched nets), so it runs in a session of its own (PATCH_EXTRACT) and the repair
+# session reads its SPEF.
+if {[info exists ::env(PATCH_EXTRACT)]} {
+    define_process_corner -ext_model_index 0 X
+    foreach corner {ss ff} {
+        extract_parasitics -ext_model_file $rc_rules($corner)
+        write_spef $eco_dir/patch_$corner.spef
+    }
+    exit
+}
+
+# Fill comes out before the parasitics are set up, since a later edit leaves them invalid
+# and the repair then stops (EST-0104)
+remove_fillers
+
+# Corners and constraints
+define_corners ss ff
+foreach corner {ss ff} {
+    read_liberty -corner $corner $cell_liberty($corner)
+    foreach lib $sram_libs {
+        read_liberty -corner $corner $lib
+    }
+    set_layer_rc_from_rules $corner $rc_rules($corner)
+}
+set_routing_layers -signal met1-met5 -clock met3-met5
+set_dont_use $dont_use_cells
+set ::clock_tree_built 1
+read_sdc constraints/phb_buffer_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# New nets keep the placement estimate, as in the first round
+estimate_parasitics -placement
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco_dir/patch_$corner.spef
+}
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# State before repair
+proc net_pins {net} {
+    set ids {}
+    foreach iterm [$net getITerms] {
+        lappend ids [$iterm getId]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend ids b[$bterm getId]
+    }
+    return [lsort $ids]
+}
+foreach inst [$block getInsts] {
+    set cell_before([$inst getId]) [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getPlacementStatus]]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# Slow nets
+# With the placement estimate set up, the resizer estimates every net that it visits afresh,
+# and on the straight Steiner route the nets that the reroute detoured look clean: in the
+# trial on run eco_reroute's database, repair_design left net14814 (clkbuf_8 driving 529 fF,
+# 2.0 ns of slew at ss) as it was. So every net that breaks the slew or capacitance limit on
+# the extraction first gets a buf_8 at the centre of its loads, which then drives them. A
+# second round after the repair takes what the repair left.
+proc limit_violators {kind} {
+    sta::redirect_string_begin
+    report_check_types -$kind -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc split_slow_nets {round} {
+    set slow_nets [dict create]
+    foreach kind {max_slew max_capacitance} {
+        foreach name [limit_violators $kind] {
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+            dict set slow_nets [$net getName] $net
+        }
+    }
+    set split 0
+    dict for {name net} $slow_nets {
+        set loads {}
+        set x 0.0
+        set y 0.0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+        }
+        if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 \
+            -location [list $x $y] -buffer_name patch_split_${round}_$split \
+            -net_name patch_split_net_${round}_$split
+        puts [format "eco: %s split at (%.1f, %.1f) um for %d loads" $name $x $y [llength $loads]]
+        incr split
+    }
+}
+global_route -start_incremental
+split_slow_nets 0
+
+# Repair
+# The reroute moves every wire, so setup, hold, slew and capacitance are repaired once more on
+# its extraction, and on the placement estimate for the nets made here.
+repair_design -max_utilization 60
+repair_timing -setup -setup_margin 0.05 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
+repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
+split_slow_nets 1
+report_tns -max
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Legalize new and resized cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {![info exists cell_before($id)]} continue
+    lassign $cell_before($id) master origin status
+    if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -masters $tie_master -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+source flow/npc_spacing.tcl
+check_placement
+
+# Touched nets lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set id [$inst getId]
+    if {[info exists cell_before($id)]} {
+        lassign $cell_before($id) master origin status
+        if {$master eq [[$inst getMaster] getName] && $origin eq [$inst getOrigin]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets touched and routed again, [llength $locked] cells held"
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $eco_dir/patch_congestion.rpt
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+    }
+}
+set route_arguments [list -output_drc $eco_dir/patch_drc.rpt -droute_end_iter 20 -verbose 1]
+set reroute_arguments [list -output_drc $eco_dir/patch_drc.rpt -droute_end_iter 8 -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antennas
+set diode_master sky130_fd_sc_hd__diode_2
+for {set round 1} {$round <= 5} {incr round} {
+    if {![check_antennas -report_file $eco_dir/patch_antennas.rpt]} break
+    repair_antennas $diode_master -ratio_margin 10 -allow_congestion
+    check_placement
+    detailed_route {*}$reroute_arguments
+}
+check_antennas -report_file $eco_dir/patch_antennas.rpt
+
+# Fill
+filler_placement {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+global_connect
+check_placement
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
+write_db $eco_dir/patched.odb
+write_def $eco_dir/patched.def
