@@ -37,7 +37,8 @@ $(FLOW_DIR)/eco_shift.sha: flow_force $(BACK_ECO)/repaired.odb
 	    constraints/phb_buffer_shift.sdc
 
 $(FLOW_DIR)/eco_route.sha: flow_force $(BACK_ECO)/shift.odb
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl $(FLOW_SETTINGS)
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
+	    $(FLOW_SETTINGS) constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/eco_patch.sha: flow_force $(BACK_ECO)/final.odb
 	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
