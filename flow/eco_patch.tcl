@@ -72,8 +72,10 @@ foreach net [$block getNets] {
 # and on the straight Steiner route the nets that the reroute detoured look clean: in the
 # trial on run eco_reroute's database, repair_design left net14814 (clkbuf_8 driving 529 fF,
 # 2.0 ns of slew at ss) as it was. So every net that breaks the slew or capacitance limit on
-# the extraction first gets a buf_8 at the centre of its loads, which then drives them. A
-# second round after the repair takes what the repair left.
+# the extraction first gets a buf_8 beside its driver, which takes the whole net (it may carry
+# 1 pF at ss). A buffer at the centre of the loads instead left weak drivers on the long wire
+# to it (_79691_ at 1.835 ns in run full_pass_ports). A second round after the repair puts a
+# buf_8 at the centre of the loads of any net still over.
 proc limit_violators {kind} {
     sta::redirect_string_begin
     report_check_types -$kind -violators
@@ -114,8 +116,14 @@ proc split_slow_nets {round} {
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
         }
         if {$driver eq "" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
-        set x [expr {$x / [llength $loads]}]
-        set y [expr {$y / [llength $loads]}]
+        if {$round == 0} {
+            set box [[$driver getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+        } else {
+            set x [expr {$x / [llength $loads]}]
+            set y [expr {$y / [llength $loads]}]
+        }
         insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 \
             -location [list $x $y] -buffer_name patch_split_${round}_$split \
             -net_name patch_split_net_${round}_$split
