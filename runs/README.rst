@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_channels) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_ports, commit c067866) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +271,36 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - not recorded
      - HCLK tree with one trunk stage and spines into their own leaves: latest sink 4.150 to 3.594 ns, gates 1.636 to 1.323 ns on the clock stage's estimate. Fourteen trials in the record.
+   * - full_pass_hub
+     - 2026-12-22
+     - ead7ac4
+     - sign-off (SIGNOFF FAIL)
+     - -1.176 ns
+     - -11.72 ns
+     - -0.216 ns
+     - 694 gcells at global route, left to the detailed router
+     - 1 (npc.2)
+     - not recorded
+     - Hub tree and repair on the guides. The ECO reroute laid a clock spine on met1 and met2 (HCLK 4.874 ns at ss).
+   * - eco_reroute
+     - 2026-12-22
+     - 1437b57 with 4130585, 4debba3 and ef14ce6
+     - sign-off (SIGNOFF FAIL, no record)
+     - -0.175 ns
+     - -0.344 ns
+     - -0.208 ns
+     - as full_pass_hub (same routing stage)
+     - 0
+     - not recorded
+     - ECO round alone: constraints in the reroute, estimate under the extraction, NPC pairs. Antenna and DRC passed, HCLK 4.645 ns at ss.
+   * - full_pass_ports
+     - 2026-12-22
+     - e43d1ec built, sign-off at c067866
+     - sign-off (SIGNOFF OPEN, electrical)
+     - +0.218 ns
+     - 0
+     - +0.032 ns
+     - global route with -allow_congestion, 0 router violations
+     - 0
+     - 584,190 um2
+     - Port registers at their pins and the last repair on the rerouted database. 27 groups passed; 7 slew and 2 capacitance pins over at ss; HCLK 3.822 / 0.625 ns at ss.

@@ -1,0 +1,118 @@
+Full pass with port registers at their pins and the ECO fixes
+=============================================================
+
+This is a ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty build
+folder. It adds to run full_pass_hub's flow the port registers fixed beside their buffers
+before global placement, the ECO fixes of run record eco_reroute (constraints in the reroute,
+placement estimate under the extraction, NPC pairs), the shift-mode delay on pclk_mux's scan
+input, and a last repair on the rerouted database (``flow/eco_patch.tcl``). The clone was
+built through finishing at commit e43d1ec. ``make signoff`` then ran three times in it, each
+time after ``git pull``, and the stages whose inputs had not changed were kept by their
+content stamps:
+
+- at feec377, the ECO round without the last repair (called "before the last repair"
+  below);
+- at c067866, with the last repair, whose split buffers sat at the centre of the loads
+  (the run of record until the third finishes);
+- at 87a586e, with the split buffers beside the driver. Its pull also brought acd8ae3, which
+  moves the NPC step of the reroute into a file of its own, so the reroute ran again.
+
+Every figure is on sign-off's own extraction unless it says otherwise.
+
+Stages
+------
+
+=============================== ===================================================
+Stage                           Figures
+=============================== ===================================================
+Synthesis                       55,007 cells (50,949 without buffers)
+Floorplan                       unchanged outline, 43.99% at the start
+Global placement                631 port buffers at most 17.7 um and 367 port
+                                registers at most 24.7 um from their pins; the
+                                sb_mack and sb_mretry paths into sb_maddr +0.94 ns
+Placement                       HCLK -1.269 ns, TNS -60.2 ns (-224.0 ns in run
+                                full_pass_hub); PCLK +2.883 ns; 46.41%
+Clock stage                     latest spine 3.678 ns, balance target 3.578 ns,
+                                60 balance stages (136 before), sinks 3.262 to
+                                3.623 ns on the estimate; +0.29 ns after repair,
+                                74 hold buffers
+Global route                    -1.45 ns, TNS -708 ns, and -0.17 ns, TNS -0.81 ns
+                                after the repair on the guides
+Detailed route                  0 violations, no antenna net
+ECO, functional                 -0.79 ns and TNS -1.39 ns before repair, +0.29 ns
+                                after; 23 slew and 3 capacitance nets repaired;
+                                2 hold buffers; 75 nets touched
+ECO, shift mode                 PCI port registers 0.996 ns before SCLK's mean,
+                                0.388 ns after one clkdlybuf4s50_1; hold -0.64 ns
+                                to +0.05 ns with 88 buffers
+ECO, reroute                    no NPC pair; 0 violations; antenna rounds from 24
+                                nets to none. Clock nets that drive no register
+                                kept 10.8 of 112.2 mm of wire on met1 and met2
+Last repair                     19 nets split, +0.23 ns setup and +0.05 ns hold on
+                                its extraction, 41 nets routed again with 0
+                                violations, antenna 3 nets to none
+=============================== ===================================================
+
+Sign-off
+--------
+
+Before the last repair (commit feec377)::
+
+    OPEN  electrical   9 of 19 items passed
+        fail slew/func/ss_100C_1v60: 73 pins over; worst ANTENNA_1261/DIODE 3.879 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 12 pins over; worst place14788/X 465 fF (at most 198.7)
+
+Slack, clocks (port skew in both modes included), antenna and drc passed there, and failed
+only on their stale pending rows.
+
+With the last repair (commit c067866)::
+
+    OPEN  electrical   15 of 19 items passed, 243 s
+        fail slew/func/ss_100C_1v60: 7 pins over; worst _79691_/Y 1.835 ns (at most 1.491), patch_split_0_817338/A 1.835 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 2 pins over; worst place15117/X 210.6 fF (at most 198.7), _79691_/Y 33.56 fF (at most 26.56)
+    SIGNOFF OPEN phb_buffer (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=========================== ======================== ==================================
+Item                        Run full_pass_hub        This run (commit c067866)
+=========================== ======================== ==================================
+Setup, ss (worst mode)      -1.176 ns, 32 endpoints  +0.218 ns (u_posted_write
+                                                     .posted_visible[3] to
+                                                     completion_data[17])
+Setup, tt / ff              not kept                 +3.335 / +4.147 ns (functional)
+Hold, ss / tt / ff          -0.457 / -0.376 /        +0.325 / +0.117 / +0.032 ns
+                            -0.216 ns                (shift mode; functional +0.423 /
+                                                     +0.136 / +0.074 ns)
+Slew / capacitance, ss      85 / 15 pins             7 / 2 pins, both modes
+Port skew, func / shift     passed / 1.2034 ns       passed / passed
+Antenna, DRC                1 net, 1 npc.2 marker    passed, passed
+HCLK insertion / skew, ss   4.874 / 1.356 ns         3.822 / 0.625 ns
+HCLK insertion / skew, ff   1.724 / 0.474 ns         1.371 / 0.216 ns
+Gate spread, ss / ff        0.004 ns                 0.004 / 0.003 ns
+PCLK insertion / skew, ss   2.418 / 0.288 ns         2.449 / 0.326 ns
+PCLK insertion / skew, ff   0.891 / 0.111 ns         0.900 / 0.129 ns
+SRAM pin slew, routed       31 of 130, 0.0649 ns     33 of 130, 0.0658 ns
+Port registers in bands     313 of 430, 247 of 249   378 of 430, 240 of 249
+Power, wire                 79.67 mW, 3.97 m         79.11 mW, 3.92 m
+=========================== ======================== ==================================
+
+The project's checks on the patched database: scan shift passed (eight chains, 1,618
+cycles), four-state reset, gated share (91.4%), utilization (43.99%, 46.41% and 47.66%),
+floorplan, supply feed points, induction proof and the views check passed. The clock report
+failed on HCLK insertion and skew at ss, and both SRAM pin-slew checks failed (41 over on
+the placement estimate, 33 on the routed database).
+
+Causes and what is left
+-----------------------
+
+- Setup and the port skew closed with the port registers at their pins: the sb_maddr
+  registers now sit under their pins, and their inputs come from the sb_mack logic beside
+  them. The tree also came out shorter (60 balance stages against 136), since the placement
+  changed.
+- The seven slew pins were nets whose first split buffer stood at the centre of the loads,
+  so a weak driver (_79691_, a cell whose output may carry 26.6 fF) still drove the long wire
+  to it. The third ``make signoff`` puts the buffer beside the driver instead.
+- HCLK insertion is 0.222 ns over 3.6 ns and the skew 0.025 ns over 0.6 ns at ss. The clock
+  stage's estimate put the latest sink at 3.623 ns, 0.2 ns under sign-off, and non-leaf clock
+  nets still route about a tenth of their wire on met1 and met2.
+- SRAM address and mask pins: 33 of 130 pins are over 0.06 ns at ss, worst 0.0658 ns,
+  from drivers that are already buf_12 beside the pin.
