@@ -300,7 +300,7 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - +0.218 ns
      - 0
      - +0.032 ns
-     - global route with -allow_congestion, 0 router violations
+     - 0 gcells
      - 0
      - 584,190 um2
      - Port registers at their pins and the last repair on the rerouted database. 27 groups passed; 7 slew and 2 capacitance pins over at ss; HCLK 3.822 / 0.625 ns at ss.

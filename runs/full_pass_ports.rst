@@ -36,8 +36,9 @@ Clock stage                     latest spine 3.678 ns, balance target 3.578 ns,
                                 60 balance stages (136 before), sinks 3.262 to
                                 3.623 ns on the estimate; +0.29 ns after repair,
                                 74 hold buffers
-Global route                    -1.45 ns, TNS -708 ns, and -0.17 ns, TNS -0.81 ns
-                                after the repair on the guides
+Global route                    no overflow (694 gcells in run full_pass_hub);
+                                -1.45 ns, TNS -708 ns, and -0.17 ns, TNS -0.81 ns
+                                after the repair on the guides; 5.03 m
 Detailed route                  0 violations, no antenna net
 ECO, functional                 -0.79 ns and TNS -1.39 ns before repair, +0.29 ns
                                 after; 23 slew and 3 capacitance nets repaired;
