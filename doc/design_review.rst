@@ -210,7 +210,7 @@ The tree of run record clock_tree_hub (one trunk stage, gates driving their spin
      - The latest sink is 3.594 ns on the estimate, and sign-off read about 0.3 ns above the estimate in the third full pass, so about 3.9 ns is expected against the 3.6 ns cap. The latest path runs through gate_outbound, a region driver (0.361 ns) and a 1,414 um spine to 160 outbound FIFO flops (0.749 ns), whose leaves see 0.63 ns of slew.
      - fault
      - Not fixed in the closing pass. Hanging the farthest spines on their gate, without a region driver, would save about 0.3 ns on that path at about 0.025 ns of gate delay for each spine moved. The insertion stays in signoff/pending.
-     - scripts/clock_report.tcl and scripts/clock_stages.tcl on the closing pass (run record full_pass_hub).
+     - scripts/clock_report.tcl and scripts/clock_stages.tcl on the closing pass (run record full_pass_ports).
    * - H2
      - One clkbuf_16 drives the whole 2.25 mm trunk, and the six gates' clock pins see 0.71 ns of slew at ss, about 0.47 ns at tt against the 150 ps clock-pin limit, if that limit covers a gate's clock pin.
      - risk

@@ -1,7 +1,7 @@
 phb_buffer integration notes
 ============================
 
-phb_buffer is one flat hard block with a core of 2321.6 x 1787.0 um and a die of 2330.8 x 1808.8 um (run record full_pass_channels). The system bus is on its north edge, the PCI interface unit on its south edge, and the register port, scan and the HCLK entry on its west edge. These notes give what the SoC team needs to place it, clock it, power it and test it, and the rules that the chip around it must keep. Ports and protocols are in phb_buffer interface. The clock tree figures are from the closing pass (run full_pass_hub, commit ead7ac4), taken while its sign-off was still running. The other measured figures are from the third full pass (run record full_pass_channels, commit 3d2553b), which did not sign off. The README lists what is still open.
+phb_buffer is one flat hard block with a core of 2321.6 x 1787.0 um and a die of 2330.8 x 1808.8 um (run record full_pass_channels). The system bus is on its north edge, the PCI interface unit on its south edge, and the register port, scan and the HCLK entry on its west edge. These notes give what the SoC team needs to place it, clock it, power it and test it, and the rules that the chip around it must keep. Ports and protocols are in phb_buffer interface. The clock tree figures are from the closing pass (run full_pass_ports, sign-off at commit c067866), which did not sign off. The other measured figures are from the third full pass (run record full_pass_channels, commit 3d2553b), which did not sign off. The README lists what is still open.
 
 Clocks
 ------
@@ -21,7 +21,7 @@ The clock generator stands at the southwest corner beside hclk, the PCI interfac
 HCLK tree
 ~~~~~~~~~
 
-One clkbuf_16 beside hclk_mux (hclk_trunk_0) drives the whole trunk, north up the west channel and east along the north edge of the middle band to the hub below the centre gap of the upper macro row, at about (1,177, 1,105) um in the floorplan of the third full pass. The trunk has no repeater, since the clock wires' resistance is low enough that one would add its own delay and save none. Its one net carries a rule of double width and double spacing (clock_double) on met4 and met5. In run full_pass_hub it is routed over about 2,330 um, of which about 1,210 um is on met3, where the rule does not apply, and 1,080 um on met4. It ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
+One clkbuf_16 beside hclk_mux (hclk_trunk_0) drives the whole trunk, north up the west channel and east along the north edge of the middle band to the hub below the centre gap of the upper macro row, at about (1,177, 1,105) um in the floorplan of the third full pass. The trunk has no repeater, since the clock wires' resistance is low enough that one would add its own delay and save none. Its one net carries a rule of double width and double spacing (clock_double) on met4 and met5. It ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
 
 Each gate is a sky130_fd_sc_hd__sdlclkp_4 behind the clock_gate wrapper. The gate opens on its region's enable (GATE), decoded in one cycle from registered request flags. It is also held open while the HCLK domain is in reset, and by scan_en through its test enable (SCE). A gate whose region has at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines (hclk_tags_driver, for example, or hclk_tags_a_driver, hclk_tags_b_driver and on where there are several).
 
@@ -38,28 +38,32 @@ gate_byte_enables   byte_enables                                                
 gate_registers      configuration registers                                          enable_registers, from u_register_port
 =================== ================================================================ =====================================
 
-The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) hang on clkbuf_16 region drivers of their own on the trunk's net, one for every ten of their spines (hclk_free_driver, or hclk_free_a_driver and on). 91.4% of the HCLK flops are behind a gate, and every SRAM clock pin is (scripts/clock_gating_share.tcl on the ECO database of run full_pass_hub, the same share as in run full_pass_channels).
+The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) hang on clkbuf_16 region drivers of their own on the trunk's net, one for every ten of their spines (hclk_free_driver, or hclk_free_a_driver and on). 91.4% of the HCLK flops are behind a gate, and every SRAM clock pin is (scripts/clock_gating_share.tcl on the patched ECO database of run full_pass_ports, the same share as in run full_pass_channels).
 
 Below the gates and region drivers, each SRAM clock pin has a spine of its own, and the cell sinks of each region are split into clusters of about 180, each with a spine. A spine is a clkbuf_16 at the hub (hclk_tags_spine_3_0, for example) and its wire to the cluster. The flow adds a repeater only for every 2 mm of spine, rounded, so no spine on this floorplan has one. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks (hclk_tags_spine_3_leaf_0 and on), at the centre of its sinks. A macro pin's spine ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines and leaves keep the default routing rule. The tree builder builds the PCLK tree only.
 
 A spine whose latest sink sees the clock early gets clkbuf_4 balance stages at the hub, ahead of its first buffer, until its latest sink at ss is within one stage (about 0.26 ns) of a target fixed once. The target is 3.3 ns, the insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine, which keeps the skew under its limit while the latest spine is over budget. The stage budgets and the reasons for this structure are in phb_buffer specification, Clock trees.
 
-The figures below are those of the closing pass (run full_pass_hub, commit ead7ac4), measured with scripts/clock_report.tcl and scripts/clock_stages.tcl on its ECO database with sign-off's extraction at ss and ff. Its tree has 81 spines and 136 balance stages.
+The figures below are those of the closing pass (run full_pass_ports, commit c067866), measured with scripts/clock_report.tcl and scripts/clock_stages.tcl on its patched ECO database with sign-off's extraction at ss and ff. Its tree has 80 spines and 60 balance stages and serves 8,184 HCLK clock pins, 14 of them on the SRAM macros. Half of the spines have no balance stage, 24 have one, 12 have two and 4 have three.
 
 PCLK tree
 ~~~~~~~~~
 
-PCLK has no gates. pclk_mux stands beside pclk, and the clock stage has the tree builder build the PCLK tree from it with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root. The rebuild of the HCLK tree left it unchanged (PCLK sinks 2.349 to 2.594 ns on the estimate at ss in run clock_tree_hub, before and after). In run full_pass_hub it serves the 1,082 PCLK clock pins in the south band with three clkbuf_16 levels on the latest path, and its sinks see the clock at 2.130 to 2.418 ns at ss on sign-off's extraction.
+PCLK has no gates. pclk_mux stands beside pclk, and the clock stage has the tree builder build the PCLK tree from it with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root. The rebuild of the HCLK tree left it unchanged (PCLK sinks 2.349 to 2.594 ns on the estimate at ss in run clock_tree_hub, before and after). In run full_pass_ports it serves the 1,082 PCLK clock pins in the south band on 105 nets, with three clkbuf_16 levels on the latest path, and its sinks see the clock at 2.123 to 2.449 ns at ss (0.771 to 0.900 ns at ff) on sign-off's extraction.
 
 Scan clock
 ~~~~~~~~~~
 
-In shift (scan_mode = 1, scan_en = 1) both muxes pass sclk and scan_en holds every regional gate open, so SCLK reaches every flop and macro clock pin of both trees, 9,266 in all in run full_pass_hub. In that run the sclk port buffer (input332) drives the A1 inputs of both muxes on one net (net332), to hclk_mux beside the pin and to pclk_mux about 1.2 mm east along the south edge. The net runs about 1,160 um on met1 in the ECO database and has 0.154 pF of wire at ss. SCLK reaches the HCLK tree 0.684 ns later than HCLK at ss (0.214 ns at ff), and the PCLK tree 0.872 ns later than PCLK (0.298 ns at ff), from the figures below.
+In shift (scan_mode = 1, scan_en = 1) both muxes pass sclk and scan_en holds every regional gate open, so SCLK reaches every flop and macro clock pin of both trees, 9,266 in all in run full_pass_ports. The sclk port buffer (input332) drives the A1 input of hclk_mux beside the pin and, about 1.2 mm east along the south edge, the scan input of the PCLK tree.
+
+That scan input has one clkdlybuf4s50_1 delay cell beside pclk_mux, ahead of its A1 input, which only the shift mode uses. The PCLK tree is much shorter than the HCLK tree, so without the cell SCLK clocks the PCI port registers well before SCLK's mean register arrival, from which the pci\_ budgets count. The shift-mode ECO adds delay cells there until the earliest PCI port register is within 0.6 ns of that mean at ss. In run full_pass_ports one cell was enough. It moved that register from 0.996 ns to 0.388 ns before the mean on the ECO's own extraction, and sign-off's port skew check passed in shift.
+
+SCLK's insertion is 4.495 ns at ss against HCLK's 3.822 ns (1.582 and 1.371 ns at ff), from the figures below.
 
 Stage delays
 ~~~~~~~~~~~~
 
-The stage delays are those of the path to the latest HCLK sink, u_outbound.word_address[0][1], which is the same flop at ss and ff (scripts/clock_stages.tcl on the ECO database of run full_pass_hub with sign-off's extraction). A stage runs from its input pin to the next stage's input pin, so it holds the cell and the wire that it drives. The stage budgets are in phb_buffer specification, Clock trees.
+The stage delays are those of the path to the latest HCLK sink, u_snoop_tags.posted_hit[15] on hclk_free_spine_3, which is the same flop at ss and ff (scripts/clock_stages.tcl on the patched ECO database of run full_pass_ports with sign-off's extraction). A stage runs from its input pin to the next stage's input pin, so it holds the cell and the wire that it drives. The stage budgets are in phb_buffer specification, Clock trees.
 
 =============================== ================================================= ======== ========
 HCLK stage                      Cells                                             ss (ns)  ff (ns)
@@ -67,79 +71,76 @@ HCLK stage                      Cells                                           
 driver model and port wire      buf_2 (SDC)                                       0.030    0.012
 port buffer                     input1, buf_4                                     0.172    0.059
 root mux                        hclk_mux, mux2_4                                  0.304    0.096
-trunk                           hclk_trunk_0, clkbuf_16, no repeater              0.738    0.313
-regional gate                   gate_outbound, sdlclkp_4                          0.636    0.170
-region driver                   hclk_outbound_a_driver, clkbuf_16                 0.355    0.130
-spine                           hclk_outbound_spine_6_0, clkbuf_16, no repeater   1.663    0.785
-leaf                            hclk_outbound_spine_6_leaf_4, clkbuf_16           0.976    0.159
-total, u_outbound.word_address                                                    4.874    1.724
+trunk                           hclk_trunk_0, clkbuf_16, no repeater              0.726    0.305
+region driver                   hclk_free_driver, clkbuf_16                       0.520    0.151
+balance                         two clkbuf_4 (hclk_free_spine_3_0_delay_00, _20)  0.508    0.179
+spine                           hclk_free_spine_3_0, clkbuf_16, no repeater       0.874    0.385
+leaf                            hclk_free_spine_3_leaf_1, clkbuf_16               0.688    0.183
+total, u_snoop_tags.posted_hit                                                    3.822    1.371
 =============================== ================================================= ======== ========
 
-This spine has no balance stage. The six gates take 0.559 to 0.636 ns at ss (0.136 to 0.170 ns at ff) with 0.67 ns of input slew from the trunk's net (0.31 ns at ff). The region drivers behind them take 0.310 to 0.355 ns (0.116 to 0.130 ns at ff), and hclk_free_driver, on the trunk's net, 0.540 to 0.542 ns (0.157 to 0.158 ns at ff).
+This path has no gate, since the free flops' region driver hangs on the trunk's net. hclk_free_driver takes 0.517 to 0.520 ns at ss (0.149 to 0.151 ns at ff) with 0.648 ns of input slew from the trunk's net (0.300 ns at ff). The six gates on the same net take 0.544 to 0.639 ns at ss (0.134 to 0.172 ns at ff) with 0.646 to 0.649 ns of input slew, and the region drivers behind them 0.319 to 0.385 ns (0.122 to 0.148 ns at ff).
 
-The spine and its leaf take 2.639 ns of the latest path at ss. hclk_outbound_spine_6_0 drives nine leaves 1.4 to 1.8 mm of Manhattan path southeast of the hub, and its wire alone takes 1.280 ns at ss (0.641 ns at ff), against at most 0.378 ns on the path to any other spine's latest sink. In the ECO database that net is routed about 1,550 um on met2 and 570 um on met1, and the leaf on the latest path sees 2.463 ns of input slew at ss. The next latest spines, hclk_tags_spine_12 (latest sink 4.451 ns) and hclk_tags_spine_20 (4.334 ns), are late by load instead. Their spine buffers drive 759 and 704 fF at ss, and the leaves on their latest paths see 1.310 and 1.255 ns of input slew.
+hclk_free_spine_3 sets the insertion. Its spine and leaf take 1.562 ns of the latest path at ss. hclk_free_spine_3_0 drives 13 leaves and 451 fF at ss, and its wire alone takes 0.490 ns at ss (0.247 ns at ff), against at most 0.214 ns on the path to any other spine's latest sink. The leaf on the latest path sees 1.087 ns of input slew at ss (0.523 ns at ff). The spine also carries two balance stages, which the clock stage put in because the spine was early on its estimate. After the ECO's reroute, 10.8 of the 112.2 mm of wire on the clock nets that drive no register was still on met1 and met2 (run record full_pass_ports). How much of this spine's own net is on those layers was not measured. The next latest spine, hclk_posted_spine_8 (latest sink 3.778 ns), is late by load instead. Its spine buffer drives 680 fF at ss, five antenna diodes included, and the leaf on its latest path sees 1.038 ns of input slew.
 
 =============================== ================================================= ======== ========
 PCLK stage                      Cells                                             ss (ns)  ff (ns)
 =============================== ================================================= ======== ========
 driver model and port wire      buf_2 (SDC)                                       0.034    0.013
 port buffer                     input80, buf_4                                    0.174    0.060
-root mux                        pclk_mux, mux2_4                                  0.529    0.186
-tree root                       clkbuf_0_pclk_free, clkbuf_16                     0.586    0.222
-second level                    clkbuf_3_2_0_pclk_free, clkbuf_16                 0.649    0.262
-leaf                            clkbuf_16                                         0.445    0.148
-total                                                                             2.418    0.891
+root mux                        pclk_mux, mux2_4                                  0.566    0.201
+tree root                       clkbuf_0_pclk_free, clkbuf_16                     0.598    0.222
+second level                    clkbuf_3_2_0_pclk_free, clkbuf_16                 0.637    0.258
+leaf                            clkbuf_16                                         0.440    0.146
+total                                                                             2.449    0.900
 =============================== ================================================= ======== ========
 
-The latest PCLK sink is u_pci_port.ordered_fifo.words[5][29] behind clkbuf_leaf_42_pclk_free at ss, and u_pci_port.ordered_fifo.words[1][22] behind clkbuf_leaf_30_pclk_free at ff. Both paths run through the same root and second level.
+The latest PCLK sink is u_pci_port.ordered_fifo.words[14][30] behind clkbuf_leaf_42_pclk_free at ss, and u_pci_port.ordered_fifo.words[1][21] behind clkbuf_leaf_29_pclk_free at ff. Both paths run through the same root and second level.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures are scripts/clock_report.tcl on the ECO database of run full_pass_hub (commit ead7ac4) with sign-off's extraction at ss and ff. Insertion is the latest arrival at any flop or macro clock pin, skew is the latest less the earliest, and the gate spread is the spread of the six gates' clock pins. The report failed on 2 of its 25 checks, the HCLK insertion and skew at ss. Every other figure is within its limit, and the gated share passed at 91.4% against 85%.
+The figures are scripts/clock_report.tcl on the patched ECO database of run full_pass_ports (commit c067866) with sign-off's extraction at ss and ff. Insertion is the latest arrival at any flop or macro clock pin, skew is the latest less the earliest, and the gate spread is the spread of the six gates' clock pins. The report failed at ss on the HCLK insertion, 3.822 ns against its 3.6 ns limit, and on the HCLK skew, 0.625 ns against 0.6 ns. Every other figure is within its limit, and the gated share passed at 91.4% against 85%.
 
 ======= ===================== ======== ================== ========
 Clock   Figure                Limit    ss                 ff
 ======= ===================== ======== ================== ========
-HCLK    insertion             3.6 ns   4.874 ns, over     1.724 ns
-HCLK    skew                  0.6 ns   1.356 ns, over     0.474 ns
+HCLK    insertion             3.6 ns   3.822 ns, over     1.371 ns
+HCLK    skew                  0.6 ns   0.625 ns, over     0.216 ns
 HCLK    regional gate spread  0.3 ns   0.004 ns           0.003 ns
-PCLK    insertion             3.0 ns   2.418 ns           0.891 ns
-PCLK    skew                  0.5 ns   0.288 ns           0.111 ns
+PCLK    insertion             3.0 ns   2.449 ns           0.900 ns
+PCLK    skew                  0.5 ns   0.326 ns           0.129 ns
 ======= ===================== ======== ================== ========
 
-The earliest HCLK sink is u_snoop_tags.prefetch_tag[1][302] (3.518 ns at ss, 1.250 ns at ff) and the latest u_outbound.word_address[0][1], at both corners. The 14 SRAM clock pins see the clock at 3.535 to 4.040 ns at ss (1.256 to 1.420 ns at ff). Without hclk_outbound_spine_6 the latest sink would be that of hclk_tags_spine_12 at 4.451 ns, so the insertion and skew at ss would still be over their limits. Six of the 81 spines end later than 3.9 ns at ss (4.040 to 4.874 ns), and the rest between 3.535 and 3.899 ns.
+The latest HCLK sink is u_snoop_tags.posted_hit[15] on hclk_free_spine_3 at both corners, and the earliest is on hclk_free_spine_5 (3.197 ns at ss, 1.155 ns at ff). The 14 SRAM clock pins see the clock at 3.353 to 3.664 ns at ss (1.183 to 1.272 ns at ff). Without hclk_free_spine_3 the latest sink would be that of hclk_posted_spine_8 at 3.778 ns, so the insertion at ss would still be over its limit. Twelve of the 80 spines end later than 3.6 ns at ss (3.603 to 3.822 ns), and the rest between 3.268 and 3.598 ns.
 
 The shift figures come from the same report, which measures the shift mode with constraints/phb_buffer_shift.sdc on the same database and extraction. They are reported without a limit, and skew covers every flop and macro clock pin of both trees.
 
 =============================== ==================== ====================
 SCLK in shift                   ss                   ff
 =============================== ==================== ====================
-insertion                       5.558 ns             1.938 ns
-skew                            2.556 ns             0.859 ns
+insertion                       4.495 ns             1.582 ns
+skew                            0.687 ns             0.216 ns
 regional gate spread            0.004 ns             0.003 ns
-gate clock pins                 1.927 to 1.931 ns    0.694 to 0.697 ns
-HCLK tree sinks                 4.202 to 5.558 ns    1.464 to 1.938 ns
-PCLK tree sinks                 3.002 to 3.289 ns    1.079 to 1.189 ns
 =============================== ==================== ====================
 
-The latest sink is u_outbound.word_address[0][1] and the earliest u_pci_port.pci_rd_data[3], at both corners. The skew in shift lies mostly between the two trees, since the PCLK tree's sinks see SCLK 0.913 to 2.556 ns before the HCLK tree's at ss (0.275 to 0.859 ns at ff). A path from a PCLK flop to an HCLK flop, such as a Gray pointer into its synchronizer, is a same-clock path in shift whose capture clock comes up to that much after its launch clock. Those paths are where the third full pass missed hold in shift (-0.544 ns at ss, run record full_pass_channels). Hold in shift on run full_pass_hub is left to its sign-off and was not read for these notes.
+A path from a PCLK flop to an HCLK flop, such as a Gray pointer into its synchronizer, is a same-clock path in shift, and its capture clock comes later than its launch clock wherever the PCLK tree's sink sees SCLK before the HCLK tree's. Those paths are where the third full pass missed hold in shift (-0.544 ns at ss, run record full_pass_channels). In run full_pass_ports the shift-mode ECO took hold in shift from -0.64 ns to +0.05 ns with 88 buffers on its own extraction, and sign-off read +0.325 ns at ss, +0.117 ns at tt and +0.032 ns at ff.
 
 Alignment with the bus neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sb\_ and pci\_ budgets (see Port budgets) count from the clock's mean register arrival. The SDC sets them with at_mean_arrival, which averages the arrival at every register of the clock, each taken midway between its early and late value, leaves out the SRAM macros and the clock gates, and uses as reference the register whose arrival is nearest that mean. The port registers alone, found from the sb\_ and pci\_ ports through their logic, come within 0.08 ns of it in run full_pass_hub. The figures below are from scripts/clock_report.tcl on that run, as above.
+The sb\_ and pci\_ budgets (see Port budgets) count from the clock's mean register arrival. The SDC sets them with at_mean_arrival, which averages the arrival at every register of the clock, each taken midway between its early and late value, leaves out the SRAM macros and the clock gates, and uses as reference the register whose arrival is nearest that mean. The port registers alone, found from the sb\_ and pci\_ ports through their logic, come within 0.06 ns of it in run full_pass_ports. The figures below are from scripts/clock_report.tcl on that run, as above.
 
 ======= ================================== ========= =========
 Clock   Mean arrival over                  ss        ff
 ======= ================================== ========= =========
-HCLK    every HCLK register (the budgets)  3.551 ns  1.263 ns
-HCLK    the 430 sb\_ port registers        3.589 ns  1.292 ns
-PCLK    every PCLK register (the budgets)  2.159 ns  0.795 ns
-PCLK    the 249 pci\_ port registers       2.082 ns  0.766 ns
+HCLK    every HCLK register (the budgets)  3.291 ns  1.174 ns
+HCLK    the 430 sb\_ port registers        3.231 ns  1.169 ns
+PCLK    every PCLK register (the budgets)  2.212 ns  0.812 ns
+PCLK    the 249 pci\_ port registers       2.170 ns  0.797 ns
 ======= ================================== ========= =========
 
-For the bus ports to line up, the chip's tree must clock the fabric's and the cores' bus-interface flops our mean HCLK arrival after the edge at the input of the buffer that drives hclk, and the PCI interface unit's flops that face pci\_ our mean PCLK arrival after the edge at the input of pclk's driver. In practice hclk is a clock sink with 3.551 ns of insertion at ss and 1.263 ns at ff, and pclk one with 2.159 ns and 0.795 ns, both taken with a buf_2 driving the pin (run full_pass_hub). The alignment must hold at both corners, and our means change by a factor of about 2.7 to 2.8 between them. The HCLK tree of this pass is over its insertion and skew limits at ss, so any change to it will move the HCLK means, and the chip's tree must then be balanced to the new figures.
+For the bus ports to line up, the chip's tree must clock the fabric's and the cores' bus-interface flops our mean HCLK arrival after the edge at the input of the buffer that drives hclk, and the PCI interface unit's flops that face pci\_ our mean PCLK arrival after the edge at the input of pclk's driver. In practice hclk is a clock sink with 3.291 ns of insertion at ss and 1.174 ns at ff, and pclk one with 2.212 ns and 0.812 ns, both taken with a buf_2 driving the pin (run full_pass_ports). The alignment must hold at both corners, and our means change by a factor of about 2.7 to 2.8 between them. The HCLK tree of this pass is over its insertion and skew limits at ss, so any change to it will move the HCLK means, and the chip's tree must then be balanced to the new figures.
 
 Any offset of a neighbour's flop from that arrival comes out of the neighbour's own share of the budget. A flop clocked s late has 5.6 - s ns (sb\_) or 6.0 - s ns (pci\_) to bring its data to our pin, and its wire from our outputs must cover s more of its hold time, because our outputs may change from the mean arrival on. A flop clocked s early keeps 5.6 - s ns (sb\_) or 6.8 - s ns (pci\_) for the wire and setup of our outputs, and its own outputs must take at least s to reach our pins, because the minimum input delays are zero.
 

@@ -316,32 +316,33 @@ The trunk's net runs under a double-width, double-spacing rule on met4 and met5.
 
 The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages at the hub, ahead of its first buffer, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 
-The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The fourth column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on the previous flow's placement. That tree was not routed or signed off. The column of run full_pass_hub is the path to the closing pass's latest sink on sign-off's extraction at ss (scripts/clock_stages.tcl), through gate_outbound, hclk_outbound_a_driver and hclk_outbound_spine_6, whose nine leaves stand 1.4 to 1.8 mm southeast of the hub.
+The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The fourth column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on the previous flow's placement. That tree was not routed or signed off. The column of run full_pass_ports is the path to the closing pass's latest sink, u_snoop_tags.posted_hit[15], on sign-off's extraction at ss (scripts/clock_stages.tcl on the patched ECO database of that run, sign-off at commit c067866), given by stage type. It runs through hclk_free_driver, two balance stages and hclk_free_spine_3, which clocks 130 free flops, so it has no gate.
 
 ===================== ============ ================================================== ================================ ================================
-Stage                 Budget at ss Basis                                              Run clock_tree_hub, estimate     Run full_pass_hub, sign-off's
+Stage                 Budget at ss Basis                                              Run clock_tree_hub, estimate     Run full_pass_ports, sign-off's
                                                                                                                        extraction at ss
 ===================== ============ ================================================== ================================ ================================
 port buffer, hclk_mux 0.5 ns       a buf_4 and a mux2_4 beside the pin (0.51 ns in    with the trunk's figure          0.506 ns, with the SDC's driver
                                    the third full pass, on sign-off's extraction)                                      model (0.030 ns)
-trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate   0.738 ns (403 fF), and 1.244 ns
-                                   at the hub                                         clock pins, with the port buffer from hclk to the gate clock pin
+trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate   0.726 ns (392 fF), and 1.232 ns
+                                   at the hub                                         clock pins, with the port buffer from hclk to hclk_free_driver
                                                                                       and hclk_mux
-regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path   0.636 ns (33 fF)
-region driver         0.3 ns       a clkbuf_16 into up to ten spine buffers beside it 0.361 ns (91 fF)                 0.355 ns (68 fF)
-spine                 0.7 ns       a clkbuf_16 at the hub into a spine up to about    0.749 ns (401 fF)                1.663 ns (560 fF), 1.280 ns of it
-                                   1.2 mm long and its leaves                                                          in the wire
-leaf                  0.5 ns       a clkbuf_16 into about 20 sinks within 100 um      0.545 ns, at 0.63 ns of input    0.976 ns, at 2.463 ns of input
+regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path   none on this path
+region driver         0.3 ns       a clkbuf_16 into up to ten spine buffers beside it 0.361 ns (91 fF)                 0.520 ns (41 fF), at 0.648 ns of
+                                                                                                                       input slew
+spine                 0.7 ns       a clkbuf_16 at the hub into a spine up to about    0.749 ns (401 fF)                0.874 ns (451 fF), of which
+                                   1.2 mm long and its leaves                                                          0.490 ns in the wire
+leaf                  0.5 ns       a clkbuf_16 into about 20 sinks within 100 um      0.545 ns, at 0.63 ns of input    0.688 ns, at 1.087 ns of input
                                                                                       slew                             slew
-balance               none         only on spines earlier than the target             none on this path                none on this path
-total                 3.3 ns       against the 3.6 ns cap, 0.3 ns margin              3.594 ns                         4.874 ns
+balance               none         only on spines earlier than the target             none on this path                0.508 ns, two clkbuf_4
+total                 3.3 ns       against the 3.6 ns cap, 0.3 ns margin              3.594 ns                         3.822 ns
 ===================== ============ ================================================== ================================ ================================
 
-On the estimate of run clock_tree_hub the tree was about 0.3 ns over its budget, and the late spines were those more than about 1.2 mm from the hub, which drive 0.2 to 0.25 pF of wire alone. In that run the HCLK sinks ranged from 3.207 to 3.594 ns (skew 0.387 ns), the gates' clock pins were within 0.001 ns of each other, and the worst clock pin slew was 0.157 ns at ss. On sign-off's extraction of run full_pass_hub the HCLK sinks range from 3.518 to 4.874 ns at ss (skew 1.356 ns), 1.574 ns over the budget and 1.274 ns over the cap, and the gates' clock pins are within 0.004 ns of each other (1.243 to 1.247 ns) with 0.67 ns of input slew. The spine and leaf stages take most of the excess. The net of hclk_outbound_spine_6 runs mostly on met1 and met2 and its wire takes 1.280 ns, and hclk_tags_spine_12 and hclk_tags_spine_20 each drive over 0.7 pF, so the leaves on those paths see 1.3 to 2.5 ns of input slew. The latest sinks of the 81 spines see 0.073 to 0.168 ns of clock pin slew at ss. The worst clock pin slew over every sink was not measured on that run.
+On the estimate of run clock_tree_hub the tree was about 0.3 ns over its budget, and the late spines were those more than about 1.2 mm from the hub, which drive 0.2 to 0.25 pF of wire alone. In that run the HCLK sinks ranged from 3.207 to 3.594 ns (skew 0.387 ns), the gates' clock pins were within 0.001 ns of each other, and the worst clock pin slew was 0.157 ns at ss. On sign-off's extraction of run full_pass_ports the HCLK sinks range from 3.197 to 3.822 ns at ss (skew 0.625 ns), 0.522 ns over the budget and 0.222 ns over the cap, and the gates' clock pins are within 0.004 ns of each other with 0.65 ns of input slew. The clock stage's estimate had put the latest sink at 3.623 ns, so sign-off read about 0.2 ns above it. The latest path has no gate, but its region driver hangs on the trunk's net, where it sees 0.648 ns of input slew and takes 0.520 ns, and its spine was early on the estimate and so carries two balance stages (0.508 ns). Its spine and leaf take 1.562 ns, 0.362 ns over their budget. The spine's wire alone takes 0.490 ns, against at most 0.214 ns on the path to any other spine's latest sink, and the leaf sees 1.087 ns of input slew. The clock nets that drive no register still had 10.8 of their 112.2 mm of wire on met1 and met2 after the ECO's reroute (run record full_pass_ports), but how much of this spine's net is on those layers was not measured. The next latest spine, hclk_posted_spine_8 (3.778 ns), is late by load instead, since its buffer drives 680 fF. Twelve of the 80 spines end later than 3.6 ns at ss. The latest sinks of the 80 spines see 0.072 to 0.157 ns of clock pin slew at ss. The worst clock pin slew over every sink is not in the report, and sign-off's clocks group passed on that run.
 
 Each gate enable is decoded in one cycle from registered request flags. The leaf flops that launch it see the clock about 2.0 ns after the gate's clock pin in the budget (the HCLK sinks 1.88 to 2.27 ns after it in run clock_tree_hub), so the enable path has 12.5 - 2.0 - 0.4 (uncertainty) - 0.3 (enable setup of the sdlclkp) = 9.8 ns. 5% OCV on the 2.0 ns of unshared launch clock and on the path itself takes about 0.6 ns, which leaves about 9.2 ns for the decode. After the clock stage's repair in run clock_tree_hub the enables had 0.60 ns (byte_enables) to 3.69 ns of slack. The byte-enable gate, which clocks only the byte-enable macro, opens on the union of the posted and outbound gates' enables, since every access of that macro is made for one of those buffers in a cycle when its own gate is open. Its own selects, decoded from the merge and beat logic, missed setup into the gate by 1.7 ns at global route in the third full pass.
 
-PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run full_pass_hub they are at 2.130 to 2.418 ns at ss (skew 0.288 ns).
+PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run full_pass_ports they are at 2.123 to 2.449 ns at ss (skew 0.326 ns).
 
 Timing budgets
 --------------
