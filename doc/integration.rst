@@ -81,7 +81,7 @@ total, u_snoop_tags.posted_hit                                                  
 
 This path has no gate, since the free flops' region driver hangs on the trunk's net. hclk_free_driver takes 0.517 to 0.520 ns at ss (0.149 to 0.151 ns at ff) with 0.648 ns of input slew from the trunk's net (0.300 ns at ff). The six gates on the same net take 0.544 to 0.639 ns at ss (0.134 to 0.172 ns at ff) with 0.646 to 0.649 ns of input slew, and the region drivers behind them 0.319 to 0.385 ns (0.122 to 0.148 ns at ff).
 
-hclk_free_spine_3 sets the insertion. Its spine and leaf take 1.562 ns of the latest path at ss. hclk_free_spine_3_0 drives 13 leaves and 451 fF at ss, and its wire alone takes 0.490 ns at ss (0.247 ns at ff), against at most 0.214 ns on the path to any other spine's latest sink. The leaf on the latest path sees 1.087 ns of input slew at ss (0.523 ns at ff). The spine also carries two balance stages, which the clock stage put in because the spine was early on its estimate. After the ECO's reroute, 10.8 of the 112.2 mm of wire on the clock nets that drive no register was still on met1 and met2 (run record full_pass_ports). How much of this spine's own net is on those layers was not measured. The next latest spine, hclk_posted_spine_8 (latest sink 3.778 ns), is late by load instead. Its spine buffer drives 680 fF at ss, five antenna diodes included, and the leaf on its latest path sees 1.038 ns of input slew.
+hclk_free_spine_3 sets the insertion. Its spine and leaf take 1.562 ns of the latest path at ss. hclk_free_spine_3_0 drives 13 leaves and 451 fF at ss, and its wire alone takes 0.490 ns at ss (0.247 ns at ff), against at most 0.214 ns on the path to any other spine's latest sink. The leaf on the latest path sees 1.087 ns of input slew at ss (0.523 ns at ff). The spine also carries two balance stages, which the clock stage put in because the spine was early on its estimate. After the ECO's reroute, 10.8 of the 112.2 mm of wire on the clock nets that drive no register was still on met1 and met2 (run record full_pass_ports). This spine's own net, hclk_free_spine_3_0_clock, kept 820.9 of its 1,606.5 um on met1 and met2, measured with the reroute's layer report on that run's rerouted database (the last repair does not touch clock nets). The next latest spine, hclk_posted_spine_8 (latest sink 3.778 ns), is late by load instead. Its spine buffer drives 680 fF at ss, five antenna diodes included, and the leaf on its latest path sees 1.038 ns of input slew.
 
 =============================== ================================================= ======== ========
 PCLK stage                      Cells                                             ss (ns)  ff (ns)
