@@ -136,8 +136,11 @@ split_slow_nets 0
 
 # Repair
 # The reroute moves every wire, so setup, hold, slew and capacitance are repaired once more on
-# its extraction, and on the placement estimate for the nets made here.
-repair_design -max_utilization 60
+# its extraction, and on the placement estimate for the nets made here. Those nets are routed
+# only after the repair, and with no margin one came out 1.2% over its capacitance limit
+# (_62997_/Y, 116.8 fF against 115.4 fF at ss, with the buffers beside the drivers), so the
+# repair keeps 20% in hand.
+repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
 split_slow_nets 1
