@@ -15,7 +15,16 @@ content stamps:
 - at c067866, with the last repair, whose split buffers sat at the centre of the loads
   (the run of record until the third finishes);
 - at 87a586e, with the split buffers beside the driver. Its pull also brought acd8ae3, which
-  moves the NPC step of the reroute into a file of its own, so the reroute ran again.
+  moves the NPC step of the reroute into a file of its own, so the reroute ran again and
+  gave the same figures (no NPC pair, 0 violations, antenna rounds from 24 nets to none).
+  Every group that finished passed except electrical, on one pin::
+
+      FAIL  electrical   17 of 19 items passed, 255 s
+          fail capacitance/func/ss_100C_1v60: 1 pins over; worst _62997_/Y 116.8 fF (at most 115.4)
+
+  That run was stopped during drc, so that the next could start;
+- at a8efa8c, with the last repair's slew and capacitance repair holding 20% in hand for
+  the nets it makes, which it judges on the placement estimate and routes afterwards.
 
 Every figure is on sign-off's own extraction unless it says otherwise.
 
