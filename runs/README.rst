@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_ports, commit c067866) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_ports, commit a8efa8c) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -295,12 +295,12 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - ECO round alone: constraints in the reroute, estimate under the extraction, NPC pairs. Antenna and DRC passed, HCLK 4.645 ns at ss.
    * - full_pass_ports
      - 2026-12-22
-     - e43d1ec built, sign-off at c067866
-     - sign-off (SIGNOFF OPEN, electrical)
-     - +0.218 ns
+     - e43d1ec built, sign-off at a8efa8c
+     - sign-off (SIGNOFF PASS)
+     - +0.231 ns
      - 0
-     - +0.032 ns
+     - +0.036 ns
      - 0 gcells
      - 0
-     - 584,190 um2
-     - Port registers at their pins and the last repair on the rerouted database. 27 groups passed; 7 slew and 2 capacitance pins over at ss; HCLK 3.822 / 0.625 ns at ss.
+     - 585,228 um2
+     - Port registers at their pins and the last repair on the rerouted database. 28 groups passed. Project checks miss HCLK insertion and skew at ss (3.823 / 0.617 ns) and SRAM pin slew (33 of 130 over 0.06 ns). At c067866 electrical was open on 7 slew and 2 capacitance pins.

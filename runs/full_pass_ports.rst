@@ -13,7 +13,7 @@ content stamps:
 - at feec377, the ECO round without the last repair (called "before the last repair"
   below);
 - at c067866, with the last repair, whose split buffers sat at the centre of the loads
-  (the run of record until the third finishes);
+  (SIGNOFF OPEN on electrical);
 - at 87a586e, with the split buffers beside the driver. Its pull also brought acd8ae3, which
   moves the NPC step of the reroute into a file of its own, so the reroute ran again and
   gave the same figures (no NPC pair, 0 violations, antenna rounds from 24 nets to none).
@@ -24,7 +24,8 @@ content stamps:
 
   That run was stopped during drc, so that the next could start;
 - at a8efa8c, with the last repair's slew and capacitance repair holding 20% in hand for
-  the nets it makes, which it judges on the placement estimate and routes afterwards.
+  the nets it makes, which it judges on the placement estimate and routes afterwards. This
+  is the run of record, and its sign-off passed.
 
 Every figure is on sign-off's own extraction unless it says otherwise.
 
@@ -66,6 +67,19 @@ Last repair                     19 nets split, +0.23 ns setup and +0.05 ns hold 
 Sign-off
 --------
 
+The run of record (commit a8efa8c). Its last repair split 19 nets, resized 106 cells and
+added 28 buffers and one hold buffer, and routed 461 nets again with no violation and no
+antenna left::
+
+    PASS  electrical   19 of 19 items passed, 310 s
+    PASS  slack        42 of 42 items passed, 312 s
+    PASS  clocks       13 of 13 items passed, 462 s
+    PASS  drc          3 of 3 items passed, 1273 s
+    SIGNOFF PASS phb_buffer: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock group is not applicable in a clone outside the project's folder. The project's
+clock report and both SRAM pin-slew checks failed on that database (figures in the table).
+
 Before the last repair (commit feec377)::
 
     OPEN  electrical   9 of 19 items passed
@@ -83,33 +97,35 @@ With the last repair (commit c067866)::
     SIGNOFF OPEN phb_buffer (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 =========================== ======================== ==================================
-Item                        Run full_pass_hub        This run (commit c067866)
+Item                        Run full_pass_hub        This run (commit a8efa8c)
 =========================== ======================== ==================================
-Setup, ss (worst mode)      -1.176 ns, 32 endpoints  +0.218 ns (u_posted_write
+Setup, ss (worst mode)      -1.176 ns, 32 endpoints  +0.231 ns (u_posted_write
                                                      .posted_visible[3] to
                                                      completion_data[17])
-Setup, tt / ff              not kept                 +3.335 / +4.147 ns (functional)
-Hold, ss / tt / ff          -0.457 / -0.376 /        +0.325 / +0.117 / +0.032 ns
-                            -0.216 ns                (shift mode; functional +0.423 /
-                                                     +0.136 / +0.074 ns)
-Slew / capacitance, ss      85 / 15 pins             7 / 2 pins, both modes
+Setup, tt / ff              not kept                 +3.333 / +4.146 ns (functional)
+Hold, ss / tt / ff          -0.457 / -0.376 /        +0.323 / +0.122 / +0.036 ns
+                            -0.216 ns                (shift mode; functional +0.431 /
+                                                     +0.141 / +0.076 ns)
+Slew / capacitance, ss      85 / 15 pins             none (7 / 2 pins at c067866)
 Port skew, func / shift     passed / 1.2034 ns       passed / passed
 Antenna, DRC                1 net, 1 npc.2 marker    passed, passed
-HCLK insertion / skew, ss   4.874 / 1.356 ns         3.822 / 0.625 ns
-HCLK insertion / skew, ff   1.724 / 0.474 ns         1.371 / 0.216 ns
+HCLK insertion / skew, ss   4.874 / 1.356 ns         3.823 / 0.617 ns
+HCLK insertion / skew, ff   1.724 / 0.474 ns         1.372 / 0.213 ns
 Gate spread, ss / ff        0.004 ns                 0.004 / 0.003 ns
 PCLK insertion / skew, ss   2.418 / 0.288 ns         2.449 / 0.326 ns
 PCLK insertion / skew, ff   0.891 / 0.111 ns         0.900 / 0.129 ns
-SRAM pin slew, routed       31 of 130, 0.0649 ns     33 of 130, 0.0658 ns
+SRAM pin slew, routed       31 of 130, 0.0649 ns     33 of 130, 0.0657 ns
 Port registers in bands     313 of 430, 247 of 249   378 of 430, 240 of 249
-Power, wire                 79.67 mW, 3.97 m         79.11 mW, 3.92 m
+Power, wire                 79.67 mW, 3.97 m         79.12 mW, 3.92 m
 =========================== ======================== ==================================
 
 The project's checks on the patched database: scan shift passed (eight chains, 1,618
-cycles), four-state reset, gated share (91.4%), utilization (43.99%, 46.41% and 47.66%),
+cycles), four-state reset, gated share (91.4%), utilization (43.99%, 46.41% and 47.69%),
 floorplan, supply feed points, induction proof and the views check passed. The clock report
 failed on HCLK insertion and skew at ss, and both SRAM pin-slew checks failed (41 over on
-the placement estimate, 33 on the routed database).
+the placement estimate, 33 on the routed database). The clock figures of the integration
+notes come from the database of commit c067866, whose clock nets are the same (3.822 /
+0.625 ns at ss there).
 
 Causes and what is left
 -----------------------
@@ -118,10 +134,12 @@ Causes and what is left
   registers now sit under their pins, and their inputs come from the sb_mack logic beside
   them. The tree also came out shorter (60 balance stages against 136), since the placement
   changed.
-- The seven slew pins were nets whose first split buffer stood at the centre of the loads,
-  so a weak driver (_79691_, a cell whose output may carry 26.6 fF) still drove the long wire
-  to it. The third ``make signoff`` puts the buffer beside the driver instead.
-- HCLK insertion is 0.222 ns over 3.6 ns and the skew 0.025 ns over 0.6 ns at ss. The clock
+- The seven slew pins at c067866 were nets whose first split buffer stood at the centre of
+  the loads, so a weak driver (_79691_, a cell whose output may carry 26.6 fF) still drove
+  the long wire to it. With the buffer beside the driver one capacitance pin was left (at
+  87a586e), a net that the repair had judged on the placement estimate, and with 20% in hand
+  the electrical group passed.
+- HCLK insertion is 0.223 ns over 3.6 ns and the skew 0.017 ns over 0.6 ns at ss. The clock
   stage's estimate put the latest sink at 3.623 ns, 0.2 ns under sign-off, and non-leaf clock
   nets still route about a tenth of their wire on met1 and met2.
 - SRAM address and mask pins: 33 of 130 pins are over 0.06 ns at ss, worst 0.0658 ns,

@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/full_pass_ports_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of the closing pass: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **not signed off**. The figures of record are those of the closing pass (run record `runs/full_pass_ports.rst`), a `make signoff SIGNOFF_FLAGS=--record` from a clean checkout whose sign-off step ran at commit c067866. Its verdict was SIGNOFF OPEN: 27 groups passed, among them slack in both modes at ss, tt and ff, clocks (port skew in both modes and clock-pin slew), antenna, DRC, LVS and IR drop, and electrical is open on 7 slew and 2 capacitance pins at ss. The project's clock report misses HCLK insertion (3.822 ns against 3.6 ns) and skew (0.625 ns against 0.6 ns) at ss, and 33 of 130 SRAM address and mask pins are over 0.06 ns on the routed database. A further `make signoff` in the same build, whose last repair puts its split buffers beside the drivers, was running when these figures were written.
+The design is **not signed off**, although the sign-off command passes. The figures of record are those of the closing pass (run record `runs/full_pass_ports.rst`), a `make signoff SIGNOFF_FLAGS=--record` from a clean checkout whose sign-off step ran at commit a8efa8c. Its verdict was SIGNOFF PASS: all 28 groups that apply passed, among them slack in both modes at ss, tt and ff, electrical, clocks (port skew in both modes and clock-pin slew), antenna, DRC, LVS and IR drop. Two of the project's own checks fail on the same database: the clock report misses HCLK insertion (3.823 ns against 3.6 ns) and skew (0.617 ns against 0.6 ns) at ss, and 33 of 130 SRAM address and mask pins are over 0.06 ns on the routed database (worst 0.0657 ns). Both stand in `signoff/pending`, so release 1.0 is not marked.
 
 The closing pass changed these against the previous pass (run full_pass_hub, SIGNOFF FAIL):
 
@@ -19,31 +19,31 @@ Each remaining miss is in `signoff/pending` with its figure and cause, and under
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_ports (sign-off at commit c067866) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_ports (sign-off at commit a8efa8c) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.218 ns (u_posted_write.posted_visible[3] to completion_data[17]); shift mode +15.496 ns | full_pass_ports, c067866 |
-| Setup at tt and ff | as above | +3.335 ns at tt, +4.147 ns at ff (functional); shift +17.216 and +17.950 ns | full_pass_ports, c067866 |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.423 / +0.136 / +0.074 ns at ss / tt / ff; shift +0.325 / +0.117 / +0.032 ns | full_pass_ports, c067866 |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | 7 slew and 2 capacitance pins over at ss in each mode (worst _79691_/Y at 1.835 ns and place15117/X at 210.6 fF), none at tt and ff, no fanout miss | full_pass_ports, c067866 |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.822 ns at ss (miss) and 1.371 ns at ff, skew 0.625 ns (miss) and 0.216 ns | full_pass_ports, c067866 (scripts/clock_report.tcl on sign-off's SPEF) |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.231 ns (u_posted_write.posted_visible[3] to completion_data[17]); shift mode +15.487 ns | full_pass_ports, a8efa8c |
+| Setup at tt and ff | as above | +3.333 ns at tt, +4.146 ns at ff (functional); shift +17.214 and +17.948 ns | full_pass_ports, a8efa8c |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.431 / +0.141 / +0.076 ns at ss / tt / ff; shift +0.323 / +0.122 / +0.036 ns | full_pass_ports, a8efa8c |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | sign-off's electrical group passed at every corner in both modes | full_pass_ports, a8efa8c |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.823 ns at ss (miss) and 1.372 ns at ff, skew 0.617 ns (miss) and 0.213 ns | full_pass_ports, a8efa8c (scripts/clock_report.tcl on sign-off's SPEF) |
 | Regional gate arrivals | within 0.3 ns | spread 0.004 ns at ss, 0.003 ns at ff | as above |
 | PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.449 ns at ss and 0.900 ns at ff, skew 0.326 and 0.129 ns | as above |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes | full_pass_ports, c067866 |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed | full_pass_ports, c067866 |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4% (7,471 of 8,170), 14 of 14 macro clock pins | full_pass_ports, c067866 (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 33 of 130 driven pins over on the routed database, worst 0.0658 ns at ss (0.0405 ns at tt); 41 over on the placement estimate | full_pass_ports, c067866 (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | passed, fed at the 32 VPWR and 34 VGND strap-end points | full_pass_ports, c067866 |
-| Power on the workload run | none | 79.11 mW at ss | full_pass_ports, c067866 |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.92 m of wire | full_pass_ports, c067866 |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_ports, c067866 |
-| PCI data phases per PCLK, long bursts, a bus grant every 9 HCLK | 100% | inbound write 100%, inbound read 100%, outbound write 100% | full_pass_ports, c067866 |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants group passed (30 of 30, and 17 of 20 control; survivor 102 proved equivalent by `make proofs`, 104 and 106 argued beside B2 and H6); coverage group passed | full_pass_ports, c067866 |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_ports, c067866 (scripts/scan_shift.sh) |
-| Outline | rectangle, 1.3:1, 44% start | core 2321.6 x 1787.0 um (1.299:1), die 2330.8 x 1808.8 um (4,215,990 um2), 43.99% at the start, 46.41% placed, 47.66% final with 1.02% more in decap | full_pass_ports, c067866 (scripts/check_floorplan.tcl) |
-| Layers | met1 to met5, power on met4 and met5 | signal routing met1 to met5, straps met4 and met5, supply pins at the met5 strap ends on the east and west edges | full_pass_ports, c067866 |
-| Size | about 38,000 placed cells | 55,007 synthesized cells at LINES = 48 (584,190 um2 of standard cells after routing) | full_pass_ports, c067866 |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes | full_pass_ports, a8efa8c |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed | full_pass_ports, a8efa8c |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4% (7,471 of 8,170), 14 of 14 macro clock pins | full_pass_ports, a8efa8c (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 33 of 130 driven pins over on the routed database, worst 0.0657 ns at ss (0.0404 ns at tt); 41 over on the placement estimate | full_pass_ports, a8efa8c (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | passed, fed at the 32 VPWR and 34 VGND strap-end points | full_pass_ports, a8efa8c |
+| Power on the workload run | none | 79.12 mW at ss | full_pass_ports, a8efa8c |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.92 m of wire | full_pass_ports, a8efa8c |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_ports, a8efa8c |
+| PCI data phases per PCLK, long bursts, a bus grant every 9 HCLK | 100% | inbound write 100%, inbound read 100%, outbound write 100% | full_pass_ports, a8efa8c |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants group passed (30 of 30, and 17 of 20 control; survivor 102 proved equivalent by `make proofs`, 104 and 106 argued beside B2 and H6); coverage group passed | full_pass_ports, a8efa8c |
+| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_ports, a8efa8c (scripts/scan_shift.sh) |
+| Outline | rectangle, 1.3:1, 44% start | core 2321.6 x 1787.0 um (1.299:1), die 2330.8 x 1808.8 um (4,215,990 um2), 43.99% at the start, 46.41% placed, 47.69% final with 1.02% more in decap | full_pass_ports, a8efa8c (scripts/check_floorplan.tcl) |
+| Layers | met1 to met5, power on met4 and met5 | signal routing met1 to met5, straps met4 and met5, supply pins at the met5 strap ends on the east and west edges | full_pass_ports, a8efa8c |
+| Size | about 38,000 placed cells | 55,007 synthesized cells at LINES = 48 (585,228 um2 of standard cells after routing) | full_pass_ports, a8efa8c |
 
 ## Building and testing
 
@@ -122,13 +122,11 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Electrical (sign-off group open): 7 slew and 2 capacitance pins over at ss in run full_pass_ports, on nets whose split buffer of the last repair stood at the centre of the loads while a weak driver kept the long wire to it. The last repair now puts the buffer beside the driver.
-- HCLK insertion 3.822 ns and skew 0.625 ns at ss against 3.6 ns and 0.6 ns (run full_pass_ports). The clock stage's estimate put the latest sink at 3.623 ns, and clock nets that drive no register keep about a tenth of their wire on met1 and met2 after routing, which the estimate on the clock layers does not see. Three trees had missed the cap before (third pass 4.724 ns, per-pin spines, hub tree 4.874 ns); the hub tree with the clock nets routed on their layers comes within 0.22 ns.
-- SRAM pin slew: 33 of 130 address and mask pins over 0.06 ns at ss on the routed database, worst 0.0658 ns, with buf_12 drivers beside the pins.
+- HCLK insertion 3.823 ns and skew 0.617 ns at ss against 3.6 ns and 0.6 ns (run full_pass_ports). The latest sink hangs on hclk_free_spine_3, whose net kept 821 of its 1,607 um on met1 and met2 (0.490 ns of wire at ss), and the next spine, hclk_posted_spine_8 (3.778 ns), is late by its 680 fF load. The global router holds only clock nets that drive no register to met3 to met5, and even those keep about a tenth of their wire on met1 and met2 after detailed routing, which the clock stage's estimate does not see. Four trees have missed the cap (third pass 4.724 ns, per-pin spines, hub tree 4.874 ns, hub tree with the clock nets on their layers 3.823 ns).
+- SRAM pin slew: 33 of 130 address and mask pins over 0.06 ns at ss on the routed database, worst 0.0657 ns, with buf_12 drivers beside the pins.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
-- The ECO round still routes every signal net again after its first two rounds. The last repair routes only its touched nets, with its extraction read from a session of its own.
+- The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets, with its extraction read from a session of its own.
 - Continuous integration took 17.1 minutes in a clean-clone dry run of `.ci/run` at commit acd8ae3 (9 of 9 steps passed, with a sign-off run on the same machine), but global placement alone takes about 15 of them on little more than one core, so the margin is small on a busy machine.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 90 spines leave the hub.
-- The scan_mode net into both clock muxes was over the slew limit before the last repair, which now buffers it beside its port buffer. It is constant in each mode.
-- Release 1.0 is not marked: the closing pass is SIGNOFF OPEN and the project's clock report and SRAM pin-slew checks fail, so `signoff run --release` cannot pass while the rows of `signoff/pending` are open.
+- Release 1.0 is not marked: `signoff run --release` allows nothing open, and the rows of `signoff/pending` for HCLK insertion, SRAM pin slew and port registers stay open.
