@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/full_pass_ports_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of the closing pass: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **not signed off**, although the sign-off command passes. The figures of record are those of the closing pass (run record `runs/full_pass_ports.rst`), a `make signoff SIGNOFF_FLAGS=--record` from a clean checkout whose sign-off step ran at commit a8efa8c. Its verdict was SIGNOFF PASS: all 28 groups that apply passed, among them slack in both modes at ss, tt and ff, electrical, clocks (port skew in both modes and clock-pin slew), antenna, DRC, LVS and IR drop. Two of the project's own checks fail on the same database: the clock report misses HCLK insertion (3.823 ns against 3.6 ns) and skew (0.617 ns against 0.6 ns) at ss, and 33 of 130 SRAM address and mask pins are over 0.06 ns on the routed database (worst 0.0657 ns). Both stand in `signoff/pending`, so release 1.0 is not marked.
+The design is **not signed off**, although the sign-off command passes. The figures of record are those of the closing pass (run record `runs/full_pass_ports.rst`), built from an empty folder in a clean clone, in which `make signoff SIGNOFF_FLAGS=--record` ran four times after pulls of later commits, keeping the stages whose inputs had not changed. Its last sign-off step ran at commit a8efa8c; the run record lists what each pull reran. Its verdict was SIGNOFF PASS: all 28 groups that apply passed, among them slack in both modes at ss, tt and ff, electrical, clocks (port skew in both modes and clock-pin slew), antenna, DRC, LVS and IR drop. Two of the project's own checks fail on the same database: the clock report misses HCLK insertion (3.823 ns against 3.6 ns) and skew (0.617 ns against 0.6 ns) at ss, and 33 of 130 SRAM address and mask pins are over 0.06 ns on the routed database (worst 0.0657 ns). Both stand in `signoff/pending`, so release 1.0 is not marked.
 
 The closing pass changed these against the previous pass (run full_pass_hub, SIGNOFF FAIL):
 
