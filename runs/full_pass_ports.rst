@@ -77,7 +77,11 @@ antenna left::
     PASS  drc          3 of 3 items passed, 1273 s
     SIGNOFF PASS phb_buffer: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The lock group is not applicable in a clone outside the project's folder. The project's
+The lock group is not applicable in a clone outside the project's folder. On the same build,
+``signoff run signoff/phb_buffer.toml --release`` gave::
+
+    SIGNOFF PASS phb_buffer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+ The project's
 clock report and both SRAM pin-slew checks failed on that database (figures in the table).
 
 Before the last repair (commit feec377)::
