@@ -87,10 +87,15 @@ proc cell_centre {inst} {
 
 # Address and mask pins
 # The pins must see 0.06 ns at ss. The SRAM view measures slew from 10 to 90% and the cells
-# from 20 to 80%, so that is 0.045 ns at the driver. With the pin's 6.9 fF and a sharp input
-# a buf_12 gives about 0.044 ns, while buf_8 and buf_16 rise too slowly (0.046 and 0.047).
-# A buf_4 beside it takes the long net from the logic. Both are fixed, so that legalization
-# cannot push them away.
+# from 20 to 80%, so that is 0.045 ns at the driver. A buffer's last stage sets its edge:
+# into the pin's 6.9 fF and about 4 fF of routed stub, buf_12 rises in about 0.049 ns at ss
+# (buf_8 0.053, buf_16 0.051), which put 33 of 130 pins over the limit on the routed
+# database of run full_pass_ports (worst 0.0657 ns). An inverter has no inner stage: inv_12
+# rises in about 0.040 ns into 11.5 fF with a 0.07 ns input, 0.053 ns at the pin. Its own
+# edge follows its input's, so it is fed by a bufinv_8 beside it, whose buffered output
+# falls in about 0.07 ns into the inv_12's 26 fF whatever the slew on the long net from the
+# logic (an inv_6 there gave 0.066 ns at the pin behind a 0.5 ns input). The pair keeps the
+# pin's polarity. Both are fixed, so that legalization cannot push them away.
 set address_pins {}
 set output_pins {}
 foreach inst [$block getInsts] {
@@ -113,14 +118,24 @@ foreach inst [$block getInsts] {
 
 set pin_drivers 0
 set farthest 0.0
+set driver_master [$db findMaster sky130_fd_sc_hd__inv_12]
+set predriver_master [$db findMaster sky130_fd_sc_hd__bufinv_8]
 foreach iterm $address_pins {
-    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_12 -load_pins [get_pins $name] \
-        -buffer_name sram_pin_driver_$pin_drivers -net_name sram_pin_net_$pin_drivers
-    set driver [inserted_driver $iterm sram_pin_driver_$pin_drivers sram_pin_net_$pin_drivers]
+    set logic_net [$iterm getNet]
+    set pin_net [odb::dbNet_create $block sram_pin_net_$pin_drivers]
+    set feed_net [odb::dbNet_create $block sram_pin_feed_$pin_drivers]
+    set driver [odb::dbInst_create $block $driver_master sram_pin_driver_$pin_drivers]
+    set predriver [odb::dbInst_create $block $predriver_master sram_pin_predriver_$pin_drivers]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$driver findITerm Y] connect $pin_net
+    [$driver findITerm A] connect $feed_net
+    [$predriver findITerm Y] connect $feed_net
+    [$predriver findITerm A] connect $logic_net
     set farthest [expr {max($farthest, [place_near $driver {*}[pin_centre $iterm]])}]
     incr pin_drivers
 }
+global_connect
 puts [format "SRAM pin drivers: %d, farthest %.1f um from its pin" $pin_drivers $farthest]
 
 # SRAM outputs
@@ -148,10 +163,7 @@ puts "SRAM output buffers: $output_buffers"
 
 for {set index 0} {$index < $pin_drivers} {incr index} {
     set driver [$block findInst sram_pin_driver_$index]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins sram_pin_driver_$index/A] \
-        -buffer_name sram_pin_predriver_$index -net_name sram_pin_feed_$index
-    set predriver [inserted_driver [$driver findITerm A] sram_pin_predriver_$index sram_pin_feed_$index]
-    place_near $predriver {*}[cell_centre $driver]
+    place_near [$block findInst sram_pin_predriver_$index] {*}[cell_centre $driver]
 }
 
 # Nets kept from repair
@@ -161,7 +173,7 @@ set kept_nets {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^sram_pin_(driver|predriver)_\d+$} $name]} {
-        lappend kept_nets [[[$inst findITerm X] getNet] getName]
+        lappend kept_nets [[[$inst findITerm Y] getNet] getName]
     } elseif {[regexp {^sram_output_buffer_\d+$} $name]} {
         lappend kept_nets [[[$inst findITerm A] getNet] getName]
     }
