@@ -9,13 +9,13 @@ foreach inst [$block getInsts] {
     if {$driver ne "" || ![[$inst getMaster] isBlock]} continue
     set iterm [$inst findITerm {addr0[1]}]
     foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal] && [string match *buf* [[[$other getInst] getMaster] getName]]} {
+        if {[$other isOutputSignal] && [regexp {__(buf|inv)_} [[[$other getInst] getMaster] getName]]} {
             set driver [$other getInst]
             set pin "[$inst getName]/addr0\[1\]"
         }
     }
 }
-if {$driver eq ""} { error "no buffered addr0\[1\] pin found" }
+if {$driver eq ""} { error "no addr0\[1\] pin with a driver of its own found" }
 lassign [$driver getLocation] x y
 set step [expr {200 * $dbu * ($x < $centre_x ? 1 : -1)}]
 $driver setPlacementStatus PLACED
