@@ -299,18 +299,3 @@ proc split_wide {group span} {
     set half [expr {[llength $sorted] / 2}]
     return [concat [split_wide [lrange $sorted 0 [expr {$half - 1}]] $span] [split_wide [lrange $sorted $half end] $span]]
 }
-
-# Region drivers beside a gate, one for every so many spine groups, named with a letter
-# so that the clock stage report still knows them. Returns region, net and groups of each.
-proc region_drivers {region master input_net groups most x y} {
-    set count [expr {int(ceil(double([llength $groups]) / $most))}]
-    set size [expr {int(ceil(double([llength $groups]) / $count))}]
-    set result {}
-    for {set part 0} {$part < $count} {incr part} {
-        set members [lrange $groups [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        set loads [concat {*}[lmap group $members { lmap sink $group { lindex $sink 0 } }]]
-        set name hclk_${region}_[expr {$count > 1 ? "[lindex {a b c d e f} $part]_" : ""}]driver
-        lappend result $region [add_clock_buffer $name $master $input_net $loads [expr {$x + $part * 6.0}] $y] $members
-    }
-    return $result
-}

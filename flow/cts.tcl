@@ -56,20 +56,26 @@ set west_x [expr {($core_x0 + [tcl::mathfunc::min {*}[lmap box $macro_boxes { $b
 puts [format "cts: hub at %.1f %.1f, trunk channel at x %.1f" $hub_x $hub_y $west_x]
 
 # HCLK trunk
-# One clkbuf_16 beside the mux drives the whole trunk, up the west channel and east to the
-# hub, and its net ends on the gates and the free flops' drivers. The clock wires' resistance
-# is so low that a stage's delay follows the load it drives, so a repeater at the turn only
-# added its own delay (gates at 1.635 ns with it, 1.313 ns without, at ss on the estimate).
+# The trunk runs from the mux up the west channel and east to the hub, and its net ends on
+# the gates and the free flops' drivers. Its driver is a clkinv_16, fed by a clkinv_8 beside
+# the mux, so the two keep the clock's sense. A clkbuf_16 there took 0.726 ns at ss on
+# sign-off's extraction of run full_pass_ports (392 fF) and gave the gates 0.648 ns of slew,
+# which cost them and the free drivers about 0.2 ns more each; a clkbuf_16 has an inner stage
+# of its own, while the clkinv_16's one stage drives the same load in about 0.36 ns with
+# about 0.38 ns of slew. The clock wires' resistance is so low that a stage's delay follows
+# the load it drives, so a repeater at the turn only added its own delay (gates at 1.635 ns
+# with it, 1.313 ns without, at ss on the estimate).
 set repeater sky130_fd_sc_hd__clkbuf_16
-set trunk_pitch 2500.0
 lassign [$root(hclk) getLocation] x y
 set mux_x [expr {double($x) / $dbu}]
 set mux_y [expr {double($y) / $dbu}]
 set trunk_net [output_net $root(hclk)]
 set corners [list [list $mux_x $mux_y] [list $west_x $mux_y] [list $west_x $hub_y] [list $hub_x $hub_y]]
-lassign [add_clock_chain hclk_trunk $repeater $trunk_net [net_loads $trunk_net] $corners $trunk_pitch 0] trunk_nets length
-set hub_net [lindex $trunk_nets end]
-puts [format "cts: trunk %.0f um, %d buffers" $length [llength $trunk_nets]]
+set pre_net [add_clock_buffer hclk_trunk_0 sky130_fd_sc_hd__clkinv_8 $trunk_net [net_loads $trunk_net] $mux_x $mux_y]
+set hub_net [add_clock_buffer hclk_trunk_1 sky130_fd_sc_hd__clkinv_16 $pre_net [net_loads $pre_net] $mux_x $mux_y]
+set trunk_nets [list $pre_net $hub_net]
+lassign [points_along $corners 1] length
+puts [format "cts: trunk %.0f um, clkinv_8 and clkinv_16 at the mux" $length]
 
 # Regional gates at the hub
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
@@ -86,8 +92,7 @@ foreach iterm [net_loads $hub_net] {
 }
 set direct_spines 4
 set driver_spines 10
-set regions [region_drivers free $repeater $hub_net [sink_groups $free_sinks] $driver_spines \
-    $hub_x [expr {$hub_y - 8.0}]]
+set regions [list [list free $hub_net [sink_groups $free_sinks] $hub_x [expr {$hub_y - 8.0}]]]
 set index 0
 foreach gate $gates {
     regexp {gate_([a-z_]+)\.cell$} [$gate getName] -> region
@@ -95,12 +100,7 @@ foreach gate $gates {
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($hub_y * $dbu)}]
     $gate setPlacementStatus PLACED
     set gated_net [output_net $gate]
-    set groups [sink_groups [net_loads $gated_net]]
-    if {[llength $groups] <= $direct_spines} {
-        lappend regions $region $gated_net $groups
-    } else {
-        lappend regions {*}[region_drivers $region $repeater $gated_net $groups $driver_spines $x [expr {$hub_y + 3.0}]]
-    }
+    lappend regions [list $region $gated_net [sink_groups [net_loads $gated_net]] $x [expr {$hub_y + 3.0}]]
     incr index
 }
 
@@ -110,20 +110,24 @@ foreach gate $gates {
 # A tree builder's root buffer at the spine's end was a whole stage (0.55 ns on the latest
 # path at ss). For the same reason as on the trunk a spine gets a repeater only every 2 mm.
 # A macro pin's spine ends in a buffer beside the pin that drives it alone, since the two
-# clock pins of an SRAM stand at opposite corners.
+# clock pins of an SRAM stand at opposite corners. The spines start on the gate's own net
+# (the hub net for the free flops); the region drivers go in once the spines are final.
 set spine_pitch 2000.0
 set taps {}
 set spine_count [dict create]
-foreach {region driver_net groups} $regions {
+set cell_spines {}
+foreach entry $regions {
+    lassign $entry region source_net groups
+    dict set spine_count $region 0
     foreach group $groups {
-        set index [expr {[dict exists $spine_count $region] ? [dict get $spine_count $region] : 0}]
+        set index [dict get $spine_count $region]
         dict incr spine_count $region
         lassign [tap_location $group] x y
         set corners [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
         set loads [lmap sink $group { lindex $sink 0 }]
         set prefix hclk_${region}_spine_$index
         set macro [is_macro_pin [lindex $loads 0]]
-        lassign [add_clock_chain $prefix $repeater $driver_net $loads $corners $spine_pitch $macro] nets length
+        lassign [add_clock_chain $prefix $repeater $source_net $loads $corners $spine_pitch $macro] nets length
         set leaves 0
         if {!$macro} {
             foreach part [leaf_groups $group 100.0] {
@@ -131,11 +135,104 @@ foreach {region driver_net groups} $regions {
                     {*}[centroid $part]
                 incr leaves
             }
+            lappend cell_spines [list $region $prefix $source_net [lindex $nets end]]
         }
         lappend taps [list [lindex $nets end] [$block findInst ${prefix}_0]]
         puts [format "cts: %-13s spine %2d to %6.1f %6.1f, %4d sinks, %5.0f um, %d buffers, %2d leaves" \
             $region $index $x $y [llength $loads] $length [llength $nets] $leaves]
     }
+}
+
+# Heavy spines
+# A spine buffer's delay, and the input slew and so the delay of the leaves behind it, follow
+# the load that it drives. In run full_pass_ports the spines that set the HCLK insertion at
+# ss drove 450 to 680 fF (hclk_posted_spine_8: 1.056 ns for the spine stage, 1.038 ns of slew
+# into its leaves, 3.778 ns at the latest sink), while the spines under 300 fF took about
+# 0.6 ns and their leaves about 0.47 ns; the balance stages then raised the other spines
+# toward those. So a spine whose net carries more than the limit on the placement estimate
+# is split once: its leaves are halved along the longer side of their spread, and the second
+# half gets a spine of its own, to the leaf nearest that half's centre. A second round was
+# tried and left the far spines near 300 fF, since each half keeps the whole wire from the
+# hub, while every extra spine loads the region's drivers.
+set spine_load_limit 330e-15
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [net_loads $net] {
+        lappend sinks [list [$iterm getInst] {*}[pin_location $iterm]]
+    }
+    return $sinks
+}
+# The estimate leaves an ideal clock's wires out, so the clocks are propagated while the
+# spines are weighed.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set heavy {}
+foreach spine $cell_spines {
+    set net [lindex $spine 3]
+    set load [[get_nets [$net getName]] capacitance [sta::find_scenes ss] max]
+    if {$load > $spine_load_limit && [llength [net_loads $net]] > 1} { lappend heavy [list {*}$spine $load] }
+}
+foreach spine $heavy {
+    lassign $spine region prefix source_net net load
+    set leaves [leaf_sinks $net]
+    set xs [lmap leaf $leaves { lindex $leaf 1 }]
+    set ys [lmap leaf $leaves { lindex $leaf 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -real -index $axis $leaves]
+    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set index [dict get $spine_count $region]
+    dict incr spine_count $region
+    set new_prefix hclk_${region}_spine_$index
+    lassign [centroid $moved] cx cy
+    set best {}
+    set best_distance Inf
+    foreach leaf $moved {
+        set distance [expr {abs([lindex $leaf 1] - $cx) + abs([lindex $leaf 2] - $cy)}]
+        if {$distance < $best_distance} {
+            set best [lrange $leaf 1 2]
+            set best_distance $distance
+        }
+    }
+    lassign [clear_of_macros {*}$best] x y
+    set corners [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+    set loads [lmap leaf $moved { [lindex $leaf 0] findITerm A }]
+    lassign [add_clock_chain $new_prefix $repeater $source_net $loads $corners $spine_pitch 0] nets length
+    set leaf_index 0
+    foreach leaf $moved {
+        [lindex $leaf 0] rename ${new_prefix}_leaf_$leaf_index
+        incr leaf_index
+    }
+    lappend taps [list [lindex $nets end] [$block findInst ${new_prefix}_0]]
+    puts [format "cts: %s %.0f fF, split: %d of its leaves to %s at %.1f %.1f, %.0f um" \
+        $prefix [expr {$load * 1e15}] [llength $moved] $new_prefix $x $y $length]
+}
+unset_propagated_clock [all_clocks]
+puts "cts: [llength $heavy] heavy spines split"
+
+# Region drivers
+# A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
+# driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
+# of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
+# their own on the hub net. Drivers are named with a letter when a region has several, so
+# that the clock stage report still knows them.
+foreach entry $regions {
+    lassign $entry region source_net groups x y
+    set starts {}
+    foreach tap $taps {
+        set start [lindex $tap 1]
+        if {[regexp "^hclk_${region}_spine_\\d+_0\$" [$start getName]]} { lappend starts [$start findITerm A] }
+    }
+    if {$region ne "free" && [llength $starts] <= $direct_spines} continue
+    set count [expr {int(ceil(double([llength $starts]) / $driver_spines))}]
+    set size [expr {int(ceil(double([llength $starts]) / $count))}]
+    for {set part 0} {$part < $count} {incr part} {
+        set members [lrange $starts [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        set name hclk_${region}_[expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
+        add_clock_buffer $name $repeater $source_net $members [expr {$x + $part * 6.0}] $y
+    }
+    puts [format "cts: %-13s %3d spines, %d region drivers" $region [llength $starts] \
+        [expr {$region ne "free" && [llength $starts] <= $direct_spines ? 0 : $count}]]
 }
 global_connect
 detailed_placement
