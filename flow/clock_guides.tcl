@@ -14,9 +14,10 @@
 # Procedures:
 #   clock_guide_nets                the clock nets that drive no register or macro clock pin
 #   clock_guide_lower_um nets       um of guide on met1 and met2 beyond one gcell a pin
-#   save_clock_guides nets          guides and pins of each net, as a dict
-#   restore_clock_guides saved      the saved guides back on every net; where a pin came since
-#                                   (an antenna diode), the current guides over that pin stay too
+#   save_clock_guides nets          guides, pins and pin places of each net, as a dict
+#   restore_clock_guides saved      the saved guides back on every net whose pins are the same
+#                                   cells in the same places; any other net (an antenna diode
+#                                   added, a cell moved) keeps the guides of the full route
 
 proc clock_guide_nets {} {
     set nets {}
@@ -68,7 +69,9 @@ proc save_clock_guides {nets} {
 }
 
 proc clock_guide_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+    return [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] @ [join [[$iterm getInst] getLocation] ,]
+    }]]
 }
 
 proc guide_record {guide} {
@@ -82,24 +85,14 @@ proc guide_record {guide} {
 proc restore_clock_guides {saved} {
     set block [ord::get_db_block]
     set restored 0
-    set new_pins 0
+    set kept {}
     dict for {name entry} $saved {
         lassign $entry pins guides
         set net [$block findNet $name]
         if {$net eq "NULL"} { error "clock guides: net $name is gone" }
-        foreach iterm [$net getITerms] {
-            set pin [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
-            if {$pin in $pins} continue
-            incr new_pins
-            set box [[$iterm getInst] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            foreach guide [$net getGuides] {
-                set gbox [$guide getBox]
-                if {$x >= [$gbox xMin] && $x <= [$gbox xMax] && $y >= [$gbox yMin] && $y <= [$gbox yMax]} {
-                    lappend guides [guide_record $guide]
-                }
-            }
+        if {[clock_guide_pins $net] ne $pins} {
+            lappend kept $name
+            continue
         }
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
@@ -113,5 +106,5 @@ proc restore_clock_guides {saved} {
         }
         incr restored
     }
-    return [list $restored $new_pins]
+    return [list $restored $kept]
 }

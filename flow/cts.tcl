@@ -78,10 +78,6 @@ lassign [points_along $corners 1] length
 puts [format "cts: trunk %.0f um, clkinv_8 and clkinv_16 at the mux" $length]
 
 # Regional gates at the hub
-# A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
-# driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
-# of load against 1.1 ns/pF for a clkbuf_16. The free flops hang on drivers of their own on
-# the hub net.
 set gates [find_instance u_clock_reset.gate_*.cell *__sdlclkp_*]
 if {[llength $gates] != 6} { error "expected six regional gates, found [llength $gates]" }
 set gates [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $gates]
@@ -311,6 +307,35 @@ for {set round 0} {$round < 3} {incr round} {
     if {!$added} break
 }
 
+# Clock cells held
+# Every buffer and inverter of both trees, the balance stages and the PCLK tree builder's
+# cells included, is fixed once the trees are balanced, so that no later legalization moves
+# a clock cell away from the guides that the routing stage keeps for its nets.
+proc tree_cells {net} {
+    set cells {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {![regexp {__(clk)?(buf|inv)} [[$inst getMaster] getName]]} continue
+            lappend cells $inst
+            set out [output_net $inst]
+            if {$out ne "NULL"} { lappend queue $out }
+        }
+    }
+    return $cells
+}
+set held 0
+foreach root_cell [list $root(hclk) $root(pclk) {*}$gates] {
+    foreach inst [tree_cells [output_net $root_cell]] {
+        $inst setPlacementStatus FIRM
+        incr held
+    }
+}
+puts "cts: $held clock buffers and inverters fixed"
+
 # Timing repair
 # Port budgets follow the tree through at_mean_arrival, so the constraints are read again
 # once the tree is built.
@@ -387,6 +412,7 @@ foreach net $trunk_nets {
     $net setNonDefaultRule $rule
 }
 puts "cts: clock_double on [llength $trunk_nets] trunk nets"
+global_connect
 write_db $out_db
 
 # Reports

@@ -99,9 +99,10 @@ puts [format "eco: %d clock nets that drive no register, %.0f um of guide on met
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $eco_dir/route_congestion.rpt -verbose
 puts [format "eco: %.0f um of their guides on met1 and met2 on the full route" [clock_guide_lower_um $clock_guide_nets]]
-lassign [restore_clock_guides $clock_guides] restored new_pins
-puts [format "eco: guides of %d clock nets restored, %.0f um on met1 and met2 beyond pin access" \
-    $restored [clock_guide_lower_um $clock_guide_nets]]
+lassign [restore_clock_guides $clock_guides] restored kept
+puts [format "eco: guides of %d clock nets restored, %d kept from the full route (pins added or moved), %.0f um on met1 and met2 beyond pin access" \
+    $restored [llength $kept] [clock_guide_lower_um $clock_guide_nets]]
+if {[llength $kept]} { puts "eco: full-route guides kept on [join $kept {, }]" }
 
 # Detailed route
 # As in the routing stage, 20 rounds of the router at most, and 8 for each antenna round.

@@ -111,9 +111,10 @@ global_connect
 check_placement
 
 # Clock guides back from the first route
-lassign [restore_clock_guides $clock_guides] restored new_pins
-puts [format "route: guides of %d clock nets restored (%d pins added since), %.0f um on met1 and met2 beyond pin access" \
-    $restored $new_pins [clock_guide_lower_um $clock_guide_nets]]
+lassign [restore_clock_guides $clock_guides] restored kept
+puts [format "route: guides of %d clock nets restored, %d kept from the full route (pins added or moved), %.0f um on met1 and met2 beyond pin access" \
+    $restored [llength $kept] [clock_guide_lower_um $clock_guide_nets]]
+if {[llength $kept]} { puts "route: full-route guides kept on [join $kept {, }]" }
 
 write_db $out_dir/6_1_global.odb
 
