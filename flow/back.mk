@@ -15,8 +15,8 @@ eco: $(BACK_ECO)/patched.gds $(BACK_ECO)/route.png
 
 # Stamps
 $(FLOW_DIR)/route.sha: flow_force $(FLOW_DIR)/5_cts.odb
-	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/clock_guides.tcl $(FLOW_SETTINGS) \
-	    $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
+	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha \
+	    constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/finish.sha: flow_force $(FLOW_DIR)/6_route.odb
 	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/6_route.odb flow/finish.tcl $(FLOW_SETTINGS)
@@ -37,8 +37,8 @@ $(FLOW_DIR)/eco_shift.sha: flow_force $(BACK_ECO)/repaired.odb
 	    constraints/phb_buffer_shift.sdc
 
 $(FLOW_DIR)/eco_route.sha: flow_force $(BACK_ECO)/shift.odb
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl flow/clock_guides.tcl flow/npc_spacing.tcl \
-	    flow/npc_pairs.py $(FLOW_SETTINGS) constraints/phb_buffer_func.sdc
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
+	    $(FLOW_SETTINGS) constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/eco_patch.sha: flow_force $(BACK_ECO)/final.odb
 	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/npc_spacing.tcl flow/npc_pairs.py \

@@ -88,21 +88,8 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3-met5 0.1
-# As in the routing stage, the clock nets that drive no register take their guides from a
-# first route without overflow rounds (flow/clock_guides.tcl).
-source flow/clock_guides.tcl
-global_route -congestion_iterations 0 -allow_congestion
-set clock_guide_nets [clock_guide_nets]
-set clock_guides [save_clock_guides $clock_guide_nets]
-puts [format "eco: %d clock nets that drive no register, %.0f um of guide on met1 and met2 beyond pin access on the first route" \
-    [llength $clock_guide_nets] [clock_guide_lower_um $clock_guide_nets]]
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $eco_dir/route_congestion.rpt -verbose
-puts [format "eco: %.0f um of their guides on met1 and met2 on the full route" [clock_guide_lower_um $clock_guide_nets]]
-lassign [restore_clock_guides $clock_guides] restored kept
-puts [format "eco: guides of %d clock nets restored, %d kept from the full route (pins added or moved), %.0f um on met1 and met2 beyond pin access" \
-    $restored [llength $kept] [clock_guide_lower_um $clock_guide_nets]]
-if {[llength $kept]} { puts "eco: full-route guides kept on [join $kept {, }]" }
 
 # Detailed route
 # As in the routing stage, 20 rounds of the router at most, and 8 for each antenna round.
@@ -130,9 +117,9 @@ for {set round 1} {$round <= 5} {incr round} {
 check_antennas -report_file $eco_dir/antennas.rpt
 
 # Layers of the clock nets
-# The clock nets that drive no register are routed on their first guides, on met3 to met5;
-# the detailed router may still detour them onto met1 and met2 where the channels are full.
-# Their routed length on each layer is reported for the run record.
+# The router keeps only the clock nets that drive no register on met3 to met5, and may still
+# detour them onto met1 and met2 where the channels are full. Their routed length on each
+# layer is reported for the run record.
 proc wire_layers {net} {
     set lengths [dict create]
     set wire [$net getWire]

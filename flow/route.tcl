@@ -32,16 +32,8 @@ set_global_routing_layer_adjustment met3-met5 0.1
 # After the wire estimate was corrected, placement came out 9% longer, and 32 nets (12 of
 # them clock spines, which route on met3 to met5 only) kept 694 gcells of overflow over the
 # upper macro row after 59 rounds. The detailed router is left to find their detours.
-# The clock nets' guides come from a first route without overflow rounds (flow/clock_guides.tcl).
-source flow/clock_guides.tcl
-global_route -congestion_iterations 0 -allow_congestion
-set clock_guide_nets [clock_guide_nets]
-set clock_guides [save_clock_guides $clock_guide_nets]
-puts [format "route: %d clock nets that drive no register, %.0f um of guide on met1 and met2 beyond pin access on the first route" \
-    [llength $clock_guide_nets] [clock_guide_lower_um $clock_guide_nets]]
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $out_dir/route_congestion.rpt -verbose
-puts [format "route: %.0f um of their guides on met1 and met2 on the full route" [clock_guide_lower_um $clock_guide_nets]]
 
 # Timing at global route
 estimate_parasitics -global_routing
@@ -109,12 +101,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_connect
 check_placement
-
-# Clock guides back from the first route
-lassign [restore_clock_guides $clock_guides] restored kept
-puts [format "route: guides of %d clock nets restored, %d kept from the full route (pins added or moved), %.0f um on met1 and met2 beyond pin access" \
-    $restored [llength $kept] [clock_guide_lower_um $clock_guide_nets]]
-if {[llength $kept]} { puts "route: full-route guides kept on [join $kept {, }]" }
 
 write_db $out_dir/6_1_global.odb
 
