@@ -105,10 +105,10 @@ proc clock_tree {port} {
     return [list $sinks $nets]
 }
 
-proc arrival {pin_name} {
+proc arrival {pin_name {edge rise}} {
     set pin [get_pins -quiet $pin_name]
     if {![llength $pin]} { return "" }
-    set value [get_property $pin arrival_max_rise]
+    set value [get_property $pin arrival_max_$edge]
     return [expr {[string is double -strict $value] && abs($value) < 1e6 ? $value : ""}]
 }
 
@@ -157,6 +157,9 @@ proc path_rows {stages sink} {
     set level 0
     set named 0
     set pins [concat [lmap stage $stages { join $stage / }] [list $sink]]
+    # Behind an inverter the sink's rising edge is a falling one, so each pin is read on the
+    # edge that becomes the sink's rise.
+    set edge rise
     foreach stage $stages next [lrange $pins 1 end] {
         lassign $stage inst_name pin
         set inst [$block findInst $inst_name]
@@ -174,11 +177,14 @@ proc path_rows {stages sink} {
         set net [$out getNet]
         lassign [net_fanout $net] fanout diodes
         set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]
-        set input [arrival $inst_name/$pin]
-        set output [arrival $inst_name/[[$out getMTerm] getName]]
-        set onward [arrival $next]
+        set input [arrival $inst_name/$pin $edge]
+        set slew [get_property [get_pins $inst_name/$pin] slew_max_$edge]
+        if {[regexp {__(clk)?inv_} $master_name]} {
+            set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+        }
+        set output [arrival $inst_name/[[$out getMTerm] getName] $edge]
+        set onward [arrival $next $edge]
         if {$input eq "" || $output eq "" || $onward eq ""} { give_up "no arrival on the path at $inst_name" }
-        set slew [get_property [get_pins $inst_name/$pin] slew_max_rise]
         lappend rows [list $inst_name $type [regsub {^sky130_fd_sc_hd__} $master_name {}] $fanout $diodes $load $slew \
             [expr {$output - $input}] [expr {$onward - $output}] [expr {$onward - $input}] $onward]
     }
