@@ -140,9 +140,20 @@ split_slow_nets 0
 # only after the repair, and with no margin one came out 1.2% over its capacitance limit
 # (_62997_/Y, 116.8 fF against 115.4 fF at ss, with the buffers beside the drivers), so the
 # repair keeps 20% in hand.
+# Sign-off's extraction read setup 0.086 ns below this session's on the nets that the repair
+# touched (run full_pass_trunk: +0.05 ns here, -0.036 ns at sign-off on sb_mack into
+# sb_maddr[8], behind a 1.14 ns hold buffer at the port), so setup keeps 0.15 ns in hand. The
+# hold repair may give setup away, so setup is repaired again after it without taking its
+# buffers out, slew and capacitance once more (an o21ai_0 came out 6% over its capacitance
+# limit in that run after the setup repair had sized up its load), and hold last without
+# giving up setup.
 repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
+repair_timing -setup -setup_margin 0.15 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
+repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_size_down -max_passes 50 \
+    -max_buffer_percent 1 -max_utilization 60
+repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -max_utilization 60
 split_slow_nets 1
 report_tns -max
 report_worst_slack -max
