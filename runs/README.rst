@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_ports, commit a8efa8c) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_trunk, commit 0f99d2c) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +304,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 585,228 um2
      - Port registers at their pins and the last repair on the rerouted database. 28 groups passed. Project checks miss HCLK insertion and skew at ss (3.823 / 0.617 ns) and SRAM pin slew (33 of 130 over 0.06 ns). At c067866 electrical was open on 7 slew and 2 capacitance pins.
+   * - full_pass_trunk
+     - 2026-12-23
+     - 4a3d992 built, sign-off at 0f99d2c
+     - sign-off (SIGNOFF FAIL)
+     - -0.083 ns
+     - -0.083 ns
+     - +0.032 ns
+     - 0 gcells
+     - 0
+     - 587,277 um2
+     - Inverting HCLK trunk, heavy spines split, inverter-driven SRAM pins. 26 groups passed; slack (one endpoint behind a shift-mode hold buffer) and electrical (one o21ai_0 at 28.37 fF) failed. Every project check passed: HCLK 3.567 / 0.504 ns at ss, SRAM pin slew worst 0.0500 ns. The last repair reran after a pull.
