@@ -296,3 +296,53 @@ The tree of run record clock_tree_hub (one trunk stage, gates driving their spin
      - remark
      - None.
      - by reading.
+
+Review of the HCLK tree with the inverting trunk
+------------------------------------------------
+
+The tree of run record full_pass_trunk (a clkinv_8 and a clkinv_16 at the mux driving the trunk, heavy spines split once, region drivers added after the spines) was read after it had been built and merged, by a reviewer who had no part in it and was given only the statement of work, the plan and the clock and routing scripts. The tree then still kept the guides of a first global route for the clock nets that drive no register. The reviewer ran short scripts on a clock-stage database built by these scripts from an older placement, and found that every flop and SRAM clock pin is reached through an even number of inversions from hclk and from sclk, that no region driver has more than ten loads, and that the six gates see the clock at the same time. Figures in the failing cases are from that database, on the placement estimate at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - The balance stages are made after the other clock cells are fixed, so the detailed placement after the clock stage's repair can move them and change their delay after balancing.
+     - fault
+     - Every buffer and inverter of both trees, the balance stages and the PCLK tree builder's cells included, is fixed once the trees are balanced (1,127 cells in run full_pass_trunk).
+     - the clock stage's log of run full_pass_trunk.
+   * - T2
+     - The routing stage kept the clock nets' first-route guides by pin name only. A cell that moved after the first route, or a diode added on the net, leaves a pin outside the guides, and the detailed router then stops (DRT-0218).
+     - fault
+     - The first-route guides were no longer put back at all (see T3).
+     - run full_pass_trunk routed with the full route's guides.
+   * - T3
+     - The first route's guides were laid without overflow rounds, so they can use edges that have no room, and the full route gave that room to other nets.
+     - fault
+     - Shown by a detailed route of run full_pass_ports' clock-stage database with the first-route guides put back: 70 shorts were left after 20 rounds, all on hclk_outbound_spine_9_0_clock, whose guide crossed outbound_data_lo on met2 to met4. The full route's guides stand again, and the clock nets keep whatever the global router's overflow rounds leave them.
+     - that trial, and run full_pass_trunk.
+   * - T4
+     - In shift both trees run on SCLK and the clock stage repairs hold with the functional constraints only (62 hold misses at ff in shift on the estimate).
+     - risk
+     - As H5. The shift-mode ECO repairs hold with the shift constraints at ss and ff.
+     - sign-off's slack group, shift mode, in run full_pass_trunk.
+   * - T5
+     - Balance counts whole stages down from the target and reads only each spine's latest late arrival, so with the early derate the spread of arrivals is about 0.65 ns on the estimate.
+     - remark
+     - None. The project's skew figure is the spread of the late arrivals over every flop and macro clock pin, which is what the statement of work's skew means here. Sign-off applies the 5% derate to every path on its own.
+     - scripts/clock_report.tcl in run full_pass_trunk.
+   * - T6
+     - The clock stage wrote its database before connecting the supplies of the PCLK tree, the balance stages and the repair's cells (270 cells), and the routing stage sizes decap from the grid analysis before it connects them.
+     - fault
+     - The clock stage connects every supply before it writes the database.
+     - run full_pass_trunk.
+   * - T7
+     - Splitting does not help a spine whose load is mostly its own wire from the hub (two registers spines at 367 and 378 fF after the split), and each split adds a spine at the hub.
+     - risk
+     - None. The split is made once, for spines over 330 fF.
+     - the clock stage's log and scripts/clock_stages.tcl in run full_pass_trunk.

@@ -21,9 +21,9 @@ The clock generator stands at the southwest corner beside hclk, the PCI interfac
 HCLK tree
 ~~~~~~~~~
 
-One clkbuf_16 beside hclk_mux (hclk_trunk_0) drives the whole trunk, north up the west channel and east along the north edge of the middle band to the hub below the centre gap of the upper macro row, at about (1,177, 1,105) um in the floorplan of the third full pass. The trunk has no repeater, since the clock wires' resistance is low enough that one would add its own delay and save none. Its one net carries a rule of double width and double spacing (clock_double) on met4 and met5. It ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
+Two inverters beside hclk_mux drive the whole trunk: a clkinv_8 (hclk_trunk_0) and behind it a clkinv_16 (hclk_trunk_1), which keep the clock's sense. The trunk runs north up the west channel and east along the north edge of the middle band to the hub below the centre gap of the upper macro row, at about (1,177, 1,105) um. It has no repeater, since the clock wires' resistance is low enough that one would add its own delay and save none. A clkinv_16 has one stage where a clkbuf_16 has two, so it drives the trunk's 400 fF about 0.16 ns faster at ss and gives the gates a sharper edge. Both trunk nets carry a rule of double width and double spacing (clock_double) on met4 and met5. The trunk ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
 
-Each gate is a sky130_fd_sc_hd__sdlclkp_4 behind the clock_gate wrapper. The gate opens on its region's enable (GATE), decoded in one cycle from registered request flags. It is also held open while the HCLK domain is in reset, and by scan_en through its test enable (SCE). A gate whose region has at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines (hclk_tags_driver, for example, or hclk_tags_a_driver, hclk_tags_b_driver and on where there are several).
+Each gate is a sky130_fd_sc_hd__sdlclkp_4 behind the clock_gate wrapper. The gate opens on its region's enable (GATE), decoded in one cycle from registered request flags. It is also held open while the HCLK domain is in reset, and by scan_en through its test enable (SCE). A gate whose region has at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines (hclk_tags_driver, for example, or hclk_tags_a_driver, hclk_tags_b_driver and on where there are several). The drivers are added once the spines are final, so a region's driver count follows its spines after splitting.
 
 =================== ================================================================ =====================================
 Gate                Clocks                                                           Enable
@@ -40,11 +40,11 @@ gate_registers      configuration registers                                     
 
 The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) hang on clkbuf_16 region drivers of their own on the trunk's net, one for every ten of their spines (hclk_free_driver, or hclk_free_a_driver and on). 91.4% of the HCLK flops are behind a gate, and every SRAM clock pin is (scripts/clock_gating_share.tcl on the patched ECO database of run full_pass_ports, the same share as in run full_pass_channels).
 
-Below the gates and region drivers, each SRAM clock pin has a spine of its own, and the cell sinks of each region are split into clusters of about 180, each with a spine. A spine is a clkbuf_16 at the hub (hclk_tags_spine_3_0, for example) and its wire to the cluster. The flow adds a repeater only for every 2 mm of spine, rounded, so no spine on this floorplan has one. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks (hclk_tags_spine_3_leaf_0 and on), at the centre of its sinks. A macro pin's spine ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines and leaves keep the default routing rule. The tree builder builds the PCLK tree only.
+Below the gates and region drivers, each SRAM clock pin has a spine of its own, and the cell sinks of each region are split into clusters of about 180, each with a spine. A spine is a clkbuf_16 at the hub (hclk_tags_spine_3_0, for example) and its wire to the cluster. The flow adds a repeater only for every 2 mm of spine, rounded, so no spine on this floorplan has one. A cell spine whose net carries more than 330 fF on the placement estimate is split once: the half of its leaves on the far side of their spread gets a spine of its own from the same driver. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks (hclk_tags_spine_3_leaf_0 and on), at the centre of its sinks. A macro pin's spine ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines and leaves keep the default routing rule. The tree builder builds the PCLK tree only. Once both trees are balanced, every buffer and inverter in them is fixed, so that later legalization moves no clock cell.
 
 A spine whose latest sink sees the clock early gets clkbuf_4 balance stages at the hub, ahead of its first buffer, until its latest sink at ss is within one stage (about 0.26 ns) of a target fixed once. The target is 3.3 ns, the insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine, which keeps the skew under its limit while the latest spine is over budget. The stage budgets and the reasons for this structure are in phb_buffer specification, Clock trees.
 
-The figures below are those of the closing pass (run full_pass_ports, commit c067866), measured with scripts/clock_report.tcl and scripts/clock_stages.tcl on its patched ECO database with sign-off's extraction at ss and ff. Its tree has 80 spines and 60 balance stages and serves 8,184 HCLK clock pins, 14 of them on the SRAM macros. Half of the spines have no balance stage, 24 have one, 12 have two and 4 have three.
+The structure above is that of run full_pass_trunk, in which scripts/clock_report.tcl on the patched ECO database with sign-off's extraction read HCLK insertion 3.567 ns and skew 0.504 ns at ss (1.279 and 0.191 ns at ff), gate spread 0.006 ns, and PCLK 2.401 and 0.299 ns (run record full_pass_trunk). The stage and measured tables in this section are still those of the previous tree (run full_pass_ports, commit c067866), measured with scripts/clock_report.tcl and scripts/clock_stages.tcl on its patched ECO database with sign-off's extraction at ss and ff. Its tree has 80 spines and 60 balance stages and serves 8,184 HCLK clock pins, 14 of them on the SRAM macros. Half of the spines have no balance stage, 24 have one, 12 have two and 4 have three.
 
 PCLK tree
 ~~~~~~~~~

@@ -293,18 +293,20 @@ Stage          Cell      How many                                         Where
 ============== ========= ================================================ ===========================================
 port buffer    buf_4     one (input1)                                     beside hclk
 root           mux2_4    one (hclk_mux)                                   beside hclk
-trunk          clkbuf_16 one (hclk_trunk_0), and a repeater every 2.5 mm  beside hclk_mux
+trunk          clkinv_8, two (hclk_trunk_0 and hclk_trunk_1)              beside hclk_mux
+               clkinv_16
 regional gate  sdlclkp_4 six                                              in a row at the hub, 16 um apart
 region driver  clkbuf_16 one for every ten spines of a gate with more     beside its gate, and 8 um south of the hub
                          than four spines, and of the free flops          for the free flops
 spine          clkbuf_16 one for each cluster of cell sinks and each      at the hub
-                         SRAM clock pin, and a repeater every 2 mm
+                         SRAM clock pin, a repeater every 2 mm, and one
+                         more for the far half of a spine over 330 fF
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
 balance        clkbuf_4  as many as an early spine needs                  at the hub, ahead of the spine's buffer
 ============== ========= ================================================ ===========================================
 
-One clkbuf_16 beside hclk_mux drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of the trunk or a spine by rounding its length to whole steps, at least one, of 2.5 mm on the trunk and 2 mm on a spine. The trunk therefore has no repeater, and neither has any spine, since no spine reaches 3 mm (the farthest corner is about 2.3 mm from the hub). A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
+A clkinv_16 beside hclk_mux, fed by a clkinv_8 there so that the clock keeps its sense, drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. A clkbuf_16 has an inner stage of its own, so in that place it took 0.726 ns at ss into the trunk's 392 fF and left the gates 0.648 ns of slew (run full_pass_ports), while the two inverters take 0.566 ns together and leave the gates 0.477 ns (run full_pass_trunk). Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of a spine by rounding its length to whole steps, at least one, of 2 mm, so no spine has a repeater, since none reaches 3 mm (the farthest corner is about 2.3 mm from the hub). The trunk has none either. A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
 
 A gate whose region needs at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines, with the spines shared evenly between the drivers, because the gate's delay grows three times as fast with its load as a clkbuf_16's. The free flops have no gate, and their region drivers, one for every ten of their spines, hang on the trunk's net. In run clock_tree_hub the registers and byte_enables gates drove their spines, and the other four gates and the free flops had region drivers.
 

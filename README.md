@@ -2,52 +2,49 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/full_pass_ports_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of the closing pass: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
+<img src="runs/full_pass_trunk_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_trunk: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **not signed off**, although the sign-off command passes. The figures of record are those of the closing pass (run record `runs/full_pass_ports.rst`), built from an empty folder in a clean clone, in which `make signoff SIGNOFF_FLAGS=--record` ran four times after pulls of later commits, keeping the stages whose inputs had not changed. Its last sign-off step ran at commit a8efa8c; the run record lists what each pull reran. Its verdict was SIGNOFF PASS: all 28 groups that apply passed, among them slack in both modes at ss, tt and ff, electrical, clocks (port skew in both modes and clock-pin slew), antenna, DRC, LVS and IR drop. Two of the project's own checks fail on the same database: the clock report misses HCLK insertion (3.823 ns against 3.6 ns) and skew (0.617 ns against 0.6 ns) at ss, and 33 of 130 SRAM address and mask pins are over 0.06 ns on the routed database (worst 0.0657 ns). Both stand in `signoff/pending`. Release 1.0 is marked on that build with this caveat (see Release 1.0).
+The design is **not signed off**. The figures of record are those of run full_pass_trunk (run record `runs/full_pass_trunk.rst`): a clean clone built from an empty folder at commit 4a3d992 by `make signoff SIGNOFF_FLAGS=--record`, whose sign-off failed on two nets that the last repair had touched. The last repair was then changed (commit 0f99d2c), the clone pulled and `make signoff SIGNOFF_FLAGS=--record` run again in the same build, which reran the last repair, GDS, views, sign-off and the project's checks. Its verdict was SIGNOFF FAIL: 26 groups passed, among them hold in both modes at ss, tt and ff, clocks, antenna, DRC, LVS and IR drop, and two failed on one item each. Setup at ss misses by 0.083 ns on one endpoint (sb_mretry into sb_maddr[19], behind a 1.20 ns hold buffer that the shift-mode ECO put on the port net), and one o21ai_0 drives 28.37 fF against its 26.56 fF limit. Both stand in `signoff/pending`. Every project check passed on the same database, the clock report (HCLK insertion 3.567 ns and skew 0.504 ns at ss) and the routed SRAM pin slew (worst 0.0500 ns) among them. A single uninterrupted `make signoff` from a clean checkout of the current flow has not been run.
 
-The closing pass changed these against the previous pass (run full_pass_hub, SIGNOFF FAIL):
+This pass changed these against run full_pass_ports:
 
-- Every register on a port buffer's inner net is fixed beside that buffer before global placement (367 registers). The sb_mack and sb_mretry paths into `sb_maddr` went from -1.176 ns to passing, placement TNS from -224 ns to -60 ns, and global routing had no overflow.
-- The ECO reroute reads the functional constraints, so the global router routes clock nets on their layers. Without them it had laid a spine on met1 and met2, which set the HCLK insertion of the previous pass (4.874 ns).
-- The ECO sessions set up the placement estimate before reading the extraction, so that nets made by the repair are not taken as bare pins.
-- Abutting cell pairs are checked against the kit's NPC layout and pulled apart before the reroute, which removed the npc.2 marker.
-- In the shift mode a delay cell on pclk_mux's scan input moves the PCI port registers toward SCLK's mean arrival (0.996 ns to 0.388 ns before it on the ECO's extraction).
-- A last repair on the rerouted database (`flow/eco_patch.tcl`) repairs setup, hold, slew and capacitance on its own extraction and routes only the touched nets again.
+- The SRAM address and mask pins are driven by an inv_12 beside the pin, fed by a bufinv_8, in place of a buf_12 behind a buf_4. A buffer's output stage rose too slowly into the pin and its routed stub (33 of 130 pins over 0.06 ns before, none now).
+- The HCLK trunk is driven by a clkinv_16 behind a clkinv_8 at the mux in place of one clkbuf_16 (0.566 ns for the two against 0.726 ns, and 0.48 ns of slew at the gates against 0.65 ns).
+- Spines over 330 fF on the placement estimate are split once, and the region drivers are added after the split. Every clock buffer and inverter is fixed once the trees are balanced.
+- The last repair keeps 0.15 ns of setup in hand, repairs setup again after hold, then slew and capacitance, then hold without giving up setup.
 
 Each remaining miss is in `signoff/pending` with its figure and cause, and under Open items. The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Release 1.0
 
-Release 1.0 is the closing build of run full_pass_ports, whose sign-off step ran at commit a8efa8c. `signoff run signoff/phb_buffer.toml --release` on that build gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (the lock is not applicable in a clone outside the project's folder). The hand-off views under `build/flow/views_out/` come from the same patched database and passed `make views-check`. The release goes out from the best routed database but the design is **not signed off**, since two targets that the project's own scripts measure are still missed after several attempts: HCLK insertion and skew at ss (3.823 ns and 0.617 ns against 3.6 ns and 0.6 ns, four trees tried) and the SRAM address and mask pin slew (33 of 130 pins over 0.06 ns, worst 0.0657 ns). Both stay in `signoff/pending` with their causes.
+Release 1.0 predates run full_pass_trunk. It is the closing build of run full_pass_ports, whose sign-off step ran at commit a8efa8c. `signoff run signoff/phb_buffer.toml --release` on that build gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (the lock is not applicable in a clone outside the project's folder). The hand-off views under `build/flow/views_out/` come from the same patched database and passed `make views-check`. The release goes out from the best routed database but the design is **not signed off**, since two targets that the project's own scripts measure are still missed after several attempts: HCLK insertion and skew at ss (3.823 ns and 0.617 ns against 3.6 ns and 0.6 ns, four trees tried) and the SRAM address and mask pin slew (33 of 130 pins over 0.06 ns, worst 0.0657 ns). Both stay in `signoff/pending` with their causes.
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_ports (sign-off at commit a8efa8c) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_trunk (sign-off at commit 0f99d2c) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.231 ns (u_posted_write.posted_visible[3] to completion_data[17]); shift mode +15.487 ns | full_pass_ports, a8efa8c |
-| Setup at tt and ff | as above | +3.333 ns at tt, +4.146 ns at ff (functional); shift +17.214 and +17.948 ns | full_pass_ports, a8efa8c |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.431 / +0.141 / +0.076 ns at ss / tt / ff; shift +0.323 / +0.122 / +0.036 ns | full_pass_ports, a8efa8c |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | sign-off's electrical group passed at every corner in both modes | full_pass_ports, a8efa8c |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.823 ns at ss (miss) and 1.372 ns at ff, skew 0.617 ns (miss) and 0.213 ns | full_pass_ports, a8efa8c (scripts/clock_report.tcl on sign-off's SPEF) |
-| Regional gate arrivals | within 0.3 ns | spread 0.004 ns at ss, 0.003 ns at ff | as above |
-| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.449 ns at ss and 0.900 ns at ff, skew 0.326 and 0.129 ns | as above |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes | full_pass_ports, a8efa8c |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed | full_pass_ports, a8efa8c |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4% (7,471 of 8,170), 14 of 14 macro clock pins | full_pass_ports, a8efa8c (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 33 of 130 driven pins over on the routed database, worst 0.0657 ns at ss (0.0404 ns at tt); 41 over on the placement estimate | full_pass_ports, a8efa8c (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | passed, fed at the 32 VPWR and 34 VGND strap-end points | full_pass_ports, a8efa8c |
-| Power on the workload run | none | 79.12 mW at ss | full_pass_ports, a8efa8c |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.92 m of wire | full_pass_ports, a8efa8c |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_ports, a8efa8c |
-| PCI data phases per PCLK, long bursts, a bus grant every 9 HCLK | 100% | inbound write 100%, inbound read 100%, outbound write 100% | full_pass_ports, a8efa8c |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants group passed (30 of 30, and 17 of 20 control; survivor 102 proved equivalent by `make proofs`, 104 and 106 argued beside B2 and H6); coverage group passed | full_pass_ports, a8efa8c |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_ports, a8efa8c (scripts/scan_shift.sh) |
-| Outline | rectangle, 1.3:1, 44% start | core 2321.6 x 1787.0 um (1.299:1), die 2330.8 x 1808.8 um (4,215,990 um2), 43.99% at the start, 46.41% placed, 47.69% final with 1.02% more in decap | full_pass_ports, a8efa8c (scripts/check_floorplan.tcl) |
-| Layers | met1 to met5, power on met4 and met5 | signal routing met1 to met5, straps met4 and met5, supply pins at the met5 strap ends on the east and west edges | full_pass_ports, a8efa8c |
-| Size | about 38,000 placed cells | 55,007 synthesized cells at LINES = 48 (585,228 um2 of standard cells after routing) | full_pass_ports, a8efa8c |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | -0.083 ns on one endpoint (sb_mretry to u_sysbus_port.sb_maddr[19]), miss; shift mode +15.267 ns | full_pass_trunk, 0f99d2c |
+| Setup at tt and ff | as above | +3.162 ns at tt, +4.026 ns at ff (functional); shift +17.076 and +17.836 ns | full_pass_trunk, 0f99d2c |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.363 / +0.125 / +0.050 ns at ss / tt / ff; shift +0.298 / +0.100 / +0.032 ns | full_pass_trunk, 0f99d2c |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | one pin over at ss in both modes: _80773_/Y (o21ai_0) 28.37 fF against 26.56 fF and 1.563 ns against 1.491 ns, miss | full_pass_trunk, 0f99d2c |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.567 ns at ss and 1.279 ns at ff, skew 0.504 ns and 0.191 ns | full_pass_trunk, 0f99d2c (scripts/clock_report.tcl on sign-off's SPEF) |
+| Regional gate arrivals | within 0.3 ns | spread 0.006 ns at ss, 0.004 ns at ff | as above |
+| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.401 ns at ss and 0.879 ns at ff, skew 0.299 and 0.110 ns | as above |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.301 ns) | full_pass_trunk, 0f99d2c |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 104 ps | full_pass_trunk, 0f99d2c |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_trunk, 0f99d2c (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0500 ns at ss (0.0323 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_trunk, 0f99d2c (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_trunk, 0f99d2c |
+| Power on the workload run | none | 79.73 mW at ss | full_pass_trunk, 0f99d2c |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_trunk, 0f99d2c |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_trunk, 0f99d2c |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_trunk, 0f99d2c |
+| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_trunk, 0f99d2c (scripts/scan_shift.sh) |
+| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_trunk, 0f99d2c (scripts/four_state_reset.sh) |
+| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.74% final with 1.02% more in decap | full_pass_trunk, 0f99d2c (scripts/check_floorplan.tcl) |
+| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (587,277 um2 of standard cells after routing) | full_pass_trunk, 0f99d2c |
 
 ## Building and testing
 
@@ -126,10 +123,13 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- HCLK insertion 3.823 ns and skew 0.617 ns at ss against 3.6 ns and 0.6 ns (run full_pass_ports). The latest sink hangs on hclk_free_spine_3, whose net kept 821 of its 1,607 um on met1 and met2 (0.490 ns of wire at ss), and the next spine, hclk_posted_spine_8 (3.778 ns), is late by its 680 fF load. The global router holds only clock nets that drive no register to met3 to met5, and even those keep about a tenth of their wire on met1 and met2 after detailed routing, which the clock stage's estimate does not see. Four trees have missed the cap (third pass 4.724 ns, per-pin spines, hub tree 4.874 ns, hub tree with the clock nets on their layers 3.823 ns).
-- SRAM pin slew: 33 of 130 address and mask pins over 0.06 ns at ss on the routed database, worst 0.0657 ns, with buf_12 drivers beside the pins.
+- Setup at ss: -0.083 ns on sb_mretry into sb_maddr[19] (run full_pass_trunk). The shift-mode ECO repairs hold with the shift constraints alone and put a dlygate4sd3_1 (1.20 ns) on the port net, which every branch of sb_mretry then carries in the functional mode. The hold repair in shift needs to see functional setup, or to place its delay on the short branch only.
+- Capacitance and slew at ss on _80773_ (o21ai_0, 28.37 fF against 26.56 fF) after the setup repair sized its load up. The last repair's own extraction did not show it over.
+- A single uninterrupted `make signoff` from a clean checkout of the current flow has not been run (run full_pass_trunk reran its last repair after a pull).
+- A second split round for spines still over 400 fF is on branch clock-split-rounds (commit c629ee5). At the clock stage of run full_pass_trunk's placement it takes the latest spine from 3.452 to 3.379 ns on the estimate; it has not been routed, and the HCLK insertion (3.567 ns) has only 0.033 ns in hand.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
+- The clock nets that drive no register kept 24.0 of their 142.5 mm of wire on met1 and met2 after the ECO's reroute, because the global router's overflow rounds move them there. Putting back the guides of a route without overflow rounds left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets, with its extraction read from a session of its own.
 - Continuous integration took 17.1 minutes in a clean-clone dry run of `.ci/run` at commit acd8ae3 (9 of 9 steps passed, with a sign-off run on the same machine), but global placement alone takes about 15 of them on little more than one core, so the margin is small on a busy machine.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
-- The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 90 spines leave the hub.
+- The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 110 spines leave the hub.
