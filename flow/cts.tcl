@@ -145,12 +145,13 @@ foreach entry $regions {
 # ss drove 450 to 680 fF (hclk_posted_spine_8: 1.056 ns for the spine stage, 1.038 ns of slew
 # into its leaves, 3.778 ns at the latest sink), while the spines under 300 fF took about
 # 0.6 ns and their leaves about 0.47 ns; the balance stages then raised the other spines
-# toward those. So a spine whose net carries more than the limit on the placement estimate
-# is split once: its leaves are halved along the longer side of their spread, and the second
-# half gets a spine of its own, to the leaf nearest that half's centre. A second round was
-# tried and left the far spines near 300 fF, since each half keeps the whole wire from the
-# hub, while every extra spine loads the region's drivers.
-set spine_load_limit 330e-15
+# toward those. So a spine whose net carries more than 330 fF on the placement estimate is
+# split: its leaves are halved along the longer side of their spread, and the second half
+# gets a spine of its own, to the leaf nearest that half's centre. A second round splits
+# only spines still over 400 fF, halves included. In run full_pass_trunk one such half,
+# hclk_posted_spine_12 (425 fF on the estimate, 634 fF extracted), set the HCLK insertion at
+# 3.632 ns, while splitting down to 300 fF everywhere only left the far spines near 300 fF,
+# since each half keeps the whole wire from the hub, and loaded the region drivers.
 proc leaf_sinks {net} {
     set sinks {}
     foreach iterm [net_loads $net] {
@@ -161,50 +162,55 @@ proc leaf_sinks {net} {
 # The estimate leaves an ideal clock's wires out, so the clocks are propagated while the
 # spines are weighed.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set heavy {}
-foreach spine $cell_spines {
-    set net [lindex $spine 3]
-    set load [[get_nets [$net getName]] capacitance [sta::find_scenes ss] max]
-    if {$load > $spine_load_limit && [llength [net_loads $net]] > 1} { lappend heavy [list {*}$spine $load] }
-}
-foreach spine $heavy {
-    lassign $spine region prefix source_net net load
-    set leaves [leaf_sinks $net]
-    set xs [lmap leaf $leaves { lindex $leaf 1 }]
-    set ys [lmap leaf $leaves { lindex $leaf 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -real -index $axis $leaves]
-    set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
-    set index [dict get $spine_count $region]
-    dict incr spine_count $region
-    set new_prefix hclk_${region}_spine_$index
-    lassign [centroid $moved] cx cy
-    set best {}
-    set best_distance Inf
-    foreach leaf $moved {
-        set distance [expr {abs([lindex $leaf 1] - $cx) + abs([lindex $leaf 2] - $cy)}]
-        if {$distance < $best_distance} {
-            set best [lrange $leaf 1 2]
-            set best_distance $distance
+set split_count 0
+foreach spine_load_limit {330e-15 400e-15} {
+    estimate_parasitics -placement
+    set heavy {}
+    foreach spine $cell_spines {
+        set net [lindex $spine 3]
+        set load [[get_nets [$net getName]] capacitance [sta::find_scenes ss] max]
+        if {$load > $spine_load_limit && [llength [net_loads $net]] > 1} { lappend heavy [list {*}$spine $load] }
+    }
+    foreach spine $heavy {
+        lassign $spine region prefix source_net net load
+        set leaves [leaf_sinks $net]
+        set xs [lmap leaf $leaves { lindex $leaf 1 }]
+        set ys [lmap leaf $leaves { lindex $leaf 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -real -index $axis $leaves]
+        set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+        set index [dict get $spine_count $region]
+        dict incr spine_count $region
+        set new_prefix hclk_${region}_spine_$index
+        lassign [centroid $moved] cx cy
+        set best {}
+        set best_distance Inf
+        foreach leaf $moved {
+            set distance [expr {abs([lindex $leaf 1] - $cx) + abs([lindex $leaf 2] - $cy)}]
+            if {$distance < $best_distance} {
+                set best [lrange $leaf 1 2]
+                set best_distance $distance
+            }
         }
+        lassign [clear_of_macros {*}$best] x y
+        set corners [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+        set loads [lmap leaf $moved { [lindex $leaf 0] findITerm A }]
+        lassign [add_clock_chain $new_prefix $repeater $source_net $loads $corners $spine_pitch 0] nets length
+        set leaf_index 0
+        foreach leaf $moved {
+            [lindex $leaf 0] rename ${new_prefix}_leaf_$leaf_index
+            incr leaf_index
+        }
+        lappend taps [list [lindex $nets end] [$block findInst ${new_prefix}_0]]
+        lappend cell_spines [list $region $new_prefix $source_net [lindex $nets end]]
+        incr split_count
+        puts [format "cts: %s %.0f fF, split: %d of its leaves to %s at %.1f %.1f, %.0f um" \
+            $prefix [expr {$load * 1e15}] [llength $moved] $new_prefix $x $y $length]
     }
-    lassign [clear_of_macros {*}$best] x y
-    set corners [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
-    set loads [lmap leaf $moved { [lindex $leaf 0] findITerm A }]
-    lassign [add_clock_chain $new_prefix $repeater $source_net $loads $corners $spine_pitch 0] nets length
-    set leaf_index 0
-    foreach leaf $moved {
-        [lindex $leaf 0] rename ${new_prefix}_leaf_$leaf_index
-        incr leaf_index
-    }
-    lappend taps [list [lindex $nets end] [$block findInst ${new_prefix}_0]]
-    puts [format "cts: %s %.0f fF, split: %d of its leaves to %s at %.1f %.1f, %.0f um" \
-        $prefix [expr {$load * 1e15}] [llength $moved] $new_prefix $x $y $length]
 }
 unset_propagated_clock [all_clocks]
-puts "cts: [llength $heavy] heavy spines split"
+puts "cts: $split_count heavy spines split"
 
 # Region drivers
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
