@@ -20,8 +20,6 @@ foreach corner {ss ff} {
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc constraints/phb_buffer_func.sdc
-unset_case_analysis [get_ports scan_en]
 
 # Parasitics
 # Sign-off's own extraction is read when it is newer than the database, so the repair
@@ -56,6 +54,14 @@ foreach corner {ss ff} {
     puts "eco: $corner parasitics from $path"
     read_spef -corner $corner $path
 }
+
+# Constraints
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks
+# when it is read. Read before the parasitics, it picked another register than sign-off did:
+# on run full_pass_trunk's last database sb_mretry into sb_maddr[19] read -0.03 ns that way and
+# -0.08 ns with the SDC read after them, as sign-off read it.
+read_sdc constraints/phb_buffer_func.sdc
+unset_case_analysis [get_ports scan_en]
 report_tns -max
 report_worst_slack -max
 report_worst_slack -min
