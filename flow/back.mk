@@ -75,15 +75,19 @@ $(BACK_ECO)/repaired.odb: $(FLOW_DIR)/eco.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco.log flow/eco.tcl > /dev/null
 
 $(BACK_ECO)/shift.odb: $(FLOW_DIR)/eco_shift.sha
-	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_shift.log flow/eco_shift.tcl > /dev/null
+	SHIFT_STEP=clock $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_shift_clock.log flow/eco_shift.tcl > /dev/null
+	SHIFT_STEP=hold $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_shift.log flow/eco_shift.tcl > /dev/null
 
 $(BACK_ECO)/final.odb: $(FLOW_DIR)/eco_route.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl > /dev/null
 
-# The last repair reads its parasitics from a session of its own
+# The last repair runs in two rounds, each reading its parasitics from a session of its own
 $(BACK_ECO)/patched.odb: $(FLOW_DIR)/eco_patch.sha
-	PATCH_EXTRACT=1 $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_extract.log flow/eco_patch.tcl > /dev/null
-	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch.log flow/eco_patch.tcl > /dev/null
+	for round in 1 2; do \
+	    PATCH_ROUND=$$round PATCH_EXTRACT=1 $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_extract_$$round.log \
+	        flow/eco_patch.tcl > /dev/null || exit 1; \
+	    PATCH_ROUND=$$round $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_$$round.log flow/eco_patch.tcl > /dev/null || exit 1; \
+	done
 
 $(BACK_ECO)/patched.def: $(BACK_ECO)/patched.odb ;
 

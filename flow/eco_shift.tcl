@@ -2,7 +2,23 @@
 source flow/settings.tcl
 set_thread_count 12
 set eco_dir $out_dir/eco
-read_db $eco_dir/repaired.odb
+
+# Two sessions
+# The port budgets count from the register nearest SCLK's mean arrival, and the SDC picks it
+# once, when it is read. The delay cells on the scan clock below move that mean (3.647 to
+# 4.106 ns at ss in run full_pass_trunk), so a repair in the same session counted the held
+# inputs from a register about 0.46 ns early, where sign-off counts from the new mean, and
+# mended shift hold on the ports by that much more than needed. The first session (step
+# clock) places the delay cells and writes shift_clock.odb; the second (step hold) reads the
+# SDC again on that database and repairs hold.
+set step [expr {[info exists ::env(SHIFT_STEP)] ? $::env(SHIFT_STEP) : ""}]
+if {$step eq "clock"} {
+    read_db $eco_dir/repaired.odb
+} elseif {$step eq "hold"} {
+    read_db $eco_dir/shift_clock.odb
+} else {
+    error "eco: set SHIFT_STEP to clock or hold"
+}
 set block [ord::get_db_block]
 
 # Corners and constraints
@@ -21,26 +37,33 @@ foreach corner {ss ff} {
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc constraints/phb_buffer_shift.sdc
 
 # Parasitics
 # The wires are those of the routing stage, and a net that the functional round cut keeps its
 # old wire, which overstates it. Nets that the functional round or this repair added have
 # no wire, so every net is estimated from the placement first and extraction replaces the
 # estimate where there are wires.
+# The hold step reads the clock step's extraction, since the delay cells add no wire but
+# their own nets, which keep the estimate.
 define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
 foreach corner {ss ff} {
-    extract_parasitics -ext_model_file $rc_rules($corner)
-    write_spef $eco_dir/shift_$corner.spef
+    if {$step eq "clock"} {
+        extract_parasitics -ext_model_file $rc_rules($corner)
+        write_spef $eco_dir/shift_$corner.spef
+    }
     read_spef -corner $corner $eco_dir/shift_$corner.spef
 }
+# The SDC comes after the parasitics, so that its port budgets count from the register that
+# sign-off takes as the mean arrival.
+read_sdc constraints/phb_buffer_shift.sdc
 report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -corner ss -group_path_count 3 -format end
 
-# Cells before this round
+# Cells before this round; the clock step's delay cells are new to it
 foreach inst [$block getInsts] {
+    if {[string match pclk_scan_delay_* [$inst getName]]} continue
     set placed_before([$inst getId]) 1
 }
 
@@ -66,25 +89,56 @@ proc earliest_port_register {pattern} {
     if {$earliest eq ""} { error "eco: no clocked register on the $pattern ports" }
     return $earliest
 }
-set scan_input [get_pins u_clock_reset.pclk_mux.cell/A1]
-if {![llength $scan_input]} { error "eco: no scan input on pclk_mux" }
-set mux_box [[$block findInst u_clock_reset.pclk_mux.cell] getBBox]
-for {set count 0} {$count <= 4} {incr count} {
-    set mean [mean_clock_arrival SCLK ss]
-    set offset [expr {$mean - [earliest_port_register pci_*]}]
-    puts [format "eco: SCLK mean %.3f ns at ss, earliest PCI port register %.3f ns before it, %d delay cells" \
-        $mean $offset $count]
-    if {$offset <= 0.6 || $count == 4} break
-    insert_buffer -load_pins $scan_input -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 \
-        -location [list [expr {[$mux_box xMin] / 1000.0}] [expr {[$mux_box yMin] / 1000.0}]] \
-        -buffer_name pclk_scan_delay_$count -net_name pclk_scan_delay_net_$count
+if {$step eq "clock"} {
+    set scan_input [get_pins u_clock_reset.pclk_mux.cell/A1]
+    if {![llength $scan_input]} { error "eco: no scan input on pclk_mux" }
+    set mux_box [[$block findInst u_clock_reset.pclk_mux.cell] getBBox]
+    for {set count 0} {$count <= 4} {incr count} {
+        set mean [mean_clock_arrival SCLK ss]
+        set offset [expr {$mean - [earliest_port_register pci_*]}]
+        puts [format "eco: SCLK mean %.3f ns at ss, earliest PCI port register %.3f ns before it, %d delay cells" \
+            $mean $offset $count]
+        if {$offset <= 0.6 || $count == 4} break
+        insert_buffer -load_pins $scan_input -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_1 \
+            -location [list [expr {[$mux_box xMin] / 1000.0}] [expr {[$mux_box yMin] / 1000.0}]] \
+            -buffer_name pclk_scan_delay_$count -net_name pclk_scan_delay_net_$count
+    }
+    write_db $eco_dir/shift_clock.odb
+    exit
 }
+set mean [mean_clock_arrival SCLK ss]
+puts [format "eco: SCLK mean %.3f ns at ss, earliest PCI port register %.3f ns before it" \
+    $mean [expr {$mean - [earliest_port_register pci_*]}]]
 
 # Hold repair
 # The margin covers the gap between these wires and sign-off's extraction. A scratch run of
 # the same repair on the third full pass's ECO database closed -0.544 ns to +0.051 ns with
 # 72 buffers.
+# This session sees only the shift mode, whose setup has over 15 ns in hand, so the repair
+# cannot weigh the functional setup of the paths that it delays. It puts its buffer on the
+# first net of the path, and for a port that is the net between the pin and its port buffer,
+# which feeds every path from the port: in run full_pass_trunk a 1.20 ns delay cell there
+# (hold17176, on sb_mretry) mended shift hold into read_retry and cost the functional path into
+# sb_maddr[19] its setup (-0.083 ns at ss). Those nets are held here, so the buffer goes past
+# the port buffer onto the branch whose register needs it.
+set held_port_nets {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    if {![string match sb_* [$bterm getName]] && ![string match pci_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf)[^_]*_[0-9]+$} [$master getName]]} continue
+    $net setDoNotTouch 1
+    lappend held_port_nets $net
+}
+puts "eco: [llength $held_port_nets] input port nets held during hold repair"
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
+foreach net $held_port_nets {
+    $net setDoNotTouch 0
+}
 report_worst_slack -min
 report_worst_slack -max
 report_tns -min
