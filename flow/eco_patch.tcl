@@ -3,7 +3,26 @@
 source flow/settings.tcl
 set_thread_count 12
 set eco_dir $out_dir/eco
-read_db $eco_dir/final.odb
+
+# Rounds
+# The repair reads extracted wires for the nets it leaves alone and the placement estimate for
+# the nets it touches, which are routed only afterwards. In run full_pass_trunk a load sized up
+# by the setup repair put its driver on a re-estimated net within its limit, and the route
+# then came out longer: _80773_ (o21ai_0) at 28.37 fF against 26.56 fF at sign-off. A second
+# round therefore repairs the first round's routed and extracted database, where only what
+# the second round itself touches is estimated. Round 1 reads final.odb and writes
+# patched_1.odb; round 2 reads that and writes patched.odb.
+set patch_round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : ""}]
+if {$patch_round eq "1"} {
+    set patch_in $eco_dir/final.odb
+    set patch_out $eco_dir/patched_1.odb
+} elseif {$patch_round eq "2"} {
+    set patch_in $eco_dir/patched_1.odb
+    set patch_out $eco_dir/patched.odb
+} else {
+    error "eco: set PATCH_ROUND to 1 or 2"
+}
+read_db $patch_in
 set block [ord::get_db_block]
 
 # Parasitics
@@ -14,7 +33,7 @@ if {[info exists ::env(PATCH_EXTRACT)]} {
     define_process_corner -ext_model_index 0 X
     foreach corner {ss ff} {
         extract_parasitics -ext_model_file $rc_rules($corner)
-        write_spef $eco_dir/patch_$corner.spef
+        write_spef $eco_dir/patch_${patch_round}_$corner.spef
     }
     exit
 }
@@ -35,14 +54,29 @@ foreach corner {ss ff} {
 set_routing_layers -signal met1-met5 -clock met3-met5
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
-read_sdc constraints/phb_buffer_func.sdc
-unset_case_analysis [get_ports scan_en]
 
 # New nets keep the placement estimate, as in the first round
 estimate_parasitics -placement
 foreach corner {ss ff} {
-    read_spef -corner $corner $eco_dir/patch_$corner.spef
+    read_spef -corner $corner $eco_dir/patch_${patch_round}_$corner.spef
 }
+
+# The SDC comes after the parasitics, so that the port budgets count from the register that
+# sign-off takes as the mean arrival (see the functional round)
+read_sdc constraints/phb_buffer_func.sdc
+unset_case_analysis [get_ports scan_en]
+
+# Delay cells are the hold buffers of both modes, and this session sees only the functional
+# one: the setup repair may neither take them out nor size them, or shift-mode hold, which
+# sign-off passed by 0.032 ns at ff in run full_pass_trunk, would be lost unseen.
+set held_delay_cells {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_delay_cells $inst
+    }
+}
+puts "eco: [llength $held_delay_cells] delay cells held"
 report_tns -max
 report_worst_slack -max
 report_worst_slack -min
@@ -125,8 +159,8 @@ proc split_slow_nets {round} {
             set y [expr {$y / [llength $loads]}]
         }
         insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_8 \
-            -location [list $x $y] -buffer_name patch_split_${round}_$split \
-            -net_name patch_split_net_${round}_$split
+            -location [list $x $y] -buffer_name patch_split_${::patch_round}_${round}_$split \
+            -net_name patch_split_net_${::patch_round}_${round}_$split
         puts [format "eco: %s split at (%.1f, %.1f) um for %d loads" $name $x $y [llength $loads]]
         incr split
     }
@@ -210,7 +244,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets touched and routed again, [llength $locked] cells held"
 
 # Route the touched nets
-global_route -end_incremental -congestion_report_file $eco_dir/patch_congestion.rpt
+global_route -end_incremental -congestion_report_file $eco_dir/patch_${patch_round}_congestion.rpt
 set kept_nets {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
@@ -218,19 +252,22 @@ foreach net [$block getNets] {
         lappend kept_nets $net
     }
 }
-set route_arguments [list -output_drc $eco_dir/patch_drc.rpt -droute_end_iter 20 -verbose 1]
-set reroute_arguments [list -output_drc $eco_dir/patch_drc.rpt -droute_end_iter 8 -verbose 1]
-detailed_route {*}$route_arguments
+set route_arguments [list -output_drc $eco_dir/patch_${patch_round}_drc.rpt -droute_end_iter 20 -verbose 1]
+set reroute_arguments [list -output_drc $eco_dir/patch_${patch_round}_drc.rpt -droute_end_iter 8 -verbose 1]
+# A round with nothing to repair leaves the route as it is
+if {[dict size $touched]} {
+    detailed_route {*}$route_arguments
+}
 
 # Antennas
 set diode_master sky130_fd_sc_hd__diode_2
 for {set round 1} {$round <= 5} {incr round} {
-    if {![check_antennas -report_file $eco_dir/patch_antennas.rpt]} break
+    if {![check_antennas -report_file $eco_dir/patch_${patch_round}_antennas.rpt]} break
     repair_antennas $diode_master -ratio_margin 10 -allow_congestion
     check_placement
     detailed_route {*}$reroute_arguments
 }
-check_antennas -report_file $eco_dir/patch_antennas.rpt
+check_antennas -report_file $eco_dir/patch_${patch_round}_antennas.rpt
 
 # Fill
 filler_placement {
@@ -242,5 +279,8 @@ check_placement
 foreach net $kept_nets {
     $net setDoNotTouch 1
 }
-write_db $eco_dir/patched.odb
-write_def $eco_dir/patched.def
+foreach inst $held_delay_cells {
+    $inst setDoNotTouch 0
+}
+write_db $patch_out
+write_def [file rootname $patch_out].def
