@@ -299,8 +299,9 @@ regional gate  sdlclkp_4 six                                              in a r
 region driver  clkbuf_16 one for every ten spines of a gate with more     beside its gate, and 8 um south of the hub
                          than four spines, and of the free flops          for the free flops
 spine          clkbuf_16 one for each cluster of cell sinks and each      at the hub
-                         SRAM clock pin, a repeater every 2 mm, and one
-                         more for the far half of a spine over 330 fF
+                         SRAM clock pin, a repeater every 2 mm, one
+                         more for the far half of a spine over 330 fF,
+                         and again for a spine still over 400 fF
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
 balance        clkbuf_4  as many as an early spine needs                  at the hub, ahead of the spine's buffer
