@@ -37,11 +37,11 @@ $(FLOW_DIR)/eco_shift.sha: flow_force $(BACK_ECO)/repaired.odb
 	    constraints/phb_buffer_shift.sdc
 
 $(FLOW_DIR)/eco_route.sha: flow_force $(BACK_ECO)/shift.odb
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl flow/clock_layers.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
 	    $(FLOW_SETTINGS) constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/eco_patch.sha: flow_force $(BACK_ECO)/final.odb
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/clock_layers.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
 	    $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
 
 $(BACK_ECO)/gds.sha: flow_force $(BACK_ECO)/patched.def
@@ -76,7 +76,8 @@ $(BACK_ECO)/repaired.odb: $(FLOW_DIR)/eco.sha
 
 $(BACK_ECO)/shift.odb: $(FLOW_DIR)/eco_shift.sha
 	SHIFT_STEP=clock $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_shift_clock.log flow/eco_shift.tcl > /dev/null
-	SHIFT_STEP=hold $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_shift.log flow/eco_shift.tcl > /dev/null
+	SHIFT_STEP=hold SHIFT_CORNER=ff $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_shift_ff.log flow/eco_shift.tcl > /dev/null
+	SHIFT_STEP=hold SHIFT_CORNER=ss $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_shift_ss.log flow/eco_shift.tcl > /dev/null
 
 $(BACK_ECO)/final.odb: $(FLOW_DIR)/eco_route.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl > /dev/null

@@ -1,6 +1,7 @@
 # Last repair of phb_buffer on the rerouted database: slew, capacitance, hold and the last
 # setup misses on its own extraction, with only the touched nets routed again
 source flow/settings.tcl
+source flow/clock_layers.tcl
 set_thread_count 12
 set eco_dir $out_dir/eco
 
@@ -268,6 +269,28 @@ for {set round 1} {$round <= 5} {incr round} {
     detailed_route {*}$reroute_arguments
 }
 check_antennas -report_file $eco_dir/patch_${patch_round}_antennas.rpt
+
+# Clock nets after the route
+# The global router keeps the clock nets that drive no register on met3 to met5 only until its
+# overflow rounds, which may move them to met1 and met2: in run full_pass_split the reroute
+# left 1,166 of hclk_tags_spine_23's 1,592 um there, whose wire then took 0.491 ns at ss and
+# set the HCLK insertion (3.680 ns). Taking the wires of the 73 clock nets with over 50 um on
+# met1 and met2 off and routing them again here, on that run's rerouted database, left that
+# net at 1,162 um and the total at 20.0 of 145.9 mm, so it was not kept. Their lengths are
+# reported for the run record.
+set lower_total 0.0
+set clock_total 0.0
+set worst {}
+foreach row [clock_net_layers $block] {
+    lassign $row net lower total
+    set lower_total [expr {$lower_total + $lower}]
+    set clock_total [expr {$clock_total + $total}]
+    lappend worst [list [$net getName] $lower $total]
+}
+puts [format "eco: clock nets that drive no register: %.1f of %.1f um on met1 and met2" $lower_total $clock_total]
+foreach row [lrange [lsort -real -decreasing -index 1 $worst] 0 4] {
+    puts [format "eco:   %-40s %8.1f of %8.1f" {*}$row]
+}
 
 # Fill
 filler_placement {

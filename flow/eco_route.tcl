@@ -26,40 +26,8 @@ read_sdc constraints/phb_buffer_func.sdc
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 
-# Clock nets
-# Every net from a clock port through buffers, inverters, gates and muxes down to the
-# register and macro clock pins, found in the database, so that their layers can be
-# reported after routing.
-proc clock_nets {block ports} {
-    set seen [dict create]
-    set queue {}
-    foreach name $ports {
-        set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} { error "eco: no port $name" }
-        lappend queue [$bterm getNet]
-    }
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            set pin [[$iterm getMTerm] getName]
-            # Registers, latches and macros end the tree; scan and reset pins are not clock
-            if {![regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf|dlclkp|sdlclkp|mux2)} [$master getName]]} continue
-            if {[regexp {__(dlclkp|sdlclkp)} [$master getName]] && $pin ne "CLK"} continue
-            if {[regexp {__mux2} [$master getName]] && $pin eq "S"} continue
-            foreach out [[$iterm getInst] getITerms] {
-                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                    lappend queue [$out getNet]
-                }
-            }
-        }
-    }
-    return [dict values $seen]
-}
+# Clock nets and their layers
+source flow/clock_layers.tcl
 
 # NPC spacing between abutting cells
 source flow/npc_spacing.tcl
@@ -120,32 +88,6 @@ check_antennas -report_file $eco_dir/antennas.rpt
 # The router keeps only the clock nets that drive no register on met3 to met5, and may still
 # detour them onto met1 and met2 where the channels are full. Their routed length on each
 # layer is reported for the run record.
-proc wire_layers {net} {
-    set lengths [dict create]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return $lengths }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set layer ""
-    set last ""
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-            set layer [[$decoder getLayer] getName]
-            set last ""
-        } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-            set layer [[$decoder getLayer] getName]
-        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [$decoder getPoint]
-            if {$last ne ""} {
-                set length [expr {(abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])) / 1000.0}]
-                if {![dict exists $lengths $layer]} { dict set lengths $layer 0.0 }
-                dict set lengths $layer [expr {[dict get $lengths $layer] + $length}]
-            }
-            set last $point
-        }
-    }
-    return $lengths
-}
 set layer_report {}
 set layer_totals [dict create]
 foreach net [clock_nets $block {hclk pclk sclk}] {

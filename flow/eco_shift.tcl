@@ -3,21 +3,35 @@ source flow/settings.tcl
 set_thread_count 12
 set eco_dir $out_dir/eco
 
-# Two sessions
+# Sessions
 # The port budgets count from the register nearest SCLK's mean arrival, and the SDC picks it
 # once, when it is read. The delay cells on the scan clock below move that mean (3.647 to
 # 4.106 ns at ss in run full_pass_trunk), so a repair in the same session counted the held
 # inputs from a register about 0.46 ns early, where sign-off counts from the new mean, and
 # mended shift hold on the ports by that much more than needed. The first session (step
-# clock) places the delay cells and writes shift_clock.odb; the second (step hold) reads the
-# SDC again on that database and repairs hold.
+# clock) places the delay cells and writes shift_clock.odb; the hold repair then reads the
+# SDC again on that database.
+# Sign-off times one corner at a time and so takes the register nearest the mean at that
+# corner, while a session with both corners takes the one nearest at both, which at ff stood
+# about 0.08 ns off sign-off's: in run full_pass_split the repair left pci_oc_data[3] into
+# oc_data[3] at its 0.05 ns margin and sign-off read -0.030 ns at ff. Hold is therefore
+# repaired in a session for each corner (step hold, SHIFT_CORNER ff, then ss), ff first,
+# since that is where shift hold binds; a delay cell only adds hold at the other corner.
 set step [expr {[info exists ::env(SHIFT_STEP)] ? $::env(SHIFT_STEP) : ""}]
+set hold_corner [expr {[info exists ::env(SHIFT_CORNER)] ? $::env(SHIFT_CORNER) : ""}]
 if {$step eq "clock"} {
+    set corners {ss ff}
     read_db $eco_dir/repaired.odb
-} elseif {$step eq "hold"} {
+} elseif {$step eq "hold" && $hold_corner eq "ff"} {
+    set corners ff
     read_db $eco_dir/shift_clock.odb
+    set hold_out $eco_dir/shift_hold_ff.odb
+} elseif {$step eq "hold" && $hold_corner eq "ss"} {
+    set corners ss
+    read_db $eco_dir/shift_hold_ff.odb
+    set hold_out $eco_dir/shift.odb
 } else {
-    error "eco: set SHIFT_STEP to clock or hold"
+    error "eco: set SHIFT_STEP to clock, or to hold with SHIFT_CORNER ff or ss"
 }
 set block [ord::get_db_block]
 
@@ -26,8 +40,8 @@ set block [ord::get_db_block]
 # then missed hold by up to 0.544 ns at ss on the FIFO Gray pointers into their synchronizers
 # and by 0.053 ns at pci_in_stop (run full_pass_channels). One SDC mode holds per session,
 # so this round has its own.
-define_corners ss ff
-foreach corner {ss ff} {
+define_corners {*}$corners
+foreach corner $corners {
     read_liberty -corner $corner $cell_liberty($corner)
     foreach lib $sram_libs {
         read_liberty -corner $corner $lib
@@ -47,7 +61,7 @@ set ::clock_tree_built 1
 # their own nets, which keep the estimate.
 define_process_corner -ext_model_index 0 X
 estimate_parasitics -placement
-foreach corner {ss ff} {
+foreach corner $corners {
     if {$step eq "clock"} {
         extract_parasitics -ext_model_file $rc_rules($corner)
         write_spef $eco_dir/shift_$corner.spef
@@ -59,7 +73,7 @@ foreach corner {ss ff} {
 read_sdc constraints/phb_buffer_shift.sdc
 report_worst_slack -min
 report_tns -min
-report_checks -path_delay min -corner ss -group_path_count 3 -format end
+report_checks -path_delay min -corner [lindex $corners 0] -group_path_count 3 -format end
 
 # Cells before this round; the clock step's delay cells are new to it
 foreach inst [$block getInsts] {
@@ -74,15 +88,15 @@ foreach inst [$block getInsts] {
 # 40 ns period) in run full_pass_hub. Delay cells on pclk_mux's scan input, which only this
 # mode uses, move the PCLK tree toward the mean until the earliest PCI port register is
 # within 0.6 ns of it at ss.
-proc earliest_port_register {pattern} {
+proc earliest_port_register {pattern corner} {
     set earliest ""
     foreach inst [port_registers $pattern] {
         foreach iterm [$inst getITerms] {
             if {![$iterm isClocked]} continue
             set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-            if {![dict exists $times SCLK ss]} continue
-            set arrival [sta::time_sta_ui [dict get $times SCLK ss]]
+            if {![dict exists $times SCLK $corner]} continue
+            set arrival [sta::time_sta_ui [dict get $times SCLK $corner]]
             if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
         }
     }
@@ -95,7 +109,7 @@ if {$step eq "clock"} {
     set mux_box [[$block findInst u_clock_reset.pclk_mux.cell] getBBox]
     for {set count 0} {$count <= 4} {incr count} {
         set mean [mean_clock_arrival SCLK ss]
-        set offset [expr {$mean - [earliest_port_register pci_*]}]
+        set offset [expr {$mean - [earliest_port_register pci_* ss]}]
         puts [format "eco: SCLK mean %.3f ns at ss, earliest PCI port register %.3f ns before it, %d delay cells" \
             $mean $offset $count]
         if {$offset <= 0.6 || $count == 4} break
@@ -106,9 +120,9 @@ if {$step eq "clock"} {
     write_db $eco_dir/shift_clock.odb
     exit
 }
-set mean [mean_clock_arrival SCLK ss]
-puts [format "eco: SCLK mean %.3f ns at ss, earliest PCI port register %.3f ns before it" \
-    $mean [expr {$mean - [earliest_port_register pci_*]}]]
+set mean [mean_clock_arrival SCLK $hold_corner]
+puts [format "eco: SCLK mean %.3f ns at %s, earliest PCI port register %.3f ns before it" \
+    $mean $hold_corner [expr {$mean - [earliest_port_register pci_* $hold_corner]}]]
 
 # Hold repair
 # The margin covers the gap between these wires and sign-off's extraction. A scratch run of
@@ -156,4 +170,4 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-write_db $eco_dir/shift.odb
+write_db $hold_out
