@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_trunk, commit 0f99d2c) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_split, commit c48f183) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +315,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 587,277 um2
      - Inverting HCLK trunk, heavy spines split, inverter-driven SRAM pins. 26 groups passed; slack (one endpoint behind a shift-mode hold buffer) and electrical (one o21ai_0 at 28.37 fF) failed. Every project check passed: HCLK 3.567 / 0.504 ns at ss, SRAM pin slew worst 0.0500 ns. The last repair reran after a pull.
+   * - full_pass_split
+     - 2026-12-23
+     - c48f183
+     - sign-off (SIGNOFF FAIL)
+     - +0.303 ns
+     - 0.00 ns
+     - -0.030 ns (shift)
+     - 0 gcells
+     - 0
+     - 586,241 um2
+     - One uninterrupted make signoff from an empty folder. Second spine split round; ECO sessions read the SDC after the parasitics; last repair in two rounds. Setup and electrical passed; hold in shift at ff missed on four PCI inputs (-0.030 ns). Clock report failed: HCLK 3.680 / 0.668 ns at ss, set by a spine that the reroute put on met1 and met2.

@@ -2,49 +2,49 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/full_pass_trunk_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_trunk: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
+<img src="runs/full_pass_split_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_split: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **not signed off**. The figures of record are those of run full_pass_trunk (run record `runs/full_pass_trunk.rst`): a clean clone built from an empty folder at commit 4a3d992 by `make signoff SIGNOFF_FLAGS=--record`, whose sign-off failed on two nets that the last repair had touched. The last repair was then changed (commit 0f99d2c), the clone pulled and `make signoff SIGNOFF_FLAGS=--record` run again in the same build, which reran the last repair, GDS, views, sign-off and the project's checks. Its verdict was SIGNOFF FAIL: 26 groups passed, among them hold in both modes at ss, tt and ff, clocks, antenna, DRC, LVS and IR drop, and two failed on one item each. Setup at ss misses by 0.083 ns on one endpoint (sb_mretry into sb_maddr[19], behind a 1.20 ns hold buffer that the shift-mode ECO put on the port net), and one o21ai_0 drives 28.37 fF against its 26.56 fF limit. Both stand in `signoff/pending`. Every project check passed on the same database, the clock report (HCLK insertion 3.567 ns and skew 0.504 ns at ss) and the routed SRAM pin slew (worst 0.0500 ns) among them. A single uninterrupted `make signoff` from a clean checkout of the current flow has not been run.
+The design is **not signed off**. The figures of record are those of run full_pass_split (run record `runs/full_pass_split.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit c48f183. Its verdict was SIGNOFF FAIL: 26 groups passed, among them setup in both modes at ss, tt and ff (+0.303 ns at ss), electrical, clocks, antenna, DRC, LVS and IR drop. Slack failed on one item, hold in the shift mode at ff (-0.030 ns on four PCI inputs of the outbound completion), and slack and electrical also failed on pending rows that nothing failed under any more, which this commit's `signoff/pending` no longer holds. Every project check passed but the clock report: HCLK insertion 3.680 ns and skew 0.668 ns at ss against 3.6 ns and 0.6 ns, set by a spine that the ECO's reroute left mostly on met1 and met2. Both misses stand in `signoff/pending` with their causes. The shift-mode hold repair has since been split into a session for each corner (commit ffaedc3), which has not run through a full pass.
 
-This pass changed these against run full_pass_ports:
+This pass changed these against run full_pass_trunk:
 
-- The SRAM address and mask pins are driven by an inv_12 beside the pin, fed by a bufinv_8, in place of a buf_12 behind a buf_4. A buffer's output stage rose too slowly into the pin and its routed stub (33 of 130 pins over 0.06 ns before, none now).
-- The HCLK trunk is driven by a clkinv_16 behind a clkinv_8 at the mux in place of one clkbuf_16 (0.566 ns for the two against 0.726 ns, and 0.48 ns of slew at the gates against 0.65 ns).
-- Spines over 330 fF on the placement estimate are split once, and the region drivers are added after the split. Every clock buffer and inverter is fixed once the trees are balanced.
-- The last repair keeps 0.15 ns of setup in hand, repairs setup again after hold, then slew and capacitance, then hold without giving up setup.
+- A second round of the clock stage splits any spine still over 400 fF on the estimate.
+- Every ECO session reads its SDC after its parasitics, so the port budgets count from the same register as sign-off's (sb_mretry into sb_maddr[19] read -0.03 ns with the SDC read first and -0.0831 ns, sign-off's figure, with it read last).
+- The shift-mode hold ECO places its scan-clock delay cells in one session and repairs hold in another, and holds the input port nets meanwhile, so its delay cells go onto the branch that needs them instead of ahead of the port buffer.
+- The last repair runs in two rounds, the second on the first's routed and extracted database, and the functional setup repair may not take out or size the delay cells.
 
 Each remaining miss is in `signoff/pending` with its figure and cause, and under Open items. The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Release 1.0
 
-Release 1.0 predates run full_pass_trunk. It is the closing build of run full_pass_ports, whose sign-off step ran at commit a8efa8c. `signoff run signoff/phb_buffer.toml --release` on that build gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (the lock is not applicable in a clone outside the project's folder). The hand-off views under `build/flow/views_out/` come from the same patched database and passed `make views-check`. The release goes out from the best routed database but the design is **not signed off**, since two targets that the project's own scripts measure are still missed after several attempts: HCLK insertion and skew at ss (3.823 ns and 0.617 ns against 3.6 ns and 0.6 ns, four trees tried) and the SRAM address and mask pin slew (33 of 130 pins over 0.06 ns, worst 0.0657 ns). Both stay in `signoff/pending` with their causes.
+Release 1.0 predates run full_pass_trunk. It is the closing build of run full_pass_ports, whose sign-off step ran at commit a8efa8c. `signoff run signoff/phb_buffer.toml --release` on that build gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (the lock is not applicable in a clone outside the project's folder). The hand-off views under `build/flow/views_out/` come from the same patched database and passed `make views-check`. The release goes out from the best routed database but the design is **not signed off**, since two targets that the project's own scripts measure are still missed after several attempts: HCLK insertion and skew at ss (3.823 ns and 0.617 ns against 3.6 ns and 0.6 ns, four trees tried) and the SRAM address and mask pin slew (33 of 130 pins over 0.06 ns, worst 0.0657 ns). Both were in `signoff/pending` at that release; the SRAM pin slew has been met since run full_pass_trunk.
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_trunk (sign-off at commit 0f99d2c) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_split (commit c48f183) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | -0.083 ns on one endpoint (sb_mretry to u_sysbus_port.sb_maddr[19]), miss; shift mode +15.267 ns | full_pass_trunk, 0f99d2c |
-| Setup at tt and ff | as above | +3.162 ns at tt, +4.026 ns at ff (functional); shift +17.076 and +17.836 ns | full_pass_trunk, 0f99d2c |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.363 / +0.125 / +0.050 ns at ss / tt / ff; shift +0.298 / +0.100 / +0.032 ns | full_pass_trunk, 0f99d2c |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | one pin over at ss in both modes: _80773_/Y (o21ai_0) 28.37 fF against 26.56 fF and 1.563 ns against 1.491 ns, miss | full_pass_trunk, 0f99d2c |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.567 ns at ss and 1.279 ns at ff, skew 0.504 ns and 0.191 ns | full_pass_trunk, 0f99d2c (scripts/clock_report.tcl on sign-off's SPEF) |
-| Regional gate arrivals | within 0.3 ns | spread 0.006 ns at ss, 0.004 ns at ff | as above |
-| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.401 ns at ss and 0.879 ns at ff, skew 0.299 and 0.110 ns | as above |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.301 ns) | full_pass_trunk, 0f99d2c |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 104 ps | full_pass_trunk, 0f99d2c |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_trunk, 0f99d2c (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0500 ns at ss (0.0323 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_trunk, 0f99d2c (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_trunk, 0f99d2c |
-| Power on the workload run | none | 79.73 mW at ss | full_pass_trunk, 0f99d2c |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_trunk, 0f99d2c |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_trunk, 0f99d2c |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_trunk, 0f99d2c |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_trunk, 0f99d2c (scripts/scan_shift.sh) |
-| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_trunk, 0f99d2c (scripts/four_state_reset.sh) |
-| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.74% final with 1.02% more in decap | full_pass_trunk, 0f99d2c (scripts/check_floorplan.tcl) |
-| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (587,277 um2 of standard cells after routing) | full_pass_trunk, 0f99d2c |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.303 ns (sb_mack to u_sysbus_port.sb_maddr[12]); shift mode +15.571 ns | full_pass_split, c48f183 |
+| Setup at tt and ff | as above | +3.321 ns at tt, +4.125 ns at ff (functional); shift +17.244 and +17.939 ns | full_pass_split, c48f183 |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.405 / +0.151 / +0.066 ns at ss / tt / ff; shift +0.301 / +0.031 / -0.030 ns, miss at ff on pci_oc_data[3] into u_pci_port.oc_data[3] (four endpoints) | full_pass_split, c48f183 |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_split, c48f183 |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.680 ns at ss and 1.322 ns at ff, skew 0.668 ns and 0.244 ns, miss at ss (latest sink on hclk_tags_spine_23, 1,166 of its 1,592 um of spine wire on met1 and met2) | full_pass_split, c48f183 (scripts/clock_report.tcl on sign-off's SPEF) |
+| Regional gate arrivals | within 0.3 ns | spread 0.003 ns at ss, 0.002 ns at ff | as above |
+| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.442 ns at ss and 0.893 ns at ff, skew 0.302 and 0.110 ns | as above |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.260 ns on HCLK at ss, 0.365 ns on SCLK in shift) | full_pass_split, c48f183 |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 103 ps | full_pass_split, c48f183 |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_split, c48f183 (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0512 ns at ss (0.0330 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_split, c48f183 (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_split, c48f183 |
+| Power on the workload run | none | 79.84 mW at ss | full_pass_split, c48f183 |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_split, c48f183 |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_split, c48f183 |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_split, c48f183 |
+| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_split, c48f183 (scripts/scan_shift.sh) |
+| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_split, c48f183 (scripts/four_state_reset.sh) |
+| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.71% final with 1.02% more in decap | full_pass_split, c48f183 (scripts/check_floorplan.tcl) |
+| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (586,241 um2 of standard cells after routing) | full_pass_split, c48f183 |
 
 ## Building and testing
 
@@ -64,7 +64,7 @@ Other targets:
 | `make model` | the two Murphi protocol models (needs the `rumur` package) |
 | `make bench` | the testbench through signoff |
 | `make proofs` | the induction proof that no prefetch slot is launched while marked dropped (`tests/cases/drop_clear_at_launch.sh`), and its failure on a variant whose retry leaves the mark set |
-| `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold with the scan-clock delay, reroute, and the last repair on the rerouted database, which writes `build/flow/eco/patched.odb`) |
+| `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold with the scan-clock delay in a session of its own and hold repaired at ff and then at ss, reroute, and the last repair on the rerouted database in two rounds, which writes `build/flow/eco/patched.odb`) |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, then `signoff run signoff/phb_buffer.toml` with every group and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `make clock-report`, `make utilization` | scan shift through every chain, clock insertion, skew, gate arrivals and gated share at ss and ff, and final utilization, on the patched ECO database |
 | `make macro-slew`, `make macro-slew-routed` | SRAM address and mask pin slews on the placed database, and on the patched ECO database with sign-off's ss extraction (the figure of record) |
@@ -123,13 +123,12 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Setup at ss: -0.083 ns on sb_mretry into sb_maddr[19] (run full_pass_trunk). The shift-mode ECO repairs hold with the shift constraints alone and put a dlygate4sd3_1 (1.20 ns) on the port net, which every branch of sb_mretry then carries in the functional mode. The hold repair in shift needs to see functional setup, or to place its delay on the short branch only.
-- Capacitance and slew at ss on _80773_ (o21ai_0, 28.37 fF against 26.56 fF) after the setup repair sized its load up. The last repair's own extraction did not show it over.
-- A single uninterrupted `make signoff` from a clean checkout of the current flow has not been run (run full_pass_trunk reran its last repair after a pull).
-- A second split round for spines still over 400 fF is on branch clock-split-rounds (commit c629ee5). At the clock stage of run full_pass_trunk's placement it takes the latest spine from 3.452 to 3.379 ns on the estimate; it has not been routed, and the HCLK insertion (3.567 ns) has only 0.033 ns in hand.
+- Hold in the shift mode at ff: -0.030 ns on pci_oc_data[3], [2], [4] and [28] into u_pci_port.oc_data (run full_pass_split). The repair session held both corners, so it counted the port budgets from another register than sign-off does at ff. The repair now runs in a session for each corner (commit ffaedc3); on that run's database the ff session found 54 endpoints to mend, but the change has not run through a full pass.
+- HCLK insertion and skew at ss: 3.680 ns and 0.668 ns (run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 of 146 mm in both routes of that run, and which spines they hit decides the latest sink; there it was hclk_tags_spine_23 (0.491 ns of wire at ss). Routing those nets again in the last repair left them where they were. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. A repeater at the middle of a long spine, or the plan's double-width rule on the spines, would make the spines less sensitive to their layers; neither has been tried.
+- A single uninterrupted `make signoff` that passes both sign-off and every project check has not been run.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
-- The clock nets that drive no register kept 24.0 of their 142.5 mm of wire on met1 and met2 after the ECO's reroute, because the global router's overflow rounds move them there. Putting back the guides of a route without overflow rounds left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
-- The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets, with its extraction read from a session of its own.
+- Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
+- The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in two rounds, each with its extraction read from a session of its own.
 - Continuous integration took 17.1 minutes in a clean-clone dry run of `.ci/run` at commit acd8ae3 (9 of 9 steps passed, with a sign-off run on the same machine), but global placement alone takes about 15 of them on little more than one core, so the margin is small on a busy machine.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 110 spines leave the hub.
