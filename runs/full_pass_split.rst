@@ -138,4 +138,14 @@ After this run
   run's rerouted database. The incremental global route put them back: hclk_tags_spine_23
   kept 1,162 of its 1,592 um on met1 and met2, and the clock nets 20.0 of 145.9 mm. The
   change was not kept; the last repair reports those lengths after its route.
+- Where the lower-layer wire lies, read from the patched database's wires: the three latest
+  spines all climb the centre gap between posted_data_hi and prefetch_data_lo (x = 1,140 to
+  1,215 um) on met2, 380 to 413 um each, and two of them then run west on met1 along the
+  macro row's top edge (y = 1,526 um), 476 and 507 um. In a route without overflow rounds
+  (the ECO reroute's first global route, run on this run's shift-mode database) 48 of the 204
+  clock nets that drive no register had congested guides, among them every tags spine from
+  9 to 25. The spines that serve the north band all leave the hub through the centre gap,
+  where met4 is the only vertical clock layer; that gap's met4 capacity, not the spines'
+  load, is what the HCLK insertion now rests on. Putting back the first route's guides for
+  the other 156 nets would not have moved hclk_tags_spine_23, so it was not kept.
 
