@@ -144,8 +144,9 @@ After this run
   macro row's top edge (y = 1,526 um), 476 and 507 um. In a route without overflow rounds
   (the ECO reroute's first global route, run on this run's shift-mode database) 48 of the 204
   clock nets that drive no register had congested guides, among them every tags spine from
-  9 to 25. The spines that serve the north band all leave the hub through the centre gap,
-  where met4 is the only vertical clock layer; that gap's met4 capacity, not the spines'
-  load, is what the HCLK insertion now rests on. Putting back the first route's guides for
+  9 to 25. The spines that serve the north band start at the hub, just below the centre
+  gap, and met4 is the only vertical layer of the clock range there; by this reading the
+  gap's met4 capacity, more than the spines' load, is what the HCLK insertion now rests on
+  (the routes of the other north spines were not read one by one). Putting back the first route's guides for
   the other 156 nets would not have moved hclk_tags_spine_23, so it was not kept.
 

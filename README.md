@@ -124,7 +124,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 ## Open items
 
 - Hold in the shift mode at ff: -0.030 ns on pci_oc_data[3], [2], [4] and [28] into u_pci_port.oc_data (run full_pass_split). The repair session held both corners, so it counted the port budgets from another register than sign-off does at ff. The repair now runs in a session for each corner (commit ffaedc3); on that run's database the ff session found 54 endpoints to mend, but the change has not run through a full pass.
-- HCLK insertion and skew at ss: 3.680 ns and 0.668 ns (run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 of 146 mm in both routes of that run, and which spines they hit decides the latest sink; there it was hclk_tags_spine_23 (0.491 ns of wire at ss). Routing those nets again in the last repair left them where they were. The three latest spines climb the centre gap of the upper row on met2 (380 to 413 um each), where met4 is the only vertical clock layer and every spine to the north band passes, and two then run on met1 along the macro row's top edge. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. Fewer nets through that gap (region drivers for the north regions beyond it, or spines spread over the other gaps) is the next change to the tree; it has not been tried.
+- HCLK insertion and skew at ss: 3.680 ns and 0.668 ns (run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 of 146 mm in both routes of that run, and which spines they hit decides the latest sink; there it was hclk_tags_spine_23 (0.491 ns of wire at ss). Routing those nets again in the last repair left them where they were. The three latest spines climb the centre gap of the upper row on met2 (380 to 413 um each), where met4 is the only vertical layer of the clock range and which the hub stands below, and two then run on met1 along the macro row's top edge. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. Fewer nets through that gap (region drivers for the north regions beyond it, or spines spread over the other gaps) is the next change to the tree; it has not been tried.
 - A single uninterrupted `make signoff` that passes both sign-off and every project check has not been run.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
