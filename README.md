@@ -2,16 +2,17 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/full_pass_split_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_split: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
+<img src="runs/full_pass_corners_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_corners: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **not signed off**. The figures of record are those of run full_pass_split (run record `runs/full_pass_split.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit c48f183. Its verdict was SIGNOFF FAIL: 26 groups passed, among them setup in both modes at ss, tt and ff (+0.303 ns at ss), electrical, clocks, antenna, DRC, LVS and IR drop. Slack failed on one item, hold in the shift mode at ff (-0.030 ns on four PCI inputs of the outbound completion), and slack and electrical also failed on pending rows that nothing failed under any more, which this commit's `signoff/pending` no longer holds. Every project check passed but the clock report: HCLK insertion 3.680 ns and skew 0.668 ns at ss against 3.6 ns and 0.6 ns, set by a spine that the ECO's reroute left mostly on met1 and met2. Both misses stand in `signoff/pending` with their causes. The shift-mode hold repair has since been split into a session for each corner (commit ffaedc3), which has not run through a full pass.
+The design is **not signed off**. The figures of record are those of run full_pass_corners (run record `runs/full_pass_corners.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit ffaedc3, the flow as it stands. Its verdict was SIGNOFF FAIL: 26 groups passed, among them setup in both modes at ss, tt and ff (+0.223 ns at ss), electrical, clocks, antenna, DRC, LVS and IR drop. Slack failed on one item, hold in the shift mode at ff (-0.025 ns on four PCI inputs of the outbound completion), and slack and electrical also failed on pending rows left from run full_pass_trunk, which the clone still held and which `signoff/pending` no longer holds. Every project check passed but the clock report: HCLK insertion 3.684 ns and skew 0.653 ns at ss against 3.6 ns and 0.6 ns, set by a spine that the ECO's reroute left mostly on met1 and met2. Both misses stand in `signoff/pending` with their causes. Run full_pass_split (commit c48f183) came out the same way, with -0.030 ns and 3.680 ns.
 
-This pass changed these against run full_pass_trunk:
+Runs full_pass_split and full_pass_corners changed these against run full_pass_trunk:
 
 - A second round of the clock stage splits any spine still over 400 fF on the estimate.
 - Every ECO session reads its SDC after its parasitics, so the port budgets count from the same register as sign-off's (sb_mretry into sb_maddr[19] read -0.03 ns with the SDC read first and -0.0831 ns, sign-off's figure, with it read last).
 - The shift-mode hold ECO places its scan-clock delay cells in one session and repairs hold in another, and holds the input port nets meanwhile, so its delay cells go onto the branch that needs them instead of ahead of the port buffer.
 - The last repair runs in two rounds, the second on the first's routed and extracted database, and the functional setup repair may not take out or size the delay cells.
+- The shift-mode hold repair runs in a session for each corner, ff and then ss (run full_pass_corners only).
 
 Each remaining miss is in `signoff/pending` with its figure and cause, and under Open items. The design is one flat level, so its sign-off timing is the flat timing.
 
@@ -21,30 +22,30 @@ Release 1.0 predates run full_pass_trunk. It is the closing build of run full_pa
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_split (commit c48f183) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_corners (commit ffaedc3) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.303 ns (sb_mack to u_sysbus_port.sb_maddr[12]); shift mode +15.571 ns | full_pass_split, c48f183 |
-| Setup at tt and ff | as above | +3.321 ns at tt, +4.125 ns at ff (functional); shift +17.244 and +17.939 ns | full_pass_split, c48f183 |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.405 / +0.151 / +0.066 ns at ss / tt / ff; shift +0.301 / +0.031 / -0.030 ns, miss at ff on pci_oc_data[3] into u_pci_port.oc_data[3] (four endpoints) | full_pass_split, c48f183 |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_split, c48f183 |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.680 ns at ss and 1.322 ns at ff, skew 0.668 ns and 0.244 ns, miss at ss (latest sink on hclk_tags_spine_23, 1,166 of its 1,592 um of spine wire on met1 and met2) | full_pass_split, c48f183 (scripts/clock_report.tcl on sign-off's SPEF) |
-| Regional gate arrivals | within 0.3 ns | spread 0.003 ns at ss, 0.002 ns at ff | as above |
-| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.442 ns at ss and 0.893 ns at ff, skew 0.302 and 0.110 ns | as above |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.260 ns on HCLK at ss, 0.365 ns on SCLK in shift) | full_pass_split, c48f183 |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 103 ps | full_pass_split, c48f183 |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_split, c48f183 (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0512 ns at ss (0.0330 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_split, c48f183 (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_split, c48f183 |
-| Power on the workload run | none | 79.84 mW at ss | full_pass_split, c48f183 |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_split, c48f183 |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_split, c48f183 |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_split, c48f183 |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_split, c48f183 (scripts/scan_shift.sh) |
-| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_split, c48f183 (scripts/four_state_reset.sh) |
-| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.71% final with 1.02% more in decap | full_pass_split, c48f183 (scripts/check_floorplan.tcl) |
-| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (586,241 um2 of standard cells after routing) | full_pass_split, c48f183 |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.223 ns (into the gate_byte_enables enable); shift mode +15.310 ns | full_pass_corners, ffaedc3 |
+| Setup at tt and ff | as above | +3.216 ns at tt, +4.052 ns at ff (functional); shift +17.112 and +17.865 ns | full_pass_corners, ffaedc3 |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.349 / +0.125 / +0.052 ns at ss / tt / ff; shift +0.282 / +0.042 / -0.025 ns, miss at ff on pci_oc_data[3] into u_pci_port.oc_data[3] (four endpoints) | full_pass_corners, ffaedc3 |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_corners, ffaedc3 |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.684 ns at ss and 1.322 ns at ff, skew 0.653 ns and 0.236 ns, miss at ss (latest sink on hclk_tags_spine_23, 1,166 of its 1,592 um of spine wire on met1 and met2) | full_pass_corners, ffaedc3 (scripts/clock_report.tcl on sign-off's SPEF) |
+| Regional gate arrivals | within 0.3 ns | spread 0.009 ns at ss, 0.006 ns at ff | as above |
+| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.425 ns at ss and 0.888 ns at ff, skew 0.303 and 0.111 ns | as above |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.267 ns on HCLK at ss, 0.363 ns on SCLK in shift) | full_pass_corners, ffaedc3 |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | full_pass_corners, ffaedc3 |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_corners, ffaedc3 (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0507 ns at ss (0.0328 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_corners, ffaedc3 (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_corners, ffaedc3 |
+| Power on the workload run | none | 79.85 mW at ss | full_pass_corners, ffaedc3 |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_corners, ffaedc3 |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_corners, ffaedc3 |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_corners, ffaedc3 |
+| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_corners, ffaedc3 (scripts/scan_shift.sh) |
+| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_corners, ffaedc3 (scripts/four_state_reset.sh) |
+| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.72% final with 1.02% more in decap | full_pass_corners, ffaedc3 (scripts/check_floorplan.tcl) |
+| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (586,715 um2 of standard cells after routing) | full_pass_corners, ffaedc3 |
 
 ## Building and testing
 
@@ -123,8 +124,8 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Hold in the shift mode at ff: -0.030 ns on pci_oc_data[3], [2], [4] and [28] into u_pci_port.oc_data (run full_pass_split). The repair session held both corners, so it counted the port budgets from another register than sign-off does at ff. The repair now runs in a session for each corner (commit ffaedc3); on that run's database the ff session found 54 endpoints to mend, but the change has not run through a full pass.
-- HCLK insertion and skew at ss: 3.680 ns and 0.668 ns (run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 of 146 mm in both routes of that run, and which spines they hit decides the latest sink; there it was hclk_tags_spine_23 (0.491 ns of wire at ss). Routing those nets again in the last repair left them where they were. The three latest spines climb the centre gap of the upper row on met2 (380 to 413 um each), where met4 is the only vertical layer of the clock range and which the hub stands below, and two then run on met1 along the macro row's top edge. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. Fewer nets through that gap (region drivers for the north regions beyond it, or spines spread over the other gaps) is the next change to the tree; it has not been tried.
+- Hold in the shift mode at ff: -0.025 ns on pci_oc_data[3], [2], [4] and [28] into u_pci_port.oc_data (run full_pass_corners; -0.030 ns in run full_pass_split). Repairing shift hold one corner at a time, as sign-off counts, did not close it: the ff session read these paths at or above its 0.05 ns margin on the routing stage's wires, and sign-off reads them after the ECO reroute and the last repair, which repairs the functional mode only. Shift hold needs a repair on the final wires, or more margin on the port paths in the shift-mode ECO.
+- HCLK insertion and skew at ss: 3.684 ns and 0.653 ns (run full_pass_corners; 3.680 and 0.668 ns in run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 to 22 of 146 mm after every route of those runs, and which spines they hit decides the latest sink; in both runs it was hclk_tags_spine_23 (0.491 ns of wire at ss in run full_pass_split). Routing those nets again in the last repair left them where they were. In run full_pass_split the three latest spines climb the centre gap of the upper row on met2 (380 to 413 um each), where met4 is the only vertical layer of the clock range and which the hub stands below, and two then run on met1 along the macro row's top edge. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. Fewer nets through that gap (region drivers for the north regions beyond it, or spines spread over the other gaps) is the next change to the tree; it has not been tried.
 - A single uninterrupted `make signoff` that passes both sign-off and every project check has not been run.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
