@@ -131,8 +131,8 @@ After this run
 - The shift-mode hold repair now runs in a session for each corner, ff and then ss, so that
   each counts the port budgets from the register that sign-off takes at that corner (commit
   ffaedc3). On this run's functional-ECO database the ff session found 54 endpoints under
-  its margin and mended them, and the ss session then found none; not yet through a full
-  pass.
+  its margin and mended them, and the ss session then found none. Run full_pass_corners
+  took it through a full pass: sign-off still read -0.025 ns on the same four inputs.
 - Taking off the wires of the 73 clock nets that drive no register and had over 50 um on
   met1 and met2, and routing them again with the last repair's touched nets, was run on this
   run's rerouted database. The incremental global route put them back: hclk_tags_spine_23
