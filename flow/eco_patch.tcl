@@ -9,20 +9,32 @@ set eco_dir $out_dir/eco
 # The repair reads extracted wires for the nets it leaves alone and the placement estimate for
 # the nets it touches, which are routed only afterwards. In run full_pass_trunk a load sized up
 # by the setup repair put its driver on a re-estimated net within its limit, and the route
-# then came out longer: _80773_ (o21ai_0) at 28.37 fF against 26.56 fF at sign-off. A second
-# round therefore repairs the first round's routed and extracted database, where only what
-# the second round itself touches is estimated. Round 1 reads final.odb and writes
-# patched_1.odb; round 2 reads that and writes patched.odb.
+# then came out longer: _80773_ (o21ai_0) at 28.37 fF against 26.56 fF at sign-off. Each round
+# therefore repairs the previous round's routed and extracted database, where only what the
+# round itself touches is estimated.
+# The shift mode's hold was last repaired on the routing stage's wires (the shift-mode ECO),
+# and the reroute moves every wire and so every clock arrival: in runs full_pass_split and
+# full_pass_corners that repair read pci_oc_data[3] into u_pci_port.oc_data[3] at or above its
+# 0.05 ns margin, and sign-off read -0.030 and -0.025 ns at ff after the reroute, with no
+# delay cell on the path. So rounds 2 and 3 repair shift-mode hold on the rerouted wires, one
+# corner a session as sign-off times them (ff first, where shift hold binds, then ss), and
+# round 4 repairs the functional mode once more, so that setup lost to a shift-mode hold
+# buffer and any slew or capacitance that the routes of rounds 1 to 3 bring are mended last.
+# Each round has its own extraction session (PATCH_EXTRACT). Round 4 writes patched.odb.
 set patch_round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : ""}]
-if {$patch_round eq "1"} {
-    set patch_in $eco_dir/final.odb
-    set patch_out $eco_dir/patched_1.odb
-} elseif {$patch_round eq "2"} {
-    set patch_in $eco_dir/patched_1.odb
-    set patch_out $eco_dir/patched.odb
-} else {
-    error "eco: set PATCH_ROUND to 1 or 2"
+set round_table {
+    1 {func {ss ff} final.odb patched_1.odb}
+    2 {shift ff patched_1.odb patched_2.odb}
+    3 {shift ss patched_2.odb patched_3.odb}
+    4 {func {ss ff} patched_3.odb patched.odb}
 }
+if {![dict exists $round_table $patch_round]} {
+    error "eco: set PATCH_ROUND to one of [dict keys $round_table]"
+}
+lassign [dict get $round_table $patch_round] patch_mode patch_corners patch_in patch_out
+set patch_in $eco_dir/$patch_in
+set patch_out $eco_dir/$patch_out
+puts "eco: round $patch_round, $patch_mode mode at $patch_corners, [file tail $patch_in] to [file tail $patch_out]"
 read_db $patch_in
 set block [ord::get_db_block]
 
@@ -32,7 +44,7 @@ set block [ord::get_db_block]
 # session reads its SPEF.
 if {[info exists ::env(PATCH_EXTRACT)]} {
     define_process_corner -ext_model_index 0 X
-    foreach corner {ss ff} {
+    foreach corner $patch_corners {
         extract_parasitics -ext_model_file $rc_rules($corner)
         write_spef $eco_dir/patch_${patch_round}_$corner.spef
     }
@@ -44,8 +56,8 @@ if {[info exists ::env(PATCH_EXTRACT)]} {
 remove_fillers
 
 # Corners and constraints
-define_corners ss ff
-foreach corner {ss ff} {
+define_corners {*}$patch_corners
+foreach corner $patch_corners {
     read_liberty -corner $corner $cell_liberty($corner)
     foreach lib $sram_libs {
         read_liberty -corner $corner $lib
@@ -58,28 +70,34 @@ set ::clock_tree_built 1
 
 # New nets keep the placement estimate, as in the first round
 estimate_parasitics -placement
-foreach corner {ss ff} {
+foreach corner $patch_corners {
     read_spef -corner $corner $eco_dir/patch_${patch_round}_$corner.spef
 }
 
 # The SDC comes after the parasitics, so that the port budgets count from the register that
 # sign-off takes as the mean arrival (see the functional round)
-read_sdc constraints/phb_buffer_func.sdc
-unset_case_analysis [get_ports scan_en]
-
-# Delay cells are the hold buffers of both modes, and this session sees only the functional
-# one: the setup repair may neither take them out nor size them, or shift-mode hold, which
-# sign-off passed by 0.032 ns at ff in run full_pass_trunk, would be lost unseen.
 set held_delay_cells {}
-foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_delay_cells $inst
+if {$patch_mode eq "func"} {
+    read_sdc constraints/phb_buffer_func.sdc
+    unset_case_analysis [get_ports scan_en]
+
+    # Delay cells are the hold buffers of both modes, and this session sees only the
+    # functional one: the setup repair may neither take them out nor size them, or shift-mode
+    # hold, which sign-off passed by 0.032 ns at ff in run full_pass_trunk, would be lost unseen.
+    foreach inst [$block getInsts] {
+        if {[string match sky130_fd_sc_hd__dlygate* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_delay_cells $inst
+        }
     }
+    puts "eco: [llength $held_delay_cells] delay cells held"
+    report_tns -max
+    report_worst_slack -max
+} else {
+    read_sdc constraints/phb_buffer_shift.sdc
+    report_tns -min
+    report_checks -path_delay min -group_path_count 5 -format end
 }
-puts "eco: [llength $held_delay_cells] delay cells held"
-report_tns -max
-report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
@@ -167,33 +185,63 @@ proc split_slow_nets {round} {
     }
 }
 global_route -start_incremental
-split_slow_nets 0
+if {$patch_mode eq "func"} {
+    split_slow_nets 0
 
-# Repair
-# The reroute moves every wire, so setup, hold, slew and capacitance are repaired once more on
-# its extraction, and on the placement estimate for the nets made here. Those nets are routed
-# only after the repair, and with no margin one came out 1.2% over its capacitance limit
-# (_62997_/Y, 116.8 fF against 115.4 fF at ss, with the buffers beside the drivers), so the
-# repair keeps 20% in hand.
-# Sign-off's extraction read setup 0.086 ns below this session's on the nets that the repair
-# touched (run full_pass_trunk: +0.05 ns here, -0.036 ns at sign-off on sb_mack into
-# sb_maddr[8], behind a 1.14 ns hold buffer at the port), so setup keeps 0.15 ns in hand. The
-# hold repair may give setup away, so setup is repaired again after it without taking its
-# buffers out, slew and capacitance once more (an o21ai_0 came out 6% over its capacitance
-# limit in that run after the setup repair had sized up its load), and hold last without
-# giving up setup.
-repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.15 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
-repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_size_down -max_passes 50 \
-    -max_buffer_percent 1 -max_utilization 60
-repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -max_utilization 60
-split_slow_nets 1
-report_tns -max
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
+    # Repair
+    # The reroute moves every wire, so setup, hold, slew and capacitance are repaired once more on
+    # its extraction, and on the placement estimate for the nets made here. Those nets are routed
+    # only after the repair, and with no margin one came out 1.2% over its capacitance limit
+    # (_62997_/Y, 116.8 fF against 115.4 fF at ss, with the buffers beside the drivers), so the
+    # repair keeps 20% in hand.
+    # Sign-off's extraction read setup 0.086 ns below this session's on the nets that the repair
+    # touched (run full_pass_trunk: +0.05 ns here, -0.036 ns at sign-off on sb_mack into
+    # sb_maddr[8], behind a 1.14 ns hold buffer at the port), so setup keeps 0.15 ns in hand. The
+    # hold repair may give setup away, so setup is repaired again after it without taking its
+    # buffers out, slew and capacitance once more (an o21ai_0 came out 6% over its capacitance
+    # limit in that run after the setup repair had sized up its load), and hold last without
+    # giving up setup.
+    repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.15 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
+    repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_size_down -max_passes 50 \
+        -max_buffer_percent 1 -max_utilization 60
+    repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -max_utilization 60
+    split_slow_nets 1
+    report_tns -max
+    report_worst_slack -max
+    report_worst_slack -min
+    report_check_types -max_slew -max_capacitance -max_fanout
+} else {
+    # Shift-mode hold
+    # As in the shift-mode ECO, the input port nets whose only load is their port buffer are
+    # held, so that a delay cell goes on the branch whose register needs it and not ahead of
+    # the port buffer, where it delays every functional path from the port (run
+    # full_pass_trunk: -0.083 ns of setup at ss into sb_maddr[19]). The round's repair sees
+    # only this mode; round 4 weighs functional setup afterwards.
+    set held_port_nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        if {![string match sb_* [$bterm getName]] && ![string match pci_* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} continue
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {![regexp {__(buf|clkbuf|dlygate|clkdlybuf)[^_]*_[0-9]+$} [$master getName]]} continue
+        $net setDoNotTouch 1
+        lappend held_port_nets $net
+    }
+    puts "eco: [llength $held_port_nets] input port nets held during hold repair"
+    repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 1 -max_utilization 60
+    foreach net $held_port_nets {
+        $net setDoNotTouch 0
+    }
+    report_tns -min
+    report_worst_slack -min
+    report_checks -path_delay min -group_path_count 5 -format end
+}
 
 # Legalize new and resized cells around the others
 set locked {}
