@@ -184,6 +184,17 @@ proc split_slow_nets {round} {
         incr split
     }
 }
+# Repair steps
+# With the incremental global route open, repair_design builds a buffered net from the
+# global routes, and on run full_pass_corners' database it stopped with RSZ-0074 in its
+# second pass on _22882_ (nor2_2 _61962_ with two loads in adjacent gcells: route found to
+# 1 pin of 2). A step that stops so keeps what it had done, and the round goes on, so that
+# the route, the antenna rounds and the later reports still run on the result.
+proc repair_step {args} {
+    if {[catch {uplevel 1 $args} message]} {
+        puts "eco: [lindex $args 0] stopped: $message"
+    }
+}
 global_route -start_incremental
 if {$patch_mode eq "func"} {
     split_slow_nets 0
@@ -201,13 +212,13 @@ if {$patch_mode eq "func"} {
     # buffers out, slew and capacitance once more (an o21ai_0 came out 6% over its capacitance
     # limit in that run after the setup repair had sized up its load), and hold last without
     # giving up setup.
-    repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin 0.15 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
-    repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_size_down -max_passes 50 \
+    repair_step repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
+    repair_step repair_timing -setup -setup_margin 0.15 -max_passes 50 -max_buffer_percent 1 -max_utilization 60
+    repair_step repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 2 -max_utilization 60
+    repair_step repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -skip_size_down -max_passes 50 \
         -max_buffer_percent 1 -max_utilization 60
-    repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -max_utilization 60
+    repair_step repair_design -max_utilization 60 -slew_margin 20 -cap_margin 20
+    repair_step repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -max_utilization 60
     split_slow_nets 1
     report_tns -max
     report_worst_slack -max
@@ -234,7 +245,7 @@ if {$patch_mode eq "func"} {
         lappend held_port_nets $net
     }
     puts "eco: [llength $held_port_nets] input port nets held during hold repair"
-    repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 1 -max_utilization 60
+    repair_step repair_timing -hold -hold_margin 0.05 -allow_setup_violations -max_buffer_percent 1 -max_utilization 60
     foreach net $held_port_nets {
         $net setDoNotTouch 0
     }
