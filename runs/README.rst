@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_corners, commit ffaedc3) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_shift_final, commit 9230efd) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +337,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 586,715 um2
      - One uninterrupted make signoff from an empty folder. Shift-mode hold repaired one corner at a time. Setup and electrical passed; hold in shift at ff still missed on the same four PCI inputs (-0.025 ns), read after the reroute. Clock report failed: HCLK 3.684 / 0.653 ns at ss, same spine as run full_pass_split. The clone held stale pending rows.
+   * - full_pass_shift_final
+     - 2026-12-23
+     - 9230efd
+     - sign-off (SIGNOFF PASS)
+     - +0.2225 ns
+     - 0.00 ns
+     - +0.047 ns (shift)
+     - 0 gcells
+     - 0
+     - 586,900 um2
+     - One uninterrupted make signoff from an empty folder. Last repair in four rounds, shift-mode hold at ff and ss on the rerouted wires between two functional rounds. SIGNOFF PASS, 28 groups. Clock report failed: HCLK 3.684 / 0.653 ns at ss, same tree and spine as run full_pass_corners.

@@ -2,19 +2,13 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/full_pass_corners_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_corners: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
+<img src="runs/full_pass_shift_final_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_shift_final: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **not signed off**. The figures of record are those of run full_pass_corners (run record `runs/full_pass_corners.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit ffaedc3, the flow as it stands. Its verdict was SIGNOFF FAIL: 26 groups passed, among them setup in both modes at ss, tt and ff (+0.223 ns at ss), electrical, clocks, antenna, DRC, LVS and IR drop. Slack failed on one item, hold in the shift mode at ff (-0.025 ns on four PCI inputs of the outbound completion), and slack and electrical also failed on pending rows left from run full_pass_trunk, which the clone still held and which `signoff/pending` no longer holds. Every project check passed but the clock report: HCLK insertion 3.684 ns and skew 0.653 ns at ss against 3.6 ns and 0.6 ns, set by a spine that the ECO's reroute left mostly on met1 and met2. Both misses stand in `signoff/pending` with their causes. Run full_pass_split (commit c48f183) came out the same way, with -0.030 ns and 3.680 ns.
+The design passes sign-off but is **not signed off**, because one target that the project's own scripts measure is missed. The figures of record are those of run full_pass_shift_final (run record `runs/full_pass_shift_final.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 9230efd. Its verdict was `SIGNOFF PASS phb_buffer: 28 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.2225 ns at ss, worst hold +0.047 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed but the clock report: HCLK insertion 3.684 ns and skew 0.653 ns at ss against 3.6 ns and 0.6 ns, set by a spine that the ECO's reroute left mostly on met1 and met2. That miss stands in `signoff/pending` with its cause.
 
-Runs full_pass_split and full_pass_corners changed these against run full_pass_trunk:
+Run full_pass_shift_final changed the last repair against run full_pass_corners: it runs in four rounds, functional, shift-mode hold at ff, shift-mode hold at ss and functional again, each on the previous round's routed database and its own extraction. The shift-mode hold miss of runs full_pass_split and full_pass_corners (-0.030 and -0.025 ns at ff on four PCI inputs) came from the reroute after the shift-mode ECO, and the ff round on the final wires read and closed it. Commit a85a593, after that run, lets a repair step of the last repair that stops with RSZ-0074 keep what it had done and go on to its route.
 
-- A second round of the clock stage splits any spine still over 400 fF on the estimate.
-- Every ECO session reads its SDC after its parasitics, so the port budgets count from the same register as sign-off's (sb_mretry into sb_maddr[19] read -0.03 ns with the SDC read first and -0.0831 ns, sign-off's figure, with it read last).
-- The shift-mode hold ECO places its scan-clock delay cells in one session and repairs hold in another, and holds the input port nets meanwhile, so its delay cells go onto the branch that needs them instead of ahead of the port buffer.
-- The last repair runs in two rounds, the second on the first's routed and extracted database, and the functional setup repair may not take out or size the delay cells.
-- The shift-mode hold repair runs in a session for each corner, ff and then ss (run full_pass_corners only).
-
-Each remaining miss is in `signoff/pending` with its figure and cause, and under Open items. The design is one flat level, so its sign-off timing is the flat timing.
+The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Release 1.0
 
@@ -22,30 +16,30 @@ Release 1.0 predates run full_pass_trunk. It is the closing build of run full_pa
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_corners (commit ffaedc3) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_shift_final (commit 9230efd) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.223 ns (into the gate_byte_enables enable); shift mode +15.310 ns | full_pass_corners, ffaedc3 |
-| Setup at tt and ff | as above | +3.216 ns at tt, +4.052 ns at ff (functional); shift +17.112 and +17.865 ns | full_pass_corners, ffaedc3 |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.349 / +0.125 / +0.052 ns at ss / tt / ff; shift +0.282 / +0.042 / -0.025 ns, miss at ff on pci_oc_data[3] into u_pci_port.oc_data[3] (four endpoints) | full_pass_corners, ffaedc3 |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_corners, ffaedc3 |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.684 ns at ss and 1.322 ns at ff, skew 0.653 ns and 0.236 ns, miss at ss (latest sink on hclk_tags_spine_23, 1,166 of its 1,592 um of spine wire on met1 and met2) | full_pass_corners, ffaedc3 (scripts/clock_report.tcl on sign-off's SPEF) |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.2225 ns (into the gate_byte_enables enable); shift mode +15.310 ns | full_pass_shift_final, 9230efd |
+| Setup at tt and ff | as above | +3.216 ns at tt, +4.052 ns at ff (functional); shift +17.112 and +17.865 ns | full_pass_shift_final, 9230efd |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.350 / +0.132 / +0.054 ns at ss / tt / ff; shift +0.283 / +0.111 / +0.047 ns | full_pass_shift_final, 9230efd |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_shift_final, 9230efd |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.684 ns at ss and 1.322 ns at ff, skew 0.653 ns and 0.236 ns, miss at ss (latest sink on hclk_tags_spine_23, 1,166 of its 1,592 um of spine wire on met1 and met2) | full_pass_shift_final, 9230efd (scripts/clock_report.tcl on sign-off's SPEF) |
 | Regional gate arrivals | within 0.3 ns | spread 0.009 ns at ss, 0.006 ns at ff | as above |
 | PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.425 ns at ss and 0.888 ns at ff, skew 0.303 and 0.111 ns | as above |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.267 ns on HCLK at ss, 0.363 ns on SCLK in shift) | full_pass_corners, ffaedc3 |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | full_pass_corners, ffaedc3 |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_corners, ffaedc3 (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0507 ns at ss (0.0328 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_corners, ffaedc3 (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_corners, ffaedc3 |
-| Power on the workload run | none | 79.85 mW at ss | full_pass_corners, ffaedc3 |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_corners, ffaedc3 |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_corners, ffaedc3 |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_corners, ffaedc3 |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_corners, ffaedc3 (scripts/scan_shift.sh) |
-| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_corners, ffaedc3 (scripts/four_state_reset.sh) |
-| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.72% final with 1.02% more in decap | full_pass_corners, ffaedc3 (scripts/check_floorplan.tcl) |
-| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (586,715 um2 of standard cells after routing) | full_pass_corners, ffaedc3 |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.267 ns on HCLK at ss, 0.363 ns on SCLK in shift) | full_pass_shift_final, 9230efd |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | full_pass_shift_final, 9230efd |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_shift_final, 9230efd (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0507 ns at ss (0.0328 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_shift_final, 9230efd (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_shift_final, 9230efd |
+| Power on the workload run | none | 79.85 mW at ss | full_pass_shift_final, 9230efd |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_shift_final, 9230efd |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_shift_final, 9230efd |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_shift_final, 9230efd |
+| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_shift_final, 9230efd (scripts/scan_shift.sh) |
+| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_shift_final, 9230efd (scripts/four_state_reset.sh) |
+| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.73% final with 1.02% more in decap | full_pass_shift_final, 9230efd (scripts/check_floorplan.tcl) |
+| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (586,900 um2 of standard cells after routing) | full_pass_shift_final, 9230efd |
 
 ## Building and testing
 
@@ -65,7 +59,7 @@ Other targets:
 | `make model` | the two Murphi protocol models (needs the `rumur` package) |
 | `make bench` | the testbench through signoff |
 | `make proofs` | the induction proof that no prefetch slot is launched while marked dropped (`tests/cases/drop_clear_at_launch.sh`), and its failure on a variant whose retry leaves the mark set |
-| `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold with the scan-clock delay in a session of its own and hold repaired at ff and then at ss, reroute, and the last repair on the rerouted database in two rounds, which writes `build/flow/eco/patched.odb`) |
+| `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold with the scan-clock delay in a session of its own and hold repaired at ff and then at ss, reroute, and the last repair on the rerouted database in four rounds, functional, shift-mode hold at ff and at ss, and functional, which writes `build/flow/eco/patched.odb`) |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, then `signoff run signoff/phb_buffer.toml` with every group and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `make clock-report`, `make utilization` | scan shift through every chain, clock insertion, skew, gate arrivals and gated share at ss and ff, and final utilization, on the patched ECO database |
 | `make macro-slew`, `make macro-slew-routed` | SRAM address and mask pin slews on the placed database, and on the patched ECO database with sign-off's ss extraction (the figure of record) |
@@ -124,12 +118,11 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Hold in the shift mode at ff: -0.025 ns on pci_oc_data[3], [2], [4] and [28] into u_pci_port.oc_data (run full_pass_corners; -0.030 ns in run full_pass_split). Repairing shift hold one corner at a time, as sign-off counts, did not close it: the ff session read these paths at or above its 0.05 ns margin on the routing stage's wires, and sign-off reads them after the ECO reroute and the last repair, which repairs the functional mode only. Shift hold needs a repair on the final wires, or more margin on the port paths in the shift-mode ECO.
-- HCLK insertion and skew at ss: 3.684 ns and 0.653 ns (run full_pass_corners; 3.680 and 0.668 ns in run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 to 22 of 146 mm after every route of those runs, and which spines they hit decides the latest sink; in both runs it was hclk_tags_spine_23 (0.491 ns of wire at ss in run full_pass_split). Routing those nets again in the last repair left them where they were. In run full_pass_split the three latest spines climb the centre gap of the upper row on met2 (380 to 413 um each), where met4 is the only vertical layer of the clock range and which the hub stands below, and two then run on met1 along the macro row's top edge. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. Fewer nets through that gap (region drivers for the north regions beyond it, or spines spread over the other gaps) is the next change to the tree; it has not been tried.
-- A single uninterrupted `make signoff` that passes both sign-off and every project check has not been run.
+- HCLK insertion and skew at ss: 3.684 ns and 0.653 ns (runs full_pass_corners and full_pass_shift_final; 3.680 and 0.668 ns in run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 to 22 of 146 mm after every route of those runs, and which spines they hit decides the latest sink; in both runs it was hclk_tags_spine_23 (0.491 ns of wire at ss in run full_pass_split). Routing those nets again in the last repair left them where they were. In run full_pass_split the three latest spines climb the centre gap of the upper row on met2 (380 to 413 um each), where met4 is the only vertical layer of the clock range and which the hub stands below, and two then run on met1 along the macro row's top edge. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. Fewer nets through that gap (region drivers for the north regions beyond it, or spines spread over the other gaps) is the next change to the tree; it has not been tried.
+- A single uninterrupted `make signoff` that passes both sign-off and every project check has not been run; run full_pass_shift_final passed sign-off and missed only the HCLK target.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
-- The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in two rounds, each with its extraction read from a session of its own.
+- The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in four rounds, each with its extraction read from a session of its own.
 - Continuous integration took 17.1 minutes in a clean-clone dry run of `.ci/run` at commit acd8ae3 (9 of 9 steps passed, with a sign-off run on the same machine), but global placement alone takes about 15 of them on little more than one core, so the margin is small on a busy machine.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 110 spines leave the hub.
