@@ -55,6 +55,24 @@ set hub_y [expr {double($upper_bottom) / $dbu - 20.0}]
 set west_x [expr {($core_x0 + [tcl::mathfunc::min {*}[lmap box $macro_boxes { $box xMin }]] / double($dbu)) / 2}]
 puts [format "cts: hub at %.1f %.1f, trunk channel at x %.1f" $hub_x $hub_y $west_x]
 
+# North point
+# Spines into the north band start above the upper row's centre channel rather than at the
+# hub. Started at the hub, about 26 of them each climbed that channel, where met4 is the only
+# vertical layer of the clock range, and the global router put some on met2 up the channel
+# and on met1 along the macros' top edge: in run full_pass_corners hclk_tags_spine_23 had
+# 1,166 of its 1,592 um there and set the HCLK insertion at ss. From the north point only
+# the north region drivers' nets climb the channel, under the trunk's wide rule.
+set upper_top [tcl::mathfunc::max {*}[lmap box $upper_row { $box yMax }]]
+set north_y [expr {double($upper_top) / $dbu + 20.0}]
+proc spine_corners {x y} {
+    global hub_x hub_y north_y upper_top dbu
+    if {$y > double($upper_top) / $dbu} {
+        return [list [list $hub_x $north_y] [list $hub_x $y] [list $x $y]]
+    }
+    return [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+}
+puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
+
 # HCLK trunk
 # The trunk runs from the mux up the west channel and east to the hub, and its net ends on
 # the gates and the free flops' drivers. Its driver is a clkinv_16, fed by a clkinv_8 beside
@@ -119,7 +137,7 @@ foreach entry $regions {
         set index [dict get $spine_count $region]
         dict incr spine_count $region
         lassign [tap_location $group] x y
-        set corners [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+        set corners [spine_corners $x $y]
         set loads [lmap sink $group { lindex $sink 0 }]
         set prefix hclk_${region}_spine_$index
         set macro [is_macro_pin [lindex $loads 0]]
@@ -194,7 +212,7 @@ foreach spine_load_limit {330e-15 400e-15} {
             }
         }
         lassign [clear_of_macros {*}$best] x y
-        set corners [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+        set corners [spine_corners $x $y]
         set loads [lmap leaf $moved { [lindex $leaf 0] findITerm A }]
         lassign [add_clock_chain $new_prefix $repeater $source_net $loads $corners $spine_pitch 0] nets length
         set leaf_index 0
@@ -216,25 +234,39 @@ puts "cts: $split_count heavy spines split"
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
 # driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
 # of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
-# their own on the hub net. Drivers are named with a letter when a region has several, so
-# that the clock stage report still knows them.
+# their own on the hub net. Spines that start at the north point get drivers of their own
+# at the hub, so that only those drivers' nets climb the centre channel. Drivers are named
+# with a letter when a group has several, so that the clock stage report still knows them.
+set north_nets {}
 foreach entry $regions {
     lassign $entry region source_net groups x y
-    set starts {}
+    set starts [dict create south {} north {}]
     foreach tap $taps {
         set start [lindex $tap 1]
-        if {[regexp "^hclk_${region}_spine_\\d+_0\$" [$start getName]]} { lappend starts [$start findITerm A] }
+        if {![regexp "^hclk_${region}_spine_\\d+_0\$" [$start getName]]} continue
+        set side [expr {[lindex [$start getLocation] 1] > $upper_top ? "north" : "south"}]
+        dict lappend starts $side [$start findITerm A]
     }
-    if {$region ne "free" && [llength $starts] <= $direct_spines} continue
-    set count [expr {int(ceil(double([llength $starts]) / $driver_spines))}]
-    set size [expr {int(ceil(double([llength $starts]) / $count))}]
-    for {set part 0} {$part < $count} {incr part} {
-        set members [lrange $starts [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-        set name hclk_${region}_[expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
-        add_clock_buffer $name $repeater $source_net $members [expr {$x + $part * 6.0}] $y
+    set spines [expr {[llength [dict get $starts south]] + [llength [dict get $starts north]]}]
+    if {$region ne "free" && $spines <= $direct_spines} {
+        puts [format "cts: %-13s %3d spines, driven by the gate" $region $spines]
+        continue
     }
-    puts [format "cts: %-13s %3d spines, %d region drivers" $region [llength $starts] \
-        [expr {$region ne "free" && [llength $starts] <= $direct_spines ? 0 : $count}]]
+    set column 0
+    foreach side {south north} {
+        set members [dict get $starts $side]
+        if {![llength $members]} continue
+        set count [expr {int(ceil(double([llength $members]) / $driver_spines))}]
+        set size [expr {int(ceil(double([llength $members]) / $count))}]
+        for {set part 0} {$part < $count} {incr part} {
+            set part_members [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+            set name hclk_${region}_[expr {$side eq "north" ? "north_" : ""}][expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
+            set net [add_clock_buffer $name $repeater $source_net $part_members [expr {$x + $column * 6.0}] $y]
+            if {$side eq "north"} { lappend north_nets $net }
+            incr column
+        }
+        puts [format "cts: %-13s %3d %s spines, %d region drivers" $region [llength $members] $side $count]
+    }
 }
 global_connect
 detailed_placement
@@ -403,7 +435,8 @@ estimate_parasitics -placement
 # last, because repair with it in place has stopped in global routing (GRT-0183). The
 # spines keep the default rule: about 80 of them leave the hub, one for each cluster of
 # sinks, and with the rule on them as well the global router overflowed and spent over
-# 40 minutes dropping the rule net by net (GRT-0273).
+# 40 minutes dropping the rule net by net (GRT-0273). The few north region drivers' nets,
+# which climb the centre channel, get the trunk's rule.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -414,10 +447,10 @@ foreach name {met4 met5} {
 }
 create_ndr -name clock_double -width $widths -spacing $spacings
 set rule [$block findNonDefaultRule clock_double]
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $north_nets] {
     $net setNonDefaultRule $rule
 }
-puts "cts: clock_double on [llength $trunk_nets] trunk nets"
+puts "cts: clock_double on [llength $trunk_nets] trunk nets and [llength $north_nets] north driver nets"
 global_connect
 write_db $out_db
 
