@@ -234,9 +234,10 @@ puts "cts: $split_count heavy spines split"
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
 # driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
 # of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
-# their own on the hub net. Spines that start at the north point get drivers of their own
-# at the hub, so that only those drivers' nets climb the centre channel. Drivers are named
-# with a letter when a group has several, so that the clock stage report still knows them.
+# their own on the hub net. Spines that start at the north point always get drivers of
+# their own at the hub, so that only those drivers' nets climb the centre channel and no
+# gate drives the 430 um climb itself. Drivers are named with a letter when a group has
+# several, so that the clock stage report still knows them.
 set north_nets {}
 foreach entry $regions {
     lassign $entry region source_net groups x y
@@ -248,7 +249,7 @@ foreach entry $regions {
         dict lappend starts $side [$start findITerm A]
     }
     set spines [expr {[llength [dict get $starts south]] + [llength [dict get $starts north]]}]
-    if {$region ne "free" && $spines <= $direct_spines} {
+    if {$region ne "free" && $spines <= $direct_spines && ![llength [dict get $starts north]]} {
         puts [format "cts: %-13s %3d spines, driven by the gate" $region $spines]
         continue
     }
