@@ -53,9 +53,9 @@ puts "eco: $rewired wires removed"
 # The same layer derating as the routing stage. The new cells have no guides of their own, so
 # the whole block is routed globally again, which takes a few minutes.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met5 0.1
+set_global_routing_layer_adjustment met1 0.55
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3-met5 0.0
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $eco_dir/route_congestion.rpt -verbose
 

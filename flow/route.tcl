@@ -22,13 +22,17 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # Global route
-# Lower layers are derated most because the pin access on met1 and met2 crowds there, and
-# met3 least, since the macro side pins and the channels lean on it. met4 and met5 keep
-# their whole capacity less what the straps take.
+# Lower layers are derated most because the pin access on met1 and met2 crowds there.
+# met3 to met5 keep their whole capacity less what the straps take. The global router
+# routes in two dimensions over every layer's capacity and then assigns layers, and where
+# met3 to met5 are full it puts clock nets on met1 and met2 despite their layer range. With
+# met1 0.45, met2 0.35 and met3-met5 0.1, a global route of the clock stage's database gave
+# the clock nets that drive no register 7.4 mm of guides on met1 and met2 (up to 704 um on
+# one spine); with 0.55, 0.45 and 0 it gave 5.0 mm, and no cell spine over 310 um.
 set_routing_layers -signal met1-met5 -clock met3-met5
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met5 0.1
+set_global_routing_layer_adjustment met1 0.55
+set_global_routing_layer_adjustment met2 0.45
+set_global_routing_layer_adjustment met3-met5 0.0
 # After the wire estimate was corrected, placement came out 9% longer, and 32 nets (12 of
 # them clock spines, which route on met3 to met5 only) kept 694 gcells of overflow over the
 # upper macro row after 59 rounds. The detailed router is left to find their detours.
