@@ -346,3 +346,48 @@ The tree of run record full_pass_trunk (a clkinv_8 and a clkinv_16 at the mux dr
      - risk
      - None. The split is made once, for spines over 330 fF.
      - the clock stage's log and scripts/clock_stages.tcl in run full_pass_trunk.
+
+Review of the north spine start
+-------------------------------
+
+Before the north spine start was built into a full pass, a note of the change (north spines start above the upper row's centre channel, on region drivers of their own at the hub) with the measured figures of runs full_pass_split and full_pass_corners was read by a reviewer who had no part in it. The reviewer was given the statement of work, the plan, the note and the clock and routing scripts, and worked each finding from the logs of run full_pass_corners and the stage report of run full_pass_split. Nothing in the review was run except read-only text searches of those logs and of that run's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - N1
+     - South spines that never enter the channel spill onto met1 and met2 too: hclk_posted_spine_12 (tap 418 um from the hub) had 716 of 1,854 um there and its latest sink at 3.644 ns in run full_pass_split, over the 3.6 ns cap even with every north spine mended.
+     - fault
+     - The spill comes from the global router, which routes over every layer's capacity and then assigns layers. The routing stage and the ECO reroute derate met1 and met2 more (0.55 and 0.45) and met3 to met5 not at all. On the clock stage's database of the north spine start, a global route made as the ECO reroute makes it left 7.4 mm of clock guides on met1 and met2 with the old derating (704 um on hclk_outbound_spine_9) and 5.0 mm with the new (no cell spine over 310 um).
+     - run full_pass_north.
+   * - N2
+     - A north driver's net that spills onto met2 in the channel delays all its spines together, and the balance, which works on the placement estimate, cannot see it.
+     - risk
+     - None beyond the trunk's wide rule on those nets. In the global route above, the tags and free north driver nets lay on met4 up the channel. The layer report of the ECO reroute lists the clock nets with the most met1 and met2.
+     - run full_pass_north, ECO reroute log.
+   * - N3
+     - The north point is a new meeting place for about 26 spine nets, 18 of them running west beside the row that had spilled onto met1.
+     - risk
+     - Measured by the same global route: no north spine was among the nets with guides on met1 and met2.
+     - that global route.
+   * - N4
+     - A region with four spines or fewer is driven by its gate, and if one of them were north the gate would drive the climb of about 435 um (up to about 82 fF, about 0.27 ns at 3.3 ns/pF on every spine of the region) and the north spine would lack a stage.
+     - fault
+     - North spines always get a driver of their own. No region with four spines or fewer has a north spine in the current placement.
+     - the clock stage's log.
+   * - N5
+     - The top clock pins of the posted and prefetch macros lie on the row's top edge (y 1,524.64 to 1,525.7 um), so a test on the pin would leave those four macro spines climbing the channel.
+     - remark
+     - The test is on the spine's tap, which is moved 8 um out of the macro, and on its first buffer. The clock stage's log gives two north spines for posted and three for prefetch, which are the four macro spines and prefetch spine 14.
+     - the clock stage's log.
+   * - N6
+     - The note counted about five north driver nets where its own list gives six, and each region with north spines gains one driver on its gate.
+     - remark
+     - The clock stage made five north drivers (tags has nine north spines once the shorter north spines need fewer splits). The gates of posted, prefetch, outbound and tags each gained one clkbuf_16 input.
+     - the clock stage's log.

@@ -297,14 +297,15 @@ trunk          clkinv_8, two (hclk_trunk_0 and hclk_trunk_1)              beside
                clkinv_16
 regional gate  sdlclkp_4 six                                              in a row at the hub, 16 um apart
 region driver  clkbuf_16 one for every ten spines of a gate with more     beside its gate, and 8 um south of the hub
-                         than four spines, and of the free flops          for the free flops
-spine          clkbuf_16 one for each cluster of cell sinks and each      at the hub
-                         SRAM clock pin, a repeater every 2 mm, one
+                         than four spines, and of the free flops; the     for the free flops
+                         north spines of a gate have drivers of their own
+spine          clkbuf_16 one for each cluster of cell sinks and each      at the hub, or at the north point for a
+                         SRAM clock pin, a repeater every 2 mm, one       spine into the north band
                          more for the far half of a spine over 330 fF,
                          and again for a spine still over 400 fF
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
-balance        clkbuf_4  as many as an early spine needs                  at the hub, ahead of the spine's buffer
+balance        clkbuf_4  as many as an early spine needs                  ahead of the spine's buffer
 ============== ========= ================================================ ===========================================
 
 A clkinv_16 beside hclk_mux, fed by a clkinv_8 there so that the clock keeps its sense, drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. A clkbuf_16 has an inner stage of its own, so in that place it took 0.726 ns at ss into the trunk's 392 fF and left the gates 0.648 ns of slew (run full_pass_ports), while the two inverters take 0.566 ns together and leave the gates 0.477 ns (run full_pass_trunk). Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of a spine by rounding its length to whole steps, at least one, of 2 mm, so no spine has a repeater, since none reaches 3 mm (the farthest corner is about 2.3 mm from the hub). The trunk has none either. A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
@@ -315,7 +316,9 @@ Each region's sinks are grouped into spines. Every SRAM clock pin gets a spine o
 
 Behind each gate this leaves the region driver where there is one, the spine buffer and the leaf. The previous tree (commit 6cc56c9) had a region driver behind every gate and a two-level local tree from the tree builder at each spine's end, and its latest sink sat five stages behind its gate, a balance stage among them. Its trunk had a second repeater at the turn. Taking those stages out, with the new balance target, moved the latest HCLK sink from 4.150 to 3.594 ns and the gates' clock pins from 1.636 to 1.323 ns, on the clock stage's estimate at ss with both trees built on the same placement (run record clock_tree_hub).
 
-The trunk's net runs under a double-width, double-spacing rule on met4 and met5. The spines keep the default rule, because with the rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net.
+A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than at the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the five north drivers' nets climb the gap. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
+
+The trunk's net and the north drivers' nets run under a double-width, double-spacing rule on met4 and met5. The spines keep the default rule, because with the rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net.
 
 The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages at the hub, ahead of its first buffer, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 
