@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_shift_final, commit 9230efd) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_north, commit b5a7f76) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -348,3 +348,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 586,900 um2
      - One uninterrupted make signoff from an empty folder. Last repair in four rounds, shift-mode hold at ff and ss on the rerouted wires between two functional rounds. SIGNOFF PASS, 28 groups. Clock report failed: HCLK 3.684 / 0.653 ns at ss, same tree and spine as run full_pass_corners.
+   * - full_pass_north
+     - 2026-12-23
+     - b5a7f76
+     - sign-off (SIGNOFF PASS)
+     - +0.228 ns
+     - 0.00 ns
+     - +0.052 ns (shift)
+     - 0 gcells
+     - 0
+     - 588,444 um2
+     - One uninterrupted make signoff from an empty folder. North spines start above the upper row's centre gap on drivers of their own; route derating 0.55 / 0.45 / 0. SIGNOFF PASS, 28 groups. Clock report: HCLK insertion 3.583 ns at ss met, skew 0.631 ns missed.

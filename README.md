@@ -2,11 +2,15 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/full_pass_shift_final_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_shift_final: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
+<img src="runs/full_pass_north_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_north: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design passes sign-off but is **not signed off**, because one target that the project's own scripts measure is missed. The figures of record are those of run full_pass_shift_final (run record `runs/full_pass_shift_final.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 9230efd. Its verdict was `SIGNOFF PASS phb_buffer: 28 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.2225 ns at ss, worst hold +0.047 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed but the clock report: HCLK insertion 3.684 ns and skew 0.653 ns at ss against 3.6 ns and 0.6 ns, set by a spine that the ECO's reroute left mostly on met1 and met2. That miss stands in `signoff/pending` with its cause.
+The design passes sign-off but is **not signed off**, because one target that the project's own scripts measure is missed. The figures of record are those of run full_pass_north (run record `runs/full_pass_north.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit b5a7f76. Its verdict was `SIGNOFF PASS phb_buffer: 28 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.228 ns at ss, worst hold +0.052 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed but one of the clock report's 25: HCLK skew at ss is 0.631 ns against 0.6 ns. HCLK insertion at ss is 3.583 ns, within its 3.6 ns. The miss stands in `signoff/pending` with its cause.
 
-Run full_pass_shift_final changed the last repair against run full_pass_corners: it runs in four rounds, functional, shift-mode hold at ff, shift-mode hold at ss and functional again, each on the previous round's routed database and its own extraction. The shift-mode hold miss of runs full_pass_split and full_pass_corners (-0.030 and -0.025 ns at ff on four PCI inputs) came from the reroute after the shift-mode ECO, and the ff round on the final wires read and closed it. Commit a85a593, after that run, lets a repair step of the last repair that stops with RSZ-0074 keep what it had done and go on to its route.
+Against run full_pass_corners, the last two runs changed these:
+
+- The last repair runs in four rounds, functional, shift-mode hold at ff, shift-mode hold at ss and functional again, each on the previous round's routed database and its own extraction. The shift-mode hold miss of runs full_pass_split and full_pass_corners (-0.030 and -0.025 ns at ff on four PCI inputs) came from the reroute after the shift-mode ECO, and the ff round on the final wires read and closed it (run full_pass_shift_final, commit 9230efd, SIGNOFF PASS with HCLK at 3.684 / 0.653 ns).
+- A repair step of the last repair that stops with an error (RSZ-0074 was seen in a trial) keeps what it had done, and the round goes on to its route.
+- Spines into the north band start at a point above the upper row's centre gap, on region drivers of their own at the hub, and the routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all. Clock wire on met1 and met2 after the reroute fell from 21.7 to 11.5 mm, and HCLK insertion at ss from 3.684 to 3.583 ns (run full_pass_north).
 
 The design is one flat level, so its sign-off timing is the flat timing.
 
@@ -16,30 +20,30 @@ Release 1.0 predates run full_pass_trunk. It is the closing build of run full_pa
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_shift_final (commit 9230efd) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_north (commit b5a7f76) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.2225 ns (into the gate_byte_enables enable); shift mode +15.310 ns | full_pass_shift_final, 9230efd |
-| Setup at tt and ff | as above | +3.216 ns at tt, +4.052 ns at ff (functional); shift +17.112 and +17.865 ns | full_pass_shift_final, 9230efd |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.350 / +0.132 / +0.054 ns at ss / tt / ff; shift +0.283 / +0.111 / +0.047 ns | full_pass_shift_final, 9230efd |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_shift_final, 9230efd |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.684 ns at ss and 1.322 ns at ff, skew 0.653 ns and 0.236 ns, miss at ss (latest sink on hclk_tags_spine_23, 1,166 of its 1,592 um of spine wire on met1 and met2) | full_pass_shift_final, 9230efd (scripts/clock_report.tcl on sign-off's SPEF) |
-| Regional gate arrivals | within 0.3 ns | spread 0.009 ns at ss, 0.006 ns at ff | as above |
-| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.425 ns at ss and 0.888 ns at ff, skew 0.303 and 0.111 ns | as above |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.267 ns on HCLK at ss, 0.363 ns on SCLK in shift) | full_pass_shift_final, 9230efd |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | full_pass_shift_final, 9230efd |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_shift_final, 9230efd (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0507 ns at ss (0.0328 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_shift_final, 9230efd (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_shift_final, 9230efd |
-| Power on the workload run | none | 79.85 mW at ss | full_pass_shift_final, 9230efd |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.97 m of wire | full_pass_shift_final, 9230efd |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_shift_final, 9230efd |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_shift_final, 9230efd |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_shift_final, 9230efd (scripts/scan_shift.sh) |
-| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_shift_final, 9230efd (scripts/four_state_reset.sh) |
-| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.73% final with 1.02% more in decap | full_pass_shift_final, 9230efd (scripts/check_floorplan.tcl) |
-| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (586,900 um2 of standard cells after routing) | full_pass_shift_final, 9230efd |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.228 ns (target_address into sb_tready); shift mode +15.464 ns | full_pass_north, b5a7f76 |
+| Setup at tt and ff | as above | +3.305 ns at tt, +4.102 ns at ff (functional); shift +17.207 and +17.917 ns | full_pass_north, b5a7f76 |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.359 / +0.133 / +0.055 ns at ss / tt / ff; shift +0.270 / +0.125 / +0.052 ns | full_pass_north, b5a7f76 |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_north, b5a7f76 |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.583 ns at ss and 1.288 ns at ff, skew 0.631 ns and 0.232 ns, skew missed at ss (latest sink u_pci_port.outbound_fifo.words[1][22] at 3.583 ns, earliest u_outbound.completion_out_data[28] at 2.952 ns) | full_pass_north, b5a7f76 (scripts/clock_report.tcl on sign-off's SPEF) |
+| Regional gate arrivals | within 0.3 ns | spread 0.002 ns at ss, 0.001 ns at ff | full_pass_north, b5a7f76 |
+| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.421 ns at ss and 0.885 ns at ff, skew 0.293 ns and 0.109 ns | full_pass_north, b5a7f76 |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.250 ns on HCLK at ss, 0.254 ns on SCLK in shift) | full_pass_north, b5a7f76 |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | full_pass_north, b5a7f76 |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_north, b5a7f76 (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0505 ns at ss (0.0327 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_north, b5a7f76 (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_north, b5a7f76 |
+| Power on the workload run | none | 79.63 mW at ss | full_pass_north, b5a7f76 |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.95 m of wire | full_pass_north, b5a7f76 |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_north, b5a7f76 |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_north, b5a7f76 |
+| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_north, b5a7f76 (scripts/scan_shift.sh) |
+| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_north, b5a7f76 (scripts/four_state_reset.sh) |
+| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.76% final with 1.02% more in decap | full_pass_north, b5a7f76 (scripts/check_floorplan.tcl) |
+| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (588,444 um2 of standard cells after routing) | full_pass_north, b5a7f76 |
 
 ## Building and testing
 
@@ -118,11 +122,11 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- HCLK insertion and skew at ss: 3.684 ns and 0.653 ns (runs full_pass_corners and full_pass_shift_final; 3.680 and 0.668 ns in run full_pass_split). The global router's overflow rounds move clock nets that drive no register onto met1 and met2, about 20 to 22 of 146 mm after every route of those runs, and which spines they hit decides the latest sink; in both runs it was hclk_tags_spine_23 (0.491 ns of wire at ss in run full_pass_split). Routing those nets again in the last repair left them where they were. In run full_pass_split the three latest spines climb the centre gap of the upper row on met2 (380 to 413 um each), where met4 is the only vertical layer of the clock range and which the hub stands below, and two then run on met1 along the macro row's top edge. Run full_pass_trunk, with the same tree but for the second split round, read 3.567 ns. Fewer nets through that gap (region drivers for the north regions beyond it, or spines spread over the other gaps) is the next change to the tree; it has not been tried.
-- A single uninterrupted `make signoff` that passes both sign-off and every project check has not been run; run full_pass_shift_final passed sign-off and missed only the HCLK target.
+- HCLK skew at ss: 0.631 ns against 0.6 ns (run full_pass_north), with insertion met at 3.583 ns. The latest sink is now a south one, behind the outbound gate, and 11.5 mm of clock wire still lies on met1 and met2 after the reroute (hclk_posted_spine_13 1,148 um, hclk_outbound_spine_9 1,113 um). The balance leaves up to one clkbuf_4 stage (about 0.26 ns) between spines on the clock stage's estimate. A finer balance step or a south point below the lower macro row, like the north one, are the next changes; neither has been tried. Runs full_pass_split, full_pass_corners and full_pass_shift_final, with every spine starting at the hub, read 3.680 to 3.684 ns and 0.653 to 0.668 ns.
+- A single uninterrupted `make signoff` that passes both sign-off and every project check has not been run; runs full_pass_shift_final and full_pass_north passed sign-off and missed only HCLK targets of the clock report.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in four rounds, each with its extraction read from a session of its own.
 - Continuous integration took 17.1 minutes in a clean-clone dry run of `.ci/run` at commit acd8ae3 (9 of 9 steps passed, with a sign-off run on the same machine), but global placement alone takes about 15 of them on little more than one core, so the margin is small on a busy machine.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
-- The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 110 spines leave the hub.
+- The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 110 spines leave the hub; only the trunk and the five north drivers' nets have the wide rule.
