@@ -184,6 +184,124 @@ proc split_slow_nets {round} {
         incr split
     }
 }
+# HCLK skew
+# The clock stage balances its spines on the placement estimate, and the route then moves
+# each spine by its own amount: in run full_pass_north the sinks spread from 3.001 to
+# 3.404 ns at the clock stage, and sign-off read 2.952 to 3.583 ns (skew 0.631 ns against
+# 0.6 ns), with hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns
+# later than estimated. So the first round reads every spine's sinks on its extraction at
+# ss and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink is
+# more than 0.5 ns below the latest sink. A stage is counted as 0.24 ns toward the goal and
+# as 0.32 ns against the latest sink, the range that sign-off measured for one at the hub
+# and the points, so no spine passes the latest. A spine whose flops or macro launch a path
+# with less setup slack at ss than 0.26 ns a stage plus 0.05 ns is held, because the later
+# launch comes off that slack, and its early leaves get the stages instead, each under the
+# same rule. The setup and hold repair that follows works on the new arrivals.
+source flow/clock_trunk.tcl
+proc spine_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [net_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                if {[$iterm isClocked] || ([$master isBlock] && [string match clk* [[$iterm getMTerm] getName]])} {
+                    lappend sinks $iterm
+                }
+            } elseif {[regexp {__clk(buf|inv)} [$master getName]]} {
+                set out [output_net [$iterm getInst]]
+                if {$out ne "NULL"} { lappend queue $out }
+            }
+        }
+    }
+    return $sinks
+}
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+# Worst setup slack of the paths that the sinks' cells launch
+proc launch_slack {sinks} {
+    set worst Inf
+    foreach iterm $sinks {
+        foreach out [[$iterm getInst] getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            set slack [get_property [iterm_pin $out] slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+proc spine_arrivals {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^hclk_[a-z_]+_spine_[0-9]+_0$} [$inst getName]]} continue
+        set sinks [spine_sinks [output_net $inst]]
+        if {![llength $sinks]} { error "eco: spine [$inst getName] reaches no clock pin" }
+        set arrivals [lsort -real [lmap iterm $sinks { get_property [iterm_pin $iterm] arrival_max_rise }]]
+        lappend rows [list $inst [lindex $arrivals 0] [lindex $arrivals end] $sinks]
+    }
+    return $rows
+}
+# Stages ahead of a clock buffer, at its place
+proc add_skew_stages {start stages} {
+    lassign [$start getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set input [$start findITerm A]
+        add_clock_buffer [$start getName]_skew_$stage sky130_fd_sc_hd__clkbuf_4 [$input getNet] [list $input] \
+            [expr {double($x) / [block_dbu]}] [expr {double($y) / [block_dbu]}]
+    }
+}
+# Stages for a clock buffer and the sinks below it, or none when its launch slack is short
+proc skew_plan {buffer sinks latest} {
+    global skew_goal stage_low stage_high stage_typical
+    set arrivals [lsort -real [lmap iterm $sinks { get_property [iterm_pin $iterm] arrival_max_rise }]]
+    set short [expr {$latest - $skew_goal - [lindex $arrivals 0]}]
+    if {$short <= 0} { return 0 }
+    set stages [expr {min(int(ceil($short / $stage_low)), int(($latest - [lindex $arrivals end]) / $stage_high))}]
+    set slack [launch_slack $sinks]
+    set verdict [expr {$slack < $stages * $stage_typical + 0.05 ? "held" : "$stages stages"}]
+    puts [format "eco:   %-34s %.3f to %.3f ns, launch slack %.3f ns, %s" [$buffer getName] \
+        [lindex $arrivals 0] [lindex $arrivals end] $slack $verdict]
+    return [expr {$verdict eq "held" ? -1 : $stages}]
+}
+set skew_goal 0.5
+set stage_low 0.24
+set stage_high 0.32
+set stage_typical 0.26
+proc skew_stages {} {
+    set rows [spine_arrivals]
+    set earliest [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]]
+    set latest [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 2 }]]
+    puts [format "eco: HCLK sinks %.3f to %.3f ns at ss over %d spines before the skew stages" \
+        $earliest $latest [llength $rows]]
+
+    # Every figure is read before the first stage goes in, since an edited net loses its
+    # extracted wire
+    set plan {}
+    foreach row $rows {
+        lassign $row start early late sinks
+        set stages [skew_plan $start $sinks $latest]
+        if {$stages > 0} { lappend plan [list $start $stages] }
+        if {$stages >= 0} continue
+        regexp {^(.*)_0$} [$start getName] -> prefix
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![regexp "^${prefix}_leaf_\\d+\$" [$inst getName]]} continue
+            set leaf_sinks [spine_sinks [output_net $inst]]
+            if {![llength $leaf_sinks]} continue
+            set stages [skew_plan $inst $leaf_sinks $latest]
+            if {$stages > 0} { lappend plan [list $inst $stages] }
+        }
+    }
+    set added 0
+    foreach entry $plan {
+        add_skew_stages {*}$entry
+        incr added [lindex $entry 1]
+    }
+    puts "eco: $added skew stages ahead of [llength $plan] clock buffers"
+}
+
 # Repair steps
 # With the incremental global route open, repair_design builds a buffered net from the
 # global routes, and on run full_pass_corners' database it stopped with RSZ-0074 in its
@@ -196,6 +314,9 @@ proc repair_step {args} {
     }
 }
 global_route -start_incremental
+if {$patch_round == 1} {
+    skew_stages
+}
 if {$patch_mode eq "func"} {
     split_slow_nets 0
 

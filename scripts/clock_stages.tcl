@@ -138,7 +138,7 @@ proc stage_type {inst_name master_name} {
     switch -regexp -- $inst_name {
         {_mux\.cell$} { return mux }
         {^hclk_trunk_} { return trunk }
-        {_delay_[0-9]+$} { return balance }
+        {_(delay|skew)_[0-9]+$} { return balance }
         {^hclk_[a-z_]+_spine_[0-9]+_[0-9]+$} { return spine }
         {^hclk_[a-z_]+_driver$} { return "region driver" }
     }
