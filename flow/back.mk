@@ -82,10 +82,10 @@ $(BACK_ECO)/shift.odb: $(FLOW_DIR)/eco_shift.sha
 $(BACK_ECO)/final.odb: $(FLOW_DIR)/eco_route.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl > /dev/null
 
-# The last repair runs in four rounds (functional, shift-mode hold at ff, then at ss, functional),
-# each reading its parasitics from a session of its own
+# The last repair runs in five rounds (HCLK skew stages, functional, shift-mode hold at ff, then
+# at ss, functional), each reading its parasitics from a session of its own
 $(BACK_ECO)/patched.odb: $(FLOW_DIR)/eco_patch.sha
-	for round in 1 2 3 4; do \
+	for round in 0 1 2 3 4; do \
 	    PATCH_ROUND=$$round PATCH_EXTRACT=1 $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_extract_$$round.log \
 	        flow/eco_patch.tcl > /dev/null || exit 1; \
 	    PATCH_ROUND=$$round $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_$$round.log flow/eco_patch.tcl > /dev/null || exit 1; \

@@ -20,10 +20,14 @@ set eco_dir $out_dir/eco
 # corner a session as sign-off times them (ff first, where shift hold binds, then ss), and
 # round 4 repairs the functional mode once more, so that setup lost to a shift-mode hold
 # buffer and any slew or capacitance that the routes of rounds 1 to 3 bring are mended last.
-# Each round has its own extraction session (PATCH_EXTRACT). Round 4 writes patched.odb.
+# Round 0 only puts in the HCLK skew stages (see below) and routes them, since an edit made
+# once the parasitics are set up stops the repair that follows (EST-0104), and round 1
+# then repairs on that route's own extraction. Each round has its own extraction session
+# (PATCH_EXTRACT). Round 4 writes patched.odb.
 set patch_round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : ""}]
 set round_table {
-    1 {func {ss ff} final.odb patched_1.odb}
+    0 {skew ss final.odb patched_0.odb}
+    1 {func {ss ff} patched_0.odb patched_1.odb}
     2 {shift ff patched_1.odb patched_2.odb}
     3 {shift ss patched_2.odb patched_3.odb}
     4 {func {ss ff} patched_3.odb patched.odb}
@@ -77,7 +81,7 @@ foreach corner $patch_corners {
 # The SDC comes after the parasitics, so that the port budgets count from the register that
 # sign-off takes as the mean arrival (see the functional round)
 set held_delay_cells {}
-if {$patch_mode eq "func"} {
+if {$patch_mode in {func skew}} {
     read_sdc constraints/phb_buffer_func.sdc
     unset_case_analysis [get_ports scan_en]
 
@@ -189,14 +193,14 @@ proc split_slow_nets {round} {
 # each spine by its own amount: in run full_pass_north the sinks spread from 3.001 to
 # 3.404 ns at the clock stage, and sign-off read 2.952 to 3.583 ns (skew 0.631 ns against
 # 0.6 ns), with hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns
-# later than estimated. So the first round reads every spine's sinks on its extraction at
-# ss and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink is
+# later than estimated. So round 0 reads every spine's sinks on its extraction at ss and
+# puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink is
 # more than 0.5 ns below the latest sink. A stage is counted as 0.24 ns toward the goal and
 # as 0.32 ns against the latest sink, the range that sign-off measured for one at the hub
 # and the points, so no spine passes the latest. A spine whose flops or macro launch a path
 # with less setup slack at ss than 0.26 ns a stage plus 0.05 ns is held, because the later
 # launch comes off that slack, and its early leaves get the stages instead, each under the
-# same rule. The setup and hold repair that follows works on the new arrivals.
+# same rule. The setup and hold repair of round 1 works on the new arrivals.
 source flow/clock_trunk.tcl
 proc spine_sinks {net} {
     set sinks {}
@@ -314,10 +318,9 @@ proc repair_step {args} {
     }
 }
 global_route -start_incremental
-if {$patch_round == 1} {
+if {$patch_mode eq "skew"} {
     skew_stages
-}
-if {$patch_mode eq "func"} {
+} elseif {$patch_mode eq "func"} {
     split_slow_nets 0
 
     # Repair
