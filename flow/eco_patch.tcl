@@ -199,8 +199,13 @@ proc split_slow_nets {round} {
 # as 0.32 ns against the latest sink, the range that sign-off measured for one at the hub
 # and the points, so no spine passes the latest. A spine whose flops or macro launch a path
 # with less setup slack at ss than 0.26 ns a stage plus 0.05 ns is held, because the later
-# launch comes off that slack, and its early leaves get the stages instead, each under the
-# same rule. The setup and hold repair of round 1 works on the new arrivals.
+# launch comes off that slack. So is a spine whose first buffer shares its input net with
+# other spines (a gate's or a region driver's): the stage changes that net, and in a trial
+# on run full_pass_north's database its reroute through the crowded hub and centre channel
+# grew hclk_prefetch_north_driver_clock from 486 to 808 um (528 um on met1 and met2) and the
+# registers gate's net from 133 to 419 um, which made every spine behind them about 0.3 ns
+# later. The stage then goes only on a stub from a balance stage or on a net of one load.
+# The setup and hold repair of round 1 works on the new arrivals.
 source flow/clock_trunk.tcl
 proc spine_sinks {net} {
     set sinks {}
@@ -287,16 +292,14 @@ proc skew_stages {} {
     foreach row $rows {
         lassign $row start early late sinks
         set stages [skew_plan $start $sinks $latest]
-        if {$stages > 0} { lappend plan [list $start $stages] }
-        if {$stages >= 0} continue
-        regexp {^(.*)_0$} [$start getName] -> prefix
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {![regexp "^${prefix}_leaf_\\d+\$" [$inst getName]]} continue
-            set leaf_sinks [spine_sinks [output_net $inst]]
-            if {![llength $leaf_sinks]} continue
-            set stages [skew_plan $inst $leaf_sinks $latest]
-            if {$stages > 0} { lappend plan [list $inst $stages] }
+        if {$stages <= 0} continue
+        set input_net [[$start findITerm A] getNet]
+        set driver [[lindex [lmap iterm [$input_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getInst]
+        if {![regexp {_(delay|skew)_[0-9]+$} [$driver getName]] && [llength [net_loads $input_net]] > 1} {
+            puts "eco:   [$start getName] held, its input net [$input_net getName] is shared"
+            continue
         }
+        lappend plan [list $start $stages]
     }
     set added 0
     foreach entry $plan {
