@@ -391,3 +391,113 @@ Before the north spine start was built into a full pass, a note of the change (n
      - remark
      - The clock stage made five north drivers (tags has nine north spines once the shorter north spines need fewer splits). The gates of posted, prefetch, outbound and tags each gained one clkbuf_16 input.
      - the clock stage's log.
+
+Review of the south spine start
+-------------------------------
+
+A south point for the spines below the lower macro row, with spine clusters kept within their band and a balance that stops within half a stage of its target, was proposed from the per-spine arrivals of run full_pass_north. Before it was built, a note of the change with those figures and its code was read by a reviewer who had no part in it. The reviewer was given the statement of work, the plan, the note, the figures and the clock scripts, and ran nothing. The change was then tried at the clock stage only and dropped, because the latest spine moved from 3.404 ns to 3.483 ns and 3.513 ns (run record clock_south_trial), so no finding below is covered by a full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - With a latest spine over 3.3 ns the target is 0.1 ns below it, so rounding to the nearest stage capped at the latest spine is the same as whole stages below the latest. Every balanced spine rises by 0.1 ns, and hclk_posted_spine_12 (3.128 ns at the clock stage, 3.316 ns at sign-off) would get a stage and reach about 3.57 ns.
+     - fault
+     - The second trial kept whole stages below the target and tried a clkbuf_8 first buffer as the half stage. That added 0.2 to 0.3 ns and put 17 of its 54 spines over the latest, so neither rule was kept.
+     - clock_south_trial.
+   * - P2
+     - A clkbuf_4 stage measures 0.21 to 0.32 ns at the clock stage, so a cap that counts 0.26 ns can put a spine over the latest (hclk_registers_spine_3 would end at 3.452 ns against 3.404 ns).
+     - fault
+     - The HCLK skew stages of the last repair count 0.32 ns against the latest sink and 0.24 ns toward the goal.
+     - flow/eco_patch.tcl, run full_pass_skew.
+   * - P3
+     - The note left out four spines that sign-off read 0.11 to 0.19 ns later than the clock stage (posted 12, outbound 13, prefetch 15, posted 5), which the change leaves at the hub. With them, the expected skew is 0.5 to 0.6 ns, not well under 0.6 ns.
+     - fault
+     - Their routes have 470 to 865 um of met5, which the estimate prices as met4. The skew is now closed on the routed database's extraction, which sees them.
+     - run full_pass_skew.
+   * - P4
+     - The middle band as cut in y also holds the 76 um channel between the outbound macros and the strips beside the lower row, so a sink there joins a cluster that starts at the hub.
+     - risk
+     - The placed database of run full_pass_north has 9 registers in that channel and 22 beside byte_enables, and none beside outbound_data_hi. Not pursued, since the change was dropped.
+     - none.
+   * - P5
+     - A band with no 500 um tile of 24 sinks falls back to one cluster over the whole band, and more small clusters can push the registers gate past four spines.
+     - risk
+     - The second trial's log shows no cell spine under 18 sinks (hclk_posted_spine_9), and the registers gate kept its three middle spines. Not pursued.
+     - clock_south_trial logs.
+   * - P6
+     - A south driver carries the 732 um descent and up to ten spine inputs, about 200 fF, the heaviest driver net of the tree.
+     - risk
+     - The second trial gave each south driver at most five spines. Its drivers read 149 to 170 fF and 0.46 to 0.50 ns, 0.11 ns later than a middle driver, which is the reason the change was dropped.
+     - clock_south_trial.
+   * - P7
+     - The specification and the integration notes still described the north point only.
+     - fault
+     - Not needed once the change was dropped. The specification now describes the HCLK skew stages of the last repair instead.
+     - doc/specification.rst.
+
+Review of the HCLK skew stages
+------------------------------
+
+The HCLK skew stages of the last repair were read before the full pass by a reviewer who had no part in them. The reviewer was given the statement of work, the plan, the code, the per-spine arrivals of run full_pass_north at sign-off and the plan that a first trial of the step printed on that run's routed database, and ran nothing. That reading covered the first form of the step, which put its stages ahead of any spine, with a fallback to the leaves of a spine held by its launch slack. A second trial, taken through all five rounds on the same database, had already shown the rerouted shared nets, so the step then took stages only on a balance stage's stub or on a net of one load. The findings are given against that form. The trial's figures below are from OpenRCX at ss and ff on its final database, read by scripts/clock_report.tcl.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - The setup guard counts 0.26 ns a stage plus 0.05 ns, while the same plan allows a stage up to 0.32 ns. hclk_free_spine_1 and hclk_free_spine_11 (launch slack 0.336 and 0.335 ns) pass and could keep 0.015 ns, under the round's 0.15 ns setup margin.
+     - fault
+     - Not changed. Round 1 repairs setup with its 0.15 ns margin on the new arrivals. In the trial, round 1 read +0.06 ns before its repair and +0.23 ns after it, and round 4 ended at +0.22 ns.
+     - the trial, run full_pass_skew.
+   * - K2
+     - A stage on hclk_outbound_spine_1 would reroute hclk_outbound_a_driver_clock, which also drives hclk_outbound_spine_9, the latest sink (0.016 ns under 3.6 ns).
+     - fault
+     - Stages now go only on a balance stage's stub or a net of one load. hclk_outbound_spine_1's stage went on its balance stage's stub, and the driver net was not touched. The trial's latest sink stayed at 3.582 ns.
+     - the trial, run full_pass_skew.
+   * - K3
+     - Stages on north spines reroute the north drivers' nets, which climb the centre channel under the wide rule, and the round sets none of the reroute's layer derating.
+     - fault
+     - Same rule. The only climb net rerouted is hclk_outbound_north_driver_clock, which has one load. In the trial it went from 446 to 469 um, 56 um of it on met1 and met2. The free and prefetch north drivers' nets were not touched.
+     - the trial.
+   * - K4
+     - The leaf fallback reroutes the whole spine net, up to about 2 mm, and its stage delays were never measured at a leaf.
+     - fault
+     - The fallback was taken out. A held spine is reported and left as it is.
+     - flow/eco_patch.tcl.
+   * - K5
+     - Nothing in the flow reads the HCLK arrivals after the stages are routed, so a stage over 0.32 ns or a spill shows first in the clock report after the whole run.
+     - remark
+     - Not added. The clock report on sign-off's extraction of the final database is the measure. The trial was taken through all five rounds and read 3.033 to 3.582 ns at ss (skew 0.549 ns).
+     - the trial, run full_pass_skew.
+   * - K6
+     - The raised free spines hold 326 system-bus port flops. Their input hold loses about 0.11 ns at ff, and the functional hold repair may put a delay cell ahead of a port buffer.
+     - risk
+     - Not changed. The hold of both modes at every corner is held by sign-off on the final database.
+     - run full_pass_skew.
+   * - K7
+     - The log does not say when the cap at the latest sink binds, nor give the expected skew after the plan.
+     - remark
+     - Not changed. No spine was capped in the trial.
+     - the trial's round 0 log.
+   * - K8
+     - The make stamp of the last repair does not list flow/clock_trunk.tcl, which round 0 now reads.
+     - remark
+     - Not changed. A change to that file reruns the clock stage and every stage after it anyway.
+     - none.
+   * - K9
+     - The skew stages stay PLACED, where every other clock cell is FIRM.
+     - remark
+     - Not changed. Rounds 1 to 4 lock every cell that they did not make while they legalize.
+     - none.

@@ -322,6 +322,8 @@ The trunk's net and the north drivers' nets run under a double-width, double-spa
 
 The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages at the hub, ahead of its first buffer, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 
+The route moves each spine by its own amount, so the skew is closed once more on the routed database, in round 0 of the last repair. That round reads every spine's sinks at ss on its own extraction and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. A stage counts 0.24 ns toward that goal and 0.32 ns against the latest sink, which is the range measured for one at the hub and at the points, so no spine ends later than the latest. A spine is left as it is when its flops or macro launch a path with less setup slack at ss than 0.26 ns per stage plus 0.05 ns. It is also left alone when its first buffer shares its input net with other spines, because rerouting a gate's or region driver's net through the hub made every spine behind it about 0.3 ns later in a trial. Round 1 then repairs setup and hold on the new arrivals. In run full_pass_north the clock stage read the sinks at 3.001 to 3.404 ns and sign-off at 2.952 to 3.583 ns. Sign-off found hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns later than the estimate. The first is a north spine that got no balance stage, and the second has 875 um of met2 down the channel between the outbound macros.
+
 The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The fourth column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on the previous flow's placement. That tree was not routed or signed off. The column of run full_pass_ports is the path to the closing pass's latest sink, u_snoop_tags.posted_hit[15], on sign-off's extraction at ss (scripts/clock_stages.tcl on the patched ECO database of that run, sign-off at commit c067866), given by stage type. It runs through hclk_free_driver, two balance stages and hclk_free_spine_3, which clocks 130 free flops, so it has no gate.
 
 ===================== ============ ================================================== ================================ ================================
