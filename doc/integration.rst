@@ -44,6 +44,8 @@ Below the gates and region drivers, each SRAM clock pin has a spine of its own, 
 
 A spine whose latest sink sees the clock early gets clkbuf_4 balance stages ahead of its first buffer, until its latest sink at ss is within one stage (about 0.26 ns) of a target fixed once. The target is 3.3 ns, the insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine, which keeps the skew under its limit while the latest spine is over budget. The stage budgets and the reasons for this structure are in phb_buffer specification, Clock trees.
 
+After routing, round 0 of the last repair reads every spine's sinks at ss on its own extraction and puts a further clkbuf_4 stage ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. These cells are named after that buffer with _skew_ and a number (hclk_outbound_spine_21_0_skew_0, for example). A stage goes only on a balance stage's short net or on a net with one load, never on a gate's or region driver's shared net, and never where the spine's flops launch a path with too little setup slack for it.
+
 The structure above is that of runs full_pass_split and full_pass_corners; the second read HCLK insertion 3.684 ns and skew 0.653 ns at ss with the same latest sink. In run full_pass_split scripts/clock_report.tcl on the patched ECO database with sign-off's extraction read HCLK insertion 3.680 ns and skew 0.668 ns at ss, over their 3.6 ns and 0.6 ns limits (1.322 and 0.244 ns at ff), gate spread 0.003 ns, and PCLK 2.442 and 0.302 ns (run record full_pass_split). Its latest sink hangs on hclk_tags_spine_23, whose net the ECO's reroute left with 1,166 of its 1,592 um on met1 and met2, so that its wire took 0.491 ns at ss; ten other spines ended between 3.44 and 3.65 ns (scripts/clock_stages.tcl on the same database), and the clock nets that drive no register had about 20 of their 146 mm of wire on met1 and met2. Run full_pass_trunk, whose tree lacked only the second split round, read 3.567 ns and 0.504 ns at ss (run record full_pass_trunk). The stage and measured tables in this section are still those of the previous tree (run full_pass_ports, commit c067866), measured with scripts/clock_report.tcl and scripts/clock_stages.tcl on its patched ECO database with sign-off's extraction at ss and ff. Its tree has 80 spines and 60 balance stages and serves 8,184 HCLK clock pins, 14 of them on the SRAM macros. Half of the spines have no balance stage, 24 have one, 12 have two and 4 have three.
 
 PCLK tree

@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_north, commit b5a7f76) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_skew, commit eee0dd0) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +359,25 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 588,444 um2
      - One uninterrupted make signoff from an empty folder. North spines start above the upper row's centre gap on drivers of their own; route derating 0.55 / 0.45 / 0. SIGNOFF PASS, 28 groups. Clock report: HCLK insertion 3.583 ns at ss met, skew 0.631 ns missed.
+   * - clock_south_trial
+     - 2026-12-23
+     - e9a5202 (branch clock-south)
+     - clock stage and one global route
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - South point for the spines below the lower row, clusters within their band, half-stage balance. Latest spine 3.483 and 3.513 ns at the clock stage against 3.404 ns; dropped.
+   * - full_pass_skew
+     - 2026-12-23
+     - eee0dd0
+     - sign-off (SIGNOFF PASS)
+     - +0.217 ns
+     - 0.00 ns
+     - +0.052 ns (shift)
+     - 0 gcells
+     - 0
+     - 588,887 um2
+     - One uninterrupted make signoff from an empty folder. Round 0 of the last repair puts ten clkbuf_4 skew stages on early spines, read on the routed database's extraction. SIGNOFF PASS, 28 groups. Clock report passed all 25 checks: HCLK 3.582 / 0.549 ns at ss.
