@@ -20,10 +20,14 @@ set eco_dir $out_dir/eco
 # corner a session as sign-off times them (ff first, where shift hold binds, then ss), and
 # round 4 repairs the functional mode once more, so that setup lost to a shift-mode hold
 # buffer and any slew or capacitance that the routes of rounds 1 to 3 bring are mended last.
-# Each round has its own extraction session (PATCH_EXTRACT). Round 4 writes patched.odb.
+# Round 0 only puts in the HCLK skew stages (see below) and routes them, since an edit made
+# once the parasitics are set up stops the repair that follows (EST-0104), and round 1
+# then repairs on that route's own extraction. Each round has its own extraction session
+# (PATCH_EXTRACT). Round 4 writes patched.odb.
 set patch_round [expr {[info exists ::env(PATCH_ROUND)] ? $::env(PATCH_ROUND) : ""}]
 set round_table {
-    1 {func {ss ff} final.odb patched_1.odb}
+    0 {skew ss final.odb patched_0.odb}
+    1 {func {ss ff} patched_0.odb patched_1.odb}
     2 {shift ff patched_1.odb patched_2.odb}
     3 {shift ss patched_2.odb patched_3.odb}
     4 {func {ss ff} patched_3.odb patched.odb}
@@ -77,7 +81,7 @@ foreach corner $patch_corners {
 # The SDC comes after the parasitics, so that the port budgets count from the register that
 # sign-off takes as the mean arrival (see the functional round)
 set held_delay_cells {}
-if {$patch_mode eq "func"} {
+if {$patch_mode in {func skew}} {
     read_sdc constraints/phb_buffer_func.sdc
     unset_case_analysis [get_ports scan_en]
 
@@ -184,6 +188,127 @@ proc split_slow_nets {round} {
         incr split
     }
 }
+# HCLK skew
+# The clock stage balances its spines on the placement estimate, and the route then moves
+# each spine by its own amount: in run full_pass_north the sinks spread from 3.001 to
+# 3.404 ns at the clock stage, and sign-off read 2.952 to 3.583 ns (skew 0.631 ns against
+# 0.6 ns), with hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns
+# later than estimated. So round 0 reads every spine's sinks on its extraction at ss and
+# puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink is
+# more than 0.5 ns below the latest sink. A stage is counted as 0.24 ns toward the goal and
+# as 0.32 ns against the latest sink, the range that sign-off measured for one at the hub
+# and the points, so no spine passes the latest. A spine whose flops or macro launch a path
+# with less setup slack at ss than 0.26 ns a stage plus 0.05 ns is held, because the later
+# launch comes off that slack. So is a spine whose first buffer shares its input net with
+# other spines (a gate's or a region driver's): the stage changes that net, and in a trial
+# on run full_pass_north's database its reroute through the crowded hub and centre channel
+# grew hclk_prefetch_north_driver_clock from 486 to 808 um (528 um on met1 and met2) and the
+# registers gate's net from 133 to 419 um, which made every spine behind them about 0.3 ns
+# later. The stage then goes only on a stub from a balance stage or on a net of one load.
+# The setup and hold repair of round 1 works on the new arrivals.
+source flow/clock_trunk.tcl
+proc spine_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [net_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                if {[$iterm isClocked] || ([$master isBlock] && [string match clk* [[$iterm getMTerm] getName]])} {
+                    lappend sinks $iterm
+                }
+            } elseif {[regexp {__clk(buf|inv)} [$master getName]]} {
+                set out [output_net [$iterm getInst]]
+                if {$out ne "NULL"} { lappend queue $out }
+            }
+        }
+    }
+    return $sinks
+}
+proc iterm_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+# Worst setup slack of the paths that the sinks' cells launch
+proc launch_slack {sinks} {
+    set worst Inf
+    foreach iterm $sinks {
+        foreach out [[$iterm getInst] getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            set slack [get_property [iterm_pin $out] slack_max]
+            if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
+proc spine_arrivals {} {
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^hclk_[a-z_]+_spine_[0-9]+_0$} [$inst getName]]} continue
+        set sinks [spine_sinks [output_net $inst]]
+        if {![llength $sinks]} { error "eco: spine [$inst getName] reaches no clock pin" }
+        set arrivals [lsort -real [lmap iterm $sinks { get_property [iterm_pin $iterm] arrival_max_rise }]]
+        lappend rows [list $inst [lindex $arrivals 0] [lindex $arrivals end] $sinks]
+    }
+    return $rows
+}
+# Stages ahead of a clock buffer, at its place
+proc add_skew_stages {start stages} {
+    lassign [$start getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set input [$start findITerm A]
+        add_clock_buffer [$start getName]_skew_$stage sky130_fd_sc_hd__clkbuf_4 [$input getNet] [list $input] \
+            [expr {double($x) / [block_dbu]}] [expr {double($y) / [block_dbu]}]
+    }
+}
+# Stages for a clock buffer and the sinks below it, or none when its launch slack is short
+proc skew_plan {buffer sinks latest} {
+    global skew_goal stage_low stage_high stage_typical
+    set arrivals [lsort -real [lmap iterm $sinks { get_property [iterm_pin $iterm] arrival_max_rise }]]
+    set short [expr {$latest - $skew_goal - [lindex $arrivals 0]}]
+    if {$short <= 0} { return 0 }
+    set stages [expr {min(int(ceil($short / $stage_low)), int(($latest - [lindex $arrivals end]) / $stage_high))}]
+    set slack [launch_slack $sinks]
+    set verdict [expr {$slack < $stages * $stage_typical + 0.05 ? "held" : "$stages stages"}]
+    puts [format "eco:   %-34s %.3f to %.3f ns, launch slack %.3f ns, %s" [$buffer getName] \
+        [lindex $arrivals 0] [lindex $arrivals end] $slack $verdict]
+    return [expr {$verdict eq "held" ? -1 : $stages}]
+}
+set skew_goal 0.5
+set stage_low 0.24
+set stage_high 0.32
+set stage_typical 0.26
+proc skew_stages {} {
+    set rows [spine_arrivals]
+    set earliest [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 1 }]]
+    set latest [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 2 }]]
+    puts [format "eco: HCLK sinks %.3f to %.3f ns at ss over %d spines before the skew stages" \
+        $earliest $latest [llength $rows]]
+
+    # Every figure is read before the first stage goes in, since an edited net loses its
+    # extracted wire
+    set plan {}
+    foreach row $rows {
+        lassign $row start early late sinks
+        set stages [skew_plan $start $sinks $latest]
+        if {$stages <= 0} continue
+        set input_net [[$start findITerm A] getNet]
+        set driver [[lindex [lmap iterm [$input_net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0] getInst]
+        if {![regexp {_(delay|skew)_[0-9]+$} [$driver getName]] && [llength [net_loads $input_net]] > 1} {
+            puts "eco:   [$start getName] held, its input net [$input_net getName] is shared"
+            continue
+        }
+        lappend plan [list $start $stages]
+    }
+    set added 0
+    foreach entry $plan {
+        add_skew_stages {*}$entry
+        incr added [lindex $entry 1]
+    }
+    puts "eco: $added skew stages ahead of [llength $plan] clock buffers"
+}
+
 # Repair steps
 # With the incremental global route open, repair_design builds a buffered net from the
 # global routes, and on run full_pass_corners' database it stopped with RSZ-0074 in its
@@ -196,7 +321,9 @@ proc repair_step {args} {
     }
 }
 global_route -start_incremental
-if {$patch_mode eq "func"} {
+if {$patch_mode eq "skew"} {
+    skew_stages
+} elseif {$patch_mode eq "func"} {
     split_slow_nets 0
 
     # Repair
