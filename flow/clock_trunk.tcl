@@ -262,19 +262,26 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Spine groups of a region: one for each macro clock pin, then clusters of cell sinks
-proc sink_groups {loads} {
-    set cells {}
+# Spine groups of a region: one for each macro clock pin, then clusters of cell sinks, the
+# cells of each band between the given cut lines (y in um, ascending) clustered on their own
+proc sink_groups {loads {cuts {}}} {
+    set bands [dict create]
     set groups {}
     foreach iterm $loads {
         set sink [list $iterm {*}[pin_location $iterm]]
         if {[is_macro_pin $iterm]} {
             lappend groups [list $sink]
-        } else {
-            lappend cells $sink
+            continue
         }
+        set band 0
+        foreach cut $cuts {
+            if {[lindex $sink 2] > $cut} { incr band }
+        }
+        dict lappend bands $band $sink
     }
-    if {[llength $cells]} { lappend groups {*}[cluster_sinks $cells 500.0 24 180] }
+    foreach band [lsort -integer [dict keys $bands]] {
+        lappend groups {*}[cluster_sinks [dict get $bands $band] 500.0 24 180]
+    }
     return $groups
 }
 

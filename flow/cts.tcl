@@ -64,14 +64,31 @@ puts [format "cts: hub at %.1f %.1f, trunk channel at x %.1f" $hub_x $hub_y $wes
 # the north region drivers' nets climb the channel, under the trunk's wide rule.
 set upper_top [tcl::mathfunc::max {*}[lmap box $upper_row { $box yMax }]]
 set north_y [expr {double($upper_top) / $dbu + 20.0}]
+# South point
+# Spines to taps below the lower macro row start at a point 20 um below that row's bottom
+# edge, under the hub, in the same way. Started at the hub, they were single nets from there
+# to their leaves and the global router took the shortest way down, through the 76 um channel
+# between the two outbound macros: in run full_pass_north hclk_outbound_spine_9 had 875 um
+# of met2 down that channel and 238 um of met1 along the upper row's bottom edge, and set the
+# latest HCLK arrival at ss (3.583 ns, 0.26 ns over the clock stage's estimate for that spine).
+set lower_row [lmap box $macro_boxes { if {[$box yMin] < $upper_bottom} { set box } else continue }]
+set lower_bottom [tcl::mathfunc::min {*}[lmap box $lower_row { $box yMin }]]
+set south_y [expr {double($lower_bottom) / $dbu - 20.0}]
+proc spine_side {y} {
+    global upper_top lower_bottom dbu
+    if {$y > double($upper_top) / $dbu} { return north }
+    if {$y < double($lower_bottom) / $dbu} { return south }
+    return middle
+}
 proc spine_corners {x y} {
-    global hub_x hub_y north_y upper_top dbu
-    if {$y > double($upper_top) / $dbu} {
-        return [list [list $hub_x $north_y] [list $hub_x $y] [list $x $y]]
+    global hub_x hub_y north_y south_y
+    switch [spine_side $y] {
+        north { return [list [list $hub_x $north_y] [list $hub_x $y] [list $x $y]] }
+        south { return [list [list $hub_x $south_y] [list $hub_x $y] [list $x $y]] }
     }
     return [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
 }
-puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
+puts [format "cts: north point at %.1f %.1f, south point at %.1f %.1f" $hub_x $north_y $hub_x $south_y]
 
 # HCLK trunk
 # The trunk runs from the mux up the west channel and east to the hub, and its net ends on
@@ -106,7 +123,12 @@ foreach iterm [net_loads $hub_net] {
 }
 set direct_spines 4
 set driver_spines 10
-set regions [list [list free $hub_net [sink_groups $free_sinks] $hub_x [expr {$hub_y - 8.0}]]]
+# Sinks are clustered within their band: north of the upper macro row, south of the lower
+# row, or between. In run full_pass_north the half of hclk_posted_spine_8 split off as
+# hclk_posted_spine_13 held leaves on both sides of the upper row, and its net climbed the
+# centre channel on met2 and ran along the row's top edge on met1 (1,148 um on the two).
+set band_cuts [list [expr {double($lower_bottom) / $dbu}] [expr {double($upper_top) / $dbu}]]
+set regions [list [list free $hub_net [sink_groups $free_sinks $band_cuts] $hub_x [expr {$hub_y - 8.0}]]]
 set index 0
 foreach gate $gates {
     regexp {gate_([a-z_]+)\.cell$} [$gate getName] -> region
@@ -114,7 +136,7 @@ foreach gate $gates {
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($hub_y * $dbu)}]
     $gate setPlacementStatus PLACED
     set gated_net [output_net $gate]
-    lappend regions [list $region $gated_net [sink_groups [net_loads $gated_net]] $x [expr {$hub_y + 3.0}]]
+    lappend regions [list $region $gated_net [sink_groups [net_loads $gated_net] $band_cuts] $x [expr {$hub_y + 3.0}]]
     incr index
 }
 
@@ -234,36 +256,39 @@ puts "cts: $split_count heavy spines split"
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
 # driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
 # of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
-# their own on the hub net. Spines that start at the north point always get drivers of
-# their own at the hub, so that only those drivers' nets climb the centre channel and no
-# gate drives the 430 um climb itself. Drivers are named with a letter when a group has
-# several, so that the clock stage report still knows them.
-set north_nets {}
+# their own on the hub net. Spines that start at the north or the south point always get
+# drivers of their own at the hub, one for every five spines, so that only those drivers'
+# nets run from the hub to the points and no gate drives the 430 um climb or the 730 um
+# descent itself; a gate with few spines keeps driving its spines in the middle band. Drivers are named with their side and
+# with a letter when a group has several, so that the clock stage report still knows them.
+set point_driver_spines 5
+set point_nets {}
 foreach entry $regions {
     lassign $entry region source_net groups x y
-    set starts [dict create south {} north {}]
+    set starts [dict create middle {} north {} south {}]
     foreach tap $taps {
         set start [lindex $tap 1]
         if {![regexp "^hclk_${region}_spine_\\d+_0\$" [$start getName]]} continue
-        set side [expr {[lindex [$start getLocation] 1] > $upper_top ? "north" : "south"}]
+        set side [spine_side [expr {double([lindex [$start getLocation] 1]) / $dbu}]]
         dict lappend starts $side [$start findITerm A]
     }
-    set spines [expr {[llength [dict get $starts south]] + [llength [dict get $starts north]]}]
-    if {$region ne "free" && $spines <= $direct_spines && ![llength [dict get $starts north]]} {
-        puts [format "cts: %-13s %3d spines, driven by the gate" $region $spines]
-        continue
+    set spines [tcl::mathop::+ {*}[lmap side {middle north south} { llength [dict get $starts $side] }]]
+    set direct [expr {$region ne "free" && $spines <= $direct_spines}]
+    if {$direct && [llength [dict get $starts middle]]} {
+        puts [format "cts: %-13s %3d middle spines, driven by the gate" $region [llength [dict get $starts middle]]]
     }
     set column 0
-    foreach side {south north} {
+    foreach side {middle north south} {
         set members [dict get $starts $side]
-        if {![llength $members]} continue
-        set count [expr {int(ceil(double([llength $members]) / $driver_spines))}]
+        if {![llength $members] || ($direct && $side eq "middle")} continue
+        set per_driver [expr {$side eq "middle" ? $driver_spines : $point_driver_spines}]
+        set count [expr {int(ceil(double([llength $members]) / $per_driver))}]
         set size [expr {int(ceil(double([llength $members]) / $count))}]
         for {set part 0} {$part < $count} {incr part} {
             set part_members [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-            set name hclk_${region}_[expr {$side eq "north" ? "north_" : ""}][expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
+            set name hclk_${region}_[expr {$side eq "middle" ? "" : "${side}_"}][expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
             set net [add_clock_buffer $name $repeater $source_net $part_members [expr {$x + $column * 6.0}] $y]
-            if {$side eq "north"} { lappend north_nets $net }
+            if {$side ne "middle"} { lappend point_nets $net }
             incr column
         }
         puts [format "cts: %-13s %3d %s spines, %d region drivers" $region [llength $members] $side $count]
@@ -289,7 +314,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance
-# Each spine whose latest sink sees the clock early gets clkbuf_4 stages at the hub, ahead
+# Each spine whose latest sink sees the clock early gets clkbuf_4 stages at its start, ahead
 # of its first buffer, until its latest arrival at ss is within one stage of a target fixed
 # once: 3.3 ns, the insertion budget, but never more than 0.1 ns below the latest spine as
 # built, which keeps the skew under its limit while that spine is over budget. Balancing
@@ -345,6 +370,38 @@ for {set round 0} {$round < 3} {incr round} {
         [tcl::mathfunc::max {*}[lmap pair $summary { lindex $pair 1 }]]]
     if {!$added} break
 }
+
+# Half stage
+# A whole stage leaves spines up to 0.26 ns below the target: at the clock stage of run
+# full_pass_north the sinks spread from 3.001 to 3.404 ns, and hclk_outbound_spine_21, 0.24 ns
+# short, set the earliest sink at sign-off. A spine still more than half a stage short gets
+# a clkbuf_8 for its first buffer, which drives the spine net more slowly. One that then
+# passes the latest spine as built gets its clkbuf_16 back.
+set half_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set full_master [[ord::get_db] findMaster $repeater]
+set trimmed {}
+foreach tap $taps pair $summary {
+    if {$target - [lindex $pair 1] > $stage_delay / 2} {
+        [lindex $tap 1] swapMaster $half_master
+        lappend trimmed [lindex $tap 1]
+    }
+}
+estimate_parasitics -placement
+set summary [tap_summary]
+set restored 0
+foreach tap $taps pair $summary {
+    if {[lindex $tap 1] in $trimmed && [lindex $pair 1] > $latest} {
+        [lindex $tap 1] swapMaster $full_master
+        incr restored
+    }
+}
+if {$restored} {
+    estimate_parasitics -placement
+    set summary [tap_summary]
+}
+puts [format "cts: half stage on %d spines, %d restored, sinks %.3f to %.3f ns" [llength $trimmed] $restored \
+    [tcl::mathfunc::min {*}[lmap pair $summary { lindex $pair 0 }]] \
+    [tcl::mathfunc::max {*}[lmap pair $summary { lindex $pair 1 }]]]
 
 # Clock cells held
 # Every buffer and inverter of both trees, the balance stages and the PCLK tree builder's
@@ -436,8 +493,9 @@ estimate_parasitics -placement
 # last, because repair with it in place has stopped in global routing (GRT-0183). The
 # spines keep the default rule: about 80 of them leave the hub, one for each cluster of
 # sinks, and with the rule on them as well the global router overflowed and spent over
-# 40 minutes dropping the rule net by net (GRT-0273). The few north region drivers' nets,
-# which climb the centre channel, get the trunk's rule.
+# 40 minutes dropping the rule net by net (GRT-0273). The few north and south region
+# drivers' nets, which climb the centre channel or descend to the south point, get the
+# trunk's rule.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
@@ -448,10 +506,10 @@ foreach name {met4 met5} {
 }
 create_ndr -name clock_double -width $widths -spacing $spacings
 set rule [$block findNonDefaultRule clock_double]
-foreach net [concat $trunk_nets $north_nets] {
+foreach net [concat $trunk_nets $point_nets] {
     $net setNonDefaultRule $rule
 }
-puts "cts: clock_double on [llength $trunk_nets] trunk nets and [llength $north_nets] north driver nets"
+puts "cts: clock_double on [llength $trunk_nets] trunk nets and [llength $point_nets] north and south driver nets"
 global_connect
 write_db $out_db
 
