@@ -10,7 +10,12 @@ SIGNOFF_CONFIG := signoff/phb_buffer.toml
 CHECK_THREADS ?= 4
 CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: bench proofs early check-floorplan gating macro-slew macro-slew-routed four-state power-sources scan-shift clock-report utilization views-check ci signoff own-checks
+.PHONY: stamps-check bench proofs early check-floorplan gating macro-slew macro-slew-routed four-state power-sources scan-shift clock-report utilization views-check ci signoff own-checks
+
+# Each flow stage's content stamp against the repository files that its scripts read
+stamps-check:
+	python3 scripts/stamp_inputs.py
+	tests/cases/stamps_bad.sh
 
 # Bench, mutants and coverage through signoff
 bench:
@@ -95,7 +100,7 @@ views-check: views
 # Full sign-off from a clean checkout: every stage to GDS and the ECO round, then the command
 # and the project's own checks. Each part runs even when an earlier one fails, and the target
 # fails if any did.
-own-checks: proofs check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report utilization views-check
+own-checks: stamps-check proofs check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report utilization views-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the check 'record' holds to.
 SIGNOFF_FLAGS ?=

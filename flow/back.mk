@@ -38,11 +38,14 @@ $(FLOW_DIR)/eco_shift.sha: flow_force $(BACK_ECO)/repaired.odb
 
 $(FLOW_DIR)/eco_route.sha: flow_force $(BACK_ECO)/shift.odb
 	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/shift.odb flow/eco_route.tcl flow/clock_layers.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
-	    $(FLOW_SETTINGS) constraints/phb_buffer_func.sdc
+	    $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/eco_patch.sha: flow_force $(BACK_ECO)/final.odb
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/clock_layers.tcl flow/npc_spacing.tcl flow/npc_pairs.py \
-	    $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc constraints/phb_buffer_shift.sdc
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/clock_layers.tcl flow/clock_trunk.tcl \
+	    flow/npc_spacing.tcl flow/npc_pairs.py $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc constraints/phb_buffer_shift.sdc
+
+$(BACK_ECO)/route_picture.sha: flow_force $(BACK_ECO)/patched.odb
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/patched.odb flow/route_picture.tcl $(FLOW_SETTINGS)
 
 $(BACK_ECO)/gds.sha: flow_force $(BACK_ECO)/patched.def
 	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/patched.def flow/gds.py $(FLOW_DIR)/views.sha
@@ -93,7 +96,7 @@ $(BACK_ECO)/patched.odb: $(FLOW_DIR)/eco_patch.sha
 
 $(BACK_ECO)/patched.def: $(BACK_ECO)/patched.odb ;
 
-$(BACK_ECO)/route.png: $(BACK_ECO)/patched.odb flow/route_picture.tcl
+$(BACK_ECO)/route.png: $(BACK_ECO)/route_picture.sha
 	QT_QPA_PLATFORM=offscreen $(BACK_OPENROAD) -gui flow/route_picture.tcl > $(BACK_ECO)/route_picture.log 2>&1
 
 $(BACK_ECO)/patched.gds: $(BACK_ECO)/gds.sha

@@ -50,7 +50,7 @@ $(FLOW_DIR)/cts.sha: flow_force $(FLOW_DIR)/4_scan.odb
 	    $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/picture.sha: flow_force $(FLOW_DIR)/3_place.odb
-	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/3_place.odb flow/picture.tcl
+	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/3_place.odb flow/picture.tcl $(FLOW_SETTINGS)
 
 # Stages
 $(FLOW_VIEW_MARK): $(FLOW_DIR)/views.sha

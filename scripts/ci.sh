@@ -59,6 +59,7 @@ fi
 # Side checks, in the bench's threads once it is done
 wait $bench_pid
 (
+    run_step stamps make stamps-check
     run_step proofs make proofs
     if [ $prepared -eq 0 ]; then
         run_step power_sources make power-sources CHECK_THREADS=$side_threads
