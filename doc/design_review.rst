@@ -494,8 +494,8 @@ The HCLK skew stages of the last repair were read before the full pass by a revi
    * - K8
      - The make stamp of the last repair does not list flow/clock_trunk.tcl, which round 0 now reads.
      - remark
-     - Not changed. A change to that file reruns the clock stage and every stage after it anyway.
-     - none.
+     - The stamp now lists it. A change to that file already reruns the clock stage and every stage after it, but a stage must not rest on that. scripts/stamp_inputs.py now compares every stage's stamp with the repository files that its scripts source or open, and it found three more gaps: the ECO reroute's stamp lacked the SRAM views' stamp, the placement picture's stamp lacked the flow settings, and the route picture went by file dates. All four are fixed.
+     - make stamps-check, which runs in continuous integration and fails on a copy of the make files whose last-repair stamp drops flow/clock_trunk.tcl (tests/cases/stamps_bad.sh).
    * - K9
      - The skew stages stay PLACED, where every other clock cell is FIRM.
      - remark

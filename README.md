@@ -52,7 +52,7 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
+It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
 Clean-clone dry runs of `.ci/run` passed all 9 steps in 1,026 s (17.1 minutes) at commit acd8ae3, beside a sign-off run on the same machine, and in 979 s (16.3 minutes) at c7835a8, beside the release run. From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
@@ -69,9 +69,10 @@ Other targets:
 | `make scan-shift`, `make clock-report`, `make utilization` | scan shift through every chain, clock insertion, skew, gate arrivals and gated share at ss and ff, and final utilization, on the patched ECO database |
 | `make macro-slew`, `make macro-slew-routed` | SRAM address and mask pin slews on the placed database, and on the patched ECO database with sign-off's ss extraction (the figure of record) |
 | `make clock-stages` | delay, load and slew of every HCLK and PCLK stage at ss and ff on the patched ECO database with sign-off's extraction, per spine and per stage type |
+| `make stamps-check` | each flow stage's content stamp against the repository files that its scripts read, and its failure on a copy whose last-repair stamp drops a file |
 | `make views-check` | the hand-off views read back in KLayout, OpenROAD and OpenSTA, and the timing model against the flat timing |
 
-Stages rerun when the content of their inputs changes. `build/` is a link to a folder outside the repository, made by hand (`ln -s /var/cache/phb_buffer build`); a plain folder works too.
+Stages rerun when the content of their inputs changes. `make stamps-check` (`scripts/stamp_inputs.py`) holds each stage's content stamp to the repository files that its scripts source or open by name, and fails on a stage that runs a script without a stamp. The kit's files are outside the stamps, since the machine fixes them, and the run-time SRAM views made from them have a stamp of their own. `build/` is a link to a folder outside the repository, made by hand (`ln -s /var/cache/phb_buffer build`); a plain folder works too.
 
 ### Hand-off views
 
