@@ -1,148 +1,187 @@
 phb_buffer integration notes
 ============================
 
-phb_buffer is one flat hard block with a core of 2321.6 x 1787.0 um and a die of 2330.8 x 1808.8 um (run record full_pass_channels). The system bus is on its north edge, the PCI interface unit on its south edge, and the register port, scan and the HCLK entry on its west edge. These notes give what the SoC team needs to place it, clock it, power it and test it, and the rules that the chip around it must keep. Ports and protocols are in phb_buffer interface. The clock tree figures are from the closing pass (run full_pass_ports, sign-off at commit c067866), which did not sign off. The other measured figures are from the third full pass (run record full_pass_channels, commit 3d2553b), which did not sign off. The README lists what is still open.
+phb_buffer is one flat hard block with a core of 2321.6 x 1787.0 um and a die of 2330.8 x 1808.8 um. The system bus is on its north edge, the PCI interface unit on its south edge, and the register port, scan and the HCLK entry on its west edge. These notes give what the SoC team needs to place it, clock it, power it and test it, and the rules that the chip around it must keep. Ports and protocols are in phb_buffer interface.
+
+Every measured figure here is from the build of release 1.1, run release_1_1: one uninterrupted `make signoff` in a clean clone with an empty build folder at commit 8f6459a, which gave SIGNOFF PASS and passed every project check. The clock figures are scripts/clock_report.tcl and scripts/clock_stages.tcl on its patched ECO database with sign-off's extraction at ss and ff. A figure of an earlier run appears only where it explains a decision, and names that run.
 
 Clocks
 ------
 
 The block has three clock pins. HCLK and PCLK run the functional mode, and SCLK runs both trees in shift. Every flop takes the rising edge, and so do the SRAM macros' inputs. The SDC defines each clock with a duty cycle of 50%, and the SRAM macros launch their read data on the falling edge of their clock pins, so the macro read paths were timed only at that duty cycle.
 
-======= ======= ======================================= =============== ========================================
-Clock   Period  Pin (centre, die coordinates)           Port buffer     Root
-======= ======= ======================================= =============== ========================================
-HCLK    12.5 ns hclk, west edge, met3, y = 30.9 um      input1, buf_4   hclk_mux (mux2_4) input A0, at the pin
-PCLK    15.0 ns pclk, south edge, met2, x = 1,165.0 um  input80, buf_4  pclk_mux (mux2_4) input A0, at the pin
-SCLK    40.0 ns sclk, west edge, met3, y = 35.0 um      input332, buf_4 hclk_mux and pclk_mux, input A1
-======= ======= ======================================= =============== ========================================
+======= ======= ======================================= =============== ======================================== ===============
+Clock   Period  Pin (centre, die coordinates)           Port buffer     Root                                     Slew at the pin
+======= ======= ======================================= =============== ======================================== ===============
+HCLK    12.5 ns hclk, west edge, met3, y = 30.9 um      input1, buf_4   hclk_mux (mux2_4) input A0, at the pin   0.051 / 0.021 ns
+PCLK    15.0 ns pclk, south edge, met2, x = 1,165.0 um  input80, buf_4  pclk_mux (mux2_4) input A0, at the pin   0.055 / 0.023 ns
+SCLK    40.0 ns sclk, west edge, met3, y = 35.0 um      input332, buf_4 hclk_mux and pclk_mux, input A1          as HCLK's
+======= ======= ======================================= =============== ======================================== ===============
 
-The clock generator stands at the southwest corner beside hclk, the PCI interface unit drives pclk from below the south edge, and the test controller drives sclk (see Clock sources). Both SDC files model each clock pin as driven by a sky130_fd_sc_hd__buf_2, and every arrival below counts from the edge at that driver's input, so it includes the driver's 0.030 ns at ss (0.012 ns at ff) on hclk.
+The clock generator stands at the southwest corner beside hclk, the PCI interface unit drives pclk from below the south edge, and the test controller drives sclk (see Clock sources). Both SDC files model each clock pin as driven by a sky130_fd_sc_hd__buf_2, which gives the slews above at ss and ff. Every arrival below counts from the edge at that driver's input, so it includes the driver and the port wire, 0.029 ns at ss (0.012 ns at ff) on hclk and 0.034 ns (0.013 ns) on pclk.
 
 HCLK tree
 ~~~~~~~~~
 
-Two inverters beside hclk_mux drive the whole trunk: a clkinv_8 (hclk_trunk_0) and behind it a clkinv_16 (hclk_trunk_1), which keep the clock's sense. The trunk runs north up the west channel and east along the north edge of the middle band to the hub below the centre gap of the upper macro row, at about (1,177, 1,105) um. It has no repeater, since the clock wires' resistance is low enough that one would add its own delay and save none. A clkinv_16 has one stage where a clkbuf_16 has two, so it drives the trunk's 400 fF about 0.16 ns faster at ss and gives the gates a sharper edge. Both trunk nets carry a rule of double width and double spacing (clock_double) on met4 and met5. The trunk ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
+The HCLK tree is built by the flow's clock stage from fixed rules, not by the tree builder. From the pin to a register it has these stages.
 
-Each gate is a sky130_fd_sc_hd__sdlclkp_4 behind the clock_gate wrapper. The gate opens on its region's enable (GATE), decoded in one cycle from registered request flags. It is also held open while the HCLK domain is in reset, and by scan_en through its test enable (SCE). A gate whose region has at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines (hclk_tags_driver, for example, or hclk_tags_a_driver, hclk_tags_b_driver and on where there are several). The drivers are added once the spines are final, so a region's driver count follows its spines after splitting.
+======================= ======================================== ======= ============================================================
+Stage                   Cells                                    Count   Place
+======================= ======================================== ======= ============================================================
+port buffer, root mux   input1 (buf_4), hclk_mux (mux2_4)        1 each  beside hclk
+trunk                   hclk_trunk_0 (clkinv_8), hclk_trunk_1    2       beside hclk_mux
+                        (clkinv_16)
+regional gates          sdlclkp_4                                6       in a row at the hub, (1,177.6, 1,108.2) um, 16 um apart
+region drivers          clkbuf_16                                11      beside their gate, or 8 um south of the hub for the free flops
+north drivers           clkbuf_16                                5       at the hub, one for each region with spines in the north band
+balance stages          clkbuf_4                                 56      ahead of a spine's first buffer, at the hub or the north point
+skew stages             clkbuf_4                                 10      ahead of a spine's first buffer, put in after routing
+spines                  clkbuf_16                                108     at the hub, or at the north point (1,177.6, 1,545.7) um
+pin buffers             clkbuf_16                                14      at the end of each SRAM clock pin's spine, beside the pin
+leaves                  clkbuf_16                                817     at the centre of about 20 sinks of a cell spine
+======================= ======================================== ======= ============================================================
 
-=================== ================================================================ =====================================
-Gate                Clocks                                                           Enable
-=================== ================================================================ =====================================
-gate_tags           snoop tag store                                                  enable_tags, from u_snoop_tags
-gate_posted         posted_data_lo, posted_data_hi and the posted-write logic        enable_posted, from u_posted_write
-gate_prefetch       prefetch_data_lo, prefetch_data_hi, the delayed-read entries     enable_prefetch, from u_delayed_read
+Together they serve 8,184 HCLK clock pins, 14 of them on the SRAM macros.
+
+The two inverters drive the whole trunk and keep the clock's sense. The trunk runs north up the west channel and east along the north edge of the middle band to the hub below the centre gap of the upper macro row. It has no repeater, since the clock wires' resistance is low enough that one would add its own delay and save none. Both trunk nets carry a rule of double width and double spacing (clock_double) on met4 and met5. The trunk's last net ends on the six regional gates and the free flops' two region drivers, which stand together at the hub, so that the gates see the clock within a few picoseconds of each other.
+
+Each gate is a sky130_fd_sc_hd__sdlclkp_4 behind the clock_gate wrapper. The gate opens on its region's enable (GATE), decoded in one cycle from registered request flags. It is also held open while the HCLK domain is in reset, and by scan_en through its test enable (SCE).
+
+=================== ================================================================ ====================================== ===============================
+Gate                Clocks                                                           Enable                                 Drives
+=================== ================================================================ ====================================== ===============================
+gate_tags           snoop tag store                                                  enable_tags, from u_snoop_tags         2 region drivers, 1 north driver
+gate_posted         posted_data_lo, posted_data_hi and the posted-write logic        enable_posted, from u_posted_write     2 region drivers, 1 north driver
+gate_prefetch       prefetch_data_lo, prefetch_data_hi, the delayed-read entries     enable_prefetch, from u_delayed_read   3 region drivers, 1 north driver
                     and the HCLK write side of response_fifo
-gate_outbound       outbound_data_lo, outbound_data_hi, the outbound merge and the   enable_outbound, from u_outbound
+gate_outbound       outbound_data_lo, outbound_data_hi, the outbound merge and the   enable_outbound, from u_outbound       3 region drivers, 1 north driver
                     HCLK write side of outbound_fifo
-gate_byte_enables   byte_enables                                                     enable_posted or enable_outbound
-gate_registers      configuration registers                                          enable_registers, from u_register_port
-=================== ================================================================ =====================================
+gate_byte_enables   byte_enables                                                     enable_posted or enable_outbound       its 2 spines
+gate_registers      configuration registers                                          enable_registers, from u_register_port its 4 spines
+=================== ================================================================ ====================================== ===============================
 
-The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) hang on clkbuf_16 region drivers of their own on the trunk's net, one for every ten of their spines (hclk_free_driver, or hclk_free_a_driver and on). 91.4% of the HCLK flops are behind a gate, and every SRAM clock pin is (scripts/clock_gating_share.tcl on the patched ECO database of run full_pass_ports, the same share as in run full_pass_channels).
+The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) have no gate. They hang on hclk_free_driver and hclk_free_north_driver, which take the trunk's net directly. 91.4% of the HCLK flops are behind a gate, and every SRAM clock pin is (scripts/clock_gating_share.tcl).
 
-Below the gates and region drivers, each SRAM clock pin has a spine of its own, and the cell sinks of each region are split into clusters of about 180, each with a spine. A spine is a clkbuf_16 at the hub (hclk_tags_spine_3_0, for example) and its wire to the cluster. A spine into the north band starts instead at the north point above the upper row's centre gap, on a region driver of its own at the hub (hclk_tags_north_driver, for example), so that only those drivers' nets climb the gap. The flow adds a repeater only for every 2 mm of spine, rounded, so no spine on this floorplan has one. A cell spine whose net carries more than 330 fF on the placement estimate is split: the half of its leaves on the far side of their spread gets a spine of its own from the same driver. A second round splits any spine, halves included, that still carries more than 400 fF. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks (hclk_tags_spine_3_leaf_0 and on), at the centre of its sinks. A macro pin's spine ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines and leaves keep the default routing rule. The tree builder builds the PCLK tree only. Once both trees are balanced, every buffer and inverter in them is fixed, so that later legalization moves no clock cell.
+A gate with at most four spines drives them itself. A gate with more drives one clkbuf_16 region driver for every ten of its south spines, and its north spines hang on a north driver of their own. A north spine starts at the north point, 20 um above the top of the upper row's centre gap, so that only the five north drivers' nets climb the gap. These nets also carry the clock_double rule.
 
-A spine whose latest sink sees the clock early gets clkbuf_4 balance stages ahead of its first buffer, until its latest sink at ss is within one stage (about 0.26 ns) of a target fixed once. The target is 3.3 ns, the insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine, which keeps the skew under its limit while the latest spine is over budget. The stage budgets and the reasons for this structure are in phb_buffer specification, Clock trees.
+Each SRAM clock pin has a spine of its own, which ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The cell sinks of each region are split into clusters of about 180, each with a spine, and a spine whose net carries more than 330 fF on the placement estimate is split in two, and a half still over 400 fF once more (28 splits in this build). A cell spine's net feeds the cluster's leaves directly, one clkbuf_16 for about 20 sinks. The spines and leaves keep the default routing rule. Once both trees are balanced, every buffer and inverter in them is fixed, so that later legalization moves no clock cell.
 
-After routing, round 0 of the last repair reads every spine's sinks at ss on its own extraction and puts a further clkbuf_4 stage ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. These cells are named after that buffer with _skew_ and a number (hclk_outbound_spine_21_0_skew_0, for example). A stage goes only on a balance stage's short net or on a net with one load, never on a gate's or region driver's shared net, and never where the spine's flops launch a path with too little setup slack for it.
+=============== ======== ============ ============= ===============
+Region          Spines   North spines Region        North
+                                      drivers       drivers
+=============== ======== ============ ============= ===============
+free            13       5            1             1
+tags            21       9            2             1
+posted          14       2            2             1
+prefetch        24       3            3             1
+outbound        30       1            3             1
+byte_enables    2        0            none          none
+registers       4        0            none          none
+=============== ======== ============ ============= ===============
 
-The structure above is that of runs full_pass_split and full_pass_corners; the second read HCLK insertion 3.684 ns and skew 0.653 ns at ss with the same latest sink. In run full_pass_split scripts/clock_report.tcl on the patched ECO database with sign-off's extraction read HCLK insertion 3.680 ns and skew 0.668 ns at ss, over their 3.6 ns and 0.6 ns limits (1.322 and 0.244 ns at ff), gate spread 0.003 ns, and PCLK 2.442 and 0.302 ns (run record full_pass_split). Its latest sink hangs on hclk_tags_spine_23, whose net the ECO's reroute left with 1,166 of its 1,592 um on met1 and met2, so that its wire took 0.491 ns at ss; ten other spines ended between 3.44 and 3.65 ns (scripts/clock_stages.tcl on the same database), and the clock nets that drive no register had about 20 of their 146 mm of wire on met1 and met2. Run full_pass_trunk, whose tree lacked only the second split round, read 3.567 ns and 0.504 ns at ss (run record full_pass_trunk). The stage and measured tables in this section are still those of the previous tree (run full_pass_ports, commit c067866), measured with scripts/clock_report.tcl and scripts/clock_stages.tcl on its patched ECO database with sign-off's extraction at ss and ff. Its tree has 80 spines and 60 balance stages and serves 8,184 HCLK clock pins, 14 of them on the SRAM macros. Half of the spines have no balance stage, 24 have one, 12 have two and 4 have three.
+The clock stage balances the spines on the placement estimate at ss. A spine whose latest sink is early gets clkbuf_4 balance stages ahead of its first buffer, until its latest sink is within one stage (about 0.26 ns) of a target fixed once. The target is 3.3 ns, or the latest spine if that is earlier, but never more than 0.1 ns below the latest spine. In this build the latest spine read 3.404 ns at the clock stage and the target was 3.304 ns. Two rounds put in 56 stages, and the sinks then read 3.001 to 3.404 ns.
+
+The route moves each spine by its own amount. Round 0 of the last repair reads every spine's sinks at ss on its own extraction of the routed database (2.954 to 3.584 ns over 108 spines in this build) and puts a clkbuf_4 skew stage ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest. These cells are named after that buffer with _skew_ and a number. Ten went in, on hclk_free_spine_0, 1, 4, 7, 11 and 12, hclk_outbound_spine_1 and 21 and hclk_tags_spine_4 and 8. A stage goes only on a balance stage's net or on a net with one load. Three early spines (hclk_prefetch_spine_14, hclk_registers_spine_0 and hclk_tags_spine_7) start on a gate's or region driver's shared net and got none. Counting both kinds, 68 spines have no stage, 20 have one, 14 have two and 6 have three.
 
 PCLK tree
 ~~~~~~~~~
 
-PCLK has no gates. pclk_mux stands beside pclk, and the clock stage has the tree builder build the PCLK tree from it with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root. The rebuild of the HCLK tree left it unchanged (PCLK sinks 2.349 to 2.594 ns on the estimate at ss in run clock_tree_hub, before and after). In run full_pass_ports it serves the 1,082 PCLK clock pins in the south band on 105 nets, with three clkbuf_16 levels on the latest path, and its sinks see the clock at 2.123 to 2.449 ns at ss (0.771 to 0.900 ns at ff) on sign-off's extraction.
+PCLK has no gates. pclk_mux stands beside pclk, and the clock stage has the tree builder build the PCLK tree from it, with a clkbuf_16 root. The tree has 99 clkbuf_16 cells on 102 nets, three levels on the latest path, and serves the 1,082 PCLK clock pins in the south band. The HCLK rules do not apply to it.
 
 Scan clock
 ~~~~~~~~~~
 
-In shift (scan_mode = 1, scan_en = 1) both muxes pass sclk and scan_en holds every regional gate open, so SCLK reaches every flop and macro clock pin of both trees, 9,266 in all in run full_pass_ports. The sclk port buffer (input332) drives the A1 input of hclk_mux beside the pin and, about 1.2 mm east along the south edge, the scan input of the PCLK tree.
+In shift (scan_mode = 1, scan_en = 1) both muxes pass sclk and scan_en holds every regional gate open, so SCLK reaches every flop and macro clock pin of both trees, 9,266 in all. The sclk port buffer (input332) drives the A1 input of hclk_mux beside the pin and, about 1.16 mm east along the south edge, the scan input of the PCLK tree.
 
-That scan input has one clkdlybuf4s50_1 delay cell beside pclk_mux, ahead of its A1 input, which only the shift mode uses. The PCLK tree is much shorter than the HCLK tree, so without the cell SCLK clocks the PCI port registers well before SCLK's mean register arrival, from which the pci\_ budgets count. The shift-mode ECO adds delay cells there until the earliest PCI port register is within 0.6 ns of that mean at ss. In run full_pass_ports one cell was enough. It moved that register from 0.996 ns to 0.388 ns before the mean on the ECO's own extraction, and sign-off's port skew check passed in shift.
-
-SCLK's insertion is 4.495 ns at ss against HCLK's 3.822 ns (1.582 and 1.371 ns at ff), from the figures below.
+That scan input has one clkdlybuf4s50_1 delay cell (pclk_scan_delay_017117) beside pclk_mux, ahead of its A1 input, which only the shift mode uses. The PCLK tree is much shorter than the HCLK tree, so without the cell SCLK clocks the PCI port registers well before SCLK's mean register arrival, from which the pci\_ budgets count. The shift-mode ECO adds delay cells there until the earliest PCI port register is within 0.6 ns of that mean at ss. In this build one cell took that register from 0.726 ns to 0.133 ns before the mean on the ECO's own extraction.
 
 Stage delays
 ~~~~~~~~~~~~
 
-The stage delays are those of the path to the latest HCLK sink, u_snoop_tags.posted_hit[15] on hclk_free_spine_3, which is the same flop at ss and ff (scripts/clock_stages.tcl on the patched ECO database of run full_pass_ports with sign-off's extraction). A stage runs from its input pin to the next stage's input pin, so it holds the cell and the wire that it drives. The stage budgets are in phb_buffer specification, Clock trees.
+The latest HCLK sink is u_pci_port.outbound_fifo.words[1][22] on hclk_outbound_spine_9, the same flop at ss and ff. A stage runs from its input pin to the next stage's input pin, so it holds the cell and the wire that it drives. Load and slew are ss figures, and the slew is at the stage's input. The stage budgets are in phb_buffer specification, Clock trees.
 
-=============================== ================================================= ======== ========
-HCLK stage                      Cells                                             ss (ns)  ff (ns)
-=============================== ================================================= ======== ========
-driver model and port wire      buf_2 (SDC)                                       0.030    0.012
-port buffer                     input1, buf_4                                     0.172    0.059
-root mux                        hclk_mux, mux2_4                                  0.304    0.096
-trunk                           hclk_trunk_0, clkbuf_16, no repeater              0.726    0.305
-region driver                   hclk_free_driver, clkbuf_16                       0.520    0.151
-balance                         two clkbuf_4 (hclk_free_spine_3_0_delay_00, _20)  0.508    0.179
-spine                           hclk_free_spine_3_0, clkbuf_16, no repeater       0.874    0.385
-leaf                            hclk_free_spine_3_leaf_1, clkbuf_16               0.688    0.183
-total, u_snoop_tags.posted_hit                                                    3.822    1.371
-=============================== ================================================= ======== ========
+=============================== ============================= ======== ========= ======== ========
+HCLK stage                      Cells                         Load     Slew      ss (ns)  ff (ns)
+=============================== ============================= ======== ========= ======== ========
+driver model and port wire      buf_2 (SDC)                   3.5 fF   0.051     0.029    0.012
+port buffer                     input1, buf_4                 3.5 fF   0.051     0.175    0.060
+root mux                        hclk_mux, mux2_4              22.3 fF  0.045     0.368    0.120
+trunk                           hclk_trunk_0, clkinv_8        41.3 fF  0.155     0.151    0.049
+trunk                           hclk_trunk_1, clkinv_16       398.5 fF 0.087     0.409    0.184
+gate                            gate_outbound, sdlclkp_4      46.6 fF  0.469     0.615    0.182
+region driver                   hclk_outbound_a_driver,       102.5 fF 0.242     0.416    0.155
+                                clkbuf_16
+spine                           hclk_outbound_spine_9_0,      334.1 fF 0.180     0.829    0.351
+                                clkbuf_16
+leaf                            hclk_outbound_spine_9_leaf_5, 68.4 fF  0.769     0.590    0.174
+                                clkbuf_16
+total, at the flop's clock pin                                                   3.582    1.288
+=============================== ============================= ======== ========= ======== ========
 
-This path has no gate, since the free flops' region driver hangs on the trunk's net. hclk_free_driver takes 0.517 to 0.520 ns at ss (0.149 to 0.151 ns at ff) with 0.648 ns of input slew from the trunk's net (0.300 ns at ff). The six gates on the same net take 0.544 to 0.639 ns at ss (0.134 to 0.172 ns at ff) with 0.646 to 0.649 ns of input slew, and the region drivers behind them 0.319 to 0.385 ns (0.122 to 0.148 ns at ff).
+The spine sets the insertion. hclk_outbound_spine_9_0 drives four leaves and four antenna diodes, and its wire alone takes 0.327 ns at ss (0.166 ns at ff), where the spines of the three earliest sinks take 0.027 to 0.102 ns. Its net runs down the 76 um channel between the outbound macros and keeps 1,113 of its 1,571 um on met1 and met2 (875 um of met2). The next latest spine, hclk_posted_spine_13 (latest sink 3.537 ns), keeps 1,148 of its 2,145 um there. Every other spine ends by 3.486 ns. Of the 132.4 mm of wire on the clock nets that drive no register, 11.8 mm lies on met1 and met2, 1,181 um of it on net332, the scan clock's net from input332 to the PCLK tree's delay cell (flow/clock_layers.tcl on the patched ECO database).
 
-hclk_free_spine_3 sets the insertion. Its spine and leaf take 1.562 ns of the latest path at ss. hclk_free_spine_3_0 drives 13 leaves and 451 fF at ss, and its wire alone takes 0.490 ns at ss (0.247 ns at ff), against at most 0.214 ns on the path to any other spine's latest sink. The leaf on the latest path sees 1.087 ns of input slew at ss (0.523 ns at ff). The spine also carries two balance stages, which the clock stage put in because the spine was early on its estimate. After the ECO's reroute, 10.8 of the 112.2 mm of wire on the clock nets that drive no register was still on met1 and met2 (run record full_pass_ports). This spine's own net, hclk_free_spine_3_0_clock, kept 820.9 of its 1,606.5 um on met1 and met2, measured with the reroute's layer report on that run's rerouted database (the last repair does not touch clock nets). The next latest spine, hclk_posted_spine_8 (latest sink 3.778 ns), is late by load instead. Its spine buffer drives 680 fF at ss, five antenna diodes included, and the leaf on its latest path sees 1.038 ns of input slew.
+=============================== ============================= ======== ========= ======== ========
+PCLK stage                      Cells                         Load     Slew      ss (ns)  ff (ns)
+=============================== ============================= ======== ========= ======== ========
+driver model and port wire      buf_2 (SDC)                   4.2 fF   0.055     0.034    0.013
+port buffer                     input80, buf_4                2.8 fF   0.055     0.174    0.060
+root mux                        pclk_mux, mux2_4              68.7 fF  0.042     0.533    0.185
+tree root                       clkbuf_0_pclk_free, clkbuf_16 201.0 fF 0.336     0.573    0.214
+second level                    clkbuf_3_2_0_pclk_free,       285.3 fF 0.317     0.658    0.263
+                                clkbuf_16
+leaf                            clkbuf_leaf_33_pclk_free,     53.5 fF  0.440     0.449    0.151
+                                clkbuf_16
+total, at the flop's clock pin                                                   2.421    0.886
+=============================== ============================= ======== ========= ======== ========
 
-=============================== ================================================= ======== ========
-PCLK stage                      Cells                                             ss (ns)  ff (ns)
-=============================== ================================================= ======== ========
-driver model and port wire      buf_2 (SDC)                                       0.034    0.013
-port buffer                     input80, buf_4                                    0.174    0.060
-root mux                        pclk_mux, mux2_4                                  0.566    0.201
-tree root                       clkbuf_0_pclk_free, clkbuf_16                     0.598    0.222
-second level                    clkbuf_3_2_0_pclk_free, clkbuf_16                 0.637    0.258
-leaf                            clkbuf_16                                         0.440    0.146
-total                                                                             2.449    0.900
-=============================== ================================================= ======== ========
-
-The latest PCLK sink is u_pci_port.ordered_fifo.words[14][30] behind clkbuf_leaf_42_pclk_free at ss, and u_pci_port.ordered_fifo.words[1][21] behind clkbuf_leaf_29_pclk_free at ff. Both paths run through the same root and second level.
+The latest PCLK sink is u_pci_port.ordered_fifo.words[0][27] at both corners.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures are scripts/clock_report.tcl on the patched ECO database of run full_pass_ports (commit c067866) with sign-off's extraction at ss and ff. Insertion is the latest arrival at any flop or macro clock pin, skew is the latest less the earliest, and the gate spread is the spread of the six gates' clock pins. The report failed at ss on the HCLK insertion, 3.822 ns against its 3.6 ns limit, and on the HCLK skew, 0.625 ns against 0.6 ns. Every other figure is within its limit, and the gated share passed at 91.4% against 85%.
+Insertion is the latest arrival at any flop or macro clock pin, skew is the latest less the earliest, and the gate spread is the spread of the six gates' clock pins. Every figure is within its limit.
 
-======= ===================== ======== ================== ========
-Clock   Figure                Limit    ss                 ff
-======= ===================== ======== ================== ========
-HCLK    insertion             3.6 ns   3.822 ns, over     1.371 ns
-HCLK    skew                  0.6 ns   0.625 ns, over     0.216 ns
-HCLK    regional gate spread  0.3 ns   0.004 ns           0.003 ns
-PCLK    insertion             3.0 ns   2.449 ns           0.900 ns
-PCLK    skew                  0.5 ns   0.326 ns           0.129 ns
-======= ===================== ======== ================== ========
+======= ===================== ======== ======== ========
+Clock   Figure                Limit    ss       ff
+======= ===================== ======== ======== ========
+HCLK    insertion             3.6 ns   3.582 ns 1.288 ns
+HCLK    skew                  0.6 ns   0.549 ns 0.221 ns
+HCLK    regional gate spread  0.3 ns   0.002 ns 0.001 ns
+PCLK    insertion             3.0 ns   2.421 ns 0.886 ns
+PCLK    skew                  0.5 ns   0.293 ns 0.109 ns
+======= ===================== ======== ======== ========
 
-The latest HCLK sink is u_snoop_tags.posted_hit[15] on hclk_free_spine_3 at both corners, and the earliest is on hclk_free_spine_5 (3.197 ns at ss, 1.155 ns at ff). The 14 SRAM clock pins see the clock at 3.353 to 3.664 ns at ss (1.183 to 1.272 ns at ff). Without hclk_free_spine_3 the latest sink would be that of hclk_posted_spine_8 at 3.778 ns, so the insertion at ss would still be over its limit. Twelve of the 80 spines end later than 3.6 ns at ss (3.603 to 3.822 ns), and the rest between 3.268 and 3.598 ns.
+The earliest HCLK sink is u_delayed_read.first_address[19] on hclk_prefetch_spine_14 at ss (3.033 ns) and u_register_port.reg_rdata[24] at ff (1.067 ns). The gates' clock pins see the clock at 1.131 to 1.133 ns at ss (0.425 to 0.426 ns at ff), and the 14 SRAM clock pins at 3.108 to 3.323 ns (1.092 to 1.184 ns). The HCLK figures have little in hand at ss, 0.018 ns of insertion and 0.051 ns of skew, so a change near hclk_outbound_spine_9, such as a metal fix there, must be timed again.
 
-The shift figures come from the same report, which measures the shift mode with constraints/phb_buffer_shift.sdc on the same database and extraction. They are reported without a limit, and skew covers every flop and macro clock pin of both trees.
+The shift figures come from the same report with constraints/phb_buffer_shift.sdc. They have no limit, and skew covers every flop and macro clock pin of both trees.
 
 =============================== ==================== ====================
 SCLK in shift                   ss                   ff
 =============================== ==================== ====================
-insertion                       4.495 ns             1.582 ns
-skew                            0.687 ns             0.216 ns
-regional gate spread            0.004 ns             0.003 ns
+insertion                       4.300 ns             1.526 ns
+skew                            0.549 ns             0.239 ns
+HCLK tree sinks                 3.751 to 4.300 ns    1.287 to 1.508 ns
+PCLK tree sinks                 3.879 to 4.171 ns    1.417 to 1.526 ns
+regional gate spread            0.002 ns             0.001 ns
 =============================== ==================== ====================
 
-A path from a PCLK flop to an HCLK flop, such as a Gray pointer into its synchronizer, is a same-clock path in shift, and its capture clock comes later than its launch clock wherever the PCLK tree's sink sees SCLK before the HCLK tree's. Those paths are where the third full pass missed hold in shift (-0.544 ns at ss, run record full_pass_channels). In run full_pass_ports the shift-mode ECO took hold in shift from -0.64 ns to +0.05 ns with 88 buffers on its own extraction, and sign-off read +0.325 ns at ss, +0.117 ns at tt and +0.032 ns at ff.
+A path from a PCLK flop to an HCLK flop, such as a Gray pointer into its synchronizer, is a same-clock path in shift, and its capture clock comes later than its launch clock wherever the PCLK tree's sink sees SCLK before the HCLK tree's. The shift-mode ECO repairs hold on those paths in a session for each corner, with the port nets held so that no delay cell lands ahead of a port buffer. In this build the ff session found 55 endpoints at -0.07 ns and ended at +0.05 ns with 55 buffers, and the ss session found none. Sign-off read shift-mode hold at +0.285 ns at ss, +0.112 ns at tt and +0.052 ns at ff.
 
 Alignment with the bus neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sb\_ and pci\_ budgets (see Port budgets) count from the clock's mean register arrival. The SDC sets them with at_mean_arrival, which averages the arrival at every register of the clock, each taken midway between its early and late value, leaves out the SRAM macros and the clock gates, and uses as reference the register whose arrival is nearest that mean. The port registers alone, found from the sb\_ and pci\_ ports through their logic, come within 0.06 ns of it in run full_pass_ports. The figures below are from scripts/clock_report.tcl on that run, as above.
+The sb\_ and pci\_ budgets (see Port budgets) count from the clock's mean register arrival. The SDC sets them with at_mean_arrival, which averages the arrival at every register of the clock, each taken midway between its early and late value, leaves out the SRAM macros and the clock gates, and uses as reference the register whose arrival is nearest that mean. The port registers alone, found from the sb\_ and pci\_ ports through their logic, come within 0.04 ns of it. Sign-off's clocks check read the farthest port register 0.175 ns from the mean on HCLK and 0.119 ns on PCLK at ss, against 0.5 ns.
 
 ======= ================================== ========= =========
 Clock   Mean arrival over                  ss        ff
 ======= ================================== ========= =========
-HCLK    every HCLK register (the budgets)  3.291 ns  1.174 ns
-HCLK    the 430 sb\_ port registers        3.231 ns  1.169 ns
-PCLK    every PCLK register (the budgets)  2.212 ns  0.812 ns
-PCLK    the 249 pci\_ port registers       2.170 ns  0.797 ns
+HCLK    every HCLK register (the budgets)  3.113 ns  1.116 ns
+HCLK    the 430 sb\_ port registers        3.097 ns  1.127 ns
+PCLK    every PCLK register (the budgets)  2.148 ns  0.785 ns
+PCLK    the 249 pci\_ port registers       2.117 ns  0.774 ns
 ======= ================================== ========= =========
 
-For the bus ports to line up, the chip's tree must clock the fabric's and the cores' bus-interface flops our mean HCLK arrival after the edge at the input of the buffer that drives hclk, and the PCI interface unit's flops that face pci\_ our mean PCLK arrival after the edge at the input of pclk's driver. In practice hclk is a clock sink with 3.291 ns of insertion at ss and 1.174 ns at ff, and pclk one with 2.212 ns and 0.812 ns, both taken with a buf_2 driving the pin (run full_pass_ports). The alignment must hold at both corners, and our means change by a factor of about 2.7 to 2.8 between them. The HCLK tree of this pass is over its insertion and skew limits at ss, so any change to it will move the HCLK means, and the chip's tree must then be balanced to the new figures.
+For the bus ports to line up, the chip's tree must clock the fabric's and the cores' bus-interface flops our mean HCLK arrival after the edge at the input of the buffer that drives hclk, and the PCI interface unit's flops that face pci\_ our mean PCLK arrival after the edge at the input of pclk's driver. In practice hclk is a clock sink with 3.113 ns of insertion at ss and 1.116 ns at ff, and pclk one with 2.148 ns and 0.785 ns, both taken with a buf_2 driving the pin. The alignment must hold at both corners, and our means change by a factor of about 2.7 to 2.8 between them. These means are those of the release's layout. A later change to either tree moves them, and the chip's tree must then be balanced to the new figures.
 
 Any offset of a neighbour's flop from that arrival comes out of the neighbour's own share of the budget. A flop clocked s late has 5.6 - s ns (sb\_) or 6.0 - s ns (pci\_) to bring its data to our pin, and its wire from our outputs must cover s more of its hold time, because our outputs may change from the mean arrival on. A flop clocked s early keeps 5.6 - s ns (sb\_) or 6.8 - s ns (pci\_) for the wire and setup of our outputs, and its own outputs must take at least s to reach our pins, because the minimum input delays are zero.
 
@@ -168,7 +207,7 @@ hreset_n resets the HCLK domain and preset_n the PCLK domain. Both are active lo
 
 * hreset_n must be the system bus's reset. The fabric and the cores' bus interfaces are reset with it, so no bus tenure spans an HCLK reset.
 * preset_n must also reset the PCI interface unit.
-* Both resets must be asserted at power-up. The four-state reset check asserts them together and found no control output unknown after reset (376 checks, run record full_pass_channels).
+* Both resets must be asserted at power-up. The four-state reset check asserts them together and found no control output unknown after reset (376 checks, run release_1_1).
 * After power-up either reset may be asserted alone, at any time, for any width and while the other domain runs on, and it may be released at any point of either clock.
 * Both clocks must run while a reset is released, because each side opens its ports only after it has seen the other side leave reset.
 
@@ -185,7 +224,7 @@ pci\_, pclk, preset_n (159)                south  clock and reset in the middle,
 reg\_, scan\_, hclk, hreset_n, sclk (94)   west   clock and resets at the south end, on met3
 ========================================== ====== ==================================================
 
-Every output is driven from a flop and every synchronous input goes to a flop near its pin. In the layout of the third full pass that does not yet hold for every input: sb_mack and sb_mretry reach the bus port's address flops through logic whose port buffers stand about 830 um from their pins, which is the setup miss listed in the README.
+Every output is driven from a flop, and every synchronous input goes to a flop. Each port has a buffer within 22.2 um of its pin. Not every port register stands beside its pins: 378 of the 430 registers on system-bus port paths lie in the north band and 240 of the 249 on PCI port paths in the south band, and the others are reached through logic (scripts/check_floorplan.tcl). The port budgets below hold with that placement, since sign-off's timing of both modes passed.
 
 Port budgets
 ------------
@@ -241,7 +280,7 @@ Supply
 
 VPWR and VGND are met5 horizontal straps whose ends on the east and west edges are the supply pins. There is one 1.6 um strap of each rail every 108.8 um, 16 of VPWR and 17 of VGND, and each strap end is a 1.6 x 1.6 um met5 pin on the die edge. The VPWR straps are centred at y = 92.48 um and every 108.8 um above it up to 1,724.48 um, and the VGND straps at y = 38.08 um up to 1,778.88 um, in die coordinates. The hand-off LEF gives the pin positions, and the sign-off configuration lists the strap ends as the IR analysis's feed points. The SoC grid must join every strap end on both edges, 32 of VPWR and 34 of VGND, since the IR analysis feeds the block there alone. The block uses met1 to met5 and leaves no routing resource above met5.
 
-The block keeps its static drop within 3% per rail (48 mV at 1.60 V) from those pins, with 6 mW assumed for each of the seven SRAM macros. Sign-off's IR analysis passed on that basis in run full_pass_channels, with 79.57 mW of power at ss on the workload run. The result holds only while no macro draws more than 6 mW. The drop of the SoC grid up to the pins is outside the block's 3% and adds to it, so the chip's IR budget must leave 48 mV per rail for the block.
+The block keeps its static drop within 3% per rail (48 mV at 1.60 V) from those pins, with 6 mW assumed for each of the seven SRAM macros. On that basis sign-off's IR analysis read a worst drop of 14.4 mV (0.90%) on VPWR and 13.0 mV (0.81%) on VGND, both at prefetch_data_lo, with 79.68 mW of power at ss on the workload run (51.41 mW of it in the macros and 12.84 mW in the clock network). The result holds only while no macro draws more than 6 mW. The drop of the SoC grid up to the pins is outside the block's 3% and adds to it, so the chip's IR budget must leave 48 mV per rail for the block.
 
 Modes and constraints
 ---------------------
@@ -258,11 +297,11 @@ Both files are read as they are. Their exceptions are the crossing bounds (set_m
 Scan
 ----
 
-Scan uses scan_mode, scan_en, scan_in[7:0] and scan_out[7:0] on the west edge, shifted by SCLK at 25 MHz. Chains 0 to 5 hold HCLK flops and chains 6 and 7 PCLK flops. In the third full pass the HCLK chains hold 1,361 or 1,362 flops and the PCLK chains 541, and the shift simulation passed a pattern through every chain in 1,618 cycles with no bit lost (run record full_pass_channels). A load at 25 MHz therefore takes about 1,362 x 40 ns = 54.5 us. In shift both internal resets and both reset catchers are held inactive and every regional clock gate is on. The SRAM macros are not on the chains.
+Scan uses scan_mode, scan_en, scan_in[7:0] and scan_out[7:0] on the west edge, shifted by SCLK at 25 MHz. Chains 0 to 5 hold HCLK flops and chains 6 and 7 PCLK flops. The HCLK chains hold 1,361 or 1,362 flops and the PCLK chains 541, 9,252 in all, and the shift simulation passed a pattern through every chain in 1,618 cycles with no bit lost or unknown (scripts/scan_shift.sh). A load at 25 MHz therefore takes about 1,362 x 40 ns = 54.5 us. In shift both internal resets and both reset catchers are held inactive and every regional clock gate is on. The SRAM macros are not on the chains.
 
 In shift every port except scan_mode and scan_en is timed against SCLK, and the constraints leave the test controller 10.0 ns of the 40 ns period on each side (input and output delay 10.0 ns, minimum 0). In func the test controller must hold scan_mode and scan_en low and scan_in still, because the functional constraints hold scan_mode and scan_en at 0 and check no hold on the paths from scan_in. Each scan_out then carries the state of the last flop of its chain and has no meaning.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout: GDS, abstract LEF, gate-level netlist, a Liberty timing model and SPEF at ss and at ff, and the SDC of both modes. The Liberty model is timed without the SDC's input driver, because the timing model would otherwise count the clock port's driver into every arc, so the chip's timing must add its own drivers at our inputs. The clock-tree plan is in phb_buffer specification, Clock trees, and make clock-report gives its measured insertion, skew and gate arrivals on the ECO database. The SRAM macros' Liberty is typical only, so timing through the macros in the views is an estimate.
+The Makefile builds the views from a clean checkout: GDS, abstract LEF, gate-level netlist, a Liberty timing model and SPEF at ss and at ff, and the SDC of both modes. The views of release 1.1 are those of run release_1_1, and the README gives their timing as read back by make views-check. The Liberty model is timed without the SDC's input driver, because the timing model would otherwise count the clock port's driver into every arc, so the chip's timing must add its own drivers at our inputs. The clock-tree plan is in phb_buffer specification, Clock trees. make clock-report and make clock-stages give the insertion, skew, gate arrivals and stage delays above from the ECO database. The SRAM macros' Liberty is typical only, so timing through the macros in the views is an estimate.

@@ -306,6 +306,8 @@ spine          clkbuf_16 one for each cluster of cell sinks and each      at the
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
 balance        clkbuf_4  as many as an early spine needs                  ahead of the spine's buffer
+skew           clkbuf_4  as many as a spine that is early after routing   ahead of the spine's buffer, after routing
+                         needs (ten in release 1.1)
 ============== ========= ================================================ ===========================================
 
 A clkinv_16 beside hclk_mux, fed by a clkinv_8 there so that the clock keeps its sense, drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. A clkbuf_16 has an inner stage of its own, so in that place it took 0.726 ns at ss into the trunk's 392 fF and left the gates 0.648 ns of slew (run full_pass_ports), while the two inverters take 0.566 ns together and leave the gates 0.477 ns (run full_pass_trunk). Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of a spine by rounding its length to whole steps, at least one, of 2 mm, so no spine has a repeater, since none reaches 3 mm (the farthest corner is about 2.3 mm from the hub). The trunk has none either. A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
@@ -322,35 +324,34 @@ The trunk's net and the north drivers' nets run under a double-width, double-spa
 
 The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages at the hub, ahead of its first buffer, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 
-The route moves each spine by its own amount, so the skew is closed once more on the routed database, in round 0 of the last repair. That round reads every spine's sinks at ss on its own extraction and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. A stage counts 0.24 ns toward that goal and 0.32 ns against the latest sink, which is the range measured for one at the hub and at the points, so no spine ends later than the latest. A spine is left as it is when its flops or macro launch a path with less setup slack at ss than 0.26 ns per stage plus 0.05 ns. It is also left alone when its first buffer shares its input net with other spines, because rerouting a gate's or region driver's net through the hub made every spine behind it about 0.3 ns later in a trial. Round 1 then repairs setup and hold on the new arrivals. In run full_pass_north the clock stage read the sinks at 3.001 to 3.404 ns and sign-off at 2.952 to 3.583 ns. Sign-off found hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns later than the estimate. The first is a north spine that got no balance stage, and the second has 875 um of met2 down the channel between the outbound macros.
+The route moves each spine by its own amount, so the skew is closed once more on the routed database, in round 0 of the last repair. That round reads every spine's sinks at ss on its own extraction and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. A stage counts 0.24 ns toward that goal and 0.32 ns against the latest sink, which is the range measured for one at the hub and at the points, so no spine ends later than the latest. A spine is left as it is when its flops or macro launch a path with less setup slack at ss than 0.26 ns per stage plus 0.05 ns. It is also left alone when its first buffer shares its input net with other spines, because rerouting a gate's or region driver's net through the hub made every spine behind it about 0.3 ns later in a trial. Round 1 then repairs setup and hold on the new arrivals. In run full_pass_north the clock stage read the sinks at 3.001 to 3.404 ns and sign-off at 2.952 to 3.583 ns. Sign-off found hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns later than the estimate. The first is a north spine that got no balance stage, and the second has 875 um of met2 down the channel between the outbound macros. In run release_1_1 (commit 8f6459a) the round read 2.954 to 3.584 ns, put in ten stages and held three spines on shared nets (hclk_prefetch_spine_14, hclk_registers_spine_0 and hclk_tags_spine_7), and sign-off then read 3.033 to 3.582 ns.
 
-The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The fourth column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on the previous flow's placement. That tree was not routed or signed off. The column of run full_pass_ports is the path to the closing pass's latest sink, u_snoop_tags.posted_hit[15], on sign-off's extraction at ss (scripts/clock_stages.tcl on the patched ECO database of that run, sign-off at commit c067866), given by stage type. It runs through hclk_free_driver, two balance stages and hclk_free_spine_3, which clocks 130 free flops, so it has no gate.
+The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The fourth column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on an earlier flow's placement, and that tree was not routed. The last column is the path to the latest sink of release 1.1, u_pci_port.outbound_fifo.words[1][22] on hclk_outbound_spine_9, on sign-off's extraction at ss (scripts/clock_stages.tcl on the patched ECO database of run release_1_1, commit 8f6459a).
 
 ===================== ============ ================================================== ================================ ================================
-Stage                 Budget at ss Basis                                              Run clock_tree_hub, estimate     Run full_pass_ports, sign-off's
+Stage                 Budget at ss Basis                                              Run clock_tree_hub, estimate     Run release_1_1, sign-off's
                                                                                                                        extraction at ss
 ===================== ============ ================================================== ================================ ================================
-port buffer, hclk_mux 0.5 ns       a buf_4 and a mux2_4 beside the pin (0.51 ns in    with the trunk's figure          0.506 ns, with the SDC's driver
-                                   the third full pass, on sign-off's extraction)                                      model (0.030 ns)
-trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate   0.726 ns (392 fF), and 1.232 ns
-                                   at the hub                                         clock pins, with the port buffer from hclk to hclk_free_driver
+port buffer, hclk_mux 0.5 ns       a buf_4 and a mux2_4 beside the pin (0.51 ns in    with the trunk's figure          0.572 ns, with the SDC's driver
+                                   the third full pass, on sign-off's extraction)                                      model (0.029 ns)
+trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate   0.560 ns, clkinv_8 and clkinv_16
+                                   at the hub                                         clock pins, with the port buffer (398 fF)
                                                                                       and hclk_mux
-regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path   none on this path
-region driver         0.3 ns       a clkbuf_16 into up to ten spine buffers beside it 0.361 ns (91 fF)                 0.520 ns (41 fF), at 0.648 ns of
-                                                                                                                       input slew
-spine                 0.7 ns       a clkbuf_16 at the hub into a spine up to about    0.749 ns (401 fF)                0.874 ns (451 fF), of which
-                                   1.2 mm long and its leaves                                                          0.490 ns in the wire
-leaf                  0.5 ns       a clkbuf_16 into about 20 sinks within 100 um      0.545 ns, at 0.63 ns of input    0.688 ns, at 1.087 ns of input
+regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path   0.615 ns (47 fF), gate_outbound
+region driver         0.3 ns       a clkbuf_16 into up to ten spine buffers beside it 0.361 ns (91 fF)                 0.416 ns (103 fF)
+spine                 0.7 ns       a clkbuf_16 at the hub into a spine up to about    0.749 ns (401 fF)                0.829 ns (334 fF), of which
+                                   1.2 mm long and its leaves                                                          0.327 ns in the wire
+leaf                  0.5 ns       a clkbuf_16 into about 20 sinks within 100 um      0.545 ns, at 0.63 ns of input    0.590 ns, at 0.769 ns of input
                                                                                       slew                             slew
-balance               none         only on spines earlier than the target             none on this path                0.508 ns, two clkbuf_4
-total                 3.3 ns       against the 3.6 ns cap, 0.3 ns margin              3.594 ns                         3.822 ns
+balance               none         only on spines earlier than the target             none on this path                none on this path
+total                 3.3 ns       against the 3.6 ns cap, 0.3 ns margin              3.594 ns                         3.582 ns
 ===================== ============ ================================================== ================================ ================================
 
-On the estimate of run clock_tree_hub the tree was about 0.3 ns over its budget, and the late spines were those more than about 1.2 mm from the hub, which drive 0.2 to 0.25 pF of wire alone. In that run the HCLK sinks ranged from 3.207 to 3.594 ns (skew 0.387 ns), the gates' clock pins were within 0.001 ns of each other, and the worst clock pin slew was 0.157 ns at ss. On sign-off's extraction of run full_pass_ports the HCLK sinks range from 3.197 to 3.822 ns at ss (skew 0.625 ns), 0.522 ns over the budget and 0.222 ns over the cap, and the gates' clock pins are within 0.004 ns of each other with 0.65 ns of input slew. The clock stage's estimate had put the latest sink at 3.623 ns, so sign-off read about 0.2 ns above it. The latest path has no gate, but its region driver hangs on the trunk's net, where it sees 0.648 ns of input slew and takes 0.520 ns, and its spine was early on the estimate and so carries two balance stages (0.508 ns). Its spine and leaf take 1.562 ns, 0.362 ns over their budget. The spine's wire alone takes 0.490 ns, against at most 0.214 ns on the path to any other spine's latest sink, and the leaf sees 1.087 ns of input slew. The clock nets that drive no register still had 10.8 of their 112.2 mm of wire on met1 and met2 after the ECO's reroute (run record full_pass_ports), but how much of this spine's net is on those layers was not measured. The next latest spine, hclk_posted_spine_8 (3.778 ns), is late by load instead, since its buffer drives 680 fF. Twelve of the 80 spines end later than 3.6 ns at ss. The latest sinks of the 80 spines see 0.072 to 0.157 ns of clock pin slew at ss. The worst clock pin slew over every sink is not in the report, and sign-off's clocks group passed on that run.
+On the estimate of run clock_tree_hub the tree was about 0.3 ns over its budget, and the late spines were those more than about 1.2 mm from the hub, which drive 0.2 to 0.25 pF of wire alone. On sign-off's extraction of run release_1_1 the HCLK sinks range from 3.033 to 3.582 ns at ss (skew 0.549 ns) and from 1.067 to 1.288 ns at ff (skew 0.221 ns), and the gates' clock pins are within 0.002 ns of each other. The latest path is 0.282 ns over the budget and 0.018 ns under the cap. The port buffer and mux take 0.07 ns more than their budget, the gate and its region driver 0.23 ns more, the spine 0.13 ns more and the leaf 0.09 ns more, while the trunk's two inverters take 0.24 ns less. The spine's wire alone takes 0.327 ns, where the spines of the three earliest sinks take 0.03 to 0.10 ns, because its net runs down the channel between the outbound macros with 1,113 of its 1,571 um on met1 and met2. The clock stage's estimate had put that spine's latest sink at 3.40 ns or less. The next latest spine, hclk_posted_spine_13 (3.537 ns), keeps 1,148 of its 2,145 um on met1 and met2, and every other spine ends by 3.486 ns. Of the 108 spines, 68 have neither a balance nor a skew stage, 20 have one, 14 have two and 6 have three. Sign-off's clocks group passed, with a worst clock pin slew of 102 ps at tt.
 
 Each gate enable is decoded in one cycle from registered request flags. The leaf flops that launch it see the clock about 2.0 ns after the gate's clock pin in the budget (the HCLK sinks 1.88 to 2.27 ns after it in run clock_tree_hub), so the enable path has 12.5 - 2.0 - 0.4 (uncertainty) - 0.3 (enable setup of the sdlclkp) = 9.8 ns. 5% OCV on the 2.0 ns of unshared launch clock and on the path itself takes about 0.6 ns, which leaves about 9.2 ns for the decode. After the clock stage's repair in run clock_tree_hub the enables had 0.60 ns (byte_enables) to 3.69 ns of slack. The byte-enable gate, which clocks only the byte-enable macro, opens on the union of the posted and outbound gates' enables, since every access of that macro is made for one of those buffers in a cycle when its own gate is open. Its own selects, decoded from the merge and beat logic, missed setup into the gate by 1.7 ns at global route in the third full pass.
 
-PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run full_pass_ports they are at 2.123 to 2.449 ns at ss (skew 0.326 ns).
+PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run release_1_1 they are at 2.129 to 2.421 ns at ss (skew 0.293 ns) and 0.776 to 0.886 ns at ff (skew 0.109 ns), with three clkbuf_16 levels on the latest path.
 
 Timing budgets
 --------------

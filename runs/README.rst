@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_skew, commit eee0dd0) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_skew, commit eee0dd0, and again with the same content by run release_1_1, commit 8f6459a) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +381,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 588,887 um2
      - One uninterrupted make signoff from an empty folder. Round 0 of the last repair puts ten clkbuf_4 skew stages on early spines, read on the routed database's extraction. SIGNOFF PASS, 28 groups. Clock report passed all 25 checks: HCLK 3.582 / 0.549 ns at ss.
+   * - release_1_1
+     - 2026-12-24
+     - 8f6459a
+     - sign-off (SIGNOFF PASS), release
+     - +0.217 ns
+     - 0.00 ns
+     - +0.052 ns (shift)
+     - 0 gcells
+     - 0
+     - 588,887 um2
+     - Build of release 1.1 in a clone beside the project's folder (lock applied). Corrected make stamps, otherwise the flow of full_pass_skew, and every figure the same. SIGNOFF PASS, 29 groups, then signoff run --release and make views-check on the same build.

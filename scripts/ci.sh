@@ -42,8 +42,7 @@ run_step synth_floorplan make floorplan > "$log_dir/flow.log"
 prepared=$?
 
 # Global placement, then the checks that read it
-# Detailed placement with repair takes most of half an hour, so it stays in make place and
-# make signoff.
+# Detailed placement with repair stays in make place and make signoff.
 if [ $prepared -eq 0 ]; then
     (
         run_step global_place make global-place || exit 1

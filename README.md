@@ -2,11 +2,11 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/full_pass_skew_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run full_pass_skew: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
+<img src="runs/release_1_1_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_1, the build of release 1.1: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **signed off** at the statement of work's targets, with one shortfall against the plan listed under open items (port registers outside their band). The figures of record are those of run full_pass_skew (run record `runs/full_pass_skew.rst`): one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit eee0dd0. Its verdict was `SIGNOFF PASS phb_buffer: 28 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.217 ns at ss, worst hold +0.052 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed, the clock report with all 25 of its checks: HCLK insertion 3.582 ns and skew 0.549 ns at ss, against 3.6 ns and 0.6 ns.
+The design is **signed off** at the statement of work's targets, with one shortfall against the plan listed under open items (port registers outside their band). The figures of record are those of run release_1_1 (run record `runs/release_1_1.rst`), the build of release 1.1: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 8f6459a. Its verdict was `SIGNOFF PASS phb_buffer: 29 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.217 ns at ss, worst hold +0.052 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed, the clock report with all 25 of its checks: HCLK insertion 3.582 ns and skew 0.549 ns at ss, against 3.6 ns and 0.6 ns. Its figures equal those of run full_pass_skew (commit eee0dd0), the first run to sign off, whose flow it repeats with corrected make stamps.
 
-Against run full_pass_corners, the last three runs changed these:
+Against run full_pass_corners, the runs up to full_pass_skew changed these:
 
 - The last repair runs in five rounds: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again, each on the previous round's routed database and its own extraction. The shift-mode hold miss of runs full_pass_split and full_pass_corners (-0.030 and -0.025 ns at ff on four PCI inputs) came from the reroute after the shift-mode ECO, and the ff round on the final wires read and closed it (run full_pass_shift_final, commit 9230efd).
 - A repair step of the last repair that stops with an error (RSZ-0074 was seen in a trial) keeps what it had done, and the round goes on to its route.
@@ -15,36 +15,38 @@ Against run full_pass_corners, the last three runs changed these:
 
 The design is one flat level, so its sign-off timing is the flat timing.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 predates run full_pass_trunk. It is the closing build of run full_pass_ports, whose sign-off step ran at commit a8efa8c. `signoff run signoff/phb_buffer.toml --release` on that build gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` (the lock is not applicable in a clone outside the project's folder). The hand-off views under `build/flow/views_out/` come from the same patched database and passed `make views-check`. The release goes out from the best routed database but the design is **not signed off**, since two targets that the project's own scripts measure are still missed after several attempts: HCLK insertion and skew at ss (3.823 ns and 0.617 ns against 3.6 ns and 0.6 ns, four trees tried) and the SRAM address and mask pin slew (33 of 130 pins over 0.06 ns, worst 0.0657 ns). Both were in `signoff/pending` at that release; the SRAM pin slew has been met since run full_pass_trunk.
+Release 1.1 is the build of run release_1_1 (run record `runs/release_1_1.rst`): one uninterrupted `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 8f6459a, followed on the same build by `signoff run signoff/phb_buffer.toml --release` and `make views-check`. The make run took 2 h 21 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 23 min 41 s, the record check holding every figure to `runs/signoff.csv`. The hand-off views under `build/flow/views_out/` come from its patched ECO database and passed `make views-check`. Every figure of the run equals that of run full_pass_skew (commit eee0dd0), the first run to sign off: its `--record` left `runs/signoff.csv` as that run had written it, and the project checks printed the same figures. The stamp changes of commit 8f6459a touch only make rules.
+
+Release 1.0 (2026-12-22) was the closing build of run full_pass_ports, sign-off at commit a8efa8c. It passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew (33 of 130 pins over 0.06 ns) were still missed.
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run full_pass_skew (commit eee0dd0) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run release_1_1 (commit 8f6459a) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.217 ns (target_address into sb_tready); shift mode +15.704 ns | full_pass_skew, eee0dd0 |
-| Setup at tt and ff | as above | +3.313 ns at tt, +4.183 ns at ff (functional); shift +17.332 and +17.998 ns | full_pass_skew, eee0dd0 |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.413 / +0.141 / +0.066 ns at ss / tt / ff; shift +0.285 / +0.112 / +0.052 ns | full_pass_skew, eee0dd0 |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | full_pass_skew, eee0dd0 |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.582 ns at ss and 1.288 ns at ff, skew 0.549 ns and 0.221 ns (latest sink u_pci_port.outbound_fifo.words[1][22] at 3.582 ns, earliest u_delayed_read.first_address[19] at 3.033 ns) | full_pass_skew, eee0dd0 (scripts/clock_report.tcl on sign-off's SPEF) |
-| Regional gate arrivals | within 0.3 ns | spread 0.002 ns at ss, 0.001 ns at ff | full_pass_skew, eee0dd0 |
-| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.421 ns at ss and 0.886 ns at ff, skew 0.293 ns and 0.109 ns | full_pass_skew, eee0dd0 |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.175 ns on HCLK at ss, 0.211 ns on SCLK in shift) | full_pass_skew, eee0dd0 |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | full_pass_skew, eee0dd0 |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | full_pass_skew, eee0dd0 (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0505 ns at ss (0.0327 ns at tt); worst 0.0499 ns on the placement estimate | full_pass_skew, eee0dd0 (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | passed | full_pass_skew, eee0dd0 |
-| Power on the workload run | none | 79.68 mW at ss | full_pass_skew, eee0dd0 |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.95 m of wire | full_pass_skew, eee0dd0 |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | full_pass_skew, eee0dd0 |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | full_pass_skew, eee0dd0 |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | full_pass_skew, eee0dd0 (scripts/scan_shift.sh) |
-| Four-state reset | no control output unknown after reset | passed, 376 checks | full_pass_skew, eee0dd0 (scripts/four_state_reset.sh) |
-| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.78% final with 1.02% more in decap | full_pass_skew, eee0dd0 (scripts/check_floorplan.tcl) |
-| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (588,887 um2 of standard cells after routing) | full_pass_skew, eee0dd0 |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.217 ns (target_address into sb_tready); shift mode +15.704 ns | release_1_1, 8f6459a |
+| Setup at tt and ff | as above | +3.313 ns at tt, +4.183 ns at ff (functional); shift +17.332 and +17.998 ns | release_1_1, 8f6459a |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.413 / +0.141 / +0.066 ns at ss / tt / ff; shift +0.285 / +0.112 / +0.052 ns | release_1_1, 8f6459a |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | release_1_1, 8f6459a |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.582 ns at ss and 1.288 ns at ff, skew 0.549 ns and 0.221 ns (latest sink u_pci_port.outbound_fifo.words[1][22] at 3.582 ns, earliest u_delayed_read.first_address[19] at 3.033 ns) | release_1_1, 8f6459a (scripts/clock_report.tcl on sign-off's SPEF) |
+| Regional gate arrivals | within 0.3 ns | spread 0.002 ns at ss, 0.001 ns at ff | release_1_1, 8f6459a |
+| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.421 ns at ss and 0.886 ns at ff, skew 0.293 ns and 0.109 ns | release_1_1, 8f6459a |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.175 ns on HCLK at ss, 0.211 ns on SCLK in shift) | release_1_1, 8f6459a |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | release_1_1, 8f6459a |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | release_1_1, 8f6459a (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0505 ns at ss (0.0327 ns at tt); worst 0.0499 ns on the placement estimate | release_1_1, 8f6459a (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | 0.90% (14.4 mV) on VPWR and 0.81% (13.0 mV) on VGND, both at prefetch_data_lo | release_1_1, 8f6459a |
+| Power on the workload run | none | 79.68 mW at ss | release_1_1, 8f6459a |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.95 m of wire | release_1_1, 8f6459a |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | release_1_1, 8f6459a |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | release_1_1, 8f6459a |
+| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | release_1_1, 8f6459a (scripts/scan_shift.sh) |
+| Four-state reset | no control output unknown after reset | passed, 376 checks | release_1_1, 8f6459a (scripts/four_state_reset.sh) |
+| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.78% final with 1.02% more in decap | release_1_1, 8f6459a (scripts/check_floorplan.tcl) |
+| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (50,940 without buffers and ties); 68,654 placed cells in the final database by sign-off's count, taps, fill and decap aside; 588,887 um2 of standard cells after routing | release_1_1, 8f6459a |
 
 ## Building and testing
 
@@ -91,23 +93,23 @@ The model holds the functional mode only, with scan_mode and scan_en at 0. Its a
 
 The check also times the block flat in OpenSTA from the netlist and SPEF, under the functional SDC without port delays, derates and driving cells, as the model was written, and compares the two for every one-bit port and both end bits of every bus (258 arcs a corner, every port group). Setup and hold must agree within 2 ps. Clock-to-output must not be optimistic and may be pessimistic by up to 5% of the flat figure, which is the late derate of the block's sign-off. The model charges the external load (0.02 pF) to the port driver as a lumped capacitance, while the flat timing sees it through the port net's resistance, so the model is pessimistic there. `tests/cases/views_bad.sh` removes the shift-mode SDC, removes pin sb_mack from the LEF and passes the ss model off as the ff one, and the check must fail on each.
 
-Views written again from the database of run full_pass_channels (commit 3d2553b) and read back by `scripts/read_views.tcl`:
+The views of release 1.1 were written by run release_1_1 (commit 8f6459a) from its patched ECO database and read back by `scripts/read_views.tcl` (`make views-check`):
 
 | Mode | Corner | Worst setup | TNS | Worst hold |
 |---|---|---|---|---|
-| func | ss | -3.208 ns | -185.73 ns | +0.222 ns |
-| func | ff | +3.484 ns | 0 | +0.017 ns |
-| shift | ss | +15.980 ns | 0 | -0.544 ns |
-| shift | ff | +18.194 ns | 0 | -0.289 ns |
+| func | ss | +0.217 ns | 0 | +0.413 ns |
+| func | ff | +4.183 ns | 0 | +0.066 ns |
+| shift | ss | +15.704 ns | 0 | +0.286 ns |
+| shift | ff | +17.998 ns | 0 | +0.052 ns |
 
-These agree with sign-off's own timing of that run to within 1 ps. Sign-off gives +3.483 ns for functional setup at ff, where its port delays refer to registers picked at ff alone. Both rest on the typical SRAM view, so they are estimates.
+These agree with sign-off's own timing of the same build to within 1 ps (sign-off: +0.217, +4.183, +15.704 and +17.998 ns of setup, +0.413, +0.066, +0.285 and +0.052 ns of hold). Both rest on the typical SRAM view, so they are estimates.
 
 | Corner | Setup and hold, model minus flat | Clock-to-output, model minus flat | Worst clock-to-output arc |
 |---|---|---|---|
-| ss | within 0.1 ps (180 arcs) | +30 to +125 ps, at most 2.9% (78 arcs) | scan_out[0] rise, 5.726 ns against 5.601 ns |
-| ff | within 0.1 ps (180 arcs) | +12 to +56 ps, at most 3.6% (78 arcs) | scan_out[0] rise, 2.029 ns against 1.973 ns |
+| ss | within 0.1 ps (180 arcs) | +53 to +125 ps, at most 3.2% (78 arcs) | scan_out[0] rise, 4.572 ns against 4.447 ns |
+| ff | within 0.1 ps (180 arcs) | +22 to +56 ps, at most 4.0% (78 arcs) | scan_out[0] rise, 1.609 ns against 1.553 ns |
 
-No loaded net lacks parasitics. The 228 unannotated drivers are unused SRAM read outputs, unused input bits (reg_wdata[11:8], sb_taddr[2:0]) and spare tie outputs, which drive nothing.
+Every model arc is timed from the top's ports (924 of 924 at each corner). No loaded net lacks parasitics. The 228 unannotated drivers are unused SRAM read outputs, unused input bits (reg_wdata[11:8], sb_taddr[2:0]) and spare tie outputs, which drive nothing.
 
 ## Tools
 
@@ -124,7 +126,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- HCLK insertion and skew at ss are met with little in hand: 0.018 ns under 3.6 ns and 0.051 ns under 0.6 ns (run full_pass_skew). The latest sink is on hclk_outbound_spine_9, whose net keeps 1,113 of its 1,571 um on met1 and met2 after the reroute, and 11.8 mm of clock wire still lies on those layers. Three early spines are held from the skew stages because their first buffers share a gate's or region driver's net.
+- HCLK insertion and skew at ss are met with little in hand: 0.018 ns under 3.6 ns and 0.051 ns under 0.6 ns (runs full_pass_skew and release_1_1). The latest sink is on hclk_outbound_spine_9, whose net keeps 1,113 of its 1,571 um on met1 and met2 after the reroute, and 11.8 mm of clock wire still lies on those layers. Three early spines are held from the skew stages because their first buffers share a gate's or region driver's net.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in five rounds, each with its extraction read from a session of its own.
