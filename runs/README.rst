@@ -392,3 +392,26 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 588,887 um2
      - Build of release 1.1 in a clone beside the project's folder (lock applied). Corrected make stamps, otherwise the flow of full_pass_skew, and every figure the same. SIGNOFF PASS, 29 groups, then signoff run --release and make views-check on the same build.
+   * - spare_full_trial
+     - 2026-12-24
+     - 3c31d27 (branch spare-cells)
+     - last repair, round 2 (stopped)
+     - -0.17 ns (routing stage)
+     - -0.50 ns (routing stage)
+     - +0.05 ns (round 1, own extraction)
+     - not read
+     - not run
+     - not read
+     - Full make signoff of the spare-cell branch, stopped when the work was landed. Latest HCLK sink 3.634 ns at ss before the skew stages on the routed database, over 3.6 ns, against 3.584 ns in release_1_1; 18 skew stages. Spares stay out of the flow until the clock tree has more margin.
+   * - spare_cells_place
+     - 2026-12-24
+     - 19c030a (branch spare-cells)
+     - clock stage
+     - +0.24 ns
+     - 0.00 ns
+     - +0.04 ns (clock stage)
+     - not run
+     - not run
+     - 618,272 um2
+     - Spare cells (796 and 13 ties in 13 clusters, none in a macro row) placed through the clock stage; spare-cell check 72 of 72 on the placed and clock-stage databases. Earlier kits at 066399d and 28898fa in the same record.
+
