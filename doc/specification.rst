@@ -396,6 +396,65 @@ Scan
 
 Scan replaces every flop. There are eight chains: chains 0 to 5 on HCLK flops and chains 6 and 7 on PCLK flops, so no chain mixes domains. The first synthesis at LINES = 48 has 8,240 HCLK flops, so the HCLK chains are about 8,240 / 6 = 1,373 flops long, and the PCLK chains are shorter. A load at 25 MHz then takes about 1,373 x 40 ns = 55 us. No chain ends on a synchronizer's first stage (or a catcher), because the chain end drives the wire to scan_out and the extra load would eat that stage's resolution time. The SRAM macros are not on the chains.
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a logic fix found after tape-out can be made in the metal and via layers alone. They stand in clusters in the three logic bands, beside the control logic that a late fix is most likely to touch, and none stands in a macro row. Every cluster holds one kit of flops and gates and one conb_1 (the cluster's tie) that holds every spare input of the cluster at a level. A full kit is enough for a small state machine, a register field, a comparator bit and the repair of a decode at once. For example, a two-bit state machine with its next-state logic takes two flops and about eight two- and three-input gates, a four-bit register field with a load enable takes four flops and four mux2, a comparator bit takes an xor2 and one gate into the existing match, and a decode repair takes two or three gates and an inverter. That leaves two flops and about a third of the gates of a full kit for whatever the fix also needs.
+
+============= ===== ===== ==================================================================================
+Cell          Full  Half  Use
+============= ===== ===== ==================================================================================
+sdfrtp_2      8     4     state bits, register fields, a pipeline stage
+mux2_2        6     3     load enables of a register field, selects
+nand2_2       6     3     decode, next-state logic, read-back into an existing read path
+nor2_2        6     3     decode, next-state logic
+nand3_2       4     2     decode
+nor3_2        4     2     decode
+a21oi_2       4     2     next-state logic, and-or terms
+o21ai_2       4     2     next-state logic, or-and terms
+xor2_2        4     2     comparator bits, counters
+inv_2         6     3     polarity, and in pairs a short delay
+buf_4         4     2     a long new wire, hold delay
+clkbuf_4      1     1     a local clock stage for spare flops
+conb_1        1     1     a constant for a design net that a fix cuts
+============= ===== ===== ==================================================================================
+
+Flops and gates are of drive 2, because a spare's output may have to cross a few hundred micrometres of new wire to its loads, and drive 2 has about half the output resistance of drive 1 for a few percent more width (sdfrtp_2 is 11.96 um wide, sdfrtp_1 11.5 um). The flops are sdfrtp, the scan twin of the block's own reset flop. A fix that uses one keeps the rule that every flop is a scan flop, and it can be spliced into a chain in metal if its coverage matters.
+
+=============== ====== ===== =======================================================================================
+Cluster         Band   Kit   Placed beside
+=============== ====== ===== =======================================================================================
+registers       middle full  the configuration registers (windows), at the band's south edge above them
+register_port   south  half  the register port's handshake and read data, at the west end
+sysbus_master   north  full  the master request and write-data flops of the system-bus port
+snoop           north  full  the snoop pipeline, between the sampled snoop address and the posted hit vector
+sysbus_read     north  half  the read-data routing and fill identifiers of the system-bus port
+sysbus_target   north  full  the target and completion flops of the system-bus port, at the east end
+posted          middle full  the posted-write merge and line state
+delayed         middle full  the delayed-read table, merge and decision
+outbound        middle half  the outbound run and slot logic at the east end
+pci_inbound     south  full  the PCLK side of ordered_fifo and the inbound request flops
+pci_response    south  half  the PCLK side of response_fifo and the read-response flops
+pci_outbound    south  full  the PCLK side of outbound_fifo and the outbound request and completion flops
+drain           south  half  the outbound drain words
+=============== ====== ===== =======================================================================================
+
+The 13 clusters hold 614 spare cells and 13 ties, 627 cells in all, which is 1.1% of the 54,969 synthesized cells at LINES = 48. We count against the synthesized netlist, because the routed database's 68,600 cells include fill, tap and decap cells, which carry no logic (against them it would be 0.9%). The spares take 7,240 um2, about 0.17% of the core.
+
+The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 40 um on every second row, with a gap after each cell, so a full kit covers about 40 x 45 um before legalization. The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands at the south edge of the middle band right above them, about 200 um from their centroid.
+
+Every input of a spare, clock and reset included, is tied to the LO output of its cluster's tie, and every spare output is left unconnected. The tie's HI output is left free for a fix that needs a constant 1. A spare flop therefore has D, SCD and SCE low, so it takes D and stays off the chains, RESET_B low, so it is held cleared with Q at 0 from power-up with no clock (in gate-level simulation too), and CLK low, so it never sees an edge. The gates, the buffers, the ties and the tie nets are dont_touch, so that repair never resizes or removes them and tie repair (which would otherwise give every spare input a tie cell of its own) leaves one tie per cluster. The flops are left free, because a dont_touch flop stops the tree builder (ODB-0370) when a fix puts it on a clock net.
+
+A fix that uses a spare flop cuts its CLK and RESET_B from the tie net in metal and connects them as follows.
+
+* CLK goes to the nearest leaf net of the right tree. For HCLK that is a leaf behind the same regional gate as the logic that the flop joins, or a leaf of the free spines for a flop that must run while every gate is closed. For PCLK any leaf of the PCLK tree will do, since it has no gates.
+* RESET_B goes to the net that resets the neighbouring flops of the same domain (a branch of the domain's reset synchronizer), or to the tie's HI output for a flop that needs no reset.
+* A fix of several flops can take one leaf net into the cluster's clkbuf_4 and clock its flops from that.
+
+The new branch loads its leaf buffer (a clkbuf_16 driving about 20 sinks) with the flop's clock pin and its wire, about 0.2 fF per micrometre. At about 1.1 ns/pF for that buffer, 100 um of branch makes every sink of the leaf about 0.02 ns later at ss. HCLK insertion at ss had 0.018 ns in hand in run full_pass_skew, so a fix never takes the leaf of the latest sink, and the clock report is run again on the patched database. The spare flop sees its leaf's arrival plus its branch, so paths into it from flops on other spines can be short on hold by up to the skew (0.221 ns at ff in that run). A spare buffer or a pair of spare inverters in the data path is then the hold delay. The clkbuf_4 adds about 0.2 ns to its flops' clock at ss, which eases hold into them and costs setup on paths out of them.
+
+Every spare instance name starts with ``spare`` (spare_CLUSTER_CELL_INDEX, and spare_CLUSTER_tie for the tie), so the frozen-layout check of an ECO can list them as its exception. The project's spare-cell check (scripts/spare_cells.tcl) counts the spares of each cluster by cell against the two tables above, and requires one tie per cluster, every spare input on a tie output, every spare output free, and no spare in a macro row.
+
 Protocol models
 ---------------
 
