@@ -4,6 +4,9 @@ set_thread_count $thread_count
 read_db $out_dir/3_1_global.odb
 set block [ord::get_db_block]
 
+# Spare cells, placed by the legalizer with the rest
+source flow/spare_cells.tcl
+
 # Corners
 define_corners ss ff
 foreach corner {ss ff} {
@@ -100,10 +103,10 @@ foreach finding [sta::check_timing_cmd 0 0 1 1 1 1 1] {
 }
 if {$problems} { error "timing setup is incomplete" }
 
-# Every scan enable pin must still hang on scan_en
+# Every scan enable pin but the spare flops' must still hang on scan_en
 set scan_enable_pins 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} { incr scan_enable_pins }
+    if {[$inst findITerm SCE] ne "NULL" && ![string match spare* [$inst getName]]} { incr scan_enable_pins }
 }
 lassign [scan_enable_fanout] sinks buffers
 set reached 0

@@ -135,6 +135,8 @@ set flop_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
+    # Spare flops stay off the chains, clock and scan inputs tied low, until a fix uses them.
+    if {[string match spare* [$inst getName]]} continue
     if {[$master findMTerm SCD] eq "NULL"} {
         if {[$master isSequential] && [$master getType] ne "BLOCK" && ![regexp {__s?dlclkp_} $master_name]} {
             error "[$inst getName] ($master_name) is sequential but has no scan input"
