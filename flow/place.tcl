@@ -60,9 +60,19 @@ foreach inst [$block getInsts] {
 foreach inst $pinned {
     $inst setPlacementStatus PLACED
 }
+# conb_1 beside some cells breaks npc.2, so it gets a site of padding on each side. Later
+# stages pad it too, but the spare ties are held after this legalization and must get it here.
+set_placement_padding -masters $tie_master -left 1 -right 1
 detailed_placement
 foreach inst $pinned {
     $inst setPlacementStatus FIRM
+}
+
+# Spare cells are held where the legalizer put them from here on. The improver leaves out
+# nets of more than 100 pins, so it saw no net on the spares of a full kit (150 pins on the
+# tie net) and scattered them over the die in a trial, into the macro rows too.
+foreach inst [$block getInsts] {
+    if {[string match spare* [$inst getName]]} { $inst setPlacementStatus FIRM }
 }
 improve_placement
 optimize_mirroring
