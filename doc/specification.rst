@@ -441,9 +441,9 @@ drain           south  half  the outbound drain words
 
 The 13 clusters hold 614 spare cells and 13 ties, 627 cells in all, which is 1.1% of the 54,969 synthesized cells at LINES = 48. We count against the synthesized netlist, because the routed database's 68,600 cells include fill, tap and decap cells, which carry no logic (against them it would be 0.9%). The spares take 7,240 um2, about 0.17% of the core.
 
-The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 40 um on every second row, with a gap after each cell, so a full kit covers about 40 x 45 um before legalization. The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands at the south edge of the middle band right above them, about 200 um from their centroid.
+The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 40 um on every second row, with a gap after each cell, so a full kit covers about 40 x 45 um before legalization. conb_1 gets a site of padding on each side for that legalization (npc.2), and the spares are then held where it put them. The detailed improver that follows leaves out nets of more than 100 pins, so it sees no net on the spares of a full kit (150 pins on the tie net) and would scatter them over the die. The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands at the south edge of the middle band right above them, about 200 um from their centroid.
 
-Every input of a spare, clock and reset included, is tied to the LO output of its cluster's tie, and every spare output is left unconnected. The tie's HI output is left free for a fix that needs a constant 1. A spare flop therefore has D, SCD and SCE low, so it takes D and stays off the chains, RESET_B low, so it is held cleared with Q at 0 from power-up with no clock (in gate-level simulation too), and CLK low, so it never sees an edge. The gates, the buffers, the ties and the tie nets are dont_touch, so that repair never resizes or removes them and tie repair (which would otherwise give every spare input a tie cell of its own) leaves one tie per cluster. The flops are left free, because a dont_touch flop stops the tree builder (ODB-0370) when a fix puts it on a clock net.
+Every input of a spare, clock and reset included, is tied to the LO output of its cluster's tie, and every spare output is left unconnected. The tie's HI output is left free for a fix that needs a constant 1. A spare flop therefore has D, SCD and SCE low, so it takes D and stays off the chains, RESET_B low, so it is held cleared with Q at 0 from power-up with no clock (in gate-level simulation too), and CLK low, so it never sees an edge. The gates, the buffers, the ties and the tie nets are dont_touch, so that repair never resizes or removes them and tie repair (which would otherwise give every spare input a tie cell of its own) leaves one tie per cluster. The flops are left free, because a dont_touch flop stops the tree builder (ODB-0370) when a fix puts it on a clock net. With its clock pin held at a constant, a spare flop is a stopped register to the timing tools, so it adds no unclocked register and no unconstrained endpoint, and the constraints need no entry for it.
 
 A fix that uses a spare flop cuts its CLK and RESET_B from the tie net in metal and connects them as follows.
 
@@ -451,9 +451,9 @@ A fix that uses a spare flop cuts its CLK and RESET_B from the tie net in metal 
 * RESET_B goes to the net that resets the neighbouring flops of the same domain (a branch of the domain's reset synchronizer), or to the tie's HI output for a flop that needs no reset.
 * A fix of several flops can take one leaf net into the cluster's clkbuf_4 and clock its flops from that.
 
-The new branch loads its leaf buffer (a clkbuf_16 driving about 20 sinks) with the flop's clock pin and its wire, about 0.2 fF per micrometre. At about 1.1 ns/pF for that buffer, 100 um of branch makes every sink of the leaf about 0.02 ns later at ss. HCLK insertion at ss had 0.018 ns in hand in run full_pass_skew, so a fix never takes the leaf of the latest sink, and the clock report is run again on the patched database. The spare flop sees its leaf's arrival plus its branch, so paths into it from flops on other spines can be short on hold by up to the skew (0.221 ns at ff in that run). A spare buffer or a pair of spare inverters in the data path is then the hold delay. The clkbuf_4 adds about 0.2 ns to its flops' clock at ss, which eases hold into them and costs setup on paths out of them.
+The new branch loads its leaf buffer (a clkbuf_16 driving about 20 sinks) with the flop's clock pin and its wire, about 0.2 fF per micrometre. At about 1.1 ns/pF for that buffer, 100 um of branch makes every sink of the leaf about 0.02 ns later at ss. HCLK insertion at ss had 0.018 ns in hand in run full_pass_skew, so a fix never takes the leaf of the latest sink, and the clock report is run again on the patched database. The spare flop sees its leaf's arrival plus its branch, so paths into it from flops on other spines can be short on hold by up to the skew (0.221 ns at ff in that run). A spare buffer or a pair of spare inverters in the data path is then the hold delay. The clkbuf_4 adds about 0.3 ns to its flops' clock at ss (into four flops and 30 fF of wire), which eases hold into them and costs setup on paths out of them.
 
-Every spare instance name starts with ``spare`` (spare_CLUSTER_CELL_INDEX, and spare_CLUSTER_tie for the tie), so the frozen-layout check of an ECO can list them as its exception. The project's spare-cell check (scripts/spare_cells.tcl) counts the spares of each cluster by cell against the two tables above, and requires one tie per cluster, every spare input on a tie output, every spare output free, and no spare in a macro row.
+Every spare instance name starts with ``spare``, followed by its cluster, cell and number (spare_registers_nand2_0, and spare_registers_tie for the cluster's tie), so the frozen-layout check of an ECO can list them as its exception. The project's spare-cell check (scripts/spare_cells.tcl) counts the spares of each cluster by cell against the two tables above, and requires one tie per cluster, every spare input on a tie output, every spare output free, dont_touch on the gates and ties and not on the flops, and no spare in a macro row.
 
 Protocol models
 ---------------

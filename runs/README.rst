@@ -381,3 +381,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 588,887 um2
      - One uninterrupted make signoff from an empty folder. Round 0 of the last repair puts ten clkbuf_4 skew stages on early spines, read on the routed database's extraction. SIGNOFF PASS, 28 groups. Clock report passed all 25 checks: HCLK 3.582 / 0.549 ns at ss.
+   * - spare_cells_place
+     - 2026-12-24
+     - 066399d (branch spare-cells)
+     - clock stage
+     - +0.31 ns
+     - 0.00 ns
+     - +0.02 ns (clock stage, worst of ss and ff)
+     - not run
+     - not run
+     - 616,275 um2
+     - 614 spare cells and 13 ties in 13 clusters, held after legalization. Placed worst slack -2.833 ns against -2.896 ns without spares, and the clock trees found the same sinks. Early sign-off passed with the same 22,313 timed endpoints.
