@@ -83,4 +83,14 @@ The worst placed path is the same in both runs (u_sysbus_port.target_address[19]
     FAIL spare/snoop/count: 57 spares against a full kit, wrong: xor2_2 3 of 4
     FAIL spare/inputs: 1 of 1565 spare inputs not on a tie output: spare_registers_nand2_0/A
 
-Not run: routing, the ECO rounds and sign-off, so ``make spare-cells`` has not yet read a patched ECO database, and no metal-only fix was tried on a spare. All timing figures rest on placement parasitics and the SRAMs' typical-only view, so they are estimates.
+A fix on a spare flop was tried in a scratch session on the clock-stage database, not kept. The flop's CLK went to the nearest HCLK leaf net of the right region, its RESET_B to the reset net of the nearest flop on that leaf, and its D to that flop's Q, which is a one-cycle delay of a register bit. The leaf's own sinks moved as the specification estimates, about 0.02 ns at ss for a branch of about 90 um, and the new path met hold at ff with margin.
+
+============================ ========================= ========= ============================== ================= ================
+Spare flop                   Leaf (region)             Distance  Leaf sinks at ss, before/after Hold at ff        Setup at ss
+============================ ========================= ========= ============================== ================= ================
+spare_snoop_sdfrtp_0         hclk_free_spine_0_leaf_2  12 um     3.012 / 3.016 ns               +0.22 ns          +10.62 ns
+spare_registers_sdfrtp_0     hclk_registers_spine_3    88 um     3.123 / 3.145 ns               +0.33 ns          +10.33 ns
+                             leaf_7 (registers)
+============================ ========================= ========= ============================== ================= ================
+
+Not run: routing, the ECO rounds and sign-off, so ``make spare-cells`` has not yet read a patched ECO database, and the trial fix was neither routed nor checked for a frozen base layer. All timing figures rest on placement parasitics and the SRAMs' typical-only view, so they are estimates.
