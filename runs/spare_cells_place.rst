@@ -89,6 +89,7 @@ A fix on a spare flop was tried in a scratch session on the clock-stage database
 Spare flop                   Leaf (region)             Distance  Leaf sinks at ss, before/after Hold at ff        Setup at ss
 ============================ ========================= ========= ============================== ================= ================
 spare_snoop_sdfrtp_0         hclk_free_spine_0_leaf_2  12 um     3.012 / 3.016 ns               +0.22 ns          +10.62 ns
+                             (free)
 spare_registers_sdfrtp_0     hclk_registers_spine_3    88 um     3.123 / 3.145 ns               +0.33 ns          +10.33 ns
                              leaf_7 (registers)
 ============================ ========================= ========= ============================== ================= ================
