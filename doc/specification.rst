@@ -394,38 +394,44 @@ That leaves about 30 mV of the 48 mV for vias, the macro rings and uneven load. 
 Scan
 ----
 
-Scan replaces every flop. There are eight chains: chains 0 to 5 on HCLK flops and chains 6 and 7 on PCLK flops, so no chain mixes domains. The first synthesis at LINES = 48 has 8,240 HCLK flops, so the HCLK chains are about 8,240 / 6 = 1,373 flops long, and the PCLK chains are shorter. A load at 25 MHz then takes about 1,373 x 40 ns = 55 us. No chain ends on a synchronizer's first stage (or a catcher), because the chain end drives the wire to scan_out and the extra load would eat that stage's resolution time. The SRAM macros are not on the chains.
+Scan replaces every flop of the logic. There are eight chains: chains 0 to 5 on HCLK flops and chains 6 and 7 on PCLK flops, so no chain mixes domains. The first synthesis at LINES = 48 has 8,240 HCLK flops, so the HCLK chains are about 8,240 / 6 = 1,373 flops long, and the PCLK chains are shorter. A load at 25 MHz then takes about 1,373 x 40 ns = 55 us. No chain ends on a synchronizer's first stage (or a catcher), because the chain end drives the wire to scan_out and the extra load would eat that stage's resolution time. The SRAM macros are not on the chains.
+
+The spare flops (see Spare cells) are the one exception. They are scan flops, but they stay off the chains with SCD and SCE tied low, so the chain lengths, the chain list and the scan shift simulation count only the logic's flops. A fix that uses a spare flop splices it into a chain of its own clock domain in the same metal change: SCD from the Q of the flop before it on the chain, SCE from the nearest branch of the scan_en tree, and its Q to the SCD input that the flop before it used to drive. The fix writes the chain list again with the flop in its place, and the scan shift simulation is run on the patched database. A used flop left off the chains would hold the old behaviour in functional mode but could not be tested, and the spare-cell check fails it.
 
 Spare cells
 -----------
 
-The base layers carry spare cells, so that a logic fix found after tape-out can be made in the metal and via layers alone. They stand in clusters in the three logic bands, beside the control logic that a late fix is most likely to touch, and none stands in a macro row. Every cluster holds one kit of flops and gates and one conb_1 (the cluster's tie) that holds every spare input of the cluster at a level. A full kit is enough for a small state machine, a register field, a comparator bit and the repair of a decode at once. For example, a two-bit state machine with its next-state logic takes two flops and about eight two- and three-input gates, a four-bit register field with a load enable takes four flops and four mux2, a comparator bit takes an xor2 and one gate into the existing match, and a decode repair takes two or three gates and an inverter. That leaves two flops and about a third of the gates of a full kit for whatever the fix also needs.
+The base layers carry spare cells, so that a logic fix found after tape-out can be made in the metal and via layers alone. They stand in clusters beside the control logic that a late fix is most likely to touch. Every cluster holds one kit of flops, gates, buffers and antenna diodes, and one conb_1 (the cluster's tie) that holds every spare input of the cluster at a level.
 
-============= ===== ===== ==================================================================================
-Cell          Full  Half  Use
-============= ===== ===== ==================================================================================
-sdfrtp_2      8     4     state bits, register fields, a pipeline stage
-mux2_2        6     3     load enables of a register field, selects
-nand2_2       6     3     decode, next-state logic, read-back into an existing read path
-nor2_2        6     3     decode, next-state logic
-nand3_2       4     2     decode
-nor3_2        4     2     decode
-a21oi_2       4     2     next-state logic, and-or terms
-o21ai_2       4     2     next-state logic, or-and terms
-xor2_2        4     2     comparator bits, counters
-inv_2         6     3     polarity, and in pairs a short delay
-buf_4         4     2     a long new wire, hold delay
-clkbuf_4      1     1     a local clock stage for spare flops
-conb_1        1     1     a constant for a design net that a fix cuts
-============= ===== ===== ==================================================================================
+A full kit is sized for four typical fixes at once: a two-bit state machine (two flops and about eight two- and three-input gates, with inverters for the state and input polarities), a four-bit register field with a load enable and read-back (four flops, four mux2, four nand2 into the existing read path and the decode of its write and read selects), a comparator bit (an xor2 and a gate into the existing match), and the repair of a decode (two or three gates and an inverter). Built together they take six flops (one or two of them resetting to 1), about eight nand2, four a21oi and nine inverters, and each flop whose data comes from another clock spine needs a buf_4 as hold delay. The kit below covers them and leaves four flops, three inverters and two buffers over.
 
-Flops and gates are of drive 2, because a spare's output may have to cross a few hundred micrometres of new wire to its loads, and drive 2 has about half the output resistance of drive 1 for a few percent more width (sdfrtp_2 is 11.96 um wide, sdfrtp_1 11.5 um). The flops are sdfrtp, the scan twin of the block's own reset flop. A fix that uses one keeps the rule that every flop is a scan flop, and it can be spliced into a chain in metal if its coverage matters.
+============= ===== ===== ========== ==================================================================
+Cell          Full  Half  Reach (um) Use
+============= ===== ===== ========== ==================================================================
+sdfrtp_2      8     4     1,000      state bits, register fields, a pipeline stage (reset to 0)
+sdfstp_2      2     1     960        state bits and register fields that reset to 1 (one-hot state)
+mux2_2        6     3     900        load enables of a register field, selects
+nand2_2       8     4     890        decode, next-state logic, read-back into an existing read path
+nor2_2        6     3     400        decode, next-state logic
+nand3_2       4     2     560        decode
+nor3_2        4     2     240        decode
+a21oi_2       4     2     360        next-state logic, and-or terms
+o21ai_2       4     2     380        next-state logic, or-and terms
+xor2_2        4     2     370        comparator bits, counters
+inv_2         12    6     1,000      polarity, and in pairs a short delay
+buf_4         8     4     1,700      a repeater beyond a cell's reach, hold delay
+diode_2       2     2                an antenna diode for a new wire
+============= ===== ===== ========== ==================================================================
+
+A spare's drive cannot be changed by a metal fix, so each cell's reach is stated. It is the longest new wire, at 0.2 fF/um, that the cell drives at ss with about 5 fF of pin load before it reaches the max_capacitance of its Liberty. The 1.5 ns slew limit binds within 2 fF of the same load for every cell of the kit. A fix whose new wire is longer than its driver's reach puts a spare buf_4 into the wire, no farther from the driver than that reach, and another one every 1,700 um. Gates of drive 4 would reach only about 1.7 times as far (nor3_4 about 430 um) for 1.6 times the width, so the kit keeps drive 2 and carries the buffers instead. Reach is an electrical limit only. The fix's timing is signed off on the patched database like any other path.
+
+The flops are sdfrtp and sdfstp, the scan twins of the block's own dfrtp and dfstp, so a used spare keeps the rule that every flop is a scan flop and the scan flow and the floorplan check accept it. The diodes are for a new wire that breaks the antenna rule, since a metal fix cannot add a diode. The kit has no conb_1 of its own, because the tie's LO net already carries a 0 and its HI output is free for a 1. It has no clock buffer either (see Clocking a used spare flop).
 
 =============== ====== ===== =======================================================================================
 Cluster         Band   Kit   Placed beside
 =============== ====== ===== =======================================================================================
-registers       middle full  the configuration registers (windows), at the band's south edge above them
-register_port   south  half  the register port's handshake and read data, at the west end
+registers       lower  full  the configuration registers (windows), in the open stretch of the lower macro row
+register_port   south  full  the register port's handshake and read data, at the west end
 sysbus_master   north  full  the master request and write-data flops of the system-bus port
 snoop           north  full  the snoop pipeline, between the sampled snoop address and the posted hit vector
 sysbus_read     north  half  the read-data routing and fill identifiers of the system-bus port
@@ -439,21 +445,58 @@ pci_outbound    south  full  the PCLK side of outbound_fifo and the outbound req
 drain           south  half  the outbound drain words
 =============== ====== ===== =======================================================================================
 
-The 13 clusters hold 614 spare cells and 13 ties, 627 cells in all, which is 1.1% of the 54,969 synthesized cells at LINES = 48. We count against the synthesized netlist, because the routed database's 68,600 cells include fill, tap and decap cells, which carry no logic (against them it would be 0.9%). The spares take 7,240 um2, about 0.17% of the core.
+The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands among them in that stretch (band lower). Every other cluster stands in one of the three logic bands, and none stands on a macro or its halo. The register fields are read back through the register port at the west end, about 1.1 to 1.3 mm away, so register_port holds a full kit too, and a field fix that reaches the read data takes a buf_4 on that wire by the reach rule.
 
-The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 40 um on every second row, with a gap after each cell, so a full kit covers about 40 x 45 um before legalization. conb_1 gets a site of padding on each side for that legalization (npc.2), and the spares are then held where it put them. The detailed improver that follows leaves out nets of more than 100 pins, so it sees no net on the spares of a full kit (150 pins on the tie net) and would scatter them over the die. The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands at the south edge of the middle band right above them, about 200 um from their centroid.
+The 13 clusters hold 9 full kits of 72 cells and 4 half kits of 37, 796 spares and 13 ties. Leaving out the 26 diodes, which carry no logic, that is 783 logic cells. The spare-cell check computes their share of the database's logic cells, leaving out fill, tap, decap and diode cells on both sides, and holds it between 1% and 2%.
 
-Every input of a spare, clock and reset included, is tied to the LO output of its cluster's tie, and every spare output is left unconnected. The tie's HI output is left free for a fix that needs a constant 1. A spare flop therefore has D, SCD and SCE low, so it takes D and stays off the chains, RESET_B low, so it is held cleared with Q at 0 from power-up with no clock (in gate-level simulation too), and CLK low, so it never sees an edge. The gates, the buffers, the ties and the tie nets are dont_touch, so that repair never resizes or removes them and tie repair (which would otherwise give every spare input a tie cell of its own) leaves one tie per cluster. The flops are left free, because a dont_touch flop stops the tree builder (ODB-0370) when a fix puts it on a clock net. With its clock pin held at a constant, a spare flop is a stopped register to the timing tools, so it adds no unclocked register and no unconstrained endpoint, and the constraints need no entry for it.
+The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 48 um on every second row, with a gap after each cell, so a full kit covers about 48 x 41 um before legalization. conb_1 gets a site of padding on each side for that legalization (npc.2), and the spares are then held where it put them. The detailed improver that follows leaves out nets of more than 100 pins, so it sees no net on the spares of a full kit (about 160 pins on the tie net) and would scatter them over the die. A cluster's spares must lie within a box of 80 x 80 um, and the centre of the cluster within 250 um (horizontal plus vertical distance) of the centroid of the logic it serves.
 
-A fix that uses a spare flop cuts its CLK and RESET_B from the tie net in metal and connects them as follows.
+Every input of a spare gate, buffer or flop, clock and reset included, is tied to the LO output of its cluster's tie, every spare output is left unconnected, and the diodes are left unconnected. A spare sdfrtp therefore has D, SCD and SCE low, so it takes D and stays off the chains, RESET_B low, so it is held cleared with Q at 0 from power-up with no clock (in gate-level simulation too), and CLK low, so it never sees an edge. A spare sdfstp is held set in the same way. With its clock pin held at a constant, a spare flop is a stopped register to the timing tools, so it adds no unclocked register and no unconstrained endpoint, and the constraints need no entry for it.
 
-* CLK goes to the nearest leaf net of the right tree. For HCLK that is a leaf behind the same regional gate as the logic that the flop joins, or a leaf of the free spines for a flop that must run while every gate is closed. For PCLK any leaf of the PCLK tree will do, since it has no gates.
-* RESET_B goes to the net that resets the neighbouring flops of the same domain (a branch of the domain's reset synchronizer), or to the tie's HI output for a flop that needs no reset.
-* A fix of several flops can take one leaf net into the cluster's clkbuf_4 and clock its flops from that.
+The gates, buffers, diodes, ties and tie nets are dont_touch from the placement stage on, so that repair never resizes or removes them and tie repair (which would otherwise give every spare input a tie cell of its own) leaves one tie per cluster. The flops get dont_touch at the clock stage, once the PCLK tree builder has run, because the builder stops on a dont_touch flop (ODB-0370). No later stage builds a tree, so from there on the repair of the routing stage and of every ECO round leaves each spare as it was placed.
 
-The new branch loads its leaf buffer (a clkbuf_16 driving about 20 sinks) with the flop's clock pin and its wire, about 0.2 fF per micrometre. At about 1.1 ns/pF for that buffer, 100 um of branch makes every sink of the leaf about 0.02 ns later at ss. HCLK insertion at ss had 0.018 ns in hand in run full_pass_skew, so a fix never takes the leaf of the latest sink, and the clock report is run again on the patched database. The spare flop sees its leaf's arrival plus its branch, so paths into it from flops on other spines can be short on hold by up to the skew (0.221 ns at ff in that run). A spare buffer or a pair of spare inverters in the data path is then the hold delay. The clkbuf_4 adds about 0.3 ns to its flops' clock at ss (into four flops and 30 fF of wire), which eases hold into them and costs setup on paths out of them.
+Clocking a used spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare instance name starts with ``spare``, followed by its cluster, cell and number (spare_registers_nand2_0, and spare_registers_tie for the cluster's tie), so the frozen-layout check of an ECO can list them as its exception. The project's spare-cell check (scripts/spare_cells.tcl) counts the spares of each cluster by cell against the two tables above, and requires one tie per cluster, every spare input on a tie output, every spare output free, dont_touch on the gates and ties and not on the flops, and no spare in a macro row.
+A fix that uses a spare flop cuts its CLK, RESET_B (SET_B on sdfstp), D and scan pins from the tie net in metal and connects them as follows.
+
+* CLK goes by a direct branch to a leaf net of the right tree. For HCLK that is a leaf behind the same regional gate as the logic that the flop joins, or a leaf of the free spines for a flop that must run while every gate is closed. For PCLK any leaf of the PCLK tree will do, since it has no gates.
+* RESET_B goes to the net that resets the neighbouring flops of the same domain (a branch of the domain's reset synchronizer), or to the tie's HI output for a flop that needs no reset. SET_B is connected in the same way.
+* SCD, SCE and Q join a chain as the Scan section describes.
+
+The branch loads the leaf's buffer with about 0.2 fF per micrometre of wire and 2.4 fF for each flop clock pin, and every sink of the leaf arrives later by the buffer's delay per load at ss times that load: 1.1 ns/pF for a clkbuf_16 (every HCLK leaf), 1.9 ns/pF for a clkbuf_8 and 3.3 ns/pF for a clkbuf_4 (PCLK leaves). One flop on 100 um of branch from a clkbuf_16 costs 0.025 ns, and on 200 um 0.047 ns. A leaf may take a branch only while its latest sink at ss, on the extraction of the database being patched, plus that delay stays at or below 3.59 ns on HCLK and 2.99 ns on PCLK. That keeps 0.01 ns of each insertion cap for the extraction of the new wire. In run full_pass_skew the latest HCLK sink was at 3.582 ns, so its leaf could take no more than about 7 fF, a flop on 20 um of wire. A branch moves no sink earlier, so the skew grows only with the latest arrival, and the clock report must pass again on the patched database.
+
+The spare-clock report (scripts/spare_clock_leaves.tcl) lists for each cluster the HCLK and PCLK leaf nets that have a sink within 150 um of the cluster's centre, with the regional gate or free spine above each, its buffer, its latest sink at ss, and the longest branch for one flop that the rule allows. It runs on the patched ECO database with sign-off's ss extraction (make spare-clock-leaves), and a fix starts from its list.
+
+The kit holds no clock buffer. Behind a clkbuf_4 (0.3 to 0.4 ns at ss into four flops and 10 to 30 fF of wire) the spare flops would see the clock that much after the leaf, which breaks the insertion cap for any leaf whose latest sink is later than about 3.2 to 3.3 ns. It would also make hold worse, not better, because the capture clock comes later. A spare flop on a direct branch sees its leaf's arrival, so a path into it from a flop on another spine can be short on hold by up to the HCLK skew at ff (0.221 ns in run full_pass_skew). With a clock-to-output of 0.2 to 0.25 ns at the launching flop and a hold time of about -0.056 ns for sdfrtp_2 at ff, such a path keeps between about -0.015 and +0.036 ns after the 0.05 ns uncertainty, and behind a clkbuf_4 (about 0.13 ns at ff) it would miss by about 0.1 ns. Each data input of a used flop that is fed from another spine therefore gets a spare buf_4 (0.07 to 0.1 ns at ff) or a pair of spare inverters in its path, and hold at ff is signed off on the patched database.
+
+A metal fix
+~~~~~~~~~~~
+
+A metal fix is an ECO with its own sign-off configuration and the same limits. Its [frozen] table starts from the released patched database and keeps base_layers, pins, pin_order and outline, with no except entry. A fix that rewires spares changes only the metal and via layers, so base_layers must find every cell, spares included, with the same cell in the same place. An exception such as spare* would match no change in that case, which the frozen check fails, and it would hide a spare that was resized or moved. The fix session clears dont_touch only on the spares that it uses while it connects them, sets it again, and runs no tree builder.
+
+Spare-cell check
+~~~~~~~~~~~~~~~~
+
+Every spare instance name starts with ``spare``, followed by its cluster, cell and number (spare_registers_nand2_0, and spare_registers_tie for the cluster's tie). The project's spare-cell check (scripts/spare_cells.tcl, make spare-cells) holds a database to the two tables above and to the flow's own kit. A fix gives it the list of the spares that it used, and the released database as its base. It prints the spares left in each cluster by cell.
+
+============== ============================================================================================
+Item           Requirement
+============== ============================================================================================
+flow           the flow's kit and clusters are exactly the two tables above
+names          every spare instance belongs to a cluster
+count          each cluster's spares by cell equal its kit, used spares included
+tie            one tie per cluster
+inputs         every input of an unused spare gate, buffer or flop is on a tie output, and every unused diode is unconnected
+outputs        every output of an unused spare is unconnected
+dont_touch     gates, buffers, diodes and ties are dont_touch, and flops are too from the clock stage on
+bands          every spare stands in its cluster's band
+box            each cluster's spares lie within 80 x 80 um
+distance       each cluster's centre is within 250 um of the centroid of the logic it serves
+share          spare logic cells are 1% to 2% of the database's logic cells
+used           each used flop is on the chain list, and its CLK and SCE are off the tie
+base           every spare of the base database is there with the same cell, place and orientation
+============== ============================================================================================
 
 Protocol models
 ---------------
