@@ -473,7 +473,7 @@ The kit holds no clock buffer. Behind a clkbuf_4 (0.3 to 0.4 ns at ss into four 
 A metal fix
 ~~~~~~~~~~~
 
-A metal fix is an ECO with its own sign-off configuration and the same limits. Its [frozen] table starts from the released patched database and keeps base_layers, pins, pin_order and outline, with no except entry. A fix that rewires spares changes only the metal and via layers, so base_layers must find every cell, spares included, with the same cell in the same place. An exception such as spare* would match no change in that case, which the frozen check fails, and it would hide a spare that was resized or moved. The fix session clears dont_touch only on the spares that it uses while it connects them, sets it again, and runs no tree builder.
+A metal fix is an ECO with its own sign-off configuration and the same limits. Its [frozen] table starts from the released patched database and keeps base_layers, pins, pin_order and outline, with no except entry. A fix that rewires spares changes only the metal and via layers, so base_layers must find every cell, spares included, with the same cell in the same place. An exception such as spare* would match no change in that case, which the frozen check fails, and it would hide a spare that was resized or moved. The fix session clears dont_touch only on the spares that it uses and on their tie net while it connects them (OpenROAD refuses to connect or disconnect a pin of a dont_touch instance or net), sets it again, and runs no tree builder.
 
 Spare-cell check
 ~~~~~~~~~~~~~~~~
