@@ -375,6 +375,18 @@ foreach root_cell [list $root(hclk) $root(pclk) {*}$gates] {
 }
 puts "cts: $held clock buffers and inverters fixed"
 
+# Spare flops held
+# The tree builder stops on a dont_touch flop (ODB-0370), so the spare flops get dont_touch
+# only now that the PCLK tree is built. No later stage builds a tree.
+set held 0
+foreach inst [$block getInsts] {
+    if {[string match spare* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr held
+    }
+}
+puts "cts: $held spare flops dont_touch"
+
 # Timing repair
 # Port budgets follow the tree through at_mean_arrival, so the constraints are read again
 # once the tree is built.

@@ -40,7 +40,7 @@ $(FLOW_DIR)/global.sha: flow_force $(FLOW_DIR)/views.sha $(FLOW_DIR)/2_pdn.odb
 	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/2_pdn.odb flow/place_global.tcl flow/sram_pin_drivers.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/place.sha: flow_force $(FLOW_DIR)/views.sha $(FLOW_DIR)/3_1_global.odb
-	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/3_1_global.odb flow/place.tcl flow/spare_cells.tcl flow/scan_enable_tree.tcl $(FLOW_SETTINGS) \
+	@$(FLOW_STAMP) $@ -- $(FLOW_DIR)/3_1_global.odb flow/place.tcl flow/spare_cells.tcl flow/spare_kit.tcl flow/scan_enable_tree.tcl $(FLOW_SETTINGS) \
 	    $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/stitch.sha: flow_force $(FLOW_DIR)/3_place.odb

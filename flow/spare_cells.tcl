@@ -2,43 +2,9 @@
 set dbu [$block getDefUnits]
 set db [ord::get_db]
 
-# Kits
-# Cell, then its count in a full and in a half kit
-set spare_kit {
-    sky130_fd_sc_hd__sdfrtp_2  8 4
-    sky130_fd_sc_hd__mux2_2    6 3
-    sky130_fd_sc_hd__nand2_2   6 3
-    sky130_fd_sc_hd__nor2_2    6 3
-    sky130_fd_sc_hd__nand3_2   4 2
-    sky130_fd_sc_hd__nor3_2    4 2
-    sky130_fd_sc_hd__a21oi_2   4 2
-    sky130_fd_sc_hd__o21ai_2   4 2
-    sky130_fd_sc_hd__xor2_2    4 2
-    sky130_fd_sc_hd__inv_2     6 3
-    sky130_fd_sc_hd__buf_4     4 2
-    sky130_fd_sc_hd__clkbuf_4  1 1
-    sky130_fd_sc_hd__conb_1    1 1
-}
+source flow/spare_kit.tcl
 
-# Clusters
-# Name, band, kit, and the instances, mostly registers, whose centroid places the cluster
-set spare_clusters {
-    registers     middle full {u_register_port.ob_* u_register_port.ib_*}
-    register_port south  half {u_register_port.reg_*}
-    sysbus_master north  full {u_sysbus_port.sb_m* u_sysbus_port.sb_w*}
-    snoop         north  full {u_sysbus_port.snoop_* u_snoop_tags.snoop_* u_snoop_tags.posted_hit*}
-    sysbus_read   north  half {u_sysbus_port.fill_* u_sysbus_port.read_* u_sysbus_port.head_id* u_sysbus_port.tail_id*}
-    sysbus_target north  full {u_sysbus_port.sb_t* u_sysbus_port.sb_c* u_sysbus_port.target_*}
-    posted        middle full {u_posted_write.*}
-    delayed       middle full {u_delayed_read.*}
-    outbound      middle half {u_outbound.run_* u_outbound.slot_* u_outbound.completion_*}
-    pci_inbound   south  full {u_pci_port.ordered_fifo.* u_pci_port.in_*}
-    pci_response  south  half {u_pci_port.response_fifo.* u_pci_port.rd_* u_pci_port.pci_rd_*}
-    pci_outbound  south  full {u_pci_port.outbound_fifo.* u_pci_port.ob_* u_pci_port.oc_* u_pci_port.pci_ob_*}
-    drain         south  half {u_outbound.word_*}
-}
-
-# Bands between the macro rows
+# Bands between the macro rows, and the open stretch of the lower row
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
@@ -79,7 +45,8 @@ lassign $rows lower_row upper_row
 set band_span [dict create \
     south  [list [expr {$core_y0 + $edge_margin}] [expr {[lindex $lower_row 0] - $halo}]] \
     middle [list [expr {[lindex $lower_row 1] + $halo}] [expr {[lindex $upper_row 0] - $halo}]] \
-    north  [list [expr {[lindex $upper_row 1] + $halo}] [expr {$core_y1 - $edge_margin}]]]
+    north  [list [expr {[lindex $upper_row 1] + $halo}] [expr {$core_y1 - $edge_margin}]] \
+    lower  $lower_row]
 
 proc overlaps_obstacle {x0 y0 x1 y1} {
     global obstacles
@@ -99,10 +66,10 @@ foreach row [$block getRows] {
 }
 
 # Creation
-# Each kit is laid out in lines of about 40 um on every second row, with two free sites after
+# Each kit is laid out in lines of about 48 um on every second row, with two free sites after
 # each cell, and the legalizer then fits it among the design's cells.
 set tie_cell [$db findMaster $tie_master]
-set line_width 40.0
+set line_width 48.0
 set gap [expr {2 * $site_width}]
 set spare_count 0
 set kept {}
@@ -184,7 +151,7 @@ foreach {cluster band kit patterns} $spare_clusters {
     set x0 [expr {$core_x0 + round(($x0 - $core_x0) / $site_width) * $site_width}]
     set y0 [expr {$core_y0 + $first_row * $row_height}]
 
-    # instances, tied low
+    # instances, tied low, diodes left unconnected
     set tie [odb::dbInst_create $block $tie_cell spare_${cluster}_tie]
     set low [odb::dbNet_create $block spare_${cluster}_tie_lo]
     [$tie findITerm LO] connect $low
@@ -198,8 +165,10 @@ foreach {cluster band kit patterns} $spare_clusters {
             set name spare_${cluster}_${family}_[expr {[incr number($family)] - 1}]
             set inst [odb::dbInst_create $block $master $name]
             incr spare_count
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal]} { $iterm connect $low }
+            if {$cell ne $spare_diode_master} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal]} { $iterm connect $low }
+                }
             }
         }
         set location_y [expr {round(($y0 + $row * $row_height) * $dbu)}]
