@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/phb_buffer.toml
 CHECK_THREADS ?= 4
 CHECK_OPENROAD := openroad -exit -no_init -threads $(CHECK_THREADS)
 
-.PHONY: stamps-check bench proofs early check-floorplan gating macro-slew macro-slew-routed four-state power-sources scan-shift clock-report utilization spare-cells views-check ci signoff own-checks
+.PHONY: stamps-check bench proofs early check-floorplan gating macro-slew macro-slew-routed four-state power-sources scan-shift clock-report utilization spare-cells spare-clock-leaves views-check ci signoff own-checks
 
 # Each flow stage's content stamp against the repository files that its scripts read
 stamps-check:
@@ -92,13 +92,22 @@ utilization: $(BACK_ECO)/patched.odb
 	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 	tests/cases/final_utilization_bad.sh $(FLOW_DIR)/1_scan.odb $(FLOW_DIR)/3_place.odb $(BACK_ECO)/patched.odb
 
-# Spare cells by cluster and cell against the specification's tables, with their ties and
-# free outputs, on the patched ECO database or with SPARE_CHECKED on another one
+# Spare cells by cluster and cell against the specification's tables, with their ties, free
+# outputs, places and share, on the patched ECO database or with SPARE_CHECKED on another one.
+# A fix adds SPARE_USED (its used spares) and SPARE_BASE (the released database), and a
+# database from before the clock stage needs SPARE_STAGE=placed.
 SPARE_CHECKED ?= $(BACK_ECO)/patched.odb
 
 spare-cells: $(SPARE_CHECKED)
-	SPARE_ODB=$(SPARE_CHECKED) $(CHECK_OPENROAD) scripts/spare_cells.tcl
-	tests/cases/spare_cells_bad.sh $(SPARE_CHECKED)
+	SPARE_ODB=$(SPARE_CHECKED) SPARE_CHAINS=$(FLOW_DIR)/scan_chains.txt $(CHECK_OPENROAD) scripts/spare_cells.tcl
+	tests/cases/spare_cells_bad.sh $(SPARE_CHECKED) $(FLOW_DIR)/scan_chains.txt
+
+# Clock leaves beside each spare cluster with the branch that each allows, kept in
+# build/spare_clock_leaves.rpt
+spare-clock-leaves: $(BACK_ECO)/patched.odb
+	set -o pipefail; SPARE_ODB=$(BACK_ECO)/patched.odb CLOCK_SPEF_SS=$(SIGNOFF_SPEF)/ss_100C_1v60.spef \
+	    $(CHECK_OPENROAD) scripts/spare_clock_leaves.tcl | tee build/spare_clock_leaves.rpt
+	tests/cases/spare_clock_leaves_bad.sh $(BACK_ECO)/patched.odb
 
 # Hand-off views read back in OpenROAD and OpenSTA, and the model held to the flat timing
 views-check: views
@@ -108,7 +117,7 @@ views-check: views
 # Full sign-off from a clean checkout: every stage to GDS and the ECO round, then the command
 # and the project's own checks. Each part runs even when an earlier one fails, and the target
 # fails if any did.
-own-checks: stamps-check proofs check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report utilization spare-cells views-check
+own-checks: stamps-check proofs check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report utilization spare-cells spare-clock-leaves views-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the check 'record' holds to.
 SIGNOFF_FLAGS ?=

@@ -1,14 +1,37 @@
-# Deliberate test bug: one spare gate removed and one spare input left floating
+# Deliberate test bug: spares removed, floated, scattered, moved away, resized and used unspliced
 read_db $::env(SPARE_GOOD_ODB)
 set block [ord::get_db_block]
-foreach name {snoop_xor2_0 registers_nand2_0} {
-    set inst [$block findInst spare_$name]
+set dbu [$block getDefUnits]
+
+proc spare {name} {
+    set inst [[ord::get_db_block] findInst spare_$name]
     if {$inst eq "NULL"} { error "no instance spare_$name" }
     $inst setDoNotTouch 0
+    return $inst
 }
-foreach name {snoop registers} {
-    [$block findNet spare_${name}_tie_lo] setDoNotTouch 0
+
+proc shift {inst dx} {
+    global dbu
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + round($dx * $dbu)}] $y
 }
-odb::dbInst_destroy [$block findInst spare_snoop_xor2_0]
-[[$block findInst spare_registers_nand2_0] findITerm A] disconnect
+
+if {$::env(SPARE_BAD_CASE) eq "placed"} {
+    # a missing gate and a floating input
+    foreach name {snoop registers} {
+        [$block findNet spare_${name}_tie_lo] setDoNotTouch 0
+    }
+    odb::dbInst_destroy [spare snoop_xor2_0]
+    [[spare registers_nand2_0] findITerm A] disconnect
+
+    # one spare 150 um out of its cluster, and a whole cluster 400 um from its logic
+    shift [spare posted_inv_0] 150.0
+    foreach inst [$block getInsts] {
+        if {[string match spare_drain_* [$inst getName]]} { shift $inst -400.0 }
+    }
+} else {
+    # a resized spare; the used flop of this case is only named in the used list
+    [spare delayed_nand2_1] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__nand2_4]
+}
 write_db $::env(BAD_ODB)
