@@ -392,3 +392,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - 616,275 um2
      - 614 spare cells and 13 ties in 13 clusters, held after legalization. Placed worst slack -2.833 ns against -2.896 ns without spares, and the clock trees found the same sinks. Early sign-off passed with the same 22,313 timed endpoints.
+   * - spare_cells_place (kits after the review)
+     - 2026-12-24
+     - 28898fa (branch spare-cells)
+     - clock stage
+     - +0.17 ns
+     - 0.00 ns
+     - +0.03 ns (clock stage, worst of ss and ff)
+     - not run
+     - not run
+     - 618,303 um2
+     - 796 spare cells and 13 ties (full kits of 72, half kits of 37), registers cluster beside the configuration registers. Placed worst slack -2.994 ns, the clock trees found the same sinks, and early sign-off passed with the same 22,313 timed endpoints. Spare-cell check 72 of 72 on the placed and clock-stage databases.

@@ -1,7 +1,7 @@
 Spare cells at placement and the clock stage
 ============================================
 
-This run put the spare cells of the specification (section Spare cells) into the placement stage and took the design on through scan stitching and the clock stage, with four threads. It started from the globally placed database of commit 8f6459a, which the spare cells do not change, and ran ``make place stitch cts`` at commit 066399d. The same stages of commit 8f6459a on the same database, without spares, are the reference in the tables below. Its picture is ``spare_cells_place.png``, written by ``flow/spare_picture.tcl`` from the placed database, with the spares highlighted and each cluster named.
+These runs put the spare cells of the specification (section Spare cells) into the placement stage and took the design on through scan stitching and the clock stage, with four threads. Each started from the globally placed database of commit 8f6459a, which the spare cells do not change, and ran ``make place stitch cts``: first at commit 066399d with the first kit of 58 and 30 cells, then at commit 28898fa with the kits that the design review of the spare cells led to (last section). The same stages of commit 8f6459a on the same database, without spares, are the reference in the tables below. The picture ``spare_cells_place.png`` is of the second run, written by ``flow/spare_picture.tcl`` from the placed database, with the spares highlighted and each cluster named.
 
 The first trial (commit a9c6d68) legalized the spares and then left them to the detailed improver. The half kits stayed together, but the full kits were spread over the die, and the spare-cell check found them in the macro rows::
 
@@ -95,3 +95,93 @@ spare_registers_sdfrtp_0     hclk_registers_spine_3    88 um     3.123 / 3.145 n
 ============================ ========================= ========= ============================== ================= ================
 
 Not run: routing, the ECO rounds and sign-off, so ``make spare-cells`` has not yet read a patched ECO database, and the trial fix was neither routed nor checked for a frozen base layer. All timing figures rest on placement parasitics and the SRAMs' typical-only view, so they are estimates.
+
+Kits after the review
+---------------------
+
+The review of the spare cells changed the kits and the clusters (design review, section Review of the spare cells). A full kit now holds 72 cells (8 sdfrtp_2 and 2 sdfstp_2, 8 nand2_2, 12 inv_2, 8 buf_4 and 2 diode_2, with no clkbuf_4 and no spare conb_1), a half kit 37, and register_port is a full kit. The registers cluster moved from the south edge of the middle band into the open stretch of the lower macro row, beside the configuration registers. The clock stage now sets dont_touch on the spare flops once the PCLK tree is built. ``make place stitch cts`` ran at commit 28898fa on the same globally placed database, and placement put in 796 spares and 13 ties::
+
+    spare: registers     lower  full kit,  73 cells, centroid of  161 instances at   641.9   675.8, box 48.3 x 46.2 um at   617.8   652.8,   0 um to clear obstacles
+    spare: register_port south  full kit,  73 cells, centroid of   35 instances at    19.4   285.3, box 48.3 x 46.2 um at    24.4   261.1,   0 um to clear obstacles
+    spare: 796 spare cells in 13 clusters
+    cts: 110 spare flops dont_touch
+
+The spare-cell check (commit 8dff837) passed all 72 of its items on the placed database (``SPARE_STAGE=placed``) and on the clock-stage database. Each cluster's box and its distance from the centroid of the logic it serves, as the check gives them on the placed database:
+
+============== ====== ==== ============= ============== ==========
+Cluster        Band   Kit  Box (um)      Centre         Distance
+============== ====== ==== ============= ============== ==========
+registers      lower  full 50.1 x 49.0   638.5, 680.4   8.2 um
+register_port  south  full 54.7 x 49.0   45.3, 288.8    30.2 um
+sysbus_master  north  full 51.5 x 54.4   921.7, 1760.5  27.2 um
+snoop          north  full 49.2 x 46.2   856.0, 1654.0  6.3 um
+sysbus_read    north  half 48.8 x 27.2   1448.1, 1704.8 2.2 um
+sysbus_target  north  full 46.5 x 46.2   1994.0, 1559.5 23.2 um
+posted         middle full 48.8 x 46.2   455.5, 1042.3  7.3 um
+delayed        middle full 49.7 x 46.2   912.6, 876.2   21.9 um
+outbound       middle half 47.4 x 21.8   1946.7, 1015.8 2.3 um
+pci_inbound    south  full 49.2 x 46.2   688.7, 278.0   7.1 um
+pci_response   south  half 47.4 x 27.2   1040.2, 284.5  1.1 um
+pci_outbound   south  full 48.3 x 46.2   1449.2, 248.3  9.4 um
+drain          south  half 47.8 x 27.2   1763.6, 353.0  1.7 um
+============== ====== ==== ============= ============== ==========
+
+The registers cluster stood 198.9 um from its logic in the first run and stands 8.2 um from it now. Every box is within 80 x 80 um and every distance within 250 um. The 783 spare logic cells and ties are 1.30% of the 60,052 logic cells of the placed database (fill, tap, decap and diode cells left out) and 1.28% of the 61,288 of the clock-stage database. All 809 spare cells take 8,977 um2, 0.22% of the core. ``tests/cases/spare_cells_bad.sh`` on copies of the placed database failed as it must::
+
+    FAIL spare/snoop/count: 71 spares against a full kit, wrong: xor2_2 3 of 4
+    FAIL spare/posted/box: 152.8 x 46.2 um, 80 x 80 um at most
+    FAIL spare/drain/distance: centre 1363.6 353.0, 401.7 um from the centroid 1764.2 351.9 of 211 instances, 250 um at most
+    FAIL spare/inputs: 1 of 1890 unused spare inputs not on a tie output: spare_registers_nand2_0/A
+    FAIL spare/used: 1 of 1 used spare flops not spliced into a chain: spare_pci_inbound_sdfrtp_0 (off the chains, CLK on a tie, SCE on a tie)
+    FAIL spare/base: 1 of 809 spares of 3_place.odb changed: spare_delayed_nand2_1 was sky130_fd_sc_hd__nand2_2 890560 870400 R0, is sky130_fd_sc_hd__nand2_4 890560 870400 R0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ss, functional mode, placement parasitics
+     - 8f6459a, no spares
+     - 066399d, first kits
+     - 28898fa, kits after the review
+   * - placement: HCLK worst slack, TNS (ns)
+     - -2.896, -48.06
+     - -2.833, -46.41
+     - -2.994, -48.46
+   * - placement: PCLK worst slack (ns)
+     - +2.792
+     - +2.477
+     - +2.488
+   * - placement: worst hold slack (ns)
+     - +0.06
+     - +0.06
+     - +0.06
+   * - placement: design area
+     - 1,927,965 um2
+     - 1,935,202 um2
+     - 1,936,942 um2
+   * - scan chains
+     - 9,252 flops in 8 chains, longest 1,362
+     - 9,252 flops in 8 chains, longest 1,362
+     - 9,252 flops in 8 chains, longest 1,362; 9,362 scan flops in all
+   * - clock stage: worst setup, TNS, worst hold (ns)
+     - +0.15, 0, +0.04
+     - +0.31, 0, +0.02
+     - +0.17, 0, +0.03
+   * - clock stage: HCLK and PCLK sinks
+     - 8,184, 1,082
+     - 8,184, 1,082
+     - 8,184, 1,082
+   * - ``signoff run --early`` on the placed database
+     - 5 passed, 22,313 timed endpoints
+     - 5 passed, 22,313 timed endpoints
+     - 5 passed, 22,313 timed endpoints
+
+The worst placed path is still u_sysbus_port.target_address[19] into sb_tready, which the clock stage's repair closes, so the placed figures move by about 0.1 ns with every change of the spares, as the legalizer shifts the design's cells around them. The floorplan check counts 9,362 scan flops, the 9,252 on the chains and the 110 spare flops. The clock report on the clock-stage database, on placement parasitics, passed its 25 checks with HCLK at 3.409 ns insertion and 0.404 ns skew at ss and PCLK at 2.524 and 0.326 ns.
+
+The spare-clock report on the clock-stage database (placement estimate) found clock leaves within 150 um of every cluster, 344 in all. The registers cluster now has a leaf of its own gate 16 um away::
+
+    spare cluster registers at 638.5 680.4: 29 leaf nets within 150 um
+      hclk hclk_registers_spine_1_leaf_11_clock   gate_registers clkbuf_16   5 sinks,  16.2 um away, latest 3.107 ns, branch for one flop 2185 um
+    spare cluster pci_inbound at 688.7 278.0: 40 leaf nets within 150 um
+      pclk clknet_leaf_17_pclk_free               pclk           clkbuf_16  11 sinks,   8.7 um away, latest 2.508 ns, branch for one flop 2178 um
+
+Not run with these kits: routing, the ECO rounds and sign-off, so ``make spare-cells`` and ``make spare-clock-leaves`` have not read a patched ECO database of the flow, and the branch lengths above rest on placement parasitics. The logic probe below is the only reading of sign-off.

@@ -67,7 +67,7 @@ Other targets:
 | `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold with the scan-clock delay in a session of its own and hold repaired at ff and then at ss, reroute, and the last repair on the rerouted database in five rounds, HCLK skew stages, functional, shift-mode hold at ff and at ss, and functional, which writes `build/flow/eco/patched.odb`) |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, then `signoff run signoff/phb_buffer.toml` with every group and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `make clock-report`, `make utilization` | scan shift through every chain, clock insertion, skew, gate arrivals and gated share at ss and ff, and final utilization, on the patched ECO database |
-| `make spare-cells` | the spare cells of each cluster by cell against the specification, with their ties, free outputs and dont_touch, on the patched ECO database (`SPARE_CHECKED` names another) |
+| `make spare-cells`, `make spare-clock-leaves` | the spare cells of each cluster against the specification (kit, ties, free outputs, dont_touch, place and share, and for a fix its used spares and base database), on the patched ECO database (`SPARE_CHECKED` names another); the clock leaves beside each cluster with the branch that each allows, on sign-off's ss extraction |
 | `make macro-slew`, `make macro-slew-routed` | SRAM address and mask pin slews on the placed database, and on the patched ECO database with sign-off's ss extraction (the figure of record) |
 | `make clock-stages` | delay, load and slew of every HCLK and PCLK stage at ss and ff on the patched ECO database with sign-off's extraction, per spine and per stage type |
 | `make views-check` | the hand-off views read back in KLayout, OpenROAD and OpenSTA, and the timing model against the flat timing |
