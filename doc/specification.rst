@@ -445,7 +445,7 @@ pci_outbound    south  full  the PCLK side of outbound_fifo and the outbound req
 drain           south  half  the outbound drain words
 =============== ====== ===== =======================================================================================
 
-The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands among them in that stretch (band lower). Every other cluster stands in one of the three logic bands, and none stands on a macro or its halo. The register fields are read back through the register port at the west end, about 1.1 to 1.3 mm away, so register_port holds a full kit too, and a field fix that reaches the read data takes a buf_4 on that wire by the reach rule.
+The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands among them in that stretch (band lower). Every other cluster stands in one of the three logic bands, and no spare stands on a macro. The register fields are read back through the register port at the west end, about 1.1 to 1.3 mm away, so register_port holds a full kit too, and a field fix that reaches the read data takes a buf_4 on that wire by the reach rule.
 
 The 13 clusters hold 9 full kits of 72 cells and 4 half kits of 37, 796 spares and 13 ties. Leaving out the 26 diodes, which carry no logic, that is 783 logic cells. The spare-cell check computes their share of the database's logic cells, leaving out fill, tap, decap and diode cells on both sides, and holds it between 1% and 2%.
 
@@ -464,7 +464,7 @@ A fix that uses a spare flop cuts its CLK, RESET_B (SET_B on sdfstp), D and scan
 * RESET_B goes to the net that resets the neighbouring flops of the same domain (a branch of the domain's reset synchronizer), or to the tie's HI output for a flop that needs no reset. SET_B is connected in the same way.
 * SCD, SCE and Q join a chain as the Scan section describes.
 
-The branch loads the leaf's buffer with about 0.2 fF per micrometre of wire and 2.4 fF for each flop clock pin, and every sink of the leaf arrives later by the buffer's delay per load at ss times that load: 1.1 ns/pF for a clkbuf_16 (every HCLK leaf), 1.9 ns/pF for a clkbuf_8 and 3.3 ns/pF for a clkbuf_4 (PCLK leaves). One flop on 100 um of branch from a clkbuf_16 costs 0.025 ns, and on 200 um 0.047 ns. A leaf may take a branch only while its latest sink at ss, on the extraction of the database being patched, plus that delay stays at or below 3.59 ns on HCLK and 2.99 ns on PCLK. That keeps 0.01 ns of each insertion cap for the extraction of the new wire. In run full_pass_skew the latest HCLK sink was at 3.582 ns, so its leaf could take no more than about 7 fF, a flop on 20 um of wire. A branch moves no sink earlier, so the skew grows only with the latest arrival, and the clock report must pass again on the patched database.
+The branch loads the leaf's buffer with about 0.2 fF per micrometre of wire and 2.4 fF for each flop clock pin, and every sink of the leaf arrives later by the buffer's delay per load at ss times that load: 1.1 ns/pF for a clkbuf_16 (every HCLK leaf and most PCLK leaves), 1.9 ns/pF for a clkbuf_8 and 3.3 ns/pF for a clkbuf_4, which the PCLK tree builder may also use. One flop on 100 um of branch from a clkbuf_16 costs 0.025 ns, and on 200 um 0.047 ns. A leaf may take a branch only while its latest sink at ss, on the extraction of the database being patched, plus that delay stays at or below 3.59 ns on HCLK and 2.99 ns on PCLK. That keeps 0.01 ns of each insertion cap for the extraction of the new wire. In run full_pass_skew the latest HCLK sink was at 3.582 ns, so its leaf could take no more than about 7 fF, a flop on about 24 um of wire. A branch moves no sink earlier, so the skew grows only with the latest arrival, and the clock report must pass again on the patched database.
 
 The spare-clock report (scripts/spare_clock_leaves.tcl) lists for each cluster the HCLK and PCLK leaf nets that have a sink within 150 um of the cluster's centre, with the regional gate or free spine above each, its buffer, its latest sink at ss, and the longest branch for one flop that the rule allows. It runs on the patched ECO database with sign-off's ss extraction (make spare-clock-leaves), and a fix starts from its list.
 
