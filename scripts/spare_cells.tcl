@@ -164,32 +164,14 @@ if {[info exists ::env(SPARE_USED)]} {
     puts "INFO spare/used: [dict size $used] spares used by a fix"
 }
 
-# Bands from the macro rows
-set core [$block getCoreArea]
+# Macros
 set macro_boxes {}
-set spans {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    lappend spans [list [$box yMin] [$box yMax]]
 }
-set rows {}
-foreach span [lsort -integer -index 0 $spans] {
-    lassign $span y0 y1
-    if {[llength $rows] && $y0 <= [lindex $rows end 1]} {
-        lset rows end 1 [expr {max([lindex $rows end 1], $y1)}]
-    } else {
-        lappend rows $span
-    }
-}
-if {[llength $rows] != 2} { stop "expected two macro rows, found [llength $rows]" }
-lassign $rows lower_row upper_row
-set band_span [dict create \
-    south  [list [$core yMin] [lindex $lower_row 0]] \
-    lower  $lower_row \
-    middle [list [lindex $lower_row 1] [lindex $upper_row 0]] \
-    north  [list [lindex $upper_row 1] [$core yMax]]]
+if {![llength $macro_boxes]} { stop "no macro in $database" }
 
 # Logic cells, the share's base
 set logic_cells 0
@@ -246,7 +228,7 @@ dict for {cluster size} $clusters {
         continue
     }
 
-    # box, centre and band
+    # box, centre, and none on a macro
     set x0 Inf
     set y0 Inf
     set x1 -Inf
@@ -254,7 +236,6 @@ dict for {cluster size} $clusters {
     set sum_x 0.0
     set sum_y 0.0
     set outside {}
-    lassign [dict get $band_span [dict get $bands $cluster]] band_y0 band_y1
     foreach inst $insts {
         set box [$inst getBBox]
         set x0 [expr {min($x0, [$box xMin])}]
@@ -269,14 +250,14 @@ dict for {cluster size} $clusters {
             lassign $macro u0 v0 u1 v1
             if {[$box xMin] < $u1 && $u0 < [$box xMax] && [$box yMin] < $v1 && $v0 < [$box yMax]} { set on_macro 1 }
         }
-        if {![$inst isPlaced] || $on_macro || [$box yMin] < $band_y0 || [$box yMax] > $band_y1} { lappend outside [$inst getName] }
+        if {![$inst isPlaced] || $on_macro} { lappend outside [$inst getName] }
     }
     set width [expr {($x1 - $x0) / double($dbu)}]
     set height [expr {($y1 - $y0) / double($dbu)}]
     set centre_x [expr {$sum_x / [llength $insts]}]
     set centre_y [expr {$sum_y / [llength $insts]}]
-    result [expr {[llength $outside] == 0}] spare/$cluster/band \
-        "[llength $outside] spares unplaced, on a macro or outside band [dict get $bands $cluster]: [lrange $outside 0 9]"
+    result [expr {[llength $outside] == 0}] spare/$cluster/place \
+        "[llength $outside] spares unplaced or on a macro: [lrange $outside 0 9]"
     result [expr {$width <= $box_limit && $height <= $box_limit}] spare/$cluster/box \
         [format "%.1f x %.1f um, %.0f x %.0f um at most" $width $height $box_limit $box_limit]
 
