@@ -106,7 +106,7 @@ The review of the spare cells changed the kits and the clusters (design review, 
     spare: 796 spare cells in 13 clusters
     cts: 110 spare flops dont_touch
 
-The spare-cell check (commit 8dff837) passed all 72 of its items on the placed database (``SPARE_STAGE=placed``) and on the clock-stage database. Each cluster's box and its distance from the centroid of the logic it serves, as the check gives them on the placed database:
+The spare-cell check (commit 1cca68f) passed all 72 of its items on the placed database (``SPARE_STAGE=placed``) and on the clock-stage database. Each cluster's box and its distance from the centroid of the logic it serves, as the check gives them on the placed database:
 
 ============== ====== ==== ============= ============== ==========
 Cluster        Band   Kit  Box (um)      Centre         Distance
