@@ -430,7 +430,7 @@ The flops are sdfrtp and sdfstp, the scan twins of the block's own dfrtp and dfs
 =============== ====== ===== =======================================================================================
 Cluster         Band   Kit   Placed beside
 =============== ====== ===== =======================================================================================
-registers       lower  full  the configuration registers (windows), in the open stretch of the lower macro row
+registers       middle full  the configuration registers (windows), at the middle band's south edge above them
 register_port   south  full  the register port's handshake and read data, at the west end
 sysbus_master   north  full  the master request and write-data flops of the system-bus port
 snoop           north  full  the snoop pipeline, between the sampled snoop address and the posted hit vector
@@ -445,11 +445,11 @@ pci_outbound    south  full  the PCLK side of outbound_fifo and the outbound req
 drain           south  half  the outbound drain words
 =============== ====== ===== =======================================================================================
 
-The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them, so their cluster stands among them in that stretch (band lower). Every other cluster stands in one of the three logic bands, and no spare stands on a macro. The register fields are read back through the register port at the west end, about 1.1 to 1.3 mm away, so register_port holds a full kit too, and a field fix that reaches the read data takes a buf_4 on that wire by the reach rule.
+Every cluster stands in one of the three logic bands, and no spare stands in a macro row. A macro row runs from the lowest to the highest edge of its macros, 5 um halos included, across the whole core, so the open stretches between and beside the macros belong to it. The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them. Their cluster therefore stands at the south edge of the middle band, at the x of their centroid and about 200 um above it. A fix that wires a spare to them follows the reach rule, so a gate of short reach (nor3_2 at 240 um, a21oi_2 at 360 um) takes one of the kit's eight buf_4 on a wire that runs farther. The register fields are read back through the register port at the west end, about 1.1 to 1.3 mm away, so register_port holds a full kit too, and a field fix that reaches the read data takes a buf_4 on that wire by the reach rule.
 
 The 13 clusters hold 9 full kits of 72 cells and 4 half kits of 37, 796 spares and 13 ties. Leaving out the 26 diodes, which carry no logic, that is 783 logic cells. The spare-cell check computes their share of the database's logic cells, leaving out fill, tap, decap and diode cells on both sides, and holds it between 1% and 2%.
 
-The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 48 um on every second row, with a gap after each cell, so a full kit covers about 48 x 41 um before legalization. conb_1 gets a site of padding on each side for that legalization (npc.2), and the spares are then held where it put them. The detailed improver that follows leaves out nets of more than 100 pins, so it sees no net on the spares of a full kit (about 160 pins on the tie net) and would scatter them over the die. A cluster's spares must lie within a box of 80 x 80 um, and the centre of the cluster within 250 um (horizontal plus vertical distance) of the centroid of the logic it serves. A cluster at a band's edge may spill over it where the rows go on, as the delayed cluster does into the open stretch of the lower row when it is legalized among locked cells, so the limits are on the box and the distance rather than on the band.
+The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 48 um on every second row, with a gap after each cell, so a full kit covers about 48 x 41 um before legalization. conb_1 gets a site of padding on each side for that legalization (npc.2), and the spares are then held where it put them. The detailed improver that follows leaves out nets of more than 100 pins, so it sees no net on the spares of a full kit (about 160 pins on the tie net) and would scatter them over the die. A cluster's spares must lie within a box of 80 x 80 um, and the centre of the cluster within 250 um (horizontal plus vertical distance) of the centroid of the logic it serves. No spare may overlap a macro row, wherever it stands in x. A kit's first row is rounded up to the next placement row, so a kit at the middle band's south edge starts clear of the lower row's halo.
 
 Every input of a spare gate, buffer or flop, clock and reset included, is tied to the LO output of its cluster's tie, every spare output is left unconnected, and the diodes are left unconnected. A spare sdfrtp therefore has D, SCD and SCE low, so it takes D and stays off the chains, RESET_B low, so it is held cleared with Q at 0 from power-up with no clock (in gate-level simulation too), and CLK low, so it never sees an edge. A spare sdfstp is held set in the same way. With its clock pin held at a constant, a spare flop is a stopped register to the timing tools, so it adds no unclocked register and no unconstrained endpoint, and the constraints need no entry for it.
 
@@ -490,7 +490,7 @@ tie            one tie per cluster
 inputs         every input of an unused spare gate, buffer or flop is on a tie output, and every unused diode is unconnected
 outputs        every output of an unused spare is unconnected
 dont_touch     gates, buffers, diodes and ties are dont_touch, and flops are too from the clock stage on
-place          every spare is placed, and none on a macro
+place          every spare is placed, and none overlaps a macro row (halos and open stretches included)
 box            each cluster's spares lie within 80 x 80 um
 distance       each cluster's centre is within 250 um of the centroid of the logic it serves
 share          spare logic cells are 1% to 2% of the database's logic cells

@@ -4,7 +4,7 @@ set db [ord::get_db]
 
 source flow/spare_kit.tcl
 
-# Bands between the macro rows, and the open stretch of the lower row
+# Bands between the macro rows
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
@@ -12,41 +12,25 @@ set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 # Clusters keep 20 um from the core edge, where the port buffers and port registers stand
 # fixed beside their pins.
-set halo 5.0
 set edge_margin 20.0
+lassign [spare_macro_rows $block] lower_row upper_row
+set band_span [dict create \
+    south  [list [expr {$core_y0 + $edge_margin}] [lindex $lower_row 0]] \
+    middle [list [lindex $lower_row 1] [lindex $upper_row 0]] \
+    north  [list [lindex $upper_row 1] [expr {$core_y1 - $edge_margin}]]]
+
 set obstacles {}
-set macro_rows {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set x0 [expr {double([$box xMin]) / $dbu}]
-    set y0 [expr {double([$box yMin]) / $dbu}]
-    set x1 [expr {double([$box xMax]) / $dbu}]
-    set y1 [expr {double([$box yMax]) / $dbu}]
-    lappend obstacles [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-    lappend macro_rows [list $y0 $y1]
+    lappend obstacles [list [expr {double([$box xMin]) / $dbu - $spare_halo}] [expr {double([$box yMin]) / $dbu - $spare_halo}] \
+        [expr {double([$box xMax]) / $dbu + $spare_halo}] [expr {double([$box yMax]) / $dbu + $spare_halo}]]
 }
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend obstacles [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
         [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
-set rows {}
-foreach span [lsort -real -index 0 $macro_rows] {
-    lassign $span y0 y1
-    if {[llength $rows] && $y0 <= [lindex $rows end 1]} {
-        lset rows end 1 [expr {max([lindex $rows end 1], $y1)}]
-    } else {
-        lappend rows $span
-    }
-}
-if {[llength $rows] != 2} { error "expected two macro rows, found [llength $rows]" }
-lassign $rows lower_row upper_row
-set band_span [dict create \
-    south  [list [expr {$core_y0 + $edge_margin}] [expr {[lindex $lower_row 0] - $halo}]] \
-    middle [list [expr {[lindex $lower_row 1] + $halo}] [expr {[lindex $upper_row 0] - $halo}]] \
-    north  [list [expr {[lindex $upper_row 1] + $halo}] [expr {$core_y1 - $edge_margin}]] \
-    lower  $lower_row]
 
 proc overlaps_obstacle {x0 y0 x1 y1} {
     global obstacles
@@ -147,7 +131,9 @@ foreach {cluster band kit patterns} $spare_clusters {
     if {$placed_at eq ""} { error "spare cluster $cluster: no free place in the $band band near its logic" }
     lassign $placed_at x0 y0
     set moved [expr {abs($x0 - $start_x) + abs($y0 - $start_y)}]
-    set first_row [expr {round(($y0 - $core_y0) / $row_height)}]
+    # The first row is rounded up, so a kit at a band's lower edge stays out of the halo below.
+    set first_row [expr {int(ceil(($y0 - $core_y0) / $row_height - 1e-6))}]
+    if {$core_y0 + $first_row * $row_height > $high_y} { incr first_row -1 }
     set x0 [expr {$core_x0 + round(($x0 - $core_x0) / $site_width) * $site_width}]
     set y0 [expr {$core_y0 + $first_row * $row_height}]
 

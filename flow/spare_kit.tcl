@@ -19,10 +19,9 @@ set spare_kit {
 }
 
 # Clusters
-# Name, band, kit, and the instances, mostly registers, whose centroid places the cluster.
-# Band lower is the open stretch of the lower macro row, where the configuration registers sit.
+# Name, band, kit, and the instances, mostly registers, whose centroid places the cluster
 set spare_clusters {
-    registers     lower  full {u_register_port.ob_* u_register_port.ib_*}
+    registers     middle full {u_register_port.ob_* u_register_port.ib_*}
     register_port south  full {u_register_port.reg_*}
     sysbus_master north  full {u_sysbus_port.sb_m* u_sysbus_port.sb_w*}
     snoop         north  full {u_sysbus_port.snoop_* u_snoop_tags.snoop_* u_snoop_tags.posted_hit*}
@@ -38,3 +37,29 @@ set spare_clusters {
 }
 
 set spare_diode_master sky130_fd_sc_hd__diode_2
+
+# Macro rows
+# Each row runs from the lowest to the highest edge of its macros, with their halos, across
+# the whole core, so its open stretches count too. No spare may overlap one.
+set spare_halo 5.0
+proc spare_macro_rows {block} {
+    global spare_halo
+    set dbu [$block getDefUnits]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend spans [list [expr {double([$box yMin]) / $dbu - $spare_halo}] [expr {double([$box yMax]) / $dbu + $spare_halo}]]
+    }
+    set rows {}
+    foreach span [lsort -real -index 0 $spans] {
+        lassign $span y0 y1
+        if {[llength $rows] && $y0 <= [lindex $rows end 1]} {
+            lset rows end 1 [expr {max([lindex $rows end 1], $y1)}]
+        } else {
+            lappend rows $span
+        }
+    }
+    if {[llength $rows] != 2} { error "expected two macro rows, found [llength $rows]" }
+    return $rows
+}

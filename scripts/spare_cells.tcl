@@ -90,7 +90,7 @@ foreach row [dict get $tables Cell] {
 set clusters [dict create]
 set bands [dict create]
 foreach row [dict get $tables Cluster] {
-    if {![regexp {^(\w+)\s+(north|middle|south|lower)\s+(full|half)\s} $row -> cluster band size]} { stop "unparsed cluster row: $row" }
+    if {![regexp {^(\w+)\s+(north|middle|south)\s+(full|half)\s} $row -> cluster band size]} { stop "unparsed cluster row: $row" }
     dict set clusters $cluster $size
     dict set bands $cluster $band
 }
@@ -172,6 +172,8 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 if {![llength $macro_boxes]} { stop "no macro in $database" }
+if {[catch {spare_macro_rows $block} macro_rows]} { stop "macro rows of $database: $macro_rows" }
+puts "INFO spare/rows: macro rows with their halos at y [join [lmap row $macro_rows {format "%.1f to %.1f" {*}$row}] { and }] um"
 
 # Logic cells, the share's base
 set logic_cells 0
@@ -228,14 +230,16 @@ dict for {cluster size} $clusters {
         continue
     }
 
-    # box, centre, and none on a macro
+    # box, centre, and none in a macro row
     set x0 Inf
     set y0 Inf
     set x1 -Inf
     set y1 -Inf
     set sum_x 0.0
     set sum_y 0.0
-    set outside {}
+    set unplaced {}
+    set on_macros {}
+    set in_rows {}
     foreach inst $insts {
         set box [$inst getBBox]
         set x0 [expr {min($x0, [$box xMin])}]
@@ -245,19 +249,26 @@ dict for {cluster size} $clusters {
         lassign [centre $inst] x y
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
-        set on_macro 0
+        if {![$inst isPlaced]} { lappend unplaced [$inst getName] }
         foreach macro $macro_boxes {
             lassign $macro u0 v0 u1 v1
-            if {[$box xMin] < $u1 && $u0 < [$box xMax] && [$box yMin] < $v1 && $v0 < [$box yMax]} { set on_macro 1 }
+            if {[$box xMin] < $u1 && $u0 < [$box xMax] && [$box yMin] < $v1 && $v0 < [$box yMax]} {
+                lappend on_macros [$inst getName]
+                break
+            }
         }
-        if {![$inst isPlaced] || $on_macro} { lappend outside [$inst getName] }
+        foreach row $macro_rows {
+            lassign $row v0 v1
+            if {[$box yMin] < round($v1 * $dbu) && round($v0 * $dbu) < [$box yMax]} { lappend in_rows [$inst getName] }
+        }
     }
     set width [expr {($x1 - $x0) / double($dbu)}]
     set height [expr {($y1 - $y0) / double($dbu)}]
     set centre_x [expr {$sum_x / [llength $insts]}]
     set centre_y [expr {$sum_y / [llength $insts]}]
+    set outside [lsort -unique [concat $unplaced $in_rows]]
     result [expr {[llength $outside] == 0}] spare/$cluster/place \
-        "[llength $outside] spares unplaced or on a macro: [lrange $outside 0 9]"
+        "[llength $unplaced] spares unplaced, [llength $in_rows] in a macro row, [llength $on_macros] of them on a macro: [lrange $outside 0 9]"
     result [expr {$width <= $box_limit && $height <= $box_limit}] spare/$cluster/box \
         [format "%.1f x %.1f um, %.0f x %.0f um at most" $width $height $box_limit $box_limit]
 

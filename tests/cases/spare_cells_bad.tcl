@@ -1,4 +1,5 @@
-# Deliberate test bug: spares removed, floated, scattered, moved away, resized and used unspliced
+# Deliberate test bug: spares removed, floated, scattered, moved away, moved into a macro row,
+# resized and used unspliced
 read_db $::env(SPARE_GOOD_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -10,11 +11,11 @@ proc spare {name} {
     return $inst
 }
 
-proc shift {inst dx} {
+proc shift {inst dx {dy 0.0}} {
     global dbu
     $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
-    $inst setLocation [expr {$x + round($dx * $dbu)}] $y
+    $inst setLocation [expr {$x + round($dx * $dbu)}] [expr {$y + round($dy * $dbu)}]
 }
 
 if {$::env(SPARE_BAD_CASE) eq "placed"} {
@@ -29,6 +30,25 @@ if {$::env(SPARE_BAD_CASE) eq "placed"} {
     shift [spare posted_inv_0] 150.0
     foreach inst [$block getInsts] {
         if {[string match spare_drain_* [$inst getName]]} { shift $inst -400.0 }
+    }
+
+    # the registers cluster 200 um down, into the open stretch of the lower macro row
+    source flow/spare_kit.tcl
+    lassign [lindex [spare_macro_rows $block] 0] row_y0 row_y1
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match spare_registers_* [$inst getName]]} continue
+        shift $inst 0.0 -200.0
+        set box [$inst getBBox]
+        if {[$box yMin] < $row_y0 * $dbu || [$box yMax] > $row_y1 * $dbu} { error "[$inst getName] is not inside the lower macro row" }
+        foreach macro $macros {
+            if {[$box xMin] < [$macro xMax] && [$macro xMin] < [$box xMax] && [$box yMin] < [$macro yMax] && [$macro yMin] < [$box yMax]} {
+                error "[$inst getName] landed on a macro"
+            }
+        }
     }
 } else {
     # a resized spare; the used flop of this case is only named in the used list
