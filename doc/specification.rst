@@ -449,7 +449,7 @@ Every cluster stands in one of the three logic bands, and no spare stands in a m
 
 The 13 clusters hold 9 full kits of 72 cells and 4 half kits of 37, 796 spares and 13 ties. Leaving out the 26 diodes, which carry no logic, that is 783 logic cells. The spare-cell check computes their share of the database's logic cells, leaving out fill, tap, decap and diode cells on both sides, and holds it between 1% and 2%.
 
-The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 48 um on every second row, with a gap after each cell, so a full kit covers about 48 x 41 um before legalization. conb_1 gets a site of padding on each side for that legalization (npc.2), and the spares are then held where it put them. The detailed improver that follows leaves out nets of more than 100 pins, so it sees no net on the spares of a full kit (about 160 pins on the tie net) and would scatter them over the die. A cluster's spares must lie within a box of 80 x 80 um, and the centre of the cluster within 250 um (horizontal plus vertical distance) of the centroid of the logic it serves. No spare may overlap a macro row, wherever it stands in x. A kit's first row is rounded up to the next placement row, so a kit at the middle band's south edge starts clear of the lower row's halo.
+The placement stage puts the spares in right after reading the globally placed database, ahead of tie repair, timing repair and legalization, so the legalizer places them among the design's cells. Each cluster's point is the centroid of the placed registers of the logic it serves, found by instance name, moved into the cluster's band and kept 20 um from the core edge, clear of the port buffers and registers fixed beside the pins, and 10 um from the halo of a macro row. If the cluster's box would then overlap a macro with its 5 um halo or a placement blockage, the point moves to the nearest place where it does not. The kit is laid out there in lines of about 48 um on every second row, with a gap after each cell, so a full kit covers about 48 x 41 um before legalization. conb_1 gets a site of padding on each side for that legalization (npc.2), and the spares are then held where it put them. The detailed improver that follows leaves out nets of more than 100 pins, so it sees no net on the spares of a full kit (about 160 pins on the tie net) and would scatter them over the die. A cluster's spares must lie within a box of 80 x 80 um, and the centre of the cluster within 250 um (horizontal plus vertical distance) of the centroid of the logic it serves. No spare may overlap a macro row, wherever it stands in x. The 10 um margin is there because the legalizer can move a cell of a kit's first line a row down, into the open stretch below a kit at the middle band's south edge.
 
 Every input of a spare gate, buffer or flop, clock and reset included, is tied to the LO output of its cluster's tie, every spare output is left unconnected, and the diodes are left unconnected. A spare sdfrtp therefore has D, SCD and SCE low, so it takes D and stays off the chains, RESET_B low, so it is held cleared with Q at 0 from power-up with no clock (in gate-level simulation too), and CLK low, so it never sees an edge. A spare sdfstp is held set in the same way. With its clock pin held at a constant, a spare flop is a stopped register to the timing tools, so it adds no unclocked register and no unconstrained endpoint, and the constraints need no entry for it.
 

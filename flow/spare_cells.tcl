@@ -13,11 +13,14 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 # Clusters keep 20 um from the core edge, where the port buffers and port registers stand
 # fixed beside their pins.
 set edge_margin 20.0
+# They keep 10 um from a macro row as well, because the legalizer can move a cell of a kit's
+# first line a row down, and a spare may not stand in the row's open stretches either.
+set row_margin 10.0
 lassign [spare_macro_rows $block] lower_row upper_row
 set band_span [dict create \
-    south  [list [expr {$core_y0 + $edge_margin}] [lindex $lower_row 0]] \
-    middle [list [lindex $lower_row 1] [lindex $upper_row 0]] \
-    north  [list [lindex $upper_row 1] [expr {$core_y1 - $edge_margin}]]]
+    south  [list [expr {$core_y0 + $edge_margin}] [expr {[lindex $lower_row 0] - $row_margin}]] \
+    middle [list [expr {[lindex $lower_row 1] + $row_margin}] [expr {[lindex $upper_row 0] - $row_margin}]] \
+    north  [list [expr {[lindex $upper_row 1] + $row_margin}] [expr {$core_y1 - $edge_margin}]]]
 
 set obstacles {}
 foreach inst [$block getInsts] {
@@ -131,7 +134,7 @@ foreach {cluster band kit patterns} $spare_clusters {
     if {$placed_at eq ""} { error "spare cluster $cluster: no free place in the $band band near its logic" }
     lassign $placed_at x0 y0
     set moved [expr {abs($x0 - $start_x) + abs($y0 - $start_y)}]
-    # The first row is rounded up, so a kit at a band's lower edge stays out of the halo below.
+    # The first row is rounded up, so a kit at a band's lower edge keeps its margin.
     set first_row [expr {int(ceil(($y0 - $core_y0) / $row_height - 1e-6))}]
     if {$core_y0 + $first_row * $row_height > $high_y} { incr first_row -1 }
     set x0 [expr {$core_x0 + round(($x0 - $core_x0) / $site_width) * $site_width}]
