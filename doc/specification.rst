@@ -445,7 +445,7 @@ pci_outbound    south  full  the PCLK side of outbound_fifo and the outbound req
 drain           south  half  the outbound drain words
 =============== ====== ===== =======================================================================================
 
-Every cluster stands in one of the three logic bands, and no spare stands in a macro row. A macro row runs from the lowest to the highest edge of its macros, 5 um halos included, across the whole core, so the open stretches between and beside the macros belong to it. The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them. Their cluster therefore stands at the south edge of the middle band, at the x of their centroid and about 200 um above it. A fix that wires a spare to them follows the reach rule, so a gate of short reach (nor3_2 at 240 um, a21oi_2 at 360 um) takes one of the kit's eight buf_4 on a wire that runs farther. The register fields are read back through the register port at the west end, about 1.1 to 1.3 mm away, so register_port holds a full kit too, and a field fix that reaches the read data takes a buf_4 on that wire by the reach rule.
+Every cluster stands in one of the three logic bands, and no spare stands in a macro row. A macro row runs from the lowest to the highest edge of its macros, 5 um halos included, across the whole core, so the open stretches between and beside the macros belong to it. The configuration registers sit in the open stretch of the lower macro row between byte_enables and outbound_data_lo, where the placer put them. Their cluster therefore stands at the south edge of the middle band, at the x of their centroid and directly above them. In run spare_cells_place (commit 19c030a) its centre stood 214.5 um from their centroid, and 115 to 408 um from the registers themselves. A fix that wires a spare to them follows the reach rule, so a gate of short reach (nor3_2 at 240 um, a21oi_2 at 360 um) takes one of the kit's eight buf_4 on a wire that runs farther. The register fields are read back through the register port at the west end, about 1.1 to 1.3 mm away, so register_port holds a full kit too, and a field fix that reaches the read data takes a buf_4 on that wire by the reach rule.
 
 The 13 clusters hold 9 full kits of 72 cells and 4 half kits of 37, 796 spares and 13 ties. Leaving out the 26 diodes, which carry no logic, that is 783 logic cells. The spare-cell check computes their share of the database's logic cells, leaving out fill, tap, decap and diode cells on both sides, and holds it between 1% and 2%.
 

@@ -403,3 +403,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - 618,303 um2
      - 796 spare cells and 13 ties (full kits of 72, half kits of 37), registers cluster beside the configuration registers. Placed worst slack -2.994 ns, the clock trees found the same sinks, and early sign-off passed with the same 22,313 timed endpoints. Spare-cell check 72 of 72 on the placed and clock-stage databases.
+   * - spare_cells_place (no spare in a macro row)
+     - 2026-12-24
+     - 19c030a (branch spare-cells)
+     - clock stage
+     - +0.24 ns
+     - 0.00 ns
+     - +0.04 ns (clock stage, worst of ss and ff)
+     - not run
+     - not run
+     - 618,272 um2
+     - Registers cluster at the middle band's south edge above the configuration registers, 214.5 um from them, and every kit 10 um from a macro row's halo. At fb1da95, without the margin, the legalizer moved a spare flop into the lower row and the check failed. Placed worst slack -2.750 ns. Spare-cell check 72 of 72 on the placed and clock-stage databases. Early sign-off not run.

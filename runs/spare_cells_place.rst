@@ -1,7 +1,7 @@
 Spare cells at placement and the clock stage
 ============================================
 
-These runs put the spare cells of the specification (section Spare cells) into the placement stage and took the design on through scan stitching and the clock stage, with four threads. Each started from the globally placed database of commit 8f6459a, which the spare cells do not change, and ran ``make place stitch cts``: first at commit 066399d with the first kit of 58 and 30 cells, then at commit 28898fa with the kits that the design review of the spare cells led to (last section). The same stages of commit 8f6459a on the same database, without spares, are the reference in the tables below. The picture ``spare_cells_place.png`` is of the second run, written by ``flow/spare_picture.tcl`` from the placed database, with the spares highlighted and each cluster named.
+These runs put the spare cells of the specification (section Spare cells) into the placement stage and took the design on through scan stitching and the clock stage, with four threads. Each started from the globally placed database of commit 8f6459a, which the spare cells do not change, and ran ``make place stitch cts``: first at commit 066399d with the first kit of 58 and 30 cells, then at commit 28898fa with the kits that the design review of the spare cells led to, and last at commit 19c030a with every cluster out of the macro rows (last section). The same stages of commit 8f6459a on the same database, without spares, are the reference in the tables below. The picture ``spare_cells_place.png`` is of the last run, written by ``flow/spare_picture.tcl`` from the placed database, with the spares highlighted and each cluster named.
 
 The first trial (commit a9c6d68) legalized the spares and then left them to the detailed improver. The half kits stayed together, but the full kits were spread over the die, and the spare-cell check found them in the macro rows::
 
@@ -211,3 +211,65 @@ crossings                  32,181 crossings, 0 registers with a switching clock 
 ========================== ========================================================= ===============
 
 The spare flops are left out of both equivalence checks because nothing reads them, and crossings does not count them because their clock pins are held at a constant. The spare-cell check passed its 72 items on the probe database, with the boxes up to 74.1 x 59.8 um (delayed) since the legalizer had to work round locked cells, and a share of 1.27% of 61,545 logic cells. A first version of its band item failed there, on spare_delayed_sdfrtp_1, which the legalizer had put just across the middle band's edge into the open stretch of the lower row, so the check now holds a cluster by its box and distance. The spare-clock report on the same database (placement estimate) found 339 leaf nets within 150 um of the clusters. Not run on the probe: routing, timing, the layout and deck groups, and the frozen check, which needs a metal fix's own configuration.
+
+Registers cluster back in the middle band
+-----------------------------------------
+
+The specification allows no spare in a macro row, and the registers cluster of commit 28898fa stood in the open stretch of the lower row. At commit fb1da95 it went back to the south edge of the middle band, directly above the configuration registers, and the spare-cell check gained the rule that no spare may overlap a macro row, taken across the whole core with the macros' 5 um halos (391.1 to 847.6 um and 1123.2 to 1530.7 um here). ``make place`` on the same globally placed database put the kit's first line on the first row above the halo, and the legalizer moved one flop a row down into the stretch::
+
+    spare: registers     middle full kit,  73 cells, centroid of  161 instances at   641.9   675.8, box 48.3 x 46.2 um at   617.8   848.6,   0 um to clear obstacles
+    FAIL spare/registers/place: 0 spares unplaced, 1 in a macro row, 0 of them on a macro: spare_registers_sdfrtp_1
+
+At commit 19c030a every kit keeps 10 um from a macro row's halo. ``make place stitch cts`` then placed the registers kit at y 859.5 um, the legalizer again moved a cell a row down (lowest spare at 856.8 um), and the check passed all 72 items on the placed database (``SPARE_STAGE=placed``) and on the clock-stage database::
+
+    PASS spare/registers/place: 0 spares unplaced, 0 in a macro row, 0 of them on a macro:
+    PASS spare/registers/distance: centre 638.5 886.9, 214.5 um from the centroid 641.4 675.3 of 161 instances, 250 um at most
+
+The registers cluster's centre is 115 um from the nearest configuration register and 408 um from the farthest, and 65 of the 161 lie within the 240 um reach of nor3_2. The 250 um limit on the distance held, so it was left as it was. The delayed and sysbus_target clusters, which also stand at a band's edge next to a macro row, moved up by the margin. A kit's first row is now rounded up rather than to the nearest row, which moved seven other clusters one row (2.7 um) up. sysbus_master moved one row down, because the rounding had put its top about 1 um into the 20 um margin from the core edge.
+
+Each cluster's distance from the centroid of its logic, as the check gives it on the placed database:
+
+============= ===================== ============== ==============
+Cluster       28898fa               fb1da95        19c030a
+============= ===================== ============== ==============
+registers     8.2 um (in the lower  203.8 um       214.5 um
+              macro row)
+delayed       21.9 um               21.9 um        32.8 um
+sysbus_target 23.2 um               23.2 um        33.9 um
+============= ===================== ============== ==============
+
+Every other cluster stayed within 3 um of its distance at 28898fa, with every box within 55.7 x 57.1 um. The share is 1.30% of 60,052 logic cells on the placed database and 1.28% of 61,285 on the clock-stage database. ``tests/cases/spare_cells_bad.sh`` failed as it must on copies of the placed and of the clock-stage database, with the registers cluster moved 200 um down into the open stretch, clear of byte_enables and outbound_data_lo::
+
+    FAIL spare/registers/place: 0 spares unplaced, 73 in a macro row, 0 of them on a macro: spare_registers_a21oi_0 ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - ss, functional mode, placement parasitics
+     - 28898fa, registers in the lower row
+     - fb1da95, registers at the band's edge
+     - 19c030a, 10 um margin
+   * - placement: HCLK worst slack, TNS (ns)
+     - -2.994, -48.46
+     - -3.159, -52.97
+     - -2.750, -34.88
+   * - placement: PCLK worst slack (ns)
+     - +2.488
+     - +2.948
+     - +2.889
+   * - placement: worst hold slack (ns)
+     - +0.06
+     - +0.06
+     - +0.06
+   * - scan chains
+     - 9,252 flops in 8 chains, longest 1,362
+     - not run
+     - 9,252 flops in 8 chains, longest 1,362
+   * - clock stage: worst setup, TNS, worst hold (ns)
+     - +0.17, 0, +0.03
+     - not run
+     - +0.24, 0, +0.04
+
+The worst placed path is again in the system-bus target port (target_address[27] into sb_tready), so the placed figures move with the legalizer as before. The clock stage built the PCLK tree over the same 1,082 sinks and set dont_touch on the 110 spare flops.
+
+The probe database of the previous section was placed with the kits of commit 28898fa, and the new check fails it: all 73 cells of the registers cluster in the lower row, and spare_delayed_sdfrtp_1 and spare_delayed_sdfrtp_2, which the locked-cell legalization had put across the middle band's edge. Not run at 19c030a: the probe again, the early sign-off run, the clock report, the spare-clock report, routing and the ECO rounds. The 10 um margin was not tried under a legalization among locked cells, which moved spares up to 26.6 um in the probe.
