@@ -501,3 +501,68 @@ The HCLK skew stages of the last repair were read before the full pass by a revi
      - remark
      - Not changed. Rounds 1 to 4 lock every cell that they did not make while they legalize.
      - none.
+
+Review of the spare cells
+-------------------------
+
+The spare cells were read before they went into a full run by a reviewer who had no part in them. The reviewer was given the statement of work, the plan and the Spare cells section of the specification as first written (thirteen clusters of 58 or 30 cells, drive-2 gates, a clkbuf_4 and a spare conb_1 in each kit), ran small OpenSTA sums on the kit's Liberty, and read no flow script. The fixes were made in the specification first and then in the flow and the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A used flop branched 200 um onto a leaf whose latest sink is at 3.55 ns puts that leaf's sinks at 3.597 ns. Through the kit's clkbuf_4 (0.31 to 0.38 ns at ss) any leaf later than about 3.2 to 3.3 ns breaks the 3.6 ns HCLK cap, with the latest sink at 3.582 ns and the earliest at 3.033 ns (run full_pass_skew).
+     - fault
+     - The clkbuf_4 left the kit. A fix may branch a leaf only while the leaf's latest sink at ss plus the leaf buffer's delay per load times the added load (0.2 fF/um of wire and 2.4 fF a flop) stays at or below 3.59 ns on HCLK and 2.99 ns on PCLK, and the clock report is run again. scripts/spare_clock_leaves.tcl (make spare-clock-leaves) lists, per cluster, the leaves within 150 um with their gate or free spine, latest sink at ss and the branch the rule allows.
+     - tests/cases/spare_clock_leaves_bad.sh; run spare_cells_place (344 leaves, every cluster has some).
+   * - S2
+     - "The clkbuf_4 eases hold into them" is backwards. At ff a path from another spine keeps -0.015 to +0.036 ns of hold directly (clock-to-output 0.2 to 0.25 ns, hold -0.056 ns, skew 0.221 ns, uncertainty 0.05 ns) and misses by about 0.1 ns behind a clkbuf_4.
+     - fault
+     - The sentence is corrected and the kit has no clock buffer. Each data input of a used flop fed from another spine gets a spare buf_4 (0.07 to 0.1 ns at ff) or an inverter pair, and hold at ff is signed off on the fix's database.
+     - sign-off hold at ff on a fix's database; none made yet.
+   * - S3
+     - nor3_2 reaches only about 250 um at ss (54.9 fF of maximum capacitance), and a21oi_2, xor2_2, o21ai_2 and nor2_2 360 to 400 um. A metal fix cannot resize a cell.
+     - fault
+     - The kit table gives each cell's reach, and a fix puts a buf_4 no farther than its driver's reach, then one every 1,700 um. Eight buf_4 in a full kit and four in a half kit. Drive 4 would reach only about 1.7 times as far (nor3_4 about 430 um) for 1.6 times the width, so the gates stay at drive 2.
+     - sign-off's electrical check on a fix's database; none made yet.
+   * - S4
+     - A frozen-check exception except = ["spare*"] fails the check when the spares are only rewired, since a pattern that matches nothing fails, and it would hide a resized or moved spare.
+     - fault
+     - A metal fix's configuration keeps base_layers, pins, pin_order and outline with no exception. Spare flops are dont_touch from the clock stage on, and a fix clears dont_touch only on the spares that it uses and their tie net.
+     - the spare-cell check's base item; the frozen check of a fix.
+   * - S5
+     - The first check would fail any fix that uses a spare, and could not catch a scattered or displaced cluster.
+     - fault
+     - The check takes a list of used spares and a base database. Unused spares must stay tied and free, every spare of the base must keep its cell, place and orientation, and each cluster must fit in 80 x 80 um, stand within 250 um of the centroid of its logic and stay out of both macro rows. It prints the spares left per cluster.
+     - tests/cases/spare_cells_bad.sh (count, input, box, distance, macro row, base and used cases); run spare_cells_place.
+   * - S6
+     - The registers cluster stood 199 um from the configuration registers, which sit in the open stretch of the lower macro row, and their read-back flops are 1.1 to 1.3 mm away.
+     - risk
+     - Not moved into the row, because no spare may stand inside a macro row. The cluster is a full kit at the middle band's south edge, directly above the registers and 10 um clear of the lower row's halo, 214.5 um from their centroid (115 to 408 um from the registers). A wire beyond its driver's reach takes a spare buf_4.
+     - the spare-cell check's place and distance items; tests/cases/spare_cells_bad.sh with the cluster moved into the open stretch; run spare_cells_place.
+   * - S7
+     - A full kit could not build the four example fixes at once (nine inverters against six, every nand2 and a21oi used, no buf_4 left), had no flop that resets to 1, and the register port's half kit could not build a 4-bit field.
+     - risk
+     - A full kit has 12 inv_2, 8 nand2_2 and two sdfstp_2 besides its eight sdfrtp_2, 72 cells in all (half kit 37), and the register port has a full kit.
+     - the spare-cell check's count items; the floorplan check (every flop a scan flop).
+   * - S8
+     - The Scan section said that scan replaces every flop, and a used spare flop would be off every chain and capture an unknown in shift.
+     - risk
+     - The Scan section names the spares as the exception. A fix that uses a spare flop splices it into a chain in the same metal change and reruns the scan shift simulation.
+     - the spare-cell check's used item (a used flop off the chains fails it).
+   * - S9
+     - The share (1.14%) was counted against the synthesized cells, and the claim that the routed count includes fill, tap and decap was wrong (the final database has 396,394 instances, 288,901 of them fill).
+     - remark
+     - The check computes the share over the database's logic cells (no fill, tap, decap or diode) and holds it to 1 to 2%.
+     - the spare-cell check's share item (1.30% placed, 1.28% at the clock stage).
+   * - S10
+     - The kit's spare conb_1 adds nothing beside the cluster tie's free HI output, and a metal fix cannot add an antenna diode.
+     - remark
+     - Each kit has two unconnected diode_2 in place of the spare conb_1.
+     - the spare-cell check's count and output items.
