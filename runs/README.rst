@@ -395,14 +395,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
    * - spare_full_trial
      - 2026-12-24
      - 3c31d27 (branch spare-cells)
-     - last repair, round 2 (stopped)
+     - last repair, round 4 (DRT-1231)
      - -0.17 ns (routing stage)
      - -0.50 ns (routing stage)
      - +0.05 ns (round 1, own extraction)
      - not read
      - not run
      - not read
-     - Full make signoff of the spare-cell branch, stopped when the work was landed. Latest HCLK sink 3.634 ns at ss before the skew stages on the routed database, over 3.6 ns, against 3.584 ns in release_1_1; 18 skew stages. Spares stay out of the flow until the clock tree has more margin.
+     - Full make signoff of the spare-cell branch; round 4 of the last repair stopped on DRT-1231 (a design flop's RESET_B pin without access point). Latest HCLK sink 3.634 ns at ss before the skew stages on the routed database, over 3.6 ns, against 3.584 ns in release_1_1; 18 skew stages. Spares stay out of the flow until the clock tree has more margin.
    * - spare_cells_place
      - 2026-12-24
      - 19c030a (branch spare-cells)

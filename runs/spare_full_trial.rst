@@ -5,9 +5,13 @@ This is ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone of branch s
 commit 3c31d27, from an empty build folder, started beside two trials of four threads. That
 commit has the spare kits after the design review of the spare cells (796 spares and 13 ties
 in 13 clusters), with the registers cluster still in the open stretch of the lower macro row,
-which commit 19c030a later moved into the middle band. The run had reached round 2 of the
-last repair when the session's work had to be landed, so it has no sign-off verdict. Its
-figures below come from the stage logs.
+which commit 19c030a later moved into the middle band. The run stopped after 2 h 20 min in
+round 4 of the last repair, whose detailed route ended with an error::
+
+    [ERROR DRT-1231] Pin u_snoop_tags.posted_valid\[37\]$_DFFE_PN0P_/RESET_B does not have access point
+
+so it has no sign-off verdict. The pin is a design flop's, not a spare's, and whether a spare
+beside it took its access was not examined. Its figures below come from the stage logs.
 
 The spare cells moved the placement enough to change the HCLK tree. The clock stage split 30
 heavy spines (28 in run release_1_1) and built 110 spines (108). On its estimate the latest
