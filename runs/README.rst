@@ -414,4 +414,15 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - 618,272 um2
      - Spare cells (796 and 13 ties in 13 clusters, none in a macro row) placed through the clock stage; spare-cell check 72 of 72 on the placed and clock-stage databases. Earlier kits at 066399d and 28898fa in the same record.
+   * - clock_margin_trials
+     - 2026-12-24
+     - 688d306 (branch clock-margin)
+     - clock stage, global routes and one routing stage
+     - -0.14 ns (global route, after repair)
+     - -0.25 ns (global route)
+     - not run
+     - 0 gcells
+     - 0 (routing stage)
+     - not read
+     - Cause of the clock wire on met1 and met2: the global router's layer assignment at full hub edges and the antenna rounds' reroutes. Rule on clock nets, net332 as a clock, spine starts 100 um out and north sinks apart: HCLK 3.015 to 3.521 ns at the routing stage against 2.925 to 3.568 ns. Not in the flow.
 
