@@ -452,6 +452,42 @@ foreach net [concat $trunk_nets $north_nets] {
     $net setNonDefaultRule $rule
 }
 puts "cts: clock_double on [llength $trunk_nets] trunk nets and [llength $north_nets] north driver nets"
+
+# Clock nets first in layer assignment
+# The global router assigns layers net by net, nets with a routing rule first and then the
+# rest from the shortest wire per pin, so the spines came last. Where it finds met3 to met5
+# full on an edge it puts the edge on met2 or met1 and lowers the net's layer limit for the
+# rest of it, and the same happens when a net that got an antenna diode is routed again among
+# the others. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of
+# its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um. Every clock
+# net that drives no register and has no rule yet therefore gets one of the default width and
+# spacing, which puts it first and takes no more room. The scan clock's net from its port
+# buffer to both muxes is no clock in the functional constraints, so it is marked as one here,
+# or it is routed as a signal (all of its 1,181 um on met1 and met2 in that run).
+set scan_clock [output_net [port_buffer [$block findBTerm sclk]]]
+$scan_clock setSigType CLOCK
+set widths {}
+set spacings {}
+foreach name {met1 met2 met3 met4 met5} {
+    set layer [$tech findLayer $name]
+    lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
+    lappend spacings $name [expr {double([$layer getSpacing]) / $dbu}]
+}
+create_ndr -name clock_single -width $widths -spacing $spacings
+set rule [$block findNonDefaultRule clock_single]
+set single_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getITerms]] < 2} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} { set leaf 1 }
+    }
+    if {$leaf} continue
+    $net setNonDefaultRule $rule
+    incr single_nets
+}
+puts "cts: clock_single on $single_nets clock nets that drive no register, [$scan_clock getName] among them"
 global_connect
 write_db $out_db
 
