@@ -64,14 +64,32 @@ puts [format "cts: hub at %.1f %.1f, trunk channel at x %.1f" $hub_x $hub_y $wes
 # the north region drivers' nets climb the channel, under the trunk's wide rule.
 set upper_top [tcl::mathfunc::max {*}[lmap box $upper_row { $box yMax }]]
 set north_y [expr {double($upper_top) / $dbu + 20.0}]
+puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
+
+# Spine starts
+# A spine that leaves from the hub starts up to 100 um from it toward its cluster, at most
+# half way there, and sideways only when the cluster lies north of the hub. Started at the
+# hub, about 90 spines left one cluster of 250 x 85 um under the upper macro row, whose edges
+# the global router found full on met3 to met5 even with the clock nets routed alone. Its
+# layer assignment then puts such an edge on met2 or met1 and lowers the net's layer limit
+# for the rest of the net, so a spine that met one full edge at the hub ran on met1 and met2
+# far beyond it.
+set spine_reach 100.0
 proc spine_corners {x y} {
-    global hub_x hub_y north_y upper_top dbu
+    global hub_x hub_y north_y upper_top dbu spine_reach
     if {$y > double($upper_top) / $dbu} {
         return [list [list $hub_x $north_y] [list $hub_x $y] [list $x $y]]
     }
-    return [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+    set dx [expr {$x - $hub_x}]
+    set dy [expr {min(0.0, $y - $hub_y)}]
+    set distance [expr {hypot($dx, $dy)}]
+    set start [list $hub_x $hub_y]
+    if {$distance > 0} {
+        set reach [expr {min($spine_reach, $distance / 2)}]
+        set start [list [expr {$hub_x + $reach * $dx / $distance}] [expr {$hub_y + $reach * $dy / $distance}]]
+    }
+    return [list $start [list [lindex $start 0] $y] [list $x $y]]
 }
-puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
 
 # HCLK trunk
 # The trunk runs from the mux up the west channel and east to the hub, and its net ends on
@@ -106,7 +124,7 @@ foreach iterm [net_loads $hub_net] {
 }
 set direct_spines 4
 set driver_spines 10
-set regions [list [list free $hub_net [sink_groups $free_sinks] $hub_x [expr {$hub_y - 8.0}]]]
+set regions [list [list free $hub_net [sink_groups $free_sinks [expr {double($upper_top) / $dbu}]] $hub_x [expr {$hub_y - 8.0}]]]
 set index 0
 foreach gate $gates {
     regexp {gate_([a-z_]+)\.cell$} [$gate getName] -> region
@@ -114,7 +132,7 @@ foreach gate $gates {
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($hub_y * $dbu)}]
     $gate setPlacementStatus PLACED
     set gated_net [output_net $gate]
-    lappend regions [list $region $gated_net [sink_groups [net_loads $gated_net]] $x [expr {$hub_y + 3.0}]]
+    lappend regions [list $region $gated_net [sink_groups [net_loads $gated_net] [expr {double($upper_top) / $dbu}]] $x [expr {$hub_y + 3.0}]]
     incr index
 }
 
@@ -253,9 +271,14 @@ foreach entry $regions {
         puts [format "cts: %-13s %3d spines, driven by the gate" $region $spines]
         continue
     }
+    # A driver takes spines that leave side by side, so that its net stays short
     set column 0
     foreach side {south north} {
-        set members [dict get $starts $side]
+        set members [lsort -real -index 1 [lmap iterm [dict get $starts $side] {
+            lassign [[$iterm getInst] getLocation] sx sy
+            list $iterm [expr {atan2($sy / double($dbu) - $y, $sx / double($dbu) - $x)}]
+        }]]
+        set members [lmap member $members { lindex $member 0 }]
         if {![llength $members]} continue
         set count [expr {int(ceil(double([llength $members]) / $driver_spines))}]
         set size [expr {int(ceil(double([llength $members]) / $count))}]
