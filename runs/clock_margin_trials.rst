@@ -99,7 +99,7 @@ Routing stage, clock nets alone              5,651 um    1,194   hclk_outbound_s
 (a) resistance-aware route, (d)              2,291 um    0       hclk_tags_spine_0, 745 of 897    10        3.640       3.150
 (a) met1 and met2 derated 0.95 at the hub    12,482 um   1,194   hclk_posted_spine_13, 1,456 of   27        5.127       3.160
                                                                  4,526
-(b) double spacing on all 108 spines         not finished: rule dropped on 2 nets (GRT-0273), 74 overflow rounds in 19 minutes
+(b) double spacing on all 108 spines         unfinished          see (b) below
 (b) double spacing on 18 spines over 1.4 mm  4,513 um    1,194   hclk_outbound_spine_0, 586 of    33        3.715       3.151
                                                                  1,311
 (c) spine starts 100 um out, clock stage     2,242 um    1,194   hclk_posted_spine_0, 566 of 662  10        3.685       3.181
@@ -120,7 +120,7 @@ resistance-aware mode, which also puts clock nets first, gave 2,291 um and route
 critical signal net differently. Derating met1 and met2 at the hub only pushed the routes
 round it.
 
-(b) A rule of double spacing on all spines overflowed, and the router began to drop the rule
+(b) A rule of double spacing on all spines overflowed (74 overflow rounds in 19 minutes, the rule dropped on 2 nets with GRT-0273, and the route not finished), and the router began to drop the rule
 net by net, as the double-width rule had done. On the 18 longest spines it made no
 difference to the spill. The estimate does not price the lower coupling, so its effect on
 delay is not known.
