@@ -128,7 +128,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 - HCLK insertion and skew at ss are met with little in hand: 0.018 ns under 3.6 ns and 0.051 ns under 0.6 ns (runs full_pass_skew and release_1_1). The latest sink is on hclk_outbound_spine_9, whose net keeps 1,113 of its 1,571 um on met1 and met2 after the reroute, and 11.8 mm of clock wire still lies on those layers. Three early spines are held from the skew stages because their first buffers share a gate's or region driver's net.
 - Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. A full trial with them (run record `runs/spare_full_trial.rst`) read the latest HCLK sink at 3.634 ns at ss on the routed database, over the 3.6 ns limit, and stopped in the last repair's round 4 on DRT-1231 (a design flop's reset pin without access point), so they wait for more HCLK margin.
-- A change for that margin (a routing rule on every clock net that drives no register, net332 as a clock, spines that start up to 100 um out from the hub, and the sinks above the upper row clustered apart) is on the branch clock-margin (commits de2afd7 and 688d306). At the routing stage it read HCLK 3.015 to 3.521 ns at ss against 2.925 to 3.568 ns, with 524 um of clock guides on met1 and met2 against 5,182 um. Its review (M1 to M10) finds that this does not yet give 0.1 ns in hand and that the antenna rounds can still push a spine down; it has had no full run.
+- A change for that margin (a routing rule on every clock net that drives no register, net332 as a clock, spines that start up to 100 um out from the hub, and the sinks above the upper row clustered apart) is on the branch clock-margin (commits de2afd7, 688d306 and 59d13e5, the last lowering the spine split limits to 310 and 380 fF). At the routing stage, on its own extraction, it read HCLK 3.015 to 3.394 ns at ss (skew 0.379 ns) against 2.925 to 3.568 ns (0.642 ns), with PCLK unchanged. Its review (M1 to M10) was of the change before the lower split limits, which answer M4; the other findings stand, above all that the antenna rounds can still push a spine onto met1 and met2 and that no ECO round or full run has been made.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in five rounds, each with its extraction read from a session of its own.
