@@ -181,13 +181,16 @@ foreach entry $regions {
 # ss drove 450 to 680 fF (hclk_posted_spine_8: 1.056 ns for the spine stage, 1.038 ns of slew
 # into its leaves, 3.778 ns at the latest sink), while the spines under 300 fF took about
 # 0.6 ns and their leaves about 0.47 ns; the balance stages then raised the other spines
-# toward those. So a spine whose net carries more than 330 fF on the placement estimate is
+# toward those. So a spine whose net carries more than 310 fF on the placement estimate is
 # split: its leaves are halved along the longer side of their spread, and the second half
 # gets a spine of its own, to the leaf nearest that half's centre. A second round splits
-# only spines still over 400 fF, halves included. In run full_pass_trunk one such half,
+# only spines still over 380 fF, halves included. In run full_pass_trunk one such half,
 # hclk_posted_spine_12 (425 fF on the estimate, 634 fF extracted), set the HCLK insertion at
 # 3.632 ns, while splitting down to 300 fF everywhere only left the far spines near 300 fF,
-# since each half keeps the whole wire from the hub, and loaded the region drivers.
+# since each half keeps the whole wire from the hub, and loaded the region drivers. The
+# limits were 330 and 400 fF while the spines started at the hub. Starting up to 100 um out
+# takes up to about 20 fF of wire off each spine, and at those limits the far spine in the
+# west of the lower band was split once instead of twice and set the HCLK insertion.
 proc leaf_sinks {net} {
     set sinks {}
     foreach iterm [net_loads $net] {
@@ -199,7 +202,7 @@ proc leaf_sinks {net} {
 # spines are weighed.
 set_propagated_clock [all_clocks]
 set split_count 0
-foreach spine_load_limit {330e-15 400e-15} {
+foreach spine_load_limit {310e-15 380e-15} {
     estimate_parasitics -placement
     set heavy {}
     foreach spine $cell_spines {
