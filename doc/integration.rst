@@ -40,7 +40,7 @@ gate_registers      configuration registers                                     
 
 The free flops (bus port flops, snoop pipeline, FIFO read sides, synchronizers, reset logic and arbiter) hang on clkbuf_16 region drivers of their own on the trunk's net, one for every ten of their spines (hclk_free_driver, or hclk_free_a_driver and on). 91.4% of the HCLK flops are behind a gate, and every SRAM clock pin is (scripts/clock_gating_share.tcl on the patched ECO database of run full_pass_ports, the same share as in run full_pass_channels).
 
-Below the gates and region drivers, each SRAM clock pin has a spine of its own, and the cell sinks of each region are split into clusters of about 180, each with a spine. A spine is a clkbuf_16 at the hub (hclk_tags_spine_3_0, for example) and its wire to the cluster. A spine into the north band starts instead at the north point above the upper row's centre gap, on a region driver of its own at the hub (hclk_tags_north_driver, for example), so that only those drivers' nets climb the gap. The flow adds a repeater only for every 2 mm of spine, rounded, so no spine on this floorplan has one. A cell spine whose net carries more than 330 fF on the placement estimate is split: the half of its leaves on the far side of their spread gets a spine of its own from the same driver. A second round splits any spine, halves included, that still carries more than 400 fF. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks (hclk_tags_spine_3_leaf_0 and on), at the centre of its sinks. A macro pin's spine ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines and leaves keep the default routing rule. The tree builder builds the PCLK tree only. Once both trees are balanced, every buffer and inverter in them is fixed, so that later legalization moves no clock cell.
+Below the gates and region drivers, each SRAM clock pin has a spine of its own, and the cell sinks of each region are split into clusters of about 180, each with a spine. A spine is a clkbuf_16 up to 100 um out from the hub toward its cluster (hclk_tags_spine_3_0, for example) and its wire to the cluster. Sinks above the upper macro row are clustered apart from the others. A spine into the north band starts instead at the north point above the upper row's centre gap, on a region driver of its own at the hub (hclk_tags_north_driver, for example), so that only those drivers' nets climb the gap. The flow adds a repeater only for every 2 mm of spine, rounded, so no spine on this floorplan has one. A cell spine whose net carries more than 310 fF on the placement estimate is split: the half of its leaves on the far side of their spread gets a spine of its own from the same driver. A second round splits any spine, halves included, that still carries more than 380 fF. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 for about 20 sinks (hclk_tags_spine_3_leaf_0 and on), at the centre of its sinks. A macro pin's spine ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The spines and leaves keep the default width and spacing, and every clock net that drives no register carries a rule of exactly those (clock_single), so that the global router assigns its layers ahead of the signal nets. The scan clock's net from input332 to both muxes is marked as a clock net for the same reason. The tree builder builds the PCLK tree only. Once both trees are balanced, every buffer and inverter in them is fixed, so that later legalization moves no clock cell.
 
 A spine whose latest sink sees the clock early gets clkbuf_4 balance stages ahead of its first buffer, until its latest sink at ss is within one stage (about 0.26 ns) of a target fixed once. The target is 3.3 ns, the insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine, which keeps the skew under its limit while the latest spine is over budget. The stage budgets and the reasons for this structure are in phb_buffer specification, Clock trees.
 

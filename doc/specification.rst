@@ -299,28 +299,30 @@ regional gate  sdlclkp_4 six                                              in a r
 region driver  clkbuf_16 one for every ten spines of a gate with more     beside its gate, and 8 um south of the hub
                          than four spines, and of the free flops; the     for the free flops
                          north spines of a gate have drivers of their own
-spine          clkbuf_16 one for each cluster of cell sinks and each      at the hub, or at the north point for a
-                         SRAM clock pin, a repeater every 2 mm, one       spine into the north band
-                         more for the far half of a spine over 330 fF,
-                         and again for a spine still over 400 fF
+spine          clkbuf_16 one for each cluster of cell sinks and each      up to 100 um out from the hub toward its
+                         SRAM clock pin, a repeater every 2 mm, one       cluster, or at the north point for a
+                         more for the far half of a spine over 310 fF,    spine into the north band
+                         and again for a spine still over 380 fF
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
-balance        clkbuf_4  as many as an early spine needs                  ahead of the spine's buffer
+balance        clkbuf_4  as many as an early spine needs                  ahead of the spine's buffer, beside it
 ============== ========= ================================================ ===========================================
 
 A clkinv_16 beside hclk_mux, fed by a clkinv_8 there so that the clock keeps its sense, drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. A clkbuf_16 has an inner stage of its own, so in that place it took 0.726 ns at ss into the trunk's 392 fF and left the gates 0.648 ns of slew (run full_pass_ports), while the two inverters take 0.566 ns together and leave the gates 0.477 ns (run full_pass_trunk). Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of a spine by rounding its length to whole steps, at least one, of 2 mm, so no spine has a repeater, since none reaches 3 mm (the farthest corner is about 2.3 mm from the hub). The trunk has none either. A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
 
-A gate whose region needs at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines, with the spines shared evenly between the drivers, because the gate's delay grows three times as fast with its load as a clkbuf_16's. The free flops have no gate, and their region drivers, one for every ten of their spines, hang on the trunk's net. In run clock_tree_hub the registers and byte_enables gates drove their spines, and the other four gates and the free flops had region drivers.
+A gate whose region needs at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines, with the spines shared evenly between the drivers in the order in which they leave the hub, because the gate's delay grows three times as fast with its load as a clkbuf_16's. The free flops have no gate, and their region drivers, one for every ten of their spines, hang on the trunk's net. In run clock_tree_hub the registers and byte_enables gates drove their spines, and the other four gates and the free flops had region drivers.
 
-Each region's sinks are grouped into spines. Every SRAM clock pin gets a spine of its own that ends in a clkbuf_16 beside the pin, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The cell sinks are split into clusters of about 180. Clusters are seeded from 500 um tiles that hold at least 24 sinks and settled by nearest centre, and a cluster over 180 is cut along its longer side and settled again, which can leave one somewhat larger (one of 211 sinks in run clock_tree_hub). A spine starts at a clkbuf_16 at the hub and runs north or south from it, then east or west to its cluster. From the hub to the northeast corner is about 1,150 + 670 = 1,820 um. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 at the centre of about 20 sinks. A leaf group wider than 100 um (half-perimeter) is halved along its longer side until it is not, because a leaf's own wire sets its clock pin slew, which sign-off holds to 150 ps at tt.
+Each region's sinks are grouped into spines. Every SRAM clock pin gets a spine of its own that ends in a clkbuf_16 beside the pin, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The cell sinks are split into clusters of about 180, those above the upper macro row apart from the others, so that no cell spine has to cross that row. Clusters are seeded from 500 um tiles that hold at least 24 sinks and settled by nearest centre, and a cluster over 180 is cut along its longer side and settled again, which can leave one somewhat larger (one of 211 sinks in run clock_tree_hub). A spine starts at a clkbuf_16 up to 100 um out from the hub toward its cluster, at most half way there and never north of the hub, and runs on to the cluster. From the hub to the northeast corner is about 1,150 + 670 = 1,820 um. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 at the centre of about 20 sinks. A leaf group wider than 100 um (half-perimeter) is halved along its longer side until it is not, because a leaf's own wire sets its clock pin slew, which sign-off holds to 150 ps at tt.
 
 Behind each gate this leaves the region driver where there is one, the spine buffer and the leaf. The previous tree (commit 6cc56c9) had a region driver behind every gate and a two-level local tree from the tree builder at each spine's end, and its latest sink sat five stages behind its gate, a balance stage among them. Its trunk had a second repeater at the turn. Taking those stages out, with the new balance target, moved the latest HCLK sink from 4.150 to 3.594 ns and the gates' clock pins from 1.636 to 1.323 ns, on the clock stage's estimate at ss with both trees built on the same placement (run record clock_tree_hub).
 
 A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than at the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the five north drivers' nets climb the gap. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
 
-The trunk's net and the north drivers' nets run under a double-width, double-spacing rule on met4 and met5. The spines keep the default rule, because with the rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net.
+The router assigns layers net by net, nets with a routing rule first and then the others from the shortest wire per pin, so the spines came last. Where it finds met3 to met5 full on an edge it puts that edge on met2 or met1 and lowers the net's layer limit for the rest of the net, so one full edge can send a whole spine to met1 and met2. A net that gets an antenna diode after detailed routing is routed again among the others, with the same result. In run full_pass_skew the second latest spine, hclk_posted_spine_13, kept 1,148 of its 2,145 um on met1 and met2 after the ECO reroute, where its global route had laid them, and the latest, hclk_outbound_spine_9, kept 1,113 of its 1,571 um there after four diodes and their reroute. The full edges lay mostly at the hub, which about 90 spines left from one cluster of 250 x 85 um. Every clock net that drives no register therefore carries a rule of the default width and spacing (clock_single), which takes no more room but puts it first, the scan clock's net from its port buffer to both muxes is marked as a clock net, and the spines start up to 100 um out from the hub. Starting the spines out took up to about 20 fF of wire off each, so the split limits were lowered by 20 fF to 310 and 380 fF, which keeps the far spine in the west of the lower band split twice. On the clock stage's database, a global route made as the routing stage makes it then left 34 um of clock guides on met1 and met2 instead of 4,161 um, and the routing stage's extraction read the HCLK sinks at 3.015 to 3.394 ns at ss, against 2.925 to 3.568 ns for the tree that started at the hub (run record clock_margin_trials).
 
-The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages at the hub, ahead of its first buffer, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
+The trunk's net and the north drivers' nets run under a double-width, double-spacing rule on met4 and met5. The spines keep the default width and spacing, because with the rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net.
+
+The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages ahead of its first buffer, beside it, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 
 The route moves each spine by its own amount, so the skew is closed once more on the routed database, in round 0 of the last repair. That round reads every spine's sinks at ss on its own extraction and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. A stage counts 0.24 ns toward that goal and 0.32 ns against the latest sink, which is the range measured for one at the hub and at the points, so no spine ends later than the latest. A spine is left as it is when its flops or macro launch a path with less setup slack at ss than 0.26 ns per stage plus 0.05 ns. It is also left alone when its first buffer shares its input net with other spines, because rerouting a gate's or region driver's net through the hub made every spine behind it about 0.3 ns later in a trial. Round 1 then repairs setup and hold on the new arrivals. In run full_pass_north the clock stage read the sinks at 3.001 to 3.404 ns and sign-off at 2.952 to 3.583 ns. Sign-off found hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns later than the estimate. The first is a north spine that got no balance stage, and the second has 875 um of met2 down the channel between the outbound macros.
 
