@@ -381,3 +381,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 588,887 um2
      - One uninterrupted make signoff from an empty folder. Round 0 of the last repair puts ten clkbuf_4 skew stages on early spines, read on the routed database's extraction. SIGNOFF PASS, 28 groups. Clock report passed all 25 checks: HCLK 3.582 / 0.549 ns at ss.
+   * - clock_margin_trials
+     - 2026-12-24
+     - 59d13e5 (branch clock-margin)
+     - clock stage, global routes, two routing stages
+     - -0.13 ns (global route)
+     - -0.18 ns
+     - not run
+     - 0 gcells
+     - 13 (0 without the split limits)
+     - not run
+     - Clock nets' wire on met1 and met2 traced to the global router's layer assignment at the full hub and to the reroute's antenna rounds. A default-width rule on the clock nets, net332 as a clock, spine starts 100 um out, clusters apart above the upper row and split limits of 310 and 380 fF: clock guides on met1 and met2 of the routing stage's route 4,161 to 34 um, HCLK at ss on the routing stage's extraction 2.925 to 3.568 ns to 3.015 to 3.394 ns.
