@@ -207,6 +207,9 @@ extraction read 2.954 to 3.584 ns before the skew stages. Its latest spines are 
 spilled, hclk_outbound_spine_9 (3.584 ns) and hclk_posted_spine_13 (3.532 ns), and then
 hclk_outbound_spine_20 (3.484 ns), hclk_tags_spine_20 (3.474 ns), hclk_tags_spine_18
 (3.473 ns) and hclk_outbound_spine_6 (3.471 ns), none of which had more than 160 um there.
+The rebuild's own sign-off extraction of its patched database read 3.033 to 3.582 ns at ss,
+the figures of run full_pass_skew, with the same two spines latest (3.582 and 3.537 ns) and
+hclk_outbound_spine_20 next (3.486 ns).
 
 Change kept
 -----------
