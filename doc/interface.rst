@@ -77,7 +77,7 @@ sb_mid of a read is the delayed-read entry number in bits 5 to 3 and the slice s
 Write data
 ~~~~~~~~~~
 
-For each line write acknowledged without retry the fabric asserts sb_wgnt for one cycle, in the order of the acknowledges, no earlier than the cycle after that sb_mack, and not again until the block has driven the fourth beat of the line before. After the edge that samples sb_wgnt, the block drives the line's four beats in four consecutive cycles with sb_wvalid high, the first beat sampled by the fabric two, three or four edges after the grant edge. Beat 0 carries bytes 0 to 7 of the line. sb_wbe gives the bytes that the posted line holds; a byte whose enable is low must not be written to memory.
+For each line write acknowledged without retry the fabric asserts sb_wgnt for one cycle, in the order of the acknowledges, no earlier than the cycle after that sb_mack, and not before the edge that samples the fourth beat of the line before. After the edge that samples sb_wgnt, the block drives the line's four beats in four consecutive cycles with sb_wvalid high, the first beat sampled by the fabric two, three or four edges after the grant edge. Beat 0 carries bytes 0 to 7 of the line. sb_wbe gives the bytes that the posted line holds; a byte whose enable is low must not be written to memory.
 
 Read data
 ~~~~~~~~~
@@ -87,7 +87,7 @@ For each line read acknowledged without retry the fabric returns four beats with
 Snoop
 ~~~~~
 
-Every address phase on the bus, the block's own included, appears on the snoop port exactly once, in bus order: sb_svalid is high for one cycle with sb_saddr, sb_scmd and sb_ssrc. Snoops may arrive in consecutive cycles. For the snoop sampled at edge S, the fabric samples sb_sretry at edge S+3. sb_sretry is low in every cycle that is not such a response.
+Every address phase on the bus, the block's own included, appears on the snoop port exactly once, in bus order: sb_svalid is high for one cycle with sb_saddr, sb_scmd and sb_ssrc. Snoops may arrive in consecutive cycles. For the snoop sampled at edge S, the fabric samples sb_sretry at edge S+3. sb_sretry is low in every cycle that is not such a response. The snoop of an address phase of this block is sampled 0 to 2 edges after its grant edge, and the sb_mack of that address phase comes after edge S+3 of its snoop.
 
 =========== ============================================================================
 sb_scmd     Meaning
@@ -111,7 +111,7 @@ read, this block         none (ignored)                       none (ignored)
 write, this block        none (never retried)                 invalidated
 ======================== ==================================== ===========================================
 
-A posted line is pending from the write that opens it until its line write is acknowledged without retry. A line that a snoop has closed takes no further merge; later writes to that address open a new line. An invalidated prefetched line is never delivered to PCI, except a second fill kept as described below. A line that the block has begun to read out toward PCI is not invalidated and is delivered whole. An invalidated prefetched line is thrown away and fetched once more. If it was still in flight, its data is dropped when it arrives. That second fill is kept even if it is invalidated, in flight or after its data has arrived, but only when, at its address phase, every earlier line of the current PCI transaction had already been delivered. It is then delivered as the next line of that transaction, which the block ends with a disconnect after it. Otherwise the second fill is dropped and fetched again.
+A posted line is pending from the write that opens it until its line write is acknowledged without retry. A line that a snoop has closed takes no further merge; later writes to that address open a new line. An invalidated prefetched line is never delivered to PCI, except a second fill kept as described below. A line that the block has begun to read out toward PCI is not invalidated and is delivered whole. Read-out pushes words into response_fifo (16 words), and the PCI output flops hold two more, so a line stops being invalidated at most 18 words before its first word is taken. An invalidated prefetched line is thrown away and fetched once more. If it was still in flight, its data is dropped when it arrives. That second fill is kept even if it is invalidated, in flight or after its data has arrived, but only when, at its address phase, every earlier line of the current PCI transaction had already been delivered. It is then delivered as the next line of that transaction, which ends with DATA_LAST on the kept line's last double word. Otherwise the second fill is dropped and fetched again.
 
 The tag of a posted line or a prefetch fill is in the compare no later than the edge at which sb_mreq for it is first driven high, so every snoop that the fabric orders after that request compares against it.
 
@@ -137,7 +137,7 @@ A prefetchable write merges into the youngest open outbound line when it falls i
 
 Memory writes from both memory windows are posted. I/O writes and reads are non-posted: they go to PCI one at a time, behind every earlier outbound write. When the PCI interface unit retries a non-posted request, the block reissues it and may send later memory writes ahead of it meanwhile.
 
-A read completion is one cycle with sb_cvalid high. sb_cdst is the read's sb_tsrc. Each read double word is placed in its own lanes of sb_cdata; a double word with no enabled byte reads as all ones. If the PCI interface unit reports an error for any of the read's transactions, sb_cerr is high and that double word reads as all ones. A completion is returned only after every posted line received from PCI before the completion is visible on the system bus.
+A read completion is one cycle with sb_cvalid high. sb_cdst is the read's sb_tsrc. Each read double word is placed in its own lanes of sb_cdata; a double word with no enabled byte reads as all ones. If the PCI interface unit reports an error for any of the read's transactions, sb_cerr is high and that double word reads as all ones. The completion of a read that goes to PCI is returned only after every posted line received from PCI before the completion is visible on the system bus. A read completed at once (OB_EN low, or outside every window) does not wait for posted lines.
 
 PCI interface unit
 ------------------
@@ -177,7 +177,7 @@ pci_oc_data   in    32      with pci_oc_valid: read data
 Inbound writes
 ~~~~~~~~~~~~~~
 
-A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles. The ordered FIFO also carries outbound read completions, so when a completion has waited 15 PCLK cycles behind an unbroken burst, pci_in_ready is low for one cycle to let it in. A burst measured for throughput must therefore run without outbound reads.
+A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line and closes none. The WDATA of one burst may come with gaps of any length. A WDATA in the lower half of a 64-bit word (address bit 2 low) is merged together with the next WDATA of its burst, or alone when the next command arrives or it ends the burst, so its line opens, and is pending against snoops, only then. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles and AGE is 2 or more. At AGE 0 and 1 a line closes 4 or 8 HCLK cycles after it opens, which can be before the burst has filled it. The ordered FIFO also carries outbound read completions, so when a completion has waited 15 PCLK cycles behind an unbroken burst, pci_in_ready is low for one cycle to let it in. A burst measured for throughput must therefore run without outbound reads.
 
 pci_in_stop is high only after an HCLK reset (see Resets), from the reset until the PCI interface unit presents the next WADDR, RADDR or a WDATA with pci_in_last. The PCI interface unit then ends the current write burst with a disconnect, and the device repeats the rest of its burst later as a new burst. The block discards any WDATA that arrives before the next WADDR or RADDR. Write data taken before the HCLK reset and not yet written to the system bus is lost with the rest of the posted buffer.
 
@@ -190,20 +190,20 @@ A read is a delayed transaction. The PCI interface unit sends RADDR with the byt
 * One or more DATA words, one per data phase, the address rising by 4, then either DATA_LAST (a data phase after which the block disconnects) or STOP (a disconnect with no further data). The PCI interface unit then sends REND.
 * DATA words until the device itself ends the transaction, which the PCI interface unit reports with REND after the last word it took.
 
-The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word that the block presented but that was not taken before REND is discarded. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual.
+The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
 
 The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry whose read is not repeated within 2048 HCLK cycles of its allocation is freed.
 
-Inside the inbound prefetchable window (with CONTROL.PF_EN high) an entry first fetches 2 x v0 lines, from the line of the read address on, and then one more line for each line delivered, so a stream of any length moves one data phase per PCLK. Outside that window, or with PF_EN low, an entry fetches only the addressed line, and the stream ends with DATA_LAST on that line's last double word.
+Inside the inbound prefetchable window (with CONTROL.PF_EN high) an entry first fetches 2 x v0 lines, from the line of the read address on, and then one more line for each line delivered, so a stream of any length moves one data phase per PCLK. Outside that window, or with PF_EN low, an entry fetches only the addressed line, and the stream ends with DATA_LAST on that line's last double word. The window is judged on the RADDR's address alone. An entry allocated inside it prefetches on past the window's limit, up to 2 x v0 lines ahead of the delivery point, and from the top line of the address space on into line 0.
 
-Data of a line is delivered only after every outbound memory write that the block took before that line's fill address phase has been handed to the PCI interface unit. If the first line is held by this, the RADDR gets RETRY. If a later line is held in mid-burst, the stream ends with STOP. The stream also ends with STOP when it reaches a line that a snoop has invalidated and whose refetch is not yet in flight. The device then reads that line again in a later transaction.
+Data of a line is delivered only after every outbound memory write that the block took before that line's fill address phase has been handed to the PCI interface unit. If the first line is held by this, the RADDR gets RETRY. If a later line is held in mid-burst, the stream ends with STOP. The stream also ends with STOP when it reaches a line that a snoop has invalidated and whose refetch has not yet been requested. The device then reads that line again in a later transaction.
 
 Data of a line is also never older than a write that the block took from PCI before the RADDR that delivers it. A write taken into a posted line whose address lies in the lines that an entry holds or has asked for invalidates that entry's lines from that address on, and the entry fetches them again only after the posted line is visible.
 
 Outbound
 ~~~~~~~~
 
-An outbound transaction is an address word (pci_ob_first high, pci_ob_cmd and the address on pci_ob_data) followed, for a write, by its data words, the last one with pci_ob_last high. A read is one address word with pci_ob_first and pci_ob_last both high and its byte enables on pci_ob_be. The PCI interface unit takes words with pci_ob_ready. A word is sent to PCI when it is taken. The PCI interface unit keeps the memory writes that it took ahead of any inbound read data that it delivers later.
+An outbound transaction is an address word (pci_ob_first high, pci_ob_cmd and the address on pci_ob_data) followed, for a write, by its data words, the last one with pci_ob_last high. A read is one address word with pci_ob_first and pci_ob_last both high and its byte enables on pci_ob_be. The address word of an I/O transaction holds the double word address (bits 1 to 0 zero), and the PCI interface unit drives AD[1:0] from pci_ob_be. The PCI interface unit takes words with pci_ob_ready. A word presented on pci_ob stays, unchanged and valid, until it is taken, unless an HCLK reset replaces it (see Resets). A word is sent to PCI when it is taken. The PCI interface unit keeps the memory writes that it took ahead of any inbound read data that it delivers later.
 
 Every I/O write and every read gets exactly one cycle with pci_oc_valid high, in order. With pci_oc_retry the block issues the same transaction again. Otherwise the transaction is done, pci_oc_err reports an abort, and pci_oc_data carries read data. Memory writes get no status. The block never has more than one non-posted transaction without status.
 
@@ -221,7 +221,7 @@ reg_wdata     in    32      write data
 reg_rdata     out   32      read data, valid and held while reg_ack is high
 ============= ===== ======= ==============================================================
 
-The requester sets reg_write, reg_addr and reg_wdata, then raises reg_req, and holds all of them until reg_ack rises. The block raises reg_ack after the access is done. The requester then lowers reg_req, and the block lowers reg_ack. The next request starts only after reg_ack is low. reg_req is synchronized into HCLK, so reg_ack rises about four HCLK cycles after reg_req. A write takes effect for every transaction that the block takes after reg_ack rises.
+The requester sets reg_write, reg_addr and reg_wdata, then raises reg_req, and holds all of them until reg_ack rises. The block raises reg_ack after the access is done. The requester then lowers reg_req, and the block lowers reg_ack. The next request starts only after reg_ack is low. reg_req is synchronized into HCLK, so reg_ack rises about four HCLK cycles after reg_req. A write takes effect for every transaction that the block takes after reg_ack rises. A RADDR uses the register values that are current when the HCLK side acts on it, after the ordered FIFO, so one taken before reg_ack rises may still use the new value.
 
 ========= ============== ====== ==================================================================
 Number    Name           Reset  Fields
@@ -237,10 +237,12 @@ Number    Name           Reset  Fields
 0x09      OB_IO_LIMIT    0      bits 31:12 limit of the same window
 0x0A      IB_PF_BASE     0      bits 31:12 base of the inbound prefetchable window
 0x0B      IB_PF_LIMIT    0      bits 31:12 limit of the same window
-0x0C      STATUS         -      bits 7:0 delayed-read entries in use (one bit per entry), bits 14:8 posted lines held, bit 16 PCLK side ready
+0x0C      STATUS         -      bits 7:0 delayed-read entries in use (one bit per entry), bits 14:8
+                                posted lines opened and not yet written out (data beats included),
+                                bit 16 PCLK side ready
 ========= ============== ====== ==================================================================
 
-A window holds address A when BASE <= A[31:12] <= LIMIT. Bits that no field names read as zero and ignore writes. Other register numbers read as zero and ignore writes. v0 is V0_MINUS_1 + 1, so every code is legal. An entry uses the v0 that is current when it is allocated, for its whole life. The age limit applies to the inbound posted lines and to the outbound open line. After reset CONTROL is 0x16: outbound decode off, prefetch on, merging on, v0 = 2.
+A window holds address A when BASE <= A[31:12] <= LIMIT. Bits that no field names read as zero and ignore writes. Other register numbers read as zero and ignore writes. v0 is V0_MINUS_1 + 1, so every code is legal. An entry uses the v0 that is current when it is allocated, for its whole life. The age limit applies to the inbound posted lines and to the outbound open line. A new AGE applies at once, also to the lines that are open when it is written. After reset CONTROL is 0x16: outbound decode off, prefetch on, merging on, v0 = 2.
 
 Scan
 ----
@@ -267,12 +269,15 @@ While hreset_n is asserted         Outcome
 system bus outputs                 all low, so sb_tready is low and no request, beat, response or completion is driven
 register port                      reg_ack low, registers back to their reset values
 posted and prefetch data           lost; no posted line is written after the reset
-PCLK side                          pci_in_ready low; an inbound write burst in progress gets pci_in_stop and its
-                                   remaining WDATA is discarded up to the next WADDR or RADDR; a read waiting for
-                                   its response gets RETRY; outbound words not yet sent are discarded, and a write
-                                   burst already started is ended with one data word whose byte enables are all low;
-                                   the status of a non-posted transaction issued before the reset is taken and
-                                   discarded, and no new non-posted transaction is issued until it has come
+PCLK side                          pci_in_ready low within three PCLK cycles of the assertion, and WDATA taken
+                                   meanwhile is lost with the posted buffer; an inbound write burst in progress
+                                   gets pci_in_stop and its remaining WDATA is discarded up to the next WADDR or
+                                   RADDR; a read waiting for its response gets RETRY, and a stream in progress
+                                   ends with STOP after the words already in the PCI output flops; outbound words
+                                   not yet sent are discarded, and a write burst already started is ended with one
+                                   data word whose byte enables are all low; the status of a non-posted
+                                   transaction issued before the reset is taken and discarded, and no new
+                                   non-posted transaction is issued until it has come
 ================================== ================================================================================
 
 ================================== ================================================================================
@@ -280,7 +285,10 @@ While preset_n is asserted         Outcome
 ================================== ================================================================================
 PCI outputs                        all low
 inbound                            posted lines already taken are still written to the system bus in order
-delayed reads                      every entry is freed; fills in flight are dropped when their data arrives
+delayed reads                      every entry is freed; fills in flight are dropped when their data arrives; a
+                                   RADDR that the HCLK side took from the ordered FIFO before it saw the reset may
+                                   allocate an entry, which the reset then frees, and RADDR and REND words still in
+                                   the ordered FIFO after that are dropped
 outbound                           writes are taken and discarded, outbound lines not yet sent are discarded,
                                    and a read, new or waiting for PCI, is completed with all-ones data and sb_cerr
 ================================== ================================================================================
@@ -306,6 +314,7 @@ posted merge and line issue on one posted data macro           never the same li
 outbound merge and drain on one outbound data macro            never the same line; both proceed in the same cycle
 posted and outbound byte-enable writes in one cycle            the posted side goes first, the outbound side one cycle later
 posted issue and outbound drain reading byte enables at once   the posted side goes first, the outbound side one cycle later
-register write during traffic                                  transactions taken before reg_ack rises use the old value, later ones the new
+register write during traffic                                  transactions taken after reg_ack rises use the new value, and a RADDR
+                                                               taken before it may use either (see Register port)
 v0 written while entries are busy                              each entry keeps the v0 of its allocation
 ============================================================== =====================================================================

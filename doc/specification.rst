@@ -17,7 +17,7 @@ The youngest open line is closed when:
 
 * all 32 of its bytes are written,
 * its age limit runs out, (AGE + 1) x 4 HCLK cycles after it opened,
-* a write does not fall in it (a new WADDR, or a burst crossing into the next line),
+* a write to another line arrives (after a WADDR, or a burst crossing into the next line),
 * a snoop read or claim from another master hits it (rule 5),
 * a RADDR, or an outbound read completion, reaches the head of ordered_fifo.
 
@@ -30,7 +30,7 @@ The block tracks LINES/8 delayed-read entries, six in the block as built (LINES 
 
 When the device repeats the read and the first line is ready, the entry streams. Read-out takes 64-bit words from port 1 of prefetch_data_lo and _hi and pushes 32-bit words into response_fifo, HCLK to PCLK, each with the entry number and the entry's stream count. A line is delivered when its last word is pushed into response_fifo. Each line delivered frees its ring slot, and the entry then requests one more line into that slot, so at most 2 x v0 lines are ahead of the delivery point and a stream of any length runs in its 8-line slice.
 
-When the device ends the transaction, the PCLK side sends REND through ordered_fifo with the number of data phases the device took. The HCLK side frees the entry and discards its leftover lines. A slot whose fill is still in flight when the entry is freed is held as dropped until the data arrives, and a new transaction in that entry does not fetch into the slot before then, so late data never lands on top of a newer fill. Freeing also clears the entry's refetch marks (rule 8). Words that the PCLK side finds in response_fifo with another entry number or an old stream count are dropped, so words left over from one device never reach the next (design review, L4). An entry whose read is not repeated within 2048 HCLK cycles of its allocation is freed by its discard timer.
+When the device ends the transaction, the PCLK side sends REND through ordered_fifo with the number of data phases the device took. The HCLK side frees the entry and discards its leftover lines. A slot whose fill is still in flight when the entry is freed is held as dropped until the data arrives, and a new transaction in that entry does not fetch into the slot before then, so late data never lands on top of a newer fill. A fill that was requested but not yet granted when its entry is freed is still issued, and its data is dropped in the same way. Freeing also clears the entry's refetch marks (rule 8). Words that the PCLK side finds in response_fifo with another entry number or an old stream count are dropped, so words left over from one device never reach the next (design review, L4). An entry whose read is not repeated within 2048 HCLK cycles of its allocation is freed by its discard timer.
 
 Outbound
 ~~~~~~~~
