@@ -749,7 +749,9 @@ module delayed_read #(
                     stream_retry <= 1'b0;
                     stream_entry <= decide_hit_index;
                     stream_number <= stream_count[decide_hit_index] + 2'd1;
-                    owner_valid <= ~free[decide_hit_index];
+                    // The matched entry may have been freed by its timer since the match, and is
+                    // then left to the next allocation.
+                    owner_valid <= busy[decide_hit_index] & ~free[decide_hit_index];
                     owner <= decide_hit_index;
                 end
                 else if (decide_room) begin
@@ -766,9 +768,10 @@ module delayed_read #(
         end
     end
 
-    // line now at the head of the stream
+    // Line now at the head of the owner's stream. It is loaded only where the owner is, since the
+    // owner's refetches and reissues launch from it long after other RADDRs have been decided.
     always_ff @(posedge hclk_prefetch) begin
-        if (decide_read)
+        if (decide_read && decide_hit)
             stream_line <= decide_address[31:5];
         else if (|deliver)
             stream_line <= stream_line + 27'd1;
