@@ -255,9 +255,11 @@ module delayed_read_entry (
     assign visible_minus_barrier = posted_visible - barrier;
     assign barrier_met = ~visible_minus_barrier[7];
 
-    // The stamp is the discard clock at allocation; the clock comes round to it 2048 cycles later.
+    // The stamp is the discard clock at allocation and at each repeat of the read; the clock comes
+    // round to it 2048 cycles later. A repeat in the cycle of expiry wins, so a read that is repeated
+    // in time is kept however slow its fill.
     assign running = busy & ~started;
-    assign expired = running & (discard_clock == discard_stamp);
+    assign expired = running & (discard_clock == discard_stamp) & ~answer;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -310,8 +312,9 @@ module delayed_read_entry (
             address <= allocate_address;
             prefetchable <= allocate_prefetchable;
             v0_minus_1 <= allocate_v0_minus_1;
-            discard_stamp <= discard_clock;
         end
+        if (answer)
+            discard_stamp <= discard_clock;
         if (allocate)
             barrier <= allocate_barrier;
         else if (merge_apply)
