@@ -143,8 +143,6 @@ module delayed_read #(
     logic [2:0]               decide_free_index;
     logic                     decide_prefetchable;
 
-    logic [2:0]               allocated_index;
-
     // The owner is the entry of the last repeated read, streaming or about to, until it is freed.
     logic                     owner_valid;
     logic [2:0]               owner;
@@ -167,8 +165,6 @@ module delayed_read #(
     logic [7:0]               merge_barrier_2;
     logic [ENTRIES-1:0]       merge_hit_2;
     logic [2:0]               merge_distance_2 [ENTRIES];
-    logic                     merge_allocated_hit_2;
-    logic [2:0]               merge_allocated_distance_2;
 
     // launch stage
     logic                     launch_valid;
@@ -255,8 +251,10 @@ module delayed_read #(
 
     // command intake and match
     // A command is matched as it is taken. The next one waits a cycle, so it is matched against
-    // the entries as this one's decide leaves them.
-    assign read_command_ready = ~decide_valid;
+    // the entries as this one's decide leaves them. It also waits while a merge notice is in the
+    // first two stages of the merge pipeline, so that every write taken before a RADDR has
+    // invalidated its lines before that RADDR is decided and can stream.
+    assign read_command_ready = ~decide_valid & ~merge_notice & ~merge_valid_1;
 
     logic [ENTRIES-1:0] match;
     logic               match_any;
@@ -348,7 +346,7 @@ module delayed_read #(
         return line[31:8] == base[31:8];
     endfunction
 
-    // merge notices against every window, and against a RADDR about to allocate
+    // merge notices against every window
     always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
             merge_valid_1 <= 1'b0;
@@ -374,11 +372,6 @@ module delayed_read #(
                                 & (prefetchable[e] | distance == 3'd0);
                 merge_distance_2[e] <= distance;
             end
-            distance = merge_line_1[7:5] - decide_address[7:5];
-            merge_allocated_hit_2 <= decide_valid & ~decide_end & ~decide_hit & decide_room
-                                   & within_eight_lines(merge_line_1, decide_address[31:5])
-                                   & (decide_prefetchable | distance == 3'd0);
-            merge_allocated_distance_2 <= distance;
         end
     end
 
@@ -386,15 +379,8 @@ module delayed_read #(
     // window goes, because its request address no longer marks the head of the window.
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
-            logic late;
-            late = merge_allocated_hit_2 & (allocated_index == 3'(e));
-            merge_apply[e] = merge_valid_2 & (merge_hit_2[e] | late | started[e]);
-            if (started[e])
-                merge_distance[e] = 3'd0;
-            else if (late)
-                merge_distance[e] = merge_allocated_distance_2;
-            else
-                merge_distance[e] = merge_distance_2[e];
+            merge_apply[e] = merge_valid_2 & (merge_hit_2[e] | started[e]);
+            merge_distance[e] = started[e] ? 3'd0 : merge_distance_2[e];
         end
     end
 
@@ -710,7 +696,6 @@ module delayed_read #(
         if (!hreset_sync_n) begin
             owner_valid <= 1'b0;
             owner <= '0;
-            allocated_index <= '0;
             stream_active <= 1'b0;
             stream_retry <= 1'b0;
             stream_entry <= '0;
@@ -736,9 +721,6 @@ module delayed_read #(
 
             if (preset_seen_h || decide_close)
                 stream_active <= 1'b0;
-
-            if (decide_allocate)
-                allocated_index <= decide_free_index;
 
             if (decide_read) begin
                 stream_active <= 1'b1;
