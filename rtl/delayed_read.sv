@@ -156,6 +156,8 @@ module delayed_read #(
     logic                     stream_open;
     logic                     stream_last;
     logic [31:5]              stream_line;
+    logic [ENTRIES-1:0]       stream_held;
+    logic [7:0]               stream_barrier;
 
     // merge pipeline
     logic                     merge_valid_1;
@@ -215,6 +217,7 @@ module delayed_read #(
             .merge_apply           (merge_apply[e]),
             .merge_distance        (merge_distance[e]),
             .merge_barrier         (merge_barrier_2),
+            .stream_held           (stream_held[e]),
             .launch                (launch[e]),
             .phase                 (phase[e]),
             .phase_slot            (read_phase_id[2:0]),
@@ -748,6 +751,29 @@ module delayed_read #(
                 end
             end
         end
+    end
+
+    // Rule 10 past the first eight lines. A merge invalidates only lines within eight of an entry's
+    // request address, so once an entry streams, each of its fills waits until every posted line
+    // taken before the streaming RADDR is visible.
+    logic [7:0] decide_visible_minus_barrier;
+    logic [7:0] stream_visible_minus_barrier;
+
+    assign decide_visible_minus_barrier = posted_visible - decide_barrier;
+    assign stream_visible_minus_barrier = posted_visible - stream_barrier;
+
+    always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
+        if (!hreset_sync_n)
+            stream_held <= '0;
+        else if (decide_read && decide_hit)
+            stream_held <= ENTRIES'(decide_visible_minus_barrier[7]) << decide_hit_index;
+        else if (!stream_visible_minus_barrier[7])
+            stream_held <= '0;
+    end
+
+    always_ff @(posedge hclk_prefetch) begin
+        if (decide_read && decide_hit)
+            stream_barrier <= decide_barrier;
     end
 
     // Line now at the head of the owner's stream. It is loaded only where the owner is, since the

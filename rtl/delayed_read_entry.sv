@@ -17,6 +17,7 @@ module delayed_read_entry (
     input  logic        merge_apply,
     input  logic [2:0]  merge_distance,
     input  logic [7:0]  merge_barrier,
+    input  logic        stream_held,
 
     // fill progress
     input  logic        launch,
@@ -113,7 +114,7 @@ module delayed_read_entry (
     assign head_stop = (valid[head_slot] & stamp_held[head_slot])
                      | (~valid[head_slot] & ~(flight[head_slot] & ~drop[head_slot]) & refetched[head_slot]);
 
-    assign candidate = candidate_valid & need[candidate_slot] & ~held;
+    assign candidate = candidate_valid & need[candidate_slot] & ~held & ~(started & stream_held);
     assign candidate_distance = candidate_slot - head_slot;
 
     // next candidate, nearest to the head first
