@@ -17,6 +17,7 @@ module delayed_read_entry (
     input  logic        merge_apply,
     input  logic [2:0]  merge_distance,
     input  logic [7:0]  merge_barrier,
+    input  logic        stream_held,
 
     // fill progress
     input  logic        launch,
@@ -113,7 +114,7 @@ module delayed_read_entry (
     assign head_stop = (valid[head_slot] & stamp_held[head_slot])
                      | (~valid[head_slot] & ~(flight[head_slot] & ~drop[head_slot]) & refetched[head_slot]);
 
-    assign candidate = candidate_valid & need[candidate_slot] & ~held;
+    assign candidate = candidate_valid & need[candidate_slot] & ~held & ~(started & stream_held);
     assign candidate_distance = candidate_slot - head_slot;
 
     // next candidate, nearest to the head first
@@ -255,9 +256,11 @@ module delayed_read_entry (
     assign visible_minus_barrier = posted_visible - barrier;
     assign barrier_met = ~visible_minus_barrier[7];
 
-    // The stamp is the discard clock at allocation; the clock comes round to it 2048 cycles later.
+    // The stamp is the discard clock at allocation and at each repeat of the read; the clock comes
+    // round to it 2048 cycles later. A repeat in the cycle of expiry wins, so a read that is repeated
+    // in time is kept however slow its fill.
     assign running = busy & ~started;
-    assign expired = running & (discard_clock == discard_stamp);
+    assign expired = running & (discard_clock == discard_stamp) & ~answer;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -310,8 +313,9 @@ module delayed_read_entry (
             address <= allocate_address;
             prefetchable <= allocate_prefetchable;
             v0_minus_1 <= allocate_v0_minus_1;
-            discard_stamp <= discard_clock;
         end
+        if (answer)
+            discard_stamp <= discard_clock;
         if (allocate)
             barrier <= allocate_barrier;
         else if (merge_apply)
