@@ -126,6 +126,11 @@ module system_bus_model (
     int return_edge = -1;
     bus_operation return_pinned;
 
+    // With return_after_ack at 0 or more, each read's data starts that many
+    // edges after its response, or at the first edge after that with the data
+    // beats free. The random return below is then off.
+    int return_after_ack = -1;
+
     // core snoops presented at given edges, ahead of everything else
     bus_operation timed_snoops[int];
 
@@ -664,6 +669,20 @@ module system_bus_model (
                 beat_out = 1;
             end
             return_pinned = null;
+        end else if (return_after_ack >= 0) begin
+            int pick;
+            pick = -1;
+            foreach (returning[k])
+                if (pick < 0 && returning[k].snapshot_done && returning[k].ack_edge + return_after_ack <= edge_count)
+                    pick = k;
+            if (pick >= 0) begin
+                reading = returning[pick];
+                returning.delete(pick);
+                sb_rvalid <= 1;
+                sb_rid <= reading.id;
+                sb_rdata <= reading.data[63:0];
+                beat_out = 1;
+            end
         end else if (returning.size() > 0) begin
             int pick;
             pick = $urandom_range(returning.size() - 1);
