@@ -861,6 +861,7 @@
 
         case_start("N12", "case_merge_after_snoop_close: a snoop read sampled at the edge that opens a line, and a second write to it three edges later, which must open a new line");
         merge_after_close();
+        test_refetch_owner_lines();
     endtask
 
     // Allocates a read at address, whose fill a core claims as the bus
@@ -1221,6 +1222,7 @@
         end
         relaxed_bus();
         set_control(1, 1, 1, 2);
+        test_slow_fill();
     endtask
 
     // registers: values, enables, windows and v0
@@ -1664,6 +1666,8 @@
         join
         relaxed_bus();
         drain();
+        test_write_then_repeat();
+        test_refill_behind_posted();
     endtask
 
     // streams: back-to-back reads from two devices
@@ -1723,6 +1727,7 @@
         pci.strict_stream = 1;
         allocate(32'h00B2_0000);
         stream_words(32'h00B2_0000, 128);
+        test_first_word_latency();
     endtask
 
     // fairness: a device writing without pause and another device's read

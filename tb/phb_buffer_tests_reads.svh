@@ -1,0 +1,332 @@
+// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills and first-word latency
+
+    // First response word to every RADDR, while first_word_limit is above zero
+    int first_word_limit = 0;
+    int first_word_worst = 0;
+    int first_word_count = 0;
+
+    initial begin
+        int since;
+        bit waiting;
+        logic [31:0] address;
+        waiting = 0;
+        since = 0;
+        forever begin
+            @(posedge pclk);
+            if (!preset_n || !hreset_n || first_word_limit == 0) begin
+                waiting = 0;
+                continue;
+            end
+            if (waiting) begin
+                since++;
+                if (pci_rd_valid) begin
+                    waiting = 0;
+                    if (since > first_word_worst)
+                        first_word_worst = since;
+                    check(since <= first_word_limit, $sformatf("first response word to the RADDR of %h came %0d PCLK cycles after it, bound %0d",
+                                                               address, since, first_word_limit));
+                end else if (since >= 4 * first_word_limit) begin
+                    waiting = 0;
+                    check(0, $sformatf("no response word to the RADDR of %h within %0d PCLK cycles", address, since));
+                end
+            end
+            if (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR) begin
+                waiting = 1;
+                since = 0;
+                address = pci_in_data;
+                first_word_count++;
+            end
+        end
+    end
+
+    // The entry number of the first bus read of a line since a log index, or -1.
+    function automatic int entry_of_fill(int from, logic [31:5] line);
+        for (int k = from; k < bus.read_log.size(); k++)
+            if (bus.read_log[k].line == line)
+                return bus.read_log[k].id[5:3];
+        return -1;
+    endfunction
+
+    // Every bus read of one entry since a log index lies in the lines from base on.
+    task automatic check_entry_lines(string name, int from, int entry, logic [31:5] base, int span);
+        for (int k = from; k < bus.read_log.size(); k++)
+            if (bus.read_log[k].id[5:3] == entry)
+                check(bus.read_log[k].line >= base && bus.read_log[k].line < base + span,
+                      $sformatf("%s: entry %0d, which holds the read of %h, fetched line %h (sb_maddr %h)", name, entry,
+                                {base, 5'b0}, {bus.read_log[k].line, 5'b0}, bus.read_log[k].line));
+    endtask
+
+    // A bus read retried since a log index is issued again.
+    task automatic check_retried_reissued(int from);
+        int retried;
+        bit reissued;
+        retried = -1;
+        for (int k = from; k < bus.read_log.size() && retried < 0; k++)
+            if (bus.read_log[k].retried)
+                retried = k;
+        check(retried >= 0, "no bus read was retried");
+        if (retried < 0)
+            return;
+        reissued = 0;
+        for (int k = retried + 1; k < bus.read_log.size(); k++)
+            reissued |= bus.read_log[k].line == bus.read_log[retried].line && !bus.read_log[k].retried
+                        && bus.read_log[k].id == bus.read_log[retried].id;
+        check(reissued, $sformatf("retried bus read of line %h (sb_mid %0d) was not issued again", {bus.read_log[retried].line, 5'b0},
+                                  bus.read_log[retried].id));
+    endtask
+
+    // Device A repeats its read and gets RETRY, so its entry takes the
+    // stream, then device B's RADDR comes before A's lines are all in. Each
+    // variant makes A's entry fetch a line after B's RADDR: a snoop write of
+    // another master, the bus retrying A's fill, a device write into A's
+    // window (rule 10), and the snoop write with B finding no free entry.
+    task automatic test_refetch_owner_lines();
+        string names[4] = '{"snoop write", "bus retry", "rule 10 write", "no free entry"};
+        fast_bus();
+        for (int variant = 0; variant < 4; variant++) begin
+            logic [31:0] a_address;
+            logic [31:0] b_address;
+            logic [31:0] others[$];
+            logic [31:0] written;
+            int from;
+            int entry;
+            int refetches;
+            read_result result;
+
+            a_address = 32'h0000_1000 + variant * 32'h0002_0000;
+            b_address = 32'h0000_8000 + variant * 32'h0002_0000;
+            written = 32'hC1C1_0000 + variant;
+            case_start($sformatf("C1%c", 8'(97 + variant)),
+                       $sformatf("refetch after a repeat that got RETRY and another RADDR: %s", names[variant]));
+            from = bus.read_log.size();
+            bus.return_after_ack = 150;
+            if (variant == 1)
+                bus.hold_grants = 1;
+
+            if (variant == 3)
+                for (int k = 0; k < pci.entries - 1; k++) begin
+                    others.push_back(32'h0000_C000 + variant * 32'h0002_0000 + k * 32'h800);
+                    allocate(others[$]);
+                end
+            allocate(a_address);
+            pci.read(a_address, 8, result);
+            check(result.retried, $sformatf("repeat of %h streamed before its first line was in", a_address));
+            if (variant == 3) begin
+                pci.read(b_address, 1, result);
+                check(result.retried, $sformatf("read of %h with no free entry was not retried", b_address));
+            end else
+                allocate(b_address);
+
+            case (variant)
+                1: begin
+                    bus.retry_next = 1;
+                    bus.hold_grants = 0;
+                    hclk_cycles(300);
+                end
+                2: begin
+                    hclk_cycles(200);
+                    write_word(a_address + 32'h24, written);
+                    hclk_cycles(300);
+                end
+                default: begin
+                    void'(bus.snoop_at(bus.edge_count + 400, 2'd1, a_address[31:5] + 1, 2'd3, bus.random_line()));
+                    hclk_cycles(460);
+                end
+            endcase
+
+            entry = entry_of_fill(from, a_address[31:5]);
+            check(entry >= 0, $sformatf("line %h was never fetched", a_address));
+            check_entry_lines(names[variant], from, entry, a_address[31:5], 8);
+            if (variant == 1)
+                check_retried_reissued(from);
+            else begin
+                refetches = 0;
+                for (int k = from; k < bus.read_log.size(); k++)
+                    if (bus.read_log[k].line == a_address[31:5] + 1)
+                        refetches++;
+                check(refetches >= 2, $sformatf("%s: line %h was not fetched again (%0d reads)", names[variant],
+                                                a_address + 32'h20, refetches));
+            end
+
+            stream(a_address, 40, result);
+            check(result.words == 40, $sformatf("stream of %h gave %0d of 40 words", a_address, result.words));
+            if (variant == 2 && result.words > 9)
+                check(result.data[9] == written, $sformatf("device did not read its own write at %h", a_address + 32'h24));
+            check_entry_lines(names[variant], from, entry, a_address[31:5], 12);
+            stream_words(b_address, 8);
+            foreach (others[k])
+                stream_words(others[k], 8);
+            bus.return_after_ack = -1;
+            bus.wait_quiet();
+        end
+        relaxed_bus();
+    endtask
+
+    // The device's WDATA into its entry's first line is followed in the next
+    // PCLK cycle by the repeat of its RADDR, at five phases of PCLK to HCLK.
+    task automatic test_write_then_repeat();
+        case_start("C2", "WDATA into an entry's first line, RADDR repeated in the next PCLK cycle");
+        relaxed_bus();
+        for (int phase = 0; phase < 5; phase++) begin
+            logic [31:0] address;
+            logic [31:0] written;
+            read_result result;
+            address = 32'h0003_0000 + phase * 32'h1000;
+            written = 32'hC2C2_0000 + phase;
+            allocate(address);
+            hclk_cycles(300);
+            aligned_pclk(phase);
+            fork
+                write_word(address + 32'h8, written);
+                begin
+                    #(0.1);
+                    pci.read(address, 16, result);
+                end
+            join
+            if (result.retried)
+                stream(address, 16, result);
+            check(result.words > 2 && result.data[2] == written,
+                  $sformatf("phase %0d: device did not read its own write at %h, read %h", phase, address + 32'h8,
+                            result.words > 2 ? result.data[2] : 32'h0));
+        end
+    endtask
+
+    // Grants are held while PCI posts 12 lines and then a write to line
+    // X + 10, beyond the entry's first 8 lines. The repeat streams 96 words,
+    // with a grant every 9 cycles and each response 8 cycles after its
+    // address phase from the repeat on, and its refills outrank the posted
+    // lines.
+    task automatic test_refill_behind_posted();
+        logic [31:0] address;
+        logic [31:0] written;
+        read_result result;
+        case_start("C3", "a refill beyond the first 8 lines of an entry waits for the posted write to its line");
+        address = 32'h0000_2000;
+        written = 32'hC3C3_0140;
+        fast_bus();
+        allocate(address);
+        hclk_cycles(300);
+        bus.hold_grants = 1;
+        write_lines(32'h0006_0000, 12);
+        write_word(address + 32'h140, written);
+        bus.grant_interval = 9;
+        bus.ack_delay_max = 100;
+        fork
+            stream(address, 96, result);
+            begin
+                @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                bus.hold_grants = 0;
+            end
+        join
+        if (result.words > 80)
+            check(result.data[80] == written, $sformatf("word at %h reads %h, not the write %h taken before the RADDR",
+                                                       address + 32'h140, result.data[80], written));
+        else begin
+            stream(address + 32'h140, 1, result);
+            check(result.words == 1 && result.data[0] == written, $sformatf("word at %h does not read the write %h",
+                                                                           address + 32'h140, written));
+        end
+        relaxed_bus();
+        drain();
+    endtask
+
+    // With PF_EN low and read data 2300 cycles after each response, a read
+    // repeated every 80 to 120 PCLK cycles must complete once its line is
+    // in. An entry that is not repeated is still freed after 2048 cycles.
+    task automatic test_slow_fill();
+        logic [31:0] address;
+        read_result result;
+        longint start;
+        int entries_used;
+        int lines_held;
+        bit ready;
+
+        case_start("C7", "a read repeated every 80 to 120 PCLK cycles while its fill takes 2300 cycles completes");
+        wait_entries_free();
+        set_control(1, 0, 1, 2);
+        bus.return_after_ack = 2300;
+        address = 32'h0085_0040;
+        allocate(address);
+        start = now_ps();
+        forever begin
+            pclk_cycles($urandom_range(120, 80));
+            pci.read(address, 8, result);
+            if (!result.retried)
+                break;
+            if (now_ps() - start > 3000 * 12_500) begin
+                check(0, $sformatf("read of %h still retried %0d ns after its allocation, with its data due after about 2350 HCLK cycles",
+                                   address, (now_ps() - start) / 1000));
+                break;
+            end
+        end
+        check(result.words == 8 && result.last_seen, $sformatf("read of %h gave %0d words", address, result.words));
+        $display("C7: read of %h streamed %0d ns after its allocation, %0d bus reads of its line", address,
+                 (now_ps() - start) / 1000, reads_of(address));
+
+        case_start("C7b", "with the same slow fill, an entry that is not repeated is freed after 2048 HCLK cycles");
+        hclk_cycles(100);
+        pci.retried_at.delete();
+        allocate(32'h0085_1000);
+        hclk_cycles(1990);
+        read_status(entries_used, lines_held, ready);
+        check(entries_are(entries_used, 1), $sformatf("entry freed early: STATUS shows %0d at about 2000 cycles", entries_used));
+        hclk_cycles(90);
+        read_status(entries_used, lines_held, ready);
+        check(entries_are(entries_used, 0), $sformatf("entry not freed: STATUS shows %0d at about 2090 cycles", entries_used));
+        pci.retried_at.delete();
+        hclk_cycles(400);
+        bus.return_after_ack = -1;
+        set_control(1, 1, 1, 2);
+        bus.wait_quiet();
+    endtask
+
+    // The first response word must come within 16 PCLK cycles of every
+    // RADDR: behind a long write burst with a grant every 18 cycles, and
+    // right after the REND of streams of 1 to 12 words with a grant in every
+    // cycle that the fabric can give.
+    task automatic test_first_word_latency();
+        read_result result;
+        int first_edge;
+        int last_edge;
+        int taken;
+
+        case_start("C8", "first response word within 16 PCLK cycles of a RADDR behind a write burst of 4 x LINES lines");
+        pci.strict_stream = 0;
+        fast_bus();
+        bus.grant_interval = 18;
+        first_word_limit = 16;
+        first_word_worst = 0;
+        fork
+            pci.write_burst(32'h00B4_0000, 4 * 48 * 8, 0, 0, first_edge, last_edge, taken);
+            begin
+                #(0.1);
+                pci.read(32'h0000_8000, 1, result);
+            end
+        join
+        $display("C8: worst first word %0d PCLK cycles over %0d RADDRs", first_word_worst, first_word_count);
+        stream_words(32'h0000_8000, 8);
+        drain();
+
+        case_start("C8b", "first response word within 16 PCLK cycles of a RADDR right after a REND, grants every other cycle");
+        fast_bus();
+        first_word_worst = 0;
+        for (int words = 1; words <= 12; words++) begin
+            logic [31:0] address;
+            read_result next;
+            address = 32'h00B5_0000 + words * 32'h400;
+            allocate(address);
+            hclk_cycles(100);
+            fork
+                pci.read(address, words, result);
+                begin
+                    #(0.1);
+                    pci.read(address + 32'h200, 1, next);
+                end
+            join
+            check(result.words == words, $sformatf("stream of %h gave %0d of %0d words", address, result.words, words));
+            stream_words(address + 32'h200, 8);
+        end
+        $display("C8b: worst first word %0d PCLK cycles over %0d RADDRs", first_word_worst, first_word_count);
+        first_word_limit = 0;
+        relaxed_bus();
+    endtask
