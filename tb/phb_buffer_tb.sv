@@ -356,6 +356,7 @@ module phb_buffer_tb;
     endtask
 
     `include "phb_buffer_tests.svh"
+    `include "phb_buffer_tests_resets.svh"
 
     // Start, test and verdict
 

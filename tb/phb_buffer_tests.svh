@@ -456,6 +456,8 @@
         check(!error, "I/O read after the PCLK reset failed");
         drain();
         check(model.outbound_transactions > 0, "no outbound traffic after the PCLK reset");
+        test_requests_at_release();
+        test_wdata_before_reset();
     endtask
 
     // snoop: collisions against posted lines, prefetched lines and fills
@@ -1664,6 +1666,7 @@
         join
         relaxed_bus();
         drain();
+        test_short_pulse_order();
     endtask
 
     // streams: back-to-back reads from two devices
@@ -1758,6 +1761,7 @@
         check_fairness(request, 27'(32'h00C8_0000 >> 5));
         relaxed_bus();
         drain();
+        test_completion_in_burst();
     endtask
 
     // The first read of the line must come within 17 grants of the rule-2
@@ -1886,6 +1890,7 @@
         wait_core_requests();
         pci.ob_ready_pct = 100;
         drain();
+        test_top_line();
     endtask
 
     // random: mixed traffic from the seed
