@@ -357,6 +357,7 @@ module phb_buffer_tb;
 
     `include "phb_buffer_tests.svh"
     `include "phb_buffer_tests_reads.svh"
+    `include "phb_buffer_tests_resets.svh"
 
     // Start, test and verdict
 
