@@ -284,7 +284,7 @@ module outbound (
             in_np <= decode_np;
             in_pf <= decode_pf;
             same_open <= open_address == target_address[31:5];
-            after_open <= open_address + 27'd1 == target_address[31:5];
+            after_open <= {1'b0, open_address} + 28'd1 == {1'b0, target_address[31:5]};
         end
     end
 
