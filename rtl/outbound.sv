@@ -111,6 +111,7 @@ module outbound (
     logic        in_pf;
     logic        same_open;
     logic        after_open;
+    logic        request_linked;
     logic        usable;
     logic        has_bytes;
     logic        pf_write;
@@ -263,13 +264,16 @@ module outbound (
     assign decode_io = ob_io_base <= page && page <= ob_io_limit;
     assign decode_np = ob_np_base <= page && page <= ob_np_limit;
     assign decode_pf = ob_pf_base <= page && page <= ob_pf_limit;
-    assign usable = ob_enable && !preset_seen_h;
+    assign usable = ob_enable && request_linked && !preset_seen_h;
     assign has_bytes = target_enables != 8'h00;
     assign decode_slot = !target_write || (has_bytes && (decode_io || decode_np));
 
     // A request is decoded in the cycle that target_valid marks and acts in the next one. The
     // fields stay loaded for both cycles, since sb_tready is low in the cycle after a take, and
     // no request acts in a decode cycle, so the open line's address is settled when compared.
+    // Whether the PCLK side is linked is also sampled at the decode edge and kept, so a request
+    // taken while the link is still coming back is discarded whole even if the link is up by the
+    // time it acts. A PCLK reset that is seen by then still discards it too.
     always_ff @(posedge hclk_outbound or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
             request_valid <= 1'b0;
@@ -278,6 +282,7 @@ module outbound (
             in_pf <= 1'b0;
             same_open <= 1'b0;
             after_open <= 1'b0;
+            request_linked <= 1'b0;
         end else begin
             request_valid <= target_valid;
             in_io <= decode_io;
@@ -285,6 +290,7 @@ module outbound (
             in_pf <= decode_pf;
             same_open <= open_address == target_address[31:5];
             after_open <= {1'b0, open_address} + 28'd1 == {1'b0, target_address[31:5]};
+            request_linked <= pclk_ready_h;
         end
     end
 
