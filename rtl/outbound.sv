@@ -739,14 +739,16 @@ module outbound (
         end
     end
 
-    // drain count, which catches up with the accept count while PCLK is in reset
+    // The drain count is held at the accept count for as long as the link is down, because
+    // everything accepted before the PCLK reset has been sent or discarded by then, and nothing
+    // is accepted again until the link is back. Marks that arrive meanwhile are not added.
     always_ff @(posedge hclk_outbound or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
             marks_seen <= '0;
             outbound_drained <= '0;
         end else begin
             marks_seen <= ob_marks_sent;
-            if (preset_seen_h) begin
+            if (!pclk_ready_h) begin
                 outbound_drained <= outbound_accepted;
             end else begin
                 outbound_drained <= outbound_drained + (ob_marks_sent - marks_seen);

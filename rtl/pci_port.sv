@@ -307,7 +307,6 @@ module pci_port (
     logic        ob_advance;
     logic [39:0] ob_head_word;
     logic [1:0]  ob_push_tag;
-    logic [7:0]  marks_pushed;
     logic [4:0]  marks_gray;
     logic [4:0]  marks_binary;
     logic [4:0]  marks_binary_next;
@@ -340,15 +339,6 @@ module pci_port (
 
     assign ob_space = hclk_linked ? ob_free : 5'(DEPTH);
 
-    // marked words pushed
-    always_ff @(posedge hclk_outbound or negedge hreset_sync_n) begin
-        if (!hreset_sync_n) begin
-            marks_pushed <= '0;
-        end else if (ob_push && ob_mark) begin
-            marks_pushed <= marks_pushed + 1'b1;
-        end
-    end
-
     // marked words sent, counted on PCLK in Gray code
     sync_cell #(.STAGES(3), .WIDTH(5)) marks_sent_sync (
         .clock    (hclk_free),
@@ -365,8 +355,8 @@ module pci_port (
 
     assign marks_delta = marks_seen_next - marks_seen;
 
-    // While the link is down every marked word pushed counts as sent, because the PCLK side
-    // discards whatever it had not yet handed over.
+    // Only marks taken on PCI while the link is up are counted. A PCLK reset clears the PCLK
+    // count, and outbound holds its drain count at the accept count until the link is back.
     always_ff @(posedge hclk_free or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
             marks_seen <= '0;
@@ -375,8 +365,6 @@ module pci_port (
             marks_seen <= marks_seen_next;
             if (hclk_linked) begin
                 ob_marks_sent <= ob_marks_sent + 8'(marks_delta);
-            end else begin
-                ob_marks_sent <= marks_pushed;
             end
         end
     end
