@@ -1,14 +1,17 @@
 // Dual-clock FIFO with Gray pointers, storage in flops.
 // The storage is written on write_clock, which may be a gated copy of write_free_clock; the write
 // pointer and the read pointer synchronizer stay on the free clock so the write side can be
-// cleared in any cycle. read_freeze holds the read side's view of the write pointer, so words
-// already written can be drained while the write side is in reset. With SKIP the read side can
+// cleared in any cycle. With HOLD the write reset leaves the write pointer as it is, and only
+// write_clear clears it, so the read side can still see the words written just before that
+// reset. read_freeze holds the read side's view of the write pointer, so those words can be
+// drained while the write side is in reset. With SKIP the read side can
 // drop every visible word in one cycle, and the pointer it sends back then catches up one word a
 // cycle, because a Gray pointer may move only one step between the far side's samples.
 module dual_clock_fifo #(
     parameter int WIDTH = 32,
     parameter int ADDRESS = 4,
     parameter bit SKIP = 1'b0,
+    parameter bit HOLD = 1'b0,
     localparam int DEPTH = 1 << ADDRESS
 ) (
     input  logic               write_clock,
@@ -55,16 +58,28 @@ module dual_clock_fifo #(
     // write pointer
     assign write_binary_next = write_binary + 1'b1;
 
-    always_ff @(posedge write_free_clock or negedge write_reset_n) begin
-        if (!write_reset_n) begin
-            write_binary <= '0;
-            write_gray <= '0;
-        end else if (write_clear) begin
-            write_binary <= '0;
-            write_gray <= '0;
-        end else if (write_enable) begin
-            write_binary <= write_binary_next;
-            write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    if (HOLD) begin : g_hold
+        always_ff @(posedge write_free_clock) begin
+            if (write_clear) begin
+                write_binary <= '0;
+                write_gray <= '0;
+            end else if (write_enable) begin
+                write_binary <= write_binary_next;
+                write_gray <= write_binary_next ^ (write_binary_next >> 1);
+            end
+        end
+    end else begin : g_reset
+        always_ff @(posedge write_free_clock or negedge write_reset_n) begin
+            if (!write_reset_n) begin
+                write_binary <= '0;
+                write_gray <= '0;
+            end else if (write_clear) begin
+                write_binary <= '0;
+                write_gray <= '0;
+            end else if (write_enable) begin
+                write_binary <= write_binary_next;
+                write_gray <= write_binary_next ^ (write_binary_next >> 1);
+            end
         end
     end
 

@@ -124,6 +124,7 @@ module pci_port (
     logic       pclk_linked_synced;
     logic       draining;
     logic       draining_next;
+    logic [2:0] freeze_delay;
     logic       ord_read_freeze;
     logic       ord_read_clear;
     logic       ord_available;
@@ -149,22 +150,32 @@ module pci_port (
     );
 
     // Words already in the ordered FIFO when PCLK resets are still drained, because the posted
-    // writes among them were completed on PCI. The drain ends before the HCLK side unblocks.
-    assign draining_next = (preset_seen_h && (hclk_up || draining)) || (draining && ord_available);
+    // writes among them were completed on PCI. The drain lasts at least until the write pointer
+    // is frozen, and ends before the HCLK side unblocks.
+    assign draining_next = (preset_seen_h && (hclk_up || draining)) || (draining && (ord_available || !ord_read_freeze));
 
+    // After a PCLK reset the HCLK side also waits for the PCLK side's blocked flag to rise and
+    // fall again, because that flag falls only after the ordered FIFO's write pointer is cleared.
     always_ff @(posedge hclk_free or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
             hclk_settle <= '1;
             hclk_blocked <= 1'b1;
             draining <= 1'b0;
+            freeze_delay <= '0;
             hclk_echo_high <= 1'b0;
             hclk_echo_done <= 1'b0;
         end else begin
             hclk_settle <= {hclk_settle[1:0], preset_seen_h || draining};
             hclk_blocked <= preset_seen_h || draining || (hclk_settle != '0);
             draining <= draining_next;
-            hclk_echo_high <= hclk_echo_high || pclk_blocked_synced;
-            hclk_echo_done <= hclk_echo_done || (hclk_echo_high && !pclk_blocked_synced);
+            freeze_delay <= draining ? {freeze_delay[1:0], 1'b1} : '0;
+            if (preset_seen_h) begin
+                hclk_echo_high <= 1'b0;
+                hclk_echo_done <= 1'b0;
+            end else begin
+                hclk_echo_high <= hclk_echo_high || pclk_blocked_synced;
+                hclk_echo_done <= hclk_echo_done || (hclk_echo_high && !pclk_blocked_synced);
+            end
         end
     end
 
@@ -186,6 +197,8 @@ module pci_port (
         .data_out (hclk_blocked_synced)
     );
 
+    // The blocked flag stays high until the HCLK side has been seen blocked, which it is from
+    // before it freezes the ordered FIFO's write pointer. Only then is that pointer cleared.
     always_ff @(posedge pclk_free or negedge preset_sync_n) begin
         if (!preset_sync_n) begin
             pclk_settle <= '1;
@@ -193,8 +206,8 @@ module pci_port (
             pclk_echo_high <= 1'b0;
             pclk_echo_done <= 1'b0;
         end else begin
-            pclk_settle <= {pclk_settle[1:0], hreset_seen_p};
-            pclk_blocked <= hreset_seen_p || (pclk_settle != '0);
+            pclk_settle <= {pclk_settle[1:0], hreset_seen_p || !pclk_echo_high};
+            pclk_blocked <= hreset_seen_p || !pclk_echo_high || (pclk_settle != '0);
             pclk_echo_high <= pclk_echo_high || hclk_blocked_synced;
             pclk_echo_done <= pclk_echo_done || (pclk_echo_high && !hclk_blocked_synced);
         end
@@ -223,11 +236,11 @@ module pci_port (
     logic        ord_head_usable;
     logic        ord_head_dropped;
 
-    dual_clock_fifo #(.WIDTH(39), .ADDRESS(4)) ordered_fifo (
+    dual_clock_fifo #(.WIDTH(39), .ADDRESS(4), .HOLD(1'b1)) ordered_fifo (
         .write_clock      (pclk_free),
         .write_free_clock (pclk_free),
         .write_reset_n    (preset_sync_n),
-        .write_clear      (!pclk_linked),
+        .write_clear      (!pclk_linked && pclk_echo_high),
         .write_enable     (ord_push),
         .write_data       (ord_push_word),
         .write_free       (ord_free),
@@ -242,10 +255,11 @@ module pci_port (
     );
 
     // read side
-    // The write pointer is frozen from the edge after preset_seen_h rises. Its synchronizer has one
-    // stage more than the catcher's, so the value it shows in the first cycle of preset_seen_h
-    // still predates the PCLK reset, and the words written just before the reset are kept.
-    assign ord_read_freeze = draining;
+    // A PCLK reset leaves the write pointer alone until the PCLK side has seen HCLK blocked. We
+    // freeze our view of it at the fourth edge after preset_seen_h rises, once every push made
+    // up to an HCLK cycle after the catcher caught the reset has come through the synchronizer,
+    // and at least four edges before the cleared pointer can.
+    assign ord_read_freeze = freeze_delay[2];
     assign ord_read_clear = !(hclk_up || draining);
     assign ord_head_kind = ord_head[38:36];
     assign ord_head_usable = ord_available && (hclk_up || draining);
@@ -421,21 +435,14 @@ module pci_port (
 
     assign in_take = pci_in_valid && pci_in_ready;
 
-    // input flops
-    always_ff @(posedge pclk_free or negedge preset_sync_n) begin
-        if (!preset_sync_n) begin
-            in_valid <= 1'b0;
-        end else begin
-            in_valid <= in_take;
-        end
-    end
-
-    always_ff @(posedge pclk_free) begin
-        in_cmd <= pci_in_cmd;
-        in_data <= pci_in_data;
-        in_be <= pci_in_be;
-        in_last <= pci_in_last;
-    end
+    // A command goes into the ordered FIFO at the edge that takes it, with no input flop in
+    // between, so a command taken just before a PCLK reset is already in the FIFO when the
+    // reset clears this side.
+    assign in_valid = in_take;
+    assign in_cmd = pci_in_cmd;
+    assign in_data = pci_in_data;
+    assign in_be = pci_in_be;
+    assign in_last = pci_in_last;
 
     assign in_waddr = in_valid && (in_cmd == IN_WADDR);
     assign in_wdata = in_valid && (in_cmd == IN_WDATA);
@@ -474,11 +481,11 @@ module pci_port (
     end
 
     // A REND goes to HCLK only for a stream that HCLK itself started.
-    assign rend_forward = ((read_state == READ_STREAM) || (read_state == READ_DONE)) && !read_orphan;
+    assign rend_forward = ((read_state == READ_STREAM) || (read_state == READ_DONE)) && !read_orphan && !read_abort;
 
     assign in_push = pclk_linked && in_valid && !(in_wdata && discard_writes) && !(in_rend && !rend_forward);
     assign compl_push = pclk_linked && compl_pending && !in_push && (ord_free > 5'(pci_in_ready));
-    assign ord_committed = 5'(ord_push) + 5'(pci_in_ready);
+    assign ord_committed = 5'(ord_push);
     assign ord_push = in_push || compl_push;
 
     always_comb begin
@@ -499,9 +506,8 @@ module pci_port (
     // cycles and then gets one by holding pci_in_ready low once.
     assign compl_force = compl_pending && (compl_wait == 4'd15);
 
-    // Ready looks two pushes ahead: after this cycle's push and a take at the coming edge under
-    // the present ready, one word is left for a take under the new ready and one for a
-    // completion, which may fill the first cycle without an inbound push.
+    // Ready looks one push ahead: after this cycle's push, one word is left for a take under the
+    // new ready and one for a completion, which fills a cycle without a take.
     always_ff @(posedge pclk_free or negedge preset_sync_n) begin
         if (!preset_sync_n) begin
             pci_in_ready <= 1'b0;

@@ -252,9 +252,6 @@ module posted_write #(
                     end
                 endcase
             end
-            if (preset_seen_h) begin
-                address_valid <= 1'b0;
-            end
         end
     end
 
