@@ -502,9 +502,10 @@ module pci_port (
         end
     end
 
-    // A completion takes a cycle with no inbound push. During a long burst it waits up to 15
-    // cycles and then gets one by holding pci_in_ready low once.
-    assign compl_force = compl_pending && (compl_wait == 4'd15);
+    // A completion takes a cycle with no inbound push. During a long burst it gets one by holding
+    // pci_in_ready low for one cycle, 16 cycles after its pci_oc_valid (compl_pending rises two
+    // cycles after it). The count wraps, so a completion still waiting gets another cycle later.
+    assign compl_force = compl_pending && (compl_wait == 4'd13);
 
     // Ready looks one push ahead: after this cycle's push, one word is left for a take under the
     // new ready and one for a completion, which fills a cycle without a take.
@@ -516,7 +517,7 @@ module pci_port (
             pci_in_ready <= pclk_up && !hreset_seen_p && (ord_free >= ord_committed + 5'd2) && !compl_force;
             if (!compl_pending || compl_push) begin
                 compl_wait <= '0;
-            end else if (!compl_force) begin
+            end else begin
                 compl_wait <= compl_wait + 1'b1;
             end
         end
