@@ -329,7 +329,7 @@ module delayed_read #(
             answer[e] = decide_read & ((decide_hit & decide_hit_index == 3'(e))
                                      | (~decide_hit & decide_room & decide_free_index == 3'(e)));
             owned[e] = owner_valid & (owner == 3'(e));
-            free[e] = (decide_close & owned[e]) | expired[e] | (preset_seen_h & busy[e]);
+            free[e] = (decide_close & owned[e] & (started[e] | start[e])) | expired[e] | (preset_seen_h & busy[e]);
         end
     end
 
@@ -734,8 +734,14 @@ module delayed_read #(
             if (preset_seen_h || decide_close || (|(free & owned)))
                 owner_valid <= 1'b0;
 
-            if (preset_seen_h || decide_close)
+            // A REND can come before the first word of its RADDR's answer, when the PCLK side has
+            // already retried that RADDR itself. The answer then becomes a RETRY, so every RADDR
+            // still gets exactly one answer, and an entry that has not started keeps its lines.
+            if (preset_seen_h || (decide_close && !(stream_first && !issue)))
                 stream_active <= 1'b0;
+
+            if (decide_close && stream_first && !issue)
+                stream_retry <= 1'b1;
 
             if (decide_allocate)
                 allocated_index <= decide_free_index;

@@ -432,6 +432,14 @@ module pci_port (
     logic        compl_push;
     logic        compl_force;
     logic [4:0]  ord_committed;
+    logic        rend_push;
+    logic        rend_owed;
+    logic        rend_owed_next;
+    logic        answer_owed;
+    logic        answer_owed_next;
+    logic        read_local;
+    logic [3:0]  read_wait;
+    logic        read_late;
 
     assign in_take = pci_in_valid && pci_in_ready;
 
@@ -480,13 +488,16 @@ module pci_port (
         end
     end
 
-    // A REND goes to HCLK only for a stream that HCLK itself started.
+    // A REND goes to HCLK only for a stream that HCLK itself started. A RADDR taken while an
+    // earlier one still owes its late answer is retried here and not sent on.
     assign rend_forward = ((read_state == READ_STREAM) || (read_state == READ_DONE)) && !read_orphan && !read_abort;
 
-    assign in_push = pclk_linked && in_valid && !(in_wdata && discard_writes) && !(in_rend && !rend_forward);
-    assign compl_push = pclk_linked && compl_pending && !in_push && (ord_free > 5'(pci_in_ready));
+    assign in_push = pclk_linked && in_valid && !(in_wdata && discard_writes) && !(in_rend && !rend_forward)
+                   && !(in_raddr && answer_owed);
+    assign rend_push = pclk_linked && rend_owed && (ord_free != '0);
+    assign compl_push = pclk_linked && compl_pending && !in_push && !rend_owed && (ord_free > 5'(pci_in_ready));
     assign ord_committed = 5'(ord_push);
-    assign ord_push = in_push || compl_push;
+    assign ord_push = in_push || rend_push || compl_push;
 
     always_comb begin
         if (in_push) begin
@@ -497,6 +508,8 @@ module pci_port (
             if (in_rend) begin
                 ord_push_word[35:4] = {16'd0, taken_count_next};
             end
+        end else if (rend_owed) begin
+            ord_push_word = {1'b0, IN_REND, 32'd0, 4'd0};
         end else begin
             ord_push_word = {oc_err ? ORD_COMPL_ERROR : ORD_COMPL, oc_data, slot_address_be};
         end
@@ -508,13 +521,14 @@ module pci_port (
     assign compl_force = compl_pending && (compl_wait == 4'd13);
 
     // Ready looks one push ahead: after this cycle's push, one word is left for a take under the
-    // new ready and one for a completion, which fills a cycle without a take.
+    // new ready and one for a completion or an owed REND, which fill a cycle without a take.
     always_ff @(posedge pclk_free or negedge preset_sync_n) begin
         if (!preset_sync_n) begin
             pci_in_ready <= 1'b0;
             compl_wait <= '0;
         end else begin
-            pci_in_ready <= pclk_up && !hreset_seen_p && (ord_free >= ord_committed + 5'd2) && !compl_force;
+            pci_in_ready <= pclk_up && !hreset_seen_p && (ord_free >= ord_committed + 5'd2) && !compl_force
+                          && !rend_owed_next;
             if (!compl_pending || compl_push) begin
                 compl_wait <= '0;
             end else begin
@@ -543,6 +557,7 @@ module pci_port (
     logic [1:0]  read_state_next;
     logic        latch_stream;
     logic        stream_match;
+    logic        owe;
 
     assign rsp_word_kind = rsp_head_word[39:38];
     assign rsp_word_head = rsp_head_word[37];
@@ -563,6 +578,12 @@ module pci_port (
     // the output flops, which may come only after the link is back.
     assign abort = !pclk_linked || read_abort;
 
+    // A RADDR still unanswered in the 15th cycle after the edge that took it gets a RETRY of our
+    // own, so its first word meets the PCI initial latency whatever waits ahead of it. HCLK still
+    // answers it later. That answer is dropped here, and a REND with no word taken goes behind
+    // the RADDR so that HCLK ends any stream it starts for it.
+    assign read_late = read_wait >= 4'd14;
+
     // filter and state
     always_comb begin
         read_state_next = read_state;
@@ -572,6 +593,7 @@ module pci_port (
         rsp_advance = 1'b0;
         rsp_skip = 1'b0;
         latch_stream = 1'b0;
+        owe = 1'b0;
         if (in_raddr) begin
             read_state_next = READ_WAIT;
         end else if (in_rend) begin
@@ -581,12 +603,14 @@ module pci_port (
         end else begin
             case (read_state)
                 READ_WAIT: begin
-                    if (abort) begin
+                    if (abort || read_local || (read_late && !(rsp_available && rsp_word_head))) begin
                         rd_produce = rd_room;
                         rd_produce_kind = RD_RETRY;
                         rd_produce_data = '0;
+                        rsp_advance = answer_owed && rsp_available;
                         if (rd_room) begin
                             read_state_next = READ_IDLE;
+                            owe = !abort && !read_local;
                         end
                     end else if (rsp_available && !rsp_word_head) begin
                         rsp_advance = 1'b1;
@@ -622,17 +646,26 @@ module pci_port (
                 // Between streams every word is left over from the last one. We drop them all at
                 // once, or a short stream's leftovers would delay the next RADDR's first word.
                 default: begin
-                    rsp_skip = 1'b1;
+                    rsp_advance = answer_owed && rsp_available;
+                    rsp_skip = !answer_owed;
                 end
             endcase
         end
     end
+
+    // late answers owed by HCLK
+    assign answer_owed_next = pclk_linked && ((answer_owed && !(rsp_advance && rsp_word_head)) || owe);
+    assign rend_owed_next = pclk_linked && ((rend_owed && !rend_push) || owe);
 
     always_ff @(posedge pclk_free or negedge preset_sync_n) begin
         if (!preset_sync_n) begin
             read_state <= READ_IDLE;
             read_orphan <= 1'b0;
             read_abort <= 1'b0;
+            read_local <= 1'b0;
+            read_wait <= '0;
+            answer_owed <= 1'b0;
+            rend_owed <= 1'b0;
             data_taken <= 1'b0;
             taken_count <= '0;
             stream_entry <= '0;
@@ -652,9 +685,16 @@ module pci_port (
             data_taken <= rd_take && ((pci_rd_kind == RD_DATA) || (pci_rd_kind == RD_DATA_LAST));
             if (in_raddr) begin
                 taken_count <= '0;
+                read_local <= answer_owed;
+                read_wait <= '0;
             end else begin
                 taken_count <= taken_count_next;
+                if ((read_state == READ_WAIT) && !read_late) begin
+                    read_wait <= read_wait + 1'b1;
+                end
             end
+            answer_owed <= answer_owed_next;
+            rend_owed <= rend_owed_next;
             if (latch_stream) begin
                 stream_entry <= rsp_word_entry;
                 stream_count <= rsp_word_stream;
