@@ -148,15 +148,15 @@
                     int taken;
                     pci.write_burst(address, 12, 0, 0, first_edge, last_edge, taken);
                 end
+                // The count is the reference model's own record of the phases taken, read
+                // just after each edge, since the port signals at the edge already show the
+                // next command.
                 begin
-                    int count;
-                    count = 0;
-                    while (count < 6) begin
+                    do begin
                         @(posedge pclk);
-                        if (pci_in_valid && pci_in_ready && pci_in_cmd == pci.WDATA)
-                            count++;
-                    end
-                    #(offset);
+                        #(0.1);
+                    end while (model.phases.size() < first + 6);
+                    #(offset - 0.1);
                     assert_preset();
                     hclk_cycles(10);
                     release_preset();
