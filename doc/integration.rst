@@ -211,7 +211,7 @@ hreset_n resets the HCLK domain and preset_n the PCLK domain. Both are active lo
 * After power-up either reset may be asserted alone, at any time, for any width and while the other domain runs on, and it may be released at any point of either clock.
 * Both clocks must run while a reset is released, because each side opens its ports only after it has seen the other side leave reset.
 
-Inside the block, each raw reset clears its own domain through that domain's reset synchronizer, at once on assertion and two clock edges after release. It reaches the other domain only through a catcher flop on that domain's clock, which the raw reset sets asynchronously and the first edge after the reset ends clears, followed by a two-stage synchronizer. A pulse of any width, 1 ns included, is therefore seen by the other domain for at least one of its cycles. While the other side is in reset, a side clears its half of the crossings on its own clock (FIFO pointers, pointer synchronizers, ready flags and stream state). Each side also sends a blocked flag to the other through a three-stage synchronizer, and a side leaving reset raises its ready flags only after it has seen the other side's blocked flag high and then low and its link flag high. This takes a few cycles of each clock. Until then the block behaves as while the reset was asserted, and a request presented meanwhile waits for sb_tready, pci_in_ready or reg_ack as usual and is then carried out in full. What each port does during each reset alone is given in phb_buffer interface, Resets.
+Inside the block, each raw reset clears its own domain through that domain's reset synchronizer, at once on assertion and two clock edges after release. It reaches the other domain only through a catcher flop on that domain's clock, which the raw reset sets asynchronously and the first edge after the reset ends clears, followed by a two-stage synchronizer. A pulse of any width, 1 ns included, is therefore seen by the other domain for at least one of its cycles. While the other side is in reset, a side clears its half of the crossings on its own clock (FIFO pointers, pointer synchronizers, ready flags and stream state). Each side also sends a blocked flag to the other through a three-stage synchronizer, and a side leaving reset raises its ready flags only after it has seen the other side's blocked flag high and then low and its link flag high. This takes a few cycles of each clock, and until then the block behaves as while the reset was asserted. A core request taken while preset_n is asserted, or in the few HCLK cycles after its release before sb_tready falls, is handled whole as during the reset, and a request taken after that is carried out in full. Any other request presented in that time waits for sb_tready, pci_in_ready or reg_ack as usual and is then carried out in full. What each port does during each reset alone is given in phb_buffer interface, Resets.
 
 Pins
 ----

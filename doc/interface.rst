@@ -133,7 +133,7 @@ read, memory window              one memory read per enabled double word, lower 
 read, I/O window                 one I/O read per enabled double word, lower first
 ================================ =================================================================================
 
-A prefetchable write merges into the youngest open outbound line when it falls in that line and none of its enabled bytes is already written there; otherwise that line is closed and the write opens a new line. With CONTROL.MERGE_EN low every prefetchable write closes its line at once. An open outbound line is also closed by the age limit, by a non-prefetchable or I/O write, and by any read. A closed line is drained as one burst from its first written double word to its last; the burst goes on into the next line when that line is closed, holds the following 32 bytes and is already waiting. Double words in between go with the byte enables they hold, which may be all low.
+A prefetchable write merges into the youngest open outbound line when it falls in that line and none of its enabled bytes is already written there; otherwise that line is closed and the write opens a new line. With CONTROL.MERGE_EN low every prefetchable write closes its line at once. An open outbound line is also closed by the age limit, by a non-prefetchable or I/O write, and by any read. A closed line is drained as one burst from its first written double word to its last; the burst goes on into the next line when that line is closed, holds the following 32 bytes and is already waiting. The line at 0xFFFFFFE0 has no next line, so no burst goes past 0xFFFFFFFC. Double words in between go with the byte enables they hold, which may be all low.
 
 Memory writes from both memory windows are posted. I/O writes and reads are non-posted: they go to PCI one at a time, behind every earlier outbound write. When the PCI interface unit retries a non-posted request, the block reissues it and may send later memory writes ahead of it meanwhile.
 
@@ -177,7 +177,7 @@ pci_oc_data   in    32      with pci_oc_valid: read data
 Inbound writes
 ~~~~~~~~~~~~~~
 
-A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line and closes none. The WDATA of one burst may come with gaps of any length. A WDATA in the lower half of a 64-bit word (address bit 2 low) is merged together with the next WDATA of its burst, or alone when the next command arrives or it ends the burst, so its line opens, and is pending against snoops, only then. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles and AGE is 2 or more. At AGE 0 and 1 a line closes 4 or 8 HCLK cycles after it opens, which can be before the burst has filled it. The ordered FIFO also carries outbound read completions, so when a completion has waited 15 PCLK cycles behind an unbroken burst, pci_in_ready is low for one cycle to let it in. A burst measured for throughput must therefore run without outbound reads.
+A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line and closes none. The WDATA of one burst may come with gaps of any length. A WDATA in the lower half of a 64-bit word (address bit 2 low) is merged together with the next WDATA of its burst, or alone when the next command arrives or it ends the burst, so its line opens, and is pending against snoops, only then. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles and AGE is 2 or more. At AGE 0 and 1 a line closes 4 or 8 HCLK cycles after it opens, which can be before the burst has filled it. The ordered FIFO also carries outbound read completions, and a completion goes in only in a cycle in which no inbound command is taken. If it has not gone in by the 16th PCLK cycle after its pci_oc_valid, pci_in_ready is low in exactly that cycle and the completion goes in then, so an unbroken burst loses one data phase for each completion status. A completion that still cannot go in gets another such cycle 16 PCLK cycles later. A burst measured for throughput must therefore run without outbound reads.
 
 pci_in_stop is high only after an HCLK reset (see Resets), from the reset until the PCI interface unit presents the next WADDR, RADDR or a WDATA with pci_in_last. The PCI interface unit then ends the current write burst with a disconnect, and the device repeats the rest of its burst later as a new burst. The block discards any WDATA that arrives before the next WADDR or RADDR. Write data taken before the HCLK reset and not yet written to the system bus is lost with the rest of the posted buffer.
 
@@ -190,15 +190,15 @@ A read is a delayed transaction. The PCI interface unit sends RADDR with the byt
 * One or more DATA words, one per data phase, the address rising by 4, then either DATA_LAST (a data phase after which the block disconnects) or STOP (a disconnect with no further data). The PCI interface unit then sends REND.
 * DATA words until the device itself ends the transaction, which the PCI interface unit reports with REND after the last word it took.
 
-The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
+The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR, whatever waits ahead of it in the block. If the HCLK side has not answered in time, the PCLK side gives RETRY itself, with pci_rd_valid high from the 15th PCLK edge after the edge that took the RADDR, so a RADDR can get RETRY although its entry could have streamed. pci_in_ready is then low for at least one cycle from that edge. Until the late answer has come in and been dropped, every further RADDR gets RETRY at once, allocates no entry and does not count as a repeat. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
 
-The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry whose read is not repeated within 2048 HCLK cycles of its allocation is freed.
+The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry that starts a stream for a RADDR that the PCLK side has already retried itself is freed in the same way, and one that answers such a RADDR with RETRY keeps its lines. An entry whose read is not repeated within 2048 HCLK cycles of its allocation or of its last repeat is freed. Once the entry streams, this timer stops and the end of the transaction frees the entry. A repeat that arrives as the timer runs out can get RETRY and allocate nothing, and the next repeat then allocates the read anew.
 
-Inside the inbound prefetchable window (with CONTROL.PF_EN high) an entry first fetches 2 x v0 lines, from the line of the read address on, and then one more line for each line delivered, so a stream of any length moves one data phase per PCLK. Outside that window, or with PF_EN low, an entry fetches only the addressed line, and the stream ends with DATA_LAST on that line's last double word. The window is judged on the RADDR's address alone. An entry allocated inside it prefetches on past the window's limit, up to 2 x v0 lines ahead of the delivery point, and from the top line of the address space on into line 0.
+Inside the inbound prefetchable window (with CONTROL.PF_EN high) an entry first fetches 2 x v0 lines, from the line of the read address on, and then one more line for each line delivered, so a stream of any length moves one data phase per PCLK once the posted lines taken before its RADDR are visible. Outside that window, or with PF_EN low, an entry fetches only the addressed line, and the stream ends with DATA_LAST on that line's last double word. The window is judged on the RADDR's address alone. An entry allocated inside it prefetches on past the window's limit, up to 2 x v0 lines ahead of the delivery point, and from the top line of the address space on into line 0.
 
 Data of a line is delivered only after every outbound memory write that the block took before that line's fill address phase has been handed to the PCI interface unit. If the first line is held by this, the RADDR gets RETRY. If a later line is held in mid-burst, the stream ends with STOP. The stream also ends with STOP when it reaches a line that a snoop has invalidated and whose refetch has not yet been requested. The device then reads that line again in a later transaction.
 
-Data of a line is also never older than a write that the block took from PCI before the RADDR that delivers it. A write taken into a posted line whose address lies in the lines that an entry holds or has asked for invalidates that entry's lines from that address on, and the entry fetches them again only after the posted line is visible.
+Data of a line is also never older than a write that the block took from PCI before the RADDR that delivers it. A write taken into a posted line whose address lies in the lines that an entry holds or has asked for invalidates that entry's lines from that address on, and the entry fetches them again only after the posted line is visible. Once an entry streams, each of its fills, refetches and reissues included, also waits until every posted line taken before the RADDR that streams is visible. A stream that reaches a line held this way waits with pci_rd_valid low and gives no STOP, so the PCI interface unit may disconnect after 8 PCLK cycles as above.
 
 Outbound
 ~~~~~~~~
@@ -284,7 +284,8 @@ PCLK side                          pci_in_ready low within three PCLK cycles of 
 While preset_n is asserted         Outcome
 ================================== ================================================================================
 PCI outputs                        all low
-inbound                            posted lines already taken are still written to the system bus in order
+inbound                            every command taken before the assertion, and no other, is still handled in
+                                   order, its WDATA written to the system bus and a RADDR or REND as below
 delayed reads                      every entry is freed; fills in flight are dropped when their data arrives; a
                                    RADDR that the HCLK side took from the ordered FIFO before it saw the reset may
                                    allocate an entry, which the reset then frees, and RADDR and REND words still in
@@ -293,7 +294,9 @@ outbound                           writes are taken and discarded, outbound line
                                    and a read, new or waiting for PCI, is completed with all-ones data and sb_cerr
 ================================== ================================================================================
 
-The PCI interface unit is reset by preset_n too. After either reset ends, each side keeps its ready flags low until it has seen the other side out of reset, and until then the block behaves as while that reset was asserted. This takes a few cycles of each clock. A request presented in the first cycle after a reset ends waits for sb_tready, pci_in_ready or reg_ack as usual and is then carried out in full.
+The PCI interface unit is reset by preset_n too. After either reset ends, each side keeps its ready flags low until it has seen the other side out of reset, and until then the block behaves as while that reset was asserted. After a PCLK reset the HCLK side also waits until it has seen the PCLK side unblock. This takes a few cycles of each clock. An inbound command or register access presented in the first cycle after a reset ends, and a core request presented in the first cycle after an HCLK reset ends, wait for pci_in_ready, reg_ack or sb_tready as usual and are then carried out in full.
+
+A core request meets a PCLK reset differently, because sb_tready can be high while preset_n is asserted and for a few HCLK cycles after its release. A request taken then is handled as during the reset, so a write is discarded whole and a read is completed with all-ones data and sb_cerr. sb_tready then stays low until the HCLK side has seen the PCLK side back, and a request taken after that is carried out in full. Which of the two a request gets is set when it is taken and never changes, so no request is carried out in part because a reset ends. A PCLK reset that begins after a request is taken discards whatever of it has not yet been taken on pci_ob, and a read then completes with all-ones data and sb_cerr.
 
 Where requests meet
 -------------------
