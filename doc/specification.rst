@@ -11,7 +11,7 @@ Data flow
 Inbound posted writes
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every inbound command (WADDR, WDATA, RADDR and REND) is pushed on the PCLK side into ordered_fifo, a dual-clock FIFO of 16 words. The HCLK side pops it in PCI order. A WADDR sets the write address, and each WDATA is placed in the lower or upper half of a 64-bit word by address bit 2. The repacked word is merged byte by byte into the youngest open line of the posted buffer. Its data goes to posted_data_lo and posted_data_hi, and the open line's 32 byte enables are kept in flops and written through to byte_enables with each merge, so merging does not read the macro.
+Every inbound command (WADDR, WDATA, RADDR and REND) is pushed on the PCLK side into ordered_fifo, a dual-clock FIFO of 16 words, at the edge that takes it. The HCLK side pops it in PCI order. A WADDR sets the write address, and each WDATA is placed in the lower or upper half of a 64-bit word by address bit 2. The repacked word is merged byte by byte into the youngest open line of the posted buffer. Its data goes to posted_data_lo and posted_data_hi, and the open line's 32 byte enables are kept in flops and written through to byte_enables with each merge, so merging does not read the macro.
 
 The youngest open line is closed when:
 
@@ -21,7 +21,7 @@ The youngest open line is closed when:
 * a snoop read or claim from another master hits it (rule 5),
 * a RADDR, or an outbound read completion, reaches the head of ordered_fifo.
 
-The last condition keeps a read from waiting for the age limit behind a short status write (design review, O5). With one open posted line and nothing else held, the entry's first system-bus read is requested within 40 HCLK cycles of the RADDR being taken, at any age limit, when the bus grants every 9 cycles and answers within 8. The worked sum is about 5 cycles for the crossing, 2 to close and request the line, 9 for its grant, 8 for its response and 3 to release the read, 27 in all. Closed lines are written to the system bus in the order they were opened, one line write at a time. A line write that is retried is requested again before any later line, so the lines become visible in PCI order. Full lines are issued without reading byte_enables, and partial lines read their enables on port 1.
+The last condition keeps a read from waiting for the age limit behind a short status write (design review, O5). With one open posted line and nothing else held, the entry's first system-bus read is requested within 40 HCLK cycles of the RADDR being taken, at any age limit, when the bus grants every 9 cycles and answers within 8. The worked sum is about 5 cycles for the crossing, up to 2 while the merge of a write just ahead reaches the delayed-read entries (rule 10), 2 to close and request the line, 9 for its grant, 8 for its response and 3 to release the read, 29 in all. Closed lines are written to the system bus in the order they were opened, one line write at a time. A line write that is retried is requested again before any later line, so the lines become visible in PCI order. Full lines are issued without reading byte_enables, and partial lines read their enables on port 1.
 
 Delayed reads
 ~~~~~~~~~~~~~
@@ -30,7 +30,11 @@ The block tracks LINES/8 delayed-read entries, six in the block as built (LINES 
 
 When the device repeats the read and the first line is ready, the entry streams. Read-out takes 64-bit words from port 1 of prefetch_data_lo and _hi and pushes 32-bit words into response_fifo, HCLK to PCLK, each with the entry number and the entry's stream count. A line is delivered when its last word is pushed into response_fifo. Each line delivered frees its ring slot, and the entry then requests one more line into that slot, so at most 2 x v0 lines are ahead of the delivery point and a stream of any length runs in its 8-line slice.
 
-When the device ends the transaction, the PCLK side sends REND through ordered_fifo with the number of data phases the device took. The HCLK side frees the entry and discards its leftover lines. A slot whose fill is still in flight when the entry is freed is held as dropped until the data arrives, and a new transaction in that entry does not fetch into the slot before then, so late data never lands on top of a newer fill. A fill that was requested but not yet granted when its entry is freed is still issued, and its data is dropped in the same way. Freeing also clears the entry's refetch marks (rule 8). Words that the PCLK side finds in response_fifo with another entry number or an old stream count are dropped, so words left over from one device never reach the next (design review, L4). An entry whose read is not repeated within 2048 HCLK cycles of its allocation is freed by its discard timer.
+When the device ends the transaction, the PCLK side sends REND through ordered_fifo with the number of data phases the device took. The HCLK side frees the entry and discards its leftover lines. A slot whose fill is still in flight when the entry is freed is held as dropped until the data arrives, and a new transaction in that entry does not fetch into the slot before then, so late data never lands on top of a newer fill. A fill that was requested but not yet granted when its entry is freed is still issued, and its data is dropped in the same way. Freeing also clears the entry's refetch marks (rule 8). Words that the PCLK side finds in response_fifo with another entry number or an old stream count are dropped, so words left over from one device never reach the next (design review, L4).
+
+Each entry has a discard timer, which every RADDR answered from the entry restarts, the allocating one and each repeat that gets RETRY. An entry whose read is not repeated within 2048 HCLK cycles is freed by it. Once the entry streams the timer stops, and the REND frees the entry.
+
+A RADDR can wait in ordered_fifo and posted_write behind WDATA that need a free posted line, so the PCLK side bounds the wait for its first word itself. A RADDR that has no answer in the 15th PCLK cycle after the edge that took it gets a RETRY from the PCLK side, and the answer that HCLK still owes is dropped when it arrives. A REND with a taken count of 0 goes into ordered_fifo behind the RADDR, in a cycle in which pci_in_ready is held low for it, so HCLK ends whatever it starts for that RADDR. RADDRs taken while such an answer is still owed get RETRY at once and are not sent to HCLK. On HCLK, a REND that arrives before its RADDR's first answer has issued turns that answer into a RETRY. It frees the entry if the stream had started, and an entry that answered RETRY keeps its lines.
 
 Outbound
 ~~~~~~~~
@@ -44,7 +48,7 @@ Throughput and sizing
 
 The block must move one PCI data phase per PCLK for bursts of any length, provided the system bus grants a line every 9 HCLK cycles. The worked numbers below show why it can.
 
-Inbound writes. A data phase every 15 ns brings 4 bytes, so a 32-byte line fills in 8 x 15 = 120 ns, or 9.6 HCLK cycles. The bus takes a line every 9 cycles (112.5 ns), so the posted buffer drains about 7% faster than PCI fills it and does not back up. The HCLK side pops ordered_fifo at up to 80 M words/s against 66.7 M words/s arriving. An outbound read completion also enters ordered_fifo and needs a PCLK cycle with no inbound push. During a long burst it waits up to 15 cycles and then takes one by holding pci_in_ready low once, so a burst that meets a completion loses one data phase. Because a line write is requested only after the previous one has its response, the rate also needs the fabric to answer a line write within 8 cycles of its address phase (the next request goes out at the response edge and is granted one edge later at the earliest).
+Inbound writes. A data phase every 15 ns brings 4 bytes, so a 32-byte line fills in 8 x 15 = 120 ns, or 9.6 HCLK cycles. The bus takes a line every 9 cycles (112.5 ns), so the posted buffer drains about 7% faster than PCI fills it and does not back up. The HCLK side pops ordered_fifo at up to 80 M words/s against 66.7 M words/s arriving. An outbound read completion also enters ordered_fifo and needs a PCLK cycle with no inbound push. During a long burst pci_in_ready is held low for one cycle, the 16th PCLK cycle after the completion's pci_oc_valid, and the completion goes in during that cycle, so a burst loses one data phase for each completion status. Because a line write is requested only after the previous one has its response, the rate also needs the fabric to answer a line write within 8 cycles of its address phase (the next request goes out at the response edge and is granted one edge later at the earliest).
 
 Inbound reads. Take a system-bus read, from the block's request to the last beat in the prefetch macro, of 200 ns. PCI drains 200 / 120 = 1.7 lines meanwhile, so v0 = 2 (the reset value) and the entry starts with 4 lines. The refill for line k + 4 is requested when line k is delivered. PCI needs it only after lines k + 1 to k + 3, that is 3 x 120 = 360 ns later, and the refill takes at most one grant interval (112.5 ns, since refills of the streaming entry go first) plus the 200 ns read. In general a refill has (2 x v0 - 1) line times against one system-bus read of at most v0 line times. One v0 covers the read in flight and the other keeps PCI busy meanwhile, with at least v0 - 1 line times and the contents of response_fifo left over for a late grant. With only v0 lines ahead, PCI would wait about one read time on every refill.
 
@@ -69,19 +73,19 @@ These rules are the block's main job. They are model-checked in Murphi (see Prot
 
 1. Posted lines reach the system bus in PCI order. A write merges only into the youngest open line, never into an older one, so one address can sit in two lines at once.
 2. A delayed read issues its first system-bus read only after every posted line received before the RADDR is visible, that is its address phase ended without retry. The entry records the posted received count at the RADDR and waits until the visible count passes it.
-3. Delayed-read data goes to PCI only after every outbound memory write accepted before that line's fill address phase has been handed to the PCI interface unit. Each fill records the outbound accept count at its address phase, and read-out of that line waits until the drain count passes it. A first line held by this gets RETRY, a later line STOP.
+3. Delayed-read data goes to PCI only after every outbound memory write accepted before that line's fill address phase has been handed to the PCI interface unit. Each fill records the outbound accept count at its address phase, and read-out of that line waits until the drain count passes it. A first line held by this gets RETRY, a later line STOP. While the link is down the drain count is held at the accept count, so after a PCLK reset of any width the two are equal once the link is back, and the rule waits only for outbound writes accepted after that.
 4. An outbound read completion is returned to a core only after every posted line received before it is visible.
 5. A snoop read or claim from another master that hits a pending posted line gets retry, and the line is closed to merging. The cores retry until the line is written in order. A snooped write from another master (a line write with data, not a claim) that hits a pending posted line is not retried and does not close it, because either order of the two writes is coherent.
 6. A snoop castout is never retried. Our own line write to that line was retried by the core that is pushing it, and retrying the push would livelock both.
 7. The block ignores the snoop of its own read. The snoop of its own line write never retries it, but invalidates matching prefetched lines and fills in flight, so our own posted writes clear stale prefetched copies when they become visible. This invalidation goes through the same path as a core's snoop and counts as the hit of rule 8.
 8. A snoop write, castout or claim from another master that hits a prefetched line invalidates it. A fill in flight for that line is dropped on arrival and fetched again once. Rule 11 decides whether that second fill may be kept when it is snooped in turn. A kept second fill is delivered as the next line of the current transaction, which then disconnects, because its data was coherent at its own address phase and a core storing to the line in a loop can no longer starve the read. A line whose data has already arrived is treated like a fill in flight when a snoop hits it: the first hit throws it away and spends the refetch, and a later hit keeps it only under rule 11.
 9. The tag of a line enters the compare no later than the edge at which its system-bus request is first driven, so a snoop ordered after our request always compares against it.
-10. Every inbound command passes through ordered_fifo, so the HCLK side sees them in PCI order. When an inbound write is merged into a posted line whose address lies in the prefetch window of a delayed-read entry (the lines of its 8-line slice that it has requested or holds), that entry's lines from that address on are invalidated, a fill in flight for them is dropped on arrival, and the entry's next fill, first or refill, waits until the posted line holding the write is visible (a barrier on the posted visible count, as in rule 2). A device therefore always reads its own earlier write, and a refill never fetches a line whose newer data is still posted. Lines dropped by this rule do not spend the refetch of rule 8.
+10. Every inbound command passes through ordered_fifo, so the HCLK side sees them in PCI order, and a RADDR is decided only after the merges of the writes ahead of it have reached the entries, up to 2 HCLK cycles after the last merge. When an inbound write is merged into a posted line whose address lies in the prefetch window of a delayed-read entry (the lines of its 8-line slice that it has requested or holds), that entry's lines from that address on are invalidated, a fill in flight for them is dropped on arrival, and the entry's next fill, first or refill, waits until the posted line holding the write is visible (a barrier on the posted visible count, as in rule 2). The merge acts only on the 8 lines from the entry's request address, so once an entry streams, each of its fills (refill, refetch, or reissue after a bus retry) also waits until every posted line taken before the RADDR that streams is visible. The entry records the posted received count for this at every RADDR that matches it. A device therefore always reads its own earlier write, and a refill never fetches a line whose newer data is still posted. Lines dropped by this rule do not spend the refetch of rule 8.
 11. A second fill that is snooped, in flight or after its data has arrived, is kept only if, at its address phase, every earlier line of the current transaction had already been delivered, so that it was the next line to deliver. Otherwise it is dropped and fetched again. Delivered means pushed into response_fifo.
 12. Outbound I/O writes and outbound reads are non-posted. They are forwarded one at a time, in order behind earlier outbound writes, and are left out of rule 3's accept and drain counts, which count outbound memory writes only. While the PCI interface unit retries a non-posted request, it waits in the slot and later memory writes may pass it. A later non-posted request waits until the slot is empty.
-13. System-bus requests are granted in this order: refills of the entry now streaming to PCI, then posted line writes, then first prefetches of other entries in turn. After 16 consecutive posted line writes granted while a first prefetch whose rule 2 barrier is met was waiting, one first-prefetch line is granted next.
+13. System-bus requests are granted in this order: refills of the entry now streaming to PCI, then posted line writes, then first prefetches of other entries in turn. A refill held by rule 10 does not request, so posted line writes take those grants. After 16 consecutive posted line writes granted while a first prefetch whose rule 2 barrier is met was waiting, one first-prefetch line is granted next.
 
-Rule 10 is what makes a device see its own write. Suppose a device reads at line B and gets RETRY, so its entry fetches B to B + 3. Before repeating the read, the device writes B + 2. Rule 2 ordered only the entry's first fetch, and rule 7 clears the stale copy only when the posted line reaches the bus, so without rule 10 the repeated read would stream the old B + 2. With it, the merge invalidates B + 2 and B + 3 in the entry, and their refetch waits until the posted line is visible. The same barrier covers a streaming entry whose refill would otherwise pass a posted write to the same line, since refills outrank posted writes.
+Rule 10 is what makes a device see its own write. Suppose a device reads at line B and gets RETRY, so its entry fetches B to B + 3. Before repeating the read, the device writes B + 2. Rule 2 ordered only the entry's first fetch, and rule 7 clears the stale copy only when the posted line reaches the bus, so without rule 10 the repeated read would stream the old B + 2. With it, the merge invalidates B + 2 and B + 3 in the entry, and their refetch waits until the posted line is visible. A streaming entry's refills outrank posted writes, so without the barrier on its fills a refill of a line beyond the first 8, say B + 10, could pass a posted write to that line taken before the repeated RADDR.
 
 Rule 12 avoids a deadlock with a PCI-to-PCI bridge. Such a bridge can hold an outbound I/O write on its secondary bus until its own inbound read completes. If that read's data waited for the I/O write under rule 3, neither would finish.
 
@@ -148,14 +152,14 @@ A reset of one domain reaches the other only synchronously. For domain A's reset
 
 * A catcher flop, clocked by B, is set asynchronously by A's raw reset and held while it is asserted. Its D input is zero, so the first B edge after A's reset ends clears it. A pulse of 1 ns is therefore seen by B for at least one B cycle. The catcher is the only flop on B's clock that sees A's raw reset.
 * A two-stage synchronizer in B samples the catcher. While it reports A in reset, B clears its side of the crossings synchronously on its clock (its FIFO pointers, pointer synchronizers, ready flags and stream state) and keeps its ready flags low.
-* Pointer synchronizers have three stages and the catcher's synchronizer two. A Gray pointer that A's reset cleared asynchronously, perhaps in mid-change, is therefore never used by B before B knows of the reset.
+* Pointer synchronizers have three stages and the catcher's synchronizer two. A Gray pointer that A's reset cleared asynchronously, perhaps in mid-change, therefore reaches B's logic one edge after B knows of the reset, or in that same cycle if its first stage resolves an edge before the catcher's. ordered_fifo's write pointer is the exception, since a PCLK reset does not clear it (see below).
 * B raises its ready flags again only after the catcher has cleared, which it does only after A's reset has ended.
 
-The side that was reset must also wait for the other side to finish clearing. A 1 ns pulse on A releases A after two A edges, and B may not have caught it yet, so A's pointer synchronizers could pick up B's old pointers, or a mix of old and cleared bits. Each side therefore keeps a blocked flag, high during its own reset, while it sees the other side's reset, and for three of its cycles after that. The flag goes to the other side through a three-stage synchronizer that keeps sampling while the receiving side is in reset. A side leaving its own reset raises its ready flags only after it has seen the other side's blocked flag high and then low, and the other side's link flag high. The three cycles of settling keep the far side's blocked phase long enough to be seen by a side that leaves its reset two edges after the raw reset ends. Both sides are then linked, and the FIFOs' clear inputs are released.
+The side that was reset must also wait for the other side to finish clearing. A 1 ns pulse on A releases A after two A edges, and B may not have caught it yet, so A's pointer synchronizers could pick up B's old pointers, or a mix of old and cleared bits. Each side therefore keeps a blocked flag, high during its own reset, while it sees the other side's reset, and for three of its cycles after that. After its own reset the PCLK side also holds its flag high until it has seen the HCLK side blocked. The flag goes to the other side through a three-stage synchronizer that keeps sampling while the receiving side is in reset. A side leaving its own reset raises its ready flags only after it has seen the other side's blocked flag high and then low, and the other side's link flag high. After a PCLK reset the HCLK side waits in the same way for the PCLK blocked flag to rise and fall. The three cycles of settling keep the far side's blocked phase long enough to be seen by a side that leaves its reset two edges after the raw reset ends. Both sides are then linked, and the FIFOs' clear inputs are released.
 
-Words already in ordered_fifo when PCLK resets are still drained on HCLK, because the posted writes among them were completed on PCI. HCLK unblocks only after that drain.
+Words already in ordered_fifo when PCLK resets are still drained on HCLK, because the posted writes among them were completed on PCI. Every command taken before preset_n is asserted is among them, since it goes into the FIFO at the edge that takes it. The FIFO's write pointer survives preset_n. The PCLK side clears it synchronously once it is out of reset and has seen HCLK blocked, and its blocked flag stays high until three PCLK cycles after that clear. HCLK freezes its view of the pointer at the fourth HCLK edge after preset_seen_h rises. That view is what the pointer synchronizer's first stage sampled two edges after the catcher's synchronizer first held the reset, so every push made up to one HCLK cycle (12.5 ns) after that edge is kept, and the pointer path may lag the catcher path by up to one HCLK cycle. At the other end, with PCLK at 15 ns, the cleared pointer reaches the synchronizer's output no earlier than the eighth HCLK edge after preset_seen_h rises, at least four edges after the freeze. HCLK drains at least until the freeze and then until its frozen view is empty, and it reads the live pointer again only after it has seen the PCLK blocked flag fall. HCLK unblocks only after that drain.
 
-What each port does during each reset alone is given in phb_buffer interface, Resets. In short, an HCLK reset drops the posted and prefetch data, and the PCLK side ends the interrupted inbound burst with pci_in_stop (raised while the link is down with a burst open, lowered at the edge that takes the next WADDR, RADDR or last WDATA), discards WDATA up to the next WADDR or RADDR, answers a waiting read with RETRY, ends an outbound burst in progress with one word whose byte enables are all low, and takes and discards the status of a non-posted transaction issued before the reset. A PCLK reset frees every delayed-read entry, discards outbound writes and lines not yet sent, completes outbound reads with all-ones data and sb_cerr, and still writes the posted lines already taken. No port accepts a transfer while the logic behind it is in reset. In scan mode both internal resets and both catchers are held inactive.
+What each port does during each reset alone is given in phb_buffer interface, Resets. In short, an HCLK reset drops the posted and prefetch data, and the PCLK side ends the interrupted inbound burst with pci_in_stop (raised while the link is down with a burst open, lowered at the edge that takes the next WADDR, RADDR or last WDATA), discards WDATA up to the next WADDR or RADDR, answers a waiting read with RETRY, ends an outbound burst in progress with one word whose byte enables are all low, and takes and discards the status of a non-posted transaction issued before the reset. A PCLK reset frees every delayed-read entry, discards outbound writes and lines not yet sent, completes outbound reads with all-ones data and sb_cerr, and still writes to the system bus every WDATA taken before it. No port accepts a transfer while the logic behind it is in reset. In scan mode both internal resets and both catchers are held inactive.
 
 Modes
 -----
@@ -468,8 +472,8 @@ reads8      every entry allocated within 1 us (six at LINES = 48) and one more r
 registers   register writes during traffic, every v0 code during a stream and between allocations, and traffic
             of every kind with scan_mode high, every clock taken from SCLK
 ordering    rules 1 to 4 and 10, including the command-block and flag case and a device reading its own write,
-            repeated reads after writes into their own windows, and a read that allocates while a write's merge
-            notice is on its way, and a device reading its own write while every grant is held back
+            repeated reads after writes into their own windows, a read that allocates right behind a write into
+            its window, and a device reading its own write while every grant is held back
 streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary
 fairness    one device writing without pause while another's read waits. The read's first line must be
             granted within 17 line grants of its barrier being met (rule 13)
