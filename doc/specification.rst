@@ -460,24 +460,32 @@ workload    long bursts with the bench's system bus granting a line every 9 HCLK
             gives the activity for power
 reset_hclk  hreset_n alone in mid-traffic, with the bus model reset alongside, pulses down to 1 ns, FIFOs empty
             and full, an access in the first cycle after release
-reset_pclk  preset_n alone in mid-traffic, the same cases
+reset_pclk  preset_n alone in mid-traffic, the same cases, core requests 0 to 5 HCLK cycles after the release,
+            and preset_n at points of the PCLK cycle after a burst's sixth data phase
 snoop       snoop collisions against posted lines, prefetched lines and fills in flight, a core storing to a polled
             line every 10 HCLK, second fills under rule 11, core writes to every prefetched line of six entries
             and to a line whose fill is just launching, each requiring one refetch, and the three counterexamples
-            of the pipeline model at the edges of their traces
+            of the pipeline model at the edges of their traces, and the refetches and reissues of an entry
+            whose repeat got RETRY just before another device's RADDR
 retry       address retries of line writes and reads, reissue in order
 reads8      every entry allocated within 1 us (six at LINES = 48) and one more read turned away, then a
             256-line stream from one of them at 100% of PCLK cycles, and 32-line streams from each entry at
-            v0 = 1 with lines returned late and out of order
+            v0 = 1 with lines returned late and out of order, and a fill slower than the discard time whose
+            read is repeated
 registers   register writes during traffic, every v0 code during a stream and between allocations, and traffic
             of every kind with scan_mode high, every clock taken from SCLK
 ordering    rules 1 to 4 and 10, including the command-block and flag case and a device reading its own write,
             repeated reads after writes into their own windows, a read that allocates right behind a write into
-            its window, and a device reading its own write while every grant is held back
-streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary
+            its window, a device reading its own write while every grant is held back, a RADDR in the PCLK
+            cycle after a write into its line, a write beyond an entry's first eight lines, and PCLK reset
+            pulses of 1 to 10 ns while a core write's count crosses
+streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary,
+            and the first word of a RADDR within 16 PCLK cycles behind a long burst and right after a REND
 fairness    one device writing without pause while another's read waits. The read's first line must be
-            granted within 17 line grants of its barrier being met (rule 13)
-outbound    merging, bursts, I/O and non-prefetchable writes, non-posted retry with memory writes passing
+            granted within 17 line grants of its barrier being met (rule 13). Read completions in an unbroken
+            burst each hold pci_in_ready low for one cycle
+outbound    merging, bursts, I/O and non-prefetchable writes, non-posted retry with memory writes passing,
+            and lines at 0xFFFFFFE0 and 0 written as two bursts
 random      random traffic of every kind (seed 1)
 =========== =====================================================================================================
 
