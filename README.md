@@ -4,7 +4,9 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_1_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_1, the build of release 1.1: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The design is **signed off** at the statement of work's targets, with one shortfall against the plan listed under open items (port registers outside their band). The figures of record are those of run release_1_1 (run record `runs/release_1_1.rst`), the build of release 1.1: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 8f6459a. Its verdict was `SIGNOFF PASS phb_buffer: 29 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.217 ns at ss, worst hold +0.052 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed, the clock report with all 25 of its checks: HCLK insertion 3.582 ns and skew 0.549 ns at ss, against 3.6 ns and 0.6 ns. Its figures equal those of run full_pass_skew (commit eee0dd0), the first run to sign off, whose flow it repeats with corrected make stamps.
+The RTL at this commit carries ten function repairs made after release 1.1 (delayed-read refetch address, reads that passed posted writes, PCLK-reset crossings and the rule 3 counts, the discard timer, first-word latency, completion cycles and the outbound burst at the top of the address space), each with a bench case. Its layout and sign-off are in progress and have no verdict yet, so the sign-off figures below are those of release 1.1, built from the RTL before the repairs.
+
+Release 1.1 was **signed off** at the statement of work's targets, with one shortfall against the plan listed under open items (port registers outside their band). The figures of record are those of run release_1_1 (run record `runs/release_1_1.rst`), the build of release 1.1: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 8f6459a. Its verdict was `SIGNOFF PASS phb_buffer: 29 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.217 ns at ss, worst hold +0.052 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed, the clock report with all 25 of its checks: HCLK insertion 3.582 ns and skew 0.549 ns at ss, against 3.6 ns and 0.6 ns. Its figures equal those of run full_pass_skew (commit eee0dd0), the first run to sign off, whose flow it repeats with corrected make stamps.
 
 Against run full_pass_corners, the runs up to full_pass_skew changed these:
 
