@@ -58,7 +58,7 @@ The test command, which `.ci/run` runs on every landing, is
 
 It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
-A clean-clone dry run of `.ci/run` at commit 83e48f0, with an empty HOME, passed all 10 steps in 1,003 s (16.7 minutes) while a full sign-off run of eight to twelve threads started beside it (bench 429 s, synthesis and floorplan 75 s, global placement 858 s, early check 57 s). Earlier dry runs passed all 9 steps of that time in 1,026 s (17.1 minutes) at commit acd8ae3 and in 979 s (16.3 minutes) at c7835a8. From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
+A clean-clone dry run of `.ci/run` at commit 6779c81, with an empty HOME, passed all 10 steps in 1,806 s (30.1 minutes) while two full sign-off runs went through global placement and placement beside it (bench with coverage and mutants 728 s, synthesis and floorplan 147 s, global placement 1,539 s, early check 96 s). At commit 83e48f0, beside one full run, the same steps took 1,003 s (global placement 858 s). From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
 Other targets:
 
@@ -134,6 +134,6 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in five rounds, each with its extraction read from a session of its own.
-- Continuous integration took 16.7 minutes in a clean-clone dry run of `.ci/run` at commit 83e48f0 (10 of 10 steps passed, beside a sign-off run), but global placement alone takes about 14 of them on little more than one core, so the margin is small on a busy machine.
+- Continuous integration took 30.1 minutes in a clean-clone dry run of `.ci/run` at commit 6779c81 (10 of 10 steps passed, beside two sign-off runs), of which global placement took 25.7 minutes on little more than one core. It is well inside the 180-minute limit, but its time follows the machine's load.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 110 spines leave the hub; only the trunk and the five north drivers' nets have the wide rule.
