@@ -424,5 +424,5 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 gcells
      - 0 (routing stage)
      - not read
-     - Cause of the clock wire on met1 and met2: the global router's layer assignment at full hub edges and the antenna rounds' reroutes. Rule on clock nets, net332 as a clock, spine starts 100 um out and north sinks apart: HCLK 3.015 to 3.521 ns at the routing stage against 2.925 to 3.568 ns. Not in the flow.
+     - Cause of the clock wire on met1 and met2: the global router's layer assignment at full hub edges and the antenna rounds' reroutes. Rule on clock nets, net332 as a clock, spine starts 100 um out and north sinks apart: HCLK 3.015 to 3.521 ns at the routing stage against 2.925 to 3.568 ns, and 3.015 to 3.394 ns with the spine split limits at 310 and 380 fF. Not in the flow.
 
