@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_1_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_1, the build of release 1.1: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The RTL at this commit carries ten function repairs made after release 1.1 (delayed-read refetch address, reads that passed posted writes, PCLK-reset crossings and the rule 3 counts, the discard timer, first-word latency, completion cycles and the outbound burst at the top of the address space), each with a bench case. Its layout and sign-off are in progress and have no verdict yet, so the sign-off figures below are those of release 1.1, built from the RTL before the repairs.
+The RTL at this commit carries ten function repairs made after release 1.1 (delayed-read refetch address, reads that passed posted writes, PCLK-reset crossings and the rule 3 counts, the discard timer, first-word latency, completion cycles and the outbound burst at the top of the address space), each with a bench case that fails on the RTL of release 1.1 and passes now. The bench, coverage and mutants pass on it. Its layout is **not signed off**: run release_1_2a (run record `runs/release_1_2a.rst`), a clean build of commit 97ba973 with the flow of release 1.1, routed clean but read the latest HCLK sink at 3.738 ns at ss on its routed extraction, over the 3.6 ns limit, and its last repair then stopped on DRT-1231 (a flop's reset pin without access point), so it gave no sign-off verdict. The figures below and the hand-off views are those of release 1.1, built from the RTL before the repairs, and do not describe this RTL.
 
 Release 1.1 was **signed off** at the statement of work's targets, with one shortfall against the plan listed under open items (port registers outside their band). The figures of record are those of run release_1_1 (run record `runs/release_1_1.rst`), the build of release 1.1: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 8f6459a. Its verdict was `SIGNOFF PASS phb_buffer: 29 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.217 ns at ss, worst hold +0.052 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed, the clock report with all 25 of its checks: HCLK insertion 3.582 ns and skew 0.549 ns at ss, against 3.6 ns and 0.6 ns. Its figures equal those of run full_pass_skew (commit eee0dd0), the first run to sign off, whose flow it repeats with corrected make stamps.
 
@@ -128,7 +128,8 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- HCLK insertion and skew at ss are met with little in hand: 0.018 ns under 3.6 ns and 0.051 ns under 0.6 ns (runs full_pass_skew and release_1_1). The latest sink is on hclk_outbound_spine_9, whose net keeps 1,113 of its 1,571 um on met1 and met2 after the reroute, and 11.8 mm of clock wire still lies on those layers. Three early spines are held from the skew stages because their first buffers share a gate's or region driver's net.
+- The repaired RTL has no signed-off layout. Run release_1_2a missed HCLK insertion at ss (3.738 ns against 3.6 ns, before the skew stages) and stopped in the last repair's round 0 on DRT-1231. The clock flow of branch clock-margin is the planned answer to the first; for the second, the round must also destroy and reroute the wires of the net whose pin has no access point. A second build with that clock flow (run release_1_2b, commit 4127a8d on branch release-b) had passed routing and its antenna rounds when this was written.
+- HCLK insertion and skew at ss were met with little in hand in release 1.1: 0.018 ns under 3.6 ns and 0.051 ns under 0.6 ns (runs full_pass_skew and release_1_1). The latest sink is on hclk_outbound_spine_9, whose net keeps 1,113 of its 1,571 um on met1 and met2 after the reroute, and 11.8 mm of clock wire still lies on those layers. Three early spines are held from the skew stages because their first buffers share a gate's or region driver's net.
 - Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. A full trial with them (run record `runs/spare_full_trial.rst`) read the latest HCLK sink at 3.634 ns at ss on the routed database, over the 3.6 ns limit, and stopped in the last repair's round 4 on DRT-1231 (a design flop's reset pin without access point), so they wait for more HCLK margin.
 - A change for that margin (a routing rule on every clock net that drives no register, net332 as a clock, spines that start up to 100 um out from the hub, and the sinks above the upper row clustered apart) is on the branch clock-margin (commits de2afd7, 688d306 and 59d13e5, the last lowering the spine split limits to 310 and 380 fF). At the routing stage, on its own extraction, it read HCLK 3.015 to 3.394 ns at ss (skew 0.379 ns) against 2.925 to 3.568 ns (0.642 ns), with PCLK unchanged. Its review (M1 to M10) was of the change before the lower split limits, which answer M4; the other findings stand, above all that the antenna rounds can still push a spine onto met1 and met2 and that no ECO round or full run has been made.
 - Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
