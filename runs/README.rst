@@ -426,3 +426,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not read
      - Cause of the clock wire on met1 and met2: the global router's layer assignment at full hub edges and the antenna rounds' reroutes. Rule on clock nets, net332 as a clock, spine starts 100 um out and north sinks apart: HCLK 3.015 to 3.521 ns at the routing stage against 2.925 to 3.568 ns, and 3.015 to 3.394 ns with the spine split limits at 310 and 380 fF. Not in the flow.
 
+   * - release_1_2a
+     - 2026-12-25
+     - 97ba973
+     - last repair, round 0 (DRT-1231)
+     - +0.08 ns (ECO round, own extraction)
+     - 0.00 ns (ECO round)
+     - +0.04 ns (ECO round)
+     - 0 gcells
+     - 0 (routing stage)
+     - not read
+     - First layout of the RTL with the ten function repairs, flow of release 1.1. Latest HCLK sink 3.738 ns at ss before the skew stages on the routed database, over 3.6 ns, against 3.584 ns in release_1_1; 26 skew stages. Round 0 stopped on DRT-1231 at u_outbound.slot_data[10]'s RESET_B, so no sign-off verdict.
