@@ -437,3 +437,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 (routing stage)
      - not read
      - First layout of the RTL with the ten function repairs, flow of release 1.1. Latest HCLK sink 3.738 ns at ss before the skew stages on the routed database, over 3.6 ns, against 3.584 ns in release_1_1; 26 skew stages. Round 0 stopped on DRT-1231 at u_outbound.slot_data[10]'s RESET_B, so no sign-off verdict.
+   * - release_1_2b
+     - 2026-12-25
+     - 4127a8d (branch release-b)
+     - ECO reroute (stopped by hand)
+     - +0.31 ns (clock stage)
+     - not read
+     - +0.02 ns (clock stage)
+     - 0 gcells
+     - 0 (routing stage)
+     - not read
+     - The repaired RTL with the clock flow of clock_margin_trials, beside release_1_2a. Latest spine 3.391 ns at the clock stage; routing and antenna rounds clean. Stopped in the ECO reroute to free the cores, so no routed HCLK figure.

@@ -66,13 +66,16 @@ At the clock stage it read the latest spine at 3.391 ns (21 spines split, 74 bal
 against 64) and put the default-width rule on 203 clock nets. Routing and the antenna rounds
 ended clean, as in run release_1_2a. It was stopped by hand at 01:58 in the ECO reroute's
 antenna round, to give run release_1_2a the cores, and resumed at 02:10 from the ECO reroute
-(the earlier stages' stamps held).
+(the earlier stages' stamps held). It was stopped again at 02:42, in the ECO reroute's third
+detailed-route iteration (13,704 violations left), so its HCLK figures were not read past the
+clock stage.
 
 What is open
 ------------
 
 - HCLK insertion at ss on the repaired RTL: 3.738 ns on the routed database of run
-  release_1_2a against 3.6 ns.
+  release_1_2a against 3.6 ns. The clock flow of run release_1_2b, the planned answer, has not
+  been read past its clock stage on this RTL.
 - DRT-1231 in the last repair's detailed route.
 - No sign-off verdict, project check, view or route picture of the repaired RTL exists, and
   none of this run's figures replaces those of release 1.1.

@@ -128,7 +128,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- The repaired RTL has no signed-off layout. Run release_1_2a missed HCLK insertion at ss (3.738 ns against 3.6 ns, before the skew stages) and stopped in the last repair's round 0 on DRT-1231. The clock flow of branch clock-margin is the planned answer to the first; for the second, the round must also destroy and reroute the wires of the net whose pin has no access point. A second build with that clock flow (run release_1_2b, commit 4127a8d on branch release-b) had passed routing and its antenna rounds when this was written.
+- The repaired RTL has no signed-off layout. Run release_1_2a missed HCLK insertion at ss (3.738 ns against 3.6 ns, before the skew stages) and stopped in the last repair's round 0 on DRT-1231. The clock flow of branch clock-margin is the planned answer to the first; for the second, the round must also destroy and reroute the wires of the net whose pin has no access point. A second build with that clock flow (run release_1_2b, commit 4127a8d on branch release-b) routed clean through its antenna rounds and was stopped in its ECO reroute, so its HCLK figures were read only at the clock stage (latest spine 3.391 ns, against 3.384 ns for release_1_2a).
 - HCLK insertion and skew at ss were met with little in hand in release 1.1: 0.018 ns under 3.6 ns and 0.051 ns under 0.6 ns (runs full_pass_skew and release_1_1). The latest sink is on hclk_outbound_spine_9, whose net keeps 1,113 of its 1,571 um on met1 and met2 after the reroute, and 11.8 mm of clock wire still lies on those layers. Three early spines are held from the skew stages because their first buffers share a gate's or region driver's net.
 - Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. A full trial with them (run record `runs/spare_full_trial.rst`) read the latest HCLK sink at 3.634 ns at ss on the routed database, over the 3.6 ns limit, and stopped in the last repair's round 4 on DRT-1231 (a design flop's reset pin without access point), so they wait for more HCLK margin.
 - A change for that margin (a routing rule on every clock net that drives no register, net332 as a clock, spines that start up to 100 um out from the hub, and the sinks above the upper row clustered apart) is on the branch clock-margin (commits de2afd7, 688d306 and 59d13e5, the last lowering the spine split limits to 310 and 380 fF). At the routing stage, on its own extraction, it read HCLK 3.015 to 3.394 ns at ss (skew 0.379 ns) against 2.925 to 3.568 ns (0.642 ns), with PCLK unchanged. Its review (M1 to M10) was of the change before the lower split limits, which answer M4; the other findings stand, above all that the antenna rounds can still push a spine onto met1 and met2 and that no ECO round or full run has been made.
