@@ -262,19 +262,27 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Spine groups of a region: one for each macro clock pin, then clusters of cell sinks
-proc sink_groups {loads} {
-    set cells {}
+# Spine groups of a region: one for each macro clock pin, then clusters of cell sinks. Sinks
+# above the given height (the top of the upper macro row) are clustered apart from the rest,
+# since a spine with leaves on both sides of that row climbs the centre gap beside the north
+# drivers' wide nets and was put on met2 there.
+proc sink_groups {loads north_y} {
+    set north {}
+    set south {}
     set groups {}
     foreach iterm $loads {
         set sink [list $iterm {*}[pin_location $iterm]]
         if {[is_macro_pin $iterm]} {
             lappend groups [list $sink]
+        } elseif {[lindex $sink 2] > $north_y} {
+            lappend north $sink
         } else {
-            lappend cells $sink
+            lappend south $sink
         }
     }
-    if {[llength $cells]} { lappend groups {*}[cluster_sinks $cells 500.0 24 180] }
+    foreach cells [list $north $south] {
+        if {[llength $cells]} { lappend groups {*}[cluster_sinks $cells 500.0 24 180] }
+    }
     return $groups
 }
 

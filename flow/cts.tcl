@@ -64,14 +64,32 @@ puts [format "cts: hub at %.1f %.1f, trunk channel at x %.1f" $hub_x $hub_y $wes
 # the north region drivers' nets climb the channel, under the trunk's wide rule.
 set upper_top [tcl::mathfunc::max {*}[lmap box $upper_row { $box yMax }]]
 set north_y [expr {double($upper_top) / $dbu + 20.0}]
+puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
+
+# Spine starts
+# A spine that leaves from the hub starts up to 100 um from it toward its cluster, at most
+# half way there, and sideways only when the cluster lies north of the hub. Started at the
+# hub, about 90 spines left one cluster of 250 x 85 um under the upper macro row, whose edges
+# the global router found full on met3 to met5 even with the clock nets routed alone. Its
+# layer assignment then puts such an edge on met2 or met1 and lowers the net's layer limit
+# for the rest of the net, so a spine that met one full edge at the hub ran on met1 and met2
+# far beyond it.
+set spine_reach 100.0
 proc spine_corners {x y} {
-    global hub_x hub_y north_y upper_top dbu
+    global hub_x hub_y north_y upper_top dbu spine_reach
     if {$y > double($upper_top) / $dbu} {
         return [list [list $hub_x $north_y] [list $hub_x $y] [list $x $y]]
     }
-    return [list [list $hub_x $hub_y] [list $hub_x $y] [list $x $y]]
+    set dx [expr {$x - $hub_x}]
+    set dy [expr {min(0.0, $y - $hub_y)}]
+    set distance [expr {hypot($dx, $dy)}]
+    set start [list $hub_x $hub_y]
+    if {$distance > 0} {
+        set reach [expr {min($spine_reach, $distance / 2)}]
+        set start [list [expr {$hub_x + $reach * $dx / $distance}] [expr {$hub_y + $reach * $dy / $distance}]]
+    }
+    return [list $start [list [lindex $start 0] $y] [list $x $y]]
 }
-puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
 
 # HCLK trunk
 # The trunk runs from the mux up the west channel and east to the hub, and its net ends on
@@ -106,7 +124,7 @@ foreach iterm [net_loads $hub_net] {
 }
 set direct_spines 4
 set driver_spines 10
-set regions [list [list free $hub_net [sink_groups $free_sinks] $hub_x [expr {$hub_y - 8.0}]]]
+set regions [list [list free $hub_net [sink_groups $free_sinks [expr {double($upper_top) / $dbu}]] $hub_x [expr {$hub_y - 8.0}]]]
 set index 0
 foreach gate $gates {
     regexp {gate_([a-z_]+)\.cell$} [$gate getName] -> region
@@ -114,7 +132,7 @@ foreach gate $gates {
     $gate setLocation [expr {round($x * $dbu)}] [expr {round($hub_y * $dbu)}]
     $gate setPlacementStatus PLACED
     set gated_net [output_net $gate]
-    lappend regions [list $region $gated_net [sink_groups [net_loads $gated_net]] $x [expr {$hub_y + 3.0}]]
+    lappend regions [list $region $gated_net [sink_groups [net_loads $gated_net] [expr {double($upper_top) / $dbu}]] $x [expr {$hub_y + 3.0}]]
     incr index
 }
 
@@ -163,13 +181,16 @@ foreach entry $regions {
 # ss drove 450 to 680 fF (hclk_posted_spine_8: 1.056 ns for the spine stage, 1.038 ns of slew
 # into its leaves, 3.778 ns at the latest sink), while the spines under 300 fF took about
 # 0.6 ns and their leaves about 0.47 ns; the balance stages then raised the other spines
-# toward those. So a spine whose net carries more than 330 fF on the placement estimate is
+# toward those. So a spine whose net carries more than 310 fF on the placement estimate is
 # split: its leaves are halved along the longer side of their spread, and the second half
 # gets a spine of its own, to the leaf nearest that half's centre. A second round splits
-# only spines still over 400 fF, halves included. In run full_pass_trunk one such half,
+# only spines still over 380 fF, halves included. In run full_pass_trunk one such half,
 # hclk_posted_spine_12 (425 fF on the estimate, 634 fF extracted), set the HCLK insertion at
 # 3.632 ns, while splitting down to 300 fF everywhere only left the far spines near 300 fF,
-# since each half keeps the whole wire from the hub, and loaded the region drivers.
+# since each half keeps the whole wire from the hub, and loaded the region drivers. The
+# limits were 330 and 400 fF while the spines started at the hub. Starting up to 100 um out
+# takes up to about 20 fF of wire off each spine, and at those limits the far spine in the
+# west of the lower band was split once instead of twice and set the HCLK insertion.
 proc leaf_sinks {net} {
     set sinks {}
     foreach iterm [net_loads $net] {
@@ -181,7 +202,7 @@ proc leaf_sinks {net} {
 # spines are weighed.
 set_propagated_clock [all_clocks]
 set split_count 0
-foreach spine_load_limit {330e-15 400e-15} {
+foreach spine_load_limit {310e-15 380e-15} {
     estimate_parasitics -placement
     set heavy {}
     foreach spine $cell_spines {
@@ -253,9 +274,14 @@ foreach entry $regions {
         puts [format "cts: %-13s %3d spines, driven by the gate" $region $spines]
         continue
     }
+    # A driver takes spines that leave side by side, so that its net stays short
     set column 0
     foreach side {south north} {
-        set members [dict get $starts $side]
+        set members [lsort -real -index 1 [lmap iterm [dict get $starts $side] {
+            lassign [[$iterm getInst] getLocation] sx sy
+            list $iterm [expr {atan2($sy / double($dbu) - $y, $sx / double($dbu) - $x)}]
+        }]]
+        set members [lmap member $members { lindex $member 0 }]
         if {![llength $members]} continue
         set count [expr {int(ceil(double([llength $members]) / $driver_spines))}]
         set size [expr {int(ceil(double([llength $members]) / $count))}]
@@ -452,6 +478,42 @@ foreach net [concat $trunk_nets $north_nets] {
     $net setNonDefaultRule $rule
 }
 puts "cts: clock_double on [llength $trunk_nets] trunk nets and [llength $north_nets] north driver nets"
+
+# Clock nets first in layer assignment
+# The global router assigns layers net by net, nets with a routing rule first and then the
+# rest from the shortest wire per pin, so the spines came last. Where it finds met3 to met5
+# full on an edge it puts the edge on met2 or met1 and lowers the net's layer limit for the
+# rest of it, and the same happens when a net that got an antenna diode is routed again among
+# the others. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of
+# its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um. Every clock
+# net that drives no register and has no rule yet therefore gets one of the default width and
+# spacing, which puts it first and takes no more room. The scan clock's net from its port
+# buffer to both muxes is no clock in the functional constraints, so it is marked as one here,
+# or it is routed as a signal (all of its 1,181 um on met1 and met2 in that run).
+set scan_clock [output_net [port_buffer [$block findBTerm sclk]]]
+$scan_clock setSigType CLOCK
+set widths {}
+set spacings {}
+foreach name {met1 met2 met3 met4 met5} {
+    set layer [$tech findLayer $name]
+    lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
+    lappend spacings $name [expr {double([$layer getSpacing]) / $dbu}]
+}
+create_ndr -name clock_single -width $widths -spacing $spacings
+set rule [$block findNonDefaultRule clock_single]
+set single_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [llength [$net getITerms]] < 2} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock])} { set leaf 1 }
+    }
+    if {$leaf} continue
+    $net setNonDefaultRule $rule
+    incr single_nets
+}
+puts "cts: clock_single on $single_nets clock nets that drive no register, [$scan_clock getName] among them"
 global_connect
 write_db $out_db
 
