@@ -41,7 +41,7 @@ $(FLOW_DIR)/eco_route.sha: flow_force $(BACK_ECO)/shift.odb
 	    $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc
 
 $(FLOW_DIR)/eco_patch.sha: flow_force $(BACK_ECO)/final.odb
-	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch.tcl flow/clock_layers.tcl flow/clock_trunk.tcl \
+	@$(FLOW_STAMP) $@ -- $(BACK_ECO)/final.odb flow/eco_patch_round.sh flow/eco_patch.tcl flow/clock_layers.tcl flow/clock_trunk.tcl \
 	    flow/npc_spacing.tcl flow/npc_pairs.py $(FLOW_SETTINGS) $(FLOW_DIR)/views.sha constraints/phb_buffer_func.sdc constraints/phb_buffer_shift.sdc
 
 $(BACK_ECO)/route_picture.sha: flow_force $(BACK_ECO)/patched.odb
@@ -86,12 +86,11 @@ $(BACK_ECO)/final.odb: $(FLOW_DIR)/eco_route.sha
 	$(BACK_OPENROAD) -log $(FLOW_DIR)/eco_route.log flow/eco_route.tcl > /dev/null
 
 # The last repair runs in five rounds (HCLK skew stages, functional, shift-mode hold at ff, then
-# at ss, functional), each reading its parasitics from a session of its own
+# at ss, functional), each reading its parasitics from a session of its own, and each run again
+# with the net of a pin that its detailed route found without access point
 $(BACK_ECO)/patched.odb: $(FLOW_DIR)/eco_patch.sha
 	for round in 0 1 2 3 4; do \
-	    PATCH_ROUND=$$round PATCH_EXTRACT=1 $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_extract_$$round.log \
-	        flow/eco_patch.tcl > /dev/null || exit 1; \
-	    PATCH_ROUND=$$round $(BACK_OPENROAD) -log $(FLOW_DIR)/eco_patch_$$round.log flow/eco_patch.tcl > /dev/null || exit 1; \
+	    FLOW_OUT=$(FLOW_DIR) flow/eco_patch_round.sh $$round $(BACK_OPENROAD) || exit 1; \
 	done
 
 $(BACK_ECO)/patched.def: $(BACK_ECO)/patched.odb ;

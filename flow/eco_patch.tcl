@@ -422,6 +422,40 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+# Pins without an access point
+# The detailed route of a round can stop with DRT-1231 on a pin of a net that the round did not
+# touch (run release_1_2a, round 0: u_outbound.slot_data[10]'s RESET_B beside a new skew
+# stage). flow/eco_patch_round.sh then lists the pin in patch_ROUND_access_pins.txt and runs
+# the round again from its input, and the nets of the listed pins lose their wires too, so that
+# the router finds their access afresh.
+set access_file $eco_dir/patch_${patch_round}_access_pins.txt
+if {[file exists $access_file]} {
+    set handle [open $access_file]
+    set access_pins [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach pin $access_pins {
+        set pin [string trim $pin]
+        if {$pin eq ""} continue
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set term_name [string range $pin [expr {$slash + 1}] end]
+        # The router's message escapes brackets; the database may or may not
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\" ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: pin $pin of $access_file names no instance"
+        }
+        set iterm [$inst findITerm $term_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: pin $pin of $access_file names no connected pin"
+        }
+        set net [$iterm getNet]
+        dict set touched [$net getName] $net
+        puts "eco: net [$net getName] of pin $pin without access point routed again"
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
