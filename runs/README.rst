@@ -1,7 +1,7 @@
 phb_buffer runs
 ===============
 
-The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (run full_pass_skew, commit eee0dd0, and again with the same content by run release_1_1, commit 8f6459a) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
+The table lists the runs of the flow. ``signoff.csv`` holds the figures that sign-off's record check compares against; it is written by ``make signoff SIGNOFF_FLAGS=--record`` (now by run release_1_2c, commit bfa4a4d, the build of release 1.2) and is not edited by hand. A run that decided something, or failed, also has a record of its own under the name in the first column. WNS and TNS are setup figures at ss in the functional mode, hold is the worst hold slack at ff, overflow is the global router's, and area is the standard-cell area without the macros.
 
 .. list-table::
    :header-rows: 1
@@ -448,3 +448,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 (routing stage)
      - not read
      - The repaired RTL with the clock flow of clock_margin_trials, beside release_1_2a. Latest spine 3.391 ns at the clock stage; routing and antenna rounds clean. Stopped in the ECO reroute to free the cores, so no routed HCLK figure.
+   * - release_1_2c
+     - 2026-12-25
+     - bfa4a4d
+     - sign-off, SIGNOFF PASS
+     - +0.053 ns
+     - 0.00 ns
+     - +0.038 ns (shift mode)
+     - 0 gcells
+     - 0
+     - 590,215 um2
+     - Build of release 1.2: the repaired RTL with the clock flow of release_1_2b and the last repair's rerun on DRT-1231 (used once, in round 0). HCLK 3.522 ns and 0.498 ns skew at ss on sign-off's extraction; round 0 read 2.987 to 3.493 ns before its one skew stage. Every project check passed.
