@@ -570,7 +570,7 @@ The spare cells were read before they went into a full run by a reviewer who had
 Review of the clock-net routing rule and the earlier spine starts
 -----------------------------------------------------------------
 
-A change for more HCLK margin was read before any full run by a reviewer who had no part in it. It gives every clock net that drives no register a rule of the default width and spacing, so that the global router assigns their layers before the signal nets' (a), marks net332, the scan clock's net to the PCLK tree, as a clock (d), starts each spine that leaves the hub up to 100 um out toward its cluster, with each region driver taking spines that leave side by side (c), and clusters the sinks above the upper macro row apart from the others (e). The reviewer was given the statement of work, the plan, the Clock trees section of the specification, the change's record (run record clock_margin_trials) and its diffs, and ran nothing. The change stays on its own branch (clock-margin, commits de2afd7 and 688d306) and is not in the flow, so the findings are open.
+A change for more HCLK margin was read before any full run by a reviewer who had no part in it. It gives every clock net that drives no register a rule of the default width and spacing, so that the global router assigns their layers before the signal nets' (a), marks net332, the scan clock's net to the PCLK tree, as a clock (d), starts each spine that leaves the hub up to 100 um out toward its cluster, with each region driver taking spines that leave side by side (c), and clusters the sinks above the upper macro row apart from the others (e). The reviewer was given the statement of work, the plan, the Clock trees section of the specification, the change's record (run record clock_margin_trials) and its diffs, and ran nothing. The change went into the flow at commit 3fb04d7 with the spine split limits lowered to 310 and 380 fF, and run release_1_2c, the build of release 1.2 (commit bfa4a4d), is the full run that reads it.
 
 .. list-table::
    :header-rows: 1
@@ -584,50 +584,50 @@ A change for more HCLK margin was read before any full run by a reviewer who had
    * - M1
      - On the record's own figures the change does not reach 0.1 ns in hand. The routing stage read 3.521 ns and 0.506 ns at ss before any skew stage, against 3.582 and 0.549 ns for release 1.1 after its skew stages, so the comparable gain is about 0.06 ns of insertion and 0.04 ns of skew.
      - fault
-     - Open. The change is not taken into the flow until a full run shows the gain.
-     - a full make signoff of the branch; none run.
+     - The full run showed the gain. On the routed database's own extraction round 0 read 2.987 to 3.493 ns at ss before its skew stage (release 1.1: 2.954 to 3.584 ns), and sign-off's extraction read 3.522 ns and 0.498 ns of skew (release 1.1: 3.582 and 0.549 ns).
+     - run release_1_2c.
    * - M2
      - The routing-to-reroute moves of single spines span -0.09 to +0.08 ns, so hclk_outbound_spine_21 at 3.521 ns can end at 3.60 ns. Round 0 cannot help a spine whose sinks spread more than about 0.19 ns, and an early spine on a shared net is held.
      - risk
-     - Open. List the spines whose earliest sink lies more than 0.5 ns below the latest and whether each can take a stage.
-     - a full run; none run.
+     - Round 0 lists each such spine with its sink range and launch slack. In run release_1_2c one spine qualified (hclk_prefetch_spine_14_0, 2.987 to 3.022 ns) and took one stage, and the latest sink ended 0.078 ns under the cap.
+     - run release_1_2c, round 0 of the last repair.
    * - M3
      - The antenna rounds still reroute clock nets onto met1 and met2: the routing stage of the change put hclk_outbound_spine_22 back down the outbound channel (435 um of met2 guide) after a diode. The same spill on hclk_outbound_spine_21 would add about 0.07 to 0.12 ns.
      - fault
-     - Open. Diodes at the leaves' inputs at the clock stage, or clock nets kept from the antenna repair, and the clock layer report made to fail a stage when a clock net that drives no register has more than about 100 um on met1 and met2.
-     - none yet.
+     - Open. After the ECO reroute of run release_1_2c the clock nets that drive no register kept 6.5 of 116.8 mm on met1 and met2, and the ten worst nets of the report 92 to 505 um each (the most on hclk_free_north_driver's net). The clock layer report prints these but fails no stage, and neither remedy is in the flow.
+     - the clock layer report of run release_1_2c; no stage fails on it.
    * - M4
      - With the start up to 100 um out, up to about 25 fF of each spine moves onto its driver's net, but the 330 and 400 fF split limits still weigh only the spine's own net. hclk_outbound_spine_21, which sets the insertion, was split once where the tree as built split it twice.
      - fault
-     - Open. Weigh each spine with the wire from its driver to its start, or lower the limits to about 305 and 375 fF.
-     - a clock stage and routing stage with the new weights; none run.
+     - The limits were lowered to 310 and 380 fF before the change went into the flow. The clock stage of run release_1_2c split 21 spines, and the latest sink on sign-off's extraction is on hclk_tags_spine_6, a north spine that was not split (409.8 fF extracted at ss).
+     - run release_1_2c.
    * - M5
      - The rule turns a partial spill into a whole-net spill where clock demand alone fills met3 to met5: with the rule alone, hclk_outbound_spine_23 had 1,414 of its 1,421 um on met1 and met2.
      - risk
-     - Open. Only the earlier starts keep the hub's edges free on this placement. The ECO reroute's global route was not run on the new tree.
-     - the layer check of M3 and a reroute of the new tree; none run.
+     - No whole-net spill of a spine was seen. The ECO reroute of run release_1_2c left no spine with more than 473 of its um on met1 and met2 (hclk_registers_spine_2, of 1,171 um), and the only net that lies wholly there is hclk_free_north_driver's net at the hub (505 um).
+     - the ECO reroute of run release_1_2c.
    * - M6
      - Round 0 puts its skew stages on nets that now carry the rule and routes them incrementally. The clock stage had met GRT-0183 while repairing with rules on clock nets, and the incremental route's end is not inside the repair step's error handling.
      - risk
-     - Open. If the round stops, the rule is cleared on the touched nets only.
-     - make eco on the branch; not run.
+     - Round 0 of run release_1_2c met no GRT-0183. Its detailed route stopped once on DRT-1231 at a flop's reset pin, and the round ran again with that pin's net among the touched nets (flow/eco_patch_round.sh). The incremental route's end is still outside the repair step's error handling.
+     - run release_1_2c, round 0.
    * - M7
      - Marking net332 a clock moves it from met1 to met3 and brings SCLK about 0.08 to 0.10 ns earlier to the PCLK tree at ss. The PCI port registers then sit about 0.22 ns before SCLK's mean after one delay cell, inside both limits, and shift hold at ff on the PCLK-to-HCLK paths starts about 0.06 ns worse before its repair.
      - remark
-     - No fault found. Shift-mode hold is repaired in rounds 2 and 3 of the last repair and signed off at every corner.
-     - a full run; none run.
+     - No fault found. In run release_1_2c the shift-mode ECO put in one delay cell (earliest PCI port register 0.962 ns before SCLK's mean before it, 0.270 ns after it), and shift-mode hold signed off at every corner (worst +0.038 ns at ff).
+     - run release_1_2c.
    * - M8
      - The trials were ranked on global-route estimates 0.015 ns apart, below the estimate's scatter against extraction (0.037 to 0.051 ns), and the change's routing stage ran at four threads against eight for the baseline.
      - remark
-     - Open. A full run decides.
-     - a full run; none run.
+     - The full run decided on sign-off's extraction (M1).
+     - run release_1_2c.
    * - M9
      - The free flops' region drivers sort their spines by angle from a point 8 um below the hub, while sideways starts sit at the hub's height, so a west start sorts beside the east ones and the last driver's net can span both sides (about 200 um, 35 fF, +0.04 ns).
      - remark
-     - Open. Take the angles from the hub, or sort by x on each side, and log each driver's net length.
-     - none yet.
+     - Open. The angles are still taken from the driver's point. The free flops' drivers took 135.5 fF (hclk_free_driver) and 85.8 fF (hclk_free_north_driver) at ss on sign-off's extraction in run release_1_2c, and neither is on the latest path.
+     - make clock-stages on run release_1_2c; no net length is logged.
    * - M10
      - The specification's stage rows (spine at the hub, region driver beside its spines) and the integration notes' counts and mean arrivals no longer hold under the change, and the registers and byte_enables gates now drive their wire out to the starts themselves (about 25 to 50 fF, 0.08 to 0.16 ns).
      - remark
-     - Open. The documents are rewritten from the run that takes the change in.
-     - the documents of that run.
+     - The specification's Clock trees section and the integration notes were rewritten from run release_1_2c.
+     - run release_1_2c.

@@ -2,53 +2,52 @@
 
 phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host bridge. It sits between the snooping 64-bit system bus of a two-core processor (HCLK, 80 MHz) and a 32-bit, 66 MHz PCI interface unit (PCLK), posting inbound PCI writes into 32-byte lines, serving inbound reads as delayed transactions from a prefetch buffer, and merging outbound core writes into PCI bursts. It is one flat level on sky130_fd_sc_hd with seven SRAM macros, built by the project's own Yosys and OpenROAD scripts.
 
-<img src="runs/release_1_1_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_1, the build of release 1.1: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
+<img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-The RTL at this commit carries ten function repairs made after release 1.1 (delayed-read refetch address, reads that passed posted writes, PCLK-reset crossings and the rule 3 counts, the discard timer, first-word latency, completion cycles and the outbound burst at the top of the address space), each with a bench case that fails on the RTL of release 1.1 and passes now. The bench, coverage and mutants pass on it. Its layout is **not signed off**: run release_1_2a (run record `runs/release_1_2a.rst`), a clean build of commit 97ba973 with the flow of release 1.1, routed clean but read the latest HCLK sink at 3.738 ns at ss on its routed extraction, over the 3.6 ns limit, and its last repair then stopped on DRT-1231 (a flop's reset pin without access point), so it gave no sign-off verdict. The figures below and the hand-off views are those of release 1.1, built from the RTL before the repairs, and do not describe this RTL.
+Release 1.2 is **signed off** at the statement of work's targets, with one shortfall against the plan listed under open items (port registers outside their band). The figures of record are those of run release_1_2c (run record `runs/release_1_2c.rst`): one uninterrupted `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit bfa4a4d. Its verdict was `SIGNOFF PASS phb_buffer: 29 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.053 ns at ss, worst hold +0.038 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed, the clock report with all 25 of its checks: HCLK insertion 3.522 ns and skew 0.498 ns at ss, against 3.6 ns and 0.6 ns.
 
-Release 1.1 was **signed off** at the statement of work's targets, with one shortfall against the plan listed under open items (port registers outside their band). The figures of record are those of run release_1_1 (run record `runs/release_1_1.rst`), the build of release 1.1: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 8f6459a. Its verdict was `SIGNOFF PASS phb_buffer: 29 passed`, with setup and hold in both modes at ss, tt and ff (worst setup +0.217 ns at ss, worst hold +0.052 ns in the shift mode at ff), electrical, clocks, antenna, DRC, LVS and IR drop. Every project check passed, the clock report with all 25 of its checks: HCLK insertion 3.582 ns and skew 0.549 ns at ss, against 3.6 ns and 0.6 ns. Its figures equal those of run full_pass_skew (commit eee0dd0), the first run to sign off, whose flow it repeats with corrected make stamps.
+Against release 1.1, release 1.2 changes these:
 
-Against run full_pass_corners, the runs up to full_pass_skew changed these:
+- The RTL carries ten function repairs: the delayed-read refetch address, reads that passed posted writes (a RADDR right after a WDATA into its line, and refills beyond an entry's first eight lines), the PCLK-reset crossings and the rule 3 counts, the discard timer of a repeated read, the first-word latency of a RADDR behind other commands, the completion cycles during an inbound burst, and the outbound burst at the top of the address space. Each has a bench case that fails on the RTL of release 1.1 and passes now. No metal-only change could carry them, so release 1.2 is a new layout from synthesis, and no ECO or metal patch of release 1.1 is kept.
+- Every clock net that drives no register carries a routing rule of the default width and spacing, so that the global router assigns its layers before the signal nets', and the scan clock's net is routed as a clock. Spines that leave the hub start up to 100 um out toward their clusters, the sinks above the upper macro row are clustered apart, and a spine is split above 310 fF and again above 380 fF. After the ECO reroute the clock nets that drive no register keep 6.5 of their 116.8 mm on met1 and met2, and HCLK at ss went from 3.582 ns and 0.549 ns of skew in release 1.1 to 3.522 ns and 0.498 ns.
+- A round of the last repair whose detailed route stops on DRT-1231 (a pin without access point) runs again from its input with that pin's net rerouted as well (`flow/eco_patch_round.sh`). Run release_1_2a, the repaired RTL on the flow of release 1.1, had stopped there with no verdict and read HCLK at 3.738 ns at ss (run record `runs/release_1_2a.rst`). In run release_1_2c round 0 stopped once on it and passed on its second try.
 
-- The last repair runs in five rounds: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again, each on the previous round's routed database and its own extraction. The shift-mode hold miss of runs full_pass_split and full_pass_corners (-0.030 and -0.025 ns at ff on four PCI inputs) came from the reroute after the shift-mode ECO, and the ff round on the final wires read and closed it (run full_pass_shift_final, commit 9230efd).
-- A repair step of the last repair that stops with an error (RSZ-0074 was seen in a trial) keeps what it had done, and the round goes on to its route.
-- Spines into the north band start at a point above the upper row's centre gap, on region drivers of their own at the hub, and the routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all. Clock wire on met1 and met2 after the reroute fell from 21.7 to 11.5 mm, and HCLK insertion at ss from 3.684 to 3.583 ns (run full_pass_north).
-- Round 0 of the last repair reads every HCLK spine's sinks at ss on the routed database's own extraction and puts ten clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest. HCLK skew at ss fell from 0.631 to 0.549 ns, and insertion stayed at 3.582 ns (run full_pass_skew). A south point for the spines below the lower row was tried at the clock stage first and dropped, because it made the latest spine later (run record `runs/clock_south_trial.rst`).
+The flow closes the layout in these steps after routing. The ECO round repairs the functional mode, then shift-mode hold with the scan-clock delay in a session of its own, at ff and then at ss, and routes every signal net again. The last repair then runs in five rounds on the rerouted database, each with its own extraction read in a session of its own: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again. Round 0 reads every HCLK spine's sinks at ss and puts clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest (one in release 1.2). The routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all.
 
 The design is one flat level, so its sign-off timing is the flat timing.
 
-## Release 1.1
+## Releases
 
-Release 1.1 is the build of run release_1_1 (run record `runs/release_1_1.rst`): one uninterrupted `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 8f6459a, followed on the same build by `signoff run signoff/phb_buffer.toml --release` and `make views-check`. The make run took 2 h 21 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 23 min 41 s, the record check holding every figure to `runs/signoff.csv`. The hand-off views under `build/flow/views_out/` come from its patched ECO database and passed `make views-check`. Every figure of the run equals that of run full_pass_skew (commit eee0dd0), the first run to sign off: its `--record` left `runs/signoff.csv` as that run had written it, and the project checks printed the same figures. The stamp changes of commit 8f6459a touch only make rules.
+Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
 
-Release 1.0 (2026-12-22) was the closing build of run full_pass_ports, sign-off at commit a8efa8c. It passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew (33 of 130 pins over 0.06 ns) were still missed.
+Release 1.1 (commit 8f6459a, run record `runs/release_1_1.rst`) was signed off on the RTL before the ten repairs, with HCLK at 3.582 ns and 0.549 ns of skew at ss and worst setup +0.217 ns. Release 1.0 (2026-12-22, commit a8efa8c) passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew were still missed.
 
 ## Targets and results
 
-Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run release_1_1 (commit 8f6459a) unless the row says otherwise. SRAM timing rests on the typical SRAM view, so it is an estimate.
+Figures are sign-off's own timing on its own extraction of the patched ECO database, in both modes at ss, tt and ff, and the project's scripts on the same database with sign-off's SPEF, from run release_1_2c (commit bfa4a4d). SRAM timing rests on the typical SRAM view, so it is an estimate.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.217 ns (target_address into sb_tready); shift mode +15.704 ns | release_1_1, 8f6459a |
-| Setup at tt and ff | as above | +3.313 ns at tt, +4.183 ns at ff (functional); shift +17.332 and +17.998 ns | release_1_1, 8f6459a |
-| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.413 / +0.141 / +0.066 ns at ss / tt / ff; shift +0.285 / +0.112 / +0.052 ns | release_1_1, 8f6459a |
-| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | release_1_1, 8f6459a |
-| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.582 ns at ss and 1.288 ns at ff, skew 0.549 ns and 0.221 ns (latest sink u_pci_port.outbound_fifo.words[1][22] at 3.582 ns, earliest u_delayed_read.first_address[19] at 3.033 ns) | release_1_1, 8f6459a (scripts/clock_report.tcl on sign-off's SPEF) |
-| Regional gate arrivals | within 0.3 ns | spread 0.002 ns at ss, 0.001 ns at ff | release_1_1, 8f6459a |
-| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.421 ns at ss and 0.886 ns at ff, skew 0.293 ns and 0.109 ns | release_1_1, 8f6459a |
-| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.175 ns on HCLK at ss, 0.211 ns on SCLK in shift) | release_1_1, 8f6459a |
-| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 102 ps | release_1_1, 8f6459a |
-| HCLK flops behind a regional gate | 85%, every macro | 91.4%, 14 of 14 macro clock pins | release_1_1, 8f6459a (scripts/clock_gating_share.tcl) |
-| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0505 ns at ss (0.0327 ns at tt); worst 0.0499 ns on the placement estimate | release_1_1, 8f6459a (scripts/macro_pin_slew.tcl) |
-| Static IR drop per rail | 3% with 6 mW per macro | 0.90% (14.4 mV) on VPWR and 0.81% (13.0 mV) on VGND, both at prefetch_data_lo | release_1_1, 8f6459a |
-| Power on the workload run | none | 79.68 mW at ss | release_1_1, 8f6459a |
-| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.95 m of wire | release_1_1, 8f6459a |
-| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | release_1_1, 8f6459a |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | release_1_1, 8f6459a |
-| Scan | eight chains, no bit lost | six chains of 1,361 or 1,362 HCLK flops and two of 541 PCLK flops, 1,618 shift cycles, no bit lost or unknown | release_1_1, 8f6459a (scripts/scan_shift.sh) |
-| Four-state reset | no control output unknown after reset | passed, 376 checks | release_1_1, 8f6459a (scripts/four_state_reset.sh) |
-| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.99% at the start, 46.47% placed, 47.78% final with 1.02% more in decap | release_1_1, 8f6459a (scripts/check_floorplan.tcl) |
-| Size | about 38,000 placed cells | 55,000 synthesized cells at LINES = 48 (50,940 without buffers and ties); 68,654 placed cells in the final database by sign-off's count, taps, fill and decap aside; 588,887 um2 of standard cells after routing | release_1_1, 8f6459a |
+| HCLK setup at ss, routed | 12.5 ns, 0.4 ns uncertainty, 5% OCV | +0.053 ns (sb_mack into u_sysbus_port.sb_maddr[19]); shift mode +15.784 ns | release_1_2c, bfa4a4d |
+| Setup at tt and ff | as above | +2.996 ns at tt, +4.210 ns at ff (functional); shift +17.374 and +18.034 ns | release_1_2c, bfa4a4d |
+| Hold, every mode and corner | 0.05 ns uncertainty | functional +0.358 / +0.130 / +0.055 ns at ss / tt / ff; shift +0.304 / +0.105 / +0.038 ns | release_1_2c, bfa4a4d |
+| Slew, capacitance and fanout | Liberty and SDC, 1.5 ns slew | no pin over in either mode at any corner | release_1_2c, bfa4a4d |
+| HCLK insertion and skew, ss and ff | 3.6 ns and 0.6 ns | insertion 3.522 ns at ss and 1.274 ns at ff, skew 0.498 ns and 0.208 ns (latest sink u_snoop_tags.posted_tag[15][0] at 3.522 ns, earliest at 3.024 ns) | release_1_2c, bfa4a4d (scripts/clock_report.tcl and scripts/clock_stages.tcl on sign-off's SPEF) |
+| Regional gate arrivals | within 0.3 ns | spread 0.002 ns at ss, 0.001 ns at ff | release_1_2c, bfa4a4d |
+| PCLK insertion and skew | 3.0 ns and 0.5 ns | insertion 2.440 ns at ss and 0.893 ns at ff, skew 0.367 ns and 0.140 ns | release_1_2c, bfa4a4d |
+| Port registers against the mean clock arrival | sign-off's clocks check | passed in both modes (port skew 0.180 ns on HCLK and 0.185 ns on PCLK at ss, 0.256 ns on SCLK in shift) | release_1_2c, bfa4a4d |
+| Clock pin slew | 150 ps at tt (sign-off's clocks check) | passed, worst 89 ps | release_1_2c, bfa4a4d |
+| HCLK flops behind a regional gate | 85%, every macro | 91.4% (7,471 of 8,173), 14 of 14 macro clock pins | release_1_2c, bfa4a4d (scripts/clock_gating_share.tcl) |
+| SRAM address and mask pin slew | 0.06 ns at ss (design limit of the kit's 0.04 ns) | 0 of 130 driven pins over on the routed database, worst 0.0513 ns at ss (0.0332 ns at tt); worst 0.0494 ns on the placement estimate | release_1_2c, bfa4a4d (scripts/macro_pin_slew.tcl) |
+| Static IR drop per rail | 3% with 6 mW per macro | 0.88% (14.1 mV) on VPWR and 0.80% (12.8 mV) on VGND, both at prefetch_data_lo | release_1_2c, bfa4a4d |
+| Power on the workload run | none | 79.52 mW at ss | release_1_2c, bfa4a4d |
+| DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.94 m of wire | release_1_2c, bfa4a4d |
+| Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | release_1_2c, bfa4a4d |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | release_1_2c, bfa4a4d |
+| Scan | eight chains, no bit lost | six chains of 1,362 or 1,363 HCLK flops and two of 524 and 525 PCLK flops, 1,619 shift cycles, no bit lost or unknown | release_1_2c, bfa4a4d (scripts/scan_shift.sh) |
+| Four-state reset | no control output unknown after reset | passed, 376 checks | release_1_2c, bfa4a4d (scripts/four_state_reset.sh) |
+| Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.97% at the start, 46.46% placed, 47.81% final with 1.02% more in decap | release_1_2c, bfa4a4d (scripts/check_floorplan.tcl) |
+| Size | about 38,000 placed cells | 54,988 synthesized cells at LINES = 48 (50,944 without buffers and ties); 68,954 placed cells in the final database by sign-off's count, taps, fill and decap aside; 590,215 um2 of standard cells after routing | release_1_2c, bfa4a4d |
 
 ## Building and testing
 
@@ -58,7 +57,7 @@ The test command, which `.ci/run` runs on every landing, is
 
 It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
-A clean-clone dry run of `.ci/run` at commit 6779c81, with an empty HOME, passed all 10 steps in 1,806 s (30.1 minutes) while two full sign-off runs went through global placement and placement beside it (bench with coverage and mutants 728 s, synthesis and floorplan 147 s, global placement 1,539 s, early check 96 s). At commit 83e48f0, beside one full run, the same steps took 1,003 s (global placement 858 s). From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
+At commit bfa4a4d, `make ci` in the project's folder passed all 10 steps in 1,007 s while the full run of release 1.2 went through synthesis and global placement beside it (bench with coverage and mutants 459 s, global placement 858 s). A clean-clone dry run of `.ci/run` at commit 6779c81, with an empty HOME, passed all 10 steps in 1,806 s (30.1 minutes) while two full sign-off runs went through global placement and placement beside it (bench with coverage and mutants 728 s, synthesis and floorplan 147 s, global placement 1,539 s, early check 96 s). At commit 83e48f0, beside one full run, the same steps took 1,003 s (global placement 858 s). From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
 Other targets:
 
@@ -95,21 +94,21 @@ The model holds the functional mode only, with scan_mode and scan_en at 0. Its a
 
 The check also times the block flat in OpenSTA from the netlist and SPEF, under the functional SDC without port delays, derates and driving cells, as the model was written, and compares the two for every one-bit port and both end bits of every bus (258 arcs a corner, every port group). Setup and hold must agree within 2 ps. Clock-to-output must not be optimistic and may be pessimistic by up to 5% of the flat figure, which is the late derate of the block's sign-off. The model charges the external load (0.02 pF) to the port driver as a lumped capacitance, while the flat timing sees it through the port net's resistance, so the model is pessimistic there. `tests/cases/views_bad.sh` removes the shift-mode SDC, removes pin sb_mack from the LEF and passes the ss model off as the ff one, and the check must fail on each.
 
-The views of release 1.1 were written by run release_1_1 (commit 8f6459a) from its patched ECO database and read back by `scripts/read_views.tcl` (`make views-check`):
+The views of release 1.2 were written by run release_1_2c (commit bfa4a4d) from its patched ECO database and read back by `scripts/read_views.tcl` (`make views-check`):
 
 | Mode | Corner | Worst setup | TNS | Worst hold |
 |---|---|---|---|---|
-| func | ss | +0.217 ns | 0 | +0.413 ns |
-| func | ff | +4.183 ns | 0 | +0.066 ns |
-| shift | ss | +15.704 ns | 0 | +0.286 ns |
-| shift | ff | +17.998 ns | 0 | +0.052 ns |
+| func | ss | +0.054 ns | 0 | +0.358 ns |
+| func | ff | +4.210 ns | 0 | +0.055 ns |
+| shift | ss | +15.784 ns | 0 | +0.302 ns |
+| shift | ff | +18.034 ns | 0 | +0.038 ns |
 
-These agree with sign-off's own timing of the same build to within 1 ps (sign-off: +0.217, +4.183, +15.704 and +17.998 ns of setup, +0.413, +0.066, +0.285 and +0.052 ns of hold). Both rest on the typical SRAM view, so they are estimates.
+These agree with sign-off's own timing of the same build to within 2 ps (sign-off: +0.053, +4.210, +15.784 and +18.034 ns of setup, +0.358, +0.055, +0.304 and +0.038 ns of hold). Both rest on the typical SRAM view, so they are estimates.
 
 | Corner | Setup and hold, model minus flat | Clock-to-output, model minus flat | Worst clock-to-output arc |
 |---|---|---|---|
-| ss | within 0.1 ps (180 arcs) | +53 to +125 ps, at most 3.2% (78 arcs) | scan_out[0] rise, 4.572 ns against 4.447 ns |
-| ff | within 0.1 ps (180 arcs) | +22 to +56 ps, at most 4.0% (78 arcs) | scan_out[0] rise, 1.609 ns against 1.553 ns |
+| ss | within 0.1 ps (180 arcs) | +53 to +123 ps, at most 3.2% (78 arcs) | scan_out[0] rise, 4.280 ns against 4.156 ns |
+| ff | within 0.1 ps (180 arcs) | +22 to +55 ps, at most 4.1% (78 arcs) | scan_out[0] rise, 1.485 ns against 1.431 ns |
 
 Every model arc is timed from the top's ports (924 of 924 at each corner). No loaded net lacks parasitics. The 228 unannotated drivers are unused SRAM read outputs, unused input bits (reg_wdata[11:8], sb_taddr[2:0]) and spare tie outputs, which drive nothing.
 
@@ -128,13 +127,14 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- The repaired RTL has no signed-off layout. Run release_1_2a missed HCLK insertion at ss (3.738 ns against 3.6 ns, before the skew stages) and stopped in the last repair's round 0 on DRT-1231. The clock flow of branch clock-margin is the planned answer to the first; for the second, the round must also destroy and reroute the wires of the net whose pin has no access point. A second build with that clock flow (run release_1_2b, commit 4127a8d on branch release-b) routed clean through its antenna rounds and was stopped in its ECO reroute, so its HCLK figures were read only at the clock stage (latest spine 3.391 ns, against 3.384 ns for release_1_2a).
-- HCLK insertion and skew at ss were met with little in hand in release 1.1: 0.018 ns under 3.6 ns and 0.051 ns under 0.6 ns (runs full_pass_skew and release_1_1). The latest sink is on hclk_outbound_spine_9, whose net keeps 1,113 of its 1,571 um on met1 and met2 after the reroute, and 11.8 mm of clock wire still lies on those layers. Three early spines are held from the skew stages because their first buffers share a gate's or region driver's net.
-- Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. A full trial with them (run record `runs/spare_full_trial.rst`) read the latest HCLK sink at 3.634 ns at ss on the routed database, over the 3.6 ns limit, and stopped in the last repair's round 4 on DRT-1231 (a design flop's reset pin without access point), so they wait for more HCLK margin.
-- A change for that margin (a routing rule on every clock net that drives no register, net332 as a clock, spines that start up to 100 um out from the hub, and the sinks above the upper row clustered apart) is on the branch clock-margin (commits de2afd7, 688d306 and 59d13e5, the last lowering the spine split limits to 310 and 380 fF). At the routing stage, on its own extraction, it read HCLK 3.015 to 3.394 ns at ss (skew 0.379 ns) against 2.925 to 3.568 ns (0.642 ns), with PCLK unchanged. Its review (M1 to M10) was of the change before the lower split limits, which answer M4; the other findings stand, above all that the antenna rounds can still push a spine onto met1 and met2 and that no ECO round or full run has been made.
-- Port registers: 378 of the 430 registers on system-bus port paths stand in the north band and 240 of 249 PCI port registers in the south band. Only the registers next to a port buffer are fixed there; the others are reached through logic.
+- Port registers: 282 of the 430 registers on system-bus port paths stand in the north band and 835 of the 896 on PCI port paths in the south band (run release_1_2c). Release 1.1 had 378 of 430 and 240 of 249. The PCI count grew because commands now go into ordered_fifo's words at the edge that takes them, so those registers lie on port paths. Only the registers next to a port buffer are fixed there, and the others are reached through logic. Sign-off's port-skew check passes, and the worst setup path at ss (+0.053 ns) runs from sb_mack into one of the north registers. The shortfall is listed in `signoff/pending`.
+- Setup at ss has 0.053 ns in hand, against 0.217 ns in release 1.1. The three worst paths start at sb_mack and end in the master request's address and id registers.
+- HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net at the hub. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
+- The last repair's rerun on DRT-1231 covers a pin whose access the touched nets' new wires blocked. It was seen to work once, in round 0 of run release_1_2c. A round that stops twice on one pin or on any other error still fails the stage.
+- Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. Their full trial (run record `runs/spare_full_trial.rst`) was made on the clock flow of release 1.1 and read the latest HCLK sink at 3.634 ns at ss. No trial has been made on the clock flow of release 1.2.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in five rounds, each with its extraction read from a session of its own.
 - Continuous integration took 30.1 minutes in a clean-clone dry run of `.ci/run` at commit 6779c81 (10 of 10 steps passed, beside two sign-off runs), of which global placement took 25.7 minutes on little more than one core. It is well inside the 180-minute limit, but its time follows the machine's load.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
-- The spines of the HCLK tree use the default routing rule, not the plan's double width and spacing, since about 110 spines leave the hub; only the trunk and the five north drivers' nets have the wide rule.
+- The spines of the HCLK tree carry the default width and spacing, not the plan's double width and spacing, since about 110 spines leave the hub; only the trunk and the five north drivers' nets have the wide rule.
+- Known weaknesses of the bench: the PCI unit model fails a read only when no response word has come by its 17th PCLK edge, so it would pass a first word one cycle over the 16-cycle rule. Case C3 checks only the word written at 0x2140, not every refilled line. The case of ordered_fifo's cleared write pointer reaching the HCLK side before the reset catcher does is not reached in simulation, so the freeze's margin against stale words rests on the reasoning in the specification, Resets.
