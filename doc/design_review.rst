@@ -604,7 +604,7 @@ A change for more HCLK margin was read before any full run by a reviewer who had
    * - M5
      - The rule turns a partial spill into a whole-net spill where clock demand alone fills met3 to met5: with the rule alone, hclk_outbound_spine_23 had 1,414 of its 1,421 um on met1 and met2.
      - risk
-     - No whole-net spill of a spine was seen. The ECO reroute of run release_1_2c left no spine with more than 473 of its um on met1 and met2 (hclk_registers_spine_2, of 1,171 um), and the only net that lies wholly there is hclk_free_north_driver's net at the hub (505 um).
+     - No whole-net spill of a spine was seen. The ECO reroute of run release_1_2c left no spine with more than 473 of its um on met1 and met2 (hclk_registers_spine_2, of 1,171 um), and the only net that lies wholly there is hclk_free_north_driver's net (505 um), which climbs the centre gap from the hub to the north point under the wide rule.
      - the ECO reroute of run release_1_2c.
    * - M6
      - Round 0 puts its skew stages on nets that now carry the rule and routes them incrementally. The clock stage had met GRT-0183 while repairing with rules on clock nets, and the incremental route's end is not inside the repair step's error handling.

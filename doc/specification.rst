@@ -301,61 +301,66 @@ trunk          clkinv_8, two (hclk_trunk_0 and hclk_trunk_1)              beside
                clkinv_16
 regional gate  sdlclkp_4 six                                              in a row at the hub, 16 um apart
 region driver  clkbuf_16 one for every ten spines of a gate with more     beside its gate, and 8 um south of the hub
-                         than four spines, and of the free flops; the     for the free flops
-                         north spines of a gate have drivers of their own
-spine          clkbuf_16 one for each cluster of cell sinks and each      at the hub, or at the north point for a
-                         SRAM clock pin, a repeater every 2 mm, one       spine into the north band
-                         more for the far half of a spine over 330 fF,
-                         and again for a spine still over 400 fF
+                         than four spines, and of the free flops. The     for the free flops
+                         north spines of a gate have drivers of their
+                         own. Spines that leave side by side share one.
+spine          clkbuf_16 one for each cluster of cell sinks and each      up to 100 um out from the hub toward its
+                         SRAM clock pin, a repeater every 2 mm, one       cluster, or at the north point for a spine
+                         more for the far half of a spine over 310 fF,    into the north band
+                         and again for a spine still over 380 fF
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
 balance        clkbuf_4  as many as an early spine needs                  ahead of the spine's buffer
 skew           clkbuf_4  as many as a spine that is early after routing   ahead of the spine's buffer, after routing
-                         needs (ten in release 1.1)
+                         needs (one in run release_1_2c)
 ============== ========= ================================================ ===========================================
 
 A clkinv_16 beside hclk_mux, fed by a clkinv_8 there so that the clock keeps its sense, drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. A clkbuf_16 has an inner stage of its own, so in that place it took 0.726 ns at ss into the trunk's 392 fF and left the gates 0.648 ns of slew (run full_pass_ports), while the two inverters take 0.566 ns together and leave the gates 0.477 ns (run full_pass_trunk). Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of a spine by rounding its length to whole steps, at least one, of 2 mm, so no spine has a repeater, since none reaches 3 mm (the farthest corner is about 2.3 mm from the hub). The trunk has none either. A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
 
-A gate whose region needs at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines, with the spines shared evenly between the drivers, because the gate's delay grows three times as fast with its load as a clkbuf_16's. The free flops have no gate, and their region drivers, one for every ten of their spines, hang on the trunk's net. In run clock_tree_hub the registers and byte_enables gates drove their spines, and the other four gates and the free flops had region drivers.
+A gate whose region needs at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines, with the spines shared evenly between the drivers, because the gate's delay grows three times as fast with its load as a clkbuf_16's. A driver takes spines that leave side by side, in order of their direction from the hub, so that its net stays short. The free flops have no gate, and their region drivers, one for every ten of their spines, hang on the trunk's net. In run clock_tree_hub the registers and byte_enables gates drove their spines, and the other four gates and the free flops had region drivers.
 
-Each region's sinks are grouped into spines. Every SRAM clock pin gets a spine of its own that ends in a clkbuf_16 beside the pin, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The cell sinks are split into clusters of about 180. Clusters are seeded from 500 um tiles that hold at least 24 sinks and settled by nearest centre, and a cluster over 180 is cut along its longer side and settled again, which can leave one somewhat larger (one of 211 sinks in run clock_tree_hub). A spine starts at a clkbuf_16 at the hub and runs north or south from it, then east or west to its cluster. From the hub to the northeast corner is about 1,150 + 670 = 1,820 um. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 at the centre of about 20 sinks. A leaf group wider than 100 um (half-perimeter) is halved along its longer side until it is not, because a leaf's own wire sets its clock pin slew, which sign-off holds to 150 ps at tt.
+Each region's sinks are grouped into spines. Every SRAM clock pin gets a spine of its own that ends in a clkbuf_16 beside the pin, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The cell sinks are split into clusters of about 180, and the sinks above the upper macro row are clustered apart from the rest. Clusters are seeded from 500 um tiles that hold at least 24 sinks and settled by nearest centre, and a cluster over 180 is cut along its longer side and settled again, which can leave one somewhat larger (one of 211 sinks in run clock_tree_hub). A spine that leaves from the hub starts at a clkbuf_16 up to 100 um out from it toward its cluster, but at most half way there, and moves only sideways when the cluster lies north of the hub. From there it runs north or south, then east or west to its cluster. From the hub to the northeast corner is about 1,150 + 670 = 1,820 um. A cell spine's net feeds the cluster's leaf buffers directly, one clkbuf_16 at the centre of about 20 sinks. A leaf group wider than 100 um (half-perimeter) is halved along its longer side until it is not, because a leaf's own wire sets its clock pin slew, which sign-off holds to 150 ps at tt.
+
+The spines used to start at the hub itself. About 90 of them then left one cluster of clock cells, 250 x 85 um, under the upper macro row, where the global router found the edges full on met3 to met5. It put such an edge on met2 or met1 and lowered the net's layer limit for the rest of the net, so a spine that met one full edge at the hub could run on met1 and met2 far beyond it. Starting the spines up to 100 um out halved that spill at the routing stage and took the hub out of it. A spine whose cluster had sinks on both sides of the upper row climbed the centre gap on met2 beside the north drivers' nets, which clustering the sinks above the row apart removed (run record clock_margin_trials).
+
+A spine buffer's delay, and the input slew and so the delay of the leaves behind it, follow the load that it drives, so a spine whose net carries more than 310 fF on the placement estimate is split. Its leaves are halved along the longer side of their spread, and the second half gets a spine of its own. A half still over 380 fF is split once more, because in run full_pass_trunk such a half (425 fF on the estimate, 634 fF extracted) set the HCLK insertion. The limits were 330 and 400 fF while the spines started at the hub. The start up to 100 um out takes up to about 20 fF of wire off each spine, and at the old limits the far spine in the west of the lower band was split once instead of twice and became the latest spine (run record clock_margin_trials). Run release_1_2c split 21 spines, none of them twice.
 
 Behind each gate this leaves the region driver where there is one, the spine buffer and the leaf. The previous tree (commit 6cc56c9) had a region driver behind every gate and a two-level local tree from the tree builder at each spine's end, and its latest sink sat five stages behind its gate, a balance stage among them. Its trunk had a second repeater at the turn. Taking those stages out, with the new balance target, moved the latest HCLK sink from 4.150 to 3.594 ns and the gates' clock pins from 1.636 to 1.323 ns, on the clock stage's estimate at ss with both trees built on the same placement (run record clock_tree_hub).
 
-A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than at the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the five north drivers' nets climb the gap. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
+A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than near the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the five north drivers' nets climb the gap. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
 
-The trunk's net and the north drivers' nets run under a double-width, double-spacing rule on met4 and met5. The spines keep the default rule, because with the rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net.
+The trunk's net and the north drivers' nets run under a double-width, double-spacing rule (clock_double) on met4 and met5. The spines keep the default width and spacing, because with the wide rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net. Instead, the spines and every other clock net that drives no register get a rule of the default width and spacing (clock_single). The rule changes no wire, but the global router assigns layers net by net, nets with a rule first and then the others from the shortest wire per pin, so without it the long spines came nearly last and met edges that the signal nets had filled on met3 to met5. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um, and on that database the rule cut the clock guides on met1 and met2 from 4,837 to 787 um (run record clock_margin_trials). The regional gates' output nets and the short nets at the clock pins are still signal nets when the clock stage sets the rule, and keep none. The clock stage also marks net332, the scan clock's net from its port buffer to hclk_mux and the PCLK tree's delay cell, as a clock. The functional constraints have no clock on it, so it was routed as a signal, all of its 1,181 um on met1 and met2 in run full_pass_skew. As a clock it takes the clock layers and the rule.
 
-The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages at the hub, ahead of its first buffer, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
+The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages beside its first buffer, ahead of it, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 
-The route moves each spine by its own amount, so the skew is closed once more on the routed database, in round 0 of the last repair. That round reads every spine's sinks at ss on its own extraction and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. A stage counts 0.24 ns toward that goal and 0.32 ns against the latest sink, which is the range measured for one at the hub and at the points, so no spine ends later than the latest. A spine is left as it is when its flops or macro launch a path with less setup slack at ss than 0.26 ns per stage plus 0.05 ns. It is also left alone when its first buffer shares its input net with other spines, because rerouting a gate's or region driver's net through the hub made every spine behind it about 0.3 ns later in a trial. Round 1 then repairs setup and hold on the new arrivals. In run full_pass_north the clock stage read the sinks at 3.001 to 3.404 ns and sign-off at 2.952 to 3.583 ns. Sign-off found hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns later than the estimate. The first is a north spine that got no balance stage, and the second has 875 um of met2 down the channel between the outbound macros. In run release_1_1 (commit 8f6459a) the round read 2.954 to 3.584 ns, put in ten stages and held three spines on shared nets (hclk_prefetch_spine_14, hclk_registers_spine_0 and hclk_tags_spine_7), and sign-off then read 3.033 to 3.582 ns.
+The route moves each spine by its own amount, so the skew is closed once more on the routed database, in round 0 of the last repair. That round reads every spine's sinks at ss on its own extraction and puts clkbuf_4 stages ahead of the first buffer of each spine whose earliest sink lies more than 0.5 ns below the latest sink. A stage counts 0.24 ns toward that goal and 0.32 ns against the latest sink, which is the range measured for one at the hub and at the points, so no spine ends later than the latest. A spine is left as it is when its flops or macro launch a path with less setup slack at ss than 0.26 ns per stage plus 0.05 ns. It is also left alone when its first buffer shares its input net with other spines, because rerouting a gate's or region driver's net through the hub made every spine behind it about 0.3 ns later in a trial. Round 1 then repairs setup and hold on the new arrivals. In run full_pass_north the clock stage read the sinks at 3.001 to 3.404 ns and sign-off at 2.952 to 3.583 ns. Sign-off found hclk_outbound_spine_21 0.08 ns earlier and hclk_outbound_spine_9 0.26 ns later than the estimate. The first is a north spine that got no balance stage, and the second has 875 um of met2 down the channel between the outbound macros. In run release_1_2c (commit bfa4a4d) the round read 2.987 to 3.493 ns and put one stage on hclk_prefetch_spine_14 (2.987 to 3.022 ns), on its balance stage's net, and held no spine. Its detailed route stopped once on DRT-1231 at a flop's reset pin without an access point, and the round ran again from its own input with that pin's net routed again as well, as the last repair does for that error. Sign-off then read 3.024 to 3.522 ns.
 
-The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The fourth column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on an earlier flow's placement, and that tree was not routed. The last column is the path to the latest sink of release 1.1, u_pci_port.outbound_fifo.words[1][22] on hclk_outbound_spine_9, on sign-off's extraction at ss (scripts/clock_stages.tcl on the patched ECO database of run release_1_1, commit 8f6459a).
+The budget below is at ss. It leaves 0.3 ns of the 3.6 ns cap as margin, about what sign-off read above the clock stage's estimate in the third full pass. A gate that drives its spines itself has no region driver, and its spines take up the 0.3 ns with balance stages. The fourth column is the path to the latest sink in run clock_tree_hub, through gate_outbound, its first region driver, and the spine of 160 outbound FIFO flops at the south edge, 1,414 um from the hub. Those figures are the clock stage's estimate on an earlier flow's placement, and that tree was not routed. The last column is the path to the latest sink of run release_1_2c, u_snoop_tags.posted_tag[15][0] on hclk_tags_spine_6, through gate_tags and hclk_tags_north_driver, on sign-off's extraction at ss (scripts/clock_stages.tcl on the patched ECO database of run release_1_2c, commit bfa4a4d).
 
 ===================== ============ ================================================== ================================ ================================
-Stage                 Budget at ss Basis                                              Run clock_tree_hub, estimate     Run release_1_1, sign-off's
+Stage                 Budget at ss Basis                                              Run clock_tree_hub, estimate     Run release_1_2c, sign-off's
                                                                                                                        extraction at ss
 ===================== ============ ================================================== ================================ ================================
 port buffer, hclk_mux 0.5 ns       a buf_4 and a mux2_4 beside the pin (0.51 ns in    with the trunk's figure          0.572 ns, with the SDC's driver
                                    the third full pass, on sign-off's extraction)                                      model (0.029 ns)
-trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate   0.560 ns, clkinv_8 and clkinv_16
-                                   at the hub                                         clock pins, with the port buffer (398 fF)
+trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate   0.568 ns, clkinv_8 and clkinv_16
+                                   at the hub                                         clock pins, with the port buffer (411 fF)
                                                                                       and hclk_mux
-regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path   0.615 ns (47 fF), gate_outbound
-region driver         0.3 ns       a clkbuf_16 into up to ten spine buffers beside it 0.361 ns (91 fF)                 0.416 ns (103 fF)
-spine                 0.7 ns       a clkbuf_16 at the hub into a spine up to about    0.749 ns (401 fF)                0.829 ns (334 fF), of which
-                                   1.2 mm long and its leaves                                                          0.327 ns in the wire
-leaf                  0.5 ns       a clkbuf_16 into about 20 sinks within 100 um      0.545 ns, at 0.63 ns of input    0.590 ns, at 0.769 ns of input
+regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path   0.560 ns (30 fF), gate_tags
+region driver         0.3 ns       a clkbuf_16 into up to ten spine buffers beside it 0.361 ns (91 fF)                 0.470 ns (169 fF), north driver
+spine                 0.7 ns       a clkbuf_16 at the hub into a spine up to about    0.749 ns (401 fF)                0.806 ns (410 fF), of which
+                                   1.2 mm long and its leaves                                                          0.103 ns in the wire
+leaf                  0.5 ns       a clkbuf_16 into about 20 sinks within 100 um      0.545 ns, at 0.63 ns of input    0.545 ns, at 0.650 ns of input
                                                                                       slew                             slew
 balance               none         only on spines earlier than the target             none on this path                none on this path
-total                 3.3 ns       against the 3.6 ns cap, 0.3 ns margin              3.594 ns                         3.582 ns
+total                 3.3 ns       against the 3.6 ns cap, 0.3 ns margin              3.594 ns                         3.522 ns
 ===================== ============ ================================================== ================================ ================================
 
-On the estimate of run clock_tree_hub the tree was about 0.3 ns over its budget, and the late spines were those more than about 1.2 mm from the hub, which drive 0.2 to 0.25 pF of wire alone. On sign-off's extraction of run release_1_1 the HCLK sinks range from 3.033 to 3.582 ns at ss (skew 0.549 ns) and from 1.067 to 1.288 ns at ff (skew 0.221 ns), and the gates' clock pins are within 0.002 ns of each other. The latest path is 0.282 ns over the budget and 0.018 ns under the cap. The port buffer and mux take 0.07 ns more than their budget, the gate and its region driver 0.23 ns more, the spine 0.13 ns more and the leaf 0.09 ns more, while the trunk's two inverters take 0.24 ns less. The spine's wire alone takes 0.327 ns, where the spines of the three earliest sinks take 0.03 to 0.10 ns, because its net runs down the channel between the outbound macros with 1,113 of its 1,571 um on met1 and met2. The clock stage's estimate had put that spine's latest sink at 3.40 ns or less. The next latest spine, hclk_posted_spine_13 (3.537 ns), keeps 1,148 of its 2,145 um on met1 and met2, and every other spine ends by 3.486 ns. Of the 108 spines, 68 have neither a balance nor a skew stage, 20 have one, 14 have two and 6 have three. Sign-off's clocks group passed, with a worst clock pin slew of 102 ps at tt.
+On the estimate of run clock_tree_hub the tree was about 0.3 ns over its budget, and the late spines were those more than about 1.2 mm from the hub, which drive 0.2 to 0.25 pF of wire alone. On sign-off's extraction of run release_1_2c the HCLK sinks range from 3.024 to 3.522 ns at ss (skew 0.498 ns) and from 1.066 to 1.274 ns at ff (skew 0.208 ns), and the gates' clock pins are within 0.002 ns of each other. The latest path is 0.222 ns over the budget and 0.078 ns under the cap. The port buffer and mux take 0.07 ns more than their budget, the gate and its region driver 0.23 ns more, the spine 0.11 ns more and the leaf 0.05 ns more, while the trunk's two inverters take 0.23 ns less. The latest spine is a north spine of the tag store, about 840 um long, whose buffer at the north point drives 12 leaves and three antenna diodes, 410 fF with the wire. The buffer itself takes 0.704 ns and leaves 0.650 ns of slew at the leaves, while the wire takes only 0.103 ns. The clock stage's estimate had put every spine's latest sink at 3.391 ns or less. The next latest spines, hclk_tags_spine_8 (3.493 ns) and hclk_tags_spine_0 (3.443 ns), hang on the same north driver, and every other spine ends by 3.400 ns. Of the 108 spines, 61 have neither a balance nor a skew stage, 24 have one, 18 have two and 5 have three. Sign-off's clocks group passed, with a worst clock pin slew of 89.3 ps at tt.
 
 Each gate enable is decoded in one cycle from registered request flags. The leaf flops that launch it see the clock about 2.0 ns after the gate's clock pin in the budget (the HCLK sinks 1.88 to 2.27 ns after it in run clock_tree_hub), so the enable path has 12.5 - 2.0 - 0.4 (uncertainty) - 0.3 (enable setup of the sdlclkp) = 9.8 ns. 5% OCV on the 2.0 ns of unshared launch clock and on the path itself takes about 0.6 ns, which leaves about 9.2 ns for the decode. After the clock stage's repair in run clock_tree_hub the enables had 0.60 ns (byte_enables) to 3.69 ns of slack. The byte-enable gate, which clocks only the byte-enable macro, opens on the union of the posted and outbound gates' enables, since every access of that macro is made for one of those buffers in a cycle when its own gate is open. Its own selects, decoded from the merge and beat logic, missed setup into the gate by 1.7 ns at global route in the third full pass.
 
-PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run release_1_1 they are at 2.129 to 2.421 ns at ss (skew 0.293 ns) and 0.776 to 0.886 ns at ff (skew 0.109 ns), with three clkbuf_16 levels on the latest path.
+PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run release_1_2c they are at 2.073 to 2.440 ns at ss (skew 0.367 ns) and 0.753 to 0.893 ns at ff (skew 0.140 ns), with three clkbuf_16 levels on the latest path.
 
 Timing budgets
 --------------

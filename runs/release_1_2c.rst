@@ -33,7 +33,8 @@ inputs::
 Global routing had no overflow (29.12% of capacity, 5.04 m of wire), and detailed routing
 and its antenna rounds ended with no violation. After the ECO reroute the clock nets that
 drive no register kept 6.5 of their 116.8 mm on met1 and met2, against 11.1 of 128.7 mm in
-run release_1_2a. The largest is a short net at the hub that lies wholly there::
+run release_1_2a. The largest is the net of the free flops' north driver, from the hub up the
+centre gap to the north point, which carries the wide rule and still lies wholly there::
 
     eco:   hclk_free_north_driver_clock                504.7 of    504.7
     eco:   hclk_registers_spine_2_0_clock              472.6 of   1171.4

@@ -129,7 +129,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 - Port registers: 282 of the 430 registers on system-bus port paths stand in the north band and 835 of the 896 on PCI port paths in the south band (run release_1_2c). Release 1.1 had 378 of 430 and 240 of 249. The PCI count grew because commands now go into ordered_fifo's words at the edge that takes them, so those registers lie on port paths. Only the registers next to a port buffer are fixed there, and the others are reached through logic. Sign-off's port-skew check passes, and the worst setup path at ss (+0.053 ns) runs from sb_mack into one of the north registers. The shortfall is listed in `signoff/pending`.
 - Setup at ss has 0.053 ns in hand, against 0.217 ns in release 1.1. The three worst paths start at sb_mack and end in the master request's address and id registers.
-- HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net at the hub. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
+- HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net, which climbs the centre gap from the hub to the north point under the wide rule and lies wholly on met1 and met2. Thirteen clock nets that drive no register carry no clock_single rule, among them the regional gates' outputs (hclk_registers, 171 um, and byte_enables.clock, 141 um), because they are not yet typed as clocks when the clock stage sets the rule. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
 - The last repair's rerun on DRT-1231 covers a pin whose access the touched nets' new wires blocked. It was seen to work once, in round 0 of run release_1_2c. A round that stops twice on one pin or on any other error still fails the stage.
 - Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. Their full trial (run record `runs/spare_full_trial.rst`) was made on the clock flow of release 1.1 and read the latest HCLK sink at 3.634 ns at ss. No trial has been made on the clock flow of release 1.2.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
