@@ -110,6 +110,16 @@ from pci_oc_data[22] into ``u_pci_port.oc_data[22]`` (+0.038 ns). The latest HCL
 ``u_snoop_tags.posted_tag[15][0]`` on hclk_tags_spine_6, a north spine behind gate_tags and
 its north driver, at 3.522 ns at ss (``make clock-stages``).
 
+The release run on the same build, with ``runs/signoff.csv`` as the make run had recorded
+it::
+
+    PASS  drc          3 of 3 items passed, 1148 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It took 19 min 19 s.
+
 The route picture is ``release_1_2c_route.png``.
 
 Notes
