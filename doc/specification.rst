@@ -464,7 +464,8 @@ workload    long bursts with the bench's system bus granting a line every 9 HCLK
             percentage of PCLK cycles from a burst's first data phase to its last), each required to be 100, and
             gives the activity for power
 reset_hclk  hreset_n alone in mid-traffic, with the bus model reset alongside, pulses down to 1 ns, FIFOs empty
-            and full, an access in the first cycle after release
+            and full, an access in the first cycle after release, and a core read whose status arrives while the
+            unit presents write data that the block discards after the disconnect, with pci_in_ready held high
 reset_pclk  preset_n alone in mid-traffic, the same cases, core requests 0 to 5 HCLK cycles after the release,
             and preset_n at points of the PCLK cycle after a burst's sixth data phase
 snoop       snoop collisions against posted lines, prefetched lines and fills in flight, a core storing to a polled

@@ -325,7 +325,7 @@
 
         // The HCLK side forgets its write address in the reset and takes no
         // write data before the next WADDR, so it would drop these phases too.
-        // Whether the PCLK side discards them first is not seen at the ports.
+        // That the PCLK side discards them first shows only in H8.
         case_start("H6", "a burst cut by hreset_n sends two more phases, which are discarded");
         pci.late_phases = 2;
         fork
@@ -351,6 +351,8 @@
         set_windows();
         bus.core_read(OB_NP + 32'h188, 8'hFF, 1, data, error);
         check(!error, "read after the HCLK reset failed");
+
+        test_completion_in_discard();
     endtask
 
     // reset_pclk: preset_n alone with HCLK running

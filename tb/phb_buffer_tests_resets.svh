@@ -309,6 +309,66 @@
         drain();
     endtask
 
+    // H8: a completion among discarded phases
+
+    // After the disconnect the unit keeps presenting WDATA until its next
+    // WADDR, and a core read's status arrives meanwhile. The block discards
+    // those phases without pushing them into the ordered FIFO, so the
+    // completion goes in at once and pci_in_ready stays high. Read at the
+    // port, phb_buffer interface (Inbound writes) would hold the completion
+    // back here, since every cycle takes a command. The specification
+    // (Throughput and sizing) asks only for a cycle with no inbound push, and
+    // this case holds the block to that.
+    task automatic test_completion_in_discard();
+        core_access pending;
+        int taken;
+        int stalls;
+        int status_edge;
+        int end_edge;
+        case_start("H8", "120 phases presented after the disconnect while a core read's status comes in; every one is taken at once");
+        pci.late_phases = 120;
+        taken = 0;
+        stalls = 0;
+        status_edge = -1;
+        fork
+            write_lines(32'h0048_0000, 32);
+            begin
+                pclk_cycles(30);
+                hreset_pulse(40.0);
+                @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_stop));
+                fork
+                    begin
+                        registers.write_register(REG_OB_NP_BASE, OB_NP);
+                        registers.write_register(REG_OB_NP_LIMIT, OB_NP + 32'h00FF_F000);
+                        set_control(1, 1, 1, 2);
+                        pending = bus.core_read_start(OB_NP + 32'h1C0, 8'h0F, 0);
+                    end
+                    while (pci_in_stop) begin
+                        @(posedge pclk);
+                        if (pci_in_valid && pci_in_ready)
+                            taken++;
+                        if (pci_in_valid && !pci_in_ready)
+                            stalls++;
+                        if (pci_oc_valid && status_edge < 0)
+                            status_edge = pclk_edges;
+                    end
+                join
+                end_edge = pclk_edges;
+            end
+        join
+        pci.late_phases = 0;
+        check(taken >= 100, $sformatf("H8: only %0d phases taken after the disconnect", taken));
+        check(status_edge >= 0 && end_edge - status_edge > 20,
+              status_edge < 0 ? "H8: no read status while discarded phases were presented"
+                              : $sformatf("H8: the read's status came only %0d PCLK cycles before the stop ended",
+                                          end_edge - status_edge));
+        check(stalls == 0, $sformatf("H8: pci_in_ready low in %0d cycles while discarded phases were presented", stalls));
+        wait_core_requests();
+        check(pending.completed && !pending.error, "H8: the core read did not complete");
+        set_windows();
+        drain();
+    endtask
+
     // B8: prefetchable lines at the top of the address space and at 0
 
     task automatic test_top_line();
