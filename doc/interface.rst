@@ -177,7 +177,7 @@ pci_oc_data   in    32      with pci_oc_valid: read data
 Inbound writes
 ~~~~~~~~~~~~~~
 
-A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line and closes none. The WDATA of one burst may come with gaps of any length. A WDATA in the lower half of a 64-bit word (address bit 2 low) is merged together with the next WDATA of its burst, or alone when the next command arrives or it ends the burst, so its line opens, and is pending against snoops, only then. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles and AGE is 2 or more. At AGE 0 and 1 a line closes 4 or 8 HCLK cycles after it opens, which can be before the burst has filled it. The ordered FIFO also carries outbound read completions, and a completion goes in only in a cycle in which no inbound command is taken. If it has not gone in by the 16th PCLK cycle after its pci_oc_valid, pci_in_ready is low in exactly that cycle and the completion goes in then, so an unbroken burst loses one data phase for each completion status. A completion that still cannot go in gets another such cycle 16 PCLK cycles later. A burst measured for throughput must therefore run without outbound reads.
+A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line and closes none. The WDATA of one burst may come with gaps of any length. A WDATA in the lower half of a 64-bit word (address bit 2 low) is merged together with the next WDATA of its burst, or alone when the next command arrives or it ends the burst, so its line opens, and is pending against snoops, only then. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles and AGE is 2 or more. At AGE 0 and 1 a line closes 4 or 8 HCLK cycles after it opens, which can be before the burst has filled it. The ordered FIFO also carries outbound read completions, and a completion goes in only in a cycle in which no inbound command goes into it. A WDATA that is discarded after an HCLK reset is taken but does not go in. If it has not gone in by the 16th PCLK cycle after its pci_oc_valid, pci_in_ready is low in exactly that cycle and the completion goes in then, so an unbroken burst loses one data phase for each completion status. A completion that still cannot go in gets another such cycle 16 PCLK cycles later. A burst measured for throughput must therefore run without outbound reads.
 
 pci_in_stop is high only after an HCLK reset (see Resets), from the reset until the PCI interface unit presents the next WADDR, RADDR or a WDATA with pci_in_last. The PCI interface unit then ends the current write burst with a disconnect, and the device repeats the rest of its burst later as a new burst. The block discards any WDATA that arrives before the next WADDR or RADDR. Write data taken before the HCLK reset and not yet written to the system bus is lost with the rest of the posted buffer.
 

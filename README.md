@@ -43,7 +43,7 @@ Figures are sign-off's own timing on its own extraction of the patched ECO datab
 | Power on the workload run | none | 79.52 mW at ss | release_1_2c, bfa4a4d |
 | DRC, LVS, antennas, routing | no violation | all passed; 0 router violations; 3.94 m of wire | release_1_2c, bfa4a4d |
 | Equivalence, RTL match, crossings, structure, gate-level bench | pass | all pass; gate-level bench 24 of 24 runs | release_1_2c, bfa4a4d |
-| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed | release_1_2c, bfa4a4d |
+| Bench mutants and coverage | 85% and 70% of mutants, 90% of lines and branches | mutants and coverage groups passed at bfa4a4d; with bench case H8 (commit 59898d5) 18 of 20 control mutants are caught, 99.4% of lines and 98.8% of branches | release_1_2c, bfa4a4d; bench at 59898d5 |
 | Scan | eight chains, no bit lost | six chains of 1,362 or 1,363 HCLK flops and two of 524 and 525 PCLK flops, 1,619 shift cycles, no bit lost or unknown | release_1_2c, bfa4a4d (scripts/scan_shift.sh) |
 | Four-state reset | no control output unknown after reset | passed, 376 checks | release_1_2c, bfa4a4d (scripts/four_state_reset.sh) |
 | Outline | rectangle, 1.3:1, 44% start | die 2330.8 x 1808.8 um (4,215,987 um2), 43.97% at the start, 46.46% placed, 47.81% final with 1.02% more in decap | release_1_2c, bfa4a4d (scripts/check_floorplan.tcl) |
@@ -55,9 +55,9 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
+It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proof that stands beside the bench for mutant 101 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
-At commit bfa4a4d, `make ci` in the project's folder passed all 10 steps in 1,007 s while the full run of release 1.2 went through synthesis and global placement beside it (bench with coverage and mutants 459 s, global placement 858 s). A clean-clone dry run of `.ci/run` at commit 6779c81, with an empty HOME, passed all 10 steps in 1,806 s (30.1 minutes) while two full sign-off runs went through global placement and placement beside it (bench with coverage and mutants 728 s, synthesis and floorplan 147 s, global placement 1,539 s, early check 96 s). At commit 83e48f0, beside one full run, the same steps took 1,003 s (global placement 858 s). From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
+A clean-clone dry run of `.ci/run` at commit a23b66c, with an empty HOME, passed all 10 steps in 1,014 s (bench with coverage and mutants 449 s, global placement 869 s), and at commit bfa4a4d `make ci` took 1,007 s beside the full run of release 1.2. A clean-clone dry run of `.ci/run` at commit 6779c81, with an empty HOME, passed all 10 steps in 1,806 s (30.1 minutes) while two full sign-off runs went through global placement and placement beside it (bench with coverage and mutants 728 s, synthesis and floorplan 147 s, global placement 1,539 s, early check 96 s). At commit 83e48f0, beside one full run, the same steps took 1,003 s (global placement 858 s). From an empty build folder at commit 82b23f5, `make ci` took 1,051 s (17.5 minutes) while two routing runs of eight threads each started on the same machine (load average 3.7 at the start, 25.6 at the end). Global placement took 916 s of it, synthesis and floorplan 66 s, the early check 60 s and the floorplan and gating checks 9 s, and the bench ended beside placement after 405 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
 Other targets:
 
@@ -137,4 +137,5 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 - Continuous integration took 30.1 minutes in a clean-clone dry run of `.ci/run` at commit 6779c81 (10 of 10 steps passed, beside two sign-off runs), of which global placement took 25.7 minutes on little more than one core. It is well inside the 180-minute limit, but its time follows the machine's load.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree carry the default width and spacing, not the plan's double width and spacing, since about 110 spines leave the hub; only the trunk and the five north drivers' nets have the wide rule.
+- Two control mutants survive the bench, and neither changes an output. Mutant 101 (in delayed-read entry 5, a launch no longer clears the slot's dropped mark) needs a launch into a slot still marked dropped, which `make proofs` shows by induction never happens. Mutant 104 (`!ob_word_last` stuck at 1 on an outbound memory-write address word) needs such a word with its last flag set, which outbound never queues. That was shown by an induction proof of the outbound unit alone, which is not committed, so 104 rests on that argument. Sign-off's own equivalence proof of both ran out of time, so it lists them as survivors.
 - Known weaknesses of the bench: the PCI unit model fails a read only when no response word has come by its 17th PCLK edge, so it would pass a first word one cycle over the 16-cycle rule. Case C3 checks only the word written at 0x2140, not every refilled line. The case of ordered_fifo's cleared write pointer reaching the HCLK side before the reset catcher does is not reached in simulation, so the freeze's margin against stale words rests on the reasoning in the specification, Resets.
