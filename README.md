@@ -9,7 +9,7 @@ Release 1.2 is **signed off** at the statement of work's targets, with one short
 Against release 1.1, release 1.2 changes these:
 
 - The RTL carries ten function repairs: the delayed-read refetch address, reads that passed posted writes (a RADDR right after a WDATA into its line, and refills beyond an entry's first eight lines), the PCLK-reset crossings and the rule 3 counts, the discard timer of a repeated read, the first-word latency of a RADDR behind other commands, the completion cycles during an inbound burst, and the outbound burst at the top of the address space. Each has a bench case that fails on the RTL of release 1.1 and passes now. No metal-only change could carry them, so release 1.2 is a new layout from synthesis, and no ECO or metal patch of release 1.1 is kept.
-- Every clock net that drives no register carries a routing rule of the default width and spacing, so that the global router assigns its layers before the signal nets', and the scan clock's net is routed as a clock. Spines that leave the hub start up to 100 um out toward their clusters, the sinks above the upper macro row are clustered apart, and a spine is split above 310 fF and again above 380 fF. After the ECO reroute the clock nets that drive no register keep 6.5 of their 116.8 mm on met1 and met2, and HCLK at ss went from 3.582 ns and 0.549 ns of skew in release 1.1 to 3.522 ns and 0.498 ns.
+- The clock nets that the clock stage builds and that drive no register (region drivers, spines and balance stages) carry a routing rule of the default width and spacing, so that the global router assigns its layers before the signal nets', and the scan clock's net is routed as a clock. Spines that leave the hub start up to 100 um out toward their clusters, the sinks above the upper macro row are clustered apart, and a spine is split above 310 fF and again above 380 fF. After the ECO reroute the clock nets that drive no register keep 6.5 of their 116.8 mm on met1 and met2, and HCLK at ss went from 3.582 ns and 0.549 ns of skew in release 1.1 to 3.522 ns and 0.498 ns.
 - A round of the last repair whose detailed route stops on DRT-1231 (a pin without access point) runs again from its input with that pin's net rerouted as well (`flow/eco_patch_round.sh`). Run release_1_2a, the repaired RTL on the flow of release 1.1, had stopped there with no verdict and read HCLK at 3.738 ns at ss (run record `runs/release_1_2a.rst`). In run release_1_2c round 0 stopped once on it and passed on its second try.
 
 The flow closes the layout in these steps after routing. The ECO round repairs the functional mode, then shift-mode hold with the scan-clock delay in a session of its own, at ff and then at ss, and routes every signal net again. The last repair then runs in five rounds on the rerouted database, each with its own extraction read in a session of its own: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again. Round 0 reads every HCLK spine's sinks at ss and puts clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest (one in release 1.2). The routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all.
