@@ -118,7 +118,9 @@ it::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-It took 19 min 19 s.
+It took 19 min 19 s. Bench case H8 came in afterwards (commit 59898d5, which changes only the
+bench), and the same release run at commit c44c85c on this build again gave
+``SIGNOFF PASS phb_buffer: 30 passed``.
 
 The route picture is ``release_1_2c_route.png``.
 

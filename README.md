@@ -18,7 +18,7 @@ The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Releases
 
-Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
+Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
 
 Release 1.1 (commit 8f6459a, run record `runs/release_1_1.rst`) was signed off on the RTL before the ten repairs, with HCLK at 3.582 ns and 0.549 ns of skew at ss and worst setup +0.217 ns. Release 1.0 (2026-12-22, commit a8efa8c) passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew were still missed.
 
