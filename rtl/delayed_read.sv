@@ -21,8 +21,17 @@ module delayed_read #(
     output logic               read_command_ready,
     input  logic               read_command_end,
     input  logic [31:0]        read_command_data,
+    input  logic [1:0]         read_command_flags,
     input  logic [7:0]         read_command_barrier,
     input  logic [7:0]         posted_visible,
+    input  logic [LINES-1:0]   posted_pending,
+    output logic [31:5]        stream_check_line,
+    input  logic [LINES-1:0]   stream_check_match,
+    output logic               park_void,
+
+    // snoops
+    input  logic               snoop_invalidates,
+    input  logic [31:5]        snoop_address,
 
     // merge notice
     input  logic               merge_notice,
@@ -124,6 +133,7 @@ module delayed_read #(
     logic [ENTRIES-1:0]       owned;
     logic [ENTRIES-1:0]       reading;
     logic [ENTRIES-1:0]       answer;
+    logic [ENTRIES-1:0]       renew;
     logic [ENTRIES-1:0]       start;
     logic [ENTRIES-1:0]       finish;
     logic [ENTRIES-1:0]       deliver;
@@ -135,6 +145,7 @@ module delayed_read #(
     // command pipeline
     logic                     decide_valid;
     logic                     decide_end;
+    logic [1:0]               decide_flags;
     logic [31:0]              decide_address;
     logic [7:0]               decide_barrier;
     logic                     decide_hit;
@@ -156,8 +167,16 @@ module delayed_read #(
     logic                     stream_open;
     logic                     stream_last;
     logic [31:5]              stream_line;
-    logic [ENTRIES-1:0]       stream_held;
-    logic [7:0]               stream_barrier;
+    logic                     stream_parked;
+    logic                     stream_snooped;
+    logic                     snoop_seen;
+    logic [31:5]              snoop_seen_line;
+    logic [31:5]              snoop_distance;
+    logic [LINES-1:0]         older_pending;
+    logic                     older_load;
+    logic                     check_clear;
+    logic [31:5]              check_line;
+    logic                     stream_line_clear;
 
     // merge pipeline
     logic                     merge_valid_1;
@@ -217,7 +236,6 @@ module delayed_read #(
             .merge_apply           (merge_apply[e]),
             .merge_distance        (merge_distance[e]),
             .merge_barrier         (merge_barrier_2),
-            .stream_held           (stream_held[e]),
             .launch                (launch[e]),
             .phase                 (phase[e]),
             .phase_slot            (read_phase_id[2:0]),
@@ -231,6 +249,7 @@ module delayed_read #(
             .hit                   (hit_kept[8*e +: 8]),
             .reading               (reading[e]),
             .answer                (answer[e]),
+            .renew                 (renew[e]),
             .start                 (start[e]),
             .finish                (finish[e]),
             .deliver               (deliver[e]),
@@ -297,6 +316,7 @@ module delayed_read #(
     always_ff @(posedge hclk_prefetch) begin
         if (read_command_valid && read_command_ready) begin
             decide_end <= read_command_end;
+            decide_flags <= read_command_flags;
             decide_address <= read_command_data;
             decide_barrier <= read_command_barrier;
             decide_hit <= match_any;
@@ -316,21 +336,41 @@ module delayed_read #(
     end
 
     // decide: answer a RADDR or close the stream on REND
+    // A RADDR that the PCLK side has retried itself comes marked, and only renews or allocates
+    // its entry. A REND marked late follows a RADDR that the PCLK side retried itself. If its
+    // stream has started, the stream is parked until the device's repeat resumes it or a plain
+    // REND ends it.
     logic decide_read;
     logic decide_close;
+    logic decide_ask;
+    logic decide_renew;
+    logic decide_resume;
+    logic decide_late;
+    logic decide_finish;
+    logic decide_end_stream;
     logic decide_allocate;
+    logic late_park;
 
     assign decide_read = decide_valid & ~decide_end & ~preset_seen_h;
     assign decide_close = decide_valid & decide_end & ~preset_seen_h;
-    assign decide_allocate = decide_read & ~decide_hit & decide_room;
+    assign decide_ask = decide_read & ~decide_flags[0] & ~decide_flags[1];
+    assign decide_renew = decide_read & ~decide_flags[1];
+    assign decide_resume = decide_read & decide_flags[1];
+    assign decide_late = decide_close & decide_flags[0];
+    assign decide_finish = decide_close & ~decide_flags[0];
+    assign late_park = decide_late & owner_valid & (started[owner] | start[owner]);
+    assign decide_end_stream = decide_finish | (decide_late & ~late_park);
+    assign decide_allocate = decide_renew & ~decide_hit & decide_room;
 
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
+            logic chosen;
+            chosen = (decide_hit & decide_hit_index == 3'(e)) | (~decide_hit & decide_room & decide_free_index == 3'(e));
             allocate[e] = decide_allocate & (decide_free_index == 3'(e));
-            answer[e] = decide_read & ((decide_hit & decide_hit_index == 3'(e))
-                                     | (~decide_hit & decide_room & decide_free_index == 3'(e)));
+            answer[e] = decide_ask & chosen;
+            renew[e] = decide_renew & chosen;
             owned[e] = owner_valid & (owner == 3'(e));
-            free[e] = (decide_close & owned[e] & (started[e] | start[e])) | expired[e] | (preset_seen_h & busy[e]);
+            free[e] = (decide_finish & owned[e] & (started[e] | start[e])) | expired[e] | (preset_seen_h & busy[e]);
         end
     end
 
@@ -417,7 +457,7 @@ module delayed_read #(
         pick = 1'b0;
         pick_stream = 1'b0;
         pick_index = owner;
-        if (stream_free && owner_valid && candidate[owner] && !first_holds_owner) begin
+        if (stream_free && owner_valid && candidate[owner] && !first_holds_owner && (!started[owner] || stream_line_clear)) begin
             pick = 1'b1;
             pick_stream = 1'b1;
         end
@@ -455,7 +495,7 @@ module delayed_read #(
         end
         else begin
             launch_valid <= pick;
-            if (decide_read && decide_hit)
+            if (decide_renew && decide_hit)
                 round_robin <= decide_hit_index;
             else if (pick && !pick_stream)
                 round_robin <= pick_index;
@@ -651,7 +691,7 @@ module delayed_read #(
         issue_line_end = 1'b0;
         line_last = stream_open ? stream_last : (current_kept | ~current_prefetchable);
 
-        if (stream_active && room_in_fifo && !preset_seen_h) begin
+        if (stream_active && room_in_fifo && !preset_seen_h && !stream_parked) begin
             if (stream_retry) begin
                 issue = 1'b1;
                 issue_kind = KIND_RETRY;
@@ -707,6 +747,7 @@ module delayed_read #(
             stream_word <= '0;
             stream_open <= 1'b0;
             stream_last <= 1'b0;
+            stream_parked <= 1'b0;
         end
         else begin
             if (issue) begin
@@ -719,19 +760,24 @@ module delayed_read #(
                     stream_active <= 1'b0;
             end
 
-            if (preset_seen_h || decide_close || (|(free & owned)))
+            if (preset_seen_h || decide_end_stream || (|(free & owned)))
                 owner_valid <= 1'b0;
 
-            // A REND can come before the first word of its RADDR's answer, when the PCLK side has
-            // already retried that RADDR itself. The answer then becomes a RETRY, so every RADDR
-            // still gets exactly one answer, and an entry that has not started keeps its lines.
-            if (preset_seen_h || (decide_close && !(stream_first && !issue)))
+            // A late REND can come before the first word of its RADDR's answer. The answer then
+            // becomes a RETRY, so every RADDR still gets exactly one answer, and an entry that has
+            // not started keeps its lines.
+            if (preset_seen_h || (decide_end_stream && !(stream_first && !issue)))
                 stream_active <= 1'b0;
 
-            if (decide_close && stream_first && !issue)
+            if (decide_end_stream && stream_first && !issue)
                 stream_retry <= 1'b1;
 
-            if (decide_read) begin
+            if (late_park)
+                stream_parked <= 1'b1;
+            else if (preset_seen_h || decide_ask || decide_resume || decide_finish)
+                stream_parked <= 1'b0;
+
+            if (decide_ask) begin
                 stream_active <= 1'b1;
                 stream_first <= 1'b1;
                 stream_open <= 1'b0;
@@ -760,32 +806,59 @@ module delayed_read #(
     end
 
     // Rule 10 past the first eight lines. A merge invalidates only lines within eight of an entry's
-    // request address, so once an entry streams, each of its fills waits until every posted line
-    // taken before the streaming RADDR is visible.
-    logic [7:0] decide_visible_minus_barrier;
-    logic [7:0] stream_visible_minus_barrier;
-
-    assign decide_visible_minus_barrier = posted_visible - decide_barrier;
-    assign stream_visible_minus_barrier = posted_visible - stream_barrier;
+    // request address, so once an entry streams, a fill of a line that a posted line taken before
+    // the streaming RADDR still holds waits until that line is visible. The posted lines pending at
+    // the RADDR (or at the repeat that resumes a parked stream) are kept as a mask, each bit
+    // cleared once its line is visible. The owner's next fill line is checked against them a cycle
+    // ahead, and it launches only while the check still belongs to that line.
+    assign older_load = (decide_ask & decide_hit) | decide_resume;
 
     always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
-        if (!hreset_sync_n)
-            stream_held <= '0;
-        else if (decide_read && decide_hit)
-            stream_held <= ENTRIES'(decide_visible_minus_barrier[7]) << decide_hit_index;
-        else if (!stream_visible_minus_barrier[7])
-            stream_held <= '0;
+        if (!hreset_sync_n) begin
+            older_pending <= '0;
+            check_clear <= 1'b0;
+        end
+        else begin
+            older_pending <= older_load ? posted_pending : (older_pending & posted_pending);
+            check_clear <= ~|(older_pending & stream_check_match) & ~older_load;
+        end
     end
 
+    always_ff @(posedge hclk_prefetch)
+        check_line <= stream_launch_line;
+
+    assign stream_check_line = stream_launch_line;
+    assign stream_line_clear = check_clear & (check_line == stream_launch_line);
+
+    // A parked stream's words wait on the PCLK side, where no snoop reaches them. A snoop that
+    // invalidates any of the first four lines from the owner's address voids the park, and the
+    // PCLK side then drops the words rather than give them to the repeat.
     always_ff @(posedge hclk_prefetch) begin
-        if (decide_read && decide_hit)
-            stream_barrier <= decide_barrier;
+        snoop_seen_line <= snoop_address;
+    end
+
+    assign snoop_distance = snoop_seen_line - address[owner][31:5];
+
+    always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
+        if (!hreset_sync_n) begin
+            snoop_seen <= 1'b0;
+            stream_snooped <= 1'b0;
+            park_void <= 1'b0;
+        end
+        else begin
+            snoop_seen <= snoop_invalidates;
+            if (decide_ask)
+                stream_snooped <= 1'b0;
+            else if (owner_valid && snoop_seen && snoop_distance < 27'd4)
+                stream_snooped <= 1'b1;
+            park_void <= stream_parked & stream_snooped;
+        end
     end
 
     // Line now at the head of the owner's stream. It is loaded only where the owner is, since the
     // owner's refetches and reissues launch from it long after other RADDRs have been decided.
     always_ff @(posedge hclk_prefetch) begin
-        if (decide_read && decide_hit)
+        if (decide_ask && decide_hit)
             stream_line <= decide_address[31:5];
         else if (|deliver)
             stream_line <= stream_line + 27'd1;

@@ -17,7 +17,6 @@ module delayed_read_entry (
     input  logic        merge_apply,
     input  logic [2:0]  merge_distance,
     input  logic [7:0]  merge_barrier,
-    input  logic        stream_held,
 
     // fill progress
     input  logic        launch,
@@ -35,6 +34,7 @@ module delayed_read_entry (
     // read-out
     input  logic        reading,
     input  logic        answer,
+    input  logic        renew,
     input  logic        start,
     input  logic        finish,
     input  logic        deliver,
@@ -114,7 +114,7 @@ module delayed_read_entry (
     assign head_stop = (valid[head_slot] & stamp_held[head_slot])
                      | (~valid[head_slot] & ~(flight[head_slot] & ~drop[head_slot]) & refetched[head_slot]);
 
-    assign candidate = candidate_valid & need[candidate_slot] & ~held & ~(started & stream_held);
+    assign candidate = candidate_valid & need[candidate_slot] & ~held;
     assign candidate_distance = candidate_slot - head_slot;
 
     // next candidate, nearest to the head first
@@ -260,7 +260,7 @@ module delayed_read_entry (
     // round to it 2048 cycles later. A repeat in the cycle of expiry wins, so a read that is repeated
     // in time is kept however slow its fill.
     assign running = busy & ~started;
-    assign expired = running & (discard_clock == discard_stamp) & ~answer;
+    assign expired = running & (discard_clock == discard_stamp) & ~renew;
 
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
@@ -314,7 +314,7 @@ module delayed_read_entry (
             prefetchable <= allocate_prefetchable;
             v0_minus_1 <= allocate_v0_minus_1;
         end
-        if (answer)
+        if (renew)
             discard_stamp <= discard_clock;
         if (allocate)
             barrier <= allocate_barrier;

@@ -14,6 +14,7 @@ module pci_port (
     input  logic        preset_sync_n,
     input  logic        preset_seen_h,
     input  logic        hreset_seen_p,
+    input  logic        park_void,
 
     // PCI inbound commands
     input  logic        pci_in_valid,
@@ -428,6 +429,26 @@ module pci_port (
     logic        read_local;
     logic [3:0]  read_wait;
     logic        read_late;
+    logic        abandon_push;
+    logic        abandon_owed;
+    logic        abandon_owed_next;
+    logic        park_open;
+    logic        park_open_next;
+    logic        parked;
+    logic        parked_next;
+    logic [9:0]  park_age;
+    logic        park_timeout;
+    logic        park_spoil;
+    logic        park_void_synced;
+    logic        park_end;
+    logic        park_serve;
+    logic        park_now;
+    logic        owed_take;
+    logic        owed_drop;
+    logic        owed_dropped;
+    logic [31:0] late_address;
+    logic [31:2] write_word;
+    logic [31:5] write_distance;
 
     assign in_take = pci_in_valid && pci_in_ready;
 
@@ -476,16 +497,19 @@ module pci_port (
         end
     end
 
-    // A REND goes to HCLK only for a stream that HCLK itself started. A RADDR taken while an
-    // earlier one still owes its late answer is retried here and not sent on.
+    // A REND goes to HCLK only for a stream that HCLK itself started. A RADDR taken while a late
+    // answer is owed or parked gets RETRY here, and goes on marked so that HCLK counts it as a
+    // repeat and answers nothing. The repeat that takes a parked stream goes on marked as its
+    // resume.
     assign rend_forward = ((read_state == READ_STREAM) || (read_state == READ_DONE)) && !read_orphan && !read_abort;
 
-    assign in_push = pclk_linked && in_valid && !(in_wdata && discard_writes) && !(in_rend && !rend_forward)
-                   && !(in_raddr && answer_owed);
-    assign rend_push = pclk_linked && rend_owed && (ord_free != '0);
-    assign compl_push = pclk_linked && compl_pending && !in_push && !rend_owed && (ord_free > 5'(pci_in_ready));
+    assign in_push = pclk_linked && in_valid && !(in_wdata && discard_writes) && !(in_rend && !rend_forward);
+    assign rend_push = pclk_linked && rend_owed && !in_push && (ord_free != '0);
+    assign abandon_push = pclk_linked && abandon_owed && !rend_owed && !in_push && (ord_free != '0);
+    assign compl_push = pclk_linked && compl_pending && !in_push && !rend_owed && !abandon_owed
+                      && (ord_free > 5'(pci_in_ready));
     assign ord_committed = 5'(ord_push);
-    assign ord_push = in_push || rend_push || compl_push;
+    assign ord_push = in_push || rend_push || abandon_push || compl_push;
 
     always_comb begin
         if (in_push) begin
@@ -493,10 +517,15 @@ module pci_port (
             if (in_wdata && in_last) begin
                 ord_push_word[38:36] = ORD_WDATA_LAST;
             end
+            if (in_raddr) begin
+                ord_push_word[3:0] = {2'b00, park_serve, (answer_owed || parked) && !park_serve};
+            end
             if (in_rend) begin
-                ord_push_word[35:4] = {16'd0, taken_count_next};
+                ord_push_word[35:0] = {16'd0, taken_count_next, 4'd0};
             end
         end else if (rend_owed) begin
+            ord_push_word = {1'b0, IN_REND, 32'd0, 4'd1};
+        end else if (abandon_owed) begin
             ord_push_word = {1'b0, IN_REND, 32'd0, 4'd0};
         end else begin
             ord_push_word = {oc_err ? ORD_COMPL_ERROR : ORD_COMPL, oc_data, slot_address_be};
@@ -516,7 +545,7 @@ module pci_port (
             compl_wait <= '0;
         end else begin
             pci_in_ready <= pclk_up && !hreset_seen_p && (ord_free >= ord_committed + 5'd2) && !compl_force
-                          && !rend_owed_next;
+                          && !rend_owed_next && !abandon_owed_next;
             if (!compl_pending || compl_push) begin
                 compl_wait <= '0;
             end else begin
@@ -567,10 +596,30 @@ module pci_port (
     assign abort = !pclk_linked || read_abort;
 
     // A RADDR still unanswered in the 15th cycle after the edge that took it gets a RETRY of our
-    // own, so its first word meets the PCI initial latency whatever waits ahead of it. HCLK still
-    // answers it later. That answer is dropped here, and a REND with no word taken goes behind
-    // the RADDR so that HCLK ends any stream it starts for it.
+    // own, so its first word meets the PCI initial latency whatever waits ahead of it. A late mark
+    // goes behind the RADDR, and HCLK still answers it later. A RETRY answer is dropped. A stream
+    // is parked at the head of the response FIFO, HCLK stops it at the mark, and the device's
+    // next RADDR to the same address takes it at once. A write taken meanwhile into the first
+    // four lines of the stream, or no repeat within 1024 cycles, ends the park with a REND of
+    // no words, and HCLK frees the entry. Writes to lines further on reach HCLK ahead of the
+    // resume and invalidate them there.
     assign read_late = read_wait >= 4'd14;
+
+    sync_cell #(.STAGES(2)) park_void_sync (
+        .clock    (pclk_free),
+        .reset_n  (preset_sync_n),
+        .data_in  (park_void),
+        .data_out (park_void_synced)
+    );
+
+    assign write_distance = write_word[31:5] - late_address[31:5];
+    assign park_spoil = park_open && in_wdata && (write_distance < 27'd4);
+    assign park_timeout = park_age == 10'h3FF;
+    assign park_serve = in_raddr && parked && (in_data == late_address) && !park_void_synced;
+    assign park_end = parked && !park_serve && (park_spoil || park_timeout || park_void_synced);
+    assign owed_take = answer_owed && rsp_available;
+    assign park_now = owed_take && rsp_word_head && (rsp_word_kind != RD_RETRY) && park_open && !park_spoil && !abort;
+    assign owed_drop = owed_take && !park_now;
 
     // filter and state
     always_comb begin
@@ -580,7 +629,7 @@ module pci_port (
         rd_produce_data = rsp_word_data;
         rsp_advance = 1'b0;
         rsp_skip = 1'b0;
-        latch_stream = 1'b0;
+        latch_stream = park_now;
         owe = 1'b0;
         if (in_raddr) begin
             read_state_next = READ_WAIT;
@@ -595,7 +644,7 @@ module pci_port (
                         rd_produce = rd_room;
                         rd_produce_kind = RD_RETRY;
                         rd_produce_data = '0;
-                        rsp_advance = answer_owed && rsp_available;
+                        rsp_advance = owed_drop;
                         if (rd_room) begin
                             read_state_next = READ_IDLE;
                             owe = !abort && !read_local;
@@ -634,16 +683,21 @@ module pci_port (
                 // Between streams every word is left over from the last one. We drop them all at
                 // once, or a short stream's leftovers would delay the next RADDR's first word.
                 default: begin
-                    rsp_advance = answer_owed && rsp_available;
-                    rsp_skip = !answer_owed;
+                    rsp_advance = owed_drop;
+                    rsp_skip = !answer_owed && !parked;
                 end
             endcase
         end
     end
 
-    // late answers owed by HCLK
-    assign answer_owed_next = pclk_linked && ((answer_owed && !(rsp_advance && rsp_word_head)) || owe);
+    // late answers owed by HCLK, and the parked stream
+    assign owed_dropped = answer_owed && rsp_advance && rsp_word_head;
+    assign answer_owed_next = pclk_linked && ((answer_owed && !owed_dropped && !park_now) || owe);
     assign rend_owed_next = pclk_linked && ((rend_owed && !rend_push) || owe);
+    assign parked_next = pclk_linked && ((parked && !park_serve && !park_end) || park_now);
+    assign park_open_next = pclk_linked && ((park_open && !park_spoil && !park_serve && !park_end && !owed_dropped) || owe);
+    assign abandon_owed_next = pclk_linked && ((abandon_owed && !abandon_push) || park_end
+                                               || (owed_dropped && (rsp_word_kind != RD_RETRY)));
 
     always_ff @(posedge pclk_free or negedge preset_sync_n) begin
         if (!preset_sync_n) begin
@@ -654,6 +708,10 @@ module pci_port (
             read_wait <= '0;
             answer_owed <= 1'b0;
             rend_owed <= 1'b0;
+            abandon_owed <= 1'b0;
+            park_open <= 1'b0;
+            parked <= 1'b0;
+            park_age <= '0;
             data_taken <= 1'b0;
             taken_count <= '0;
             stream_entry <= '0;
@@ -673,7 +731,7 @@ module pci_port (
             data_taken <= rd_take && ((pci_rd_kind == RD_DATA) || (pci_rd_kind == RD_DATA_LAST));
             if (in_raddr) begin
                 taken_count <= '0;
-                read_local <= answer_owed;
+                read_local <= (answer_owed || parked) && !park_serve;
                 read_wait <= '0;
             end else begin
                 taken_count <= taken_count_next;
@@ -683,11 +741,25 @@ module pci_port (
             end
             answer_owed <= answer_owed_next;
             rend_owed <= rend_owed_next;
+            abandon_owed <= abandon_owed_next;
+            park_open <= park_open_next;
+            parked <= parked_next;
+            park_age <= parked ? park_age + 10'd1 : '0;
             if (latch_stream) begin
                 stream_entry <= rsp_word_entry;
                 stream_count <= rsp_word_stream;
             end
         end
+    end
+
+    // address of the RADDR that may be parked, and of each write phase
+    always_ff @(posedge pclk_free) begin
+        if (in_raddr && !answer_owed && !parked)
+            late_address <= in_data;
+        if (in_waddr)
+            write_word <= in_data[31:2];
+        else if (in_wdata)
+            write_word <= write_word + 30'd1;
     end
 
     // output flop with a one-word skid, so pci_rd_ready only steers flops

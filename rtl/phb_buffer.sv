@@ -217,6 +217,12 @@ module phb_buffer #(
     logic        read_command_valid;
     logic        read_command_end;
     logic [31:0] read_command_data;
+    logic [1:0]  read_command_flags;
+    logic [LINES-1:0] posted_pending;
+    logic [31:5] stream_check_line;
+    logic [LINES-1:0] stream_check_match;
+    logic        snoop_invalidates;
+    logic        park_void;
     logic [7:0]  read_command_barrier;
     logic        read_command_ready;
     logic        merge_notice;
@@ -370,6 +376,7 @@ module phb_buffer #(
     );
 
     pci_port u_pci_port (
+        .park_void        (park_void),
         .pclk_free      (pclk_free),
         .hclk_free      (hclk_free),
         .hclk_prefetch  (hclk_prefetch),
@@ -524,6 +531,10 @@ module phb_buffer #(
         .posted_clear_line    (posted_clear_line),
         .posted_read_line     (write_line),
         .posted_read_address  (write_address),
+        .posted_pending       (posted_pending),
+        .stream_check_line    (stream_check_line),
+        .stream_check_match   (stream_check_match),
+        .snoop_invalidates    (snoop_invalidates),
         .prefetch_tag_write   (prefetch_tag_write),
         .prefetch_tag_slot    (prefetch_tag_slot),
         .prefetch_tag_address (prefetch_tag_address),
@@ -578,6 +589,7 @@ module phb_buffer #(
         .read_command_valid   (read_command_valid),
         .read_command_end     (read_command_end),
         .read_command_data    (read_command_data),
+        .read_command_flags   (read_command_flags),
         .read_command_barrier (read_command_barrier),
         .read_command_ready   (read_command_ready),
         .merge_notice         (merge_notice),
@@ -608,8 +620,15 @@ module phb_buffer #(
         .read_command_ready      (read_command_ready),
         .read_command_end        (read_command_end),
         .read_command_data       (read_command_data),
+        .read_command_flags      (read_command_flags),
         .read_command_barrier    (read_command_barrier),
         .posted_visible          (posted_visible),
+        .posted_pending          (posted_pending),
+        .stream_check_line       (stream_check_line),
+        .stream_check_match      (stream_check_match),
+        .park_void               (park_void),
+        .snoop_invalidates       (snoop_invalidates),
+        .snoop_address           (snoop_address),
         .merge_notice            (merge_notice),
         .merge_address           (merge_address),
         .merge_barrier           (merge_barrier),

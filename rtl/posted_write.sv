@@ -59,6 +59,7 @@ module posted_write #(
     output logic             read_command_valid,
     output logic             read_command_end,
     output logic [31:0]      read_command_data,
+    output logic [1:0]       read_command_flags,
     output logic [7:0]       read_command_barrier,
     input  logic             read_command_ready,
     output logic             merge_notice,
@@ -387,6 +388,7 @@ module posted_write #(
                               && (operation_kind == OperationRead || operation_kind == OperationReadEnd);
     assign read_command_end = operation_kind == OperationReadEnd;
     assign read_command_data = operation_data[31:0];
+    assign read_command_flags = operation_be[5:4];
     assign read_command_barrier = opened_count;
 
     // hand-over of completions

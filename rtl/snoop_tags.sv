@@ -25,6 +25,10 @@ module snoop_tags #(
     input  logic [5:0]       posted_clear_line,
     input  logic [5:0]       posted_read_line,
     output logic [31:5]      posted_read_address,
+    output logic [LINES-1:0] posted_pending,
+    input  logic [31:5]      stream_check_line,
+    output logic [LINES-1:0] stream_check_match,
+    output logic             snoop_invalidates,
 
     // prefetch tags
     input  logic             prefetch_tag_write,
@@ -94,6 +98,12 @@ module snoop_tags #(
 
     // issue address of a posted line
     assign posted_read_address = posted_tag[posted_read_line];
+    assign posted_pending = posted_valid;
+
+    always_comb begin
+        for (int line = 0; line < LINES; line++)
+            stream_check_match[line] = posted_tag[line] == stream_check_line;
+    end
 
     // compare
     always_comb begin
@@ -109,6 +119,7 @@ module snoop_tags #(
                          && (snoop_command == SnoopRead || snoop_command == SnoopClaim)
                          && snoop_source != SourceSelf;
     assign invalidates_prefetch = snoop_valid && snoop_command != SnoopRead;
+    assign snoop_invalidates = invalidates_prefetch;
 
     assign posted_hit_next = posted_match & {LINES{closes_posted}};
     assign prefetch_hit_next = prefetch_match & {LINES{invalidates_prefetch}};

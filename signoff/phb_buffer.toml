@@ -107,6 +107,11 @@ from = ["u_pci_port.hclk_blocked", "u_pci_port.pclk_blocked", "u_pci_port.pclk_l
 reason = "level signals of the link handshake, each from one flop and held for many cycles of the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_delayed_read.park_void"]
+reason = "level from one HCLK flop, high from a snoop on a parked stream's lines until the stream resumes or ends, and synchronized by two PCLK flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_pci_port.ordered_fifo.words", "u_pci_port.outbound_fifo.words", "u_pci_port.response_fifo.words"]
 reason = "FIFO words are written before the write pointer moves and are read only at entries that the synchronized write pointer shows as full"
