@@ -1769,6 +1769,7 @@
         relaxed_bus();
         drain();
         test_completion_in_burst();
+        test_starved_repeat();
     endtask
 
     // The first read of the line must come within 17 grants of the rule-2

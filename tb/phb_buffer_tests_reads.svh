@@ -1,4 +1,4 @@
-// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills and first-word latency
+// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills, first-word latency and reads behind posted writes
 
     // First response word to every RADDR, while first_word_limit is above zero
     int first_word_limit = 0;
@@ -329,4 +329,115 @@
         $display("C8b: worst first word %0d PCLK cycles over %0d RADDRs", first_word_worst, first_word_count);
         first_word_limit = 0;
         relaxed_bus();
+    endtask
+
+    // Device B writes 120 bursts of 64 phases back to back while the fabric
+    // grants a line every 18 cycles, so the posted buffer stays full and
+    // ordered_fifo backed up. Device A's read, repeated 20 to 100 PCLK cycles
+    // after each RETRY, must get its data before B's last burst, with PF_EN
+    // high and again with it low. Both settings run before either is judged,
+    // so one run prints the figures of both.
+    task automatic test_starved_repeat();
+        logic [31:0] address;
+        string verdicts[2];
+        string names[2] = '{"C9", "C9b"};
+        logic [7:0] controls[2] = '{8'h17, 8'h15};
+
+        address = 32'h0000_8018;
+        watchdog_us = $realtime / 1000.0 + 1200.0;
+        for (int variant = 0; variant < 2; variant++) begin
+            read_result result;
+            int bursts_done;
+            int bursts_at_data;
+            int retries;
+            int retries_while_writing;
+            longint last_burst_time;
+            longint data_time;
+            int start_edge;
+            int last_burst_edge;
+
+            case_start(names[variant], $sformatf("a read repeated at random under 120 back-to-back write bursts gets data before they end, CONTROL 0x%h",
+                                                 controls[variant]));
+            wait_entries_free();
+
+            // An earlier entry of this address is gone by now, so the unit
+            // model must not date the new allocation from its RETRY.
+            pci.retried_at.delete(address);
+            set_control(1, controls[variant][1], 1, 2);
+            fast_bus();
+            bus.grant_interval = 18;
+            bus.return_after_ack = 4;
+            first_word_limit = 16;
+            first_word_worst = 0;
+            first_word_count = 0;
+            bursts_done = 0;
+            bursts_at_data = -1;
+            retries = 0;
+            retries_while_writing = 0;
+            last_burst_time = -1;
+            data_time = -1;
+            start_edge = pci.edge_count;
+            last_burst_edge = -1;
+
+            fork
+                begin
+                    int first_edge;
+                    int last_edge;
+                    int taken;
+                    for (int k = 0; k < 120; k++) begin
+                        pci.write_burst(32'h0004_0000 + (k % 64) * 32'h100, 64, 0, 0, first_edge, last_edge, taken);
+                        bursts_done++;
+                    end
+                    last_burst_time = now_ps();
+                    last_burst_edge = pci.edge_count;
+                end
+                begin
+                    pclk_cycles(3000);
+                    forever begin
+                        pci.read(address, 8, result);
+                        if (result.aborted)
+                            break;
+                        if (!result.retried) begin
+                            data_time = result.times[0];
+                            bursts_at_data = bursts_done;
+                            break;
+                        end
+                        retries++;
+                        if (last_burst_edge < 0)
+                            retries_while_writing++;
+
+                        // With B done the entry fills at once, so a read
+                        // still retried 4000 cycles later is stuck.
+                        if (last_burst_edge >= 0 && pci.edge_count > last_burst_edge + 4000)
+                            break;
+                        pclk_cycles($urandom_range(100, 20));
+                    end
+                end
+            join
+
+            if (data_time >= 0)
+                $display("%s: %0d RETRY while B wrote, %0d in all, then %0d words at %0d ns, %0d PCLK cycles after B started, with %0d of B's 120 bursts done",
+                         names[variant], retries_while_writing, retries, result.words, data_time / 1000, result.first_edge - start_edge,
+                         bursts_at_data);
+            else
+                $display("%s: %0d RETRY while B wrote, %0d in all, and no data; B's 120 bursts done at %0d ns, %0d PCLK cycles after B started",
+                         names[variant], retries_while_writing, retries, last_burst_time / 1000, last_burst_edge - start_edge);
+            $display("%s: worst first word %0d PCLK cycles over %0d RADDRs", names[variant], first_word_worst, first_word_count);
+
+            verdicts[variant] = "";
+            if (data_time < 0)
+                verdicts[variant] = $sformatf("CONTROL 0x%h: read of %h got RETRY %0d times and no data, %0d of them while B wrote; B's 120 bursts ended at %0d ns",
+                                              controls[variant], address, retries, retries_while_writing, last_burst_time / 1000);
+            else if (bursts_at_data >= 120)
+                verdicts[variant] = $sformatf("CONTROL 0x%h: read of %h got data only at %0d ns, after B's 120 bursts ended at %0d ns, following %0d RETRY while B wrote",
+                                              controls[variant], address, data_time / 1000, last_burst_time / 1000, retries_while_writing);
+            first_word_limit = 0;
+            relaxed_bus();
+            bus.return_after_ack = -1;
+            drain();
+        end
+
+        set_control(1, 1, 1, 2);
+        foreach (verdicts[k])
+            check(verdicts[k] == "", verdicts[k]);
     endtask
