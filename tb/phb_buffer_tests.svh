@@ -1733,6 +1733,7 @@
         allocate(32'h00B2_0000);
         stream_words(32'h00B2_0000, 128);
         test_first_word_latency();
+        test_stream_behind_posted();
     endtask
 
     // fairness: a device writing without pause and another device's read

@@ -441,3 +441,70 @@
         foreach (verdicts[k])
             check(verdicts[k] == "", verdicts[k]);
     endtask
+
+    // The entry of X holds X to X + 3 when, with grants held, another device
+    // posts 24 lines away from X's stream. The device then repeats its read
+    // and takes 512 words, with a grant every 9 cycles from the RADDR on. The
+    // refills outrank the posted lines and none of those lines is in the
+    // stream, so the words must come one per PCLK but for one grant slot.
+    task automatic test_stream_behind_posted();
+        logic [31:0] address;
+        read_result result;
+        int length;
+        int silent;
+        int longest;
+
+        case_start("C10", "512 words streamed behind 24 posted lines of other addresses come one per PCLK");
+        address = 32'h0008_0000;
+        wait_entries_free();
+        fast_bus();
+        bus.grant_interval = 9;
+        bus.return_after_ack = 8;
+        first_word_limit = 16;
+        first_word_worst = 0;
+        first_word_count = 0;
+        pci.rd_ready_pct = 100;
+        allocate(address);
+        hclk_cycles(300);
+
+        bus.hold_grants = 1;
+        write_lines(32'h0006_0000, 24);
+
+        // Let ordered_fifo empty first, so the repeat is answered by the
+        // entry and not by the PCLK side's own RETRY.
+        pclk_cycles(32);
+
+        // The unit model never ends a silent stream itself, although the
+        // interface would let it after 8 cycles, so a refill held back shows
+        // as silence and not as a short stream.
+        fork
+            stream(address, 512, result);
+            begin
+                @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                bus.hold_grants = 0;
+            end
+        join
+
+        // The unit model holds pci_rd_ready high, so every PCLK cycle between
+        // two words taken is one with pci_rd_valid low.
+        silent = 0;
+        longest = 0;
+        for (int k = 1; k < result.times.size(); k++) begin
+            int quiet;
+            quiet = $rtoi((result.times[k] - result.times[k - 1]) / (pclk_period * 1000.0) + 0.5) - 1;
+            silent += quiet;
+            if (quiet > longest)
+                longest = quiet;
+        end
+        length = result.words > 0 ? result.last_edge - result.first_edge + 1 : 0;
+        $display("C10: %0d words in %0d PCLK cycles, pci_rd_valid low for %0d of them, longest %0d in a row", result.words,
+                 length, silent, longest);
+        check(result.words == 512, $sformatf("stream of %h gave %0d of 512 words", address, result.words));
+        check(silent <= 8 && longest < 8,
+              $sformatf("stream of %h behind 24 posted lines of other addresses: %0d words took %0d PCLK cycles with pci_rd_valid low for %0d of them, longest %0d in a row (at most 8, and fewer than 8 in a row)",
+                        address, result.words, length, silent, longest));
+        first_word_limit = 0;
+        relaxed_bus();
+        bus.return_after_ack = -1;
+        drain();
+    endtask
