@@ -434,6 +434,10 @@ module phb_buffer_tb;
             "fairness": test_fairness();
             "outbound": test_outbound();
             "random": test_random();
+
+            // single delayed-read cases, outside the sign-off runs
+            "starved_repeat": test_starved_repeat();
+            "stream_behind_posted": test_stream_behind_posted();
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");
