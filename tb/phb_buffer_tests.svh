@@ -1733,6 +1733,7 @@
         allocate(32'h00B2_0000);
         stream_words(32'h00B2_0000, 128);
         test_first_word_latency();
+        test_stream_behind_posted();
     endtask
 
     // fairness: a device writing without pause and another device's read
@@ -1769,6 +1770,7 @@
         relaxed_bus();
         drain();
         test_completion_in_burst();
+        test_starved_repeat();
     endtask
 
     // The first read of the line must come within 17 grants of the rule-2

@@ -1,4 +1,4 @@
-// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills and first-word latency
+// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills, first-word latency and reads behind posted writes
 
     // First response word to every RADDR, while first_word_limit is above zero
     int first_word_limit = 0;
@@ -329,4 +329,182 @@
         $display("C8b: worst first word %0d PCLK cycles over %0d RADDRs", first_word_worst, first_word_count);
         first_word_limit = 0;
         relaxed_bus();
+    endtask
+
+    // Device B writes 120 bursts of 64 phases back to back while the fabric
+    // grants a line every 18 cycles, so the posted buffer stays full and
+    // ordered_fifo backed up. Device A's read, repeated 20 to 100 PCLK cycles
+    // after each RETRY, must get its data before B's last burst, with PF_EN
+    // high and again with it low. Both settings run before either is judged,
+    // so one run prints the figures of both.
+    task automatic test_starved_repeat();
+        logic [31:0] address;
+        string verdicts[2];
+        string names[2] = '{"C9", "C9b"};
+        logic [7:0] controls[2] = '{8'h17, 8'h15};
+
+        address = 32'h0000_8018;
+        watchdog_us = $realtime / 1000.0 + 1200.0;
+        for (int variant = 0; variant < 2; variant++) begin
+            read_result result;
+            int bursts_done;
+            int bursts_at_data;
+            int retries;
+            int retries_while_writing;
+            longint last_burst_time;
+            longint data_time;
+            int start_edge;
+            int last_burst_edge;
+
+            case_start(names[variant], $sformatf("a read repeated at random under 120 back-to-back write bursts gets data before they end, CONTROL 0x%h",
+                                                 controls[variant]));
+            wait_entries_free();
+
+            // An earlier entry of this address is gone by now, so the unit
+            // model must not date the new allocation from its RETRY.
+            pci.retried_at.delete(address);
+            set_control(1, controls[variant][1], 1, 2);
+            fast_bus();
+            bus.grant_interval = 18;
+            bus.return_after_ack = 4;
+            first_word_limit = 16;
+            first_word_worst = 0;
+            first_word_count = 0;
+            bursts_done = 0;
+            bursts_at_data = -1;
+            retries = 0;
+            retries_while_writing = 0;
+            last_burst_time = -1;
+            data_time = -1;
+            start_edge = pci.edge_count;
+            last_burst_edge = -1;
+
+            fork
+                begin
+                    int first_edge;
+                    int last_edge;
+                    int taken;
+                    for (int k = 0; k < 120; k++) begin
+                        pci.write_burst(32'h0004_0000 + (k % 64) * 32'h100, 64, 0, 0, first_edge, last_edge, taken);
+                        bursts_done++;
+                    end
+                    last_burst_time = now_ps();
+                    last_burst_edge = pci.edge_count;
+                end
+                begin
+                    pclk_cycles(3000);
+                    forever begin
+                        pci.read(address, 8, result);
+                        if (result.aborted)
+                            break;
+                        if (!result.retried) begin
+                            data_time = result.times[0];
+                            bursts_at_data = bursts_done;
+                            break;
+                        end
+                        retries++;
+                        if (last_burst_edge < 0)
+                            retries_while_writing++;
+
+                        // With B done the entry fills at once, so a read
+                        // still retried 4000 cycles later is stuck.
+                        if (last_burst_edge >= 0 && pci.edge_count > last_burst_edge + 4000)
+                            break;
+                        pclk_cycles($urandom_range(100, 20));
+                    end
+                end
+            join
+
+            if (data_time >= 0)
+                $display("%s: %0d RETRY while B wrote, %0d in all, then %0d words at %0d ns, %0d PCLK cycles after B started, with %0d of B's 120 bursts done",
+                         names[variant], retries_while_writing, retries, result.words, data_time / 1000, result.first_edge - start_edge,
+                         bursts_at_data);
+            else
+                $display("%s: %0d RETRY while B wrote, %0d in all, and no data; B's 120 bursts done at %0d ns, %0d PCLK cycles after B started",
+                         names[variant], retries_while_writing, retries, last_burst_time / 1000, last_burst_edge - start_edge);
+            $display("%s: worst first word %0d PCLK cycles over %0d RADDRs", names[variant], first_word_worst, first_word_count);
+
+            verdicts[variant] = "";
+            if (data_time < 0)
+                verdicts[variant] = $sformatf("CONTROL 0x%h: read of %h got RETRY %0d times and no data, %0d of them while B wrote; B's 120 bursts ended at %0d ns",
+                                              controls[variant], address, retries, retries_while_writing, last_burst_time / 1000);
+            else if (bursts_at_data >= 120)
+                verdicts[variant] = $sformatf("CONTROL 0x%h: read of %h got data only at %0d ns, after B's 120 bursts ended at %0d ns, following %0d RETRY while B wrote",
+                                              controls[variant], address, data_time / 1000, last_burst_time / 1000, retries_while_writing);
+            first_word_limit = 0;
+            relaxed_bus();
+            bus.return_after_ack = -1;
+            drain();
+        end
+
+        set_control(1, 1, 1, 2);
+        foreach (verdicts[k])
+            check(verdicts[k] == "", verdicts[k]);
+    endtask
+
+    // The entry of X holds X to X + 3 when, with grants held, another device
+    // posts 24 lines away from X's stream. The device then repeats its read
+    // and takes 512 words, with a grant every 9 cycles from the RADDR on. The
+    // refills outrank the posted lines and none of those lines is in the
+    // stream, so the words must come one per PCLK but for one grant slot.
+    task automatic test_stream_behind_posted();
+        logic [31:0] address;
+        read_result result;
+        int length;
+        int silent;
+        int longest;
+
+        case_start("C10", "512 words streamed behind 24 posted lines of other addresses come one per PCLK");
+        address = 32'h0008_0000;
+        wait_entries_free();
+        fast_bus();
+        bus.grant_interval = 9;
+        bus.return_after_ack = 8;
+        first_word_limit = 16;
+        first_word_worst = 0;
+        first_word_count = 0;
+        pci.rd_ready_pct = 100;
+        allocate(address);
+        hclk_cycles(300);
+
+        bus.hold_grants = 1;
+        write_lines(32'h0006_0000, 24);
+
+        // Let ordered_fifo empty first, so the repeat is answered by the
+        // entry and not by the PCLK side's own RETRY.
+        pclk_cycles(32);
+
+        // The unit model never ends a silent stream itself, although the
+        // interface would let it after 8 cycles, so a refill held back shows
+        // as silence and not as a short stream.
+        fork
+            stream(address, 512, result);
+            begin
+                @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                bus.hold_grants = 0;
+            end
+        join
+
+        // The unit model holds pci_rd_ready high, so every PCLK cycle between
+        // two words taken is one with pci_rd_valid low.
+        silent = 0;
+        longest = 0;
+        for (int k = 1; k < result.times.size(); k++) begin
+            int quiet;
+            quiet = $rtoi((result.times[k] - result.times[k - 1]) / (pclk_period * 1000.0) + 0.5) - 1;
+            silent += quiet;
+            if (quiet > longest)
+                longest = quiet;
+        end
+        length = result.words > 0 ? result.last_edge - result.first_edge + 1 : 0;
+        $display("C10: %0d words in %0d PCLK cycles, pci_rd_valid low for %0d of them, longest %0d in a row", result.words,
+                 length, silent, longest);
+        check(result.words == 512, $sformatf("stream of %h gave %0d of 512 words", address, result.words));
+        check(silent <= 8 && longest < 8,
+              $sformatf("stream of %h behind 24 posted lines of other addresses: %0d words took %0d PCLK cycles with pci_rd_valid low for %0d of them, longest %0d in a row (at most 8, and fewer than 8 in a row)",
+                        address, result.words, length, silent, longest));
+        first_word_limit = 0;
+        relaxed_bus();
+        bus.return_after_ack = -1;
+        drain();
     endtask
