@@ -40,6 +40,7 @@ module delayed_read #(
 
     // fill requests
     output logic               stream_request,
+    output logic               stream_due,
     output logic [31:5]        stream_address,
     output logic [5:0]         stream_id,
     input  logic               stream_taken,
@@ -853,6 +854,17 @@ module delayed_read #(
                 stream_snooped <= 1'b1;
             park_void <= stream_parked & stream_snooped;
         end
+    end
+
+    // A streaming line under read-out opens a refill when it is delivered, so the bus port keeps
+    // posted lines back meanwhile. A read-out that waits for response_fifo room, a parked stream
+    // and a refill held by rule 10 let them through.
+    always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
+        if (!hreset_sync_n)
+            stream_due <= 1'b0;
+        else
+            stream_due <= (issue_data & owned[stream_entry] & prefetchable[stream_entry])
+                        | (pick & pick_stream) | (launch_valid & launch_stream);
     end
 
     // Line now at the head of the owner's stream. It is loaded only where the owner is, since the

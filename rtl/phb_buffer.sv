@@ -223,6 +223,7 @@ module phb_buffer #(
     logic [LINES-1:0] stream_check_match;
     logic        snoop_invalidates;
     logic        park_void;
+    logic        stream_due;
     logic [7:0]  read_command_barrier;
     logic        read_command_ready;
     logic        merge_notice;
@@ -479,6 +480,7 @@ module phb_buffer #(
         .beat_data                  (posted_read_data1),
         .beat_enables               (be_read_data1),
         .stream_request             (stream_request),
+        .stream_due                 (stream_due),
         .stream_address             (stream_address),
         .stream_id                  (stream_id),
         .stream_taken               (stream_taken),
@@ -633,6 +635,7 @@ module phb_buffer #(
         .merge_address           (merge_address),
         .merge_barrier           (merge_barrier),
         .stream_request          (stream_request),
+        .stream_due              (stream_due),
         .stream_address          (stream_address),
         .stream_id               (stream_id),
         .stream_taken            (stream_taken),

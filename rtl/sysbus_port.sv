@@ -64,6 +64,7 @@ module sysbus_port (
 
     // prefetch reads
     input  logic        stream_request,
+    input  logic        stream_due,
     input  logic [31:5] stream_address,
     input  logic [5:0]  stream_id,
     output logic        stream_taken,
@@ -187,7 +188,9 @@ module sysbus_port (
     assign request_free = !sb_mreq || granted;
     assign phases_held = unanswered + 2'(granted) - 2'(answered);
     assign stream_ready = stream_request && !stream_taken;
-    assign write_ready = write_request && !write_taken;
+    // A posted line is not loaded while the streaming entry reads out a line, since that line's
+    // refill follows a few cycles later and would otherwise wait a whole grant behind it.
+    assign write_ready = write_request && !write_taken && !stream_due;
     assign first_ready = first_request && !first_taken;
     assign first_turn = first_ready && fairness_count == 5'(FairnessLimit);
 
