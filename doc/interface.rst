@@ -190,15 +190,15 @@ A read is a delayed transaction. The PCI interface unit sends RADDR with the byt
 * One or more DATA words, one per data phase, the address rising by 4, then either DATA_LAST (a data phase after which the block disconnects) or STOP (a disconnect with no further data). The PCI interface unit then sends REND.
 * DATA words until the device itself ends the transaction, which the PCI interface unit reports with REND after the last word it took.
 
-The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR, whatever waits ahead of it in the block. If the HCLK side has not answered in time, the PCLK side gives RETRY itself, with pci_rd_valid high from the 15th PCLK edge after the edge that took the RADDR, so a RADDR can get RETRY although its entry could have streamed. pci_in_ready is then low for at least one cycle from that edge. Until the late answer has come in and been dropped, every further RADDR gets RETRY at once, allocates no entry and does not count as a repeat. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
+The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR, whatever waits ahead of it in the block. If the HCLK side has not answered in time, the PCLK side gives RETRY itself, with pci_rd_valid high from the 15th PCLK edge after the edge that took the RADDR, and pci_in_ready is then low for at least one cycle from that edge. HCLK still answers that RADDR later. If the answer is a stream, the block holds its first words (up to 16) for the device's next RADDR to the same address, which gets them at once, so a read whose every RADDR waits behind writes still completes. The held stream is dropped, and the next RADDR is handled as usual, when the block takes a write into one of the four lines from the read address on, when a snoop invalidates one of them, or when no such RADDR comes within 1024 PCLK cycles. Until the late answer has come in, and while a stream is held, every other RADDR gets RETRY at once. Such a RADDR still counts as a repeat of the read that it matches, and one that matches no entry allocates a free one. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
 
-The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry that starts a stream for a RADDR that the PCLK side has already retried itself is freed in the same way, and one that answers such a RADDR with RETRY keeps its lines. An entry whose read is not repeated within 2048 HCLK cycles of its allocation or of its last repeat is freed. Once the entry streams, this timer stops and the end of the transaction frees the entry. A repeat that arrives as the timer runs out can get RETRY and allocate nothing, and the next repeat then allocates the read anew.
+The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry that starts a stream for a RADDR that the PCLK side has already retried itself keeps its lines while the stream is held, and is freed when the repeat that takes the stream ends or when the held stream is dropped. An entry whose read is not repeated within 2048 HCLK cycles of its allocation or of its last repeat is freed. Once the entry streams, this timer stops and the end of the transaction frees the entry. A repeat that arrives as the timer runs out can get RETRY and allocate nothing, and the next repeat then allocates the read anew.
 
-Inside the inbound prefetchable window (with CONTROL.PF_EN high) an entry first fetches 2 x v0 lines, from the line of the read address on, and then one more line for each line delivered, so a stream of any length moves one data phase per PCLK once the posted lines taken before its RADDR are visible. Outside that window, or with PF_EN low, an entry fetches only the addressed line, and the stream ends with DATA_LAST on that line's last double word. The window is judged on the RADDR's address alone. An entry allocated inside it prefetches on past the window's limit, up to 2 x v0 lines ahead of the delivery point, and from the top line of the address space on into line 0.
+Inside the inbound prefetchable window (with CONTROL.PF_EN high) an entry first fetches 2 x v0 lines, from the line of the read address on, and then one more line for each line delivered, so a stream of any length moves one data phase per PCLK. Outside that window, or with PF_EN low, an entry fetches only the addressed line, and the stream ends with DATA_LAST on that line's last double word. The window is judged on the RADDR's address alone. An entry allocated inside it prefetches on past the window's limit, up to 2 x v0 lines ahead of the delivery point, and from the top line of the address space on into line 0.
 
 Data of a line is delivered only after every outbound memory write that the block took before that line's fill address phase has been handed to the PCI interface unit. If the first line is held by this, the RADDR gets RETRY. If a later line is held in mid-burst, the stream ends with STOP. The stream also ends with STOP when it reaches a line that a snoop has invalidated and whose refetch has not yet been requested. The device then reads that line again in a later transaction.
 
-Data of a line is also never older than a write that the block took from PCI before the RADDR that delivers it. A write taken into a posted line whose address lies in the lines that an entry holds or has asked for invalidates that entry's lines from that address on, and the entry fetches them again only after the posted line is visible. Once an entry streams, each of its fills, refetches and reissues included, also waits until every posted line taken before the RADDR that streams is visible. A stream that reaches a line held this way waits with pci_rd_valid low and gives no STOP, so the PCI interface unit may disconnect after 8 PCLK cycles as above.
+Data of a line is also never older than a write that the block took from PCI before the RADDR that delivers it. A write taken into a posted line whose address lies in the lines that an entry holds or has asked for invalidates that entry's lines from that address on, and the entry fetches them again only after the posted line is visible. Once an entry streams, a fill of a line that a posted line taken before the RADDR that streams still holds, refetches and reissues included, also waits until that posted line is visible. A stream that reaches a line held this way waits with pci_rd_valid low and gives no STOP, so the PCI interface unit may disconnect after 8 PCLK cycles as above. A held stream that a repeat has taken can also wait in this way after its held words, until every command taken before the repeat has reached the HCLK side.
 
 Outbound
 ~~~~~~~~

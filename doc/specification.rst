@@ -32,9 +32,13 @@ When the device repeats the read and the first line is ready, the entry streams.
 
 When the device ends the transaction, the PCLK side sends REND through ordered_fifo with the number of data phases the device took. The HCLK side frees the entry and discards its leftover lines. A slot whose fill is still in flight when the entry is freed is held as dropped until the data arrives, and a new transaction in that entry does not fetch into the slot before then, so late data never lands on top of a newer fill. A fill that was requested but not yet granted when its entry is freed is still issued, and its data is dropped in the same way. Freeing also clears the entry's refetch marks (rule 8). Words that the PCLK side finds in response_fifo with another entry number or an old stream count are dropped, so words left over from one device never reach the next (design review, L4).
 
-Each entry has a discard timer, which every RADDR answered from the entry restarts, the allocating one and each repeat that gets RETRY. An entry whose read is not repeated within 2048 HCLK cycles is freed by it. Once the entry streams the timer stops, and the REND frees the entry.
+Each entry has a discard timer, which every RADDR that allocates or matches the entry restarts, including the RADDRs that the PCLK side retries at once (below). An entry whose read is not repeated within 2048 HCLK cycles is freed by it. Once the entry streams the timer stops, and the REND frees the entry.
 
-A RADDR can wait in ordered_fifo and posted_write behind WDATA that need a free posted line, so the PCLK side bounds the wait for its first word itself. A RADDR that has no answer in the 15th PCLK cycle after the edge that took it gets a RETRY from the PCLK side, and the answer that HCLK still owes is dropped when it arrives. A REND with a taken count of 0 goes into ordered_fifo behind the RADDR, in a cycle in which pci_in_ready is held low for it, so HCLK ends whatever it starts for that RADDR. RADDRs taken while such an answer is still owed get RETRY at once and are not sent to HCLK. On HCLK, a REND that arrives before its RADDR's first answer has issued turns that answer into a RETRY. It frees the entry if the stream had started, and an entry that answered RETRY keeps its lines.
+A RADDR can wait in ordered_fifo and posted_write behind WDATA that need a free posted line, so the PCLK side bounds the wait for its first word itself. A RADDR that has no answer in the 15th PCLK cycle after the edge that took it gets a RETRY from the PCLK side, and a REND marked late goes into ordered_fifo behind it, in a cycle in which pci_in_ready is held low for it. HCLK still answers the RADDR. A late REND that arrives before the answer's first word has issued turns the answer into a RETRY, which the PCLK side drops, and the entry keeps its lines.
+
+If the stream has started, HCLK stops issuing at the late REND and keeps the entry, and the PCLK side parks the stream. It leaves the first word at the head of response_fifo, with the words behind it (at most 16, since nothing is taken from the FIFO meanwhile). The device's next RADDR to the same address gets the parked words at once and goes into ordered_fifo marked as the stream's resume. HCLK goes on with the stream when the resume reaches it, behind every write taken before the repeat. A device whose RADDRs always wait behind writes for longer than 15 cycles still gets its data this way, one try after the stream has started. A park ends with a plain REND of 0 words, which frees the entry, in three cases. The PCLK side takes a write into one of the four lines from the read address on, which hold every word that can be parked. HCLK sees a snoop that invalidates one of those lines, and tells the PCLK side through a two-flop synchronizer. Or 1024 PCLK cycles pass without the repeat. Writes to lines further on reach HCLK ahead of the resume, and their merges invalidate the streaming entry's lines there (rule 10).
+
+While an answer is owed or a stream is parked, every other RADDR gets RETRY at once. It goes into ordered_fifo marked, and HCLK restarts the discard timer of the entry that it matches, or allocates a free entry for it, and answers nothing. A device that keeps repeating its read therefore never loses its entry to the timer.
 
 Outbound
 ~~~~~~~~
@@ -80,12 +84,12 @@ These rules are the block's main job. They are model-checked in Murphi (see Prot
 7. The block ignores the snoop of its own read. The snoop of its own line write never retries it, but invalidates matching prefetched lines and fills in flight, so our own posted writes clear stale prefetched copies when they become visible. This invalidation goes through the same path as a core's snoop and counts as the hit of rule 8.
 8. A snoop write, castout or claim from another master that hits a prefetched line invalidates it. A fill in flight for that line is dropped on arrival and fetched again once. Rule 11 decides whether that second fill may be kept when it is snooped in turn. A kept second fill is delivered as the next line of the current transaction, which then disconnects, because its data was coherent at its own address phase and a core storing to the line in a loop can no longer starve the read. A line whose data has already arrived is treated like a fill in flight when a snoop hits it: the first hit throws it away and spends the refetch, and a later hit keeps it only under rule 11.
 9. The tag of a line enters the compare no later than the edge at which its system-bus request is first driven, so a snoop ordered after our request always compares against it.
-10. Every inbound command passes through ordered_fifo, so the HCLK side sees them in PCI order, and a RADDR is decided only after the merges of the writes ahead of it have reached the entries, up to 2 HCLK cycles after the last merge. When an inbound write is merged into a posted line whose address lies in the prefetch window of a delayed-read entry (the lines of its 8-line slice that it has requested or holds), that entry's lines from that address on are invalidated, a fill in flight for them is dropped on arrival, and the entry's next fill, first or refill, waits until the posted line holding the write is visible (a barrier on the posted visible count, as in rule 2). The merge acts only on the 8 lines from the entry's request address, so once an entry streams, each of its fills (refill, refetch, or reissue after a bus retry) also waits until every posted line taken before the RADDR that streams is visible. The entry records the posted received count for this at every RADDR that matches it. A device therefore always reads its own earlier write, and a refill never fetches a line whose newer data is still posted. Lines dropped by this rule do not spend the refetch of rule 8.
+10. Every inbound command passes through ordered_fifo, so the HCLK side sees them in PCI order, and a RADDR is decided only after the merges of the writes ahead of it have reached the entries, up to 2 HCLK cycles after the last merge. When an inbound write is merged into a posted line whose address lies in the prefetch window of a delayed-read entry (the lines of its 8-line slice that it has requested or holds), that entry's lines from that address on are invalidated, a fill in flight for them is dropped on arrival, and the entry's next fill, first or refill, waits until the posted line holding the write is visible (a barrier on the posted visible count, as in rule 2). The merge acts only on the 8 lines from the entry's request address, so once an entry streams, a fill (refill, refetch, or reissue after a bus retry) of a line that a posted line taken before the RADDR that streams still holds also waits until that posted line is visible. HCLK keeps the posted lines that are pending at that RADDR, or at the repeat that resumes a parked stream, as a mask, and drops each from it once it is visible. The streaming entry's next fill line is compared with their tags a cycle before it may request. Fills of other lines do not wait, so posted lines of other addresses leave the stream's rate alone. A device therefore always reads its own earlier write, and a refill never fetches a line whose newer data is still posted. Lines dropped by this rule do not spend the refetch of rule 8.
 11. A second fill that is snooped, in flight or after its data has arrived, is kept only if, at its address phase, every earlier line of the current transaction had already been delivered, so that it was the next line to deliver. Otherwise it is dropped and fetched again. Delivered means pushed into response_fifo.
 12. Outbound I/O writes and outbound reads are non-posted. They are forwarded one at a time, in order behind earlier outbound writes, and are left out of rule 3's accept and drain counts, which count outbound memory writes only. While the PCI interface unit retries a non-posted request, it waits in the slot and later memory writes may pass it. A later non-posted request waits until the slot is empty.
-13. System-bus requests are granted in this order: refills of the entry now streaming to PCI, then posted line writes, then first prefetches of other entries in turn. A refill held by rule 10 does not request, so posted line writes take those grants. After 16 consecutive posted line writes granted while a first prefetch whose rule 2 barrier is met was waiting, one first-prefetch line is granted next.
+13. System-bus requests are granted in this order: refills of the entry now streaming to PCI, then posted line writes, then first prefetches of other entries in turn. A refill held by rule 10 does not request, so posted line writes take those grants. The bus port holds a request until it is granted, so it loads no posted line write while the streaming entry reads out a line, whose refill is raised a few cycles after the line is delivered. After 16 consecutive posted line writes granted while a first prefetch whose rule 2 barrier is met was waiting, one first-prefetch line is granted next.
 
-Rule 10 is what makes a device see its own write. Suppose a device reads at line B and gets RETRY, so its entry fetches B to B + 3. Before repeating the read, the device writes B + 2. Rule 2 ordered only the entry's first fetch, and rule 7 clears the stale copy only when the posted line reaches the bus, so without rule 10 the repeated read would stream the old B + 2. With it, the merge invalidates B + 2 and B + 3 in the entry, and their refetch waits until the posted line is visible. A streaming entry's refills outrank posted writes, so without the barrier on its fills a refill of a line beyond the first 8, say B + 10, could pass a posted write to that line taken before the repeated RADDR.
+Rule 10 is what makes a device see its own write. Suppose a device reads at line B and gets RETRY, so its entry fetches B to B + 3. Before repeating the read, the device writes B + 2. Rule 2 ordered only the entry's first fetch, and rule 7 clears the stale copy only when the posted line reaches the bus, so without rule 10 the repeated read would stream the old B + 2. With it, the merge invalidates B + 2 and B + 3 in the entry, and their refetch waits until the posted line is visible. A streaming entry's refills outrank posted writes, so without the check on its fills a refill of a line beyond the first 8, say B + 10, could pass a posted write to that line taken before the repeated RADDR.
 
 Rule 12 avoids a deadlock with a PCI-to-PCI bridge. Such a bridge can hold an outbound I/O write on its secondary bus until its own inbound read completes. If that read's data waited for the I/O write under rule 3, neither would finish.
 
@@ -486,10 +490,13 @@ ordering    rules 1 to 4 and 10, including the command-block and flag case and a
             cycle after a write into its line, a write beyond an entry's first eight lines, and PCLK reset
             pulses of 1 to 10 ns while a core write's count crosses
 streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary,
-            and the first word of a RADDR within 16 PCLK cycles behind a long burst and right after a REND
+            the first word of a RADDR within 16 PCLK cycles behind a long burst and right after a REND, and a
+            512-word stream behind 24 posted lines of other addresses at one word per PCLK (C10)
 fairness    one device writing without pause while another's read waits. The read's first line must be
             granted within 17 line grants of its barrier being met (rule 13). Read completions in an unbroken
-            burst each hold pci_in_ready low for one cycle
+            burst each hold pci_in_ready low for one cycle. A device repeating a read while another writes 120
+            back-to-back bursts with a grant every 18 HCLK cycles, every RADDR late, must get its data before
+            the bursts end, at CONTROL 0x17 and 0x15 (C9, C9b)
 outbound    merging, bursts, I/O and non-prefetchable writes, non-posted retry with memory writes passing,
             and lines at 0xFFFFFFE0 and 0 written as two bursts
 random      random traffic of every kind (seed 1)
