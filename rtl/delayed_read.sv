@@ -41,6 +41,8 @@ module delayed_read #(
     // fill requests
     output logic               stream_request,
     output logic               stream_due,
+    output logic               stream_checked,
+    output logic               stream_hold,
     output logic [31:5]        stream_address,
     output logic [5:0]         stream_id,
     input  logic               stream_taken,
@@ -175,9 +177,6 @@ module delayed_read #(
     logic [31:5]              snoop_distance;
     logic [LINES-1:0]         older_pending;
     logic                     older_load;
-    logic                     check_clear;
-    logic [31:5]              check_line;
-    logic                     stream_line_clear;
 
     // merge pipeline
     logic                     merge_valid_1;
@@ -458,7 +457,7 @@ module delayed_read #(
         pick = 1'b0;
         pick_stream = 1'b0;
         pick_index = owner;
-        if (stream_free && owner_valid && candidate[owner] && !first_holds_owner && (!started[owner] || stream_line_clear)) begin
+        if (stream_free && owner_valid && candidate[owner] && !first_holds_owner) begin
             pick = 1'b1;
             pick_stream = 1'b1;
         end
@@ -810,26 +809,23 @@ module delayed_read #(
     // request address, so once an entry streams, a fill of a line that a posted line taken before
     // the streaming RADDR still holds waits until that line is visible. The posted lines pending at
     // the RADDR (or at the repeat that resumes a parked stream) are kept as a mask, each bit
-    // cleared once its line is visible. The owner's next fill line is checked against them a cycle
-    // ahead, and it launches only while the check still belongs to that line.
+    // cleared once its line is visible. A refill waiting at the bus port is compared with their
+    // tags, and the port issues it only from the cycle after a compare that found none.
     assign older_load = (decide_ask & decide_hit) | decide_resume;
+    assign stream_check_line = stream_address;
 
     always_ff @(posedge hclk_prefetch or negedge hreset_sync_n) begin
         if (!hreset_sync_n) begin
             older_pending <= '0;
-            check_clear <= 1'b0;
+            stream_checked <= 1'b0;
+            stream_hold <= 1'b0;
         end
         else begin
             older_pending <= older_load ? posted_pending : (older_pending & posted_pending);
-            check_clear <= ~|(older_pending & stream_check_match) & ~older_load;
+            stream_checked <= stream_request & ~stream_taken & ~(launch_valid & launch_stream) & ~older_load;
+            stream_hold <= owner_valid & started[owner] & (|(older_pending & stream_check_match));
         end
     end
-
-    always_ff @(posedge hclk_prefetch)
-        check_line <= stream_launch_line;
-
-    assign stream_check_line = stream_launch_line;
-    assign stream_line_clear = check_clear & (check_line == stream_launch_line);
 
     // A parked stream's words wait on the PCLK side, where no snoop reaches them. A snoop that
     // invalidates any of the first four lines from the owner's address voids the park, and the
@@ -864,7 +860,8 @@ module delayed_read #(
             stream_due <= 1'b0;
         else
             stream_due <= (issue_data & owned[stream_entry] & prefetchable[stream_entry])
-                        | (pick & pick_stream) | (launch_valid & launch_stream);
+                        | (pick & pick_stream) | (launch_valid & launch_stream)
+                        | (stream_request & ~stream_taken & ~(stream_checked & stream_hold));
     end
 
     // Line now at the head of the owner's stream. It is loaded only where the owner is, since the

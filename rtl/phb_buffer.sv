@@ -224,6 +224,8 @@ module phb_buffer #(
     logic        snoop_invalidates;
     logic        park_void;
     logic        stream_due;
+    logic        stream_checked;
+    logic        stream_hold;
     logic [7:0]  read_command_barrier;
     logic        read_command_ready;
     logic        merge_notice;
@@ -481,6 +483,8 @@ module phb_buffer #(
         .beat_enables               (be_read_data1),
         .stream_request             (stream_request),
         .stream_due                 (stream_due),
+        .stream_checked             (stream_checked),
+        .stream_hold                (stream_hold),
         .stream_address             (stream_address),
         .stream_id                  (stream_id),
         .stream_taken               (stream_taken),
@@ -636,6 +640,8 @@ module phb_buffer #(
         .merge_barrier           (merge_barrier),
         .stream_request          (stream_request),
         .stream_due              (stream_due),
+        .stream_checked          (stream_checked),
+        .stream_hold             (stream_hold),
         .stream_address          (stream_address),
         .stream_id               (stream_id),
         .stream_taken            (stream_taken),

@@ -65,6 +65,8 @@ module sysbus_port (
     // prefetch reads
     input  logic        stream_request,
     input  logic        stream_due,
+    input  logic        stream_checked,
+    input  logic        stream_hold,
     input  logic [31:5] stream_address,
     input  logic [5:0]  stream_id,
     output logic        stream_taken,
@@ -187,7 +189,7 @@ module sysbus_port (
     // request order: streaming refills, posted lines, first prefetches
     assign request_free = !sb_mreq || granted;
     assign phases_held = unanswered + 2'(granted) - 2'(answered);
-    assign stream_ready = stream_request && !stream_taken;
+    assign stream_ready = stream_request && !stream_taken && stream_checked && !stream_hold;
     // A posted line is not loaded while the streaming entry reads out a line, since that line's
     // refill follows a few cycles later and would otherwise wait a whole grant behind it.
     assign write_ready = write_request && !write_taken && !stream_due;
