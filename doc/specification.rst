@@ -84,7 +84,7 @@ These rules are the block's main job. They are model-checked in Murphi (see Prot
 7. The block ignores the snoop of its own read. The snoop of its own line write never retries it, but invalidates matching prefetched lines and fills in flight, so our own posted writes clear stale prefetched copies when they become visible. This invalidation goes through the same path as a core's snoop and counts as the hit of rule 8.
 8. A snoop write, castout or claim from another master that hits a prefetched line invalidates it. A fill in flight for that line is dropped on arrival and fetched again once. Rule 11 decides whether that second fill may be kept when it is snooped in turn. A kept second fill is delivered as the next line of the current transaction, which then disconnects, because its data was coherent at its own address phase and a core storing to the line in a loop can no longer starve the read. A line whose data has already arrived is treated like a fill in flight when a snoop hits it: the first hit throws it away and spends the refetch, and a later hit keeps it only under rule 11.
 9. The tag of a line enters the compare no later than the edge at which its system-bus request is first driven, so a snoop ordered after our request always compares against it.
-10. Every inbound command passes through ordered_fifo, so the HCLK side sees them in PCI order, and a RADDR is decided only after the merges of the writes ahead of it have reached the entries, up to 2 HCLK cycles after the last merge. When an inbound write is merged into a posted line whose address lies in the prefetch window of a delayed-read entry (the lines of its 8-line slice that it has requested or holds), that entry's lines from that address on are invalidated, a fill in flight for them is dropped on arrival, and the entry's next fill, first or refill, waits until the posted line holding the write is visible (a barrier on the posted visible count, as in rule 2). The merge acts only on the 8 lines from the entry's request address, so once an entry streams, a fill (refill, refetch, or reissue after a bus retry) of a line that a posted line taken before the RADDR that streams still holds also waits until that posted line is visible. HCLK keeps the posted lines that are pending at that RADDR, or at the repeat that resumes a parked stream, as a mask, and drops each from it once it is visible. The streaming entry's next fill line is compared with their tags a cycle before it may request. Fills of other lines do not wait, so posted lines of other addresses leave the stream's rate alone. A device therefore always reads its own earlier write, and a refill never fetches a line whose newer data is still posted. Lines dropped by this rule do not spend the refetch of rule 8.
+10. Every inbound command passes through ordered_fifo, so the HCLK side sees them in PCI order, and a RADDR is decided only after the merges of the writes ahead of it have reached the entries, up to 2 HCLK cycles after the last merge. When an inbound write is merged into a posted line whose address lies in the prefetch window of a delayed-read entry (the lines of its 8-line slice that it has requested or holds), that entry's lines from that address on are invalidated, a fill in flight for them is dropped on arrival, and the entry's next fill, first or refill, waits until the posted line holding the write is visible (a barrier on the posted visible count, as in rule 2). The merge acts only on the 8 lines from the entry's request address, so once an entry streams, a fill (refill, refetch, or reissue after a bus retry) of a line that a posted line taken before the RADDR that streams still holds also waits until that posted line is visible. HCLK keeps the posted lines that are pending at that RADDR, or at the repeat that resumes a parked stream, as a mask, and drops each from it once it is visible. A fill of the streaming entry waits at the bus port while its line equals the tag of one of them, and goes out from the cycle after a compare that finds none. Fills of other lines do not wait, so posted lines of other addresses leave the stream's rate alone. A device therefore always reads its own earlier write, and a refill never fetches a line whose newer data is still posted. Lines dropped by this rule do not spend the refetch of rule 8.
 11. A second fill that is snooped, in flight or after its data has arrived, is kept only if, at its address phase, every earlier line of the current transaction had already been delivered, so that it was the next line to deliver. Otherwise it is dropped and fetched again. Delivered means pushed into response_fifo.
 12. Outbound I/O writes and outbound reads are non-posted. They are forwarded one at a time, in order behind earlier outbound writes, and are left out of rule 3's accept and drain counts, which count outbound memory writes only. While the PCI interface unit retries a non-posted request, it waits in the slot and later memory writes may pass it. A later non-posted request waits until the slot is empty.
 13. System-bus requests are granted in this order: refills of the entry now streaming to PCI, then posted line writes, then first prefetches of other entries in turn. A refill held by rule 10 does not request, so posted line writes take those grants. The bus port holds a request until it is granted, so it loads no posted line write while the streaming entry reads out a line, whose refill is raised a few cycles after the line is delivered. After 16 consecutive posted line writes granted while a first prefetch whose rule 2 barrier is met was waiting, one first-prefetch line is granted next.
