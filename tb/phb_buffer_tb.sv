@@ -438,6 +438,9 @@ module phb_buffer_tb;
             // single delayed-read cases, outside the sign-off runs
             "starved_repeat": test_starved_repeat();
             "stream_behind_posted": test_stream_behind_posted();
+            "held_streams": begin
+                test_held_stream_written();
+            end
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

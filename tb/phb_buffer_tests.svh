@@ -1734,6 +1734,7 @@
         stream_words(32'h00B2_0000, 128);
         test_first_word_latency();
         test_stream_behind_posted();
+        test_held_stream_written();
     endtask
 
     // fairness: a device writing without pause and another device's read

@@ -1,9 +1,10 @@
-// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills, first-word latency and reads behind posted writes
+// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills, first-word latency, reads behind posted writes and held streams
 
     // First response word to every RADDR, while first_word_limit is above zero
     int first_word_limit = 0;
     int first_word_worst = 0;
     int first_word_count = 0;
+    int first_word_latest = 0;
 
     initial begin
         int since;
@@ -21,6 +22,7 @@
                 since++;
                 if (pci_rd_valid) begin
                     waiting = 0;
+                    first_word_latest = since;
                     if (since > first_word_worst)
                         first_word_worst = since;
                     check(since <= first_word_limit, $sformatf("first response word to the RADDR of %h came %0d PCLK cycles after it, bound %0d",
@@ -507,4 +509,82 @@
         relaxed_bus();
         bus.return_after_ack = -1;
         drain();
+    endtask
+
+    // The device's RADDR comes right after another device's burst of 120
+    // lines while the fabric grants a line every 18 cycles, so it waits in
+    // ordered_fifo behind a full posted buffer and the PCLK side retries it
+    // itself. The entry already holds its first line, so HCLK's late answer
+    // is a stream, and the block holds it for the device's next RADDR.
+    task automatic late_read(logic [31:0] address, output int retry_edge);
+        read_result result;
+        fast_bus();
+        bus.grant_interval = 18;
+        first_word_limit = 16;
+        fork
+            write_lines(32'h0004_0000, 120);
+            begin
+                #(0.1);
+                pci.read(address, 8, result);
+            end
+        join
+        retry_edge = pci.edge_count;
+        check(result.retried && first_word_latest >= 15,
+              $sformatf("RADDR of %h behind 120 posted lines was answered after %0d PCLK cycles with %0s, not retried by the PCLK side",
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+    endtask
+
+    // A write into the second line of the read drops the held stream, so the
+    // repeat gets RETRY and a new fill. Writes into the fifth and eleventh
+    // lines leave it held, so the repeat gets the held words at once and the
+    // rest of the stream must show the write. For the eleventh line, beyond
+    // the entry's first eight, the grants stay slow, so its refill is wanted
+    // while the write still waits behind the burst.
+    task automatic test_held_stream_written();
+        string names[3] = '{"C11a", "C11b", "C11c"};
+        string lines[3] = '{"second", "fifth", "eleventh"};
+        int indexes[3] = '{1, 25, 73};
+        for (int variant = 0; variant < 3; variant++) begin
+            logic [31:0] address;
+            logic [31:0] written;
+            int index;
+            int retry_edge;
+            read_result result;
+
+            // The read starts at the last word of its first line, so the
+            // held words reach into the second line.
+            address = 32'h0001_001C + variant * 32'h1000;
+            index = indexes[variant];
+            written = 32'hC11A_0000 + variant;
+            case_start(names[variant], $sformatf("a held stream meets a write into the %s line of its read before the repeat", lines[variant]));
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read(address, retry_edge);
+            pclk_cycles(100);
+            if (variant < 2)
+                fast_bus();
+
+            // An answer from HCLK crosses both ways, so a first word within
+            // 4 PCLK cycles can only be a held one.
+            write_word(address + 4 * index, written);
+            pci.read(address, 80, result);
+            $display("%s: repeat answered after %0d PCLK cycles with %0s", names[variant], first_word_latest,
+                     result.retried ? "RETRY" : $sformatf("%0d words", result.words));
+            if (variant == 0)
+                check(result.retried, $sformatf("repeat of %h took the held stream after a write into its second line", address));
+            else
+                check(!result.retried && first_word_latest <= 4,
+                      $sformatf("repeat of %h after a write into its %s line did not get the held words at once (%0d PCLK cycles, %0s)",
+                                address, lines[variant], first_word_latest, result.retried ? "RETRY" : "data"));
+            if (result.retried)
+                stream(address, 80, result);
+            check(result.words > index && result.data[index] == written,
+                  $sformatf("word at %h reads %h, not the write %h taken before the repeat", address + 4 * index,
+                            result.words > index ? result.data[index] : 32'h0, written));
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
     endtask
