@@ -440,6 +440,7 @@ module phb_buffer_tb;
             "stream_behind_posted": test_stream_behind_posted();
             "held_streams": begin
                 test_held_stream_written();
+                test_held_stream_snooped();
             end
             default: begin
                 $display("ERROR unknown test %s", test);

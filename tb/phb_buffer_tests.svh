@@ -1735,6 +1735,7 @@
         test_first_word_latency();
         test_stream_behind_posted();
         test_held_stream_written();
+        test_held_stream_snooped();
     endtask
 
     // fairness: a device writing without pause and another device's read

@@ -588,3 +588,59 @@
             drain();
         end
     endtask
+
+    // A core store to the first line of the read, or a claim and castout of
+    // its fourth line, drops the held stream. The repeat gets RETRY and reads
+    // the core's data.
+    task automatic test_held_stream_snooped();
+        string names[2] = '{"C12", "C12b"};
+        for (int variant = 0; variant < 2; variant++) begin
+            logic [31:0] address;
+            logic [31:5] line;
+            logic [255:0] stored;
+            int first;
+            int count;
+            int retry_edge;
+            read_result result;
+
+            address = 32'h0001_401C + variant * 32'h1000;
+            line = address[31:5] + 3 * variant;
+            first = variant == 0 ? 0 : 17;
+            count = variant == 0 ? 1 : 8;
+            case_start(names[variant], variant == 0 ? "a held stream meets a core store to the first line of its read"
+                                                    : "a held stream meets a core claim and castout of the fourth line of its read");
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read(address, retry_edge);
+            pclk_cycles(100);
+            fast_bus();
+
+            stored = bus.random_line();
+            if (variant == 0)
+                bus.core_bus(2'd1, line, 2'd0, stored);
+            else begin
+                bus.core_bus(2'd2, line, 2'd1, 256'b0);
+                bus.core_bus(2'd3, line, 2'd1, stored);
+            end
+            while (bus.core_waiting.size() > 0)
+                @(posedge hclk);
+            pclk_cycles(20);
+
+            pci.read(address, 32, result);
+            check(result.retried, $sformatf("repeat of %h took the held stream after a core wrote line %h", address, {line, 5'b0}));
+            if (result.retried)
+                stream(address, 32, result);
+            check(result.words >= first + count, $sformatf("stream of %h gave %0d words", address, result.words));
+            for (int k = first; k < first + count && k < result.words; k++) begin
+                logic [31:0] value;
+                value = stored[((address[4:2] + k) % 8) * 32 +: 32];
+                check(result.data[k] == value, $sformatf("word at %h reads %h, older than the core's data %h", address + 4 * k,
+                                                         result.data[k], value));
+            end
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+    endtask
