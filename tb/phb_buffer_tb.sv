@@ -441,6 +441,7 @@ module phb_buffer_tb;
             "held_streams": begin
                 test_held_stream_written();
                 test_held_stream_snooped();
+                test_held_stream_abandoned();
             end
             default: begin
                 $display("ERROR unknown test %s", test);

@@ -1736,6 +1736,7 @@
         test_stream_behind_posted();
         test_held_stream_written();
         test_held_stream_snooped();
+        test_held_stream_abandoned();
     endtask
 
     // fairness: a device writing without pause and another device's read

@@ -644,3 +644,46 @@
             drain();
         end
     endtask
+
+    // Nobody repeats the read. The entry stays in use while the stream is
+    // held and is freed 1024 PCLK cycles after the hold starts. HCLK reaches
+    // the RADDR a few grants after the RETRY, so the hold starts within about
+    // 100 PCLK cycles of it. The next read of the address allocates anew.
+    task automatic test_held_stream_abandoned();
+        logic [31:0] address;
+        int retry_edge;
+        int entries_used;
+        int lines_held;
+        int reads_before;
+        bit ready;
+        read_result result;
+
+        case_start("C13", "a held stream that is never repeated is dropped after 1024 PCLK cycles and its entry freed");
+        address = 32'h0001_701C;
+        wait_entries_free();
+        fast_bus();
+        allocate(address);
+        hclk_cycles(100);
+        late_read(address, retry_edge);
+        first_word_limit = 0;
+
+        pclk_cycles(900);
+        read_status(entries_used, lines_held, ready);
+        check(entries_are(entries_used, 1), $sformatf("STATUS shows %0d entries 900 PCLK cycles after the RETRY of a held stream",
+                                                    entries_used));
+        while (pci.edge_count < retry_edge + 1300)
+            @(posedge pclk);
+        read_status(entries_used, lines_held, ready);
+        check(entries_are(entries_used, 0), $sformatf("STATUS shows %0d entries 1300 PCLK cycles after the RETRY, with nobody repeating",
+                                                    entries_used));
+
+        // The unit model would otherwise take the old RETRY for a live entry.
+        pci.retried_at.delete(address);
+        reads_before = reads_of(address);
+        allocate(address);
+        stream(address, 16, result);
+        check(result.words == 16, $sformatf("stream of %h gave %0d of 16 words", address, result.words));
+        check(reads_of(address) > reads_before, $sformatf("read of %h after its held stream was dropped took no new fill", address));
+        relaxed_bus();
+        drain();
+    endtask
