@@ -443,6 +443,7 @@ module phb_buffer_tb;
                 test_held_stream_snooped();
                 test_held_stream_abandoned();
             end
+            "repeats_while_held": test_repeats_while_held();
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

@@ -1227,6 +1227,7 @@
         relaxed_bus();
         set_control(1, 1, 1, 2);
         test_slow_fill();
+        test_repeats_while_held();
     endtask
 
     // registers: values, enables, windows and v0

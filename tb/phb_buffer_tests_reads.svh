@@ -687,3 +687,69 @@
         relaxed_bus();
         drain();
     endtask
+
+    // Another device's stream is held while device A's read waits for a
+    // fill that returns 3000 HCLK cycles after its response. A repeats only
+    // while the stream is held, so every repeat gets RETRY at once, and its
+    // entry must outlive the 2048-cycle discard time on those repeats alone.
+    task automatic test_repeats_while_held();
+        logic [31:0] held;
+        logic [31:0] address;
+        longint start;
+        int retry_edge;
+        int repeats;
+        int worst;
+        int fill_edge;
+        read_result result;
+
+        case_start("C14", "a read repeated only while another read's stream is held outlives the 2048-cycle discard time");
+        watchdog_us = $realtime / 1000.0 + 200.0;
+        held = 32'h0001_801C;
+        address = OUTSIDE + 32'h0840;
+        wait_entries_free();
+        fast_bus();
+        allocate(held);
+        hclk_cycles(100);
+        bus.return_after_ack = 3000;
+        allocate(address);
+        start = now_ps();
+        late_read(held, retry_edge);
+
+        // repeats inside the hold
+        repeats = 0;
+        worst = 0;
+        forever begin
+            int gap;
+            gap = $urandom_range(100, 60);
+            if (pci.edge_count + gap > retry_edge + 1000)
+                break;
+            pclk_cycles(gap);
+            pci.read(address, 8, result);
+            repeats++;
+            if (first_word_latest > worst)
+                worst = first_word_latest;
+            check(result.retried && first_word_latest <= 4,
+                  $sformatf("repeat %0d of %h while the stream of %h is held: answered after %0d PCLK cycles with %0s", repeats, address,
+                            held, first_word_latest, result.retried ? "RETRY" : "data"));
+        end
+        first_word_limit = 0;
+        pci.retried_at.delete(held);
+
+        // read once the fill is in
+        fill_edge = -1;
+        foreach (bus.read_log[k])
+            if (bus.read_log[k].line == address[31:5])
+                fill_edge = bus.read_log[k].ack_edge;
+        while (bus.edge_count < fill_edge + 3100)
+            @(posedge hclk);
+        pci.read(address, 8, result);
+        $display("C14: %0d repeats, each RETRY within %0d PCLK cycles, then %0s %0d ns after the allocation, %0d bus reads of its line",
+                 repeats, worst, result.retried ? "RETRY" : "data", (now_ps() - start) / 1000, reads_of(address));
+        check(now_ps() - start > 2048 * 12_500, "the read waited no longer than the discard time");
+        check(!result.retried && result.words == 8, $sformatf("read of %h, repeated only while another stream was held, was dropped (%0s)",
+                                                              address, result.retried ? "RETRY" : "short stream"));
+        check(reads_of(address) == 1, $sformatf("line %h read %0d times from the bus", address, reads_of(address)));
+        bus.return_after_ack = -1;
+        relaxed_bus();
+        bus.wait_quiet();
+    endtask
