@@ -444,6 +444,7 @@ module phb_buffer_tb;
                 test_held_stream_abandoned();
             end
             "repeats_while_held": test_repeats_while_held();
+            "refill_behind_retried_write": test_refill_behind_retried_write();
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

@@ -1673,6 +1673,7 @@
         drain();
         test_write_then_repeat();
         test_refill_behind_posted();
+        test_refill_behind_retried_write();
         test_short_pulse_order();
     endtask
 

@@ -753,3 +753,91 @@
         relaxed_bus();
         bus.wait_quiet();
     endtask
+
+    // As C3, but the fabric retries the line write of X + 10 until the
+    // stream has gone well past line X + 6, whose delivery asks for the
+    // refill of X + 10. The 12 lines posted ahead are visible by then, so
+    // only the tag of the line that holds the write keeps that refill back,
+    // and that line write must still get grants while the stream waits.
+    task automatic test_refill_behind_retried_write();
+        logic [31:0] address;
+        logic [31:0] written;
+        logic [31:5] line;
+        int writes_before;
+        int retries;
+        longint ahead_visible;
+        bit done;
+        bus_operation write;
+        read_result result;
+
+        case_start("C15", "a refill beyond the first 8 lines waits for a posted write to its line while the fabric retries that line write");
+        address = 32'h0000_3000;
+        written = 32'hC15C_0140;
+        line = 27'((address + 32'h140) >> 5);
+        fast_bus();
+        allocate(address);
+        hclk_cycles(300);
+        bus.hold_grants = 1;
+        writes_before = bus.write_log.size();
+        write_lines(32'h0006_8000, 12);
+        write_word(address + 32'h140, written);
+        bus.grant_interval = 9;
+        bus.ack_delay_max = 100;
+        bus.write_retries[line] = 1000;
+        done = 0;
+        fork
+            begin
+                stream(address, 96, result);
+                done = 1;
+            end
+            begin
+                int taken;
+                int waited;
+                @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                bus.hold_grants = 0;
+
+                // until line X + 7 is taken
+                taken = 0;
+                waited = 0;
+                while (taken < 64 && waited < 4000) begin
+                    @(posedge pclk);
+                    waited++;
+                    if (pci_rd_valid && pci_rd_ready && pci_rd_kind != KIND_RETRY)
+                        taken++;
+                end
+                hclk_cycles(200);
+                retries = 1000 - bus.write_retries[line];
+                bus.write_retries.delete(line);
+
+                waited = 0;
+                while (!done && waited < 2000) begin
+                    @(posedge hclk);
+                    waited++;
+                end
+                check(done, $sformatf("stream of %h still waiting 2000 HCLK cycles after the line write of %h was let through",
+                                      address, address + 32'h140));
+            end
+        join
+
+        write = null;
+        ahead_visible = -1;
+        for (int k = writes_before; k < bus.write_log.size(); k++)
+            if (bus.write_log[k].line == line)
+                write = bus.write_log[k];
+            else if (bus.write_log[k].ack_time > ahead_visible)
+                ahead_visible = bus.write_log[k].ack_time;
+        $display("C15: line write of %h retried %0d times; line X + 6 delivered by %0d ns, lines ahead visible at %0d ns, the write at %0d ns, its word taken at %0d ns",
+                 address + 32'h140, retries, result.words > 55 ? result.times[55] / 1000 : -1, ahead_visible / 1000,
+                 write != null ? write.ack_time / 1000 : -1, result.words > 80 ? result.times[80] / 1000 : -1);
+        check(result.words == 96, $sformatf("stream of %h gave %0d of 96 words", address, result.words));
+        check(write != null, $sformatf("posted line of %h never written", address + 32'h140));
+        if (result.words == 96 && write != null) begin
+            check(result.times[55] < write.ack_time && ahead_visible < write.ack_time,
+                  "the refill of X + 10 was never wanted while the posted line of its write was the only one pending");
+            check(result.data[80] == written && result.times[80] > write.ack_time,
+                  $sformatf("word at %h reads %h at %0d ns; the write %h taken before the RADDR became visible at %0d ns",
+                            address + 32'h140, result.data[80], result.times[80] / 1000, written, write.ack_time / 1000));
+        end
+        relaxed_bus();
+        drain();
+    endtask

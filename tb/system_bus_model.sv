@@ -84,6 +84,7 @@ module system_bus_model (
     int grant_delay_pct = 30;
     int retry_pct = 0;
     int retry_next = 0;
+    int write_retries[logic [31:5]];
     int ack_delay_max = 3;
     int wgnt_delay_max = 3;
     int return_delay_max = 4;
@@ -511,6 +512,10 @@ module system_bus_model (
             operation.retried = chance(retry_pct) || retry_next > 0;
             if (retry_next > 0)
                 retry_next--;
+            if (sb_mwrite && write_retries.exists(sb_maddr) && write_retries[sb_maddr] > 0) begin
+                operation.retried = 1;
+                write_retries[sb_maddr]--;
+            end
             if (armed && unanswered.size() >= 2)
                 fail("a third address phase without a response");
             if (armed && sb_mwrite)
