@@ -481,17 +481,22 @@ retry       address retries of line writes and reads, reissue in order
 reads8      every entry allocated within 1 us (six at LINES = 48) and one more read turned away, then a
             256-line stream from one of them at 100% of PCLK cycles, and 32-line streams from each entry at
             v0 = 1 with lines returned late and out of order, and a fill slower than the discard time whose
-            read is repeated
+            read is repeated, also when every repeat comes while another read's stream is held and gets
+            RETRY at once (C14)
 registers   register writes during traffic, every v0 code during a stream and between allocations, and traffic
             of every kind with scan_mode high, every clock taken from SCLK
 ordering    rules 1 to 4 and 10, including the command-block and flag case and a device reading its own write,
             repeated reads after writes into their own windows, a read that allocates right behind a write into
             its window, a device reading its own write while every grant is held back, a RADDR in the PCLK
-            cycle after a write into its line, a write beyond an entry's first eight lines, and PCLK reset
+            cycle after a write into its line, a write beyond an entry's first eight lines, also with its
+            line write retried by the fabric until the refill of that line is wanted (C15), and PCLK reset
             pulses of 1 to 10 ns while a core write's count crosses
 streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary,
             the first word of a RADDR within 16 PCLK cycles behind a long burst and right after a REND, and a
-            512-word stream behind 24 posted lines of other addresses at one word per PCLK (C10)
+            512-word stream behind 24 posted lines of other addresses at one word per PCLK (C10). A late
+            RADDR's stream is held and then meets a write into the second, fifth or eleventh line of the read,
+            a core store to its first line, a claim and castout of its fourth line, or no repeat for 1024
+            PCLK cycles (C11 to C13)
 fairness    one device writing without pause while another's read waits. The read's first line must be
             granted within 17 line grants of its barrier being met (rule 13). Read completions in an unbroken
             burst each hold pci_in_ready low for one cycle. A device repeating a read while another writes 120
