@@ -438,6 +438,13 @@ module phb_buffer_tb;
             // single delayed-read cases, outside the sign-off runs
             "starved_repeat": test_starved_repeat();
             "stream_behind_posted": test_stream_behind_posted();
+            "held_streams": begin
+                test_held_stream_written();
+                test_held_stream_snooped();
+                test_held_stream_abandoned();
+            end
+            "repeats_while_held": test_repeats_while_held();
+            "refill_behind_retried_write": test_refill_behind_retried_write();
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

@@ -1227,6 +1227,7 @@
         relaxed_bus();
         set_control(1, 1, 1, 2);
         test_slow_fill();
+        test_repeats_while_held();
     endtask
 
     // registers: values, enables, windows and v0
@@ -1672,6 +1673,7 @@
         drain();
         test_write_then_repeat();
         test_refill_behind_posted();
+        test_refill_behind_retried_write();
         test_short_pulse_order();
     endtask
 
@@ -1734,6 +1736,9 @@
         stream_words(32'h00B2_0000, 128);
         test_first_word_latency();
         test_stream_behind_posted();
+        test_held_stream_written();
+        test_held_stream_snooped();
+        test_held_stream_abandoned();
     endtask
 
     // fairness: a device writing without pause and another device's read

@@ -1,9 +1,10 @@
-// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills, first-word latency and reads behind posted writes
+// Delayed-read cases: refetch lines, writes ahead of a repeat, slow fills, first-word latency, reads behind posted writes and held streams
 
     // First response word to every RADDR, while first_word_limit is above zero
     int first_word_limit = 0;
     int first_word_worst = 0;
     int first_word_count = 0;
+    int first_word_latest = 0;
 
     initial begin
         int since;
@@ -21,6 +22,7 @@
                 since++;
                 if (pci_rd_valid) begin
                     waiting = 0;
+                    first_word_latest = since;
                     if (since > first_word_worst)
                         first_word_worst = since;
                     check(since <= first_word_limit, $sformatf("first response word to the RADDR of %h came %0d PCLK cycles after it, bound %0d",
@@ -506,5 +508,336 @@
         first_word_limit = 0;
         relaxed_bus();
         bus.return_after_ack = -1;
+        drain();
+    endtask
+
+    // The device's RADDR comes right after another device's burst of 120
+    // lines while the fabric grants a line every 18 cycles, so it waits in
+    // ordered_fifo behind a full posted buffer and the PCLK side retries it
+    // itself. The entry already holds its first line, so HCLK's late answer
+    // is a stream, and the block holds it for the device's next RADDR.
+    task automatic late_read(logic [31:0] address, output int retry_edge);
+        read_result result;
+        fast_bus();
+        bus.grant_interval = 18;
+        first_word_limit = 16;
+        fork
+            write_lines(32'h0004_0000, 120);
+            begin
+                #(0.1);
+                pci.read(address, 8, result);
+            end
+        join
+        retry_edge = pci.edge_count;
+        check(result.retried && first_word_latest >= 15,
+              $sformatf("RADDR of %h behind 120 posted lines was answered after %0d PCLK cycles with %0s, not retried by the PCLK side",
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+    endtask
+
+    // A write into the second line of the read drops the held stream, so the
+    // repeat gets RETRY and a new fill. Writes into the fifth and eleventh
+    // lines leave it held, so the repeat gets the held words at once and the
+    // rest of the stream must show the write. For the eleventh line, beyond
+    // the entry's first eight, the grants stay slow, so its refill is wanted
+    // while the write still waits behind the burst.
+    task automatic test_held_stream_written();
+        string names[3] = '{"C11a", "C11b", "C11c"};
+        string lines[3] = '{"second", "fifth", "eleventh"};
+        int indexes[3] = '{1, 25, 73};
+        for (int variant = 0; variant < 3; variant++) begin
+            logic [31:0] address;
+            logic [31:0] written;
+            int index;
+            int retry_edge;
+            read_result result;
+
+            // The read starts at the last word of its first line, so the
+            // held words reach into the second line.
+            address = 32'h0001_001C + variant * 32'h1000;
+            index = indexes[variant];
+            written = 32'hC11A_0000 + variant;
+            case_start(names[variant], $sformatf("a held stream meets a write into the %s line of its read before the repeat", lines[variant]));
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read(address, retry_edge);
+            pclk_cycles(100);
+            if (variant < 2)
+                fast_bus();
+
+            // An answer from HCLK crosses both ways, so a first word within
+            // 4 PCLK cycles can only be a held one.
+            write_word(address + 4 * index, written);
+            pci.read(address, 80, result);
+            $display("%s: repeat answered after %0d PCLK cycles with %0s", names[variant], first_word_latest,
+                     result.retried ? "RETRY" : $sformatf("%0d words", result.words));
+            if (variant == 0)
+                check(result.retried, $sformatf("repeat of %h took the held stream after a write into its second line", address));
+            else
+                check(!result.retried && first_word_latest <= 4,
+                      $sformatf("repeat of %h after a write into its %s line did not get the held words at once (%0d PCLK cycles, %0s)",
+                                address, lines[variant], first_word_latest, result.retried ? "RETRY" : "data"));
+            if (result.retried)
+                stream(address, 80, result);
+            check(result.words > index && result.data[index] == written,
+                  $sformatf("word at %h reads %h, not the write %h taken before the repeat", address + 4 * index,
+                            result.words > index ? result.data[index] : 32'h0, written));
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+    endtask
+
+    // A core store to the first line of the read, or a claim and castout of
+    // its fourth line, drops the held stream. The repeat gets RETRY and reads
+    // the core's data.
+    task automatic test_held_stream_snooped();
+        string names[2] = '{"C12", "C12b"};
+        for (int variant = 0; variant < 2; variant++) begin
+            logic [31:0] address;
+            logic [31:5] line;
+            logic [255:0] stored;
+            int first;
+            int count;
+            int retry_edge;
+            read_result result;
+
+            address = 32'h0001_401C + variant * 32'h1000;
+            line = address[31:5] + 3 * variant;
+            first = variant == 0 ? 0 : 17;
+            count = variant == 0 ? 1 : 8;
+            case_start(names[variant], variant == 0 ? "a held stream meets a core store to the first line of its read"
+                                                    : "a held stream meets a core claim and castout of the fourth line of its read");
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read(address, retry_edge);
+            pclk_cycles(100);
+            fast_bus();
+
+            stored = bus.random_line();
+            if (variant == 0)
+                bus.core_bus(2'd1, line, 2'd0, stored);
+            else begin
+                bus.core_bus(2'd2, line, 2'd1, 256'b0);
+                bus.core_bus(2'd3, line, 2'd1, stored);
+            end
+            while (bus.core_waiting.size() > 0)
+                @(posedge hclk);
+            pclk_cycles(20);
+
+            pci.read(address, 32, result);
+            check(result.retried, $sformatf("repeat of %h took the held stream after a core wrote line %h", address, {line, 5'b0}));
+            if (result.retried)
+                stream(address, 32, result);
+            check(result.words >= first + count, $sformatf("stream of %h gave %0d words", address, result.words));
+            for (int k = first; k < first + count && k < result.words; k++) begin
+                logic [31:0] value;
+                value = stored[((address[4:2] + k) % 8) * 32 +: 32];
+                check(result.data[k] == value, $sformatf("word at %h reads %h, older than the core's data %h", address + 4 * k,
+                                                         result.data[k], value));
+            end
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+    endtask
+
+    // Nobody repeats the read. The entry stays in use while the stream is
+    // held and is freed 1024 PCLK cycles after the hold starts. HCLK reaches
+    // the RADDR a few grants after the RETRY, so the hold starts within about
+    // 100 PCLK cycles of it. The next read of the address allocates anew.
+    task automatic test_held_stream_abandoned();
+        logic [31:0] address;
+        int retry_edge;
+        int entries_used;
+        int lines_held;
+        int reads_before;
+        bit ready;
+        read_result result;
+
+        case_start("C13", "a held stream that is never repeated is dropped after 1024 PCLK cycles and its entry freed");
+        address = 32'h0001_701C;
+        wait_entries_free();
+        fast_bus();
+        allocate(address);
+        hclk_cycles(100);
+        late_read(address, retry_edge);
+        first_word_limit = 0;
+
+        pclk_cycles(900);
+        read_status(entries_used, lines_held, ready);
+        check(entries_are(entries_used, 1), $sformatf("STATUS shows %0d entries 900 PCLK cycles after the RETRY of a held stream",
+                                                    entries_used));
+        while (pci.edge_count < retry_edge + 1300)
+            @(posedge pclk);
+        read_status(entries_used, lines_held, ready);
+        check(entries_are(entries_used, 0), $sformatf("STATUS shows %0d entries 1300 PCLK cycles after the RETRY, with nobody repeating",
+                                                    entries_used));
+
+        // The unit model would otherwise take the old RETRY for a live entry.
+        pci.retried_at.delete(address);
+        reads_before = reads_of(address);
+        allocate(address);
+        stream(address, 16, result);
+        check(result.words == 16, $sformatf("stream of %h gave %0d of 16 words", address, result.words));
+        check(reads_of(address) > reads_before, $sformatf("read of %h after its held stream was dropped took no new fill", address));
+        relaxed_bus();
+        drain();
+    endtask
+
+    // Another device's stream is held while device A's read waits for a
+    // fill that returns 3000 HCLK cycles after its response. A repeats only
+    // while the stream is held, so every repeat gets RETRY at once, and its
+    // entry must outlive the 2048-cycle discard time on those repeats alone.
+    task automatic test_repeats_while_held();
+        logic [31:0] held;
+        logic [31:0] address;
+        longint start;
+        int retry_edge;
+        int repeats;
+        int worst;
+        int fill_edge;
+        read_result result;
+
+        case_start("C14", "a read repeated only while another read's stream is held outlives the 2048-cycle discard time");
+        watchdog_us = $realtime / 1000.0 + 200.0;
+        held = 32'h0001_801C;
+        address = OUTSIDE + 32'h0840;
+        wait_entries_free();
+        fast_bus();
+        allocate(held);
+        hclk_cycles(100);
+        bus.return_after_ack = 3000;
+        allocate(address);
+        start = now_ps();
+        late_read(held, retry_edge);
+
+        // repeats inside the hold
+        repeats = 0;
+        worst = 0;
+        forever begin
+            int gap;
+            gap = $urandom_range(100, 60);
+            if (pci.edge_count + gap > retry_edge + 1000)
+                break;
+            pclk_cycles(gap);
+            pci.read(address, 8, result);
+            repeats++;
+            if (first_word_latest > worst)
+                worst = first_word_latest;
+            check(result.retried && first_word_latest <= 4,
+                  $sformatf("repeat %0d of %h while the stream of %h is held: answered after %0d PCLK cycles with %0s", repeats, address,
+                            held, first_word_latest, result.retried ? "RETRY" : "data"));
+        end
+        first_word_limit = 0;
+        pci.retried_at.delete(held);
+
+        // read once the fill is in
+        fill_edge = -1;
+        foreach (bus.read_log[k])
+            if (bus.read_log[k].line == address[31:5])
+                fill_edge = bus.read_log[k].ack_edge;
+        while (bus.edge_count < fill_edge + 3100)
+            @(posedge hclk);
+        pci.read(address, 8, result);
+        $display("C14: %0d repeats, each RETRY within %0d PCLK cycles, then %0s %0d ns after the allocation, %0d bus reads of its line",
+                 repeats, worst, result.retried ? "RETRY" : "data", (now_ps() - start) / 1000, reads_of(address));
+        check(now_ps() - start > 2048 * 12_500, "the read waited no longer than the discard time");
+        check(!result.retried && result.words == 8, $sformatf("read of %h, repeated only while another stream was held, was dropped (%0s)",
+                                                              address, result.retried ? "RETRY" : "short stream"));
+        check(reads_of(address) == 1, $sformatf("line %h read %0d times from the bus", address, reads_of(address)));
+        bus.return_after_ack = -1;
+        relaxed_bus();
+        bus.wait_quiet();
+    endtask
+
+    // As C3, but the fabric retries the line write of X + 10 until the
+    // stream has gone well past line X + 6, whose delivery asks for the
+    // refill of X + 10. The 12 lines posted ahead are visible by then, so
+    // only the tag of the line that holds the write keeps that refill back,
+    // and that line write must still get grants while the stream waits.
+    task automatic test_refill_behind_retried_write();
+        logic [31:0] address;
+        logic [31:0] written;
+        logic [31:5] line;
+        int writes_before;
+        int retries;
+        longint ahead_visible;
+        bit done;
+        bus_operation write;
+        read_result result;
+
+        case_start("C15", "a refill beyond the first 8 lines waits for a posted write to its line while the fabric retries that line write");
+        address = 32'h0000_3000;
+        written = 32'hC15C_0140;
+        line = 27'((address + 32'h140) >> 5);
+        fast_bus();
+        allocate(address);
+        hclk_cycles(300);
+        bus.hold_grants = 1;
+        writes_before = bus.write_log.size();
+        write_lines(32'h0006_8000, 12);
+        write_word(address + 32'h140, written);
+        bus.grant_interval = 9;
+        bus.ack_delay_max = 100;
+        bus.write_retries[line] = 1000;
+        done = 0;
+        fork
+            begin
+                stream(address, 96, result);
+                done = 1;
+            end
+            begin
+                int taken;
+                int waited;
+                @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                bus.hold_grants = 0;
+
+                // until line X + 7 is taken
+                taken = 0;
+                waited = 0;
+                while (taken < 64 && waited < 4000) begin
+                    @(posedge pclk);
+                    waited++;
+                    if (pci_rd_valid && pci_rd_ready && pci_rd_kind != KIND_RETRY)
+                        taken++;
+                end
+                hclk_cycles(200);
+                retries = 1000 - bus.write_retries[line];
+                bus.write_retries.delete(line);
+
+                waited = 0;
+                while (!done && waited < 2000) begin
+                    @(posedge hclk);
+                    waited++;
+                end
+                check(done, $sformatf("stream of %h still waiting 2000 HCLK cycles after the line write of %h was let through",
+                                      address, address + 32'h140));
+            end
+        join
+
+        write = null;
+        ahead_visible = -1;
+        for (int k = writes_before; k < bus.write_log.size(); k++)
+            if (bus.write_log[k].line == line)
+                write = bus.write_log[k];
+            else if (bus.write_log[k].ack_time > ahead_visible)
+                ahead_visible = bus.write_log[k].ack_time;
+        $display("C15: line write of %h retried %0d times; line X + 6 delivered by %0d ns, lines ahead visible at %0d ns, the write at %0d ns, its word taken at %0d ns",
+                 address + 32'h140, retries, result.words > 55 ? result.times[55] / 1000 : -1, ahead_visible / 1000,
+                 write != null ? write.ack_time / 1000 : -1, result.words > 80 ? result.times[80] / 1000 : -1);
+        check(result.words == 96, $sformatf("stream of %h gave %0d of 96 words", address, result.words));
+        check(write != null, $sformatf("posted line of %h never written", address + 32'h140));
+        if (result.words == 96 && write != null) begin
+            check(result.times[55] < write.ack_time && ahead_visible < write.ack_time,
+                  "the refill of X + 10 was never wanted while the posted line of its write was the only one pending");
+            check(result.data[80] == written && result.times[80] > write.ack_time,
+                  $sformatf("word at %h reads %h at %0d ns; the write %h taken before the RADDR became visible at %0d ns",
+                            address + 32'h140, result.data[80], result.times[80] / 1000, written, write.ack_time / 1000));
+        end
+        relaxed_bus();
         drain();
     endtask
