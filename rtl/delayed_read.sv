@@ -186,6 +186,7 @@ module delayed_read #(
     logic [7:0]               merge_barrier_2;
     logic [ENTRIES-1:0]       merge_hit_2;
     logic [2:0]               merge_distance_2 [ENTRIES];
+    logic [ENTRIES-1:0]       merge_headed_2;
 
     // launch stage
     logic                     launch_valid;
@@ -408,22 +409,26 @@ module delayed_read #(
         end
         if (merge_valid_1) begin
             logic [2:0] distance;
+            logic [31:5] base;
             merge_barrier_2 <= merge_barrier_1;
             for (int e = 0; e < ENTRIES; e++) begin
-                distance = merge_line_1[7:5] - address[e][7:5];
-                merge_hit_2[e] <= busy[e] & within_eight_lines(merge_line_1, address[e][31:5])
+                base = started[e] ? stream_line : address[e][31:5];
+                distance = merge_line_1[7:5] - base[7:5];
+                merge_hit_2[e] <= busy[e] & within_eight_lines(merge_line_1, base)
                                 & (prefetchable[e] | distance == 3'd0);
                 merge_distance_2[e] <= distance;
+                merge_headed_2[e] <= ~(|deliver) & (~started[e] | owned[e]);
             end
         end
     end
 
-    // In PCI order an entry never sees a merge while it streams; if one arrives anyway its whole
-    // window goes, because its request address no longer marks the head of the window.
+    // A streaming entry sees merges only while its stream is parked, when its head line stands
+    // still, so they are judged from the stream's head line. Should the head move between the two
+    // stages, or the entry not own the stream, the whole window goes.
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
-            merge_apply[e] = merge_valid_2 & (merge_hit_2[e] | started[e]);
-            merge_distance[e] = started[e] ? 3'd0 : merge_distance_2[e];
+            merge_apply[e] = merge_valid_2 & (merge_hit_2[e] | (started[e] & ~merge_headed_2[e]));
+            merge_distance[e] = (started[e] & ~merge_headed_2[e]) ? 3'd0 : merge_distance_2[e];
         end
     end
 
@@ -547,11 +552,14 @@ module delayed_read #(
             launch_id_before <= launch_id;
     end
 
+    // A refill still waiting at the bus port reads after any write snooped now, so that hit is
+    // masked too. A refill held there by rule 10 would otherwise be dropped by our own write.
     always_comb begin
         for (int line = 0; line < LINES; line++)
             hit_kept[line] = prefetch_hit[line]
                            & ~(launch_valid & (launch_id == 6'(line)))
-                           & ~(launch_valid_before & (launch_id_before == 6'(line)));
+                           & ~(launch_valid_before & (launch_id_before == 6'(line)))
+                           & ~(stream_request & ~stream_taken & (stream_id == 6'(line)));
     end
 
     logic [ENTRIES-1:0] cleared;
