@@ -36,7 +36,7 @@ Each entry has a discard timer, which every RADDR that allocates or matches the 
 
 A RADDR can wait in ordered_fifo and posted_write behind WDATA that need a free posted line, so the PCLK side bounds the wait for its first word itself. A RADDR that has no answer in the 15th PCLK cycle after the edge that took it gets a RETRY from the PCLK side, and a REND marked late goes into ordered_fifo behind it, in a cycle in which pci_in_ready is held low for it. HCLK still answers the RADDR. A late REND that arrives before the answer's first word has issued turns the answer into a RETRY, which the PCLK side drops, and the entry keeps its lines.
 
-If the stream has started, HCLK stops issuing at the late REND and keeps the entry, and the PCLK side parks the stream. It leaves the first word at the head of response_fifo, with the words behind it (at most 16, since nothing is taken from the FIFO meanwhile). The device's next RADDR to the same address gets the parked words at once and goes into ordered_fifo marked as the stream's resume. HCLK goes on with the stream when the resume reaches it, behind every write taken before the repeat. A device whose RADDRs always wait behind writes for longer than 15 cycles still gets its data this way, one try after the stream has started. A park ends with a plain REND of 0 words, which frees the entry, in three cases. The PCLK side takes a write into one of the four lines from the read address on, which hold every word that can be parked. HCLK sees a snoop that invalidates one of those lines, and tells the PCLK side through a two-flop synchronizer. Or 1024 PCLK cycles pass without the repeat. Writes to lines further on reach HCLK ahead of the resume, and their merges invalidate the streaming entry's lines there (rule 10).
+If the stream has started, HCLK stops issuing at the late REND and keeps the entry, and the PCLK side parks the stream. It leaves the first word at the head of response_fifo, with the words behind it (at most 16, since nothing is taken from the FIFO meanwhile). The device's next RADDR to the same address gets the parked words at once and goes into ordered_fifo marked as the stream's resume. HCLK goes on with the stream when the resume reaches it, behind every write taken before the repeat. A device whose RADDRs always wait behind writes for longer than 15 cycles still gets its data this way, one try after the stream has started. A park ends with a plain REND of 0 words, which frees the entry, in three cases. The PCLK side takes a write into one of the four lines from the read address on, which hold every word that can be parked. HCLK sees a snoop that invalidates one of those lines, and tells the PCLK side through a two-flop synchronizer. Or 1024 PCLK cycles pass without the repeat. Writes to lines further on reach HCLK ahead of the resume, and their merges invalidate the streaming entry's lines there (rule 10). While the stream is parked its head line stands still, so a merge is judged from that line rather than from the request address, and only the lines from the written one on are fetched again.
 
 While an answer is owed or a stream is parked, every other RADDR gets RETRY at once. It goes into ordered_fifo marked, and HCLK restarts the discard timer of the entry that it matches, or allocates a free entry for it, and answers nothing. A device that keeps repeating its read therefore never loses its entry to the timer.
 
@@ -81,7 +81,7 @@ These rules are the block's main job. They are model-checked in Murphi (see Prot
 4. An outbound read completion is returned to a core only after every posted line received before it is visible.
 5. A snoop read or claim from another master that hits a pending posted line gets retry, and the line is closed to merging. The cores retry until the line is written in order. A snooped write from another master (a line write with data, not a claim) that hits a pending posted line is not retried and does not close it, because either order of the two writes is coherent.
 6. A snoop castout is never retried. Our own line write to that line was retried by the core that is pushing it, and retrying the push would livelock both.
-7. The block ignores the snoop of its own read. The snoop of its own line write never retries it, but invalidates matching prefetched lines and fills in flight, so our own posted writes clear stale prefetched copies when they become visible. This invalidation goes through the same path as a core's snoop and counts as the hit of rule 8.
+7. The block ignores the snoop of its own read. The snoop of its own line write never retries it, but invalidates matching prefetched lines and fills in flight, so our own posted writes clear stale prefetched copies when they become visible. A refill whose request still waits at the bus port is not a fill in flight, since its read comes after the snooped write, so no snoop drops it. This invalidation goes through the same path as a core's snoop and counts as the hit of rule 8.
 8. A snoop write, castout or claim from another master that hits a prefetched line invalidates it. A fill in flight for that line is dropped on arrival and fetched again once. Rule 11 decides whether that second fill may be kept when it is snooped in turn. A kept second fill is delivered as the next line of the current transaction, which then disconnects, because its data was coherent at its own address phase and a core storing to the line in a loop can no longer starve the read. A line whose data has already arrived is treated like a fill in flight when a snoop hits it: the first hit throws it away and spends the refetch, and a later hit keeps it only under rule 11.
 9. The tag of a line enters the compare no later than the edge at which its system-bus request is first driven, so a snoop ordered after our request always compares against it.
 10. Every inbound command passes through ordered_fifo, so the HCLK side sees them in PCI order, and a RADDR is decided only after the merges of the writes ahead of it have reached the entries, up to 2 HCLK cycles after the last merge. When an inbound write is merged into a posted line whose address lies in the prefetch window of a delayed-read entry (the lines of its 8-line slice that it has requested or holds), that entry's lines from that address on are invalidated, a fill in flight for them is dropped on arrival, and the entry's next fill, first or refill, waits until the posted line holding the write is visible (a barrier on the posted visible count, as in rule 2). The merge acts only on the 8 lines from the entry's request address, so once an entry streams, a fill (refill, refetch, or reissue after a bus retry) of a line that a posted line taken before the RADDR that streams still holds also waits until that posted line is visible. HCLK keeps the posted lines that are pending at that RADDR, or at the repeat that resumes a parked stream, as a mask, and drops each from it once it is visible. A fill of the streaming entry waits at the bus port while its line equals the tag of one of them, and goes out from the cycle after a compare that finds none. Fills of other lines do not wait, so posted lines of other addresses leave the stream's rate alone. A device therefore always reads its own earlier write, and a refill never fetches a line whose newer data is still posted. Lines dropped by this rule do not spend the refetch of rule 8.
