@@ -190,10 +190,11 @@ module sysbus_port (
     assign request_free = !sb_mreq || granted;
     assign phases_held = unanswered + 2'(granted) - 2'(answered);
     assign stream_ready = stream_request && !stream_taken && stream_checked && !stream_hold;
-    // A posted line is not loaded while the streaming entry reads out a line, since that line's
-    // refill follows a few cycles later and would otherwise wait a whole grant behind it.
+    // Neither a posted line nor a first prefetch is loaded while the streaming entry reads out a
+    // line, since that line's refill follows a few cycles later and would otherwise wait a whole
+    // grant behind it.
     assign write_ready = write_request && !write_taken && !stream_due;
-    assign first_ready = first_request && !first_taken;
+    assign first_ready = first_request && !first_taken && !stream_due;
     assign first_turn = first_ready && fairness_count == 5'(FairnessLimit);
 
     // Oldest phase without response. The queue pops one edge after sb_mack (answered), and
