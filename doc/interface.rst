@@ -190,7 +190,7 @@ A read is a delayed transaction. The PCI interface unit sends RADDR with the byt
 * One or more DATA words, one per data phase, the address rising by 4, then either DATA_LAST (a data phase after which the block disconnects) or STOP (a disconnect with no further data). The PCI interface unit then sends REND.
 * DATA words until the device itself ends the transaction, which the PCI interface unit reports with REND after the last word it took.
 
-The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR, whatever waits ahead of it in the block. If the HCLK side has not answered in time, the PCLK side gives RETRY itself, with pci_rd_valid high from the 15th PCLK edge after the edge that took the RADDR, and pci_in_ready is then low for at least one cycle from that edge. HCLK still answers that RADDR later. If the answer is a stream, the block holds its first words (up to 16) for the device's next RADDR to the same address, which gets them at once, so a read whose every RADDR waits behind writes still completes. The held stream is dropped, and the next RADDR is handled as usual, when the block takes a write into one of the four lines from the read address on, when a snoop invalidates one of them, or when no such RADDR comes within 1024 PCLK cycles. Until the late answer has come in, and while a stream is held, every other RADDR gets RETRY at once. Such a RADDR still counts as a repeat of the read that it matches, and one that matches no entry allocates a free one. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
+The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR, whatever waits ahead of it in the block. If the HCLK side has not answered in time, the PCLK side gives RETRY itself, with pci_rd_valid high from the 15th PCLK edge after the edge that took the RADDR, and pci_in_ready is then low for at least one cycle from that edge. HCLK still answers that RADDR later. If the answer is a stream, the block holds its first words (up to 16) for the device's next RADDR to the same address, which gets them at once, so a read whose every RADDR waits behind writes still completes. The held stream is dropped, and the next RADDR is handled as usual, when the block takes a write into one of the four lines from the read address on, when a snoop invalidates one of them (from about 60 ns after the snooped address phase on), or when no such RADDR comes within 1024 PCLK cycles. Until the late answer has come in, and while a stream is held, every other RADDR gets RETRY at once. Such a RADDR still counts as a repeat of the read that it matches, and one that matches no entry allocates a free one. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
 
 The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry that starts a stream for a RADDR that the PCLK side has already retried itself keeps its lines while the stream is held, and is freed when the repeat that takes the stream ends or when the held stream is dropped. An entry whose read is not repeated within 2048 HCLK cycles of its allocation or of its last repeat is freed. Once the entry streams, this timer stops and the end of the transaction frees the entry. A repeat that arrives as the timer runs out can get RETRY and allocate nothing, and the next repeat then allocates the read anew.
 

@@ -36,7 +36,7 @@ Each entry has a discard timer, which every RADDR that allocates or matches the 
 
 A RADDR can wait in ordered_fifo and posted_write behind WDATA that need a free posted line, so the PCLK side bounds the wait for its first word itself. A RADDR that has no answer in the 15th PCLK cycle after the edge that took it gets a RETRY from the PCLK side, and a REND marked late goes into ordered_fifo behind it, in a cycle in which pci_in_ready is held low for it. HCLK still answers the RADDR. A late REND that arrives before the answer's first word has issued turns the answer into a RETRY, which the PCLK side drops, and the entry keeps its lines.
 
-If the stream has started, HCLK stops issuing at the late REND and keeps the entry, and the PCLK side parks the stream. It leaves the first word at the head of response_fifo, with the words behind it (at most 16, since nothing is taken from the FIFO meanwhile). The device's next RADDR to the same address gets the parked words at once and goes into ordered_fifo marked as the stream's resume. HCLK goes on with the stream when the resume reaches it, behind every write taken before the repeat. A device whose RADDRs always wait behind writes for longer than 15 cycles still gets its data this way, one try after the stream has started. A park ends with a plain REND of 0 words, which frees the entry, in three cases. The PCLK side takes a write into one of the four lines from the read address on, which hold every word that can be parked. HCLK sees a snoop that invalidates one of those lines, and tells the PCLK side through a two-flop synchronizer. Or 1024 PCLK cycles pass without the repeat. Writes to lines further on reach HCLK ahead of the resume, and their merges invalidate the streaming entry's lines there (rule 10). While the stream is parked its head line stands still, so a merge is judged from that line rather than from the request address, and only the lines from the written one on are fetched again.
+If the stream has started, HCLK stops issuing at the late REND and keeps the entry, and the PCLK side parks the stream. It leaves the first word at the head of response_fifo, with the words behind it (at most 16, since nothing is taken from the FIFO meanwhile). The device's next RADDR to the same address gets the parked words at once and goes into ordered_fifo marked as the stream's resume. HCLK goes on with the stream when the resume reaches it, behind every write taken before the repeat. A device whose RADDRs always wait behind writes for longer than 15 cycles still gets its data this way, one try after the stream has started. A park ends with a plain REND of 0 words, which frees the entry, in three cases. The PCLK side takes a write into one of the four lines from the read address on, which hold every word that can be parked. HCLK sees a snoop that invalidates one of those lines, and tells the PCLK side through a two-flop synchronizer. The snoop takes up to five flop stages (three HCLK, two PCLK, about 60 ns) to reach the PCLK side, and a repeat taken within that time still gets the parked words, as a stream gets the words already in response_fifo. Or 1024 PCLK cycles pass without the repeat. Writes to lines further on reach HCLK ahead of the resume, and their merges invalidate the streaming entry's lines there (rule 10). While the stream is parked its head line stands still, so a merge is judged from that line rather than from the request address, and only the lines from the written one on are fetched again.
 
 While an answer is owed or a stream is parked, every other RADDR gets RETRY at once. It goes into ordered_fifo marked, and HCLK restarts the discard timer of the entry that it matches, or allocates a free entry for it, and answers nothing. A device that keeps repeating its read therefore never loses its entry to the timer.
 
