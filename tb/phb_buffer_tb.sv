@@ -445,6 +445,7 @@ module phb_buffer_tb;
             end
             "repeats_while_held": test_repeats_while_held();
             "refill_behind_retried_write": test_refill_behind_retried_write();
+            "refill_behind_lone_write": test_refill_behind_lone_write();
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

@@ -1674,6 +1674,7 @@
         test_write_then_repeat();
         test_refill_behind_posted();
         test_refill_behind_retried_write();
+        test_refill_behind_lone_write();
         test_short_pulse_order();
     endtask
 

@@ -841,3 +841,89 @@
         relaxed_bus();
         drain();
     endtask
+
+    // As C15 with nothing posted ahead, and with the posted line of the
+    // write placed at ring slot 8. Slot 24 then holds the stale tag of an
+    // old line, so a compare that took the tag of any other slot would let
+    // the refill of X + 10 pass while the write is still retried.
+    task automatic test_refill_behind_lone_write();
+        logic [31:0] address;
+        logic [31:0] written;
+        logic [31:5] line;
+        int next_slot;
+        int fillers;
+        int retries;
+        bit done;
+        bus_operation write;
+        read_result result;
+
+        case_start("C16", "a refill beyond the first 8 lines waits for the only pending posted line, at ring slot 8");
+        address = 32'h0000_5000;
+        written = 32'hC16C_0140;
+        line = 27'((address + 32'h140) >> 5);
+        fast_bus();
+        drain();
+
+        // ring position
+        next_slot = bus.write_log.size() > 0 ? (bus.write_log[$].id + 1) % 48 : 0;
+        fillers = (8 - next_slot + 48) % 48;
+        if (fillers > 0) begin
+            write_lines(32'h0006_C000, fillers);
+            drain();
+        end
+        check(bus.write_log[$].id % 48 == 7, $sformatf("C16: last posted line before the write is %0d, not 7", bus.write_log[$].id));
+
+        allocate(address);
+        hclk_cycles(300);
+        bus.write_retries[line] = 1000;
+        write_word(address + 32'h140, written);
+        pclk_cycles(20);
+        bus.grant_interval = 9;
+        done = 0;
+        fork
+            begin
+                stream(address, 96, result);
+                done = 1;
+            end
+            begin
+                int taken;
+                int waited;
+
+                // until line X + 7 is taken
+                taken = 0;
+                waited = 0;
+                while (taken < 64 && waited < 4000) begin
+                    @(posedge pclk);
+                    waited++;
+                    if (pci_rd_valid && pci_rd_ready && pci_rd_kind != KIND_RETRY)
+                        taken++;
+                end
+                hclk_cycles(200);
+                retries = 1000 - bus.write_retries[line];
+                bus.write_retries.delete(line);
+                waited = 0;
+                while (!done && waited < 2000) begin
+                    @(posedge hclk);
+                    waited++;
+                end
+                check(done, $sformatf("stream of %h still waiting 2000 HCLK cycles after the line write of %h was let through",
+                                      address, address + 32'h140));
+            end
+        join
+
+        write = null;
+        foreach (bus.write_log[k])
+            if (bus.write_log[k].line == line)
+                write = bus.write_log[k];
+        $display("C16: line write of %h from posted line %0d retried %0d times, visible at %0d ns, its word taken at %0d ns",
+                 address + 32'h140, write != null ? write.id : -1, retries, write != null ? write.ack_time / 1000 : -1,
+                 result.words > 80 ? result.times[80] / 1000 : -1);
+        check(result.words == 96, $sformatf("stream of %h gave %0d of 96 words", address, result.words));
+        check(write != null && write.id == 8, $sformatf("posted line of %h not written from slot 8", address + 32'h140));
+        if (result.words == 96 && write != null)
+            check(result.data[80] == written && result.times[80] > write.ack_time,
+                  $sformatf("word at %h reads %h at %0d ns; the write %h taken before the RADDR became visible at %0d ns",
+                            address + 32'h140, result.data[80], result.times[80] / 1000, written, write.ack_time / 1000));
+        relaxed_bus();
+        drain();
+    endtask
