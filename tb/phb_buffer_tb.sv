@@ -446,6 +446,7 @@ module phb_buffer_tb;
             "repeats_while_held": test_repeats_while_held();
             "refill_behind_retried_write": test_refill_behind_retried_write();
             "refill_behind_lone_write": test_refill_behind_lone_write();
+            "held_behind_counted_writes": test_held_behind_counted_writes();
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

@@ -1671,11 +1671,48 @@
         join
         relaxed_bus();
         drain();
+        test_held_behind_counted_writes();
         test_write_then_repeat();
         test_refill_behind_posted();
         test_refill_behind_retried_write();
         test_refill_behind_lone_write();
         test_short_pulse_order();
+    endtask
+
+    // Rule 3 after the counts have moved. PCI first takes eight outbound
+    // lines, so the drain count has passed several multiples of four, and
+    // then one more line waits with pci_ob_ready low while a read fills.
+    task automatic test_held_behind_counted_writes();
+        read_result result;
+        logic [31:0] read_address;
+        logic [31:0] held_line;
+
+        case_start("O11", "a fill after eight outbound lines reached PCI waits for a ninth still held (rule 3)");
+        read_address = 32'h00AD_0000;
+        held_line = OB_PF + 32'h000A_0400;
+        drain();
+        pci.ob_ready_pct = 100;
+        for (int k = 0; k < 8; k++)
+            core_line(OB_PF + 32'h000A_0000 + 32'h40 * k, 4);
+        wait_core_requests();
+        while (model.outbound_writes_waiting())
+            @(posedge hclk);
+        hclk_cycles(40);
+
+        pci.ob_ready_pct = 0;
+        core_line(held_line, 4);
+        wait_core_requests();
+        hclk_cycles(20);
+        allocate(read_address);
+        hclk_cycles(300);
+        check(model.outbound_writes_waiting(), "O11: the held outbound line reached PCI with pci_ob_ready low");
+        pci.read(read_address, 8, result);
+        check(result.retried, $sformatf("O11: read of %h streamed while the outbound line %h taken before its fill is still held",
+                                        read_address, held_line));
+        pci.ob_ready_pct = 100;
+        if (result.retried)
+            stream_words(read_address, 8);
+        drain();
     endtask
 
     // streams: back-to-back reads from two devices
