@@ -447,6 +447,10 @@ module phb_buffer_tb;
             "refill_behind_retried_write": test_refill_behind_retried_write();
             "refill_behind_lone_write": test_refill_behind_lone_write();
             "held_behind_counted_writes": test_held_behind_counted_writes();
+            "held_stream_resets": begin
+                test_held_stream_reset(0);
+                test_held_stream_reset(1);
+            end
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

@@ -353,6 +353,7 @@
         check(!error, "read after the HCLK reset failed");
 
         test_completion_in_discard();
+        test_held_stream_reset(0);
     endtask
 
     // reset_pclk: preset_n alone with HCLK running
@@ -460,6 +461,7 @@
         check(model.outbound_transactions > 0, "no outbound traffic after the PCLK reset");
         test_requests_at_release();
         test_wdata_before_reset();
+        test_held_stream_reset(1);
     endtask
 
     // snoop: collisions against posted lines, prefetched lines and fills

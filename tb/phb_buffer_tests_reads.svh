@@ -927,3 +927,88 @@
         relaxed_bus();
         drain();
     endtask
+
+    // As late_read, but quicker. With grants held, 49 lines fill the posted
+    // buffer and leave the last line's WDATA in ordered_fifo, so the PCLK
+    // side retries the RADDR behind them itself. The answer stays owed until
+    // the caller lets the grants go.
+    task automatic late_read_owed(logic [31:0] address, logic [31:0] writes, output int retry_edge);
+        read_result result;
+        fast_bus();
+        first_word_limit = 16;
+        bus.hold_grants = 1;
+        write_lines(writes, 49);
+        pclk_cycles(4);
+        pci.read(address, 8, result);
+        retry_edge = pci.edge_count;
+        check(result.retried && first_word_latest >= 15,
+              $sformatf("RADDR of %h behind a full posted buffer was answered after %0d PCLK cycles with %0s, not retried by the PCLK side",
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+    endtask
+
+    task automatic reset_pulse(bit pclk_domain);
+        if (pclk_domain)
+            preset_pulse(30.0);
+        else
+            hreset_pulse(30.0);
+    endtask
+
+    // A reset of one domain while the late answer is owed, while the stream
+    // is held, and just after the repeat has taken the held words. The next
+    // read of the address must allocate anew and show a write made after
+    // the reset.
+    task automatic test_held_stream_reset(bit pclk_domain);
+        string points[3] = '{"while the late answer is owed", "while the stream is held", "just after the repeat takes the held stream"};
+        for (int point = 0; point < 3; point++) begin
+            logic [31:0] address;
+            logic [31:0] written;
+            int retry_edge;
+            string name;
+            read_result result;
+
+            name = $sformatf("%s%c", pclk_domain ? "P7" : "H9", 8'(97 + point));
+            address = 32'h00F0_0000 + pclk_domain * 32'h8000 + point * 32'h1000;
+            written = 32'hC17C_0000 + pclk_domain * 16 + point;
+            case_start(name, $sformatf("%s reset %s", pclk_domain ? "PCLK" : "HCLK", points[point]));
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read_owed(address, 32'h00F8_0000 + pclk_domain * 32'h8000 + point * 32'h1000, retry_edge);
+            first_word_limit = 0;
+            if (point > 0) begin
+                bus.hold_grants = 0;
+                pclk_cycles(100);
+            end
+
+            if (point < 2)
+                reset_pulse(pclk_domain);
+            else begin
+                fork
+                    pci.read(address, 64, result);
+                    begin
+                        @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                        pclk_cycles(3);
+                        reset_pulse(pclk_domain);
+                    end
+                join
+                check(!result.retried && result.words > 0 && result.words < 64,
+                      $sformatf("%s: repeat of %h cut by the reset gave %0s", name, address,
+                                result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+            end
+            bus.hold_grants = 0;
+            wait_ready();
+            if (!pclk_domain)
+                set_windows();
+
+            // read after the reset
+            write_word(address + 32'h24, written);
+            allocate(address);
+            stream(address, 16, result);
+            check(result.words == 16 && result.data[9] == written,
+                  $sformatf("%s: read of %h after the reset gave %0d words, word 9 %h, not the write %h", name, address, result.words,
+                            result.words > 9 ? result.data[9] : 32'h0, written));
+            relaxed_bus();
+            drain();
+        end
+    endtask
