@@ -451,6 +451,10 @@ module phb_buffer_tb;
                 test_held_stream_reset(0);
                 test_held_stream_reset(1);
             end
+            "held_stream_others": begin
+                test_held_stream_others();
+                test_held_stream_dropped_then_other();
+            end
             default: begin
                 $display("ERROR unknown test %s", test);
                 $display("BENCH FAIL");

@@ -1779,6 +1779,8 @@
         test_held_stream_written();
         test_held_stream_snooped();
         test_held_stream_abandoned();
+        test_held_stream_others();
+        test_held_stream_dropped_then_other();
     endtask
 
     // fairness: a device writing without pause and another device's read

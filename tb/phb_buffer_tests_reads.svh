@@ -1012,3 +1012,124 @@
             drain();
         end
     endtask
+
+    // Other devices' RADDRs while the late answer is owed and while the
+    // stream is held get RETRY at once, and each allocates its own entry
+    // and fetches. Once the held stream is taken, both stream at once.
+    task automatic test_held_stream_others();
+        logic [31:0] address;
+        logic [31:0] others[2];
+        int retry_edge;
+        read_result result;
+
+        case_start("C18", "other devices' RADDRs while a late answer is owed and while its stream is held");
+        address = 32'h00F2_0000;
+        others = '{32'h00F2_4000, 32'h00F2_6000};
+        wait_entries_free();
+        fast_bus();
+        allocate(address);
+        hclk_cycles(100);
+        late_read_owed(address, 32'h00FA_0000, retry_edge);
+        pclk_cycles(20);
+        pci.read(others[0], 8, result);
+        check(result.retried && first_word_latest <= 4,
+              $sformatf("C18: RADDR of %h while the answer to %h is owed was answered after %0d PCLK cycles with %0s", others[0],
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+        bus.hold_grants = 0;
+        pclk_cycles(100);
+        pci.read(others[1], 8, result);
+        check(result.retried && first_word_latest <= 4,
+              $sformatf("C18: RADDR of %h while the stream of %h is held was answered after %0d PCLK cycles with %0s", others[1],
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+        hclk_cycles(300);
+        foreach (others[k])
+            check(reads_of(others[k]) == 1, $sformatf("C18: line %h read %0d times from the bus while the stream of %h is held",
+                                                      others[k], reads_of(others[k]), address));
+
+        pci.read(address, 32, result);
+        check(!result.retried && first_word_latest <= 4 && result.words == 32,
+              $sformatf("C18: repeat of %h did not take its held stream (%0d PCLK cycles, %0s)", address, first_word_latest,
+                        result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+        foreach (others[k]) begin
+            pci.read(others[k], 16, result);
+            check(!result.retried && result.words == 16, $sformatf("C18: read of %h after the held stream was taken gave %0s", others[k],
+                                                                  result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+        end
+        first_word_limit = 0;
+        relaxed_bus();
+        drain();
+    endtask
+
+    // Another device reads at once after the held stream is dropped, by the
+    // 1024-cycle timeout or by a write into its second line. Around the
+    // timeout, that device repeats back to back, so one of its RADDRs comes
+    // in the first cycles after the drop. Its entry has been filled, so its
+    // first RADDR after the drop streams.
+    task automatic test_held_stream_dropped_then_other();
+        string names[2] = '{"C19a", "C19b"};
+        for (int variant = 0; variant < 2; variant++) begin
+            logic [31:0] address;
+            logic [31:0] other;
+            logic [31:0] written;
+            int retry_edge;
+            int tries;
+            int reads_before;
+            read_result result;
+
+            address = 32'h00F3_0000 + variant * 32'h1000;
+            other = 32'h00F3_8000 + variant * 32'h1000;
+            written = 32'hC19C_0000 + variant;
+            case_start(names[variant], variant == 0 ? "another device's RADDRs back to back across the timeout of a held stream"
+                                                    : "a write into the second line of a held stream and another device's RADDR in the next PCLK cycle");
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read_owed(address, 32'h00FB_0000 + variant * 32'h1000, retry_edge);
+            bus.hold_grants = 0;
+            pclk_cycles(100);
+            allocate(other);
+            hclk_cycles(300);
+            reads_before = reads_of(address);
+
+            if (variant == 0) begin
+                while (pci.edge_count < retry_edge + 1000)
+                    @(posedge pclk);
+                tries = 0;
+                do begin
+                    pci.read(other, 16, result);
+                    tries++;
+                end while (result.retried && pci.edge_count < retry_edge + 1300);
+                $display("C19a: %0d RADDRs of %h from %0d PCLK cycles after the late RETRY, the last %0d cycles after it", tries, other,
+                         1000, result.first_edge - retry_edge);
+                check(!result.retried && result.words == 16 && tries > 1,
+                      $sformatf("C19a: reads of %h around the timeout of the held stream of %h: %0d tries, then %0s", other, address,
+                                tries, result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+            end else begin
+                fork
+                    write_word(address + 32'h24, written);
+                    begin
+                        #(0.1);
+                        pci.read(other, 16, result);
+                    end
+                join
+                if (result.retried)
+                    stream(other, 16, result);
+                check(result.words == 16, $sformatf("C19b: read of %h right after the write gave %0d words", other, result.words));
+            end
+
+            // The unit model would otherwise take the old RETRY for a live entry.
+            pci.retried_at.delete(address);
+            pci.read(address, 16, result);
+            check(result.retried, $sformatf("%s: repeat of %h took a held stream that had been dropped", names[variant], address));
+            stream(address, 16, result);
+            check(result.words == 16, $sformatf("%s: stream of %h gave %0d of 16 words", names[variant], address, result.words));
+            if (variant == 1)
+                check(result.words > 9 && result.data[9] == written, $sformatf("C19b: word at %h reads %h, not the write %h",
+                                                                               address + 32'h24, result.data[9], written));
+            check(reads_of(address) > reads_before, $sformatf("%s: read of %h after the drop took no new fill", names[variant], address));
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+    endtask
