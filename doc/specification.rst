@@ -469,9 +469,12 @@ workload    long bursts with the bench's system bus granting a line every 9 HCLK
             gives the activity for power
 reset_hclk  hreset_n alone in mid-traffic, with the bus model reset alongside, pulses down to 1 ns, FIFOs empty
             and full, an access in the first cycle after release, and a core read whose status arrives while the
-            unit presents write data that the block discards after the disconnect, with pci_in_ready held high
+            unit presents write data that the block discards after the disconnect, with pci_in_ready held high.
+            A pulse while a late answer is owed, while its stream is held and just after the repeat takes it,
+            each followed by a read that must allocate anew and show a later write (H9)
 reset_pclk  preset_n alone in mid-traffic, the same cases, core requests 0 to 5 HCLK cycles after the release,
-            and preset_n at points of the PCLK cycle after a burst's sixth data phase
+            preset_n at points of the PCLK cycle after a burst's sixth data phase, and the three points of a held
+            stream of H9 (P7)
 snoop       snoop collisions against posted lines, prefetched lines and fills in flight, a core storing to a polled
             line every 10 HCLK, second fills under rule 11, core writes to every prefetched line of six entries
             and to a line whose fill is just launching, each requiring one refetch, and the three counterexamples
@@ -489,14 +492,18 @@ ordering    rules 1 to 4 and 10, including the command-block and flag case and a
             repeated reads after writes into their own windows, a read that allocates right behind a write into
             its window, a device reading its own write while every grant is held back, a RADDR in the PCLK
             cycle after a write into its line, a write beyond an entry's first eight lines, also with its
-            line write retried by the fabric until the refill of that line is wanted (C15), and PCLK reset
-            pulses of 1 to 10 ns while a core write's count crosses
+            line write retried by the fabric until the refill of that line is wanted (C15), and with that
+            posted line the only one pending, at posted line 8 (C16), a read filled while an outbound line
+            waits after eight others have reached PCI (O11), and PCLK reset pulses of 1 to 10 ns while a core
+            write's count crosses
 streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary,
             the first word of a RADDR within 16 PCLK cycles behind a long burst and right after a REND, and a
             512-word stream behind 24 posted lines of other addresses at one word per PCLK (C10). A late
             RADDR's stream is held and then meets a write into the second, fifth or eleventh line of the read,
             a core store to its first line, a claim and castout of its fourth line, or no repeat for 1024
-            PCLK cycles (C11 to C13)
+            PCLK cycles (C11 to C13). Other devices' RADDRs while a late answer is owed or its stream is held
+            get RETRY at once and fill their own entries (C18), and another device reads right after a held
+            stream is dropped by the timeout or by a write into its second line (C19)
 fairness    one device writing without pause while another's read waits. The read's first line must be
             granted within 17 line grants of its barrier being met (rule 13). Read completions in an unbroken
             burst each hold pci_in_ready low for one cycle. A device repeating a read while another writes 120
