@@ -493,7 +493,7 @@ ordering    rules 1 to 4 and 10, including the command-block and flag case and a
             its window, a device reading its own write while every grant is held back, a RADDR in the PCLK
             cycle after a write into its line, a write beyond an entry's first eight lines, also with its
             line write retried by the fabric until the refill of that line is wanted (C15), and with that
-            posted line the only one pending, at posted line 8 (C16), a read filled while an outbound line
+            posted line the only one pending, at posted line 29 (C16), a read filled while an outbound line
             waits after eight others have reached PCI (O11), and PCLK reset pulses of 1 to 10 ns while a core
             write's count crosses
 streams     back-to-back reads from two devices, the first stopping at every word offset and at a line boundary,

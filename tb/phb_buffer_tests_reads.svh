@@ -842,10 +842,10 @@
         drain();
     endtask
 
-    // As C15 with nothing posted ahead, and with the posted line of the
-    // write placed at ring slot 8. Slot 24 then holds the stale tag of an
-    // old line, so a compare that took the tag of any other slot would let
-    // the refill of X + 10 pass while the write is still retried.
+    // As C15 with nothing posted ahead. Filler lines move the ring so that
+    // the write takes posted line 29, and line 13 then holds only the stale
+    // tag of an old line. A compare that took the tag of another line would
+    // let the refill of X + 10 pass while the write is still retried.
     task automatic test_refill_behind_lone_write();
         logic [31:0] address;
         logic [31:0] written;
@@ -857,7 +857,7 @@
         bus_operation write;
         read_result result;
 
-        case_start("C16", "a refill beyond the first 8 lines waits for the only pending posted line, at ring slot 8");
+        case_start("C16", "a refill beyond the first 8 lines waits for the only pending posted line, posted line 29");
         address = 32'h0000_5000;
         written = 32'hC16C_0140;
         line = 27'((address + 32'h140) >> 5);
@@ -866,12 +866,12 @@
 
         // ring position
         next_slot = bus.write_log.size() > 0 ? (bus.write_log[$].id + 1) % 48 : 0;
-        fillers = (8 - next_slot + 48) % 48;
+        fillers = (29 - next_slot + 48) % 48;
         if (fillers > 0) begin
             write_lines(32'h0006_C000, fillers);
             drain();
         end
-        check(bus.write_log[$].id % 48 == 7, $sformatf("C16: last posted line before the write is %0d, not 7", bus.write_log[$].id));
+        check(bus.write_log[$].id == 28, $sformatf("C16: last posted line before the write is %0d, not 28", bus.write_log[$].id));
 
         allocate(address);
         hclk_cycles(300);
@@ -919,7 +919,7 @@
                  address + 32'h140, write != null ? write.id : -1, retries, write != null ? write.ack_time / 1000 : -1,
                  result.words > 80 ? result.times[80] / 1000 : -1);
         check(result.words == 96, $sformatf("stream of %h gave %0d of 96 words", address, result.words));
-        check(write != null && write.id == 8, $sformatf("posted line of %h not written from slot 8", address + 32'h140));
+        check(write != null && write.id == 29, $sformatf("posted line of %h not written from posted line 29", address + 32'h140));
         if (result.words == 96 && write != null)
             check(result.data[80] == written && result.times[80] > write.ack_time,
                   $sformatf("word at %h reads %h at %0d ns; the write %h taken before the RADDR became visible at %0d ns",
