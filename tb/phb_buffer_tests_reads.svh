@@ -1064,7 +1064,8 @@
     // 1024-cycle timeout or by a write into its second line. Around the
     // timeout, that device repeats back to back, so one of its RADDRs comes
     // in the first cycles after the drop. Its entry has been filled, so its
-    // first RADDR after the drop streams.
+    // first RADDR after the drop streams, and after the write its RADDR in
+    // the next PCLK cycle must stream.
     task automatic test_held_stream_dropped_then_other();
         string names[2] = '{"C19a", "C19b"};
         for (int variant = 0; variant < 2; variant++) begin
@@ -1113,9 +1114,9 @@
                         pci.read(other, 16, result);
                     end
                 join
-                if (result.retried)
-                    stream(other, 16, result);
-                check(result.words == 16, $sformatf("C19b: read of %h right after the write gave %0d words", other, result.words));
+                check(!result.retried && result.words == 16,
+                      $sformatf("C19b: read of %h right after the write into the held stream's second line gave %0s", other,
+                                result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
             end
 
             // The unit model would otherwise take the old RETRY for a live entry.
