@@ -502,8 +502,9 @@ streams     back-to-back reads from two devices, the first stopping at every wor
             RADDR's stream is held and then meets a write into the second, fifth or eleventh line of the read,
             a core store to its first line, a claim and castout of its fourth line, or no repeat for 1024
             PCLK cycles (C11 to C13). Other devices' RADDRs while a late answer is owed or its stream is held
-            get RETRY at once and fill their own entries (C18), and another device reads right after a held
-            stream is dropped by the timeout or by a write into its second line (C19)
+            get RETRY at once and fill their own entries (C18), and another device's RADDR right after a held
+            stream is dropped, by the timeout or by a write into its second line, streams from its own entry
+            (C19)
 fairness    one device writing without pause while another's read waits. The read's first line must be
             granted within 17 line grants of its barrier being met (rule 13). Read completions in an unbroken
             burst each hold pci_in_ready low for one cycle. A device repeating a read while another writes 120
