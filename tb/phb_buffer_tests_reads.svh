@@ -841,3 +841,296 @@
         relaxed_bus();
         drain();
     endtask
+
+    // As C15 with nothing posted ahead. Filler lines move the ring so that
+    // the write takes posted line 29, and line 13 then holds only the stale
+    // tag of an old line. A compare that took the tag of another line would
+    // let the refill of X + 10 pass while the write is still retried.
+    task automatic test_refill_behind_lone_write();
+        logic [31:0] address;
+        logic [31:0] written;
+        logic [31:5] line;
+        int next_slot;
+        int fillers;
+        int retries;
+        bit done;
+        bus_operation write;
+        read_result result;
+
+        case_start("C16", "a refill beyond the first 8 lines waits for the only pending posted line, posted line 29");
+        address = 32'h0000_5000;
+        written = 32'hC16C_0140;
+        line = 27'((address + 32'h140) >> 5);
+        fast_bus();
+        drain();
+
+        // ring position
+        next_slot = bus.write_log.size() > 0 ? (bus.write_log[$].id + 1) % 48 : 0;
+        fillers = (29 - next_slot + 48) % 48;
+        if (fillers > 0) begin
+            write_lines(32'h0006_C000, fillers);
+            drain();
+        end
+        check(bus.write_log[$].id == 28, $sformatf("C16: last posted line before the write is %0d, not 28", bus.write_log[$].id));
+
+        allocate(address);
+        hclk_cycles(300);
+        bus.write_retries[line] = 1000;
+        write_word(address + 32'h140, written);
+        pclk_cycles(20);
+        bus.grant_interval = 9;
+        done = 0;
+        fork
+            begin
+                stream(address, 96, result);
+                done = 1;
+            end
+            begin
+                int taken;
+                int waited;
+
+                // until line X + 7 is taken
+                taken = 0;
+                waited = 0;
+                while (taken < 64 && waited < 4000) begin
+                    @(posedge pclk);
+                    waited++;
+                    if (pci_rd_valid && pci_rd_ready && pci_rd_kind != KIND_RETRY)
+                        taken++;
+                end
+                hclk_cycles(200);
+                retries = 1000 - bus.write_retries[line];
+                bus.write_retries.delete(line);
+                waited = 0;
+                while (!done && waited < 2000) begin
+                    @(posedge hclk);
+                    waited++;
+                end
+                check(done, $sformatf("stream of %h still waiting 2000 HCLK cycles after the line write of %h was let through",
+                                      address, address + 32'h140));
+            end
+        join
+
+        write = null;
+        foreach (bus.write_log[k])
+            if (bus.write_log[k].line == line)
+                write = bus.write_log[k];
+        $display("C16: line write of %h from posted line %0d retried %0d times, visible at %0d ns, its word taken at %0d ns",
+                 address + 32'h140, write != null ? write.id : -1, retries, write != null ? write.ack_time / 1000 : -1,
+                 result.words > 80 ? result.times[80] / 1000 : -1);
+        check(result.words == 96, $sformatf("stream of %h gave %0d of 96 words", address, result.words));
+        check(write != null && write.id == 29, $sformatf("posted line of %h not written from posted line 29", address + 32'h140));
+        if (result.words == 96 && write != null)
+            check(result.data[80] == written && result.times[80] > write.ack_time,
+                  $sformatf("word at %h reads %h at %0d ns; the write %h taken before the RADDR became visible at %0d ns",
+                            address + 32'h140, result.data[80], result.times[80] / 1000, written, write.ack_time / 1000));
+        relaxed_bus();
+        drain();
+    endtask
+
+    // As late_read, but quicker. With grants held, 49 lines fill the posted
+    // buffer and leave the last line's WDATA in ordered_fifo, so the PCLK
+    // side retries the RADDR behind them itself. The answer stays owed until
+    // the caller lets the grants go.
+    task automatic late_read_owed(logic [31:0] address, logic [31:0] writes, output int retry_edge);
+        read_result result;
+        fast_bus();
+        first_word_limit = 16;
+        bus.hold_grants = 1;
+        write_lines(writes, 49);
+        pclk_cycles(4);
+        pci.read(address, 8, result);
+        retry_edge = pci.edge_count;
+        check(result.retried && first_word_latest >= 15,
+              $sformatf("RADDR of %h behind a full posted buffer was answered after %0d PCLK cycles with %0s, not retried by the PCLK side",
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+    endtask
+
+    task automatic reset_pulse(bit pclk_domain);
+        if (pclk_domain)
+            preset_pulse(30.0);
+        else
+            hreset_pulse(30.0);
+    endtask
+
+    // A reset of one domain while the late answer is owed, while the stream
+    // is held, and just after the repeat has taken the held words. The next
+    // read of the address must allocate anew and show a write made after
+    // the reset.
+    task automatic test_held_stream_reset(bit pclk_domain);
+        string points[3] = '{"while the late answer is owed", "while the stream is held", "just after the repeat takes the held stream"};
+        for (int point = 0; point < 3; point++) begin
+            logic [31:0] address;
+            logic [31:0] written;
+            int retry_edge;
+            string name;
+            read_result result;
+
+            name = $sformatf("%s%c", pclk_domain ? "P7" : "H9", 8'(97 + point));
+            address = 32'h00F0_0000 + pclk_domain * 32'h8000 + point * 32'h1000;
+            written = 32'hC17C_0000 + pclk_domain * 16 + point;
+            case_start(name, $sformatf("%s reset %s", pclk_domain ? "PCLK" : "HCLK", points[point]));
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read_owed(address, 32'h00F8_0000 + pclk_domain * 32'h8000 + point * 32'h1000, retry_edge);
+            first_word_limit = 0;
+            if (point > 0) begin
+                bus.hold_grants = 0;
+                pclk_cycles(100);
+            end
+
+            if (point < 2)
+                reset_pulse(pclk_domain);
+            else begin
+                fork
+                    pci.read(address, 64, result);
+                    begin
+                        @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR));
+                        pclk_cycles(3);
+                        reset_pulse(pclk_domain);
+                    end
+                join
+                check(!result.retried && result.words > 0 && result.words < 64,
+                      $sformatf("%s: repeat of %h cut by the reset gave %0s", name, address,
+                                result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+            end
+            bus.hold_grants = 0;
+            wait_ready();
+            if (!pclk_domain)
+                set_windows();
+
+            // read after the reset
+            write_word(address + 32'h24, written);
+            allocate(address);
+            stream(address, 16, result);
+            check(result.words == 16 && result.data[9] == written,
+                  $sformatf("%s: read of %h after the reset gave %0d words, word 9 %h, not the write %h", name, address, result.words,
+                            result.words > 9 ? result.data[9] : 32'h0, written));
+            relaxed_bus();
+            drain();
+        end
+    endtask
+
+    // Other devices' RADDRs while the late answer is owed and while the
+    // stream is held get RETRY at once, and each allocates its own entry
+    // and fetches. Once the held stream is taken, both stream at once.
+    task automatic test_held_stream_others();
+        logic [31:0] address;
+        logic [31:0] others[2];
+        int retry_edge;
+        read_result result;
+
+        case_start("C18", "other devices' RADDRs while a late answer is owed and while its stream is held");
+        address = 32'h00F2_0000;
+        others = '{32'h00F2_4000, 32'h00F2_6000};
+        wait_entries_free();
+        fast_bus();
+        allocate(address);
+        hclk_cycles(100);
+        late_read_owed(address, 32'h00FA_0000, retry_edge);
+        pclk_cycles(20);
+        pci.read(others[0], 8, result);
+        check(result.retried && first_word_latest <= 4,
+              $sformatf("C18: RADDR of %h while the answer to %h is owed was answered after %0d PCLK cycles with %0s", others[0],
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+        bus.hold_grants = 0;
+        pclk_cycles(100);
+        pci.read(others[1], 8, result);
+        check(result.retried && first_word_latest <= 4,
+              $sformatf("C18: RADDR of %h while the stream of %h is held was answered after %0d PCLK cycles with %0s", others[1],
+                        address, first_word_latest, result.retried ? "RETRY" : "data"));
+        hclk_cycles(300);
+        foreach (others[k])
+            check(reads_of(others[k]) == 1, $sformatf("C18: line %h read %0d times from the bus while the stream of %h is held",
+                                                      others[k], reads_of(others[k]), address));
+
+        pci.read(address, 32, result);
+        check(!result.retried && first_word_latest <= 4 && result.words == 32,
+              $sformatf("C18: repeat of %h did not take its held stream (%0d PCLK cycles, %0s)", address, first_word_latest,
+                        result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+        foreach (others[k]) begin
+            pci.read(others[k], 16, result);
+            check(!result.retried && result.words == 16, $sformatf("C18: read of %h after the held stream was taken gave %0s", others[k],
+                                                                  result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+        end
+        first_word_limit = 0;
+        relaxed_bus();
+        drain();
+    endtask
+
+    // Another device reads at once after the held stream is dropped, by the
+    // 1024-cycle timeout or by a write into its second line. Around the
+    // timeout, that device repeats back to back, so one of its RADDRs comes
+    // in the first cycles after the drop. Its entry has been filled, so its
+    // first RADDR after the drop streams, and after the write its RADDR in
+    // the next PCLK cycle must stream.
+    task automatic test_held_stream_dropped_then_other();
+        string names[2] = '{"C19a", "C19b"};
+        for (int variant = 0; variant < 2; variant++) begin
+            logic [31:0] address;
+            logic [31:0] other;
+            logic [31:0] written;
+            int retry_edge;
+            int tries;
+            int reads_before;
+            read_result result;
+
+            address = 32'h00F3_0000 + variant * 32'h1000;
+            other = 32'h00F3_8000 + variant * 32'h1000;
+            written = 32'hC19C_0000 + variant;
+            case_start(names[variant], variant == 0 ? "another device's RADDRs back to back across the timeout of a held stream"
+                                                    : "a write into the second line of a held stream and another device's RADDR in the next PCLK cycle");
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read_owed(address, 32'h00FB_0000 + variant * 32'h1000, retry_edge);
+            bus.hold_grants = 0;
+            pclk_cycles(100);
+            allocate(other);
+            hclk_cycles(300);
+            reads_before = reads_of(address);
+
+            if (variant == 0) begin
+                while (pci.edge_count < retry_edge + 1000)
+                    @(posedge pclk);
+                tries = 0;
+                do begin
+                    pci.read(other, 16, result);
+                    tries++;
+                end while (result.retried && pci.edge_count < retry_edge + 1300);
+                $display("C19a: %0d RADDRs of %h from %0d PCLK cycles after the late RETRY, the last %0d cycles after it", tries, other,
+                         1000, result.first_edge - retry_edge);
+                check(!result.retried && result.words == 16 && tries > 1,
+                      $sformatf("C19a: reads of %h around the timeout of the held stream of %h: %0d tries, then %0s", other, address,
+                                tries, result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+            end else begin
+                fork
+                    write_word(address + 32'h24, written);
+                    begin
+                        #(0.1);
+                        pci.read(other, 16, result);
+                    end
+                join
+                check(!result.retried && result.words == 16,
+                      $sformatf("C19b: read of %h right after the write into the held stream's second line gave %0s", other,
+                                result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
+            end
+
+            // The unit model would otherwise take the old RETRY for a live entry.
+            pci.retried_at.delete(address);
+            pci.read(address, 16, result);
+            check(result.retried, $sformatf("%s: repeat of %h took a held stream that had been dropped", names[variant], address));
+            stream(address, 16, result);
+            check(result.words == 16, $sformatf("%s: stream of %h gave %0d of 16 words", names[variant], address, result.words));
+            if (variant == 1)
+                check(result.words > 9 && result.data[9] == written, $sformatf("C19b: word at %h reads %h, not the write %h",
+                                                                               address + 32'h24, result.data[9], written));
+            check(reads_of(address) > reads_before, $sformatf("%s: read of %h after the drop took no new fill", names[variant], address));
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+    endtask
