@@ -98,7 +98,16 @@ module snoop_tags #(
 
     // issue address of a posted line
     assign posted_read_address = posted_tag[posted_read_line];
-    assign posted_pending = posted_valid;
+
+    // A copy for the delayed-read engine, a cycle late, so that the valid bits keep their short
+    // nets to the snoop compare. A RADDR is decided at least three cycles after the merge that
+    // opens a line, so the copy holds every line taken before it.
+    always_ff @(posedge hclk_free or negedge hreset_sync_n) begin
+        if (!hreset_sync_n)
+            posted_pending <= '0;
+        else
+            posted_pending <= posted_valid;
+    end
 
     always_comb begin
         for (int line = 0; line < LINES; line++)
