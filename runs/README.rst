@@ -459,3 +459,14 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0
      - 590,215 um2
      - Build of release 1.2: the repaired RTL with the clock flow of release_1_2b and the last repair's rerun on DRT-1231 (used once, in round 0). HCLK 3.522 ns and 0.498 ns skew at ss on sign-off's extraction; round 0 read 2.987 to 3.493 ns before its one skew stage. Every project check passed.
+   * - release_1_3f
+     - 2026-12-25
+     - 16e7fc6
+     - sign-off, not finished
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not read
+     - not read
+     - Release 1.3 RTL (held streams, rule 10 by line, bus port order). Runs release_1_3a to release_1_3d were stopped on RTL faults found meanwhile and release_1_3e failed on GRT-0116 (run record release_1_3). Global route 32.82% of capacity, -0.20 ns at ss after the repair on the guides.

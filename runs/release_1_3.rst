@@ -1,0 +1,69 @@
+Release 1.3 build
+=================
+
+This is the build of release 1.3: ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone
+with an empty build folder at commit 16e7fc6, run once from synthesis to the project's checks
+without a stop (run release_1_3f). The clone stood beside the project's folder, so the lock check
+applied.
+
+Cause and fix
+-------------
+
+Two repairs of release 1.2 broke what they had to keep. The first-word repair gives a RADDR that
+waits more than 15 PCLK cycles in ordered_fifo a RETRY from the PCLK side and pushes a REND of 0
+words behind it. When the HCLK side then found the entry's first line ready, it started a stream
+for that RADDR, and the REND freed the entry with its lines. Behind a backed-up posted buffer every
+RADDR waits that long, so a device repeating its read never got data while another device wrote
+(bench case C9: 88 RETRYs and no data while 120 bursts were written, at CONTROL 0x17 and 0x15). The
+refill-ordering repair held every fill of a streaming entry until every posted line taken before
+its RADDR was visible, whatever its address (C10: 512 words in 673 PCLK cycles, 161 of them
+silent, behind 24 posted lines of other addresses).
+
+The PCLK side now marks the REND that it pushes behind a late RADDR. HCLK parks a stream that has
+started for it and keeps the entry, and the PCLK side keeps the stream's first words at the head of
+response_fifo for the device's next RADDR to that address, which takes them at once and goes on as
+the stream's resume. RADDRs retried at once meanwhile go on marked, so they renew or allocate their
+entry. A streaming fill now waits only while its own line is held by a posted line taken before the
+RADDR (a compare of the refill's address with the pending posted tags at the bus port). Two more
+causes turned up on the way. The bus port had loaded a posted line on the grant slot before each
+refill was raised, so a stream ran a line short every five grants (590 PCLK cycles for the 512
+words, the same on the RTL of release 1.1), and it now keeps posted lines and first prefetches back
+while a streaming line is read out. A held stream's entry had thrown away its whole window at any
+merge, and a refill held at the port had been dropped by the snoop of our own line write; merges are
+now judged from the stream's head line and such hits are masked.
+
+=================================  ==========================  ===========================
+Bench case                         RTL of release 1.2          this build's RTL
+=================================  ==========================  ===========================
+C9, CONTROL 0x17                   88 RETRY, data after B      10 RETRY, data with 42 of
+                                   ended                       120 bursts written
+C9b, CONTROL 0x15                  88 RETRY, data after B      10 RETRY, data with 42 of
+                                   ended                       120 bursts written
+C10, 512 words                     673 cycles, 161 silent      512 cycles, 0 silent
+=================================  ==========================  ===========================
+
+Runs on the way
+---------------
+
+Four runs were stopped before this one, each once a fault of its RTL showed, and a fifth failed:
+
+- release_1_3a (dee9d7a), in global placement, when C10 still read 590 cycles on the stream fix
+  alone and the bus port's held posted line was found.
+- release_1_3b (87ca7c4), after placement, with HCLK at -2.850 ns at ss there (release 1.2:
+  -1.075 ns). The rule 10 compare sat in the launch pick, which read -6.29 ns before repair.
+- release_1_3c (ccd7feb), in clock tree synthesis, when C11c and C15 showed a refill held at the
+  port dropped by our own line write's snoop. Its placement had read -0.141 ns after repair.
+- release_1_3d (9ce5ff2), in global placement, to keep first prefetches behind waiting posted
+  lines during a stream as well.
+- release_1_3e (bc5c21e) failed in the routing stage on GRT-0116. At global route the path from
+  posted_valid[7] to snoop_retry read -6.29 ns at ss, since the valid bits also fed the delayed-read
+  engine, and the incremental route after the repair ended with congestion. The engine now takes a
+  copy of the valid bits a cycle late, and the incremental route allows congestion as the first
+  route does.
+
+Results
+-------
+
+Run release_1_3f was in detailed routing when this record was written. Its global route had no
+overflow (32.82% of capacity, 5.67 m of wire), and the repair on the guides left -0.20 ns at ss
+(release 1.2: -0.23 ns). The clock stage read the latest spine at 3.320 ns (release 1.2: 3.391 ns).
