@@ -469,4 +469,4 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 gcells
      - not read
      - not read
-     - Release 1.3 RTL (held streams, rule 10 by line, bus port order). Runs release_1_3a to release_1_3d were stopped on RTL faults found meanwhile and release_1_3e failed on GRT-0116 (run record release_1_3). Global route 32.82% of capacity, -0.20 ns at ss after the repair on the guides.
+     - Release 1.3 RTL (held streams, rule 10 by line, bus port order). Runs release_1_3a to release_1_3d were stopped on RTL faults found meanwhile and release_1_3e failed on GRT-0116 (run record release_1_3). Global route 32.82% of capacity, -0.20 ns at ss after the repair on the guides; routed with 0 violations; ECO functional repair -3.56 to +0.15 ns at ss. Not finished: in the ECO reroute when the record was written.

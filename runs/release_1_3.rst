@@ -64,6 +64,21 @@ Four runs were stopped before this one, each once a fault of its RTL showed, and
 Results
 -------
 
-Run release_1_3f was in detailed routing when this record was written. Its global route had no
-overflow (32.82% of capacity, 5.67 m of wire), and the repair on the guides left -0.20 ns at ss
-(release 1.2: -0.23 ns). The clock stage read the latest spine at 3.320 ns (release 1.2: 3.391 ns).
+Run release_1_3f had not finished when this record was written: it was in the ECO round's reroute
+of every signal net, in its antenna round, about 2 h 33 min after it started, where the whole run of
+release 1.2 took 2 h 43 min. Its stages so far:
+
+- The clock stage read the latest spine at 3.320 ns against the balance target of 3.300 ns (release
+  1.2: 3.391 ns), and its repair left +0.31 ns of setup and +0.02 ns of hold.
+- Global routing had no overflow (32.82% of capacity, 5.67 m of wire; release 1.2: 29.12% and
+  5.04 m). On the guides the worst setup at ss read -1.72 ns (release 1.2: -1.75 ns), and the repair
+  there left -0.20 ns (-0.23 ns). The incremental route after it ended without congestion.
+- Detailed routing went from 51,457 violations to 0 in twelve passes (release 1.2: 37,809 to 0 in
+  seven), with 4.51 m of wire, and the routing stage took about 60 minutes.
+- The ECO round read -3.56 ns of setup at ss on its extraction of the routed database and repaired
+  it to +0.15 ns (release 1.2: -0.21 and +0.02 ns), touching 299 nets.
+
+The ECO reroute, the last repair, the views and the sign-off of this run are still to come, so
+release 1.3 has no sign-off verdict yet. The RTL adds about 4,000 synthesized cells against release
+1.2 (58,946 against 54,988 in release_1_3e's synthesis), most of them in the compare of a streaming
+refill with the 48 posted tags, and detailed routing needs more passes than before.

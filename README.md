@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below. Its layout is run release_1_3f, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 16e7fc6, which was still in detailed routing when this was written, so release 1.3 is **not yet signed off**. The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. The bench, coverage and mutant groups, the induction proof and the rest of `make ci` pass on the RTL of release 1.3 (clean-clone dry run of `.ci/run` at 16e7fc6, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below. Its layout is run release_1_3f, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 16e7fc6, which had routed with no violation and was in the ECO round's reroute when this was written, so release 1.3 is **not yet signed off**. The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. The bench, coverage and mutant groups, the induction proof and the rest of `make ci` pass on the RTL of release 1.3 (clean-clone dry run of `.ci/run` at 16e7fc6, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
