@@ -123,10 +123,13 @@ module delayed_read #(
     logic [2:0]               candidate_slot [ENTRIES];
     logic [2:0]               candidate_distance [ENTRIES];
     logic [ENTRIES-1:0]       started;
+    logic [ENTRIES-1:0]       refetch_spent;
     logic [ENTRIES-1:0]       expired;
 
     logic [ENTRIES-1:0]       allocate;
     logic [ENTRIES-1:0]       free;
+    logic [ENTRIES-1:0]       rewind;
+    logic [ENTRIES-1:0]       parked;
     logic [ENTRIES-1:0]       merge_apply;
     logic [2:0]               merge_distance [ENTRIES];
     logic [ENTRIES-1:0]       launch;
@@ -171,6 +174,7 @@ module delayed_read #(
     logic                     stream_last;
     logic [31:5]              stream_line;
     logic                     stream_parked;
+    logic                     park_expired;
     logic                     stream_snooped;
     logic                     snoop_seen;
     logic [31:5]              snoop_seen_line;
@@ -233,6 +237,9 @@ module delayed_read #(
             .allocate_barrier      (decide_barrier),
             .discard_clock         (discard_clock),
             .free                  (free[e]),
+            .rewind                (rewind[e]),
+            .rewind_snooped        (stream_snooped),
+            .parked                (parked[e]),
             .posted_visible        (posted_visible),
             .merge_apply           (merge_apply[e]),
             .merge_distance        (merge_distance[e]),
@@ -266,6 +273,7 @@ module delayed_read #(
             .candidate_slot        (candidate_slot[e]),
             .candidate_distance    (candidate_distance[e]),
             .started               (started[e]),
+            .refetch_spent         (refetch_spent[e]),
             .expired               (expired[e])
         );
     end
@@ -339,14 +347,16 @@ module delayed_read #(
     // decide: answer a RADDR or close the stream on REND
     // A RADDR that the PCLK side has retried itself comes marked, and only renews or allocates
     // its entry. A REND marked late follows a RADDR that the PCLK side retried itself. If its
-    // stream has started, the stream is parked until the device's repeat resumes it or a plain
-    // REND ends it.
+    // stream has started, the stream is parked until the device's repeat resumes it or a void
+    // REND drops it. The void REND rewinds the entry to fetch the read again, or frees it once
+    // its discard timer has run out.
     logic decide_read;
     logic decide_close;
     logic decide_ask;
     logic decide_renew;
     logic decide_resume;
     logic decide_late;
+    logic decide_void;
     logic decide_finish;
     logic decide_end_stream;
     logic decide_allocate;
@@ -358,9 +368,10 @@ module delayed_read #(
     assign decide_renew = decide_read & ~decide_flags[1];
     assign decide_resume = decide_read & decide_flags[1];
     assign decide_late = decide_close & decide_flags[0];
-    assign decide_finish = decide_close & ~decide_flags[0];
+    assign decide_void = decide_close & decide_flags[1];
+    assign decide_finish = decide_close & ~decide_flags[0] & ~decide_flags[1];
     assign late_park = decide_late & owner_valid & (started[owner] | start[owner]);
-    assign decide_end_stream = decide_finish | (decide_late & ~late_park);
+    assign decide_end_stream = decide_finish | decide_void | (decide_late & ~late_park);
     assign decide_allocate = decide_renew & ~decide_hit & decide_room;
 
     always_comb begin
@@ -371,7 +382,10 @@ module delayed_read #(
             answer[e] = decide_ask & chosen;
             renew[e] = decide_renew & chosen;
             owned[e] = owner_valid & (owner == 3'(e));
-            free[e] = (decide_finish & owned[e] & (started[e] | start[e])) | expired[e] | (preset_seen_h & busy[e]);
+            parked[e] = owned[e] & stream_parked;
+            rewind[e] = decide_void & owned[e] & ~park_expired;
+            free[e] = (decide_finish & owned[e] & (started[e] | start[e])) | (decide_void & owned[e] & park_expired)
+                    | (expired[e] & ~parked[e]) | (preset_seen_h & busy[e]);
         end
     end
 
@@ -756,6 +770,7 @@ module delayed_read #(
             stream_open <= 1'b0;
             stream_last <= 1'b0;
             stream_parked <= 1'b0;
+            park_expired <= 1'b0;
         end
         else begin
             if (issue) begin
@@ -782,8 +797,13 @@ module delayed_read #(
 
             if (late_park)
                 stream_parked <= 1'b1;
-            else if (preset_seen_h || decide_ask || decide_resume || decide_finish)
+            else if (preset_seen_h || decide_ask || decide_resume || decide_finish || decide_void)
                 stream_parked <= 1'b0;
+
+            if (!stream_parked || preset_seen_h || decide_resume || decide_void)
+                park_expired <= 1'b0;
+            else if (owner_valid && expired[owner])
+                park_expired <= 1'b1;
 
             if (decide_ask) begin
                 stream_active <= 1'b1;
@@ -837,7 +857,10 @@ module delayed_read #(
 
     // A parked stream's words wait on the PCLK side, where no snoop reaches them. A snoop that
     // invalidates any of the first four lines from the owner's address voids the park, and the
-    // PCLK side then drops the words rather than give them to the repeat.
+    // PCLK side then drops the words rather than give them to the repeat. The PCLK side parks
+    // before HCLK decides the late REND, so the void is raised for the owner's live stream too.
+    // After one such drop the entry fetches its line again as a kept second fill (rule 8), which
+    // a snoop no longer voids.
     always_ff @(posedge hclk_prefetch) begin
         snoop_seen_line <= snoop_address;
     end
@@ -854,9 +877,9 @@ module delayed_read #(
             snoop_seen <= snoop_invalidates;
             if (decide_ask)
                 stream_snooped <= 1'b0;
-            else if (owner_valid && snoop_seen && snoop_distance < 27'd4)
+            else if (owner_valid && snoop_seen && snoop_distance < 27'd4 && !refetch_spent[owner])
                 stream_snooped <= 1'b1;
-            park_void <= stream_parked & stream_snooped;
+            park_void <= (owner_valid & stream_snooped) | (stream_parked & park_expired);
         end
     end
 

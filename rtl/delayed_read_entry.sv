@@ -11,6 +11,9 @@ module delayed_read_entry (
     input  logic [7:0]  allocate_barrier,
     input  logic [10:0] discard_clock,
     input  logic        free,
+    input  logic        rewind,
+    input  logic        rewind_snooped,
+    input  logic        parked,
     input  logic [7:0]  posted_visible,
 
     // rule 10
@@ -51,6 +54,7 @@ module delayed_read_entry (
     output logic [2:0]  candidate_slot,
     output logic [2:0]  candidate_distance,
     output logic        started,
+    output logic        refetch_spent,
     output logic        expired
 );
 
@@ -217,10 +221,12 @@ module delayed_read_entry (
                 stamp_held_next[i] = 1'b0;
             end
 
-            if (free) begin
+            // A rewind throws every line away like a free. After a snoop its refetch is spent, so
+            // the line fetched again is kept when a snoop hits it in turn.
+            if (free || rewind) begin
                 valid_next[i] = 1'b0;
                 kept_next[i] = 1'b0;
-                refetched_next[i] = 1'b0;
+                refetched_next[i] = rewind & rewind_snooped;
                 stamp_held_next[i] = 1'b0;
                 if (flight_next[i])
                     drop_next[i] = 1'b1;
@@ -258,8 +264,8 @@ module delayed_read_entry (
 
     // The stamp is the discard clock at allocation and at each repeat of the read; the clock comes
     // round to it 2048 cycles later. A repeat in the cycle of expiry wins, so a read that is repeated
-    // in time is kept however slow its fill.
-    assign running = busy & ~started;
+    // in time is kept however slow its fill. A parked stream waits for a repeat too, so its timer runs.
+    assign running = busy & (~started | parked);
     assign expired = running & (discard_clock == discard_stamp) & ~renew;
 
     always_ff @(posedge clock or negedge reset_n) begin
@@ -269,6 +275,7 @@ module delayed_read_entry (
             held <= 1'b0;
             done <= 1'b0;
             started <= 1'b0;
+            refetch_spent <= 1'b0;
             stream_count <= '0;
             candidate_valid <= 1'b0;
         end
@@ -284,12 +291,21 @@ module delayed_read_entry (
                 held <= 1'b1;
                 done <= 1'b0;
                 started <= 1'b0;
+                refetch_spent <= 1'b0;
             end
             else if (free) begin
                 busy <= 1'b0;
                 done <= 1'b0;
                 started <= 1'b0;
                 held <= 1'b0;
+                refetch_spent <= 1'b0;
+            end
+            else if (rewind) begin
+                head_slot <= '0;
+                held <= 1'b1;
+                done <= 1'b0;
+                started <= 1'b0;
+                refetch_spent <= refetch_spent | rewind_snooped;
             end
             else begin
                 if (merge_apply)
@@ -314,9 +330,12 @@ module delayed_read_entry (
             prefetchable <= allocate_prefetchable;
             v0_minus_1 <= allocate_v0_minus_1;
         end
+        else if (rewind && rewind_snooped) begin
+            prefetchable <= 1'b0;
+        end
         if (renew)
             discard_stamp <= discard_clock;
-        if (allocate)
+        if (allocate || rewind)
             barrier <= allocate_barrier;
         else if (merge_apply)
             barrier <= merge_barrier;

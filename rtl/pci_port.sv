@@ -436,8 +436,6 @@ module pci_port (
     logic        park_open_next;
     logic        parked;
     logic        parked_next;
-    logic [9:0]  park_age;
-    logic        park_timeout;
     logic        park_spoil;
     logic        park_void_synced;
     logic        park_end;
@@ -526,7 +524,7 @@ module pci_port (
         end else if (rend_owed) begin
             ord_push_word = {1'b0, IN_REND, 32'd0, 4'd1};
         end else if (abandon_owed) begin
-            ord_push_word = {1'b0, IN_REND, 32'd0, 4'd0};
+            ord_push_word = {1'b0, IN_REND, 32'd0, 4'd2};
         end else begin
             ord_push_word = {oc_err ? ORD_COMPL_ERROR : ORD_COMPL, oc_data, slot_address_be};
         end
@@ -600,9 +598,9 @@ module pci_port (
     // goes behind the RADDR, and HCLK still answers it later. A RETRY answer is dropped. A stream
     // is parked at the head of the response FIFO, HCLK stops it at the mark, and the device's
     // next RADDR to the same address takes it at once. A write taken meanwhile into the first
-    // four lines of the stream, or no repeat within 1024 cycles, ends the park with a REND of
-    // no words, and HCLK frees the entry. Writes to lines further on reach HCLK ahead of the
-    // resume and invalidate them there.
+    // four lines of the stream, or a void from HCLK (snoop or discard timer), drops the park with
+    // a void REND, and HCLK then fetches the read again or frees its entry. Writes to lines
+    // further on reach HCLK ahead of the resume and invalidate them there.
     assign read_late = read_wait >= 4'd14;
 
     sync_cell #(.STAGES(2)) park_void_sync (
@@ -614,9 +612,8 @@ module pci_port (
 
     assign write_distance = write_word[31:5] - late_address[31:5];
     assign park_spoil = park_open && in_wdata && (write_distance < 27'd4);
-    assign park_timeout = park_age == 10'h3FF;
     assign park_serve = in_raddr && parked && (in_data == late_address) && !park_void_synced;
-    assign park_end = parked && !park_serve && (park_spoil || park_timeout || park_void_synced);
+    assign park_end = parked && !park_serve && (park_spoil || park_void_synced);
     assign owed_take = answer_owed && rsp_available;
     assign park_now = owed_take && rsp_word_head && (rsp_word_kind != RD_RETRY) && park_open && !park_spoil && !abort;
     assign owed_drop = owed_take && !park_now;
@@ -711,7 +708,6 @@ module pci_port (
             abandon_owed <= 1'b0;
             park_open <= 1'b0;
             parked <= 1'b0;
-            park_age <= '0;
             data_taken <= 1'b0;
             taken_count <= '0;
             stream_entry <= '0;
@@ -744,7 +740,6 @@ module pci_port (
             abandon_owed <= abandon_owed_next;
             park_open <= park_open_next;
             parked <= parked_next;
-            park_age <= parked ? park_age + 10'd1 : '0;
             if (latch_stream) begin
                 stream_entry <= rsp_word_entry;
                 stream_count <= rsp_word_stream;
