@@ -177,7 +177,7 @@ pci_oc_data   in    32      with pci_oc_valid: read data
 Inbound writes
 ~~~~~~~~~~~~~~
 
-A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line and closes none. The WDATA of one burst may come with gaps of any length. A WDATA in the lower half of a 64-bit word (address bit 2 low) is merged together with the next WDATA of its burst, or alone when the next command arrives or it ends the burst, so its line opens, and is pending against snoops, only then. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles and AGE is 2 or more. At AGE 0 and 1 a line closes 4 or 8 HCLK cycles after it opens, which can be before the burst has filled it. The ordered FIFO also carries outbound read completions, and a completion goes in only in a cycle in which no inbound command goes into it. A WDATA that is discarded after an HCLK reset is taken but does not go in. If it has not gone in by the 16th PCLK cycle after its pci_oc_valid, pci_in_ready is low in exactly that cycle and the completion goes in then, so an unbroken burst loses one data phase for each completion status. A completion that still cannot go in gets another such cycle 16 PCLK cycles later. A burst measured for throughput must therefore run without outbound reads.
+A write burst is a WADDR command with the byte address of the first data phase (bits 1 to 0 zero), followed by one WDATA command for each data phase, the address rising by 4 each time, the last one with pci_in_last high. A burst may cross any number of line boundaries. Every WDATA taken is posted, so the PCI interface unit completes it on PCI at once. A WDATA with no byte enabled is taken and writes nothing, so it opens no posted line and closes none. The WDATA of one burst may come with gaps of any length. A WDATA in the lower half of a 64-bit word (address bit 2 low) is merged together with the next WDATA of its burst, or alone when the next command arrives or it ends the burst, so its line opens, and is pending against snoops, only then. The block holds pci_in_ready high for as long as it has room, so a burst of any length moves one data phase per PCLK when the system bus grants a line every 9 HCLK cycles and AGE is 2 or more. At AGE 0 and 1 a line closes 4 or 8 HCLK cycles after it opens, which can be before the burst has filled it. The ordered FIFO also carries outbound read completions, and a completion goes in only in a cycle in which no inbound command goes into it. A WDATA that is discarded after an HCLK reset is taken but does not go in. If it has not gone in by the 16th PCLK cycle after its pci_oc_valid, pci_in_ready is low in exactly that cycle and the completion goes in then, so an unbroken burst loses one data phase for each completion status. A completion that still cannot go in gets another such cycle 16 PCLK cycles later. Dropping a held stream (Inbound reads) also holds pci_in_ready low for one cycle. A burst measured for throughput must therefore run without outbound reads.
 
 pci_in_stop is high only after an HCLK reset (see Resets), from the reset until the PCI interface unit presents the next WADDR, RADDR or a WDATA with pci_in_last. The PCI interface unit then ends the current write burst with a disconnect, and the device repeats the rest of its burst later as a new burst. The block discards any WDATA that arrives before the next WADDR or RADDR. Write data taken before the HCLK reset and not yet written to the system bus is lost with the rest of the posted buffer.
 
@@ -190,9 +190,9 @@ A read is a delayed transaction. The PCI interface unit sends RADDR with the byt
 * One or more DATA words, one per data phase, the address rising by 4, then either DATA_LAST (a data phase after which the block disconnects) or STOP (a disconnect with no further data). The PCI interface unit then sends REND.
 * DATA words until the device itself ends the transaction, which the PCI interface unit reports with REND after the last word it took.
 
-The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR, whatever waits ahead of it in the block. If the HCLK side has not answered in time, the PCLK side gives RETRY itself, with pci_rd_valid high from the 15th PCLK edge after the edge that took the RADDR, and pci_in_ready is then low for at least one cycle from that edge. HCLK still answers that RADDR later. If the answer is a stream, the block holds its first words (up to 16) for the device's next RADDR to the same address, which gets them at once, so a read whose every RADDR waits behind writes still completes. The held stream is dropped, and the next RADDR is handled as usual, when the block takes a write into one of the four lines from the read address on, when a snoop invalidates one of them (from about 60 ns after the snooped address phase on), or when no such RADDR comes within 1024 PCLK cycles. Until the late answer has come in, and while a stream is held, every other RADDR gets RETRY at once. Such a RADDR still counts as a repeat of the read that it matches, and one that matches no entry allocates a free one. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
+The PCI interface unit takes a word when the device takes the data phase, so pci_rd_ready may stay low for any time. A word presented on pci_rd stays, unchanged and valid, until it is taken or a REND discards it. The first response word to a RADDR comes within 16 PCLK cycles of the RADDR, whatever waits ahead of it in the block. If the HCLK side has not answered in time, the PCLK side gives RETRY itself, with pci_rd_valid high from the 15th PCLK edge after the edge that took the RADDR, and pci_in_ready is then low for at least one cycle from that edge. HCLK still answers that RADDR later. If the answer is a stream, the block holds its first words (up to 16) for the device's next RADDR to the same address, which gets them at once, so a read whose every RADDR waits behind writes still completes. The held stream is dropped when the block takes a write into one of the four lines from the read address on, or when a snoop invalidates one of them after the stream has begun (from about 60 ns after the snooped address phase on). The entry then keeps the read and fetches it again, and the next RADDR to its address is answered as a repeat. After a snoop has dropped a held stream, the entry fetches only the addressed line, and its next stream gives that line alone and ends with DATA_LAST. A later snoop does not drop that line, since its fill counts as the kept second fill of the specification's rule 8. The held stream is also dropped, and its entry freed, when the read is not repeated within the discard time below. Until the late answer has come in, and while a stream is held, every other RADDR gets RETRY at once. Such a RADDR still counts as a repeat of the read that it matches, and one that matches no entry allocates a free one. In mid-burst the block may leave pci_rd_valid low while a line is still being fetched; if no word comes for 8 PCLK cycles the PCI interface unit may end the transaction with a disconnect of its own and then sends REND as usual. The block has no address above 0xFFFFFFFC. A write burst that passes it goes on at address 0, and a stream from the top line goes on with the words of line 0. The PCI interface unit, as the target that decodes host-memory addresses, must therefore end every inbound burst, write or read, with its data phase at 0xFFFFFFFC.
 
-The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry that starts a stream for a RADDR that the PCLK side has already retried itself keeps its lines while the stream is held, and is freed when the repeat that takes the stream ends or when the held stream is dropped. An entry whose read is not repeated within 2048 HCLK cycles of its allocation or of its last repeat is freed. Once the entry streams, this timer stops and the end of the transaction frees the entry. A repeat that arrives as the timer runs out can get RETRY and allocate nothing, and the next repeat then allocates the read anew.
+The block is built with LINES = 48 line entries in each inbound buffer, so it has six delayed-read entries (LINES/8). A RADDR that matches the address of no delayed-read entry allocates a free entry and gets RETRY. With no free entry it gets RETRY and allocates nothing. A RADDR whose address equals the address that allocated an entry gets RETRY while the entry's first line is not ready, and streams otherwise. When the transaction ends, the entry is freed and its leftover lines are discarded. An entry that starts a stream for a RADDR that the PCLK side has already retried itself keeps its lines while the stream is held, and is freed when the repeat that takes the stream ends. An entry whose read is not repeated within 2048 HCLK cycles of its allocation or of its last repeat is freed, also while its stream is held. Once the entry streams to the device, this timer stops and the end of the transaction frees the entry. A repeat that arrives as the timer runs out can get RETRY and allocate nothing, and the next repeat then allocates the read anew.
 
 Inside the inbound prefetchable window (with CONTROL.PF_EN high) an entry first fetches 2 x v0 lines, from the line of the read address on, and then one more line for each line delivered, so a stream of any length moves one data phase per PCLK. Outside that window, or with PF_EN low, an entry fetches only the addressed line, and the stream ends with DATA_LAST on that line's last double word. The window is judged on the RADDR's address alone. An entry allocated inside it prefetches on past the window's limit, up to 2 x v0 lines ahead of the delivery point, and from the top line of the address space on into line 0.
 

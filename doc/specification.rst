@@ -32,13 +32,19 @@ When the device repeats the read and the first line is ready, the entry streams.
 
 When the device ends the transaction, the PCLK side sends REND through ordered_fifo with the number of data phases the device took. The HCLK side frees the entry and discards its leftover lines. A slot whose fill is still in flight when the entry is freed is held as dropped until the data arrives, and a new transaction in that entry does not fetch into the slot before then, so late data never lands on top of a newer fill. A fill that was requested but not yet granted when its entry is freed is still issued, and its data is dropped in the same way. Freeing also clears the entry's refetch marks (rule 8). Words that the PCLK side finds in response_fifo with another entry number or an old stream count are dropped, so words left over from one device never reach the next (design review, L4).
 
-Each entry has a discard timer, which every RADDR that allocates or matches the entry restarts, including the RADDRs that the PCLK side retries at once (below). An entry whose read is not repeated within 2048 HCLK cycles is freed by it. Once the entry streams the timer stops, and the REND frees the entry.
+Each entry has a discard timer, which every RADDR that allocates or matches the entry restarts, including the RADDRs that the PCLK side retries at once (below). An entry whose read is not repeated within 2048 HCLK cycles is freed by it. Once the entry streams the timer stops, and the REND frees the entry. The timer runs again while the entry's stream is held (below).
 
 A RADDR can wait in ordered_fifo and posted_write behind WDATA that need a free posted line, so the PCLK side bounds the wait for its first word itself. A RADDR that has no answer in the 15th PCLK cycle after the edge that took it gets a RETRY from the PCLK side, and a REND marked late goes into ordered_fifo behind it, in a cycle in which pci_in_ready is held low for it. HCLK still answers the RADDR. A late REND that arrives before the answer's first word has issued turns the answer into a RETRY, which the PCLK side drops, and the entry keeps its lines.
 
-If the stream has started, HCLK stops issuing at the late REND and keeps the entry, and the PCLK side parks the stream. It leaves the first word at the head of response_fifo, with the words behind it (at most 16, since nothing is taken from the FIFO meanwhile). The device's next RADDR to the same address gets the parked words at once and goes into ordered_fifo marked as the stream's resume. HCLK goes on with the stream when the resume reaches it, behind every write taken before the repeat. A device whose RADDRs always wait behind writes for longer than 15 cycles still gets its data this way, one try after the stream has started. A park ends with a plain REND of 0 words, which frees the entry, in three cases. The PCLK side takes a write into one of the four lines from the read address on, which hold every word that can be parked. HCLK sees a snoop that invalidates one of those lines, and tells the PCLK side through a two-flop synchronizer. The snoop takes up to five flop stages (three HCLK, two PCLK, about 60 ns) to reach the PCLK side, and a repeat taken within that time still gets the parked words, as a stream gets the words already in response_fifo. Or 1024 PCLK cycles pass without the repeat. Writes to lines further on reach HCLK ahead of the resume, and their merges invalidate the streaming entry's lines there (rule 10). While the stream is parked its head line stands still, so a merge is judged from that line rather than from the request address, and only the lines from the written one on are fetched again.
+If the stream has started, HCLK stops issuing at the late REND and keeps the entry, and the PCLK side parks the stream. It leaves the first word at the head of response_fifo, with the words behind it (at most 16, since nothing is taken from the FIFO meanwhile). The device's next RADDR to the same address gets the parked words at once and goes into ordered_fifo marked as the stream's resume. HCLK goes on with the stream when the resume reaches it, behind every write taken before the repeat. A device whose RADDRs always wait behind writes for longer than 15 cycles still gets its data this way, one try after the stream has started.
 
-While an answer is owed or a stream is parked, every other RADDR gets RETRY at once. It goes into ordered_fifo marked, and HCLK restarts the discard timer of the entry that it matches, or allocates a free entry for it, and answers nothing. A device that keeps repeating its read therefore never loses its entry to the timer.
+A park is dropped with a void REND in three cases. The PCLK side takes a write into one of the four lines from the read address on, which hold every word that can be parked. Or HCLK sees a snoop that invalidates one of those lines at any time after the stream began, and tells the PCLK side through a two-flop synchronizer. The PCLK side can park before HCLK has decided the late REND, so HCLK raises this void for the owner's live stream as well as for a parked one. The snoop takes up to five flop stages (three HCLK, two PCLK, about 60 ns) to reach the PCLK side, and a repeat taken within that time still gets the parked words, as a stream gets the words already in response_fifo. Or the entry's discard timer, which runs while the stream is parked, expires, and HCLK voids the park in the same way.
+
+At a void REND after a write or a snoop, HCLK keeps the entry and rewinds it. The entry throws its lines away as at a free, its ring starts again at the read address, and it fetches again once every posted line taken before the void REND is visible, so the device's next repeat is answered from fills that see the write. A snoop is handled as rule 8's first hit, which spends the refetch. The entry then fetches only the addressed line, which it keeps when a snoop hits it in turn, and the next stream delivers that line alone and ends with DATA_LAST, as with a kept second fill. No snoop voids the park of that stream. A core storing to the line in a loop can therefore no longer starve a read whose every RADDR is late. At a void REND after the timer has expired, HCLK frees the entry. For example, with a flood of inbound writes and a core storing to line 0x8000 about every microsecond, a read of 0x8018 loses its first held stream to a store, and the next held stream of the rewound entry gives the device the two words of that line.
+
+Writes to lines further on reach HCLK ahead of the resume, and their merges invalidate the streaming entry's lines there (rule 10). While the stream is parked its head line stands still, so a merge is judged from that line rather than from the request address, and only the lines from the written one on are fetched again.
+
+While an answer is owed or a stream is parked, every other RADDR gets RETRY at once. It goes into ordered_fifo marked, and HCLK restarts the discard timer of the entry that it matches, or allocates a free entry for it, and answers nothing. A device that keeps repeating its read within the discard time therefore never loses its entry, whether or not its stream is parked. A park that nobody repeats can keep other RADDRs retried for up to 2048 HCLK cycles after the late RADDR reached HCLK.
 
 Outbound
 ~~~~~~~~
