@@ -1781,6 +1781,7 @@
         test_held_stream_abandoned();
         test_held_stream_others();
         test_held_stream_dropped_then_other();
+        test_held_stream_snoop_race();
     endtask
 
     // fairness: a device writing without pause and another device's read

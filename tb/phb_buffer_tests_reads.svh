@@ -1134,3 +1134,133 @@
             drain();
         end
     endtask
+
+    // Device A stops its stream with words still in response_fifo, and
+    // device B's RADDR in the next PCLK cycle waits while the PCLK side drops
+    // them, so B gets the PCLK side's own RETRY while HCLK starts its stream.
+    // Another master writes B's second line 6 to 15 HCLK cycles after B's
+    // RADDR, before HCLK has taken the late REND, and B repeats 1 to 3 PCLK
+    // cycles after the RETRY. A repeat taken from 90 ns after the snoop on
+    // must not get the held words, and the line must read as written.
+    task automatic test_held_stream_snoop_race();
+        int snoop_delays[4] = '{6, 9, 12, 15};
+        int late;
+        int judged;
+        late = 0;
+        judged = 0;
+        for (int point = 0; point < 8; point++) begin
+            string name;
+            logic [31:0] a_address;
+            logic [31:0] b_address;
+            logic [31:5] line;
+            logic [255:0] stored;
+            longint repeat_taken;
+            longint since_snoop;
+            int b_latency;
+            int gap;
+            int raddr_edge;
+            bit held;
+            bus_operation snoop;
+            read_result a_result;
+            read_result b_result;
+            read_result result;
+            logic [31:0] seen[int];
+
+            name = $sformatf("C20%c", 8'(97 + point));
+            a_address = 32'h0009_6000 + point * 32'h1000;
+            b_address = 32'h000A_6008 + point * 32'h1000;
+            line = b_address[31:5] + 1;
+            gap = 2 * (point % 2);
+            case_start(name, $sformatf("another master writes line %h %0d HCLK cycles after a late RADDR of %h, repeat %0d PCLK cycles after its RETRY",
+                                       {line, 5'b0}, snoop_delays[point / 2], b_address, gap + 1));
+            wait_entries_free();
+            fast_bus();
+            first_word_limit = 16;
+            stored = bus.random_line();
+            allocate(a_address);
+            allocate(b_address);
+            hclk_cycles(300);
+
+            // A stops after 24 words, B follows at once
+            snoop = null;
+            fork
+                pci.read(a_address, 24, a_result);
+                begin
+                    #(0.1);
+                    pci.read(b_address, 8, b_result);
+                    b_latency = first_word_latest;
+                end
+                begin
+                    @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR && pci_in_data == b_address));
+                    raddr_edge = bus.edge_count;
+                    snoop = bus.snoop_at(bus.edge_count + snoop_delays[point / 2], 2'd1, line, 2'd3, stored);
+                end
+            join
+            check(a_result.words == 24, $sformatf("%s: stream of %h gave %0d of 24 words", name, a_address, a_result.words));
+            check(b_result.retried, $sformatf("%s: RADDR of %h right after A's stream was answered with data, so no stream is held",
+                                              name, b_address));
+            if (b_latency >= 15)
+                late++;
+
+            // repeat
+            pclk_cycles(gap);
+            while (snoop.snoop_time == 0)
+                @(posedge pclk);
+            repeat_taken = -1;
+            fork
+                pci.read(b_address, 14, result);
+                begin
+                    @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR && pci_in_data == b_address));
+                    repeat_taken = now_ps();
+                end
+            join
+            since_snoop = (repeat_taken - snoop.snoop_time) / 1000;
+            held = !result.retried && first_word_latest <= 4;
+            $display("%s: RADDR of B retried after %0d PCLK cycles, snoop of %h sampled after %0d HCLK cycles, repeat taken %0d ns after the snoop and answered after %0d PCLK cycles with %0s",
+                     name, b_latency, {line, 5'b0}, snoop.snoop_edge - raddr_edge,
+                     since_snoop, first_word_latest, result.retried ? "RETRY" : $sformatf("%0d words%0s", result.words, held ? ", held" : ""));
+            foreach (result.data[k])
+                seen[k] = result.data[k];
+
+            // Words of a repeat closer to the snoop may still be held ones.
+            if (since_snoop >= 90) begin
+                int wrong;
+                judged++;
+                wrong = -1;
+                for (int k = 13; k >= 6; k--)
+                    if (k < result.words && result.data[k] != stored[(k - 6) * 32 +: 32])
+                        wrong = k;
+                if (wrong >= 0)
+                    check(0, $sformatf("%s: repeat of %h taken %0d ns after another master's write of line %h got %0s, word at %h reads %h, not the write %h",
+                                       name, b_address, since_snoop, {line, 5'b0}, held ? "the held words at once" : "words from HCLK",
+                                       b_address + 4 * wrong, result.data[wrong], stored[(wrong - 6) * 32 +: 32]));
+            end
+
+            // the rest of both lines
+            while (seen.size() < 14) begin
+                int from;
+                from = seen.size();
+                stream(b_address + 4 * from, 14 - from, result);
+                if (result.words == 0)
+                    break;
+                foreach (result.data[k])
+                    seen[from + k] = result.data[k];
+            end
+            if (since_snoop >= 90) begin
+                int wrong;
+                wrong = -1;
+                for (int k = 13; k >= 6; k--)
+                    if (!seen.exists(k) || seen[k] != stored[(k - 6) * 32 +: 32])
+                        wrong = k;
+                if (wrong >= 0)
+                    check(0, $sformatf("%s: word at %h reads %h, not another master's write %h made before the repeat", name,
+                                       b_address + 4 * wrong, seen.exists(wrong) ? seen[wrong] : 32'h0, stored[(wrong - 6) * 32 +: 32]));
+            end
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+        $display("C20: %0d of 8 RADDRs of B got the PCLK side's own RETRY, %0d repeats judged", late, judged);
+        check(late == 8 && judged >= 4, $sformatf("C20: only %0d of 8 RADDRs of B got a late RETRY and %0d repeats came 90 ns or more after the snoop",
+                                                  late, judged));
+    endtask
