@@ -437,6 +437,8 @@ module phb_buffer_tb;
 
             // single delayed-read cases, outside the sign-off runs
             "starved_repeat": test_starved_repeat();
+            "starved_snooped": test_starved_snooped();
+            "starved_slow_repeat": test_starved_slow_repeat();
             "stream_behind_posted": test_stream_behind_posted();
             "held_streams": begin
                 test_held_stream_written();

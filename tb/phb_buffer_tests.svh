@@ -1819,6 +1819,8 @@
         drain();
         test_completion_in_burst();
         test_starved_repeat();
+        test_starved_snooped();
+        test_starved_slow_repeat();
     endtask
 
     // The first read of the line must come within 17 grants of the rule-2

@@ -1264,3 +1264,129 @@
         check(late == 8 && judged >= 4, $sformatf("C20: only %0d of 8 RADDRs of B got a late RETRY and %0d repeats came 90 ns or more after the snoop",
                                                   late, judged));
     endtask
+
+    // C9's flood with its pauses and line writes changed. Device B writes
+    // 120 bursts of 64 phases back to back with a grant every 18 cycles, and
+    // device A reads 0x8018 from 3000 PCLK cycles on, repeating gap_min to
+    // gap_max PCLK cycles after each RETRY. With line_writes set, another
+    // master writes line 0x8000 every 40 to 100 HCLK cycles from A's first
+    // RADDR until A has its data. B stops once A has its data.
+    task automatic read_under_flood(string name, int gap_min, int gap_max, bit line_writes);
+        logic [31:0] address;
+        read_result result;
+        bit done;
+        int bursts_done;
+        int bursts_at_data;
+        int retries;
+        int late_retries;
+        int writes;
+        longint first_raddr;
+        longint data_time;
+        longint last_burst_time;
+        int last_burst_edge;
+        string ending;
+
+        address = 32'h0000_8018;
+        watchdog_us = $realtime / 1000.0 + 1200.0;
+        wait_entries_free();
+        pci.retried_at.delete(address);
+        fast_bus();
+        bus.grant_interval = 18;
+        bus.return_after_ack = 4;
+        first_word_limit = 16;
+        first_word_worst = 0;
+        first_word_count = 0;
+        done = 0;
+        bursts_done = 0;
+        bursts_at_data = -1;
+        retries = 0;
+        late_retries = 0;
+        writes = 0;
+        first_raddr = -1;
+        data_time = -1;
+        last_burst_time = -1;
+        last_burst_edge = -1;
+
+        fork
+            begin
+                int first_edge;
+                int last_edge;
+                int taken;
+                for (int k = 0; k < 120 && !done; k++) begin
+                    pci.write_burst(32'h0004_0000 + (k % 64) * 32'h100, 64, 0, 0, first_edge, last_edge, taken);
+                    bursts_done++;
+                end
+                last_burst_time = now_ps();
+                last_burst_edge = pci.edge_count;
+            end
+            begin
+                pclk_cycles(3000);
+                first_raddr = now_ps();
+                forever begin
+                    pci.read(address, 8, result);
+                    if (result.aborted)
+                        break;
+                    if (!result.retried) begin
+                        data_time = result.times[0];
+                        bursts_at_data = bursts_done;
+                        break;
+                    end
+                    retries++;
+                    if (first_word_latest >= 15)
+                        late_retries++;
+                    if (last_burst_edge >= 0 && pci.edge_count > last_burst_edge + 4000)
+                        break;
+                    pclk_cycles($urandom_range(gap_max, gap_min));
+                end
+                done = 1;
+            end
+            begin
+                if (line_writes) begin
+                    while (first_raddr < 0)
+                        @(posedge hclk);
+                    while (!done) begin
+                        hclk_cycles($urandom_range(100, 40));
+                        if (!done) begin
+                            bus.core_bus(2'd1, address[31:5], 2'd3, bus.random_line());
+                            writes++;
+                        end
+                    end
+                end
+            end
+        join
+
+        ending = result.last_seen ? "DATA_LAST" : (result.stopped ? "STOP" : "the device");
+        if (data_time >= 0)
+            $display("%s: %0d tries (%0d RETRY, %0d of them late), then %0d words ended by %s at %0d ns, %0d ns after the first RADDR, with %0d of B's 120 bursts done and %0d line writes of %h",
+                     name, retries + 1, retries, late_retries, result.words, ending, data_time / 1000, (data_time - first_raddr) / 1000,
+                     bursts_at_data, writes, {address[31:5], 5'b0});
+        else
+            $display("%s: %0d RETRY (%0d of them late) and no data; B's 120 bursts done at %0d ns, %0d line writes of %h", name, retries,
+                     late_retries, last_burst_time / 1000, writes, {address[31:5], 5'b0});
+        $display("%s: worst first word %0d PCLK cycles over %0d RADDRs", name, first_word_worst, first_word_count);
+        check(data_time >= 0 && bursts_at_data < 120,
+              data_time < 0 ? $sformatf("%s: read of %h got RETRY %0d times and no data while B wrote 120 bursts, which ended at %0d ns", name,
+                                        address, retries, last_burst_time / 1000)
+                            : $sformatf("%s: read of %h got data only after B's 120 bursts, at %0d ns following %0d RETRY", name, address,
+                                        data_time / 1000, retries));
+        check(result.words == 8 || (result.words == 2 && result.last_seen),
+              $sformatf("%s: read of %h gave %0d words ended by %s, not 8, nor its first line's 2 with DATA_LAST", name, address, result.words,
+                        ending));
+        first_word_limit = 0;
+        relaxed_bus();
+        bus.return_after_ack = -1;
+        drain();
+    endtask
+
+    // A read under B's flood while another master writes its line in a loop
+    task automatic test_starved_snooped();
+        case_start("C21", "a read repeated 20 to 100 PCLK cycles after each RETRY under 120 write bursts, with its line written every 40 to 100 HCLK cycles");
+        read_under_flood("C21", 20, 100, 1);
+    endtask
+
+    // A read under B's flood repeated well inside the discard time but more
+    // than 1024 PCLK cycles apart
+    task automatic test_starved_slow_repeat();
+        case_start("C22", "a read repeated 1100 to 1400 PCLK cycles after each RETRY under 120 write bursts");
+        read_under_flood("C22", 1100, 1400, 0);
+    endtask
