@@ -539,16 +539,22 @@
     // lines leave it held, so the repeat gets the held words at once and the
     // rest of the stream must show the write. For the eleventh line, beyond
     // the entry's first eight, the grants stay slow, so its refill is wanted
-    // while the write still waits behind the burst.
+    // while the write still waits behind the burst. In C11d the repeat after
+    // a write into the second line comes 150 HCLK cycles after the line
+    // write. The entry keeps the read through the drop, so it must have
+    // fetched the written line again by then, and read its first line at
+    // most once more.
     task automatic test_held_stream_written();
-        string names[3] = '{"C11a", "C11b", "C11c"};
-        string lines[3] = '{"second", "fifth", "eleventh"};
-        int indexes[3] = '{1, 25, 73};
-        for (int variant = 0; variant < 3; variant++) begin
+        string names[4] = '{"C11a", "C11b", "C11c", "C11d"};
+        string lines[4] = '{"second", "fifth", "eleventh", "second"};
+        int indexes[4] = '{1, 25, 73, 1};
+        for (int variant = 0; variant < 4; variant++) begin
             logic [31:0] address;
             logic [31:0] written;
             int index;
             int retry_edge;
+            int from;
+            int writes_before;
             read_result result;
 
             // The read starts at the last word of its first line, so the
@@ -556,24 +562,53 @@
             address = 32'h0001_001C + variant * 32'h1000;
             index = indexes[variant];
             written = 32'hC11A_0000 + variant;
-            case_start(names[variant], $sformatf("a held stream meets a write into the %s line of its read before the repeat", lines[variant]));
+            case_start(names[variant], {$sformatf("a held stream meets a write into the %s line of its read before the repeat", lines[variant]),
+                                        variant == 3 ? ", which comes 150 HCLK cycles after the line write" : ""});
             wait_entries_free();
             fast_bus();
             allocate(address);
             hclk_cycles(100);
             late_read(address, retry_edge);
             pclk_cycles(100);
-            if (variant < 2)
+            if (variant != 2)
                 fast_bus();
 
             // An answer from HCLK crosses both ways, so a first word within
             // 4 PCLK cycles can only be a held one.
+            from = bus.read_log.size();
+            writes_before = bus.write_log.size();
             write_word(address + 4 * index, written);
+            if (variant == 3) begin
+                bus_operation write;
+                int refetches;
+                int waited;
+                write = null;
+                waited = 0;
+                while (write == null && waited < 3000) begin
+                    @(posedge hclk);
+                    waited++;
+                    for (int k = writes_before; k < bus.write_log.size(); k++)
+                        if (bus.write_log[k].line == address[31:5] + 1)
+                            write = bus.write_log[k];
+                end
+                hclk_cycles(150);
+                refetches = 0;
+                for (int k = from; k < bus.read_log.size(); k++)
+                    if (write != null && bus.read_log[k].line == address[31:5] + 1 && bus.read_log[k].address_edge > write.ack_edge)
+                        refetches++;
+                check(write != null, $sformatf("C11d: line write of %h never came", address + 4 * index));
+                check(refetches > 0,
+                      $sformatf("C11d: line %h not fetched again in the 150 HCLK cycles after its line write became visible, the write having dropped the held stream of %h",
+                                {address[31:5] + 27'd1, 5'b0}, address));
+            end
             pci.read(address, 80, result);
             $display("%s: repeat answered after %0d PCLK cycles with %0s", names[variant], first_word_latest,
                      result.retried ? "RETRY" : $sformatf("%0d words", result.words));
             if (variant == 0)
                 check(result.retried, $sformatf("repeat of %h took the held stream after a write into its second line", address));
+            else if (variant == 3)
+                check(result.retried || first_word_latest > 4,
+                      $sformatf("repeat of %h took the held stream after a write into its second line", address));
             else
                 check(!result.retried && first_word_latest <= 4,
                       $sformatf("repeat of %h after a write into its %s line did not get the held words at once (%0d PCLK cycles, %0s)",
@@ -583,6 +618,15 @@
             check(result.words > index && result.data[index] == written,
                   $sformatf("word at %h reads %h, not the write %h taken before the repeat", address + 4 * index,
                             result.words > index ? result.data[index] : 32'h0, written));
+            if (variant == 3) begin
+                int first_reads;
+                first_reads = 0;
+                for (int k = from; k < bus.read_log.size(); k++)
+                    if (bus.read_log[k].line == address[31:5])
+                        first_reads++;
+                check(first_reads <= 1, $sformatf("C11d: first line of %h read %0d times from the write to the end of the stream", address,
+                                                  first_reads));
+            end
             first_word_limit = 0;
             relaxed_bus();
             drain();
