@@ -634,23 +634,22 @@
     endtask
 
     // A core store to the first line of the read, or a claim and castout of
-    // its fourth line, drops the held stream. The repeat gets RETRY and reads
-    // the core's data.
+    // its fourth line, drops the held stream. The repeat gets RETRY, and
+    // since the snoop spent the refetch, the stream that follows gives the
+    // addressed line alone, here its last word, with DATA_LAST. That word
+    // and, read on from the fourth line afterwards, the castout show the
+    // core's data.
     task automatic test_held_stream_snooped();
         string names[2] = '{"C12", "C12b"};
         for (int variant = 0; variant < 2; variant++) begin
             logic [31:0] address;
             logic [31:5] line;
             logic [255:0] stored;
-            int first;
-            int count;
             int retry_edge;
             read_result result;
 
             address = 32'h0001_401C + variant * 32'h1000;
             line = address[31:5] + 3 * variant;
-            first = variant == 0 ? 0 : 17;
-            count = variant == 0 ? 1 : 8;
             case_start(names[variant], variant == 0 ? "a held stream meets a core store to the first line of its read"
                                                     : "a held stream meets a core claim and castout of the fourth line of its read");
             wait_entries_free();
@@ -676,12 +675,24 @@
             check(result.retried, $sformatf("repeat of %h took the held stream after a core wrote line %h", address, {line, 5'b0}));
             if (result.retried)
                 stream(address, 32, result);
-            check(result.words >= first + count, $sformatf("stream of %h gave %0d words", address, result.words));
-            for (int k = first; k < first + count && k < result.words; k++) begin
-                logic [31:0] value;
-                value = stored[((address[4:2] + k) % 8) * 32 +: 32];
-                check(result.data[k] == value, $sformatf("word at %h reads %h, older than the core's data %h", address + 4 * k,
-                                                         result.data[k], value));
+            check(result.words == 1 && result.last_seen,
+                  $sformatf("%s: stream of %h after the snoop dropped its held words gave %0d words ended by %0s, not its first line's last word with DATA_LAST",
+                            names[variant], address, result.words, result.last_seen ? "DATA_LAST" : (result.stopped ? "STOP" : "the device")));
+            if (variant == 0 && result.words > 0)
+                check(result.data[0] == stored[7 * 32 +: 32], $sformatf("word at %h reads %h, older than the core's data %h", address,
+                                                                         result.data[0], stored[7 * 32 +: 32]));
+
+            // on from the castout line
+            if (variant == 1) begin
+                allocate({line, 5'b0});
+                stream({line, 5'b0}, 8, result);
+                check(result.words == 8, $sformatf("stream of %h gave %0d of 8 words", {line, 5'b0}, result.words));
+                for (int k = 0; k < result.words; k++)
+                    if (result.data[k] != stored[k * 32 +: 32]) begin
+                        check(0, $sformatf("word at %h reads %h, older than the core's data %h", {line, 5'b0} + 4 * k, result.data[k],
+                                           stored[k * 32 +: 32]));
+                        break;
+                    end
             end
             first_word_limit = 0;
             relaxed_bus();
