@@ -700,12 +700,16 @@
         end
     endtask
 
-    // Nobody repeats the read. The entry stays in use while the stream is
-    // held and is freed 1024 PCLK cycles after the hold starts. HCLK reaches
-    // the RADDR a few grants after the RETRY, so the hold starts within about
-    // 100 PCLK cycles of it. The next read of the address allocates anew.
+    // Nobody repeats the read. The held stream's entry keeps the discard
+    // timer that the late RADDR restarted on reaching HCLK, a few grants
+    // after the RETRY, so it is still in use 1300 PCLK cycles after the
+    // RETRY and is freed about 2048 HCLK cycles after the RADDR. The next
+    // read of the address allocates anew.
     task automatic test_held_stream_abandoned();
         logic [31:0] address;
+        longint raddr_time;
+        longint polled;
+        longint freed;
         int retry_edge;
         int entries_used;
         int lines_held;
@@ -713,13 +717,14 @@
         bit ready;
         read_result result;
 
-        case_start("C13", "a held stream that is never repeated is dropped after 1024 PCLK cycles and its entry freed");
+        case_start("C13", "a held stream that is never repeated is dropped by the discard timer and its entry freed");
         address = 32'h0001_701C;
         wait_entries_free();
         fast_bus();
         allocate(address);
         hclk_cycles(100);
         late_read(address, retry_edge);
+        raddr_time = now_ps() - first_word_latest * 15_000;
         first_word_limit = 0;
 
         pclk_cycles(900);
@@ -729,8 +734,29 @@
         while (pci.edge_count < retry_edge + 1300)
             @(posedge pclk);
         read_status(entries_used, lines_held, ready);
-        check(entries_are(entries_used, 0), $sformatf("STATUS shows %0d entries 1300 PCLK cycles after the RETRY, with nobody repeating",
+        check(entries_are(entries_used, 1), $sformatf("STATUS shows %0d entries 1300 PCLK cycles after the RETRY of a held stream, within the discard time",
                                                     entries_used));
+
+        // STATUS from 1950 HCLK cycles after the RADDR on
+        while (now_ps() < raddr_time + 1950 * 12_500)
+            @(posedge hclk);
+        freed = -1;
+        polled = now_ps();
+        while (freed < 0 && now_ps() < raddr_time + 2600 * 12_500) begin
+            longint asked;
+            asked = now_ps();
+            read_status(entries_used, lines_held, ready);
+            if (entries_are(entries_used, 0))
+                freed = now_ps();
+            else
+                polled = asked;
+        end
+        $display("C13: entry freed between %0d and %0d HCLK cycles after the RADDR", (polled - raddr_time) / 12_500,
+                 (freed - raddr_time) / 12_500);
+        check(freed >= 0 && freed >= raddr_time + 2048 * 12_500 && polled <= raddr_time + 2400 * 12_500,
+              freed < 0 ? $sformatf("C13: entry of the held stream of %h still in use 2600 HCLK cycles after its RADDR", address)
+                        : $sformatf("C13: entry of the held stream of %h freed between %0d and %0d HCLK cycles after its RADDR, not about 2048 after it reached HCLK",
+                                    address, (polled - raddr_time) / 12_500, (freed - raddr_time) / 12_500));
 
         // The unit model would otherwise take the old RETRY for a live entry.
         pci.retried_at.delete(address);
