@@ -773,6 +773,8 @@
     // fill that returns 3000 HCLK cycles after its response. A repeats only
     // while the stream is held, so every repeat gets RETRY at once, and its
     // entry must outlive the 2048-cycle discard time on those repeats alone.
+    // A reads once more only after the held stream has run out of its own
+    // discard time, since until then every other RADDR gets RETRY.
     task automatic test_repeats_while_held();
         logic [31:0] held;
         logic [31:0] address;
@@ -821,7 +823,7 @@
         foreach (bus.read_log[k])
             if (bus.read_log[k].line == address[31:5])
                 fill_edge = bus.read_log[k].ack_edge;
-        while (bus.edge_count < fill_edge + 3100)
+        while (bus.edge_count < fill_edge + 3100 || pci.edge_count < retry_edge + 2100)
             @(posedge hclk);
         pci.read(address, 8, result);
         $display("C14: %0d repeats, each RETRY within %0d PCLK cycles, then %0s %0d ns after the allocation, %0d bus reads of its line",
@@ -1142,11 +1144,13 @@
     endtask
 
     // Another device reads at once after the held stream is dropped, by the
-    // 1024-cycle timeout or by a write into its second line. Around the
-    // timeout, that device repeats back to back, so one of its RADDRs comes
-    // in the first cycles after the drop. Its entry has been filled, so its
-    // first RADDR after the drop streams, and after the write its RADDR in
-    // the next PCLK cycle must stream.
+    // discard timer or by a write into its second line. The timer runs out
+    // about 2048 HCLK cycles (1707 PCLK cycles) after the late RADDR reached
+    // HCLK, and from 1650 PCLK cycles after the RETRY on the other device
+    // repeats back to back, so one of its RADDRs comes in the first cycles
+    // after the drop. Its entry has been filled, so its first RADDR after the
+    // drop streams, and after the write its RADDR in the next PCLK cycle
+    // must stream.
     task automatic test_held_stream_dropped_then_other();
         string names[2] = '{"C19a", "C19b"};
         for (int variant = 0; variant < 2; variant++) begin
@@ -1161,7 +1165,7 @@
             address = 32'h00F3_0000 + variant * 32'h1000;
             other = 32'h00F3_8000 + variant * 32'h1000;
             written = 32'hC19C_0000 + variant;
-            case_start(names[variant], variant == 0 ? "another device's RADDRs back to back across the timeout of a held stream"
+            case_start(names[variant], variant == 0 ? "another device's RADDRs back to back across the discard time of a held stream"
                                                     : "a write into the second line of a held stream and another device's RADDR in the next PCLK cycle");
             wait_entries_free();
             fast_bus();
@@ -1175,17 +1179,17 @@
             reads_before = reads_of(address);
 
             if (variant == 0) begin
-                while (pci.edge_count < retry_edge + 1000)
+                while (pci.edge_count < retry_edge + 1650)
                     @(posedge pclk);
                 tries = 0;
                 do begin
                     pci.read(other, 16, result);
                     tries++;
-                end while (result.retried && pci.edge_count < retry_edge + 1300);
+                end while (result.retried && pci.edge_count < retry_edge + 2100);
                 $display("C19a: %0d RADDRs of %h from %0d PCLK cycles after the late RETRY, the last %0d cycles after it", tries, other,
-                         1000, result.first_edge - retry_edge);
+                         1650, result.first_edge - retry_edge);
                 check(!result.retried && result.words == 16 && tries > 1,
-                      $sformatf("C19a: reads of %h around the timeout of the held stream of %h: %0d tries, then %0s", other, address,
+                      $sformatf("C19a: reads of %h around the discard time of the held stream of %h: %0d tries, then %0s", other, address,
                                 tries, result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
             end else begin
                 fork
