@@ -1303,7 +1303,7 @@
             held = !result.retried && first_word_latest <= 4;
             $display("%s: RADDR of B retried after %0d PCLK cycles, snoop of %h sampled after %0d HCLK cycles, repeat taken %0d ns after the snoop and answered after %0d PCLK cycles with %0s",
                      name, b_latency, {line, 5'b0}, snoop.snoop_edge - raddr_edge,
-                     since_snoop, first_word_latest, result.retried ? "RETRY" : $sformatf("%0d words%0s", result.words, held ? ", held" : ""));
+                     since_snoop, first_word_latest, result.retried ? "RETRY" : {$sformatf("%0d words", result.words), held ? ", held" : ""});
             foreach (result.data[k])
                 seen[k] = result.data[k];
 
