@@ -710,6 +710,7 @@
         longint raddr_time;
         longint polled;
         longint freed;
+        int low_cycles;
         int retry_edge;
         int entries_used;
         int lines_held;
@@ -742,17 +743,29 @@
             @(posedge hclk);
         freed = -1;
         polled = now_ps();
-        while (freed < 0 && now_ps() < raddr_time + 2600 * 12_500) begin
-            longint asked;
-            asked = now_ps();
-            read_status(entries_used, lines_held, ready);
-            if (entries_are(entries_used, 0))
-                freed = now_ps();
-            else
-                polled = asked;
-        end
-        $display("C13: entry freed between %0d and %0d HCLK cycles after the RADDR", (polled - raddr_time) / 12_500,
-                 (freed - raddr_time) / 12_500);
+        low_cycles = 0;
+        fork
+            while (freed < 0 && now_ps() < raddr_time + 2600 * 12_500) begin
+                longint asked;
+                asked = now_ps();
+                read_status(entries_used, lines_held, ready);
+                if (entries_are(entries_used, 0))
+                    freed = now_ps();
+                else
+                    polled = asked;
+            end
+
+            // pci_in_ready while nothing is sent, low once for the drop
+            while (freed < 0 && now_ps() < raddr_time + 2600 * 12_500) begin
+                @(posedge pclk);
+                if (!pci_in_ready)
+                    low_cycles++;
+            end
+        join
+        $display("C13: entry freed between %0d and %0d HCLK cycles after the RADDR, pci_in_ready low for %0d PCLK cycles meanwhile",
+                 (polled - raddr_time) / 12_500, (freed - raddr_time) / 12_500, low_cycles);
+        check(low_cycles == 1, $sformatf("C13: pci_in_ready low for %0d PCLK cycles around the drop of the held stream of %h, not 1", low_cycles,
+                                         address));
         check(freed >= 0 && freed >= raddr_time + 2048 * 12_500 && polled <= raddr_time + 2400 * 12_500,
               freed < 0 ? $sformatf("C13: entry of the held stream of %h still in use 2600 HCLK cycles after its RADDR", address)
                         : $sformatf("C13: entry of the held stream of %h freed between %0d and %0d HCLK cycles after its RADDR, not about 2048 after it reached HCLK",
