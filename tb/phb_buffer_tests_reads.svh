@@ -1238,8 +1238,10 @@
     // them, so B gets the PCLK side's own RETRY while HCLK starts its stream.
     // Another master writes B's second line 6 to 15 HCLK cycles after B's
     // RADDR, before HCLK has taken the late REND, and B repeats 1 to 3 PCLK
-    // cycles after the RETRY. A repeat taken from 90 ns after the snoop on
-    // must not get the held words, and the line must read as written.
+    // cycles after the RETRY. A repeat taken 90 ns or more after the snoop
+    // and the reads after it must show the write in every word of the line.
+    // Held words pass only where the snoop came before the stream began and
+    // its refetch fed the stream.
     task automatic test_held_stream_snoop_race();
         int snoop_delays[4] = '{6, 9, 12, 15};
         int late;
