@@ -437,6 +437,8 @@ module phb_buffer_tb;
 
             // single delayed-read cases, outside the sign-off runs
             "starved_repeat": test_starved_repeat();
+            "starved_snooped": test_starved_snooped();
+            "starved_slow_repeat": test_starved_slow_repeat();
             "stream_behind_posted": test_stream_behind_posted();
             "held_streams": begin
                 test_held_stream_written();
@@ -451,6 +453,7 @@ module phb_buffer_tb;
                 test_held_stream_reset(0);
                 test_held_stream_reset(1);
             end
+            "held_stream_snoop_race": test_held_stream_snoop_race();
             "held_stream_others": begin
                 test_held_stream_others();
                 test_held_stream_dropped_then_other();

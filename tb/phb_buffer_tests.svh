@@ -1781,6 +1781,7 @@
         test_held_stream_abandoned();
         test_held_stream_others();
         test_held_stream_dropped_then_other();
+        test_held_stream_snoop_race();
     endtask
 
     // fairness: a device writing without pause and another device's read
@@ -1818,6 +1819,8 @@
         drain();
         test_completion_in_burst();
         test_starved_repeat();
+        test_starved_snooped();
+        test_starved_slow_repeat();
     endtask
 
     // The first read of the line must come within 17 grants of the rule-2

@@ -539,16 +539,22 @@
     // lines leave it held, so the repeat gets the held words at once and the
     // rest of the stream must show the write. For the eleventh line, beyond
     // the entry's first eight, the grants stay slow, so its refill is wanted
-    // while the write still waits behind the burst.
+    // while the write still waits behind the burst. In C11d the repeat after
+    // a write into the second line comes 150 HCLK cycles after the line
+    // write. The entry keeps the read through the drop, so it must have
+    // fetched the written line again by then, and read its first line at
+    // most once more.
     task automatic test_held_stream_written();
-        string names[3] = '{"C11a", "C11b", "C11c"};
-        string lines[3] = '{"second", "fifth", "eleventh"};
-        int indexes[3] = '{1, 25, 73};
-        for (int variant = 0; variant < 3; variant++) begin
+        string names[4] = '{"C11a", "C11b", "C11c", "C11d"};
+        string lines[4] = '{"second", "fifth", "eleventh", "second"};
+        int indexes[4] = '{1, 25, 73, 1};
+        for (int variant = 0; variant < 4; variant++) begin
             logic [31:0] address;
             logic [31:0] written;
             int index;
             int retry_edge;
+            int from;
+            int writes_before;
             read_result result;
 
             // The read starts at the last word of its first line, so the
@@ -556,24 +562,53 @@
             address = 32'h0001_001C + variant * 32'h1000;
             index = indexes[variant];
             written = 32'hC11A_0000 + variant;
-            case_start(names[variant], $sformatf("a held stream meets a write into the %s line of its read before the repeat", lines[variant]));
+            case_start(names[variant], {$sformatf("a held stream meets a write into the %s line of its read before the repeat", lines[variant]),
+                                        variant == 3 ? ", which comes 150 HCLK cycles after the line write" : ""});
             wait_entries_free();
             fast_bus();
             allocate(address);
             hclk_cycles(100);
             late_read(address, retry_edge);
             pclk_cycles(100);
-            if (variant < 2)
+            if (variant != 2)
                 fast_bus();
 
             // An answer from HCLK crosses both ways, so a first word within
             // 4 PCLK cycles can only be a held one.
+            from = bus.read_log.size();
+            writes_before = bus.write_log.size();
             write_word(address + 4 * index, written);
+            if (variant == 3) begin
+                bus_operation write;
+                int refetches;
+                int waited;
+                write = null;
+                waited = 0;
+                while (write == null && waited < 3000) begin
+                    @(posedge hclk);
+                    waited++;
+                    for (int k = writes_before; k < bus.write_log.size(); k++)
+                        if (bus.write_log[k].line == address[31:5] + 1)
+                            write = bus.write_log[k];
+                end
+                hclk_cycles(150);
+                refetches = 0;
+                for (int k = from; k < bus.read_log.size(); k++)
+                    if (write != null && bus.read_log[k].line == address[31:5] + 1 && bus.read_log[k].address_edge > write.ack_edge)
+                        refetches++;
+                check(write != null, $sformatf("C11d: line write of %h never came", address + 4 * index));
+                check(refetches > 0,
+                      $sformatf("C11d: line %h not fetched again in the 150 HCLK cycles after its line write became visible, the write having dropped the held stream of %h",
+                                {address[31:5] + 27'd1, 5'b0}, address));
+            end
             pci.read(address, 80, result);
             $display("%s: repeat answered after %0d PCLK cycles with %0s", names[variant], first_word_latest,
                      result.retried ? "RETRY" : $sformatf("%0d words", result.words));
             if (variant == 0)
                 check(result.retried, $sformatf("repeat of %h took the held stream after a write into its second line", address));
+            else if (variant == 3)
+                check(result.retried || first_word_latest > 4,
+                      $sformatf("repeat of %h took the held stream after a write into its second line", address));
             else
                 check(!result.retried && first_word_latest <= 4,
                       $sformatf("repeat of %h after a write into its %s line did not get the held words at once (%0d PCLK cycles, %0s)",
@@ -583,6 +618,15 @@
             check(result.words > index && result.data[index] == written,
                   $sformatf("word at %h reads %h, not the write %h taken before the repeat", address + 4 * index,
                             result.words > index ? result.data[index] : 32'h0, written));
+            if (variant == 3) begin
+                int first_reads;
+                first_reads = 0;
+                for (int k = from; k < bus.read_log.size(); k++)
+                    if (bus.read_log[k].line == address[31:5])
+                        first_reads++;
+                check(first_reads <= 1, $sformatf("C11d: first line of %h read %0d times from the write to the end of the stream", address,
+                                                  first_reads));
+            end
             first_word_limit = 0;
             relaxed_bus();
             drain();
@@ -590,23 +634,22 @@
     endtask
 
     // A core store to the first line of the read, or a claim and castout of
-    // its fourth line, drops the held stream. The repeat gets RETRY and reads
-    // the core's data.
+    // its fourth line, drops the held stream. The repeat gets RETRY, and
+    // since the snoop spent the refetch, the stream that follows gives the
+    // addressed line alone, here its last word, with DATA_LAST. That word
+    // and, read on from the fourth line afterwards, the castout show the
+    // core's data.
     task automatic test_held_stream_snooped();
         string names[2] = '{"C12", "C12b"};
         for (int variant = 0; variant < 2; variant++) begin
             logic [31:0] address;
             logic [31:5] line;
             logic [255:0] stored;
-            int first;
-            int count;
             int retry_edge;
             read_result result;
 
             address = 32'h0001_401C + variant * 32'h1000;
             line = address[31:5] + 3 * variant;
-            first = variant == 0 ? 0 : 17;
-            count = variant == 0 ? 1 : 8;
             case_start(names[variant], variant == 0 ? "a held stream meets a core store to the first line of its read"
                                                     : "a held stream meets a core claim and castout of the fourth line of its read");
             wait_entries_free();
@@ -632,12 +675,24 @@
             check(result.retried, $sformatf("repeat of %h took the held stream after a core wrote line %h", address, {line, 5'b0}));
             if (result.retried)
                 stream(address, 32, result);
-            check(result.words >= first + count, $sformatf("stream of %h gave %0d words", address, result.words));
-            for (int k = first; k < first + count && k < result.words; k++) begin
-                logic [31:0] value;
-                value = stored[((address[4:2] + k) % 8) * 32 +: 32];
-                check(result.data[k] == value, $sformatf("word at %h reads %h, older than the core's data %h", address + 4 * k,
-                                                         result.data[k], value));
+            check(result.words == 1 && result.last_seen,
+                  $sformatf("%s: stream of %h after the snoop dropped its held words gave %0d words ended by %0s, not its first line's last word with DATA_LAST",
+                            names[variant], address, result.words, result.last_seen ? "DATA_LAST" : (result.stopped ? "STOP" : "the device")));
+            if (variant == 0 && result.words > 0)
+                check(result.data[0] == stored[7 * 32 +: 32], $sformatf("word at %h reads %h, older than the core's data %h", address,
+                                                                         result.data[0], stored[7 * 32 +: 32]));
+
+            // on from the castout line
+            if (variant == 1) begin
+                allocate({line, 5'b0});
+                stream({line, 5'b0}, 8, result);
+                check(result.words == 8, $sformatf("stream of %h gave %0d of 8 words", {line, 5'b0}, result.words));
+                for (int k = 0; k < result.words; k++)
+                    if (result.data[k] != stored[k * 32 +: 32]) begin
+                        check(0, $sformatf("word at %h reads %h, older than the core's data %h", {line, 5'b0} + 4 * k, result.data[k],
+                                           stored[k * 32 +: 32]));
+                        break;
+                    end
             end
             first_word_limit = 0;
             relaxed_bus();
@@ -645,12 +700,17 @@
         end
     endtask
 
-    // Nobody repeats the read. The entry stays in use while the stream is
-    // held and is freed 1024 PCLK cycles after the hold starts. HCLK reaches
-    // the RADDR a few grants after the RETRY, so the hold starts within about
-    // 100 PCLK cycles of it. The next read of the address allocates anew.
+    // Nobody repeats the read. The held stream's entry keeps the discard
+    // timer that the late RADDR restarted on reaching HCLK, a few grants
+    // after the RETRY, so it is still in use 1300 PCLK cycles after the
+    // RETRY and is freed about 2048 HCLK cycles after the RADDR. The next
+    // read of the address allocates anew.
     task automatic test_held_stream_abandoned();
         logic [31:0] address;
+        longint raddr_time;
+        longint polled;
+        longint freed;
+        int low_cycles;
         int retry_edge;
         int entries_used;
         int lines_held;
@@ -658,13 +718,14 @@
         bit ready;
         read_result result;
 
-        case_start("C13", "a held stream that is never repeated is dropped after 1024 PCLK cycles and its entry freed");
+        case_start("C13", "a held stream that is never repeated is dropped by the discard timer and its entry freed");
         address = 32'h0001_701C;
         wait_entries_free();
         fast_bus();
         allocate(address);
         hclk_cycles(100);
         late_read(address, retry_edge);
+        raddr_time = now_ps() - first_word_latest * 15_000;
         first_word_limit = 0;
 
         pclk_cycles(900);
@@ -674,8 +735,41 @@
         while (pci.edge_count < retry_edge + 1300)
             @(posedge pclk);
         read_status(entries_used, lines_held, ready);
-        check(entries_are(entries_used, 0), $sformatf("STATUS shows %0d entries 1300 PCLK cycles after the RETRY, with nobody repeating",
+        check(entries_are(entries_used, 1), $sformatf("STATUS shows %0d entries 1300 PCLK cycles after the RETRY of a held stream, within the discard time",
                                                     entries_used));
+
+        // STATUS from 1950 HCLK cycles after the RADDR on
+        while (now_ps() < raddr_time + 1950 * 12_500)
+            @(posedge hclk);
+        freed = -1;
+        polled = now_ps();
+        low_cycles = 0;
+        fork
+            while (freed < 0 && now_ps() < raddr_time + 2600 * 12_500) begin
+                longint asked;
+                asked = now_ps();
+                read_status(entries_used, lines_held, ready);
+                if (entries_are(entries_used, 0))
+                    freed = now_ps();
+                else
+                    polled = asked;
+            end
+
+            // pci_in_ready while nothing is sent, low once for the drop
+            while (freed < 0 && now_ps() < raddr_time + 2600 * 12_500) begin
+                @(posedge pclk);
+                if (!pci_in_ready)
+                    low_cycles++;
+            end
+        join
+        $display("C13: entry freed between %0d and %0d HCLK cycles after the RADDR, pci_in_ready low for %0d PCLK cycles meanwhile",
+                 (polled - raddr_time) / 12_500, (freed - raddr_time) / 12_500, low_cycles);
+        check(low_cycles == 1, $sformatf("C13: pci_in_ready low for %0d PCLK cycles around the drop of the held stream of %h, not 1", low_cycles,
+                                         address));
+        check(freed >= 0 && freed >= raddr_time + 2048 * 12_500 && polled <= raddr_time + 2400 * 12_500,
+              freed < 0 ? $sformatf("C13: entry of the held stream of %h still in use 2600 HCLK cycles after its RADDR", address)
+                        : $sformatf("C13: entry of the held stream of %h freed between %0d and %0d HCLK cycles after its RADDR, not about 2048 after it reached HCLK",
+                                    address, (polled - raddr_time) / 12_500, (freed - raddr_time) / 12_500));
 
         // The unit model would otherwise take the old RETRY for a live entry.
         pci.retried_at.delete(address);
@@ -692,6 +786,8 @@
     // fill that returns 3000 HCLK cycles after its response. A repeats only
     // while the stream is held, so every repeat gets RETRY at once, and its
     // entry must outlive the 2048-cycle discard time on those repeats alone.
+    // A reads once more only after the held stream has run out of its own
+    // discard time, since until then every other RADDR gets RETRY.
     task automatic test_repeats_while_held();
         logic [31:0] held;
         logic [31:0] address;
@@ -740,7 +836,7 @@
         foreach (bus.read_log[k])
             if (bus.read_log[k].line == address[31:5])
                 fill_edge = bus.read_log[k].ack_edge;
-        while (bus.edge_count < fill_edge + 3100)
+        while (bus.edge_count < fill_edge + 3100 || pci.edge_count < retry_edge + 2100)
             @(posedge hclk);
         pci.read(address, 8, result);
         $display("C14: %0d repeats, each RETRY within %0d PCLK cycles, then %0s %0d ns after the allocation, %0d bus reads of its line",
@@ -1061,11 +1157,13 @@
     endtask
 
     // Another device reads at once after the held stream is dropped, by the
-    // 1024-cycle timeout or by a write into its second line. Around the
-    // timeout, that device repeats back to back, so one of its RADDRs comes
-    // in the first cycles after the drop. Its entry has been filled, so its
-    // first RADDR after the drop streams, and after the write its RADDR in
-    // the next PCLK cycle must stream.
+    // discard timer or by a write into its second line. The timer runs out
+    // about 2048 HCLK cycles (1707 PCLK cycles) after the late RADDR reached
+    // HCLK, and from 1650 PCLK cycles after the RETRY on the other device
+    // repeats back to back, so one of its RADDRs comes in the first cycles
+    // after the drop. Its entry has been filled, so its first RADDR after the
+    // drop streams, and after the write its RADDR in the next PCLK cycle
+    // must stream.
     task automatic test_held_stream_dropped_then_other();
         string names[2] = '{"C19a", "C19b"};
         for (int variant = 0; variant < 2; variant++) begin
@@ -1080,7 +1178,7 @@
             address = 32'h00F3_0000 + variant * 32'h1000;
             other = 32'h00F3_8000 + variant * 32'h1000;
             written = 32'hC19C_0000 + variant;
-            case_start(names[variant], variant == 0 ? "another device's RADDRs back to back across the timeout of a held stream"
+            case_start(names[variant], variant == 0 ? "another device's RADDRs back to back across the discard time of a held stream"
                                                     : "a write into the second line of a held stream and another device's RADDR in the next PCLK cycle");
             wait_entries_free();
             fast_bus();
@@ -1094,17 +1192,17 @@
             reads_before = reads_of(address);
 
             if (variant == 0) begin
-                while (pci.edge_count < retry_edge + 1000)
+                while (pci.edge_count < retry_edge + 1650)
                     @(posedge pclk);
                 tries = 0;
                 do begin
                     pci.read(other, 16, result);
                     tries++;
-                end while (result.retried && pci.edge_count < retry_edge + 1300);
+                end while (result.retried && pci.edge_count < retry_edge + 2100);
                 $display("C19a: %0d RADDRs of %h from %0d PCLK cycles after the late RETRY, the last %0d cycles after it", tries, other,
-                         1000, result.first_edge - retry_edge);
+                         1650, result.first_edge - retry_edge);
                 check(!result.retried && result.words == 16 && tries > 1,
-                      $sformatf("C19a: reads of %h around the timeout of the held stream of %h: %0d tries, then %0s", other, address,
+                      $sformatf("C19a: reads of %h around the discard time of the held stream of %h: %0d tries, then %0s", other, address,
                                 tries, result.retried ? "RETRY" : $sformatf("%0d words", result.words)));
             end else begin
                 fork
@@ -1133,4 +1231,262 @@
             relaxed_bus();
             drain();
         end
+    endtask
+
+    // Device A stops its stream with words still in response_fifo, and
+    // device B's RADDR in the next PCLK cycle waits while the PCLK side drops
+    // them, so B gets the PCLK side's own RETRY while HCLK starts its stream.
+    // Another master writes B's second line 6 to 15 HCLK cycles after B's
+    // RADDR, before HCLK has taken the late REND, and B repeats 1 to 3 PCLK
+    // cycles after the RETRY. A repeat taken 90 ns or more after the snoop
+    // and the reads after it must show the write in every word of the line.
+    // Held words pass only where the snoop came before the stream began and
+    // its refetch fed the stream.
+    task automatic test_held_stream_snoop_race();
+        int snoop_delays[4] = '{6, 9, 12, 15};
+        int late;
+        int judged;
+        late = 0;
+        judged = 0;
+        for (int point = 0; point < 8; point++) begin
+            string name;
+            logic [31:0] a_address;
+            logic [31:0] b_address;
+            logic [31:5] line;
+            logic [255:0] stored;
+            longint repeat_taken;
+            longint since_snoop;
+            int b_latency;
+            int gap;
+            int raddr_edge;
+            bit held;
+            bus_operation snoop;
+            read_result a_result;
+            read_result b_result;
+            read_result result;
+            logic [31:0] seen[int];
+
+            name = $sformatf("C20%c", 8'(97 + point));
+            a_address = 32'h0009_6000 + point * 32'h1000;
+            b_address = 32'h000A_6008 + point * 32'h1000;
+            line = b_address[31:5] + 1;
+            gap = 2 * (point % 2);
+            case_start(name, $sformatf("another master writes line %h %0d HCLK cycles after a late RADDR of %h, repeat %0d PCLK cycles after its RETRY",
+                                       {line, 5'b0}, snoop_delays[point / 2], b_address, gap + 1));
+            wait_entries_free();
+            fast_bus();
+            first_word_limit = 16;
+            stored = bus.random_line();
+            allocate(a_address);
+            allocate(b_address);
+            hclk_cycles(300);
+
+            // A stops after 24 words, B follows at once
+            snoop = null;
+            fork
+                pci.read(a_address, 24, a_result);
+                begin
+                    #(0.1);
+                    pci.read(b_address, 8, b_result);
+                    b_latency = first_word_latest;
+                end
+                begin
+                    @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR && pci_in_data == b_address));
+                    raddr_edge = bus.edge_count;
+                    snoop = bus.snoop_at(bus.edge_count + snoop_delays[point / 2], 2'd1, line, 2'd3, stored);
+                end
+            join
+            check(a_result.words == 24, $sformatf("%s: stream of %h gave %0d of 24 words", name, a_address, a_result.words));
+            check(b_result.retried, $sformatf("%s: RADDR of %h right after A's stream was answered with data, so no stream is held",
+                                              name, b_address));
+            if (b_latency >= 15)
+                late++;
+
+            // repeat
+            pclk_cycles(gap);
+            while (snoop.snoop_time == 0)
+                @(posedge pclk);
+            repeat_taken = -1;
+            fork
+                pci.read(b_address, 14, result);
+                begin
+                    @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR && pci_in_data == b_address));
+                    repeat_taken = now_ps();
+                end
+            join
+            since_snoop = (repeat_taken - snoop.snoop_time) / 1000;
+            held = !result.retried && first_word_latest <= 4;
+            $display("%s: RADDR of B retried after %0d PCLK cycles, snoop of %h sampled after %0d HCLK cycles, repeat taken %0d ns after the snoop and answered after %0d PCLK cycles with %0s",
+                     name, b_latency, {line, 5'b0}, snoop.snoop_edge - raddr_edge,
+                     since_snoop, first_word_latest, result.retried ? "RETRY" : {$sformatf("%0d words", result.words), held ? ", held" : ""});
+            foreach (result.data[k])
+                seen[k] = result.data[k];
+
+            // Words of a repeat closer to the snoop may still be held ones.
+            if (since_snoop >= 90) begin
+                int wrong;
+                judged++;
+                wrong = -1;
+                for (int k = 13; k >= 6; k--)
+                    if (k < result.words && result.data[k] != stored[(k - 6) * 32 +: 32])
+                        wrong = k;
+                if (wrong >= 0)
+                    check(0, $sformatf("%s: repeat of %h taken %0d ns after another master's write of line %h got %0s, word at %h reads %h, not the write %h",
+                                       name, b_address, since_snoop, {line, 5'b0}, held ? "the held words at once" : "words from HCLK",
+                                       b_address + 4 * wrong, result.data[wrong], stored[(wrong - 6) * 32 +: 32]));
+            end
+
+            // the rest of both lines
+            while (seen.size() < 14) begin
+                int from;
+                from = seen.size();
+                stream(b_address + 4 * from, 14 - from, result);
+                if (result.words == 0)
+                    break;
+                foreach (result.data[k])
+                    seen[from + k] = result.data[k];
+            end
+            if (since_snoop >= 90) begin
+                int wrong;
+                wrong = -1;
+                for (int k = 13; k >= 6; k--)
+                    if (!seen.exists(k) || seen[k] != stored[(k - 6) * 32 +: 32])
+                        wrong = k;
+                if (wrong >= 0)
+                    check(0, $sformatf("%s: word at %h reads %h, not another master's write %h made before the repeat", name,
+                                       b_address + 4 * wrong, seen.exists(wrong) ? seen[wrong] : 32'h0, stored[(wrong - 6) * 32 +: 32]));
+            end
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+        $display("C20: %0d of 8 RADDRs of B got the PCLK side's own RETRY, %0d repeats judged", late, judged);
+        check(late == 8 && judged >= 4, $sformatf("C20: only %0d of 8 RADDRs of B got a late RETRY and %0d repeats came 90 ns or more after the snoop",
+                                                  late, judged));
+    endtask
+
+    // C9's flood with its pauses and line writes changed. Device B writes
+    // 120 bursts of 64 phases back to back with a grant every 18 cycles, and
+    // device A reads 0x8018 from 3000 PCLK cycles on, repeating gap_min to
+    // gap_max PCLK cycles after each RETRY. With line_writes set, another
+    // master writes line 0x8000 every 40 to 100 HCLK cycles from A's first
+    // RADDR until A has its data. B stops once A has its data.
+    task automatic read_under_flood(string name, int gap_min, int gap_max, bit line_writes);
+        logic [31:0] address;
+        read_result result;
+        bit done;
+        int bursts_done;
+        int bursts_at_data;
+        int retries;
+        int late_retries;
+        int writes;
+        longint first_raddr;
+        longint data_time;
+        longint last_burst_time;
+        int last_burst_edge;
+        string ending;
+
+        address = 32'h0000_8018;
+        watchdog_us = $realtime / 1000.0 + 1200.0;
+        wait_entries_free();
+        pci.retried_at.delete(address);
+        fast_bus();
+        bus.grant_interval = 18;
+        bus.return_after_ack = 4;
+        first_word_limit = 16;
+        first_word_worst = 0;
+        first_word_count = 0;
+        done = 0;
+        bursts_done = 0;
+        bursts_at_data = -1;
+        retries = 0;
+        late_retries = 0;
+        writes = 0;
+        first_raddr = -1;
+        data_time = -1;
+        last_burst_time = -1;
+        last_burst_edge = -1;
+
+        fork
+            begin
+                int first_edge;
+                int last_edge;
+                int taken;
+                for (int k = 0; k < 120 && !done; k++) begin
+                    pci.write_burst(32'h0004_0000 + (k % 64) * 32'h100, 64, 0, 0, first_edge, last_edge, taken);
+                    bursts_done++;
+                end
+                last_burst_time = now_ps();
+                last_burst_edge = pci.edge_count;
+            end
+            begin
+                pclk_cycles(3000);
+                first_raddr = now_ps();
+                forever begin
+                    pci.read(address, 8, result);
+                    if (result.aborted)
+                        break;
+                    if (!result.retried) begin
+                        data_time = result.times[0];
+                        bursts_at_data = bursts_done;
+                        break;
+                    end
+                    retries++;
+                    if (first_word_latest >= 15)
+                        late_retries++;
+                    if (last_burst_edge >= 0 && pci.edge_count > last_burst_edge + 4000)
+                        break;
+                    pclk_cycles($urandom_range(gap_max, gap_min));
+                end
+                done = 1;
+            end
+            begin
+                if (line_writes) begin
+                    while (first_raddr < 0)
+                        @(posedge hclk);
+                    while (!done) begin
+                        hclk_cycles($urandom_range(100, 40));
+                        if (!done) begin
+                            bus.core_bus(2'd1, address[31:5], 2'd3, bus.random_line());
+                            writes++;
+                        end
+                    end
+                end
+            end
+        join
+
+        ending = result.last_seen ? "DATA_LAST" : (result.stopped ? "STOP" : "the device");
+        if (data_time >= 0)
+            $display("%s: %0d tries (%0d RETRY, %0d of them late), then %0d words ended by %s at %0d ns, %0d ns after the first RADDR, with %0d of B's 120 bursts done and %0d line writes of %h",
+                     name, retries + 1, retries, late_retries, result.words, ending, data_time / 1000, (data_time - first_raddr) / 1000,
+                     bursts_at_data, writes, {address[31:5], 5'b0});
+        else
+            $display("%s: %0d RETRY (%0d of them late) and no data; B's 120 bursts done at %0d ns, %0d line writes of %h", name, retries,
+                     late_retries, last_burst_time / 1000, writes, {address[31:5], 5'b0});
+        $display("%s: worst first word %0d PCLK cycles over %0d RADDRs", name, first_word_worst, first_word_count);
+        check(data_time >= 0 && bursts_at_data < 120,
+              data_time < 0 ? $sformatf("%s: read of %h got RETRY %0d times and no data while B wrote 120 bursts, which ended at %0d ns", name,
+                                        address, retries, last_burst_time / 1000)
+                            : $sformatf("%s: read of %h got data only after B's 120 bursts, at %0d ns following %0d RETRY", name, address,
+                                        data_time / 1000, retries));
+        check(result.words == 8 || (result.words == 2 && result.last_seen),
+              $sformatf("%s: read of %h gave %0d words ended by %s, not 8, nor its first line's 2 with DATA_LAST", name, address, result.words,
+                        ending));
+        first_word_limit = 0;
+        relaxed_bus();
+        bus.return_after_ack = -1;
+        drain();
+    endtask
+
+    // A read under B's flood while another master writes its line in a loop
+    task automatic test_starved_snooped();
+        case_start("C21", "a read repeated 20 to 100 PCLK cycles after each RETRY under 120 write bursts, with its line written every 40 to 100 HCLK cycles");
+        read_under_flood("C21", 20, 100, 1);
+    endtask
+
+    // A read under B's flood repeated well inside the discard time but more
+    // than 1024 PCLK cycles apart
+    task automatic test_starved_slow_repeat();
+        case_start("C22", "a read repeated 1100 to 1400 PCLK cycles after each RETRY under 120 write bursts");
+        read_under_flood("C22", 1100, 1400, 0);
     endtask
