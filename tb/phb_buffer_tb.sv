@@ -454,6 +454,7 @@ module phb_buffer_tb;
                 test_held_stream_reset(1);
             end
             "held_stream_snoop_race": test_held_stream_snoop_race();
+            "held_stream_kept_refetch": test_held_stream_kept_refetch();
             "held_stream_others": begin
                 test_held_stream_others();
                 test_held_stream_dropped_then_other();

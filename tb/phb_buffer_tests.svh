@@ -1782,6 +1782,7 @@
         test_held_stream_others();
         test_held_stream_dropped_then_other();
         test_held_stream_snoop_race();
+        test_held_stream_kept_refetch();
     endtask
 
     // fairness: a device writing without pause and another device's read

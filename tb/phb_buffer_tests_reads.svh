@@ -1365,6 +1365,131 @@
                                                   late, judged));
     endtask
 
+    // The first store to the line of a held stream spends its refetch, so
+    // the entry fetches that line alone, and the next repeat is late as well
+    // and gets its one-line stream held. A second store while it is held
+    // hits the kept second fill of rule 8 and must not drop it. The repeat,
+    // taken 150 ns after that store, gets the held words at once with the
+    // first store's data, and a new read afterwards shows the second.
+    task automatic test_held_stream_kept_refetch();
+        logic [31:0] address;
+        logic [31:5] line;
+        logic [255:0] first_data;
+        logic [255:0] second_data;
+        bus_operation first_store;
+        bus_operation second_store;
+        bus_operation refetch;
+        longint repeat_taken;
+        int retry_edge;
+        int from;
+        int refetch_index;
+        int reads_before;
+        int waited;
+        int entry;
+        read_result result;
+
+        case_start("C23", "a core store drops a held stream, the refetched line is held in turn and a second store leaves it held");
+        address = 32'h00E4_0008;
+        line = address[31:5];
+        wait_entries_free();
+        fast_bus();
+        allocate(address);
+        hclk_cycles(100);
+        late_read_owed(address, 32'h00E8_0000, retry_edge);
+        bus.hold_grants = 0;
+        pclk_cycles(100);
+
+        // first store
+        from = bus.read_log.size();
+        first_data = bus.random_line();
+        bus.core_bus(2'd1, line, 2'd0, first_data);
+        first_store = bus.core_waiting[$];
+        while (first_store.snoop_time == 0)
+            @(posedge hclk);
+
+        // refetch of the addressed line
+        refetch = null;
+        waited = 0;
+        while (refetch == null && waited < 2000) begin
+            @(posedge hclk);
+            waited++;
+            for (int k = from; k < bus.read_log.size() && refetch == null; k++)
+                if (bus.read_log[k].line == line && bus.read_log[k].address_edge > first_store.snoop_edge && !bus.read_log[k].retried) begin
+                    refetch = bus.read_log[k];
+                    refetch_index = k;
+                end
+        end
+        check(refetch != null, $sformatf("C23: line %h not fetched again within 2000 HCLK cycles of the store that dropped the held stream of %h",
+                                         {line, 5'b0}, address));
+        entry = refetch != null ? refetch.id[5:3] : -1;
+        while (refetch != null && refetch.data_edge == 0)
+            @(posedge hclk);
+        hclk_cycles(20);
+
+        // A held stream that outlived the store would answer this RADDR at
+        // once, which late_read_owed reports.
+        late_read_owed(address, 32'h00E9_0000, retry_edge);
+        bus.hold_grants = 0;
+        pclk_cycles(100);
+
+        // second store, on the held line
+        reads_before = reads_of(address);
+        second_data = bus.random_line();
+        bus.core_bus(2'd1, line, 2'd0, second_data);
+        second_store = bus.core_waiting[$];
+        while (second_store.snoop_time == 0)
+            @(posedge hclk);
+        while (now_ps() < second_store.snoop_time + 150_000)
+            @(posedge pclk);
+
+        repeat_taken = -1;
+        fork
+            pci.read(address, 16, result);
+            begin
+                @(posedge pclk iff (pci_in_valid && pci_in_ready && pci_in_cmd == pci.RADDR && pci_in_data == address));
+                repeat_taken = now_ps();
+            end
+        join
+        $display("C23: refetch of %h sampled %0d HCLK cycles after the first store; repeat taken %0d ns after the second store and answered after %0d PCLK cycles with %0s",
+                 {line, 5'b0}, refetch != null ? refetch.address_edge - first_store.snoop_edge : -1,
+                 (repeat_taken - second_store.snoop_time) / 1000, first_word_latest,
+                 result.retried ? "RETRY" : $sformatf("%0d words%0s", result.words, result.last_seen ? " ended by DATA_LAST" : ""));
+        check(!result.retried && first_word_latest <= 4,
+              $sformatf("C23: repeat of %h taken %0d ns after a second store to its refetched line did not get the held words at once (%0d PCLK cycles, %0s)",
+                        address, (repeat_taken - second_store.snoop_time) / 1000, first_word_latest, result.retried ? "RETRY" : "data"));
+        check(result.words == 6 && result.last_seen,
+              $sformatf("C23: held stream of %h gave %0d words ended by %0s, not the 6 to its line end with DATA_LAST", address, result.words,
+                        result.last_seen ? "DATA_LAST" : (result.stopped ? "STOP" : "the device")));
+        for (int k = 0; k < result.words && k < 6; k++)
+            if (result.data[k] != first_data[(k + 2) * 32 +: 32]) begin
+                check(0, $sformatf("C23: held word at %h reads %h, not the first store's %h (second store %h)", address + 4 * k, result.data[k],
+                                   first_data[(k + 2) * 32 +: 32], second_data[(k + 2) * 32 +: 32]));
+                break;
+            end
+        check(reads_of(address) == reads_before,
+              $sformatf("C23: line %h read %0d times from the bus between the second store and the repeat, so its kept fill was dropped",
+                        {line, 5'b0}, reads_of(address) - reads_before));
+
+        // Reads asked for before the drop may still go out after it, so the
+        // entry's lines are judged from the refetch on.
+        if (entry >= 0)
+            check_entry_lines("C23", refetch_index, entry, line, 1);
+
+        // new read
+        allocate(address);
+        stream(address, 6, result);
+        check(result.words == 6, $sformatf("C23: read of %h after the held stream gave %0d of 6 words", address, result.words));
+        for (int k = 0; k < result.words && k < 6; k++)
+            if (result.data[k] != second_data[(k + 2) * 32 +: 32]) begin
+                check(0, $sformatf("C23: word at %h reads %h, not the second store's %h", address + 4 * k, result.data[k],
+                                   second_data[(k + 2) * 32 +: 32]));
+                break;
+            end
+        first_word_limit = 0;
+        relaxed_bus();
+        drain();
+    endtask
+
     // C9's flood with its pauses and line writes changed. Device B writes
     // 120 bursts of 64 phases back to back with a grant every 18 cycles, and
     // device A reads 0x8018 from 3000 PCLK cycles on, repeating gap_min to
