@@ -455,6 +455,7 @@ module phb_buffer_tb;
             end
             "held_stream_snoop_race": test_held_stream_snoop_race();
             "held_stream_kept_refetch": test_held_stream_kept_refetch();
+            "held_stream_drop_ready": test_held_stream_drop_ready();
             "held_stream_others": begin
                 test_held_stream_others();
                 test_held_stream_dropped_then_other();

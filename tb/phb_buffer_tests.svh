@@ -1722,7 +1722,7 @@
     task automatic test_streams();
         read_result result;
 
-        watchdog_us = 600.0;
+        watchdog_us = 700.0;
         relaxed_bus();
 
         case_start("L4", "device 1 stops at every word offset, device 2 follows at once");
@@ -1783,6 +1783,7 @@
         test_held_stream_dropped_then_other();
         test_held_stream_snoop_race();
         test_held_stream_kept_refetch();
+        test_held_stream_drop_ready();
     endtask
 
     // fairness: a device writing without pause and another device's read

@@ -1490,6 +1490,86 @@
         drain();
     endtask
 
+    // A 40-line burst with grants every other cycle, counting the PCLK
+    // cycles in which a command waits with pci_in_ready low. With store set,
+    // a core writes line 100 PCLK cycles into the burst.
+    task automatic burst_ready_lows(logic [31:0] address, bit store, logic [31:5] line, output int lows);
+        bit done;
+        lows = 0;
+        done = 0;
+        fork
+            begin
+                write_lines(address, 40);
+                done = 1;
+            end
+            while (!done) begin
+                @(posedge pclk);
+                if (pci_in_valid && !pci_in_ready)
+                    lows++;
+            end
+            if (store) begin
+                pclk_cycles(100);
+                bus.core_bus(2'd1, line, 2'd0, bus.random_line());
+            end
+        join
+    endtask
+
+    // Dropping a held stream holds pci_in_ready low for one cycle, as C13
+    // shows for the discard timer. Here the drop comes in an unbroken burst
+    // with room in the posted buffer throughout, once from the burst itself
+    // writing the read's second line and once from a core store to its
+    // first line. Each burst must wait exactly one cycle more than the same
+    // burst with no held stream.
+    task automatic test_held_stream_drop_ready();
+        string names[2] = '{"C24a", "C24b"};
+        int baseline;
+
+        case_start("C24", "dropping a held stream during an unbroken write burst costs the burst one cycle");
+        wait_entries_free();
+        fast_bus();
+        burst_ready_lows(32'h00E6_0000, 0, '0, baseline);
+        $display("C24: pci_in_ready low %0d PCLK cycles in a 320-phase burst with no held stream", baseline);
+        drain();
+
+        for (int variant = 0; variant < 2; variant++) begin
+            logic [31:0] address;
+            logic [31:0] burst;
+            int retry_edge;
+            int lows;
+            read_result result;
+
+            address = 32'h00E5_001C + variant * 32'h1000;
+            burst = variant == 0 ? {address[31:5] + 27'd1, 5'b0} : 32'h00E7_0000;
+            case_start(names[variant], variant == 0 ? "a burst from the second line of a held stream's read drops it"
+                                                    : "a core store to the first line of a held stream's read drops it during a burst elsewhere");
+            wait_entries_free();
+            fast_bus();
+            allocate(address);
+            hclk_cycles(100);
+            late_read_owed(address, 32'h00EA_0000 + variant * 32'h1000, retry_edge);
+            bus.hold_grants = 0;
+            while (!model.all_posted_written())
+                @(posedge hclk);
+            hclk_cycles(20);
+
+            burst_ready_lows(burst, variant == 1, address[31:5], lows);
+            $display("%s: pci_in_ready low %0d PCLK cycles in the burst", names[variant], lows);
+            check(lows == baseline + 1,
+                  $sformatf("%s: pci_in_ready low %0d PCLK cycles in a burst that drops the held stream of %h, not one more than the %0d of the same burst without it",
+                            names[variant], lows, address, baseline));
+
+            // The repeat must find the stream dropped.
+            pci.read(address, 16, result);
+            check(result.retried || first_word_latest > 4,
+                  $sformatf("%s: repeat of %h took the held stream after the burst", names[variant], address));
+            if (result.retried)
+                stream(address, 16, result);
+            first_word_limit = 0;
+            relaxed_bus();
+            drain();
+        end
+    endtask
+
     // C9's flood with its pauses and line writes changed. Device B writes
     // 120 bursts of 64 phases back to back with a grant every 18 cycles, and
     // device A reads 0x8018 from 3000 PCLK cycles on, repeating gap_min to
