@@ -506,16 +506,22 @@ streams     back-to-back reads from two devices, the first stopping at every wor
             the first word of a RADDR within 16 PCLK cycles behind a long burst and right after a REND, and a
             512-word stream behind 24 posted lines of other addresses at one word per PCLK (C10). A late
             RADDR's stream is held and then meets a write into the second, fifth or eleventh line of the read,
-            a core store to its first line, a claim and castout of its fourth line, or no repeat for 1024
-            PCLK cycles (C11 to C13). Other devices' RADDRs while a late answer is owed or its stream is held
-            get RETRY at once and fill their own entries (C18), and another device's RADDR right after a held
-            stream is dropped, by the timeout or by a write into its second line, streams from its own entry
-            (C19)
+            also with the repeat after the written line has been fetched again, a core store to its first
+            line, a claim and castout of its fourth line, each followed by the one-line stream, or no repeat
+            until the discard timer frees the entry (C11 to C13). A snoop of a late RADDR's second line
+            between the start of its stream and the late REND's decision, at four delays (C20). A second
+            core store to the refetched line while its one-line stream is held, which must keep the first
+            store's words (C23). The one cycle of pci_in_ready low when a write or a snoop drops a held
+            stream in mid-burst (C24). Other
+            devices' RADDRs while a late answer is owed or its stream is held get RETRY at once and fill their
+            own entries (C18), and another device's RADDR right after a held stream is dropped, by the
+            discard timer or by a write into its second line, streams from its own entry (C19)
 fairness    one device writing without pause while another's read waits. The read's first line must be
             granted within 17 line grants of its barrier being met (rule 13). Read completions in an unbroken
             burst each hold pci_in_ready low for one cycle. A device repeating a read while another writes 120
             back-to-back bursts with a grant every 18 HCLK cycles, every RADDR late, must get its data before
-            the bursts end, at CONTROL 0x17 and 0x15 (C9, C9b)
+            the bursts end, at CONTROL 0x17 and 0x15 (C9, C9b), also with a core storing to the line read
+            every 40 to 100 HCLK cycles (C21) and with repeats 1100 to 1400 PCLK cycles apart (C22)
 outbound    merging, bursts, I/O and non-prefetchable writes, non-posted retry with memory writes passing,
             and lines at 0xFFFFFFE0 and 0 written as two bursts
 random      random traffic of every kind (seed 1)
