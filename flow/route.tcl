@@ -36,8 +36,24 @@ set_global_routing_layer_adjustment met3-met5 0.0
 # After the wire estimate was corrected, placement came out 9% longer, and 32 nets (12 of
 # them clock spines, which route on met3 to met5 only) kept 694 gcells of overflow over the
 # upper macro row after 59 rounds. The detailed router is left to find their detours.
+# The global router answers overflow that is left after its iterations by taking the rule
+# off one congested rule net and running every iteration again, net after net. In run
+# release_1_3g that cost about 10 minutes a net, and a short trial took it off 34 spines,
+# so the rules are taken off for the global route and put back for the detailed router.
+set ruled_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+        lappend ruled_nets $net $rule
+        $net setNonDefaultRule NULL
+    }
+}
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $out_dir/route_congestion.rpt -verbose
+foreach {net rule} $ruled_nets {
+    $net setNonDefaultRule $rule
+}
+puts "route: rules taken off [expr {[llength $ruled_nets] / 2}] nets for the global route"
 
 # Timing at global route
 estimate_parasitics -global_routing
