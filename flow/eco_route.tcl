@@ -56,18 +56,17 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.55
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3-met5 0.0
-# As in the routing stage, the clock rules are off for the global route only.
-set ruled_nets {}
+# As in the routing stage, clock_double is off for the global route only.
+set double_nets {}
 foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets $net $rule
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend double_nets $net [$net getNonDefaultRule]
         $net setNonDefaultRule NULL
     }
 }
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $eco_dir/route_congestion.rpt -verbose
-foreach {net rule} $ruled_nets {
+foreach {net rule} $double_nets {
     $net setNonDefaultRule $rule
 }
 

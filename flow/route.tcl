@@ -37,23 +37,26 @@ set_global_routing_layer_adjustment met3-met5 0.0
 # them clock spines, which route on met3 to met5 only) kept 694 gcells of overflow over the
 # upper macro row after 59 rounds. The detailed router is left to find their detours.
 # The global router answers overflow that is left after its iterations by taking the rule
-# off one congested rule net and running every iteration again, net after net. In run
-# release_1_3g that cost about 10 minutes a net, and a short trial took it off 34 spines,
-# so the rules are taken off for the global route and put back for the detailed router.
-set ruled_nets {}
+# off one congested rule net and running every iteration again, net after net, and the
+# incremental routes of the repairs do the same. In run release_1_3g that cost about 10
+# minutes a net, and a short trial took the rule off 34 spines, so no net carries a rule in
+# the global routes. clock_single changes no wire and stays off. clock_double is put back
+# on its nets just before the detailed router, which draws its width and spacing.
+set double_nets {}
+set single_nets 0
 foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ruled_nets $net $rule
-        $net setNonDefaultRule NULL
+    if {$rule eq "NULL"} continue
+    if {[$rule getName] eq "clock_double"} {
+        lappend double_nets $net
+    } else {
+        incr single_nets
     }
+    $net setNonDefaultRule NULL
 }
+puts "route: rules taken off [llength $double_nets] clock_double and $single_nets clock_single nets"
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $out_dir/route_congestion.rpt -verbose
-foreach {net rule} $ruled_nets {
-    $net setNonDefaultRule $rule
-}
-puts "route: rules taken off [expr {[llength $ruled_nets] / 2}] nets for the global route"
 
 # Timing at global route
 estimate_parasitics -global_routing
@@ -127,6 +130,10 @@ check_placement
 write_db $out_dir/6_1_global.odb
 
 # Detailed route
+set double_rule [[ord::get_db_block] findNonDefaultRule clock_double]
+foreach net $double_nets {
+    $net setNonDefaultRule $double_rule
+}
 # The router stops after 20 rounds even with violations left, so that a block whose guides
 # overflow still reaches sign-off, which counts what is left. On the overflowing guides of
 # run full_pass_decode the count fell from 41,056 to 319 in the first 11 rounds (55 minutes),
