@@ -339,7 +339,7 @@ Behind each gate this leaves the region driver where there is one, the spine buf
 
 A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than near the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the five north drivers' nets climb the gap. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
 
-The trunk's net and the north drivers' nets run under a double-width, double-spacing rule (clock_double) on met4 and met5. The spines keep the default width and spacing, because with the wide rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net. Instead, the spines and every other clock net that drives no register get a rule of the default width and spacing (clock_single). The rule changes no wire, but the global router assigns layers net by net, nets with a rule first and then the others from the shortest wire per pin, so without it the long spines came nearly last and met edges that the signal nets had filled on met3 to met5. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um, and on that database the rule cut the clock guides on met1 and met2 from 4,837 to 787 um (run record clock_margin_trials). The regional gates' output nets and the short nets at the clock pins are still signal nets when the clock stage sets the rule, and keep none. The clock stage also marks net332, the scan clock's net from its port buffer to hclk_mux and the PCLK tree's delay cell, as a clock. The functional constraints have no clock on it, so it was routed as a signal, all of its 1,181 um on met1 and met2 in run full_pass_skew. As a clock it takes the clock layers and the rule.
+The trunk's net and the north drivers' nets run under a double-width, double-spacing rule (clock_double) on met4 and met5. The spines keep the default width and spacing, because with the wide rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net. Instead, the spines and every other clock net that drives no register get a rule of the default width and spacing (clock_single). The rule changes no wire, but the global router assigns layers net by net, nets with a rule first and then the others from the shortest wire per pin, so without it the long spines came nearly last and met edges that the signal nets had filled on met3 to met5. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um, and on that database the rule cut the clock guides on met1 and met2 from 4,837 to 787 um (run record clock_margin_trials). The regional gates' output nets and the short nets at the clock pins are still signal nets when the clock stage sets the rule, and keep none. The clock stage also marks net332, the scan clock's net from its port buffer to hclk_mux and the PCLK tree's delay cell, as a clock. The functional constraints have no clock on it, so it was routed as a signal, all of its 1,181 um on met1 and met2 in run full_pass_skew. As a clock it takes the clock layers and the rule. The global router, though, answers overflow left after its congestion iterations by taking the rule off one congested net at a time and running every iteration again. Where a placement leaves such overflow, as that of run release_1_3g did above the upper macro row, this took about 10 minutes a net, and a short trial took the rule off 34 spines. The routing stage therefore takes clock_single off before its global route, so the spines no longer get their layers first, and it takes clock_double off too until the detailed router, which draws that rule's width and spacing. The ECO reroute does the same with clock_double.
 
 The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages beside its first buffer, ahead of it, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 

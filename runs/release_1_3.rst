@@ -2,9 +2,9 @@ Release 1.3 build
 =================
 
 This is the build of release 1.3: ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone
-with an empty build folder at commit 16e7fc6, run once from synthesis to the project's checks
-without a stop (run release_1_3f). The clone stood beside the project's folder, so the lock check
-applied.
+with an empty build folder (run release_1_3g), started at commit 1f8ce45 and taken on from the
+clock stage's database at commit 8c39a4f after a change to the routing stage (below). The clone
+stood beside the project's folder, so the lock check applied.
 
 Cause and fix
 -------------
@@ -42,10 +42,35 @@ C9b, CONTROL 0x15                  88 RETRY, data after B      10 RETRY, data wi
 C10, 512 words                     673 cycles, 161 silent      512 cycles, 0 silent
 =================================  ==========================  ===========================
 
+The held streams of that RTL still gave up reads and could hand out stale words. HCLK raised the
+void only once it had decided the late REND, so a snoop between the start of a stream and that
+decision reached the PCLK side too late, and a repeat 118 ns after another master's write of the
+stream's second line got the words from before the write (C20). A drop by a write or a snoop ended
+with a plain REND that freed the entry, so under the same flood with a core storing to the line
+read every 40 to 100 HCLK cycles every held stream was dropped and the read never completed (C21,
+92 RETRYs). And the 1024-PCLK hold limit freed the entry inside the 2048-HCLK discard time, so a
+device repeating every 16.5 to 21 us never got data (C22). The void is now raised from the snoop
+mark whenever the owner's stream is live. The PCLK side ends every drop with a void REND, at which
+HCLK rewinds the entry and fetches the read again; after a snoop it fetches only the addressed
+line, as rule 8's kept second fill, which no later snoop voids. The discard timer runs while a
+stream is held, and at its expiry HCLK voids the park and frees the entry.
+
+=================================  ==========================  ===========================
+Bench case                         RTL before the held-stream   this build's RTL
+                                   mends (04845d0)
+=================================  ==========================  ===========================
+C20e, repeat 118 ns after a         held words from before      RETRY, then the written
+snoop of the second line            the write                   data
+C21, core stores every 40 to        92 RETRY, data after B      21 late RETRY, two words
+100 HCLK cycles                     ended                       with 53 of 120 bursts
+C22, repeats 1100 to 1400 PCLK      9 RETRY, data after B       data on the third try, 55
+cycles apart                        ended                       of 120 bursts
+=================================  ==========================  ===========================
+
 Runs on the way
 ---------------
 
-Four runs were stopped before this one, each once a fault of its RTL showed, and a fifth failed:
+Four runs were stopped once a fault of their RTL showed, a fifth failed, and a sixth was cut off:
 
 - release_1_3a (dee9d7a), in global placement, when C10 still read 590 cycles on the stream fix
   alone and the bus port's held posted line was found.
@@ -60,6 +85,25 @@ Four runs were stopped before this one, each once a fault of its RTL showed, and
   engine, and the incremental route after the repair ended with congestion. The engine now takes a
   copy of the valid bits a cycle late, and the incremental route allows congestion as the first
   route does.
+- release_1_3f (16e7fc6) had routed with no violation (global route 32.82% of capacity, 5.67 m;
+  detailed route 51,457 to 0 violations in twelve passes) and repaired setup at ss from -3.56 to
+  +0.15 ns in the ECO round, and was stopped in the ECO reroute's antenna round. Its RTL lacked
+  the held-stream mends, so it was not taken up again.
+
+Run release_1_3g reached the routing stage in 31 minutes. Its first global route kept overflow in
+the band above the upper macro row after its 30 congestion iterations, and the router then took
+the rule off one congested rule net at a time and ran all 30 iterations again for each (GRT-0273):
+seven spines in 60 minutes, about 10 minutes a net by then. A trial with two iterations a round
+took the rule off 34 spines before it stopped with 4,389 gcells of overflow, and a trial with
+clock_single taken off went on to the clock_double nets in the same way. The stage was stopped,
+and its global route was run with every rule off and the rules put back afterwards (38e599a), but
+the incremental route inside the repair then took them off one at a time again, so that try was
+stopped too. The routing stage now keeps clock_single off, since it changes no wire, and puts
+clock_double back only for the detailed router (8c39a4f). With every rule off the global route
+ended after its 30 iterations in 9 minutes with 1,544 gcells of overflow, 39.41% of capacity and
+6.81 m of guides, and it read -11.62 ns of setup at ss on the guides (release_1_3f: 32.82%,
+5.67 m and -1.72 ns). The worst paths run from stream_address through the compare with the posted
+tags, on nets that the router had sent round the crowded channel between the upper macros.
 
 Results
 -------
