@@ -469,4 +469,15 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 gcells
      - not read
      - not read
-     - Release 1.3 RTL (held streams, rule 10 by line, bus port order). Runs release_1_3a to release_1_3d were stopped on RTL faults found meanwhile and release_1_3e failed on GRT-0116 (run record release_1_3). Global route 32.82% of capacity, -0.20 ns at ss after the repair on the guides; routed with 0 violations; ECO functional repair -3.56 to +0.15 ns at ss. Not finished: in the ECO reroute when the record was written.
+     - Release 1.3 RTL before the held-stream mends (held streams, rule 10 by line, bus port order). Runs release_1_3a to release_1_3d were stopped on RTL faults found meanwhile and release_1_3e failed on GRT-0116 (run record release_1_3). Global route 32.82% of capacity, -0.20 ns at ss after the repair on the guides; routed with 0 violations; ECO functional repair -3.56 to +0.15 ns at ss. Stopped in the ECO reroute, and not taken up again since its RTL lacked the held-stream mends.
+   * - release_1_3g
+     - 2026-12-25
+     - 1f8ce45, routing stage from 8c39a4f
+     - routing stage, repair on the guides
+     - -11.62 ns (global route, before repair)
+     - -6,592 ns (global route, before repair)
+     - -0.94 ns (global route)
+     - 1,544 gcells
+     - not run
+     - not read
+     - Release 1.3 RTL with the held-stream mends. Clock stage: latest spine 3.394 ns, +0.30 ns setup and +0.05 ns hold after its repair. The first global route with the clock rules on went into GRT-0273 rounds (seven spines in 60 minutes) and was stopped, as was a try that put the rules back before the repair. With every rule off: 39.41% of capacity and 6.81 m of guides in 9 minutes, overflow left above posted_data_hi and in the channel beside it (901 gcells of it where the router found no capacity at all). Still in the routing stage's repair when the record was written (run record release_1_3).

@@ -108,21 +108,29 @@ tags, on nets that the router had sent round the crowded channel between the upp
 Results
 -------
 
-Run release_1_3f had not finished when this record was written: it was in the ECO round's reroute
-of every signal net, in its antenna round, about 2 h 33 min after it started, where the whole run of
-release 1.2 took 2 h 43 min. Its stages so far:
+Run release_1_3g was still in the routing stage's repair on the guides when this record was written,
+so release 1.3 has no sign-off verdict. Its stages so far, against release_1_3f on the RTL before the
+held-stream mends:
 
-- The clock stage read the latest spine at 3.320 ns against the balance target of 3.300 ns (release
-  1.2: 3.391 ns), and its repair left +0.31 ns of setup and +0.02 ns of hold.
-- Global routing had no overflow (32.82% of capacity, 5.67 m of wire; release 1.2: 29.12% and
-  5.04 m). On the guides the worst setup at ss read -1.72 ns (release 1.2: -1.75 ns), and the repair
-  there left -0.20 ns (-0.23 ns). The incremental route after it ended without congestion.
-- Detailed routing went from 51,457 violations to 0 in twelve passes (release 1.2: 37,809 to 0 in
-  seven), with 4.51 m of wire, and the routing stage took about 60 minutes.
-- The ECO round read -3.56 ns of setup at ss on its extraction of the routed database and repaired
-  it to +0.15 ns (release 1.2: -0.21 and +0.02 ns), touching 299 nets.
+==========================================  ========================  ========================
+Stage                                       release_1_3f              release_1_3g
+==========================================  ========================  ========================
+Synthesized cells                           58,946 (release_1_3e)     59,220
+Clock stage, latest spine                   3.320 ns                  3.394 ns
+Global route, capacity used                 32.82%                    39.41% (rules off)
+Global route, guides                        5.67 m                    6.81 m
+Global route, overflow left                 0                         1,544 gcells
+Setup at ss on the guides, before repair    -1.72 ns                  -11.62 ns
+==========================================  ========================  ========================
 
-The ECO reroute, the last repair, the views and the sign-off of this run are still to come, so
-release 1.3 has no sign-off verdict yet. The RTL adds about 4,000 synthesized cells against release
-1.2 (58,946 against 54,988 in release_1_3e's synthesis), most of them in the compare of a streaming
-refill with the 48 posted tags, and detailed routing needs more passes than before.
+The overflow of release_1_3g lies above posted_data_hi and in the channel between it and
+prefetch_data_lo. 901 gcells of it are edges where the router found no capacity for the net at
+all, 696 of them vertical, at y = 1,387 to 1,504 um over posted_data_hi, on the address nets
+between the north band and the middle band (first_address and stream_address among them). With
+overflow left, each incremental route inside the repair runs congestion iterations too, and the
+repair on the guides had taken over 35 minutes when this was written. The next layout of this RTL
+needs the north-to-middle traffic eased before routing: wider channels between the upper macros, or
+the delayed-read engine's address compare placed nearer the posted tags. Neither was tried.
+
+Not run on release 1.3: detailed routing, the ECO rounds, the views, the project's layout checks and
+sign-off's layout groups. Release 1.2 (run release_1_2c) stays the signed-off build.

@@ -4,15 +4,16 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below. Its layout is run release_1_3f, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 16e7fc6, which had routed with no violation and was in the ECO round's reroute when this was written, so release 1.3 is **not yet signed off**. The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. The bench, coverage and mutant groups, the induction proof and the rest of `make ci` pass on the RTL of release 1.3 (clean-clone dry run of `.ci/run` at 16e7fc6, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3g, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, started at commit 1f8ce45 and taken on from the clock stage's database at commit 8c39a4f. Its placement leaves overflow in the channel between the upper macros, and when this was written the run was still in the routing stage, repairing setup on global-route guides that had read -11.62 ns at ss (run record `runs/release_1_3.rst`). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proof, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 31f0f72, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
-- A RADDR that the PCLK side retries itself, because it waited more than 15 PCLK cycles behind writes, no longer costs its entry the lines. If the HCLK side's late answer is a stream, its first words (up to 16) are held at the head of response_fifo for the device's next RADDR to the same address, which takes them at once. A write into the four lines from the read address on, a snoop that invalidates one of them, or 1024 PCLK cycles without the repeat end the hold. RADDRs that get RETRY at once meanwhile still renew or allocate their entry. In bench case C9 a device repeating its read while another writes 120 back-to-back bursts, every RADDR late, gets its data after 10 RETRYs with 42 of the bursts written, at CONTROL 0x17 and 0x15. On the RTL of release 1.2 it got none until the bursts had ended (88 RETRYs).
+- A RADDR that the PCLK side retries itself, because it waited more than 15 PCLK cycles behind writes, no longer costs its entry the lines. If the HCLK side's late answer is a stream, its first words (up to 16) are held at the head of response_fifo for the device's next RADDR to the same address, which takes them at once. RADDRs that get RETRY at once meanwhile still renew or allocate their entry. In bench case C9 a device repeating its read while another writes 120 back-to-back bursts, every RADDR late, gets its data after 10 RETRYs with 42 of the bursts written, at CONTROL 0x17 and 0x15. On the RTL of release 1.2 it got none until the bursts had ended (88 RETRYs).
+- A held stream is dropped by a write into the four lines from the read address on, or by a snoop that invalidates one of them at any time after the stream began, also before the HCLK side has taken the late REND. A drop no longer gives up the read. The entry fetches it again, and after a snoop it fetches only the addressed line, which it keeps as rule 8's second fill and delivers alone, so a core storing to that line in a loop cannot starve the read. The hold has no limit of its own. The entry's discard timer runs while its stream is held and frees it when the read is not repeated within 2048 HCLK cycles. With a core storing to the line read every 40 to 100 HCLK cycles under the flood of C9, the read gets its two words after 21 late RETRYs with 53 of the bursts written (C21), and with repeats 1100 to 1400 PCLK cycles apart it gets data on the third try (C22). On the RTL before these mends (commit 04845d0) both got data only after the bursts had ended, and a repeat 118 ns after a snoop of the held stream's second line got the words from before the store (C20).
 - Rule 10 past an entry's first eight lines holds a streaming refill only while a posted line taken before the RADDR holds that refill's own line. The refill waits at the bus port while its address matches one of the posted tags that were pending at the RADDR. A held stream's merges are judged from its head line, and a snoop no longer drops a refill whose request still waits at the port.
 - The bus port loads neither a posted line nor a first prefetch while the streaming entry reads out a line, whose refill follows a few cycles later. With grants every 9 HCLK cycles a stream of 512 words behind 24 posted lines of other addresses now takes 512 PCLK cycles with no silent cycle (C10). It took 673 on the RTL of release 1.2 and 590 on that of release 1.1.
 
-Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or that cover the held streams (C11 to C19, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own: its ECO rounds are stages of the flow and ran again here. The flow itself changed in one line: the routing stage's incremental global route after its repair allows congestion, as the first global route does (run record `runs/release_1_3.rst`).
+Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C19, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own: its ECO rounds are stages of the flow and ran again here. The flow changed in two places. The routing stage's incremental global route after its repair allows congestion, as the first global route does. And the global routes of the routing stage and the ECO reroute run with no non-default rule on any net: clock_single stays off from the routing stage on, since it changes no wire, and clock_double is put back for the detailed router. The global router had otherwise taken the rules off one congested net at a time, rerunning all its congestion iterations for each (run record `runs/release_1_3.rst`).
 
 The flow closes the layout in these steps after routing. The ECO round repairs the functional mode, then shift-mode hold with the scan-clock delay in a session of its own, at ff and then at ss, and routes every signal net again. The last repair then runs in five rounds on the rerouted database, each with its own extraction read in a session of its own: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again. Round 0 reads every HCLK spine's sinks at ss and puts clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest (one in release 1.2). The routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all.
 
@@ -20,7 +21,7 @@ The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Releases
 
-Release 1.3 is laid out by run release_1_3f from the RTL at commit 16e7fc6, which had not finished when this was written (run record `runs/release_1_3.rst`, with the five runs stopped on the way and why). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
+Release 1.3 has no signed-off layout yet. Run release_1_3g, the layout of its RTL with the held-stream mends, was in the routing stage when this was written, and run release_1_3f, the layout of the RTL before those mends, was stopped in its ECO reroute (run record `runs/release_1_3.rst`, with the runs stopped on the way and why). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
 
 Release 1.1 (commit 8f6459a, run record `runs/release_1_1.rst`) was signed off on the RTL before the ten repairs, with HCLK at 3.582 ns and 0.549 ns of skew at ss and worst setup +0.217 ns. Release 1.0 (2026-12-22, commit a8efa8c) passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew were still missed.
 
@@ -59,7 +60,7 @@ The test command, which `.ci/run` runs on every landing, is
 
 It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
-A clean-clone dry run of `.ci/run` at commit 16e7fc6, with an empty HOME, passed all 10 steps in 1,670 s (27.8 minutes) while the full run of release 1.3 went through global placement and placement beside it (bench with coverage and mutants 605 s, synthesis and floorplan 85 s, global placement 1,498 s, early check 69 s). At commit a23b66c, on a quiet machine, the same steps took 1,014 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
+A clean-clone dry run of `.ci/run` at commit 31f0f72, with an empty HOME, passed all 10 steps in 1,193 s (19.9 minutes) beside the routing stage of run release_1_3g (bench with coverage and mutants 497 s, synthesis and floorplan 68 s, global placement 1,057 s, early check 56 s). At commit a23b66c, on a quiet machine, the same steps took 1,014 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
 Other targets:
 
@@ -136,10 +137,11 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 - Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. Their full trial (run record `runs/spare_full_trial.rst`) was made on the clock flow of release 1.1 and read the latest HCLK sink at 3.634 ns at ss. No trial has been made on the clock flow of release 1.2.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in five rounds, each with its extraction read from a session of its own.
-- Continuous integration took 27.8 minutes in a clean-clone dry run of `.ci/run` at commit 16e7fc6 (10 of 10 steps passed, beside a sign-off run), of which global placement took 25.0 minutes on little more than one core. It is well inside the 180-minute limit, but its time follows the machine's load.
+- Continuous integration took 19.9 minutes in a clean-clone dry run of `.ci/run` at commit 31f0f72 (10 of 10 steps passed, beside a routing run), of which global placement took 17.6 minutes on little more than one core. It is well inside the 180-minute limit, but its time follows the machine's load.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
 - The spines of the HCLK tree carry the default width and spacing, not the plan's double width and spacing, since about 110 spines leave the hub; only the trunk and the five north drivers' nets have the wide rule.
 - Two control mutants survive the bench, and neither changes an output. Mutant 102 (in delayed-read entry 5, a launch no longer clears the slot's dropped mark) needs a launch into a slot still marked dropped, which `make proofs` shows by induction never happens. Mutant 105 (`!ob_word_last` on an outbound memory-write address word) needs such a word with its last flag set, which outbound never queues. That was shown by an induction proof of the outbound unit alone, which is not committed, so 105 rests on that argument. Sign-off's own equivalence proof of both ran out of time, so it lists them as survivors. The mutants in the compare of a streaming refill with the posted tags and in the outbound drain count, which survived the bench at first, are caught by cases C16 and O11.
-- A held stream is dropped by any snoop that invalidates one of its four lines, whether or not rule 11 would have kept that line. A device whose RADDRs all wait behind a write flood while a core stores to the line it reads about every microsecond can therefore still be starved: in a simulation outside the bench (stores every 40 to 100 HCLK cycles) the read got no data in 89 tries until the flood ended, and with a store every 400 HCLK cycles it got its data on the 13th try. Release 1.2 gave no data under such a flood at all. Treating the drop as rule 8's first hit, so that the lines are fetched again and then kept, would close it and is not done.
-- While a stream is held, every other RADDR gets RETRY, for up to 1024 PCLK cycles (15.4 us) if the device never repeats. A repeat taken within about 60 ns of a snoop on a held line still gets the held words (specification, Delayed reads).
+- While a stream is held, every other RADDR gets RETRY, for up to 2048 HCLK cycles (25.6 us) after the late RADDR reached the HCLK side if the device never repeats. A repeat taken within about 60 ns of a snoop on a held line still gets the held words (specification, Delayed reads). A device writing into the lines of another device's held read drops that held stream each time, since the read must see the write, so writes into those lines in a loop can delay the read until they pause. No bench case runs that.
+- The placement of the RTL of release 1.3 in run release_1_3g leaves overflow in the channel between the upper macros and above posted_data_hi after 30 congestion iterations (1,544 gcells, 39.41% of capacity and 6.81 m of guides, against 32.82% and 5.67 m in run release_1_3f one RTL change earlier), and its guides read -11.62 ns of setup at ss, mostly on the compare of stream_address with the 48 posted tags. With overflow left, every incremental route inside the repairs runs congestion iterations too, so the routing stage's repair takes much longer than in release 1.2. The spines no longer get their layers ahead of the signal nets, and how much clock wire that moves to met1 and met2 has not been measured on a routed database.
+- Sign-off's mutant sample of the whole design has one survivor at commit ba5726f besides the two control mutants: mutant 24, which keeps a prefetch tag's valid bit set on every cycle (rtl/snoop_tags.sv, prefetch_valid). A stale tag then matches snoops, and no bench case shows an effect at the ports. It has not been analysed further, and no case was added for it.
 - Known weaknesses of the bench: the PCI unit model fails a read only when no response word has come by its 17th PCLK edge, so it would pass a first word one cycle over the 16-cycle rule. Case C3 checks only the word written at 0x2140, not every refilled line (C15 and C16 hold the refill of that line behind its posted write in two more ways). The case of ordered_fifo's cleared write pointer reaching the HCLK side before the reset catcher does is not reached in simulation, so the freeze's margin against stale words rests on the reasoning in the specification, Resets.
