@@ -126,9 +126,12 @@ Setup at ss on the guides, before repair    -1.72 ns                  -11.62 ns
 The overflow of release_1_3g lies above posted_data_hi and in the channel between it and
 prefetch_data_lo. 901 gcells of it are edges where the router found no capacity for the net at
 all, 696 of them vertical, at y = 1,387 to 1,504 um over posted_data_hi, on the address nets
-between the north band and the middle band (first_address and stream_address among them). With
+between the north band and the middle band (first_address and stream_address among them). The
+placer sees the macro as no obstacle to wires, so such nets run straight across it: net13212 from
+place13212 at (960, 1559) in the north band to _63127_ at (959, 1006) in the middle band, and
+net12944 from place12944 at (944, 1575) to u_delayed_read.stream_hold at (946, 1020). With
 overflow left, each incremental route inside the repair runs congestion iterations too, and the
-repair on the guides had taken over 35 minutes when this was written. The next layout of this RTL
+repair on the guides had taken over 45 minutes when this was written, nearly all of it in repair_design, where each new repeater sends the global router back into its iterations (seen in a stack sample of the running process). The next layout of this RTL
 needs the north-to-middle traffic eased before routing: wider channels between the upper macros, or
 the delayed-read engine's address compare placed nearer the posted tags. Neither was tried.
 
