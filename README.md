@@ -13,7 +13,7 @@ Against release 1.2, release 1.3 changes the delayed reads and the bus port's re
 - Rule 10 past an entry's first eight lines holds a streaming refill only while a posted line taken before the RADDR holds that refill's own line. The refill waits at the bus port while its address matches one of the posted tags that were pending at the RADDR. A held stream's merges are judged from its head line, and a snoop no longer drops a refill whose request still waits at the port.
 - The bus port loads neither a posted line nor a first prefetch while the streaming entry reads out a line, whose refill follows a few cycles later. With grants every 9 HCLK cycles a stream of 512 words behind 24 posted lines of other addresses now takes 512 PCLK cycles with no silent cycle (C10). It took 673 on the RTL of release 1.2 and 590 on that of release 1.1.
 
-Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C19, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own: its ECO rounds are stages of the flow and ran again here. The flow changed in two places. The routing stage's incremental global route after its repair allows congestion, as the first global route does. And the global routes of the routing stage and the ECO reroute run with no non-default rule on any net: clock_single stays off from the routing stage on, since it changes no wire, and clock_double is put back for the detailed router. The global router had otherwise taken the rules off one congested net at a time, rerunning all its congestion iterations for each (run record `runs/release_1_3.rst`).
+Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C24, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own, since its ECO rounds are stages of the flow. The flow changed in two places. The routing stage's incremental global route after its repair allows congestion, as the first global route does. And the global routes of the routing stage and the ECO reroute run with no non-default rule on any net: clock_single stays off from the routing stage on, since it changes no wire, and clock_double is put back for the detailed router. The global router had otherwise taken the rules off one congested net at a time, rerunning all its congestion iterations for each (run record `runs/release_1_3.rst`).
 
 The flow closes the layout in these steps after routing. The ECO round repairs the functional mode, then shift-mode hold with the scan-clock delay in a session of its own, at ff and then at ss, and routes every signal net again. The last repair then runs in five rounds on the rerouted database, each with its own extraction read in a session of its own: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again. Round 0 reads every HCLK spine's sinks at ss and puts clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest (one in release 1.2). The routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all.
 
