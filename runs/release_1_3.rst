@@ -133,7 +133,11 @@ net12944 from place12944 at (944, 1575) to u_delayed_read.stream_hold at (946, 1
 overflow left, each incremental route inside the repair runs congestion iterations too, and the
 repair on the guides had taken over 45 minutes when this was written, nearly all of it in repair_design, where each new repeater sends the global router back into its iterations (seen in a stack sample of the running process). The next layout of this RTL
 needs the north-to-middle traffic eased before routing: wider channels between the upper macros, or
-the delayed-read engine's address compare placed nearer the posted tags. Neither was tried.
+the delayed-read engine's address compare placed nearer the posted tags. Neither was tried. One
+trial made it worse: global placement in routability mode (its RUDY estimate, 13.6% of inflation,
+final weighted congestion 1.17) on the same netlist and floorplan, with the clock stage after it,
+gave 6,066 gcells of overflow, 43.38% of capacity, 7.48 m of guides and -15.00 ns of setup at ss on
+the guides, so it is not in the flow.
 
 Not run on release 1.3: detailed routing, the ECO rounds, the views, the project's layout checks and
 sign-off's layout groups. Release 1.2 (run release_1_2c) stays the signed-off build.
