@@ -473,11 +473,11 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
    * - release_1_3g
      - 2026-12-25
      - 1f8ce45, routing stage from 8c39a4f
-     - routing stage, repair on the guides
+     - routing stage, repair on the guides (stopped)
      - -11.62 ns (global route, before repair)
      - -6,592 ns (global route, before repair)
      - -0.94 ns (global route)
      - 1,544 gcells
      - not run
      - not read
-     - Release 1.3 RTL with the held-stream mends. Clock stage: latest spine 3.394 ns, +0.30 ns setup and +0.05 ns hold after its repair. The first global route with the clock rules on went into GRT-0273 rounds (seven spines in 60 minutes) and was stopped, as was a try that put the rules back before the repair. With every rule off: 39.41% of capacity and 6.81 m of guides in 9 minutes, overflow left above posted_data_hi and in the channel beside it (901 gcells of it where the router found no capacity at all). Still in the routing stage's repair when the record was written (run record release_1_3).
+     - Release 1.3 RTL with the held-stream mends. Clock stage: latest spine 3.394 ns, +0.30 ns setup and +0.05 ns hold after its repair. The first global route with the clock rules on went into GRT-0273 rounds (seven spines in 60 minutes) and was stopped, as was a try that put the rules back before the repair. With every rule off: 39.41% of capacity and 6.81 m of guides in 9 minutes, overflow left above posted_data_hi and in the channel beside it (901 gcells of it where the router found no capacity at all). Stopped in the routing stage's repair after 75 minutes of it (run record release_1_3).

@@ -108,8 +108,9 @@ tags, on nets that the router had sent round the crowded channel between the upp
 Results
 -------
 
-Run release_1_3g was still in the routing stage's repair on the guides when this record was written,
-so release 1.3 has no sign-off verdict. Its stages so far, against release_1_3f on the RTL before the
+Run release_1_3g was stopped in the routing stage's repair on the guides after 75 minutes of it,
+when routing, the ECO rounds and sign-off could no longer follow in the time left, so release 1.3
+has no sign-off verdict. Its stages so far, against release_1_3f on the RTL before the
 held-stream mends:
 
 ==========================================  ========================  ========================
@@ -131,7 +132,7 @@ placer sees the macro as no obstacle to wires, so such nets run straight across 
 place13212 at (960, 1559) in the north band to _63127_ at (959, 1006) in the middle band, and
 net12944 from place12944 at (944, 1575) to u_delayed_read.stream_hold at (946, 1020). With
 overflow left, each incremental route inside the repair runs congestion iterations too, and the
-repair on the guides had taken over 45 minutes when this was written, nearly all of it in repair_design, where each new repeater sends the global router back into its iterations (seen in a stack sample of the running process). The next layout of this RTL
+repair on the guides had run 75 minutes when the run was stopped, nearly all of it in repair_design, where each new repeater sends the global router back into its iterations (seen in a stack sample of the running process). The next layout of this RTL
 needs the north-to-middle traffic eased before routing: wider channels between the upper macros, or
 the delayed-read engine's address compare placed nearer the posted tags. Neither was tried. One
 trial made it worse: global placement in routability mode (its RUDY estimate, 13.6% of inflation,

@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3g, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, started at commit 1f8ce45 and taken on from the clock stage's database at commit 8c39a4f. Its placement leaves overflow in the channel between the upper macros, and when this was written the run was still in the routing stage, repairing setup on global-route guides that had read -11.62 ns at ss (run record `runs/release_1_3.rst`). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proof, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 31f0f72, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3g, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, started at commit 1f8ce45 and taken on from the clock stage's database at commit 8c39a4f. Its placement leaves overflow in the channel between the upper macros, and the run was stopped in the routing stage after 75 minutes of setup repair on global-route guides that had read -11.62 ns at ss, when it was clear that routing, the ECO rounds and sign-off could not follow in the time left (run record `runs/release_1_3.rst`). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proof, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 31f0f72, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
@@ -21,7 +21,7 @@ The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Releases
 
-Release 1.3 has no signed-off layout yet. Run release_1_3g, the layout of its RTL with the held-stream mends, was in the routing stage when this was written, and run release_1_3f, the layout of the RTL before those mends, was stopped in its ECO reroute (run record `runs/release_1_3.rst`, with the runs stopped on the way and why). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
+Release 1.3 has no signed-off layout yet. Run release_1_3g, the layout of its RTL with the held-stream mends, was stopped in the routing stage, and run release_1_3f, the layout of the RTL before those mends, was stopped in its ECO reroute (run record `runs/release_1_3.rst`, with the runs stopped on the way and why). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
 
 Release 1.1 (commit 8f6459a, run record `runs/release_1_1.rst`) was signed off on the RTL before the ten repairs, with HCLK at 3.582 ns and 0.549 ns of skew at ss and worst setup +0.217 ns. Release 1.0 (2026-12-22, commit a8efa8c) passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew were still missed.
 
