@@ -52,7 +52,10 @@ set upper_row [lsort -integer -command {apply {{a b} { expr {[$a xMin] - [$b xMi
 if {[llength $upper_row] != 4} { error "expected four macros in the upper row, found [llength $upper_row]" }
 set hub_x [expr {([[lindex $upper_row 1] xMax] + [[lindex $upper_row 2] xMin]) / 2.0 / $dbu}]
 set hub_y [expr {double($upper_bottom) / $dbu - 20.0}]
-set west_x [expr {($core_x0 + [tcl::mathfunc::min {*}[lmap box $macro_boxes { $box xMin }]] / double($dbu)) / 2}]
+# The trunk climbs the middle of the lower row's west channel; the upper row starts further
+# west, but the trunk turns east below it.
+set lower_boxes [lmap box $macro_boxes { if {[$box yMin] == $upper_bottom} continue else { set box } }]
+set west_x [expr {($core_x0 + [tcl::mathfunc::min {*}[lmap box $lower_boxes { $box xMin }]] / double($dbu)) / 2}]
 puts [format "cts: hub at %.1f %.1f, trunk channel at x %.1f" $hub_x $hub_y $west_x]
 
 # North point

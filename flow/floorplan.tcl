@@ -129,17 +129,31 @@ set row_width 0.0
 foreach name $upper_row {
     set row_width [expr {$row_width + [lindex [macro_size [find_macro $name]] 0]}]
 }
-set channel [expr {($core_x1 - $core_x0 - $west_channel - $row_width) / [llength $upper_row]}]
-if {$channel < 60.0} { error [format "channels of %.1f um between upper macros, under 60 um" $channel] }
+# The upper row's gaps follow the traffic between the north and middle bands. The snoop tag
+# store fills the north band above posted_data_hi, and its compare nets to the delayed-read
+# and posted-write engines in the middle band can only cross the row through the gaps, since
+# the macros block met1 to met4 and met5 runs east-west. With the gaps equal (100 um west,
+# 75.4 um each other), run release_1_3g's global route left 1,544 gcells of overflow in the
+# north band above posted_data_hi and in the centre channel, and sent about a dozen nets
+# straight across posted_data_hi. The HCLK trunk turns east below the upper row, so the row's
+# west gap needs only room for taps and the posted-write nets to the north edge; the centre
+# channel under the tag store takes what that gap gives up.
+set upper_west_gap 40.0
+set channel 70.0
+set centre_channel [expr {$core_x1 - $core_x0 - $upper_west_gap - $row_width - 3 * $channel}]
+if {$centre_channel < 2 * $channel} {
+    error [format "centre channel of %.1f um, under twice the side channels" $centre_channel]
+}
+puts [format "upper row gaps: west %.1f, side channels %.1f, centre %.1f um" $upper_west_gap $channel $centre_channel]
 
 set orientation [dict create posted_data_lo R0 posted_data_hi R0 prefetch_data_lo MX prefetch_data_hi MX \
     outbound_data_lo MX outbound_data_hi MX byte_enables MX]
-set x [expr {$core_x0 + $west_channel}]
+set x [expr {$core_x0 + $upper_west_gap}]
 foreach name $upper_row {
     lassign [macro_size [find_macro $name]] width height
     set y [expr {[top_edge_below $upper_top] - $height}]
     set location($name) [list [snap_x $x] $y]
-    set x [expr {$x + $width + $channel}]
+    set x [expr {$x + $width + ($name eq "posted_data_hi" ? $centre_channel : $channel)}]
 }
 
 # The outbound pair stands under the prefetch pair, so both rows share their channels,
@@ -203,7 +217,7 @@ foreach row [list $upper_row $lower_row] {
     foreach left [lrange $placed 0 end-1] right [lrange $placed 1 end] {
         set x0 [lindex $left 3]
         set x1 [lindex $right 1]
-        if {$x1 - $x0 > 2 * $channel} continue
+        if {$x1 - $x0 > 200.0} continue
         set bottom [expr {max([lindex $left 2], [lindex $right 2])}]
         set top [expr {min([lindex $left 4], [lindex $right 4])}]
         create_blockage -region [list $x0 $bottom $x1 $top] -soft
@@ -236,7 +250,7 @@ proc pin_group {edge from to patterns} {
 }
 
 set posted_west [lindex $location(posted_data_lo) 0]
-set centre [expr {[lindex $location(prefetch_data_lo) 0] - $channel / 2}]
+set centre [expr {[lindex $location(prefetch_data_lo) 0] - $centre_channel / 2}]
 set prefetch_east [expr {[lindex $location(prefetch_data_lo) 0] + [lindex [macro_size [find_macro prefetch_data_lo]] 0]}]
 pin_group top $posted_west [expr {$centre - 130}] {sb_m* sb_w*}
 pin_group top [expr {$centre - 120}] [expr {$centre + 120}] {sb_s*}
