@@ -86,7 +86,14 @@ proc macro_size {inst} {
 
 # Bands from south to north
 # Each macro row is its tallest macro rounded up to 10 um. The three logic bands share the
-# rest of the height in the proportions 370 (south), 280 (middle) and 260 (north).
+# rest of the height in the proportions 310 (south), 280 (middle) and 320 (north). The north
+# band's cell area grew by about a quarter from release 1.2 to release 1.3 (120,000 um2 in
+# run release_1_2c, 148,000 um2 in run release_1_3g), while the south band used 29% of its
+# area. With the first shares (370, 280, 260) and the gaps below, a
+# global route of the clock stage's database left 1,061 gcells of overflow in the north band
+# above posted_data_hi; with 340, 280, 290 it left 217, and with these shares none (33.16% of
+# capacity, 5.71 m of guides, -1.47 ns of setup at ss before the routing stage's repair;
+# run record release_1_3, floorplan trials).
 set upper_row {posted_data_lo posted_data_hi prefetch_data_lo prefetch_data_hi}
 set lower_row {byte_enables outbound_data_lo outbound_data_hi}
 foreach row {upper_row lower_row} {
@@ -97,7 +104,7 @@ foreach row {upper_row lower_row} {
     set band_height($row) [expr {ceil($tallest / 10.0) * 10.0}]
 }
 set logic_height [expr {$core_height - $band_height(upper_row) - $band_height(lower_row)}]
-set south_top [expr {$core_y0 + $logic_height * 370 / 910.0}]
+set south_top [expr {$core_y0 + $logic_height * 310 / 910.0}]
 set lower_top [expr {$south_top + $band_height(lower_row)}]
 set middle_top [expr {$lower_top + $logic_height * 280 / 910.0}]
 set upper_top [expr {$middle_top + $band_height(upper_row)}]

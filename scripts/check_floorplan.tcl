@@ -97,11 +97,16 @@ foreach {name orient row} $wanted {
     dict lappend rows $row [list $name $x0 $y0 $x1 $y1]
 }
 
-# West channel beside both rows
+# West channel: about 100 um beside the lower row, where the HCLK trunk climbs to the middle
+# band, and about 40 um beside the upper row, which the trunk does not reach
 dict for {row members} $rows {
     set west [lindex [lsort -real -index 1 $members] 0]
     set channel [expr {[lindex $west 1] - $core_x0}]
-    result [expr {$channel >= 90.0}] west_channel/$row [format "%.1f um beside [lindex $west 0] (about 100 um)" $channel]
+    if {$row eq "lower"} {
+        result [expr {$channel >= 90.0}] west_channel/$row [format "%.1f um beside [lindex $west 0] (about 100 um)" $channel]
+    } else {
+        result [expr {$channel >= 30.0 && $channel <= 50.0}] west_channel/$row [format "%.1f um beside [lindex $west 0] (about 40 um)" $channel]
+    }
 }
 
 # Rows: upper above lower, gaps between neighbours
