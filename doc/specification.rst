@@ -252,12 +252,12 @@ The core is sized from 44% starting utilization at 1.3:1 east-west, using the sy
 * Core area: (1,347,550 + 475,000) / 0.44 = 4,142,000 um2.
 * Height: sqrt(4,142,000 / 1.3) = 1,785 um. Width: 1.3 x 1,785 = 2,320 um.
 
-Three logic bands alternate with two macro rows, so each macro's ports face the logic that uses them. Each macro row is its tallest macro rounded up to 10 um (400 and 450 um). The logic bands share the remaining 1,785 - 850 = 935 um in the proportions 260 (north), 280 (middle) and 370 (south), which follow their planned cells and pin rows.
+Three logic bands alternate with two macro rows, so each macro's ports face the logic that uses them. Each macro row is its tallest macro rounded up to 10 um (400 and 450 um). The logic bands share the remaining 1,785 - 850 = 935 um in the proportions 320 (north), 280 (middle) and 310 (south). The north band got the larger share once the tag store and its compares had grown by about a quarter in release 1.3, while the south band used less than a third of its area.
 
 =============== =========== ==========================================================================================
 Band            Height (um) Contents
 =============== =========== ==========================================================================================
-north logic     267         bus port flops under their pins, snoop pipeline, tag store and comparators under the snoop
+north logic     330         bus port flops under their pins, snoop pipeline, tag store and comparators under the snoop
                             pins, posted issue, prefetch fill
 upper macro row 400         posted_data_lo, _hi (R0, port 1 north) and prefetch_data_lo, _hi (MX, port 0 north), hung
                             from the top of the row
@@ -265,11 +265,11 @@ middle logic    288         posted merge, prefetch read-out, outbound merge, del
                             arbitration, the HCLK clock hub
 lower macro row 450         byte_enables (MX) at the west end, outbound_data_lo, _hi (MX, port 1 south) under the
                             prefetch pair, standing on the bottom of the row
-south logic     380         PCI port flops under their pins, PCLK sides of the FIFOs, outbound drain, register port
+south logic     319         PCI port flops under their pins, PCLK sides of the FIFOs, outbound drain, register port
                             at the west end
 =============== =========== ==========================================================================================
 
-A west channel of 100 um between the core edge and both rows carries the HCLK trunk and the register fields, so the trunk never crosses a macro. The rest of the upper row's width is split evenly between the three gaps and the east margin, (2,320 - 100 - 4 x 479.78) / 4 = 75 um each, against a floor of 60 um. The centre gap, between the posted and prefetch pairs, carries the clock spines from the hub to the north band. The outbound pair stands under the prefetch pair, so both rows share their channels, and byte_enables sits at the west end beside the register port, leaving about 555 um between it and outbound_data_lo open to cells.
+A west channel of 100 um between the core edge and the lower row carries the HCLK trunk and the register fields, so the trunk never crosses a macro. The trunk turns east below the upper row, so that row starts 40 um from the core edge. Its other gaps follow the traffic between the north and middle bands. The macros block met1 to met4 and met5 runs east-west, so every net between those bands must pass through a gap, and about 400 do (snoop address, tag addresses, compare results, completion data). The gaps inside each pair and the east margin are 70 um, and the centre gap, between the posted and prefetch pairs and under the tag store, takes the rest, 2,321.6 - 40 - 4 x 479.78 - 3 x 70 = 152.5 um. It also carries the clock spines from the hub to the north band. With four even gaps of 75 um and a west gap of 100 um, the global route of run release_1_3g overflowed there (run record release_1_3). The outbound pair stands under the prefetch pair, so both rows share their channels, and byte_enables sits at the west end beside the register port, leaving about 667 um between it and outbound_data_lo open to cells.
 
 No macro touches the core edge, and each gap beside a macro is 14 um or more, so the rows in it get taps. Each macro has a 5 um halo. The gaps inside a pair carry the east-side pins of one macro and the west-side pins of the other. Each channel between macros of a row gets a soft blockage over its whole length, because the placer would otherwise fill the channel (it put the snoop tag store into the centre channel when only the mouths were blocked) and global routing would overflow there. Repair and clock buffers may still stand in the channels. The floorplan script finds macros and pins by query and places them from these rules, and the CI floorplan check holds the placed design to them.
 

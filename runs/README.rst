@@ -481,3 +481,36 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - not read
      - Release 1.3 RTL with the held-stream mends. Clock stage: latest spine 3.394 ns, +0.30 ns setup and +0.05 ns hold after its repair. The first global route with the clock rules on went into GRT-0273 rounds (seven spines in 60 minutes) and was stopped, as was a try that put the rules back before the repair. With every rule off: 39.41% of capacity and 6.81 m of guides in 9 minutes, overflow left above posted_data_hi and in the channel beside it (901 gcells of it where the router found no capacity at all). Stopped in the routing stage's repair after 75 minutes of it (run record release_1_3).
+   * - release_1_3_gaps
+     - 2026-12-25
+     - 94682af
+     - global route of the clock stage (trial)
+     - -11.71 ns (global route, before repair)
+     - -3,352 ns (global route, before repair)
+     - -0.90 ns (global route, both corners loaded)
+     - 1,061 gcells
+     - not run
+     - not read
+     - Floorplan trial on release_1_3g's netlist: upper row 40 um from the core edge, 70 um gaps inside the pairs and at the east end, 152.5 um centre gap under the tag store. Global route 36.72% of capacity, 6.34 m of guides (run record release_1_3).
+   * - release_1_3_north290
+     - 2026-12-25
+     - 94682af with band shares 340, 280, 290
+     - global route of the clock stage (trial)
+     - -8.85 ns (global route, before repair)
+     - -2,997 ns (global route, before repair)
+     - -0.12 ns (global route, both corners loaded)
+     - 217 gcells
+     - not run
+     - not read
+     - The gaps of release_1_3_gaps with a taller north band (shares 340, 280, 290). Global route 35.07% of capacity, 6.03 m of guides (run record release_1_3).
+   * - release_1_3_north320
+     - 2026-12-25
+     - 94682af with band shares 310, 280, 320 (as ce4568f)
+     - global route of the clock stage (trial)
+     - -1.47 ns (global route, before repair)
+     - -397 ns (global route, before repair)
+     - -0.11 ns (global route, both corners loaded)
+     - 0 gcells
+     - not run
+     - not read
+     - The gaps of release_1_3_gaps with shares 310, 280, 320 (north band 329.5 um). Global route 33.16% of capacity, 5.71 m of guides; clock stage latest spine 3.367 ns. Taken into the flow (run record release_1_3).

@@ -105,6 +105,45 @@ ended after its 30 iterations in 9 minutes with 1,544 gcells of overflow, 39.41%
 5.67 m and -1.72 ns). The worst paths run from stream_address through the compare with the posted
 tags, on nets that the router had sent round the crowded channel between the upper macros.
 
+Floorplan for the grown north band
+----------------------------------
+
+The nets of release_1_3g's overflow run between the north band and the middle band. The upper
+macro row blocks met1 to met4 over each macro and met5 runs east-west, so such a net can only
+pass through a gap, and about 400 signal nets have pins on both sides (snoop address, posted and
+prefetch tag addresses, tag compare results, outbound completion data). The north band's cell
+area had grown from 120,000 um2 (release_1_2c) to 148,000 um2, densest between x = 400 and
+1,400 um above posted_data_hi, while the south band used 29% of its area. Three floorplans were
+tried on release_1_3g's netlist, each taken through placement and the clock stage with 4 threads
+and then through the routing stage's first global route (every clock rule off, 30 iterations):
+
+- release_1_3_gaps: the upper row starts 40 um from the core edge, since the HCLK trunk turns
+  east below it, the gaps inside each pair and the east margin are 70 um, and the centre gap
+  under the tag store takes the rest (152.5 um, was 75.4 um). The lower row keeps its 100 um
+  west channel.
+- release_1_3_north290: the same gaps, with the logic bands' shares at 340 (south), 280
+  (middle) and 290 (north) in place of 370, 280 and 260.
+- release_1_3_north320: the same gaps, with shares of 310, 280 and 320 (north band 329.5 um
+  tall, was 267.7 um).
+
+=====================================  ============  ============  ==============  ============
+Global route of the clock stage         release_1_3g  _gaps         _north290       _north320
+=====================================  ============  ============  ==============  ============
+Overflow left                           1,544         1,061         217             0
+Capacity used                           39.41%        36.72%        35.07%          33.16%
+Guides                                  6.81 m        6.34 m        6.03 m          5.71 m
+Setup at ss, before the repair          -11.62 ns     -11.71 ns     -8.85 ns        -1.47 ns
+Total negative setup at ss              -6,592 ns     -3,352 ns     -2,997 ns       -397 ns
+=====================================  ============  ============  ==============  ============
+
+The wider centre gap alone took a third of the overflow, and the taller north band the rest, since
+the tag store's compare logic could then spread out instead of crowding the band's rows above
+posted_data_hi. Run release_1_3_north320's clock stage read the latest HCLK spine at 3.367 ns
+(release_1_3g: 3.394 ns). Its worst paths on the guides run from the HCLK reset synchronizer to
+the outbound completion registers and from response_fifo to pci_rd_data. The floorplan of run release_1_3_north320 went into the
+flow (commit ce4568f), and the floorplan check now holds the upper row's west gap to 30 to 50 um
+and the lower row's to 90 um or more.
+
 Results
 -------
 
