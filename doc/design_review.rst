@@ -631,3 +631,43 @@ A change for more HCLK margin was read before any full run by a reviewer who had
      - remark
      - The specification's Clock trees section and the integration notes were rewritten from run release_1_2c.
      - run release_1_2c.
+
+Review of the upper row's gaps and the north band
+-------------------------------------------------
+
+The floorplan of run release_1_3_north320 (upper row 40 um from the core edge, 70 um gaps inside the pairs and at the east end, a 152.5 um centre gap under the tag store, and logic band shares of 310, 280 and 320) was read before its full run by a reviewer who had no part in it. The reviewer was given the statement of work, the plan, a note of the change with the three trials' global-route figures, the diff, the trials' logs, the floorplan, placement, clock and routing scripts and the floorplan check, and ran short read-only OpenROAD scripts on the trials' databases and the floorplan check on each. Figures below are from the clock stage's placement estimate at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1
+     - The south band shrinks from 381 to 319 um, so 403 of the 1,116 PCLK flops stand above it (182 in run release_1_3g), and the PCLK tree gets a fourth level. Its latest sink reads 2.795 ns against 2.497 ns, with 0.35 ns of spread, under a 3.0 ns limit.
+     - risk
+     - None in the floorplan, since the band shares that kept the south band at 350 um left 217 gcells of overflow. In run release_1_2c sign-off read PCLK 0.07 ns below this estimate (2.509 against 2.440 ns).
+     - make clock-report on run release_1_3h.
+   * - G2
+     - The run record named the first paths of the report, which meet timing, as the trial's worst. The failing ones are HCLK paths into the delayed-read engine (merge hits at -1.47 ns, prefetch tag address, stream_hold).
+     - note
+     - The run record names them.
+     - the routing stage's report of run release_1_3h.
+   * - G3
+     - The Clock trees section still gives the trunk's lengths and the hub's place from the old floorplan.
+     - note
+     - Rewritten from the clock stage of run release_1_3h.
+     - none, a document fault.
+   * - G4
+     - A 40 um west gap has room for posted_data_lo's side pins and their drivers but little for detours. With the old band shares the global route sent 77 nets through it and left 20 gcells of overflow there.
+     - note
+     - None. With the new shares only two nets cross it. A netlist that grows the north band again should widen this gap before the centre gap narrows.
+     - the first global route of each full run.
+   * - G5
+     - The floorplan check passed the trials with the old and middle band shares, which overflowed, because it held no band height.
+     - note
+     - The check holds each band's height to within 8 um of the plan, and its broken copy raises the lower row.
+     - make check-floorplan (tests/cases/floorplan_bad.sh).

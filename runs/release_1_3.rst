@@ -139,8 +139,12 @@ Total negative setup at ss              -6,592 ns     -3,352 ns     -2,997 ns   
 The wider centre gap alone took a third of the overflow, and the taller north band the rest, since
 the tag store's compare logic could then spread out instead of crowding the band's rows above
 posted_data_hi. Run release_1_3_north320's clock stage read the latest HCLK spine at 3.367 ns
-(release_1_3g: 3.394 ns). Its worst paths on the guides run from the HCLK reset synchronizer to
-the outbound completion registers and from response_fifo to pci_rd_data. The floorplan of run release_1_3_north320 went into the
+(release_1_3g: 3.394 ns). Its worst setup paths on the guides are HCLK paths into the delayed-read
+engine's merge hits (-1.47 ns), prefetch tag address (-1.29 ns) and stream_hold (-1.22 ns), then
+into sb_maddr, posted_write's current_address and the HCLK side of outbound_fifo (about
+-1.15 ns). Its PCLK tree is a level deeper than release_1_3g's, because the shorter south band
+leaves 403 of the 1,116 PCLK flops above it, and the latest PCLK sink read 2.795 ns on the
+placement estimate at ss (release_1_3g: 2.497 ns, limit 3.0 ns). The floorplan of run release_1_3_north320 went into the
 flow (commit ce4568f), and the floorplan check now holds the upper row's west gap to 30 to 50 um
 and the lower row's to 90 um or more.
 

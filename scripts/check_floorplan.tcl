@@ -114,6 +114,15 @@ if {[dict exists $rows upper] && [dict exists $rows lower]} {
     set upper_bottom [tcl::mathfunc::min {*}[lmap m [dict get $rows upper] {lindex $m 2}]]
     set lower_top [tcl::mathfunc::max {*}[lmap m [dict get $rows lower] {lindex $m 4}]]
     result [expr {$upper_bottom - $lower_top >= 100.0}] macro_rows [format "%.1f um of logic between the rows" [expr {$upper_bottom - $lower_top}]]
+
+    # Logic bands, measured between the macros' edges and the core's
+    set lower_bottom [tcl::mathfunc::min {*}[lmap m [dict get $rows lower] {lindex $m 2}]]
+    set upper_top [tcl::mathfunc::max {*}[lmap m [dict get $rows upper] {lindex $m 4}]]
+    foreach band {south middle north} height [list [expr {$lower_bottom - $core_y0}] \
+            [expr {$upper_bottom - $lower_top}] [expr {$core_y1 - $upper_top}]] \
+            planned {319 288 330} {
+        result [expr {abs($height - $planned) <= 8.0}] band/$band [format "%.1f um (%d um planned)" $height $planned]
+    }
     foreach row {upper lower} minimum {60.0 14.0} {
         set sorted [lsort -real -index 1 [dict get $rows $row]]
         for {set i 1} {$i < [llength $sorted]} {incr i} {
