@@ -325,7 +325,7 @@ skew           clkbuf_4  as many as a spine that is early after routing   ahead 
                          needs (one in run release_1_2c)
 ============== ========= ================================================ ===========================================
 
-A clkinv_16 beside hclk_mux, fed by a clkinv_8 there so that the clock keeps its sense, drives the whole trunk, up the west channel (about 1,120 um) and east along the north edge of the middle band (about 1,170 um) to the hub, 20 um below the centre gap of the upper row. A clkbuf_16 has an inner stage of its own, so in that place it took 0.726 ns at ss into the trunk's 392 fF and left the gates 0.648 ns of slew (run full_pass_ports), while the two inverters take 0.566 ns together and leave the gates 0.477 ns (run full_pass_trunk). Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of a spine by rounding its length to whole steps, at least one, of 2 mm, so no spine has a repeater, since none reaches 3 mm (the farthest corner is about 2.3 mm from the hub). The trunk has none either. A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
+A clkinv_16 beside hclk_mux, fed by a clkinv_8 there so that the clock keeps its sense, drives the whole trunk, up the west channel (about 1,015 um) and east along the north edge of the middle band (about 1,096 um) to the hub, 20 um below the centre gap of the upper row. A clkbuf_16 has an inner stage of its own, so in that place it took 0.726 ns at ss into the trunk's 392 fF and left the gates 0.648 ns of slew (run full_pass_ports), while the two inverters take 0.566 ns together and leave the gates 0.477 ns (run full_pass_trunk). Its one net ends on the six regional gates and the free flops' region drivers, which stand together at the hub, so the gates see the clock within a few picoseconds of each other, well inside the 0.3 ns that their arrivals must keep. The stage sets the buffer count of a spine by rounding its length to whole steps, at least one, of 2 mm, so no spine has a repeater, since none reaches 3 mm (the farthest corner is about 2.3 mm from the hub). The trunk has none either. A repeater at the trunk's turn added its own delay and saved none. The gates saw the clock at 1.635 ns with it and at 1.313 ns without (run record clock_tree_hub, trials 5 and 6).
 
 A gate whose region needs at most four spines drives their buffers itself. A gate with more drives one clkbuf_16 region driver beside it for every ten spines, with the spines shared evenly between the drivers, because the gate's delay grows three times as fast with its load as a clkbuf_16's. A driver takes spines that leave side by side, in order of their direction from the hub, so that its net stays short. The free flops have no gate, and their region drivers, one for every ten of their spines, hang on the trunk's net. In run clock_tree_hub the registers and byte_enables gates drove their spines, and the other four gates and the free flops had region drivers.
 
@@ -353,7 +353,7 @@ Stage                 Budget at ss Basis                                        
 ===================== ============ ================================================== ================================ ================================
 port buffer, hclk_mux 0.5 ns       a buf_4 and a mux2_4 beside the pin (0.51 ns in    with the trunk's figure          0.572 ns, with the SDC's driver
                                    the third full pass, on sign-off's extraction)                                      model (0.029 ns)
-trunk                 0.8 ns       one clkbuf_16 into 2.25 mm of wire and the loads   1.323 ns from hclk to the gate   0.568 ns, clkinv_8 and clkinv_16
+trunk                 0.8 ns       one clkbuf_16 into 2.16 mm of wire and the loads   1.323 ns from hclk to the gate   0.568 ns, clkinv_8 and clkinv_16
                                    at the hub                                         clock pins, with the port buffer (411 fF)
                                                                                       and hclk_mux
 regional gate         0.5 ns       an sdlclkp_4 into a few clkbuf_16 inputs beside it 0.616 ns, the rest of the path   0.560 ns (30 fF), gate_tags
@@ -370,7 +370,7 @@ On the estimate of run clock_tree_hub the tree was about 0.3 ns over its budget,
 
 Each gate enable is decoded in one cycle from registered request flags. The leaf flops that launch it see the clock about 2.0 ns after the gate's clock pin in the budget (the HCLK sinks 1.88 to 2.27 ns after it in run clock_tree_hub), so the enable path has 12.5 - 2.0 - 0.4 (uncertainty) - 0.3 (enable setup of the sdlclkp) = 9.8 ns. 5% OCV on the 2.0 ns of unshared launch clock and on the path itself takes about 0.6 ns, which leaves about 9.2 ns for the decode. After the clock stage's repair in run clock_tree_hub the enables had 0.60 ns (byte_enables) to 3.69 ns of slack. The byte-enable gate, which clocks only the byte-enable macro, opens on the union of the posted and outbound gates' enables, since every access of that macro is made for one of those buffers in a cycle when its own gate is open. Its own selects, decoded from the merge and beat logic, missed setup into the gate by 1.7 ns at global route in the third full pass.
 
-PCLK enters at the middle of the south edge and stays in the south band, with no gates. The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run release_1_2c they are at 2.073 to 2.440 ns at ss (skew 0.367 ns) and 0.753 to 0.893 ns at ff (skew 0.140 ns), with three clkbuf_16 levels on the latest path.
+PCLK enters at the middle of the south edge and serves the south band and the logic beside the lower macro row, with no gates. Since the south band was cut to 319 um in release 1.3, about 400 of the 1,116 PCLK flops stand above it (up to y = 533 um), and the clock stage's tree has four levels on its latest path (run record release_1_3). The clock stage has the tree builder build its tree from pclk_mux, with clkbuf_4, clkbuf_8 and clkbuf_16 cells and a clkbuf_16 root, and lists only the PCLK net, which leaves the HCLK tree as built. The farthest PCLK flop is about 1,160 + 380 = 1,540 um away, which the plan put at about 2.3 ns of insertion against the 3.0 ns cap and 0.5 ns skew. The third full pass measured 2.910 ns at ss on sign-off's extraction (run record full_pass_channels), and the clock stage's estimate in run clock_tree_hub put the PCLK sinks at 2.349 to 2.594 ns. On sign-off's extraction of run release_1_2c they are at 2.073 to 2.440 ns at ss (skew 0.367 ns) and 0.753 to 0.893 ns at ff (skew 0.140 ns), with three clkbuf_16 levels on the latest path.
 
 Timing budgets
 --------------
