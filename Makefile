@@ -24,6 +24,7 @@ bench:
 # Induction proofs that stand beside the bench for mutants it cannot see at the ports
 proofs:
 	tests/cases/drop_clear_at_launch.sh
+	tests/cases/prefetch_hit_valid_tag.sh
 
 # Constraints and taps on the placed database, or with CHECK_PLACED on another one
 # (continuous integration stops at global placement)

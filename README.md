@@ -58,7 +58,7 @@ The test command, which `.ci/run` runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proof that stands beside the bench for mutant 102 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
+It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proofs that stand beside the bench for mutants 102 and 24 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
 A clean-clone dry run of `.ci/run` at commit 31f0f72, with an empty HOME, passed all 10 steps in 1,193 s (19.9 minutes) beside the routing stage of run release_1_3g (bench with coverage and mutants 497 s, synthesis and floorplan 68 s, global placement 1,057 s, early check 56 s). At commit a23b66c, on a quiet machine, the same steps took 1,014 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
@@ -69,7 +69,7 @@ Other targets:
 | `make synth`, `make floorplan`, `make global-place`, `make place` | synthesis, floorplan with scan swap and power grid, global placement with the port buffers fixed at their pins, placement with repair, under `build/flow/` |
 | `make model` | the two Murphi protocol models (needs the `rumur` package) |
 | `make bench` | the testbench through signoff |
-| `make proofs` | the induction proof that no prefetch slot is launched while marked dropped (`tests/cases/drop_clear_at_launch.sh`), and its failure on a variant whose retry leaves the mark set |
+| `make proofs` | the induction proofs that no prefetch slot is launched while marked dropped (`tests/cases/drop_clear_at_launch.sh`) and that every prefetch hit an entry takes was compared against a valid tag (`tests/cases/prefetch_hit_valid_tag.sh`), and their failures on a variant whose retry leaves the mark set and on one that takes hits in the second cycle after a launch |
 | `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold with the scan-clock delay in a session of its own and hold repaired at ff and then at ss, reroute, and the last repair on the rerouted database in five rounds, HCLK skew stages, functional, shift-mode hold at ff and at ss, and functional, which writes `build/flow/eco/patched.odb`) |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, then `signoff run signoff/phb_buffer.toml` with every group and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `make clock-report`, `make utilization` | scan shift through every chain, clock insertion, skew, gate arrivals and gated share at ss and ff, and final utilization, on the patched ECO database |
@@ -143,5 +143,5 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 - Two control mutants survive the bench, and neither changes an output. Mutant 102 (in delayed-read entry 5, a launch no longer clears the slot's dropped mark) needs a launch into a slot still marked dropped, which `make proofs` shows by induction never happens. Mutant 105 (`!ob_word_last` on an outbound memory-write address word) needs such a word with its last flag set, which outbound never queues. That was shown by an induction proof of the outbound unit alone, which is not committed, so 105 rests on that argument. Sign-off's own equivalence proof of both ran out of time, so it lists them as survivors. The mutants in the compare of a streaming refill with the posted tags and in the outbound drain count, which survived the bench at first, are caught by cases C16 and O11.
 - While a stream is held, every other RADDR gets RETRY, for up to 2048 HCLK cycles (25.6 us) after the late RADDR reached the HCLK side if the device never repeats. A repeat taken within about 60 ns of a snoop on a held line still gets the held words (specification, Delayed reads). A device writing into the lines of another device's held read drops that held stream each time, since the read must see the write, so writes into those lines in a loop can delay the read until they pause. No bench case runs that.
 - The placement of the RTL of release 1.3 in run release_1_3g leaves overflow in the channel between the upper macros and above posted_data_hi after 30 congestion iterations (1,544 gcells, 39.41% of capacity and 6.81 m of guides, against 32.82% and 5.67 m in run release_1_3f one RTL change earlier), and its guides read -11.62 ns of setup at ss, mostly on the compare of stream_address with the 48 posted tags. With overflow left, every incremental route inside the repairs runs congestion iterations too, so the routing stage's repair takes much longer than in release 1.2. The spines no longer get their layers ahead of the signal nets, and how much clock wire that moves to met1 and met2 has not been measured on a routed database.
-- Sign-off's mutant sample of the whole design has one survivor at commit ba5726f besides the two control mutants: mutant 24, which keeps a prefetch tag's valid bit set on every cycle (rtl/snoop_tags.sv, prefetch_valid). A stale tag then matches snoops, and no bench case shows an effect at the ports. It has not been analysed further, and no case was added for it.
+- Sign-off's mutant sample of the whole design has one survivor at commit ba5726f besides the two control mutants: mutant 24, which keeps a prefetch tag's valid bit set on every cycle (rtl/snoop_tags.sv, prefetch_valid). A tag left from before its entry was freed then matches snoops, but it changes no output. An entry takes a hit only in a live slot (valid, or in flight and not dropped), and a slot becomes live only by a launch. hit_kept masks the hits of the two cycles after the launch, and from then on the slot's tag is the new one and its valid bit is set until the entry is freed. `make proofs` shows this by induction (`tests/cases/prefetch_hit_valid_tag.sh`), so no case was added. The bench already makes such hits. On a copy of the mutant that prints them, the snoop run gives 355, of which 50 fall in an entry that was allocated again, in a slot not launched since, and 4 in the two cycles after a launch. Its log is the same as on the design. Sign-off's own proof of the mutant passed on the RTL before the held-stream mends and runs out of time on the present RTL.
 - Known weaknesses of the bench: the PCI unit model fails a read only when no response word has come by its 17th PCLK edge, so it would pass a first word one cycle over the 16-cycle rule. Case C3 checks only the word written at 0x2140, not every refilled line (C15 and C16 hold the refill of that line behind its posted write in two more ways). The case of ordered_fifo's cleared write pointer reaching the HCLK side before the reset catcher does is not reached in simulation, so the freeze's margin against stale words rests on the reasoning in the specification, Resets.
