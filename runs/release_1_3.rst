@@ -2,9 +2,9 @@ Release 1.3 build
 =================
 
 This is the build of release 1.3: ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone
-with an empty build folder (run release_1_3g), started at commit 1f8ce45 and taken on from the
-clock stage's database at commit 8c39a4f after a change to the routing stage (below). The clone
-stood beside the project's folder, so the lock check applied.
+with an empty build folder at commit ce4568f (run release_1_3h), on a floorplan changed for this
+RTL. The clone stood beside the project's folder, so the lock check applied. It misses the HCLK
+insertion and skew limits, so release 1.3 is not signed off.
 
 Cause and fix
 -------------
@@ -105,6 +105,37 @@ ended after its 30 iterations in 9 minutes with 1,544 gcells of overflow, 39.41%
 5.67 m and -1.72 ns). The worst paths run from stream_address through the compare with the posted
 tags, on nets that the router had sent round the crowded channel between the upper macros.
 
+Congestion of release_1_3g
+--------------------------
+
+Run release_1_3g was stopped in the routing stage's repair on the guides after 75 minutes of it.
+Its stages, against release_1_3f on the RTL before the held-stream mends:
+
+==========================================  ========================  ========================
+Stage                                       release_1_3f              release_1_3g
+==========================================  ========================  ========================
+Synthesized cells                           58,946 (release_1_3e)     59,220
+Clock stage, latest spine                   3.320 ns                  3.394 ns
+Global route, capacity used                 32.82%                    39.41% (rules off)
+Global route, guides                        5.67 m                    6.81 m
+Global route, overflow left                 0                         1,544 gcells
+Setup at ss on the guides, before repair    -1.72 ns                  -11.62 ns
+==========================================  ========================  ========================
+
+The overflow of release_1_3g lies above posted_data_hi and in the channel between it and
+prefetch_data_lo. 901 gcells of it are edges where the router found no capacity for the net at
+all, 696 of them vertical, at y = 1,387 to 1,504 um over posted_data_hi, on the address nets
+between the north band and the middle band (first_address and stream_address among them). The
+placer sees the macro as no obstacle to wires, so such nets run straight across it: net13212 from
+place13212 at (960, 1559) in the north band to _63127_ at (959, 1006) in the middle band, and
+net12944 from place12944 at (944, 1575) to u_delayed_read.stream_hold at (946, 1020). With
+overflow left, each incremental route inside the repair runs congestion iterations too, and the
+repair on the guides had run 75 minutes when the run was stopped, nearly all of it in repair_design, where each new repeater sends the global router back into its iterations (seen in a stack sample of the running process). One
+trial made it worse: global placement in routability mode (its RUDY estimate, 13.6% of inflation,
+final weighted congestion 1.17) on the same netlist and floorplan, with the clock stage after it,
+gave 6,066 gcells of overflow, 43.38% of capacity, 7.48 m of guides and -15.00 ns of setup at ss on
+the guides, so it is not in the flow.
+
 Floorplan for the grown north band
 ----------------------------------
 
@@ -148,40 +179,42 @@ placement estimate at ss (release_1_3g: 2.497 ns, limit 3.0 ns). The floorplan o
 flow (commit ce4568f), and the floorplan check now holds the upper row's west gap to 30 to 50 um
 and the lower row's to 90 um or more.
 
-Results
--------
+Run release_1_3h
+----------------
 
-Run release_1_3g was stopped in the routing stage's repair on the guides after 75 minutes of it,
-when routing, the ECO rounds and sign-off could no longer follow in the time left, so release 1.3
-has no sign-off verdict. Its stages so far, against release_1_3f on the RTL before the
-held-stream mends:
+Run release_1_3h is ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty
+build folder at commit ce4568f, the first with the new floorplan. It reproduced trial
+release_1_3_north320 up to the clock stage (latest spine 3.367 ns) and routed without trouble:
 
-==========================================  ========================  ========================
-Stage                                       release_1_3f              release_1_3g
-==========================================  ========================  ========================
-Synthesized cells                           58,946 (release_1_3e)     59,220
-Clock stage, latest spine                   3.320 ns                  3.394 ns
-Global route, capacity used                 32.82%                    39.41% (rules off)
-Global route, guides                        5.67 m                    6.81 m
-Global route, overflow left                 0                         1,544 gcells
-Setup at ss on the guides, before repair    -1.72 ns                  -11.62 ns
-==========================================  ========================  ========================
+- Routing stage: no overflow at the first global route (33.16% of capacity, 5.71 m of guides),
+  setup at ss on the guides -1.47 ns before the repair and -0.11 ns after it, detailed route from
+  50,803 violations to none in 12 passes, and from 9,636 to none again after the antenna diodes.
+- ECO round: functional repair from -1.32 to +0.05 ns at ss on the extraction, shift-mode hold
+  repaired at ff and ss, and the reroute of every signal net from 48,459 violations to none.
 
-The overflow of release_1_3g lies above posted_data_hi and in the channel between it and
-prefetch_data_lo. 901 gcells of it are edges where the router found no capacity for the net at
-all, 696 of them vertical, at y = 1,387 to 1,504 um over posted_data_hi, on the address nets
-between the north band and the middle band (first_address and stream_address among them). The
-placer sees the macro as no obstacle to wires, so such nets run straight across it: net13212 from
-place13212 at (960, 1559) in the north band to _63127_ at (959, 1006) in the middle band, and
-net12944 from place12944 at (944, 1575) to u_delayed_read.stream_hold at (946, 1020). With
-overflow left, each incremental route inside the repair runs congestion iterations too, and the
-repair on the guides had run 75 minutes when the run was stopped, nearly all of it in repair_design, where each new repeater sends the global router back into its iterations (seen in a stack sample of the running process). The next layout of this RTL
-needs the north-to-middle traffic eased before routing: wider channels between the upper macros, or
-the delayed-read engine's address compare placed nearer the posted tags. Neither was tried. One
-trial made it worse: global placement in routability mode (its RUDY estimate, 13.6% of inflation,
-final weighted congestion 1.17) on the same netlist and floorplan, with the clock stage after it,
-gave 6,066 gcells of overflow, 43.38% of capacity, 7.48 m of guides and -15.00 ns of setup at ss on
-the guides, so it is not in the flow.
+The HCLK tree did not hold. On the extraction of the rerouted database the clock report read
+the HCLK sinks at 2.905 to 4.472 ns at ss, against 3.6 ns of insertion and 0.6 ns of skew::
 
-Not run on release 1.3: detailed routing, the ECO rounds, the views, the project's layout checks and
-sign-off's layout groups. Release 1.2 (run release_1_2c) stays the signed-off build.
+    ss HCLK insertion               4.472 ns, limit 3.600 ns: FAIL
+    ss HCLK skew                    1.568 ns, limit 0.600 ns: FAIL
+      latest   4.472 ns at u_snoop_tags.posted_tag\[43\]\[10\]$_DFFE_PP_/CLK
+    ss PCLK insertion               2.802 ns, limit 3.000 ns: PASS
+    ss PCLK skew                    0.367 ns, limit 0.500 ns: PASS
+
+The latest sinks hang on north spines whose nets the router laid on met1 and met2. The clock
+stage planned hclk_tags_spine_8 at 699 um, and the ECO reroute gave its net 2,434 um, 1,313 um of
+it on met1 and met2. At ss the leaf buffer at its far end sees the clock 1.711 ns after the spine
+buffer. The clock nets that drive no register have 10.7 mm on met1 and met2 in this run, against
+6.5 mm in run release_1_2c. The cause is the change to the global routes of release 1.3: with every
+non-default rule off, the clock nets no longer get their layers ahead of the signal nets, and the
+taller north band, where the tag store's compare logic crowds met3 to met5, sends them down. That
+change was made because the global route of release_1_3g kept overflow and then stripped the rules
+one net at a time (GRT-0273). With the new floorplan that overflow is gone. A global route of
+the same clock-stage database with clock_single left on (clock_double off) kept no overflow
+(33.15% of capacity), and the latest HCLK sink on its guides read 3.954 ns at ss, against
+4.202 ns with every rule off. Neither is under 3.6 ns on the guides, so putting the rule back is not
+enough on its own. The north spines also need a shorter path from the north point, such as a
+repeater where a spine leaves the centre gap or a north point for each half of the band.
+
+The round of skew stages then raised the early spines toward the late ones, which closes skew but
+not insertion.
