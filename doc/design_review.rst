@@ -650,7 +650,7 @@ The floorplan of run release_1_3_north320 (upper row 40 um from the core edge, 7
      - The south band shrinks from 381 to 319 um, so 403 of the 1,116 PCLK flops stand above it (182 in run release_1_3g), and the PCLK tree gets a fourth level. Its latest sink reads 2.795 ns against 2.497 ns, with 0.35 ns of spread, under a 3.0 ns limit.
      - risk
      - None in the floorplan, since the band shares that kept the south band at 350 um left 217 gcells of overflow. In run release_1_2c sign-off read PCLK 0.07 ns below this estimate (2.509 against 2.440 ns).
-     - make clock-report on run release_1_3h.
+     - scripts/clock_report.tcl on the rerouted database of run release_1_3h: PCLK 2.802 ns of insertion and 0.367 ns of skew at ss, both inside their limits.
    * - G2
      - The run record named the first paths of the report, which meet timing, as the trial's worst. The failing ones are HCLK paths into the delayed-read engine (merge hits at -1.47 ns, prefetch tag address, stream_hold).
      - note
@@ -659,7 +659,7 @@ The floorplan of run release_1_3_north320 (upper row 40 um from the core edge, 7
    * - G3
      - The Clock trees section still gives the trunk's lengths and the hub's place from the old floorplan.
      - note
-     - Rewritten from the clock stage of run release_1_3h.
+     - The trunk's lengths and the PCLK tree's reach were rewritten from the clock stage of run release_1_3h.
      - none, a document fault.
    * - G4
      - A 40 um west gap has room for posted_data_lo's side pins and their drivers but little for detours. With the old band shares the global route sent 77 nets through it and left 20 gcells of overflow there.
