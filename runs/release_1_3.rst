@@ -209,11 +209,22 @@ buffer. The clock nets that drive no register have 10.7 mm on met1 and met2 in t
 non-default rule off, the clock nets no longer get their layers ahead of the signal nets, and the
 taller north band, where the tag store's compare logic crowds met3 to met5, sends them down. That
 change was made because the global route of release_1_3g kept overflow and then stripped the rules
-one net at a time (GRT-0273). With the new floorplan that overflow is gone. A global route of
-the same clock-stage database with clock_single left on (clock_double off) kept no overflow
-(33.15% of capacity), and the latest HCLK sink on its guides read 3.954 ns at ss, against
-4.202 ns with every rule off. Neither is under 3.6 ns on the guides, so putting the rule back is not
-enough on its own. The north spines also need a shorter path from the north point, such as a
+one net at a time (GRT-0273). With the new floorplan that overflow is gone. Global routes of
+the same clock-stage database kept no overflow with the rules on, and read the latest HCLK sink on
+their guides at ss as follows:
+
+==========================================  =========  ================  =====================
+Global route of the clock stage              Overflow   Capacity used     Latest HCLK sink, ss
+==========================================  =========  ================  =====================
+release_1_3h, every rule off (the flow)      0          33.16%            4.202 ns
+release_1_3h, clock_single on                0          33.15%            3.954 ns
+release_1_3h, every rule on                  0          33.12%            3.944 ns
+release_1_2c, every rule on (its flow)       0          29.12%            3.706 ns
+==========================================  =========  ================  =====================
+
+Sign-off read release_1_2c's latest sink at 3.522 ns, 0.18 ns under its guide estimate, so with
+the rules on release_1_3h would still be near 3.76 ns. Putting the rules back is not enough on
+its own. The north spines also need a shorter path from the north point, such as a
 repeater where a spine leaves the centre gap or a north point for each half of the band.
 
 The round of skew stages then raised the early spines toward the late ones, which closes skew but

@@ -130,7 +130,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Release 1.3's HCLK tree misses its limits in run release_1_3h: 4.472 ns of insertion and 1.568 ns of skew at ss on the extraction of the rerouted database, against 3.6 and 0.6 ns. The clock nets that drive no register have 10.7 mm of wire on met1 and met2 (6.5 mm in release 1.2), and hclk_tags_spine_8's net alone has 1,313 of its 2,434 um there, which costs 1.711 ns at ss. A global route with clock_single left on keeps no overflow on the new floorplan and brings the latest sink on the guides from 4.202 to 3.954 ns at ss, which is not enough on its own. The next layout needs the rule back in the global routes and a shorter path for the north spines from the north point.
+- Release 1.3's HCLK tree misses its limits in run release_1_3h: 4.472 ns of insertion and 1.568 ns of skew at ss on the extraction of the rerouted database, against 3.6 and 0.6 ns. The clock nets that drive no register have 10.7 mm of wire on met1 and met2 (6.5 mm in release 1.2), and hclk_tags_spine_8's net alone has 1,313 of its 2,434 um there, which costs 1.711 ns at ss. Global routes with clock_single, or every rule, left on keep no overflow on the new floorplan and bring the latest sink on the guides from 4.202 to 3.954 and 3.944 ns at ss. Release 1.2's database reads 3.706 ns on the same estimate and 3.522 ns at sign-off, so the rules alone would leave about 3.76 ns. The next layout needs the rule back in the global routes and a shorter path for the north spines from the north point.
 - Port registers: 282 of the 430 registers on system-bus port paths stand in the north band and 835 of the 896 on PCI port paths in the south band (run release_1_2c). Release 1.1 had 378 of 430 and 240 of 249. The PCI count grew because commands now go into ordered_fifo's words at the edge that takes them, so those registers lie on port paths. Only the registers next to a port buffer are fixed there, and the others are reached through logic. Sign-off's port-skew check passes, and the worst setup path at ss (+0.053 ns) runs from sb_mack into one of the north registers. The shortfall is listed in `signoff/pending`.
 - Setup at ss has 0.053 ns in hand, against 0.217 ns in release 1.1. The three worst paths start at sb_mack and end in the master request's address and id registers.
 - HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net, which climbs the centre gap from the hub to the north point under the wide rule and lies wholly on met1 and met2. Thirteen clock nets that drive no register carry no clock_single rule, among them the regional gates' outputs (hclk_registers, 171 um, and byte_enables.clock, 141 um), because they are not yet typed as clocks when the clock stage sets the rule. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
