@@ -481,6 +481,17 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - not read
      - Release 1.3 RTL with the held-stream mends. Clock stage: latest spine 3.394 ns, +0.30 ns setup and +0.05 ns hold after its repair. The first global route with the clock rules on went into GRT-0273 rounds (seven spines in 60 minutes) and was stopped, as was a try that put the rules back before the repair. With every rule off: 39.41% of capacity and 6.81 m of guides in 9 minutes, overflow left above posted_data_hi and in the channel beside it (901 gcells of it where the router found no capacity at all). Stopped in the routing stage's repair after 75 minutes of it (run record release_1_3).
+   * - release_1_3h
+     - 2026-12-25
+     - ce4568f
+     - sign-off, failed
+     - +0.042 ns
+     - 0.00 ns
+     - +0.050 ns (shift mode)
+     - 0 gcells
+     - 0
+     - 635,826 um2
+     - Build of release 1.3 on the new floorplan (upper row's centre gap 152.5 um, north band 330 um). Routing stage: no overflow, -1.47 ns on the guides before its repair and -0.11 ns after, routed with 0 violations; ECO reroute 0 violations; last repair through all five rounds (round 2 ran again once on DRT-1231). HCLK 4.459 ns of insertion and 1.426 ns of skew at ss on sign-off's extraction of the final database, from spines laid on met1 and met2 (12.8 mm of clock wire there); PCLK 2.800 and 0.367 ns. Sign-off failed electrical (13 spine-leaf pins over 1.5 ns of slew, one pin over its capacitance limit) and clocks (HCLK port skew 0.632 ns); every other group passed (run record release_1_3).
    * - release_1_3_gaps
      - 2026-12-25
      - 94682af

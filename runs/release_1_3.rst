@@ -229,3 +229,35 @@ repeater where a spine leaves the centre gap or a north point for each half of t
 
 The round of skew stages then raised the early spines toward the late ones, which closes skew but
 not insertion.
+
+Sign-off of run release_1_3h passed every group but two, both from the same spines:
+
+- electrical: 13 pins over the 1.5 ns slew limit at ss in both modes, the worst
+  hclk_tags_spine_8_leaf_4/A at 1.956 ns, and one pin over its capacitance limit (_72617_/Y,
+  28.95 fF against 26.56 fF);
+- clocks: port skew on HCLK at ss of 0.632 ns against 0.5 ns, u_sysbus_port.write_response at
+  3.873 ns against a mean of 3.242 ns, 36 of the 430 port registers over.
+
+==========================================  ========================  ========================
+Figure                                      release_1_2c (sign-off)   release_1_3h
+==========================================  ========================  ========================
+Synthesized cells                           54,988                    59,220
+Global route overflow                       0                         0
+Router violations after the last repair     0                         0
+Setup at ss, functional                     +0.053 ns                 +0.042 ns
+Hold, worst mode and corner                 +0.038 ns (shift, ff)     +0.050 ns (shift, ff)
+HCLK insertion and skew at ss               3.522 and 0.498 ns        4.459 and 1.426 ns
+PCLK insertion and skew at ss               2.440 and 0.367 ns        2.800 and 0.367 ns
+Standard-cell area after routing            590,215 um2               635,826 um2
+Power on the workload run, ss               79.52 mW                  81.44 mW
+==========================================  ========================  ========================
+
+The worst setup path at ss runs from u_posted_write.write_line[0] into u_sysbus_port.sb_maddr[29].
+The clock figures are the project's clock report on sign-off's extraction of the final database.
+Its latest HCLK sink is u_snoop_tags.posted_tag[43][10] at 4.459 ns and its earliest
+u_delayed_read.snoop_seen_line[5] at 3.034 ns, and the clock nets that drive no register have
+12.8 mm of their 141 mm on met1 and met2. The make run took 4 h 37 min and ended with
+``SIGNOFF FAIL phb_buffer (not signed off): 27 passed; failed: clocks, electrical``. The project's
+other checks passed: scan shift through every chain (1,640 cycles), the SRAM pin slew (worst
+0.0494 ns at ss on sign-off's extraction), final utilization (48.91%, and 1.03% of decap), the
+floorplan check and the views check. Release 1.2 (run release_1_2c) stays the signed-off build.

@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3h, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit ce4568f. The floorplan of release 1.2 could not be routed with this RTL (run release_1_3g), so the upper macro row's gaps and the logic bands were changed (specification, Floorplan). Run release_1_3h routed with no overflow and no router violation, but on the extraction of its rerouted database the latest HCLK sink arrives at 4.472 ns at ss, against the 3.6 ns limit, with 1.568 ns of skew. The global routes of release 1.3 run with every non-default rule off, so the clock nets no longer take their layers ahead of the signal nets, and several north spines were laid on met1 and met2 (run record `runs/release_1_3.rst`). SIGNOFF_STATUS_PLACEHOLDER The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 38d7c4f, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3h, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit ce4568f. The floorplan of release 1.2 could not be routed with this RTL (run release_1_3g), so the upper macro row's gaps and the logic bands were changed (specification, Floorplan). Run release_1_3h routed with no overflow and no router violation, but on the extraction of its rerouted database the latest HCLK sink arrives at 4.472 ns at ss, against the 3.6 ns limit, with 1.568 ns of skew. The global routes of release 1.3 run with every non-default rule off, so the clock nets no longer take their layers ahead of the signal nets, and several north spines were laid on met1 and met2 (run record `runs/release_1_3.rst`). The make run took 4 h 37 min and gave `SIGNOFF FAIL phb_buffer (not signed off): 27 passed; failed: clocks, electrical`. Both failures come from the same spines: 13 leaf-buffer inputs on hclk_tags_spine_8 over the 1.5 ns slew limit (1.956 ns at worst), one pin over its capacitance limit, and 0.632 ns of HCLK port skew against 0.5 ns. Setup at ss is +0.042 ns and hold +0.050 ns, DRC, LVS, antennas, equivalence, the gate-level bench and IR drop pass, and the project's clock report reads 4.459 ns of HCLK insertion and 1.426 ns of skew at ss on sign-off's extraction of the final database, while PCLK passes (2.800 ns and 0.367 ns). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 38d7c4f, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
@@ -130,7 +130,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Release 1.3's HCLK tree misses its limits in run release_1_3h: 4.472 ns of insertion and 1.568 ns of skew at ss on the extraction of the rerouted database, against 3.6 and 0.6 ns. The clock nets that drive no register have 10.7 mm of wire on met1 and met2 (6.5 mm in release 1.2), and hclk_tags_spine_8's net alone has 1,313 of its 2,434 um there, which costs 1.711 ns at ss. Global routes with clock_single, or every rule, left on keep no overflow on the new floorplan and bring the latest sink on the guides from 4.202 to 3.954 and 3.944 ns at ss. Release 1.2's database reads 3.706 ns on the same estimate and 3.522 ns at sign-off, so the rules alone would leave about 3.76 ns. The next layout needs the rule back in the global routes and a shorter path for the north spines from the north point.
+- Release 1.3's HCLK tree misses its limits in run release_1_3h: 4.472 ns of insertion and 1.568 ns of skew at ss on the extraction of the rerouted database, against 3.6 and 0.6 ns, and 4.459 and 1.426 ns on sign-off's extraction of the final database. The clock nets that drive no register have 12.8 mm of wire on met1 and met2 in the final database (6.5 mm in release 1.2), and hclk_tags_spine_8's net alone has 1,313 of its 2,434 um there, which costs 1.711 ns at ss. Global routes with clock_single, or every rule, left on keep no overflow on the new floorplan and bring the latest sink on the guides from 4.202 to 3.954 and 3.944 ns at ss. Release 1.2's database reads 3.706 ns on the same estimate and 3.522 ns at sign-off, so the rules alone would leave about 3.76 ns. The next layout needs the rule back in the global routes and a shorter path for the north spines from the north point.
 - Port registers: 282 of the 430 registers on system-bus port paths stand in the north band and 835 of the 896 on PCI port paths in the south band (run release_1_2c). Release 1.1 had 378 of 430 and 240 of 249. The PCI count grew because commands now go into ordered_fifo's words at the edge that takes them, so those registers lie on port paths. Only the registers next to a port buffer are fixed there, and the others are reached through logic. Sign-off's port-skew check passes, and the worst setup path at ss (+0.053 ns) runs from sb_mack into one of the north registers. The shortfall is listed in `signoff/pending`.
 - Setup at ss has 0.053 ns in hand, against 0.217 ns in release 1.1. The three worst paths start at sb_mack and end in the master request's address and id registers.
 - HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net, which climbs the centre gap from the hub to the north point under the wide rule and lies wholly on met1 and met2. Thirteen clock nets that drive no register carry no clock_single rule, among them the regional gates' outputs (hclk_registers, 171 um, and byte_enables.clock, 141 um), because they are not yet typed as clocks when the clock stage sets the rule. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
