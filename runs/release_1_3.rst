@@ -260,4 +260,5 @@ u_delayed_read.snoop_seen_line[5] at 3.034 ns, and the clock nets that drive no 
 ``SIGNOFF FAIL phb_buffer (not signed off): 27 passed; failed: clocks, electrical``. The project's
 other checks passed: scan shift through every chain (1,640 cycles), the SRAM pin slew (worst
 0.0494 ns at ss on sign-off's extraction), final utilization (48.91%, and 1.03% of decap), the
-floorplan check and the views check. Release 1.2 (run release_1_2c) stays the signed-off build.
+floorplan check and the views check. The routed picture is ``release_1_3h_route.png``. Release 1.2
+(run release_1_2c) stays the signed-off build.

@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3h, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit ce4568f. The floorplan of release 1.2 could not be routed with this RTL (run release_1_3g), so the upper macro row's gaps and the logic bands were changed (specification, Floorplan). Run release_1_3h routed with no overflow and no router violation, but on the extraction of its rerouted database the latest HCLK sink arrives at 4.472 ns at ss, against the 3.6 ns limit, with 1.568 ns of skew. The global routes of release 1.3 run with every non-default rule off, so the clock nets no longer take their layers ahead of the signal nets, and several north spines were laid on met1 and met2 (run record `runs/release_1_3.rst`). The make run took 4 h 37 min and gave `SIGNOFF FAIL phb_buffer (not signed off): 27 passed; failed: clocks, electrical`. Both failures come from the same spines: 13 leaf-buffer inputs on hclk_tags_spine_8 over the 1.5 ns slew limit (1.956 ns at worst), one pin over its capacitance limit, and 0.632 ns of HCLK port skew against 0.5 ns. Setup at ss is +0.042 ns and hold +0.050 ns, DRC, LVS, antennas, equivalence, the gate-level bench and IR drop pass, and the project's clock report reads 4.459 ns of HCLK insertion and 1.426 ns of skew at ss on sign-off's extraction of the final database, while PCLK passes (2.800 ns and 0.367 ns). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 38d7c4f, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3h, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit ce4568f. The floorplan of release 1.2 could not be routed with this RTL (run release_1_3g), so the upper macro row's gaps and the logic bands were changed (specification, Floorplan). Run release_1_3h routed with no overflow and no router violation, but its HCLK tree misses both limits. The global routes of release 1.3 run with every non-default rule off, so the clock nets no longer take their layers ahead of the signal nets, and several north spines were laid on met1 and met2 (run record `runs/release_1_3.rst`). The make run took 4 h 37 min and gave `SIGNOFF FAIL phb_buffer (not signed off): 27 passed; failed: clocks, electrical`. Both failures come from the same spines: 13 leaf-buffer inputs on hclk_tags_spine_8 over the 1.5 ns slew limit (1.956 ns at worst), one pin over its capacitance limit, and 0.632 ns of HCLK port skew against 0.5 ns. Setup at ss is +0.042 ns and hold +0.050 ns. DRC, LVS, antennas, equivalence, the gate-level bench and IR drop pass. The project's clock report reads 4.459 ns of HCLK insertion and 1.426 ns of skew at ss on sign-off's extraction of the final database, against 3.6 and 0.6 ns, while PCLK passes (2.800 ns and 0.367 ns). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 38d7c4f, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
