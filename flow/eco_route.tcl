@@ -56,19 +56,10 @@ set_routing_layers -signal met1-met5 -clock met3-met5
 set_global_routing_layer_adjustment met1 0.55
 set_global_routing_layer_adjustment met2 0.45
 set_global_routing_layer_adjustment met3-met5 0.0
-# As in the routing stage, clock_double is off for the global route only.
-set double_nets {}
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        lappend double_nets $net [$net getNonDefaultRule]
-        $net setNonDefaultRule NULL
-    }
-}
+# As in the routing stage, every clock net keeps its non-default rule, so that the spines
+# get their layers ahead of the signal nets.
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $eco_dir/route_congestion.rpt -verbose
-foreach {net rule} $double_nets {
-    $net setNonDefaultRule $rule
-}
 
 # Detailed route
 # As in the routing stage, 20 rounds of the router at most, and 8 for each antenna round.

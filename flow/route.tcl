@@ -36,25 +36,14 @@ set_global_routing_layer_adjustment met3-met5 0.0
 # After the wire estimate was corrected, placement came out 9% longer, and 32 nets (12 of
 # them clock spines, which route on met3 to met5 only) kept 694 gcells of overflow over the
 # upper macro row after 59 rounds. The detailed router is left to find their detours.
-# The global router answers overflow that is left after its iterations by taking the rule
-# off one congested rule net and running every iteration again, net after net, and the
-# incremental routes of the repairs do the same. In run release_1_3g that cost about 10
-# minutes a net, and a short trial took the rule off 34 spines, so no net carries a rule in
-# the global routes. clock_single changes no wire and stays off. clock_double is put back
-# on its nets just before the detailed router, which draws its width and spacing.
-set double_nets {}
-set single_nets 0
-foreach net [[ord::get_db_block] getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL"} continue
-    if {[$rule getName] eq "clock_double"} {
-        lappend double_nets $net
-    } else {
-        incr single_nets
-    }
-    $net setNonDefaultRule NULL
-}
-puts "route: rules taken off [llength $double_nets] clock_double and $single_nets clock_single nets"
+# Every clock net keeps its non-default rule in the global routes: the router assigns the
+# layers of rule nets first, so the spines get met3 to met5 ahead of the signal nets.
+# The first layouts of release 1.3 took every rule off, since the old floorplan's overflow
+# made the router strip rules net by net (GRT-0273, run release_1_3g). On the new floorplan
+# run release_1_3h kept that, and its north spines were laid on met1 and met2
+# (hclk_tags_spine_8 planned at 699 um, routed at 2,434 um), for an HCLK insertion of
+# 4.459 ns at ss. On its clock stage's database the global route kept no overflow with
+# every rule on and read the latest HCLK sink 0.26 ns earlier on the guides.
 global_route -congestion_iterations 30 -allow_congestion \
     -congestion_report_file $out_dir/route_congestion.rpt -verbose
 
@@ -130,10 +119,6 @@ check_placement
 write_db $out_dir/6_1_global.odb
 
 # Detailed route
-set double_rule [[ord::get_db_block] findNonDefaultRule clock_double]
-foreach net $double_nets {
-    $net setNonDefaultRule $double_rule
-}
 # The router stops after 20 rounds even with violations left, so that a block whose guides
 # overflow still reaches sign-off, which counts what is left. On the overflowing guides of
 # run full_pass_decode the count fell from 41,056 to 319 in the first 11 rounds (55 minutes),
