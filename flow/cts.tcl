@@ -69,6 +69,19 @@ set upper_top [tcl::mathfunc::max {*}[lmap box $upper_row { $box yMax }]]
 set north_y [expr {double($upper_top) / $dbu + 20.0}]
 puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
 
+# West north point
+# Spines to clusters in the west half of the north band start above the gap between the
+# upper row's first and second macros instead. From the centre north point the global router
+# found met3 full across the north band's west half, where the tag store's compare logic
+# lies, and took those spines down the centre gap, west through the middle band and up the
+# west gap: on the clock stage's database of run release_1_3h's netlist, hclk_tags_spine_8
+# (planned at 699 um) got 2,698 um of guide and 566 fF, and its sinks set the latest HCLK
+# arrival on the guides (3.944 ns at ss). From the west north point those spines are short,
+# and their region drivers' nets take that way once, under the wide rule.
+set west_gap_x [expr {([[lindex $upper_row 0] xMax] + [[lindex $upper_row 1] xMin]) / 2.0 / $dbu}]
+set west_limit [expr {($west_gap_x + $hub_x) / 2.0}]
+puts [format "cts: west north point at %.1f %.1f, for clusters west of x %.1f" $west_gap_x $north_y $west_limit]
+
 # Spine starts
 # A spine that leaves from the hub starts up to 100 um from it toward its cluster, at most
 # half way there, and sideways only when the cluster lies north of the hub. Started at the
@@ -79,9 +92,10 @@ puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
 # far beyond it.
 set spine_reach 100.0
 proc spine_corners {x y} {
-    global hub_x hub_y north_y upper_top dbu spine_reach
+    global hub_x hub_y north_y upper_top dbu spine_reach west_gap_x west_limit
     if {$y > double($upper_top) / $dbu} {
-        return [list [list $hub_x $north_y] [list $hub_x $y] [list $x $y]]
+        set point_x [expr {$x < $west_limit ? $west_gap_x : $hub_x}]
+        return [list [list $point_x $north_y] [list $point_x $y] [list $x $y]]
     }
     set dx [expr {$x - $hub_x}]
     set dy [expr {min(0.0, $y - $hub_y)}]
@@ -277,9 +291,17 @@ foreach entry $regions {
         puts [format "cts: %-13s %3d spines, driven by the gate" $region $spines]
         continue
     }
-    # A driver takes spines that leave side by side, so that its net stays short
+    # A driver takes spines that leave side by side, so that its net stays short. Spines
+    # from the west north point get drivers of their own.
+    set west [list]
+    set centre [list]
+    foreach iterm [dict get $starts north] {
+        if {[lindex [[$iterm getInst] getLocation] 0] < $west_limit * $dbu} { lappend west $iterm } else { lappend centre $iterm }
+    }
+    dict set starts north $centre
+    dict set starts north_west $west
     set column 0
-    foreach side {south north} {
+    foreach side {south north north_west} {
         set members [lsort -real -index 1 [lmap iterm [dict get $starts $side] {
             lassign [[$iterm getInst] getLocation] sx sy
             list $iterm [expr {atan2($sy / double($dbu) - $y, $sx / double($dbu) - $x)}]
@@ -290,9 +312,9 @@ foreach entry $regions {
         set size [expr {int(ceil(double([llength $members]) / $count))}]
         for {set part 0} {$part < $count} {incr part} {
             set part_members [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
-            set name hclk_${region}_[expr {$side eq "north" ? "north_" : ""}][expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
+            set name hclk_${region}_[expr {$side eq "south" ? "" : "${side}_"}][expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
             set net [add_clock_buffer $name $repeater $source_net $part_members [expr {$x + $column * 6.0}] $y]
-            if {$side eq "north"} { lappend north_nets $net }
+            if {$side ne "south"} { lappend north_nets $net }
             incr column
         }
         puts [format "cts: %-13s %3d %s spines, %d region drivers" $region [llength $members] $side $count]
