@@ -218,6 +218,11 @@ proc leaf_sinks {net} {
 # The estimate leaves an ideal clock's wires out, so the clocks are propagated while the
 # spines are weighed.
 set_propagated_clock [all_clocks]
+# A spine whose leaves spread over more than 450 um (half-perimeter) is split too, whatever
+# its load: the placement estimate prices its net as a short tree, and the global route does
+# not. hclk_posted_spine_4, three leaves 760 um apart in the north band, read 436 fF and the
+# latest HCLK sink (3.781 ns at ss) on the guides of the clock stage's global route.
+set spine_spread_limit 450.0
 set split_count 0
 foreach spine_load_limit {310e-15 380e-15} {
     estimate_parasitics -placement
@@ -225,7 +230,12 @@ foreach spine_load_limit {310e-15 380e-15} {
     foreach spine $cell_spines {
         set net [lindex $spine 3]
         set load [[get_nets [$net getName]] capacitance [sta::find_scenes ss] max]
-        if {$load > $spine_load_limit && [llength [net_loads $net]] > 1} { lappend heavy [list {*}$spine $load] }
+        if {[llength [net_loads $net]] < 2} continue
+        set leaves [leaf_sinks $net]
+        set xs [lmap leaf $leaves { lindex $leaf 1 }]
+        set ys [lmap leaf $leaves { lindex $leaf 2 }]
+        set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$load > $spine_load_limit || $spread > $spine_spread_limit} { lappend heavy [list {*}$spine $load] }
     }
     foreach spine $heavy {
         lassign $spine region prefix source_net net load
@@ -267,6 +277,22 @@ foreach spine_load_limit {310e-15 380e-15} {
 }
 unset_propagated_clock [all_clocks]
 puts "cts: $split_count heavy spines split"
+
+# North starts after the splits
+# A split leaves the first half on the start that was chosen for the whole cluster, so each
+# north spine's first buffer goes to the north point on the side of its own leaves. A split
+# of a spread spine had left hclk_posted_spine_11 with one leaf at x 339 on the centre north
+# point, 820 um away across the north band, and its sinks the latest on the guides.
+foreach spine $cell_spines {
+    set start [$block findInst [lindex $spine 1]_0]
+    lassign [$start getLocation] sx sy
+    if {$sy <= $upper_top} continue
+    set point_x [expr {[lindex [centroid [leaf_sinks [lindex $spine 3]]] 0] < $west_limit ? $west_gap_x : $hub_x}]
+    if {abs($sx / double($dbu) - $point_x) < 100.0} continue
+    lassign [clear_of_macros $point_x $north_y] x y
+    $start setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    puts [format "cts: [$start getName] moved to the north point at %.1f %.1f" $x $y]
+}
 
 # Region drivers
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
