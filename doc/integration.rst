@@ -67,7 +67,7 @@ A gate with at most four spines drives them itself. A gate with more drives one 
 
 Each SRAM clock pin has a spine of its own, which ends in a clkbuf_16 beside the pin that drives it alone, because the two clock pins of a macro stand at opposite corners, about 820 um apart. The cell sinks of each region are split into clusters of about 180, each with a spine, and the sinks above the upper macro row are clustered apart from the rest. A spine that leaves from the hub starts up to 100 um out from it toward its cluster, at most half way there, and only sideways when the cluster lies north of the hub. In this build the 87 spines that leave from the hub start 19 to 108 um from it after legalization, most of them about 100 um out. A spine whose net carries more than 310 fF on the placement estimate is split in two, and a half still over 380 fF once more (21 splits in this build, none of them a second one). A cell spine's net feeds the cluster's leaves directly, one clkbuf_16 for about 20 sinks. Once both trees are balanced, every buffer and inverter in them is fixed, so that later legalization moves no clock cell.
 
-Apart from the trunk's and the north drivers' nets, which carry clock_double, every net that the clock stage builds and that drives no register (the nets of the region drivers, spines and balance stages) carries clock_single, a rule of the default width and spacing. It changes no wire, but in the build of release 1.2 the global router assigned layers to nets with a rule before the others, so the spines got met3 to met5 before the signal nets filled them. The routing stage of release 1.3 takes the rule off again before its global route (specification, Clock trees). The clock stage also marks net332, the scan clock's net from input332 to hclk_mux and the PCLK tree's delay cell, as a clock and gives it the same rule. In this build 203 nets got clock_single at the clock stage. The regional gates' output nets and the short nets between the clock pins and hclk_mux are still signal nets at that point and keep no rule.
+Apart from the trunk's and the north drivers' nets, which carry clock_double, every net that the clock stage builds and that drives no register (the nets of the region drivers, spines and balance stages) carries clock_single, a rule of the default width and spacing. It changes no wire, but in the build of release 1.2 the global router assigned layers to nets with a rule before the others, so the spines got met3 to met5 before the signal nets filled them. The routing stage and the ECO reroute keep every rule on in their global routes (specification, Clock trees). The clock stage also marks net332, the scan clock's net from input332 to hclk_mux and the PCLK tree's delay cell, as a clock and gives it the same rule. In this build 203 nets got clock_single at the clock stage. The regional gates' output nets and the short nets between the clock pins and hclk_mux are still signal nets at that point and keep no rule.
 
 =============== ======== ============ ============= ===============
 Region          Spines   North spines Region        North

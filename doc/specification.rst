@@ -313,11 +313,13 @@ regional gate  sdlclkp_4 six                                              in a r
 region driver  clkbuf_16 one for every ten spines of a gate with more     beside its gate, and 8 um south of the hub
                          than four spines, and of the free flops. The     for the free flops
                          north spines of a gate have drivers of their
-                         own. Spines that leave side by side share one.
+                         own for each north point. Spines that leave
+                         side by side share one.
 spine          clkbuf_16 one for each cluster of cell sinks and each      up to 100 um out from the hub toward its
-                         SRAM clock pin, a repeater every 2 mm, one       cluster, or at the north point for a spine
-                         more for the far half of a spine over 310 fF,    into the north band
-                         and again for a spine still over 380 fF
+                         SRAM clock pin, a repeater every 2 mm, one       cluster, or at the west or centre north
+                         more for the far half of a spine over 310 fF     point for a spine into the north band
+                         or 450 um of leaf spread, and again for a
+                         spine still over 380 fF or 450 um
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
 balance        clkbuf_4  as many as an early spine needs                  ahead of the spine's buffer
@@ -333,13 +335,15 @@ Each region's sinks are grouped into spines. Every SRAM clock pin gets a spine o
 
 The spines used to start at the hub itself. About 90 of them then left one cluster of clock cells, 250 x 85 um, under the upper macro row, where the global router found the edges full on met3 to met5. It put such an edge on met2 or met1 and lowered the net's layer limit for the rest of the net, so a spine that met one full edge at the hub could run on met1 and met2 far beyond it. Starting the spines up to 100 um out halved that spill at the routing stage and took the hub out of it. A spine whose cluster had sinks on both sides of the upper row climbed the centre gap on met2 beside the north drivers' nets, which clustering the sinks above the row apart removed (run record clock_margin_trials).
 
-A spine buffer's delay, and the input slew and so the delay of the leaves behind it, follow the load that it drives, so a spine whose net carries more than 310 fF on the placement estimate is split. Its leaves are halved along the longer side of their spread, and the second half gets a spine of its own. A half still over 380 fF is split once more, because in run full_pass_trunk such a half (425 fF on the estimate, 634 fF extracted) set the HCLK insertion. The limits were 330 and 400 fF while the spines started at the hub. The start up to 100 um out takes up to about 20 fF of wire off each spine, and at the old limits the far spine in the west of the lower band was split once instead of twice and became the latest spine (run record clock_margin_trials). Run release_1_2c split 21 spines, none of them twice.
+A spine buffer's delay, and the input slew and so the delay of the leaves behind it, follow the load that it drives, so a spine whose net carries more than 310 fF on the placement estimate is split. Its leaves are halved along the longer side of their spread, and the second half gets a spine of its own. A half still over 380 fF is split once more, because in run full_pass_trunk such a half (425 fF on the estimate, 634 fF extracted) set the HCLK insertion. The limits were 330 and 400 fF while the spines started at the hub. The start up to 100 um out takes up to about 20 fF of wire off each spine, and at the old limits the far spine in the west of the lower band was split once instead of twice and became the latest spine (run record clock_margin_trials). A spine whose leaves spread over more than 450 um (half-perimeter) is split in the same way whatever its load, because the placement estimate prices its net as one short tree and the router does not. In the north band such a spine, three leaves 760 um apart, read 436 fF on the guides of a global route and set the latest sink there (run record release_1_3). Run release_1_2c split 21 spines, none of them twice, and the clock stage of release 1.3 splits 36.
 
 Behind each gate this leaves the region driver where there is one, the spine buffer and the leaf. The previous tree (commit 6cc56c9) had a region driver behind every gate and a two-level local tree from the tree builder at each spine's end, and its latest sink sat five stages behind its gate, a balance stage among them. Its trunk had a second repeater at the turn. Taking those stages out, with the new balance target, moved the latest HCLK sink from 4.150 to 3.594 ns and the gates' clock pins from 1.636 to 1.323 ns, on the clock stage's estimate at ss with both trees built on the same placement (run record clock_tree_hub).
 
-A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than near the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the five north drivers' nets climb the gap. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
+A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than near the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the north drivers' nets climb the gap.
 
-The trunk's net and the north drivers' nets run under a double-width, double-spacing rule (clock_double) on met4 and met5. The spines keep the default width and spacing, because with the wide rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net. Instead, the spines and every other clock net that drives no register get a rule of the default width and spacing (clock_single). The rule changes no wire, but the global router assigns layers net by net, nets with a rule first and then the others from the shortest wire per pin, so without it the long spines came nearly last and met edges that the signal nets had filled on met3 to met5. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um, and on that database the rule cut the clock guides on met1 and met2 from 4,837 to 787 um (run record clock_margin_trials). The regional gates' output nets and the short nets at the clock pins are still signal nets when the clock stage sets the rule, and keep none. The clock stage also marks net332, the scan clock's net from its port buffer to hclk_mux and the PCLK tree's delay cell, as a clock. The functional constraints have no clock on it, so it was routed as a signal, all of its 1,181 um on met1 and met2 in run full_pass_skew. As a clock it takes the clock layers and the rule. The global router, though, answers overflow left after its congestion iterations by taking the rule off one congested net at a time and running every iteration again. Where a placement leaves such overflow, as that of run release_1_3g did above the upper macro row, this took about 10 minutes a net, and a short trial took the rule off 34 spines. The routing stage therefore takes clock_single off before its global route, so the spines no longer get their layers first, and it takes clock_double off too until the detailed router, which draws that rule's width and spacing. The ECO reroute does the same with clock_double.
+The north band has a second north point, 20 um above the gap between the first and second macros of the upper row from the west (x 559 um). A north spine starts there when the centre of its leaves lies west of the midpoint between the two gaps (x 855 um), and those spines get region drivers of their own at the hub, whose nets run west through the middle band and climb the west gap under the wide rule. The tag store's compare logic fills met3 across the west half of the north band, and the global router sent spines from the centre north point down the centre gap, west through the middle band and up the west gap instead. One such spine, planned at 699 um, had 2,698 um of guide and 566 fF and set the latest sink on the guides at 3.944 ns at ss. With the west north point the same placement read 3.645 ns (run record release_1_3). The start of a north spine is chosen once more after the splits, from its own leaves, since a split leaves the first half on the start of the whole cluster. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
+
+The trunk's net and the north drivers' nets run under a double-width, double-spacing rule (clock_double) on met4 and met5. The spines keep the default width and spacing, because with the wide rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net. Instead, the spines and every other clock net that drives no register get a rule of the default width and spacing (clock_single). The rule changes no wire, but the global router assigns layers net by net, nets with a rule first and then the others from the shortest wire per pin, so without it the long spines came nearly last and met edges that the signal nets had filled on met3 to met5. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um, and on that database the rule cut the clock guides on met1 and met2 from 4,837 to 787 um (run record clock_margin_trials). The regional gates' output nets and the short nets at the clock pins are still signal nets when the clock stage sets the rule, and keep none. The clock stage also marks net332, the scan clock's net from its port buffer to hclk_mux and the PCLK tree's delay cell, as a clock. The functional constraints have no clock on it, so it was routed as a signal, all of its 1,181 um on met1 and met2 in run full_pass_skew. As a clock it takes the clock layers and the rule. Every rule stays on in the global routes of the routing stage and the ECO reroute. The global router answers overflow left after its congestion iterations by taking the rule off one congested net at a time and running every iteration again, which on the floorplan of release 1.2 with the RTL of release 1.3 cost about 10 minutes a net (run release_1_3g). Run release_1_3h therefore routed with the rules off, and its north spines lost their layers to the signal nets (12.8 mm of clock wire on met1 and met2, HCLK insertion 4.459 ns at ss). On the present floorplan the global route leaves no overflow with the rules on.
 
 The spines are balanced on their latest sinks at ss, on the clock stage's estimate. The target is fixed once, before any stage goes in. It is the 3.3 ns insertion budget, or the latest spine as built if that is earlier, but never more than 0.1 ns below the latest spine. A spine whose latest sink is early gets clkbuf_4 stages beside its first buffer, ahead of it, one for every 0.26 ns that it lies below the target, rounded down, in up to three rounds. The 0.26 ns is the delay of a clkbuf_4 there on sign-off's extraction of the third full pass, rounded down. The 0.1 ns bound keeps the skew under its 0.6 ns limit while the latest spine is over budget, since balancing to 3.3 ns alone left the sinks 0.9 ns apart (run record clock_tree_hub, trial 1). In run clock_tree_hub the latest spine was 3.642 ns as built and the target 3.542 ns, and 65 stages went in.
 

@@ -525,3 +525,69 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - not run
      - not read
      - The gaps of release_1_3_gaps with shares 310, 280, 320 (north band 329.5 um). Global route 33.16% of capacity, 5.71 m of guides; clock stage latest spine 3.367 ns. Taken into the flow (run record release_1_3).
+   * - release_1_3_rules
+     - 2026-12-26
+     - e6e03bc
+     - global route of the clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not run
+     - not read
+     - Clock stage of the release 1.3 netlist as in run release_1_3h (latest spine 3.367 ns at the clock stage), global route with every clock rule on: 33.12% of capacity. Latest HCLK sink on the guides 3.944 ns at ss, on hclk_tags_spine_8, whose guide ran 2,698 um (planned 699 um) down the centre gap, west through the middle band and up the west gap, 566 fF. Earliest 3.138 ns (run record release_1_3).
+   * - release_1_3_split250
+     - 2026-12-26
+     - e6e03bc with spine split limits of 250 and 310 fF
+     - global route of the clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not run
+     - not read
+     - 51 spines split (25). Latest sink on the guides 3.987 ns. Dropped.
+   * - release_1_3_north110
+     - 2026-12-26
+     - e6e03bc with north clusters of at most 110 sinks
+     - global route of the clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not run
+     - not read
+     - 17 north tag spines (15). Latest sink on the guides 3.971 ns. Dropped.
+   * - release_1_3_west
+     - 2026-12-26
+     - f61a866
+     - global route of the clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not run
+     - not read
+     - West north point above the upper row's west gap for north spines west of x 855 um, with region drivers of their own. Latest sink on the guides 3.781 ns, on hclk_posted_spine_4 (three leaves 760 um apart, 436 fF). Taken into the flow.
+   * - release_1_3_spread
+     - 2026-12-26
+     - f61a866 with spines over 450 um of leaf spread split
+     - global route of the clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not run
+     - not read
+     - 36 spines split. Latest sink on the guides 3.745 ns, on hclk_posted_spine_11, a split half left with one leaf at x 339 um on the centre north point.
+   * - release_1_3_starts
+     - 2026-12-26
+     - 0427595
+     - global route of the clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not run
+     - not read
+     - The spread split, and each north spine's first buffer moved to the north point on the side of its leaves after the splits (one moved). Clock stage latest spine 3.407 ns, 90 balance stages. Global route 33.15% of capacity; latest sink on the guides 3.645 ns (hclk_tags_spine_10), earliest 3.143 ns. Taken into the flow; its clock stage is byte for byte that of run release_1_3i.

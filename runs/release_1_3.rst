@@ -262,3 +262,51 @@ other checks passed: scan shift through every chain (1,640 cycles), the SRAM pin
 0.0494 ns at ss on sign-off's extraction), final utilization (48.91%, and 1.03% of decap), the
 floorplan check and the views check. The routed picture is ``release_1_3h_route.png``. Release 1.2
 (run release_1_2c) stays the signed-off build.
+
+North spines
+------------
+
+With the rules back on, the global route of release_1_3h's clock stage still read the latest
+HCLK sink at 3.944 ns at ss on its guides. The latest sinks hang on hclk_tags_spine_8, which the
+clock stage planned at 699 um from the north point to a cluster near (721, 1753). Its guide ran
+2,698 um and carried 566 fF: from the north point it went down the centre gap on met4, west along
+the middle band on met3 to x 573 um, and up the gap between posted_data_lo and posted_data_hi
+into the north band. The tag store's compare logic fills met3 across the west half of the north
+band, so every spine bound there took that way (hclk_tags_spine_6 2,111 um, hclk_tags_spine_21
+2,229 um, hclk_prefetch_spine_5 2,346 um), while an east spine such as hclk_tags_spine_1 kept
+897 um. The path to the latest sink at ss on the guides::
+
+    u_clock_reset.gate_tags.cell/CLK     1.237 ns
+    hclk_tags_north_b_driver/A           1.824 ns
+    hclk_tags_spine_8_0/A                2.288 ns   (north point)
+    hclk_tags_spine_8_leaf_6/A           3.300 ns   slew 0.930 ns, net 566 fF
+    u_snoop_tags.posted_tag[43][18]/CLK  3.944 ns
+
+Since the router takes the west gap anyway, the tree now does so on purpose. North spines whose
+leaves lie west of x 855 um start at a second north point, 20 um above the west gap (559, 1484),
+and hang on region drivers of their own, whose nets run that way once under the wide rule. Two
+more rules came from the trials below. A spine whose leaves spread over 450 um is split whatever
+its load, and after the splits each north spine's first buffer goes to the north point on the
+side of its own leaves. Each trial rebuilt the clock stage from the same scan database and was
+routed globally as the routing stage routes, with every rule on (``scripts/clock_guides.tcl``).
+Every route kept no overflow.
+
+==================================================  ===========  =================  ===================
+Clock stage                                          Latest spine Latest sink on     Latest spine on
+                                                     (placement)  the guides, ss     the guides
+==================================================  ===========  =================  ===================
+release_1_3_rules, the tree of release_1_3h          3.367 ns     3.944 ns           hclk_tags_spine_8
+release_1_3_split250, split limits 250 and 310 fF    3.331 ns     3.987 ns           a tag store spine
+release_1_3_north110, north clusters of 110 sinks    3.367 ns     3.971 ns           a tag store spine
+release_1_3_west, west north point                   3.392 ns     3.781 ns           hclk_posted_spine_4
+release_1_3_spread, and spread split                 3.405 ns     3.745 ns           hclk_posted_spine_11
+release_1_3_starts, and starts after the splits      3.407 ns     3.645 ns           hclk_tags_spine_10
+==================================================  ===========  =================  ===================
+
+More and smaller spines made things worse, since each one still crossed the west half alone and
+the region drivers took more load. With the west north point, hclk_posted_spine_4 (three leaves
+760 um apart, 436 fF on the guides) became the latest. Splitting it left one half with a leaf at
+x 339 um on the centre north point, 820 um away, until the starts were chosen again after the
+splits. In release_1_3_starts the earliest sink reads 3.143 ns, so the spread on the guides is
+0.50 ns. Earlier builds read sign-off 0.15 to 0.18 ns below this estimate (release_1_2c: 3.706
+against 3.522 ns).

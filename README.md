@@ -13,7 +13,7 @@ Against release 1.2, release 1.3 changes the delayed reads and the bus port's re
 - Rule 10 past an entry's first eight lines holds a streaming refill only while a posted line taken before the RADDR holds that refill's own line. The refill waits at the bus port while its address matches one of the posted tags that were pending at the RADDR. A held stream's merges are judged from its head line, and a snoop no longer drops a refill whose request still waits at the port.
 - The bus port loads neither a posted line nor a first prefetch while the streaming entry reads out a line, whose refill follows a few cycles later. With grants every 9 HCLK cycles a stream of 512 words behind 24 posted lines of other addresses now takes 512 PCLK cycles with no silent cycle (C10). It took 673 on the RTL of release 1.2 and 590 on that of release 1.1.
 
-Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C24, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own, since its ECO rounds are stages of the flow. The flow changed in three places. The upper macro row starts 40 um from the core edge and its centre gap, under the tag store, is 152.5 um wide, and the north logic band is 330 um tall and the south band 319 um (specification, Floorplan). The routing stage's incremental global route after its repair allows congestion, as the first global route does. And the global routes of the routing stage and the ECO reroute run with no non-default rule on any net: clock_single stays off from the routing stage on, and clock_double is put back for the detailed router. The global router had otherwise taken the rules off one congested net at a time, rerunning all its congestion iterations for each. Without clock_single the clock nets lose their place ahead of the signal nets in layer assignment, which is how run release_1_3h came to miss the HCLK limits (run record `runs/release_1_3.rst`).
+Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C24, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own, since its ECO rounds are stages of the flow. The flow changed in three places. The upper macro row starts 40 um from the core edge and its centre gap, under the tag store, is 152.5 um wide, and the north logic band is 330 um tall and the south band 319 um (specification, Floorplan). The routing stage's incremental global route after its repair allows congestion, as the first global route does. And the HCLK spines bound for the west half of the north band start at a second north point above the upper row's west gap, with region drivers of their own, because the global router found met3 full across that half and detoured them through the middle band (specification, Clock trees). Run release_1_3h was built before that change, with every non-default rule off in its global routes, which is how it came to miss the HCLK limits. The rules are on again in the global routes of the routing stage and the ECO reroute (run record `runs/release_1_3.rst`).
 
 The flow closes the layout in these steps after routing. The ECO round repairs the functional mode, then shift-mode hold with the scan-clock delay in a session of its own, at ff and then at ss, and routes every signal net again. The last repair then runs in five rounds on the rerouted database, each with its own extraction read in a session of its own: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again. Round 0 reads every HCLK spine's sinks at ss and puts clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest (one in release 1.2). The routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all.
 
@@ -130,7 +130,7 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Release 1.3's HCLK tree misses its limits in run release_1_3h: 4.472 ns of insertion and 1.568 ns of skew at ss on the extraction of the rerouted database, against 3.6 and 0.6 ns, and 4.459 and 1.426 ns on sign-off's extraction of the final database. The clock nets that drive no register have 12.8 mm of wire on met1 and met2 in the final database (6.5 mm in release 1.2), and hclk_tags_spine_8's net alone has 1,313 of its 2,434 um there, which costs 1.711 ns at ss. Global routes with clock_single, or every rule, left on keep no overflow on the new floorplan and bring the latest sink on the guides from 4.202 to 3.954 and 3.944 ns at ss. Release 1.2's database reads 3.706 ns on the same estimate and 3.522 ns at sign-off, so the rules alone would leave about 3.76 ns. The next layout needs the rule back in the global routes and a shorter path for the north spines from the north point.
+- Release 1.3's HCLK tree misses its limits in run release_1_3h: 4.472 ns of insertion and 1.568 ns of skew at ss on the extraction of the rerouted database, against 3.6 and 0.6 ns, and 4.459 and 1.426 ns on sign-off's extraction of the final database. The clock nets that drive no register have 12.8 mm of wire on met1 and met2 in the final database (6.5 mm in release 1.2), and hclk_tags_spine_8's net alone has 1,313 of its 2,434 um there, which costs 1.711 ns at ss. Global routes with clock_single, or every rule, left on keep no overflow on the new floorplan and bring the latest sink on the guides from 4.202 to 3.954 and 3.944 ns at ss. Release 1.2's database reads 3.706 ns on the same estimate and 3.522 ns at sign-off, so the rules alone would leave about 3.76 ns. The flow now keeps the rules on in its global routes and starts the west spines of the north band at a second north point above the upper row's west gap. A global route of that clock stage reads the latest sink at 3.645 ns on the guides (run record `runs/release_1_3.rst`), but no full layout of it has been made yet.
 - Port registers: 282 of the 430 registers on system-bus port paths stand in the north band and 835 of the 896 on PCI port paths in the south band (run release_1_2c). Release 1.1 had 378 of 430 and 240 of 249. The PCI count grew because commands now go into ordered_fifo's words at the edge that takes them, so those registers lie on port paths. Only the registers next to a port buffer are fixed there, and the others are reached through logic. Sign-off's port-skew check passes, and the worst setup path at ss (+0.053 ns) runs from sb_mack into one of the north registers. The shortfall is listed in `signoff/pending`.
 - Setup at ss has 0.053 ns in hand, against 0.217 ns in release 1.1. The three worst paths start at sb_mack and end in the master request's address and id registers.
 - HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net, which climbs the centre gap from the hub to the north point under the wide rule and lies wholly on met1 and met2. Thirteen clock nets that drive no register carry no clock_single rule, among them the regional gates' outputs (hclk_registers, 171 um, and byte_enables.clock, 141 um), because they are not yet typed as clocks when the clock stage sets the rule. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
