@@ -142,4 +142,15 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [dict size $touched] nets touched, [llength $locked] cells held"
+
+# Old wires of touched nets
+# A net that lost a removed buffer's pin keeps a wire that still names that pin, and the
+# shift round's extraction then stopped in write_spef on it (a segmentation fault in
+# writeITermNode, after RSZ-0059 removed 3 buffers in run release_1_3i). Touched nets lose
+# their wires here, so that the shift round estimates them from the placement, as it does
+# the new nets, until the reroute.
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 write_db $eco_dir/repaired.odb

@@ -53,10 +53,10 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 
 # Parasitics
-# The wires are those of the routing stage, and a net that the functional round cut keeps its
-# old wire, which overstates it. Nets that the functional round or this repair added have
-# no wire, so every net is estimated from the placement first and extraction replaces the
-# estimate where there are wires.
+# The wires are those of the routing stage, less those of the nets that the functional round
+# touched. Those nets and the ones that this repair adds have no wire, so every net is
+# estimated from the placement first and extraction replaces the estimate where there are
+# wires.
 # The hold step reads the clock step's extraction, since the delay cells add no wire but
 # their own nets, which keep the estimate.
 define_process_corner -ext_model_index 0 X
