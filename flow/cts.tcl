@@ -298,9 +298,9 @@ foreach spine $cell_spines {
 # A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
 # driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
 # of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
-# their own on the hub net. Spines that start at the north point always get drivers of
-# their own at the hub, so that only those drivers' nets climb the centre channel and no
-# gate drives the 430 um climb itself. Drivers are named with a letter when a group has
+# their own on the hub net. Spines that start at either north point always get drivers of
+# their own at the hub, so that only those drivers' nets climb the upper row's centre or west
+# gap and no gate drives the 430 um climb itself. Drivers are named with a letter when a group has
 # several, so that the clock stage report still knows them.
 set north_nets {}
 foreach entry $regions {
@@ -514,7 +514,7 @@ estimate_parasitics -placement
 # spines keep the default rule: about 80 of them leave the hub, one for each cluster of
 # sinks, and with the rule on them as well the global router overflowed and spent over
 # 40 minutes dropping the rule net by net (GRT-0273). The few north region drivers' nets,
-# which climb the centre channel, get the trunk's rule.
+# which climb the upper row's centre or west gap, get the trunk's rule.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
