@@ -74,10 +74,10 @@ puts [format "cts: north point at %.1f %.1f" $hub_x $north_y]
 # upper row's first and second macros instead. From the centre north point the global router
 # found met3 full across the north band's west half, where the tag store's compare logic
 # lies, and took those spines down the centre gap, west through the middle band and up the
-# west gap: on the clock stage's database of run release_1_3h's netlist, hclk_tags_spine_8
-# (planned at 699 um) got 2,698 um of guide and 566 fF, and its sinks set the latest HCLK
-# arrival on the guides (3.944 ns at ss). From the west north point those spines are short,
-# and their region drivers' nets take that way once, under the wide rule.
+# gap inside the posted pair: on the clock stage's database of run release_1_3h's netlist,
+# hclk_tags_spine_8 (planned at 699 um) got 2,698 um of guide and 566 fF, and its sinks set
+# the latest HCLK arrival on the guides (3.944 ns at ss). From the west north point those
+# spines are short, and their region drivers' nets take that way once, under the wide rule.
 set west_gap_x [expr {([[lindex $upper_row 0] xMax] + [[lindex $upper_row 1] xMin]) / 2.0 / $dbu}]
 set west_limit [expr {($west_gap_x + $hub_x) / 2.0}]
 puts [format "cts: west north point at %.1f %.1f, for clusters west of x %.1f" $west_gap_x $north_y $west_limit]
@@ -201,13 +201,14 @@ foreach entry $regions {
 # toward those. So a spine whose net carries more than 310 fF on the placement estimate is
 # split: its leaves are halved along the longer side of their spread, and the second half
 # gets a spine of its own, to the leaf nearest that half's centre. A second round splits
-# only spines still over 380 fF, halves included. In run full_pass_trunk one such half,
-# hclk_posted_spine_12 (425 fF on the estimate, 634 fF extracted), set the HCLK insertion at
-# 3.632 ns, while splitting down to 300 fF everywhere only left the far spines near 300 fF,
-# since each half keeps the whole wire from the hub, and loaded the region drivers. The
-# limits were 330 and 400 fF while the spines started at the hub. Starting up to 100 um out
-# takes up to about 20 fF of wire off each spine, and at those limits the far spine in the
-# west of the lower band was split once instead of twice and set the HCLK insertion.
+# only spines still over 380 fF or 450 um of spread (below), halves included. In run
+# full_pass_trunk one such half, hclk_posted_spine_12 (425 fF on the estimate, 634 fF
+# extracted), set the HCLK insertion at 3.632 ns, while splitting down to 300 fF everywhere
+# only left the far spines near 300 fF, since each half keeps the whole wire from the hub,
+# and loaded the region drivers. The limits were 330 and 400 fF while the spines started at
+# the hub. Starting up to 100 um out takes up to about 20 fF of wire off each spine, and at
+# those limits the far spine in the west of the lower band was split once instead of twice
+# and set the HCLK insertion.
 proc leaf_sinks {net} {
     set sinks {}
     foreach iterm [net_loads $net] {
@@ -299,9 +300,10 @@ foreach spine $cell_spines {
 # driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
 # of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
 # their own on the hub net. Spines that start at either north point always get drivers of
-# their own at the hub, so that only those drivers' nets climb the upper row's centre or west
-# gap and no gate drives the 430 um climb itself. Drivers are named with a letter when a group has
-# several, so that the clock stage report still knows them.
+# their own at the hub, so that only those drivers' nets climb the upper row's centre gap or
+# the gap inside the posted pair, and no gate drives the 430 um climb itself. Drivers are
+# named with a letter when a group has several, so that the clock stage report still knows
+# them.
 set north_nets {}
 foreach entry $regions {
     lassign $entry region source_net groups x y
@@ -514,7 +516,8 @@ estimate_parasitics -placement
 # spines keep the default rule: about 80 of them leave the hub, one for each cluster of
 # sinks, and with the rule on them as well the global router overflowed and spent over
 # 40 minutes dropping the rule net by net (GRT-0273). The few north region drivers' nets,
-# which climb the upper row's centre or west gap, get the trunk's rule.
+# which climb the upper row's centre gap or the gap inside the posted pair, get the trunk's
+# rule.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
