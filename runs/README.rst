@@ -568,7 +568,7 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 gcells
      - not run
      - not read
-     - West north point above the upper row's west gap for north spines west of x 855 um, with region drivers of their own. Latest sink on the guides 3.781 ns, on hclk_posted_spine_4 (three leaves 760 um apart, 436 fF). Taken into the flow.
+     - West north point above the gap inside the upper row's posted pair for north spines west of x 855 um, with region drivers of their own. Latest sink on the guides 3.781 ns, on hclk_posted_spine_4 (three leaves 760 um apart, 436 fF). Taken into the flow.
    * - release_1_3_spread
      - 2026-12-26
      - f61a866 with spines over 450 um of leaf spread split
