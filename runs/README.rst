@@ -535,7 +535,7 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 gcells
      - not run
      - not read
-     - Clock stage of the release 1.3 netlist as in run release_1_3h (latest spine 3.367 ns at the clock stage), global route with every clock rule on: 33.12% of capacity. Latest HCLK sink on the guides 3.944 ns at ss, on hclk_tags_spine_8, whose guide ran 2,698 um (planned 699 um) down the centre gap, west through the middle band and up the west gap, 566 fF. Earliest 3.138 ns (run record release_1_3).
+     - Clock stage of the release 1.3 netlist as in run release_1_3h (latest spine 3.367 ns at the clock stage), global route with every clock rule on: 33.12% of capacity. Latest HCLK sink on the guides 3.944 ns at ss, on hclk_tags_spine_8, whose guide ran 2,698 um (planned 699 um) down the centre gap, west through the middle band and up the gap inside the posted pair, 566 fF. Earliest 3.138 ns (run record release_1_3).
    * - release_1_3_split250
      - 2026-12-26
      - e6e03bc with spine split limits of 250 and 310 fF
