@@ -42,7 +42,7 @@ set scene [sta::find_scenes ss]
 # Sinks
 set arrivals {}
 foreach pin [all_registers -clock HCLK -clock_pins] {
-    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise] $pin]
 }
 if {![llength $arrivals]} { give_up "no HCLK clock pins" }
 set arrivals [lsort -real -index 1 -decreasing $arrivals]
@@ -50,12 +50,13 @@ puts [format "clock guides: %d HCLK sinks, latest %.3f ns at %s, earliest %.3f n
     [lindex $arrivals 0 1] [lindex $arrivals 0 0] [lindex $arrivals end 1] [lindex $arrivals end 0]]
 
 # Path to the latest sink, back to its regional gate or the trunk
-set iterm [[$block findInst [file dirname [lindex $arrivals 0 0]]] findITerm [file tail [lindex $arrivals 0 0]]]
+set iterm [sta::sta_to_db_pin [lindex $arrivals 0 2]]
 while {$iterm ne "NULL"} {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins $name]
     set net [$iterm getNet]
     puts [format "clock guides:   %-44s %.3f ns, slew %.3f ns, input net %s %.0f fF" $name \
-        [get_property [get_pins $name] arrival_max_rise] [get_property [get_pins $name] slew_max_rise] \
+        [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise] \
         [$net getName] [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e15}]]
     set driver NULL
     foreach other [$net getITerms] {
@@ -63,7 +64,7 @@ while {$iterm ne "NULL"} {
     }
     set iterm NULL
     if {$driver eq "NULL" || [string match *dlclkp* [[$driver getMaster] getName]]} break
-    if {![regexp {__(clk)?buf} [[$driver getMaster] getName]]} break
+    if {![regexp {__(clk)?(buf|inv)} [[$driver getMaster] getName]]} break
     set iterm [$driver findITerm A]
 }
 
