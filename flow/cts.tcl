@@ -304,6 +304,33 @@ foreach spine $cell_spines {
 # the gap inside the posted pair, and no gate drives the 430 um climb itself. Drivers are
 # named with a letter when a group has several, so that the clock stage report still knows
 # them.
+
+# West inverters
+# A west north driver of more than three spines and its spines' first buffers are clkinv_16,
+# two inversions that keep the clock's sense. A clkbuf_16 has an inner stage of its own and
+# is slow into a long wire from a slow input, as on the trunk. In run release_1_3j the tag
+# store's west driver drove its net of about 1,030 um (303 fF on the rerouted extraction) in
+# 0.635 ns, and hclk_tags_spine_10_0 then saw 0.49 ns of slew and took 0.787 ns into 322 fF,
+# which set the latest HCLK sink at 3.628 ns at ss. On the same wires, taken as lumped loads,
+# the inverters put that sink 0.30 ns earlier, with 31 fF more on the tag store's gate.
+# Inverting the smaller west drivers too loaded their gates for little gain, and the latest
+# spine at this stage rose from 3.407 to 3.571 ns.
+set west_inverter sky130_fd_sc_hd__clkinv_16
+set west_inverted_spines 3
+proc invert_clock_buffer {inst master_name} {
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [output_net $inst]
+    lassign [$inst getLocation] x y
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return [$inst findITerm A]
+}
 set north_nets {}
 foreach entry $regions {
     lassign $entry region source_net groups x y
@@ -341,7 +368,12 @@ foreach entry $regions {
         for {set part 0} {$part < $count} {incr part} {
             set part_members [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
             set name hclk_${region}_[expr {$side eq "south" ? "" : "${side}_"}][expr {$count > 1 ? "[lindex {a b c d e f g h} $part]_" : ""}]driver
-            set net [add_clock_buffer $name $repeater $source_net $part_members [expr {$x + $column * 6.0}] $y]
+            set master $repeater
+            if {$side eq "north_west" && [llength $part_members] > $west_inverted_spines} {
+                set master $west_inverter
+                set part_members [lmap iterm $part_members { invert_clock_buffer [$iterm getInst] $west_inverter }]
+            }
+            set net [add_clock_buffer $name $master $source_net $part_members [expr {$x + $column * 6.0}] $y]
             if {$side ne "south"} { lappend north_nets $net }
             incr column
         }

@@ -285,11 +285,11 @@ band, so every spine bound there took that way (hclk_tags_spine_6 2,111 um, hclk
 Since the router takes the gap inside the posted pair anyway, the tree now does so on purpose.
 North spines whose leaves lie west of x 855 um start at a second north point, 20 um above that
 gap (559, 1484), and hang on region drivers of their own, whose nets run that way once under
-the wide rule. Two more rules came from the trials below. A spine whose leaves spread over 450 um is split whatever
-its load, and after the splits each north spine's first buffer goes to the north point on the
-side of its own leaves. Each trial rebuilt the clock stage from the same scan database and was
-routed globally as the routing stage routes, with every rule on (``scripts/clock_guides.tcl``).
-Every route kept no overflow.
+the wide rule. Two more rules came from the trials below. A spine whose leaves spread over
+450 um is split whatever its load, and after the splits each north spine's first buffer goes to
+the north point on the side of its own leaves. Each trial rebuilt the clock stage from the same
+scan database and was routed globally as the routing stage routes, with every rule on
+(``scripts/clock_guides.tcl``). Every route kept no overflow.
 
 ==================================================  ===========  =================  ===================
 Clock stage                                          Latest spine Latest sink on     Latest spine on
