@@ -81,6 +81,13 @@ clock-report: $(BACK_ECO)/patched.odb
 
 # Delay of each HCLK and PCLK stage at ss and ff, on the clock report's inputs, kept in
 # build/clock_stages.rpt
+# Clock rules kept through the global routes of the routing stage, the ECO reroute and the last
+# repair's rounds
+.PHONY: route-rules
+route-rules: $(BACK_ECO)/patched.odb
+	scripts/route_rules.sh $(FLOW_DIR)/route.log $(FLOW_DIR)/eco_route.log -- $(wildcard $(FLOW_DIR)/eco_patch_[0-4].log)
+	tests/cases/route_rules_bad.sh
+
 .PHONY: clock-stages
 clock-stages: $(BACK_ECO)/patched.odb
 	set -o pipefail; CLOCK_ODB=$(BACK_ECO)/patched.odb \
@@ -101,7 +108,7 @@ views-check: views
 # Full sign-off from a clean checkout: every stage to GDS and the ECO round, then the command
 # and the project's own checks. Each part runs even when an earlier one fails, and the target
 # fails if any did.
-own-checks: stamps-check proofs check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report utilization views-check
+own-checks: stamps-check proofs check-floorplan gating macro-slew four-state power-sources scan-shift macro-slew-routed clock-report route-rules utilization views-check
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, the figures that the check 'record' holds to.
 SIGNOFF_FLAGS ?=

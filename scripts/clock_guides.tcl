@@ -1,8 +1,9 @@
 # HCLK arrivals at ss on a global route of a clock stage's database, for trials of the tree
 #   CLOCK_GUIDES_ODB=build/flow/5_cts.odb openroad -exit -no_init -threads 4 scripts/clock_guides.tcl
 # The route is made as the routing stage makes its first one. It is an estimate for comparing
-# trees on one placement, not a sign-off figure, and it reads about 0.15 to 0.18 ns above
-# sign-off's extraction.
+# trees on one placement, not a sign-off figure. The latest sink read 0.18 ns later on it than
+# at sign-off in release 1.2, 0.26 ns earlier in run release_1_3h, and within 0.02 ns of the
+# extraction after the ECO reroute in run release_1_3j.
 
 proc give_up {message} {
     puts "clock guides: FAIL $message"
