@@ -671,3 +671,63 @@ The floorplan of run release_1_3_north320 (upper row 40 um from the core edge, 7
      - note
      - The check holds each band's height to within 8 um of the plan, and its broken copy raises the lower row.
      - make check-floorplan (tests/cases/floorplan_bad.sh).
+
+Review of the clock rules and the west north point
+--------------------------------------------------
+
+The clock changes of release 1.3 after run release_1_3h (every rule kept on in the global routes, a west north point above the gap inside the upper row's posted pair with region drivers of its own, the spread split, and the starts chosen again after the splits) were read before their full run by a reviewer who had no part in them. The reviewer was given the statement of work, the plan, the diffs, the clock and routing scripts, the Clock trees section of the specification and the release 1.3 run record, replayed the split rule in a short Tcl copy, and ran no OpenROAD. Figures are from the repository or the reviewer's hand estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - K1
+     - With overflow left after its congestion iterations the global router drops the rule of one congested net at a time (GRT-0273) and keeps the rule in the database, so a clock net can lose its layers while the detailed router still draws its width. No stage reads its log for that message, and no recorded route with every rule on had gone through the repair's incremental route, the antenna reroutes or the ECO reroute.
+     - risk
+     - make route-rules fails on a routing log with GRT-0273 or without a global route, as one of the project's checks.
+     - make route-rules (tests/cases/route_rules_bad.sh); the routing stage, ECO reroute and round 0 logs of run release_1_3j hold no GRT-0273.
+   * - K2
+     - The expected sign-off figure rests on the guide estimate reading 0.15 to 0.18 ns above sign-off, which came from release 1.2 alone. Run release_1_3h read 0.26 ns later at sign-off than on its guides.
+     - risk
+     - The estimate's note and the run record give each measured offset. Run release_1_3j read its latest sink at 3.645 ns on the guides and 3.628 ns after the ECO reroute, so the margin was never there.
+     - run release_1_3j (run record release_1_3).
+   * - K3
+     - The west region drivers' nets, about 1,030 um from the hub with up to ten spines, are the longest driver nets of the tree, and no figure of them was recorded.
+     - risk
+     - Run release_1_3j confirmed it. The tag store's west driver drove 303 fF in 0.635 ns, its spines then saw 0.49 ns of slew, and they set the latest sink. A west driver of more than three spines and its spines' first buffers are now clkinv_16 (commit 49c3600).
+     - the next full run; at the clock stage and on the guides in the run record.
+   * - K4
+     - The second split round weighs a half against the north point of the whole cluster, since the starts are chosen again only after both rounds, and may split a half that the moved start would not need.
+     - note
+     - None yet. The clock stage of run release_1_3j has 36 split halves, and none of the late spines is a second-round half.
+     - the split lines of the clock stage's log.
+   * - K5
+     - The spread split halves by count, so five leaves at x 100, 120, 140, 1,000 and 1,600 um end in a spine still 600 um wide after two rounds, with nothing in the log.
+     - note
+     - None. The starts chosen again after the splits mend the north case, and no such south spine has set a figure.
+     - none.
+   * - K6
+     - "West gap" named both the 40 um gap at the core edge and the 70 um gap inside the posted pair, where the second north point stands.
+     - note
+     - The documents and comments now call the second one the gap inside the posted pair.
+     - none, a document fault.
+   * - K7
+     - The specification credited 3.645 ns on the guides to the west north point alone, which read 3.781 ns by itself.
+     - note
+     - The specification gives both steps.
+     - none, a document fault.
+   * - K8
+     - The comment on the second split round named only its load limit, not the spread rule.
+     - note
+     - Mended.
+     - none, a document fault.
+   * - K9
+     - Run release_1_3i, the first full run of this clock stage, had no record.
+     - note
+     - The run record gives its history with run release_1_3j.
+     - run record release_1_3.
