@@ -320,7 +320,8 @@ spine          clkbuf_16 one for each cluster of cell sinks and each      up to 
                          SRAM clock pin, a repeater every 2 mm, one       cluster, or at the west or centre north
                          more for the far half of a spine over 310 fF     point for a spine into the north band
                          or 450 um of leaf spread, and again for a
-                         spine still over 380 fF or 450 um
+                         spine still over 380 fF or 450 um, a
+                         clkinv_16 behind a clkinv_16 driver
 leaf           clkbuf_16 one for about 20 sinks of a cell spine           at the centre of its sinks
 pin buffer     clkbuf_16 one at the end of each SRAM clock pin's spine    beside the pin, which it drives alone
 balance        clkbuf_4  as many as an early spine needs                  ahead of the spine's buffer
@@ -342,7 +343,7 @@ Behind each gate this leaves the region driver where there is one, the spine buf
 
 A spine whose tap lies above the upper macro row starts at the north point, 20 um above the top of the centre gap of the upper row, rather than near the hub, and the north spines of each gate (and of the free flops) hang on region drivers of their own at the hub, even where the gate has four spines or fewer. Started at the hub, about 26 spines climbed the centre gap, where met4 is the only vertical layer of the clock range, and the global router laid some of them on met2 up the gap and on met1 along the macros' top edge. In run full_pass_corners the latest sink hung on such a spine (hclk_tags_spine_23, 1,166 of its 1,592 um on met1 and met2). From the north point only the north drivers' nets climb the gap.
 
-The north band has a second north point, 20 um above the gap between the first and second macros of the upper row from the west (x 559 um). A north spine starts there when the centre of its leaves lies west of the midpoint between the two gaps (x 855 um), and those spines get region drivers of their own at the hub, whose nets run west through the middle band and climb the gap inside the posted pair under the wide rule. Where such a driver takes more than three spines, the driver and its spines' first buffers are clkinv_16, two inversions that keep the clock's sense. Its net runs about 1,030 um, and a clkbuf_16, whose inner stage makes it slow into a long wire from a slow input, took 0.635 ns there in run release_1_3j and left the tag store's west spines 0.49 ns of slew, so their first buffers took up to 0.787 ns and set the latest sink (3.628 ns at ss on the extraction after the reroute). On the same wires the inverters put that sink about 0.30 ns earlier. Inverting the three smaller west drivers as well put 31 fF more on their gates and made every spine behind them later. The tag store's compare logic fills met3 across the west half of the north band, and the global router sent spines from the centre north point down the centre gap, west through the middle band and up the gap inside the posted pair instead. One such spine, planned at 699 um, had 2,698 um of guide and 566 fF and set the latest sink on the guides at 3.944 ns at ss. With the west north point the same placement read 3.781 ns, and with the spread split and the starts chosen again after the splits (below) 3.645 ns (run record release_1_3). The start of a north spine is chosen once more after the splits, from its own leaves, since a split leaves the first half on the start of the whole cluster. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
+The north band has a second north point, 20 um above the gap between the first and second macros of the upper row from the west (x 559 um). A north spine starts there when the centre of its leaves lies west of the midpoint between the two gaps (x 855 um), and those spines get region drivers of their own at the hub, whose nets run west through the middle band and climb the gap inside the posted pair under the wide rule. Where such a driver takes more than three spines, the driver and its spines' first buffers are clkinv_16, two inversions that keep the clock's sense. Its net runs about 1,030 um, and a clkbuf_16, whose inner stage makes it slow into a long wire from a slow input, took 0.635 ns there in run release_1_3j and left the tag store's west spines 0.49 ns of slew, so their first buffers took up to 0.787 ns and set the latest sink (3.628 ns at ss on the extraction after the reroute). On the same wires the inverters put that sink about 0.30 ns earlier. The inverter's input puts 31 fF more on the gate, which makes the gate's other spines about 0.18 ns later at the clock stage, so only a driver of several spines gains. Inverting the three smaller west drivers as well raised the latest spine at the clock stage from 3.395 to 3.571 ns. The tag store's compare logic fills met3 across the west half of the north band, and the global router sent spines from the centre north point down the centre gap, west through the middle band and up the gap inside the posted pair instead. One such spine, planned at 699 um, had 2,698 um of guide and 566 fF and set the latest sink on the guides at 3.944 ns at ss. With the west north point the same placement read 3.781 ns, and with the spread split and the starts chosen again after the splits (below) 3.645 ns (run record release_1_3). The start of a north spine is chosen once more after the splits, from its own leaves, since a split leaves the first half on the start of the whole cluster. The global router also spilled spines onto met1 and met2 elsewhere, mostly near the hub, because it routes over the summed capacity of every layer and then assigns layers. The routing stage and the ECO reroute therefore derate met1 and met2 by 0.55 and 0.45 and leave met3 to met5 whole. On the clock stage's database of the north point, a global route made as the ECO reroute makes it left 14.4 mm of clock guides on met1 and met2 with the hub start and the old derating (0.45, 0.35 and 0.1), 7.4 mm with the north point, and 5.0 mm with the new derating as well, with no cell spine over 310 um.
 
 The trunk's net and the north drivers' nets run under a double-width, double-spacing rule (clock_double) on met4 and met5. The spines keep the default width and spacing, because with the wide rule on every spine as well the global router overflowed and spent over 40 minutes dropping it net by net. Instead, the spines and every other clock net that drives no register get a rule of the default width and spacing (clock_single). The rule changes no wire, but the global router assigns layers net by net, nets with a rule first and then the others from the shortest wire per pin, so without it the long spines came nearly last and met edges that the signal nets had filled on met3 to met5. After the ECO reroute of run full_pass_skew, hclk_posted_spine_13 kept 1,148 of its 2,145 um on met1 and met2 and hclk_outbound_spine_9 1,113 of its 1,571 um, and on that database the rule cut the clock guides on met1 and met2 from 4,837 to 787 um (run record clock_margin_trials). The regional gates' output nets and the short nets at the clock pins are still signal nets when the clock stage sets the rule, and keep none. The clock stage also marks net332, the scan clock's net from its port buffer to hclk_mux and the PCLK tree's delay cell, as a clock. The functional constraints have no clock on it, so it was routed as a signal, all of its 1,181 um on met1 and met2 in run full_pass_skew. As a clock it takes the clock layers and the rule. Every rule stays on in the global routes of the routing stage and the ECO reroute. The global router answers overflow left after its congestion iterations by taking the rule off one congested net at a time and running every iteration again, which on the floorplan of release 1.2 with the RTL of release 1.3 cost about 10 minutes a net (run release_1_3g). Run release_1_3h therefore routed with the rules off, and its north spines lost their layers to the signal nets (12.8 mm of clock wire on met1 and met2, HCLK insertion 4.459 ns at ss). On the present floorplan the global route leaves no overflow with the rules on.
 

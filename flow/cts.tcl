@@ -295,16 +295,6 @@ foreach spine $cell_spines {
     puts [format "cts: [$start getName] moved to the north point at %.1f %.1f" $x $y]
 }
 
-# Region drivers
-# A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
-# driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
-# of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
-# their own on the hub net. Spines that start at either north point always get drivers of
-# their own at the hub, so that only those drivers' nets climb the upper row's centre gap or
-# the gap inside the posted pair, and no gate drives the 430 um climb itself. Drivers are
-# named with a letter when a group has several, so that the clock stage report still knows
-# them.
-
 # West inverters
 # A west north driver of more than three spines and its spines' first buffers are clkinv_16,
 # two inversions that keep the clock's sense. A clkbuf_16 has an inner stage of its own and
@@ -312,9 +302,10 @@ foreach spine $cell_spines {
 # store's west driver drove its net of about 1,030 um (303 fF on the rerouted extraction) in
 # 0.635 ns, and hclk_tags_spine_10_0 then saw 0.49 ns of slew and took 0.787 ns into 322 fF,
 # which set the latest HCLK sink at 3.628 ns at ss. On the same wires, taken as lumped loads,
-# the inverters put that sink 0.30 ns earlier, with 31 fF more on the tag store's gate.
-# Inverting the smaller west drivers too loaded their gates for little gain, and the latest
-# spine at this stage rose from 3.407 to 3.571 ns.
+# the inverters put that sink 0.30 ns earlier. The clkinv_16's input puts 31 fF more on the
+# tag store's gate, which makes the other tag spines about 0.18 ns later at this stage, so
+# only a driver of several spines gains. Inverting the three smaller west drivers as well
+# raised the latest spine at this stage from 3.395 to 3.571 ns.
 set west_inverter sky130_fd_sc_hd__clkinv_16
 set west_inverted_spines 3
 proc invert_clock_buffer {inst master_name} {
@@ -331,13 +322,24 @@ proc invert_clock_buffer {inst master_name} {
     $inst setPlacementStatus PLACED
     return [$inst findITerm A]
 }
+
+# Region drivers
+# A gate with few spines drives them itself. A gate with more drives a clkbuf_16 region
+# driver beside it for every ten spines, because the gate's delay grows by about 3.3 ns/pF
+# of load against 1.1 ns/pF for a clkbuf_16. The free flops' spines hang on drivers of
+# their own on the hub net. Spines that start at either north point always get drivers of
+# their own at the hub, so that only those drivers' nets climb the upper row's centre gap or
+# the gap inside the posted pair, and no gate drives the 430 um climb itself. Drivers are
+# named with a letter when a group has several, so that the clock stage report still knows
+# them.
+set tap_names [lmap tap $taps { [lindex $tap 1] getName }]
 set north_nets {}
 foreach entry $regions {
     lassign $entry region source_net groups x y
     set starts [dict create south {} north {}]
-    foreach tap $taps {
-        set start [lindex $tap 1]
-        if {![regexp "^hclk_${region}_spine_\\d+_0\$" [$start getName]]} continue
+    foreach tap_name $tap_names {
+        if {![regexp "^hclk_${region}_spine_\\d+_0\$" $tap_name]} continue
+        set start [$block findInst $tap_name]
         set side [expr {[lindex [$start getLocation] 1] > $upper_top ? "north" : "south"}]
         dict lappend starts $side [$start findITerm A]
     }
@@ -380,6 +382,8 @@ foreach entry $regions {
         puts [format "cts: %-13s %3d %s spines, %d region drivers" $region [llength $members] $side $count]
     }
 }
+# The inverted spine buffers are new instances, so the taps find their first buffers again
+set taps [lmap tap $taps name $tap_names { lreplace $tap 1 1 [$block findInst $name] }]
 global_connect
 detailed_placement
 
