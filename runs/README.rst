@@ -590,4 +590,81 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0 gcells
      - not run
      - not read
-     - The spread split, and each north spine's first buffer moved to the north point on the side of its leaves after the splits (one moved). Clock stage latest spine 3.407 ns, 90 balance stages. Global route 33.15% of capacity; latest sink on the guides 3.645 ns (hclk_tags_spine_10), earliest 3.143 ns. Taken into the flow; its clock stage is byte for byte that of run release_1_3i.
+     - The spread split, and each north spine's first buffer moved to the north point on the side of its leaves after the splits (one moved). Clock stage latest spine 3.407 ns, 90 balance stages. Global route 33.15% of capacity; latest sink on the guides 3.645 ns (hclk_tags_spine_10), earliest 3.143 ns. Taken into the flow; its clock stage is byte for byte that of runs release_1_3i and release_1_3j.
+   * - release_1_3i
+     - 2026-12-26
+     - b39d214, 0427595 from the clock stage, babc4a4 from the ECO round
+     - ECO reroute, cut off
+     - +0.01 ns (ECO round)
+     - 0.00 ns
+     - +0.03 ns
+     - 0 gcells
+     - not read
+     - not read
+     - First full run of the west north point and the rules kept on. Routing stage: no overflow, -1.46 ns before its repair and -0.33 ns after. The shift-mode ECO crashed in write_spef on a wire that still named a buffer removed by the repair (mended in babc4a4, and the make run went on from the ECO round). The machine was replaced during the ECO reroute's antenna rounds, so the run has no result (run record release_1_3).
+   * - release_1_3j
+     - 2026-12-26
+     - 43d8ee4, 5d8c394 from the clock stage (comments only)
+     - last repair, round 1, not finished
+     - +0.01 ns (ECO round)
+     - 0.00 ns
+     - +0.03 ns
+     - 0 gcells
+     - 4,740 (round 1)
+     - not read
+     - Clean-clone make signoff of the flow with every clock rule on and the west north point. No global route overflowed or printed GRT-0273; routing stage -1.46 to -0.33 ns on the guides; ECO reroute at 33.68% of capacity with 67 router violations left, cleared in round 0 of the last repair; 6.2 mm of clock wire on met1 and met2. HCLK after the skew stages 3.628 ns of insertion and 0.651 ns of skew at ss on the flow's extraction, both over, the latest sinks on the tag store's west spines (west driver 303 fF, spine buffers at 0.49 ns of slew); PCLK 2.761 and 0.370 ns. Round 1 of the last repair began at -1.20 ns and 961 touched nets; its detailed route stood at 4,740 violations after 9 of 20 passes when the record was written, so no sign-off verdict (run record release_1_3).
+   * - release_1_3j_split
+     - 2026-12-26
+     - 5d8c394 with late spines split in round 0
+     - round 0 of the last repair (trial)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - On release_1_3j's rerouted database, spines with a sink over 3.5 ns (hclk_tags_spine_10 and _8) got a second clkbuf_16 beside them for their far leaves. The west driver's net, routed again among the finished signal nets, grew from about 1,030 to 1,568 um (474 um on met1 and met2, 348 fF), and the latest sink moved to 3.680 ns. Dropped.
+   * - release_1_3j_invert
+     - 2026-12-26
+     - 5d8c394 with late region drivers inverted in round 0
+     - round 0 of the last repair (trial)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - On the same database, the tag store's west driver and its five spine buffers as clkinv_16. The driver's net was routed again to 1,566 um (478 um on met1 and met2, 496 fF, 0.345 ns of wire), and the latest sink moved to 3.658 ns. Dropped; the change belongs in the clock stage.
+   * - release_1_3_west_all
+     - 2026-12-26
+     - 5d8c394 with every west driver and its spines inverted
+     - clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - Four west drivers and their spines as clkinv_16. Each inverter put 31 fF more on its gate or the hub net, and the latest spine at the clock stage rose from 3.407 to 3.571 ns, on prefetch spines. Dropped.
+   * - release_1_3_west_tags
+     - 2026-12-26
+     - 49c3600
+     - global route of the clock stage (trial)
+     - not read
+     - not read
+     - not read
+     - 0 gcells
+     - not run
+     - not read
+     - Only a west driver of more than three spines inverted (the tag store's, five spines). Clock stage latest spine 3.395 ns, 84 balance stages; the gate's other spines about 0.18 ns later than with a clkbuf_16 driver. Latest sink on the guides 3.623 ns on hclk_outbound_spine_25 (3.645 ns before, on hclk_tags_spine_10), earliest 3.141 ns. On release_1_3j's extraction, with the changed nets as lumped loads, the tag store's latest sink 3.298 ns against 3.595 ns with the clkbuf_16 kept. Taken into the flow.
+   * - release_1_3k
+     - 2026-12-26
+     - 49c3600
+     - ECO round, not finished
+     - -0.32 ns (routing stage)
+     - -0.36 ns (routing stage)
+     - not read
+     - 0 gcells
+     - not read
+     - not read
+     - make signoff on a copy of release_1_3j's build folder, which reran every stage from the clock stage after the west inverters. Routing stage: HCLK 2.931 to 3.461 ns at ss on its extraction (release_1_3j 2.850 to 3.469 ns), the west tag spines at 3.268 ns (3.469 ns), the latest on the south spine hclk_tags_spine_18 behind gate_tags, which came 0.12 ns later with the inverter's input. The run had reached the ECO round when the record was written (run record release_1_3).

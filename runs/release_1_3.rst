@@ -310,3 +310,132 @@ x 339 um on the centre north point, 820 um away, until the starts were chosen ag
 splits. In release_1_3_starts the earliest sink reads 3.143 ns, so the spread on the guides is
 0.50 ns. Earlier builds read sign-off 0.15 to 0.18 ns below this estimate (release_1_2c: 3.706
 against 3.522 ns).
+
+Run release_1_3j
+----------------
+
+Run release_1_3j is ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a clean clone with an empty
+build folder, started at commit 43d8ee4. Before its clock stage the clone moved to commit 5d8c394,
+which changes only comments in ``flow/cts.tcl``, and later only documents. Its clock stage is the
+one of trial release_1_3_starts, byte for byte. Run release_1_3i had built the same clock stage
+(synthesis to scan stitching at commit b39d214, the rest at 0427595), stopped in the shift-mode
+ECO when ``write_spef`` crashed on a wire that still named a removed buffer (mended in commit
+babc4a4), and was lost in its ECO reroute when the machine was replaced.
+
+The rules held through every global route. No route overflowed and none printed GRT-0273:
+
+- Clock stage: 123 spines (36 of them halves of split spines), 90 balance stages, latest spine
+  3.407 ns at ss on the placement estimate, clock_double on the 2 trunk nets and the 9 north
+  driver nets, clock_single on 238 clock nets.
+- Routing stage: 33.15% of capacity, setup at ss on the guides -1.46 ns before the repair and
+  -0.33 ns after it, 14 router violations left after the antenna rounds, which the ECO reroute
+  takes over. On its extraction the HCLK sinks read 2.850 to 3.469 ns at ss.
+- ECO round: functional repair from -2.99 to +0.01 ns at ss on the extraction (245 nets), one
+  delay cell for shift-mode hold at the PCI port registers, and the reroute of every signal net
+  at 33.68% of capacity. Its detailed route left 67 violations, all in the tag store's half of
+  the north band, after five antenna rounds (520, 21, 4, 1 and 0 nets). Round 0 of the last
+  repair cleared them. The clock nets that drive no register have 6.2 of their 125 mm on met1
+  and met2 (12.8 mm in release_1_3h, 6.5 mm in release_1_2c).
+
+The HCLK tree still misses both limits, by much less than in release_1_3h. Round 0 read the sinks
+at 2.932 to 3.623 ns and put in 22 skew stages, and held twelve spines, eight for a shared input net
+and four for their launch slack. The clock report on the extraction after round 0 then read::
+
+    ss HCLK insertion               3.628 ns, limit 3.600 ns: FAIL
+    ss HCLK skew                    0.651 ns, limit 0.600 ns: FAIL
+      earliest 2.977 ns at u_delayed_read.stream_address\[25\]$_DFFE_PP_/CLK
+      latest   3.628 ns at u_snoop_tags.posted_tag\[35\]\[10\]$_DFFE_PP_/CLK
+    ss PCLK insertion               2.761 ns, limit 3.000 ns: PASS
+    ss PCLK skew                    0.370 ns, limit 0.500 ns: PASS
+
+The earliest sink hangs on hclk_prefetch_spine_20, which round 0 held for its launch slack
+(-0.423 ns). The latest hangs on the tag store's spines from the west north point, whose region
+driver stands at the hub and drives about 1,030 um of wire to that point. The reroute made that
+net heavier, and its slow edge slows every spine buffer behind it::
+
+    Stage at ss                           Routing stage             After the reroute
+    trunk (clkinv_16)                     382 fF, 0.396 ns          417 fF, 0.426 ns
+    gate_tags                             0.547 ns                  0.563 ns
+    hclk_tags_north_west_driver           251 fF, 0.570 ns          303 fF, 0.635 ns
+    hclk_tags_spine_10_0                  324 fF, 0.740 ns          322 fF, 0.787 ns
+      (slew at its input)                 0.404 ns                  0.489 ns
+    hclk_tags_spine_10_leaf_4             0.492 ns                  0.493 ns
+    latest sink                           3.469 ns                  3.628 ns
+
+The guide estimate of trial release_1_3_starts read this sink at 3.645 ns, close to the 3.628 ns
+after the reroute, and not 0.15 to 0.18 ns above it as in release 1.2. Run release_1_3h had read
+0.26 ns later at sign-off than on its guides. The estimate is not a safe offset from sign-off on
+this floorplan.
+
+Two repairs in round 0 were tried on this run's database and dropped. Each touched the west
+driver's net, which the round then routed again on its own among the finished signal nets. The
+net grew from about 1,030 to 1,566 um, 478 um of it on met1 and met2, and its wire alone took up
+to 0.345 ns:
+
+=====================================================  ==================  ==================
+Round 0 of the last repair                              Latest HCLK sink    West driver's net
+=====================================================  ==================  ==================
+as in the flow                                          3.628 ns            303 fF
+split spines over 3.5 ns (10 and 8) beside themselves   3.680 ns            348 fF
+west tag driver and its five spines as clkinv_16        3.658 ns            496 fF
+=====================================================  ==================  ==================
+
+The inverters belong in the clock stage, where the routing stage and the ECO reroute give the
+driver's net its layers ahead of the signal nets. A clkbuf_16 has an inner stage of its own, and
+into a long wire from a slow input it is slow, as on the trunk. Timed on this run's extraction
+with the changed nets taken as lumped loads, so that no wire changes, the west tag driver and its
+spines as clkinv_16 put the latest sink at 3.298 ns, against 3.595 ns for the same lumped
+treatment with the clkbuf_16 kept. The gate then carries 31 fF more. The clock stage now does
+this for a west driver of more than three spines, which is only the tag store's (commit 49c3600):
+
+==================================================  ===========  =================  =========================
+Clock stage                                          Latest spine Latest sink on     Latest spine on
+                                                     (placement)  the guides, ss     the guides
+==================================================  ===========  =================  =========================
+release_1_3_starts (run release_1_3j)                3.407 ns     3.645 ns           hclk_tags_spine_10
+every west driver inverted                           3.571 ns     not routed         prefetch spines
+west drivers of more than three spines inverted      3.395 ns     3.623 ns           hclk_outbound_spine_25
+==================================================  ===========  =================  =========================
+
+Inverting every west driver put the same 31 fF on three more gates and on the hub net, where
+the free flops' west driver hangs, and raised every spine behind them, and the balance target
+with them. Even with the tag driver alone the gate's other spines come about 0.18 ns later at
+the clock stage than with a clkbuf_16 there (hclk_tags_spine_18 3.387 against 3.205 ns), so the
+gain on the guides is 0.02 ns, not 0.30 ns. With the tag driver alone the latest sink on the guides moves
+to hclk_outbound_spine_25, which read 3.456 ns on run release_1_3j's extraction after round 0.
+The trial used 84 balance stages against 90.
+
+Round 1 of the last repair started from -1.20 ns of setup at ss on its extraction, split 44 slow
+nets and repaired 961 nets. Its detailed route began at 31,863 violations and stood at 4,740
+after 9 of its 20 passes when this record was written, about two hours into the round, so the make
+run has no sign-off verdict. The route picture ``release_1_3j_route.png`` shows the database
+after round 0.
+
+Run release_1_3k
+----------------
+
+Run release_1_3k is ``make -j3 signoff SIGNOFF_FLAGS=--record`` at commit 49c3600 on a copy of
+run release_1_3j's build folder, so its stages up to scan stitching are release_1_3j's and every
+stage from the clock stage ran again with the west inverters. Commit 41ef733 changes only how the
+clock stage keeps its instance handles, and its clock stage is byte for byte this run's. The
+routing stage kept no overflow and printed no GRT-0273, with setup at ss on the guides -1.44 ns
+before its repair and -0.32 ns after it. On the extraction of its routing stage, the same point at
+which release_1_3j read 3.469 ns::
+
+    Spines at ss                        release_1_3j       release_1_3k
+    hclk_tags_spine_10 (west)           3.469 ns           3.268 ns
+    hclk_tags_spine_8 (west)            3.417 ns           3.239 ns
+    hclk_tags_spine_18 (south)          3.217 ns           3.461 ns
+    hclk_outbound_spine_25              3.412 ns           3.433 ns
+    HCLK sinks                          2.850 to 3.469 ns  2.931 to 3.461 ns
+    PCLK latest                         2.790 ns           2.807 ns
+
+The west driver now takes 0.524 ns into 429 fF and its spine buffers 0.42 to 0.51 ns. The latest
+sink moved to a south tag spine behind the same gate, whose output comes 0.12 ns later with the
+inverter's input on it (gate_tags 0.671 ns against 0.547 ns), and whose south driver then sees a
+slower edge too, so that spine ends 0.24 ns later than in release_1_3j. The change traded the
+west outlier for the rest of the tag tree, and the insertion at this stage is the same. The ECO reroute added 0.16 ns to
+release_1_3j's latest sink, mostly on the west driver's net, and 0.04 ns to
+hclk_outbound_spine_25.
+
+The run had reached the ECO round when this record was written.

@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its layout is run release_1_3h, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit ce4568f. The floorplan of release 1.2 could not be routed with this RTL (run release_1_3g), so the upper macro row's gaps and the logic bands were changed (specification, Floorplan). Run release_1_3h routed with no overflow and no router violation, but its HCLK tree misses both limits. The global routes of release 1.3 run with every non-default rule off, so the clock nets no longer take their layers ahead of the signal nets, and several north spines were laid on met1 and met2 (run record `runs/release_1_3.rst`). The make run took 4 h 37 min and gave `SIGNOFF FAIL phb_buffer (not signed off): 27 passed; failed: clocks, electrical`. Both failures come from the same spines: 13 leaf-buffer inputs on hclk_tags_spine_8 over the 1.5 ns slew limit (1.956 ns at worst), one pin over its capacitance limit, and 0.632 ns of HCLK port skew against 0.5 ns. Setup at ss is +0.042 ns and hold +0.050 ns. DRC, LVS, antennas, equivalence, the gate-level bench and IR drop pass. The project's clock report reads 4.459 ns of HCLK insertion and 1.426 ns of skew at ss on sign-off's extraction of the final database, against 3.6 and 0.6 ns, while PCLK passes (2.800 ns and 0.367 ns). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 38d7c4f, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its latest layout is run release_1_3j, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, started at commit 43d8ee4 (the clock stage onward at 5d8c394, which changes only comments). It keeps every non-default rule on in its global routes and starts the west spines of the north band at a second north point. No global route overflowed, and the clock nets that drive no register have 6.2 of their 125 mm on met1 and met2, against 12.8 mm in run release_1_3h. The HCLK tree still misses both limits, narrowly. On the extraction after the skew stages of the last repair the project's clock report reads 3.628 ns of insertion and 0.651 ns of skew at ss, against 3.6 and 0.6 ns, while PCLK passes (2.761 and 0.370 ns). The make run had not finished when this was written. It was in the last repair's functional round, whose detailed route of 961 touched nets stood at 4,740 violations after 9 of its 20 passes, so it has no sign-off verdict. The latest sinks hang on the tag store's west spines, whose region driver at the hub drives about 1,030 um of wire to the west north point, and whose spine buffers then see 0.49 ns of slew (run record `runs/release_1_3.rst`). The flow at the present head therefore makes that driver and its spines' first buffers clock inverters (commit 49c3600, specification, Clock trees). Run release_1_3k, `make signoff` on a copy of release_1_3j's build folder at that commit, reran every stage from the clock stage. On the extraction of its routing stage the HCLK sinks read 2.931 to 3.461 ns at ss, against 2.850 to 3.469 ns in release_1_3j at the same stage. The west tag spines end at 3.268 ns instead of 3.469 ns, and the latest sink is now on a south tag spine behind the same gate, which carries the inverter's 31 fF. The ECO reroute added 0.16 ns to release_1_3j's latest sink, and run release_1_3k had reached the ECO round when this was written. The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 43d8ee4, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
@@ -13,7 +13,7 @@ Against release 1.2, release 1.3 changes the delayed reads and the bus port's re
 - Rule 10 past an entry's first eight lines holds a streaming refill only while a posted line taken before the RADDR holds that refill's own line. The refill waits at the bus port while its address matches one of the posted tags that were pending at the RADDR. A held stream's merges are judged from its head line, and a snoop no longer drops a refill whose request still waits at the port.
 - The bus port loads neither a posted line nor a first prefetch while the streaming entry reads out a line, whose refill follows a few cycles later. With grants every 9 HCLK cycles a stream of 512 words behind 24 posted lines of other addresses now takes 512 PCLK cycles with no silent cycle (C10). It took 673 on the RTL of release 1.2 and 590 on that of release 1.1.
 
-Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C24, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own, since its ECO rounds are stages of the flow. The flow changed in three places. The upper macro row starts 40 um from the core edge and its centre gap, under the tag store, is 152.5 um wide, and the north logic band is 330 um tall and the south band 319 um (specification, Floorplan). The routing stage's incremental global route after its repair allows congestion, as the first global route does. And the HCLK spines bound for the west half of the north band start at a second north point above the upper row's west gap, with region drivers of their own, because the global router found met3 full across that half and detoured them through the middle band (specification, Clock trees). Run release_1_3h was built before that change, with every non-default rule off in its global routes, which is how it came to miss the HCLK limits. The rules are on again in the global routes of the routing stage and the ECO reroute (run record `runs/release_1_3.rst`).
+Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C24, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own, since its ECO rounds are stages of the flow. The flow changed in four places. The upper macro row starts 40 um from the core edge and its centre gap, under the tag store, is 152.5 um wide, and the north logic band is 330 um tall and the south band 319 um (specification, Floorplan). The routing stage's incremental global route after its repair allows congestion, as the first global route does. The global routes of the routing stage and the ECO reroute keep every non-default rule on, so the clock nets take their layers ahead of the signal nets. Run release_1_3h was built with the rules off, which is how it came to miss the HCLK limits by 0.86 ns. And the HCLK spines bound for the west half of the north band start at a second north point above the gap inside the upper row's posted pair, with region drivers of their own, because the global router found met3 full across that half and detoured them through the middle band. The tag store's west driver and its spines' first buffers are clock inverters (specification, Clock trees, and run record `runs/release_1_3.rst`).
 
 The flow closes the layout in these steps after routing. The ECO round repairs the functional mode, then shift-mode hold with the scan-clock delay in a session of its own, at ff and then at ss, and routes every signal net again. The last repair then runs in five rounds on the rerouted database, each with its own extraction read in a session of its own: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again. Round 0 reads every HCLK spine's sinks at ss and puts clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest (one in release 1.2). The routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all.
 
@@ -21,7 +21,7 @@ The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Releases
 
-Release 1.3 has no signed-off layout yet. Run release_1_3h, the layout of its RTL with the held-stream mends on the new floorplan, misses the HCLK insertion and skew limits. Run release_1_3g, on the floorplan of release 1.2, was stopped in the routing stage, and run release_1_3f, the layout of the RTL before those mends, was stopped in its ECO reroute (run record `runs/release_1_3.rst`, with the runs stopped on the way and why). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
+Release 1.3 has no signed-off layout yet. Run release_1_3j, the layout of its RTL with the clock rules on and the west north point, misses the HCLK insertion and skew limits by 0.028 and 0.051 ns at ss, and run release_1_3h, with the rules off, missed them by 0.86 and 0.83 ns. Neither run release_1_3j nor run release_1_3k, which has the west inverters of the present head, has finished. Run release_1_3g, on the floorplan of release 1.2, was stopped in the routing stage, and run release_1_3f, the layout of the RTL before those mends, was stopped in its ECO reroute (run record `runs/release_1_3.rst`, with the runs stopped on the way and why). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
 
 Release 1.1 (commit 8f6459a, run record `runs/release_1_1.rst`) was signed off on the RTL before the ten repairs, with HCLK at 3.582 ns and 0.549 ns of skew at ss and worst setup +0.217 ns. Release 1.0 (2026-12-22, commit a8efa8c) passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew were still missed.
 
@@ -60,7 +60,7 @@ The test command, which `.ci/run` runs on every landing, is
 
 It runs `signoff run signoff/phb_buffer.toml --only lock,design,bench,coverage,mutants -j 2` beside synthesis, floorplan and power grid (`make floorplan`) and then global placement (`make global-place`). The early constraint check (`make early`), the floorplan, port and scan check (`make check-floorplan`) and the gated-flop share (`make gating`) follow on the globally placed database (`CHECK_PLACED=build/flow/3_1_global.odb`). When the bench is done, its two threads take the stamp-input check (`make stamps-check`), the induction proofs that stand beside the bench for mutants 102 and 24 (`make proofs`), the supply feed points against the grid (`make power-sources`) and the four-state reset check (`make four-state`) while placement goes on, so CI never uses more than six threads. Detailed placement with repair stays in `make place` and `make signoff`. Each of the project's checks also runs once on a deliberately broken input, which it must fail.
 
-A clean-clone dry run of `.ci/run` at commit 38d7c4f, with an empty HOME, passed all 10 steps in 1,368 s (22.8 minutes) beside the ECO round of run release_1_3h (bench with coverage and mutants 536 s, synthesis and floorplan 89 s, global placement 1,200 s, early check 63 s, proofs 50 s). At commit a23b66c, on a quiet machine, the same steps took 1,014 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
+A clean-clone dry run of `.ci/run` at commit 43d8ee4, with an empty HOME, passed all 10 steps in 1,392 s (23.2 minutes) beside the placement and clock stage of run release_1_3j (bench with coverage and mutants 556 s, synthesis and floorplan 80 s, global placement 1,235 s, early check 63 s, proofs 49 s). At commit a23b66c, on a quiet machine, the same steps took 1,014 s. Global placement keeps little more than one core busy, and it wrote a byte-identical database at four and six threads (837 and 823 s), so CI runs it at the flow's four threads and checks the same database that `make signoff` places.
 
 Other targets:
 
@@ -73,6 +73,7 @@ Other targets:
 | `make stitch`, `make cts`, `make route`, `make final`, `make gds`, `make views`, `make eco` | scan stitching, clock trees, routing, filler, GDS, hand-off views and the ECO rounds (functional repair, shift-mode hold with the scan-clock delay in a session of its own and hold repaired at ff and then at ss, reroute, and the last repair on the rerouted database in five rounds, HCLK skew stages, functional, shift-mode hold at ff and at ss, and functional, which writes `build/flow/eco/patched.odb`) |
 | `make signoff` | every stage from a clean checkout to the ECO's GDS and the views, then `signoff run signoff/phb_buffer.toml` with every group and the project's own checks (`make own-checks`); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make scan-shift`, `make clock-report`, `make utilization` | scan shift through every chain, clock insertion, skew, gate arrivals and gated share at ss and ff, and final utilization, on the patched ECO database |
+| `make route-rules` | the logs of the routing stage, the ECO reroute and the last repair's rounds, which must show a global route and no clock rule dropped by the global router (GRT-0273) |
 | `make macro-slew`, `make macro-slew-routed` | SRAM address and mask pin slews on the placed database, and on the patched ECO database with sign-off's ss extraction (the figure of record) |
 | `make clock-stages` | delay, load and slew of every HCLK and PCLK stage at ss and ff on the patched ECO database with sign-off's extraction, per spine and per stage type |
 | `make stamps-check` | each flow stage's content stamp against the repository files that its scripts read, and its failure on a copy whose last-repair stamp drops a file |
@@ -130,20 +131,21 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Release 1.3's HCLK tree misses its limits in run release_1_3h: 4.472 ns of insertion and 1.568 ns of skew at ss on the extraction of the rerouted database, against 3.6 and 0.6 ns, and 4.459 and 1.426 ns on sign-off's extraction of the final database. The clock nets that drive no register have 12.8 mm of wire on met1 and met2 in the final database (6.5 mm in release 1.2), and hclk_tags_spine_8's net alone has 1,313 of its 2,434 um there, which costs 1.711 ns at ss. Global routes with clock_single, or every rule, left on keep no overflow on the new floorplan and bring the latest sink on the guides from 4.202 to 3.954 and 3.944 ns at ss. Release 1.2's database reads 3.706 ns on the same estimate and 3.522 ns at sign-off, so the rules alone would leave about 3.76 ns. The flow now keeps the rules on in its global routes and starts the west spines of the north band at a second north point above the upper row's west gap. A global route of that clock stage reads the latest sink at 3.645 ns on the guides (run record `runs/release_1_3.rst`), but no full layout of it has been made yet.
+- Release 1.3's HCLK tree misses its limits in run release_1_3j by 0.028 ns of insertion and 0.051 ns of skew at ss (3.628 and 0.651 ns on the extraction after the skew stages). The latest sinks hang on the tag store's west spines, above. The earliest, on hclk_prefetch_spine_20 at 2.977 ns, got no skew stage, because its flops launch a path with -0.423 ns of setup slack at that point of the last repair. The clock stage at the present head makes the tag store's west driver and its spines' first buffers clock inverters, which takes about 0.30 ns off those sinks on the same wires. On the extraction of the routing stage of run release_1_3k, which has them, the west tag spines end at 3.268 ns and the latest sink, on a south tag spine, at 3.461 ns, and the skew is 0.530 ns. The guide estimate of the clock stage read the latest sink within 0.02 ns of the extraction after the reroute in run release_1_3j, but 0.26 ns early in run release_1_3h, so it is no safe offset on this floorplan. No stage fails on a GRT-0273 message, which would mean that the global router had dropped a clock rule. Run release_1_3j printed none, which was read in its logs.
+- The last repair cannot mend a late region driver. A round that touches a driver's net routes it again among the finished signal nets: in two trials on run release_1_3j's database the west tag driver's net grew from about 1,030 to 1,566 um, 478 um of it on met1 and met2, and the latest sink came out later than before (run record `runs/release_1_3.rst`).
 - Port registers: 282 of the 430 registers on system-bus port paths stand in the north band and 835 of the 896 on PCI port paths in the south band (run release_1_2c). Release 1.1 had 378 of 430 and 240 of 249. The PCI count grew because commands now go into ordered_fifo's words at the edge that takes them, so those registers lie on port paths. Only the registers next to a port buffer are fixed there, and the others are reached through logic. Sign-off's port-skew check passes, and the worst setup path at ss (+0.053 ns) runs from sb_mack into one of the north registers. The shortfall is listed in `signoff/pending`.
 - Setup at ss has 0.053 ns in hand, against 0.217 ns in release 1.1. The three worst paths start at sb_mack and end in the master request's address and id registers.
-- HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net, which climbs the centre gap from the hub to the north point under the wide rule and lies wholly on met1 and met2. Thirteen clock nets that drive no register carry no clock_single rule, among them the regional gates' outputs (hclk_registers, 171 um, and byte_enables.clock, 141 um), because they are not yet typed as clocks when the clock stage sets the rule. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
+- In release 1.2 (run release_1_2c) HCLK has 0.078 ns of insertion and 0.102 ns of skew in hand at ss. The latest sink is on hclk_tags_spine_6, a north spine, and 6.5 mm of clock wire still lies on met1 and met2, 505 um of it on hclk_free_north_driver's net, which climbs the centre gap from the hub to the north point under the wide rule and lies wholly on met1 and met2. Thirteen clock nets that drive no register carry no clock_single rule, among them the regional gates' outputs (hclk_registers, 171 um, and byte_enables.clock, 141 um), because they are not yet typed as clocks when the clock stage sets the rule. The clock layer report in the ECO reroute and the last repair prints these figures but fails no stage (design review M3). Three early spines can still be held from the skew stages when their first buffers share a gate's or region driver's net.
 - The last repair's rerun on DRT-1231 covers a pin whose access the touched nets' new wires blocked. It was seen to work once, in round 0 of run release_1_2c. A round that stops twice on one pin or on any other error still fails the stage.
 - Spare cells for metal-only changes are designed, reviewed (design review S1 to S10) and checked through the clock stage on the branch spare-cells (commit 510a09d, run record `runs/spare_cells_place.rst`), but are not in the flow. Their full trial (run record `runs/spare_full_trial.rst`) was made on the clock flow of release 1.1 and read the latest HCLK sink at 3.634 ns at ss. No trial has been made on the clock flow of release 1.2.
 - Putting back the guides of a global route without overflow rounds for the clock nets left 70 shorts on a spine that the first route had laid across a macro (run record full_pass_trunk).
 - The ECO round routes every signal net again after its first two rounds; the last repair then routes only its touched nets in five rounds, each with its extraction read from a session of its own.
-- Continuous integration took 22.8 minutes in a clean-clone dry run of `.ci/run` at commit 38d7c4f (10 of 10 steps passed, beside an ECO round), of which global placement took 20 minutes on little more than one core. It is well inside the 180-minute limit, but its time follows the machine's load.
+- Continuous integration took 23.2 minutes in a clean-clone dry run of `.ci/run` at commit 43d8ee4 (10 of 10 steps passed, beside a layout run), of which global placement took 21 minutes on little more than one core. It is well inside the 180-minute limit, but its time follows the machine's load.
 - The synthesized cell count is 1.4 times the statement of work's 38,000 placed cells, because the plan's unit estimates were low.
-- The spines of the HCLK tree carry the default width and spacing, not the plan's double width and spacing, since about 110 spines leave the hub; only the trunk and the five north drivers' nets have the wide rule.
+- The spines of the HCLK tree carry the default width and spacing, not the plan's double width and spacing, since about 120 spines leave the hub; only the trunk and the nine north drivers' nets have the wide rule.
 - Two control mutants survive the bench, and neither changes an output. Mutant 102 (in delayed-read entry 5, a launch no longer clears the slot's dropped mark) needs a launch into a slot still marked dropped, which `make proofs` shows by induction never happens. Mutant 105 (`!ob_word_last` on an outbound memory-write address word) needs such a word with its last flag set, which outbound never queues. That was shown by an induction proof of the outbound unit alone, which is not committed, so 105 rests on that argument. Sign-off's own equivalence proof of both ran out of time, so it lists them as survivors. The mutants in the compare of a streaming refill with the posted tags and in the outbound drain count, which survived the bench at first, are caught by cases C16 and O11.
 - While a stream is held, every other RADDR gets RETRY, for up to 2048 HCLK cycles (25.6 us) after the late RADDR reached the HCLK side if the device never repeats. A repeat taken within about 60 ns of a snoop on a held line still gets the held words (specification, Delayed reads). A device writing into the lines of another device's held read drops that held stream each time, since the read must see the write, so writes into those lines in a loop can delay the read until they pause. No bench case runs that.
 - The upper macro row's west gap is 40 um, and about 400 nets between the north and middle bands must pass through the row's gaps. With the band shares of release 1.2 the same gaps left 77 nets in the west gap and 20 gcells of overflow there (run release_1_3_gaps). A netlist that grows the north band again should widen that gap before the centre gap narrows (design review G4).
-- The shorter south band leaves about 400 of the 1,116 PCLK flops above it, beside the lower macro row, and the PCLK tree has four levels on its latest path. On the extraction of run release_1_3h's rerouted database PCLK reads 2.802 ns of insertion and 0.367 ns of skew at ss, inside the 3.0 and 0.5 ns limits with less margin than release 1.2's 2.440 ns (design review G1).
+- The shorter south band leaves about 400 of the 1,116 PCLK flops above it, beside the lower macro row, and the PCLK tree has four levels on its latest path. On the extraction of run release_1_3j's database after the skew stages PCLK reads 2.761 ns of insertion and 0.370 ns of skew at ss, inside the 3.0 and 0.5 ns limits with less margin than release 1.2's 2.440 ns (design review G1).
 - Sign-off's mutant sample of the whole design has one survivor at commit ba5726f besides the two control mutants: mutant 24, which keeps a prefetch tag's valid bit set on every cycle (rtl/snoop_tags.sv, prefetch_valid). A tag left from before its entry was freed then matches snoops, but it changes no output. An entry takes a hit only in a live slot (valid, or in flight and not dropped), and a slot becomes live only by a launch. hit_kept masks the hits of the two cycles after the launch, and from then on the slot's tag is the new one and its valid bit is set until the entry is freed. `make proofs` shows this by induction (`tests/cases/prefetch_hit_valid_tag.sh`), so no case was added. The bench already makes such hits. On a copy of the mutant that prints them, the snoop run gives 355, of which 50 fall in an entry that was allocated again, in a slot not launched since, and 4 in the two cycles after a launch. Its log is the same as on the design. Sign-off's own proof of the mutant passed on the RTL before the held-stream mends and runs out of time on the present RTL.
 - Known weaknesses of the bench: the PCI unit model fails a read only when no response word has come by its 17th PCLK edge, so it would pass a first word one cycle over the 16-cycle rule. Case C3 checks only the word written at 0x2140, not every refilled line (C15 and C16 hold the refill of that line behind its posted write in two more ways). The case of ordered_fifo's cleared write pointer reaching the HCLK side before the reset catcher does is not reached in simulation, so the freeze's margin against stale words rests on the reasoning in the specification, Resets.
