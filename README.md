@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its latest layout is run release_1_3j, one `make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder, started at commit 43d8ee4 (the clock stage onward at 5d8c394, which changes only comments). It keeps every non-default rule on in its global routes and starts the west spines of the north band at a second north point. No global route overflowed, and the clock nets that drive no register have 6.2 of their 125 mm on met1 and met2, against 12.8 mm in run release_1_3h. The HCLK tree still misses both limits, narrowly. On the extraction after the skew stages of the last repair the project's clock report reads 3.628 ns of insertion and 0.651 ns of skew at ss, against 3.6 and 0.6 ns, while PCLK passes (2.761 and 0.370 ns). The make run had not finished when this was written. It was in the last repair's functional round, whose detailed route of 961 touched nets stood at 4,740 violations after 9 of its 20 passes, so it has no sign-off verdict. The latest sinks hang on the tag store's west spines, whose region driver at the hub drives about 1,030 um of wire to the west north point, and whose spine buffers then see 0.49 ns of slew (run record `runs/release_1_3.rst`). The flow at the present head therefore makes that driver and its spines' first buffers clock inverters (commit 49c3600, specification, Clock trees). Run release_1_3k, `make signoff` on a copy of release_1_3j's build folder at that commit, reran every stage from the clock stage. On the extraction of its routing stage the HCLK sinks read 2.931 to 3.461 ns at ss, against 2.850 to 3.469 ns in release_1_3j at the same stage. The west tag spines end at 3.268 ns instead of 3.469 ns, and the latest sink is now on a south tag spine behind the same gate, which carries the inverter's 31 fF. The ECO reroute added 0.16 ns to release_1_3j's latest sink, and run release_1_3k had reached the ECO round when this was written. The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 43d8ee4, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its latest layout, run release_1_3j (`make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 43d8ee4, and from the clock stage on at 5d8c394, which changes only comments), misses the HCLK limits narrowly. On the extraction after the last repair's skew stages the project's clock report reads 3.628 ns of insertion and 0.651 ns of skew at ss, against 3.6 and 0.6 ns. PCLK passes (2.761 and 0.370 ns) and no global route overflowed. The make run had not reached sign-off when this was written, since its last repair's functional round still stood at 4,740 router violations after 9 of its 20 passes. The latest sinks hang on the tag store's west spines, behind a region driver that drives about 1,030 um of wire from the hub. The flow at the present head makes that driver and its spines' first buffers clock inverters (specification, Clock trees). Run release_1_3k, the same flow from the clock stage on with that change, reads the HCLK sinks at 2.931 to 3.461 ns at ss on the extraction of its routing stage (release_1_3j: 2.850 to 3.469 ns), and had reached the ECO round when this was written (run record `runs/release_1_3.rst`). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 43d8ee4, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
@@ -13,7 +13,7 @@ Against release 1.2, release 1.3 changes the delayed reads and the bus port's re
 - Rule 10 past an entry's first eight lines holds a streaming refill only while a posted line taken before the RADDR holds that refill's own line. The refill waits at the bus port while its address matches one of the posted tags that were pending at the RADDR. A held stream's merges are judged from its head line, and a snoop no longer drops a refill whose request still waits at the port.
 - The bus port loads neither a posted line nor a first prefetch while the streaming entry reads out a line, whose refill follows a few cycles later. With grants every 9 HCLK cycles a stream of 512 words behind 24 posted lines of other addresses now takes 512 PCLK cycles with no silent cycle (C10). It took 673 on the RTL of release 1.2 and 590 on that of release 1.1.
 
-Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C24, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own, since its ECO rounds are stages of the flow. The flow changed in four places. The upper macro row starts 40 um from the core edge and its centre gap, under the tag store, is 152.5 um wide, and the north logic band is 330 um tall and the south band 319 um (specification, Floorplan). The routing stage's incremental global route after its repair allows congestion, as the first global route does. The global routes of the routing stage and the ECO reroute keep every non-default rule on, so the clock nets take their layers ahead of the signal nets. Run release_1_3h was built with the rules off, which is how it came to miss the HCLK limits by 0.86 ns. And the HCLK spines bound for the west half of the north band start at a second north point above the gap inside the upper row's posted pair, with region drivers of their own, because the global router found met3 full across that half and detoured them through the middle band. The tag store's west driver and its spines' first buffers are clock inverters (specification, Clock trees, and run record `runs/release_1_3.rst`).
+Each change has bench cases that fail on the RTL of release 1.2 (C9, C9b and C10) or on the RTL before the held-stream mends (C11d, C12, C13, C19a, C20 to C22), or that cover the held streams (C11 to C24, H9 and P7). No metal-only change could carry new logic of this size, so release 1.3 is a new layout from synthesis. Release 1.2 had no ECO script or metal patch of its own, since its ECO rounds are stages of the flow. The flow changed in five places. The upper macro row starts 40 um from the core edge and its centre gap, under the tag store, is 152.5 um wide, and the north logic band is 330 um tall and the south band 319 um (specification, Floorplan). The routing stage's incremental global route after its repair allows congestion, as the first global route does. The global routes of the routing stage and the ECO reroute keep every non-default rule on, so the clock nets take their layers ahead of the signal nets. And the HCLK spines bound for the west half of the north band start at a second north point above the gap inside the upper row's posted pair, with region drivers of their own, because the global router found met3 full across that half and detoured them through the middle band. The tag store's west driver and its spines' first buffers are clock inverters (specification, Clock trees, and run record `runs/release_1_3.rst`).
 
 The flow closes the layout in these steps after routing. The ECO round repairs the functional mode, then shift-mode hold with the scan-clock delay in a session of its own, at ff and then at ss, and routes every signal net again. The last repair then runs in five rounds on the rerouted database, each with its own extraction read in a session of its own: HCLK skew stages, functional, shift-mode hold at ff, shift-mode hold at ss and functional again. Round 0 reads every HCLK spine's sinks at ss and puts clkbuf_4 stages ahead of spines whose earliest sink lies more than 0.5 ns below the latest (one in release 1.2). The routing stage and the ECO reroute derate met1 and met2 by 0.55 and 0.45 and met3 to met5 not at all.
 
@@ -21,7 +21,7 @@ The design is one flat level, so its sign-off timing is the flat timing.
 
 ## Releases
 
-Release 1.3 has no signed-off layout yet. Run release_1_3j, the layout of its RTL with the clock rules on and the west north point, misses the HCLK insertion and skew limits by 0.028 and 0.051 ns at ss, and run release_1_3h, with the rules off, missed them by 0.86 and 0.83 ns. Neither run release_1_3j nor run release_1_3k, which has the west inverters of the present head, has finished. Run release_1_3g, on the floorplan of release 1.2, was stopped in the routing stage, and run release_1_3f, the layout of the RTL before those mends, was stopped in its ECO reroute (run record `runs/release_1_3.rst`, with the runs stopped on the way and why). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
+Release 1.3 has no signed-off layout yet (above, and run record `runs/release_1_3.rst`, with every layout run of it and why each failed or stopped). Release 1.2 is the build of run release_1_2c. The make run took 2 h 43 min and gave `SIGNOFF PASS phb_buffer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every project check passing, `make views-check` among them. `signoff run signoff/phb_buffer.toml --release -j 8` on the same build then gave `SIGNOFF PASS phb_buffer: 30 passed; not applicable: frozen, rebuilt, levels, faults` in 19 min 19 s, the record check holding every figure to `runs/signoff.csv`. After bench case H8 was added (commit 59898d5, bench only), the same release run at commit c44c85c on the same build gave the same verdict, with the bench, coverage, gate-level bench (24 of 24) and mutant groups passing. The hand-off views under `build/flow/views_out/` come from its patched ECO database.
 
 Release 1.1 (commit 8f6459a, run record `runs/release_1_1.rst`) was signed off on the RTL before the ten repairs, with HCLK at 3.582 ns and 0.549 ns of skew at ss and worst setup +0.217 ns. Release 1.0 (2026-12-22, commit a8efa8c) passed `signoff run --release` with 29 groups but was not signed off, since HCLK insertion and skew at ss (3.823 and 0.617 ns) and the SRAM address and mask pin slew were still missed.
 
