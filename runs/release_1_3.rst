@@ -405,7 +405,8 @@ gain on the guides is 0.02 ns, not 0.30 ns. With the tag driver alone the latest
 to hclk_outbound_spine_25, which read 3.456 ns on run release_1_3j's extraction after round 0.
 The trial used 84 balance stages against 90.
 
-Round 1 of the last repair started from -1.20 ns of setup at ss on its extraction, split 44 slow
+The reroute's extraction read setup at -1.42 ns at ss (the ECO round had left +0.01 ns on the
+routing stage's wires). Round 1 of the last repair started from -1.20 ns, split 44 slow
 nets and repaired 961 nets. Its detailed route began at 31,863 violations and stood at 4,740
 after 9 of its 20 passes when this record was written, about two hours into the round, so the make
 run has no sign-off verdict. The route picture ``release_1_3j_route.png`` shows the database
