@@ -610,9 +610,9 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
      - 0.00 ns
      - +0.03 ns
      - 0 gcells
-     - 4,740 (round 1)
+     - 2,152 (round 1)
      - not read
-     - Clean-clone make signoff of the flow with every clock rule on and the west north point. No global route overflowed or printed GRT-0273; routing stage -1.46 to -0.33 ns on the guides; ECO reroute at 33.68% of capacity with 67 router violations left, cleared in round 0 of the last repair; 6.2 mm of clock wire on met1 and met2. HCLK after the skew stages 3.628 ns of insertion and 0.651 ns of skew at ss on the flow's extraction, both over, the latest sinks on the tag store's west spines (west driver 303 fF, spine buffers at 0.49 ns of slew); PCLK 2.761 and 0.370 ns. Round 1 of the last repair began at -1.20 ns and 961 touched nets; its detailed route stood at 4,740 violations after 9 of 20 passes when the record was written, so no sign-off verdict (run record release_1_3).
+     - Clean-clone make signoff of the flow with every clock rule on and the west north point. No global route overflowed or printed GRT-0273; routing stage -1.46 to -0.33 ns on the guides; ECO reroute at 33.68% of capacity with 67 router violations left, cleared in round 0 of the last repair; 6.2 mm of clock wire on met1 and met2. HCLK after the skew stages 3.628 ns of insertion and 0.651 ns of skew at ss on the flow's extraction, both over, the latest sinks on the tag store's west spines (west driver 303 fF, spine buffers at 0.49 ns of slew); PCLK 2.761 and 0.370 ns. Round 1 of the last repair began at -1.20 ns and 961 touched nets; its detailed route stood at 2,152 violations after 11 of 20 passes when the record was written, so no sign-off verdict (run record release_1_3).
    * - release_1_3j_split
      - 2026-12-26
      - 5d8c394 with late spines split in round 0
@@ -660,11 +660,11 @@ The table lists the runs of the flow. ``signoff.csv`` holds the figures that sig
    * - release_1_3k
      - 2026-12-26
      - 49c3600
-     - ECO round, not finished
-     - -0.32 ns (routing stage)
-     - -0.36 ns (routing stage)
+     - last repair, not finished
+     - -0.70 ns (after the ECO reroute)
+     - -1.76 ns (after the ECO reroute)
      - not read
      - 0 gcells
      - not read
      - not read
-     - make signoff on a copy of release_1_3j's build folder, which reran every stage from the clock stage after the west inverters. Routing stage: HCLK 2.931 to 3.461 ns at ss on its extraction (release_1_3j 2.850 to 3.469 ns), the west tag spines at 3.268 ns (3.469 ns), the latest on the south spine hclk_tags_spine_18 behind gate_tags, which came 0.12 ns later with the inverter's input. The run had reached the ECO round when the record was written (run record release_1_3).
+     - make signoff on a copy of release_1_3j's build folder, which reran every stage from the clock stage after the west inverters. Routing stage: HCLK 2.931 to 3.461 ns at ss on its extraction (release_1_3j 2.850 to 3.469 ns), the west tag spines at 3.268 ns (3.469 ns), the latest on the south spine hclk_tags_spine_18 behind gate_tags, which came 0.12 ns later with the inverter's input. ECO round -2.95 to +0.07 ns; after the ECO reroute, no overflow and no GRT-0273, HCLK 2.921 to 3.479 ns at ss before the skew stages (release_1_3j 2.932 to 3.623 ns), 2 skew stages. In the last repair when the record was written, no sign-off verdict (run record release_1_3).

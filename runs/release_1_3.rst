@@ -407,8 +407,8 @@ The trial used 84 balance stages against 90.
 
 The reroute's extraction read setup at -1.42 ns at ss (the ECO round had left +0.01 ns on the
 routing stage's wires). Round 1 of the last repair started from -1.20 ns, split 44 slow
-nets and repaired 961 nets. Its detailed route began at 31,863 violations and stood at 4,740
-after 9 of its 20 passes when this record was written, about two hours into the round, so the make
+nets and repaired 961 nets. Its detailed route began at 31,863 violations and stood at 2,152
+after 11 of its 20 passes when this record was written, over three hours into the round, so the make
 run has no sign-off verdict. The route picture ``release_1_3j_route.png`` shows the database
 after round 0.
 
@@ -439,4 +439,15 @@ west outlier for the rest of the tag tree, and the insertion at this stage is th
 release_1_3j's latest sink, mostly on the west driver's net, and 0.04 ns to
 hclk_outbound_spine_25.
 
-The run had reached the ECO round when this record was written.
+The ECO round repaired setup at ss from -2.95 to +0.07 ns on the routing stage's wires, and the
+reroute of every signal net kept no overflow and printed no GRT-0273. Round 0 of the last repair
+then read its extraction::
+
+    eco: HCLK sinks 2.921 to 3.479 ns at ss over 123 spines before the skew stages
+    eco: 2 skew stages ahead of 2 clock buffers
+
+against 2.932 to 3.623 ns in run release_1_3j at the same point, with setup at -0.70 ns instead
+of -1.42 ns. The latest sink is 0.12 ns inside the insertion limit and the spread 0.04 ns inside
+the skew limit before the skew stages. The clock nets that drive no register have 8.6 mm on
+met1 and met2, more than release_1_3j's 6.2 mm, mostly on outbound spines. The run was in the
+last repair when this record was written, so it has no sign-off verdict.

@@ -4,7 +4,7 @@ phb_buffer is the posted-write and delayed-read coherence buffer of a PCI host b
 
 <img src="runs/release_1_2c_route.png" width="480" alt="Routed phb_buffer at LINES = 48 after the last repair of run release_1_2c, the build of release 1.2: the upper macro row of posted and prefetch data, the lower row of byte enables and outbound data, logic bands between and around them">
 
-Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its latest layout, run release_1_3j (`make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 43d8ee4, and from the clock stage on at 5d8c394, which changes only comments), misses the HCLK limits narrowly. On the extraction after the last repair's skew stages the project's clock report reads 3.628 ns of insertion and 0.651 ns of skew at ss, against 3.6 and 0.6 ns. PCLK passes (2.761 and 0.370 ns) and no global route overflowed. The make run had not reached sign-off when this was written, since its last repair's functional round still stood at 4,740 router violations after 9 of its 20 passes. The latest sinks hang on the tag store's west spines, behind a region driver that drives about 1,030 um of wire from the hub. The flow at the present head makes that driver and its spines' first buffers clock inverters (specification, Clock trees). Run release_1_3k, the same flow from the clock stage on with that change, reads the HCLK sinks at 2.931 to 3.461 ns at ss on the extraction of its routing stage (release_1_3j: 2.850 to 3.469 ns), and had reached the ECO round when this was written (run record `runs/release_1_3.rst`). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 43d8ee4, 10 of 10 steps).
+Release 1.3 changes the RTL of the delayed reads and of the bus port's request order, below, and is **not signed off**. Its latest layout, run release_1_3j (`make -j3 signoff SIGNOFF_FLAGS=--record` in a clean clone with an empty build folder at commit 43d8ee4, and from the clock stage on at 5d8c394, which changes only comments), misses the HCLK limits narrowly. On the extraction after the last repair's skew stages the project's clock report reads 3.628 ns of insertion and 0.651 ns of skew at ss, against 3.6 and 0.6 ns. PCLK passes (2.761 and 0.370 ns) and no global route overflowed. The make run had not reached sign-off when this was written, since its last repair's functional round still stood at 2,152 router violations after 11 of its 20 passes. The latest sinks hang on the tag store's west spines, behind a region driver that drives about 1,030 um of wire from the hub. The flow at the present head makes that driver and its spines' first buffers clock inverters (specification, Clock trees). Run release_1_3k, the same flow from the clock stage on with that change, reads the HCLK sinks at 2.931 to 3.461 ns at ss on the extraction of its routing stage (release_1_3j: 2.850 to 3.469 ns), and 2.921 to 3.479 ns after its ECO reroute, where release_1_3j read 2.932 to 3.623 ns. That is inside both limits before the skew stages. It had reached the last repair when this was written and has no sign-off verdict (run record `runs/release_1_3.rst`). The signed-off build is still release 1.2 (run release_1_2c, commit bfa4a4d, `SIGNOFF PASS phb_buffer: 29 passed`), on the RTL before these changes, and the figures under Targets and results and Hand-off views are that build's. Sign-off's lock, design, bench, coverage and mutant groups, the induction proofs, the stamp-input check and the four-state reset check pass on the RTL and bench of release 1.3 (sign-off's groups at commit ba5726f, and a clean-clone dry run of `.ci/run` at commit 43d8ee4, 10 of 10 steps).
 
 Against release 1.2, release 1.3 changes the delayed reads and the bus port's request order:
 
@@ -131,8 +131,8 @@ The project needs the installed sign-off command `signoff`, Yosys with `read_sla
 
 ## Open items
 
-- Release 1.3's HCLK tree misses its limits in run release_1_3j by 0.028 ns of insertion and 0.051 ns of skew at ss (3.628 and 0.651 ns on the extraction after the skew stages). The latest sinks hang on the tag store's west spines, above. The earliest, on hclk_prefetch_spine_20 at 2.977 ns, got no skew stage, because its flops launch a path with -0.423 ns of setup slack at that point of the last repair. The clock stage at the present head makes the tag store's west driver and its spines' first buffers clock inverters, which takes about 0.30 ns off those sinks on the same wires. On the extraction of the routing stage of run release_1_3k, which has them, the west tag spines end at 3.268 ns and the latest sink, on a south tag spine, at 3.461 ns, and the skew is 0.530 ns. The guide estimate of the clock stage read the latest sink within 0.02 ns of the extraction after the reroute in run release_1_3j, but 0.26 ns early in run release_1_3h, so it is no safe offset on this floorplan. No stage fails on a GRT-0273 message, which would mean that the global router had dropped a clock rule. Run release_1_3j printed none, which was read in its logs.
-- The ECO reroute of run release_1_3j left setup at -1.42 ns at ss on its extraction (-1.20 ns after the skew stages), after the ECO round had repaired it to +0.01 ns on the routing stage's wires. The last repair's functional round then touched 961 nets, mostly in the tag store's half of the north band, and its detailed route began at 31,863 violations and stood at 4,740 after 9 of its 20 passes, over two hours into the round. A run of the present head should budget for that round or find why the reroute costs so much setup there.
+- Release 1.3's HCLK tree misses its limits in run release_1_3j by 0.028 ns of insertion and 0.051 ns of skew at ss (3.628 and 0.651 ns on the extraction after the skew stages). The latest sinks hang on the tag store's west spines, above. The earliest, on hclk_prefetch_spine_20 at 2.977 ns, got no skew stage, because its flops launch a path with -0.423 ns of setup slack at that point of the last repair. The clock stage at the present head makes the tag store's west driver and its spines' first buffers clock inverters, which takes about 0.30 ns off those sinks on the same wires. Run release_1_3k, which has them, reads its HCLK sinks at 2.921 to 3.479 ns at ss on the extraction after its ECO reroute, but has no finished layout yet. The guide estimate of the clock stage read the latest sink within 0.02 ns of the extraction after the reroute in run release_1_3j, but 0.26 ns early in run release_1_3h, so it is no safe offset on this floorplan. No stage fails on a GRT-0273 message, which would mean that the global router had dropped a clock rule. Run release_1_3j printed none, which was read in its logs.
+- The ECO reroute of run release_1_3j left setup at -1.42 ns at ss on its extraction (-1.20 ns after the skew stages), after the ECO round had repaired it to +0.01 ns on the routing stage's wires. The last repair's functional round then touched 961 nets, mostly in the tag store's half of the north band, and its detailed route began at 31,863 violations and stood at 2,152 after 11 of its 20 passes, over three hours into the round. Run release_1_3k read -0.70 ns at the same point. A run of the present head should budget for that round or find why the reroute costs so much setup there.
 - The last repair cannot mend a late region driver. A round that touches a driver's net routes it again among the finished signal nets: in two trials on run release_1_3j's database the west tag driver's net grew from about 1,030 to 1,566 um, 478 um of it on met1 and met2, and the latest sink came out later than before (run record `runs/release_1_3.rst`).
 - Port registers: 282 of the 430 registers on system-bus port paths stand in the north band and 835 of the 896 on PCI port paths in the south band (run release_1_2c). Release 1.1 had 378 of 430 and 240 of 249. The PCI count grew because commands now go into ordered_fifo's words at the edge that takes them, so those registers lie on port paths. Only the registers next to a port buffer are fixed there, and the others are reached through logic. Sign-off's port-skew check passes, and the worst setup path at ss (+0.053 ns) runs from sb_mack into one of the north registers. The shortfall is listed in `signoff/pending`.
 - Setup at ss has 0.053 ns in hand, against 0.217 ns in release 1.1. The three worst paths start at sb_mack and end in the master request's address and id registers.
